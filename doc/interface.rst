@@ -92,8 +92,8 @@ discarded.
 
 Raising ``spi_cs_n`` ends a frame. It resets the bit counter and the frame
 state but not a word already handed to the core clock domain, which is
-carried out. A write whose 32nd data bit has been clocked in is therefore
-never lost, however soon ``spi_cs_n`` rises after it.
+carried out. A write whose 32nd data bit has been clocked in (section 4.1) is
+therefore never lost, however soon ``spi_cs_n`` rises after it.
 
 In test mode the flip-flops' asynchronous resets come straight from
 ``rst_n``.
@@ -104,13 +104,18 @@ In test mode the flip-flops' asynchronous resets come straight from
 4.1 Frames
 ----------
 
-The SPI slave works in mode 0: ``spi_sck`` idles low and both sides
-sample on the rising edge. The master changes ``spi_mosi`` and
-``spi_cs_n`` on the falling edge. The slave changes ``spi_miso`` just
-after a rising edge and holds it for the whole period, so the master
-samples each bit at the next rising edge. The first read data bit
-therefore appears after the rising edge of the last dummy bit. Bits are
-sent most significant first. Every frame begins with a command
+The SPI slave works in mode 0: ``spi_sck`` idles low, the master
+changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge and samples
+``spi_miso`` on the rising edge. Bits are sent most significant first.
+
+The slave takes each ``spi_mosi`` bit on the falling edge that ends it,
+one whole period after the master launched it, because an 18 ns input
+delay leaves no setup time before the rising edge. A bit counts as
+clocked in at that falling edge, so every frame must end with a falling
+edge of ``spi_sck`` before ``spi_cs_n`` rises. The slave changes
+``spi_miso`` just after a rising edge and holds it for the whole period.
+The first read data bit appears after the rising edge of the last dummy
+bit. Every frame begins with a command
 byte and a 16-bit word address.
 
 .. table:: SPI commands

@@ -1,0 +1,168 @@
+# ============================================================================
+# chimes.tcl      Clocks, modes and port budgets shared by all modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+set test_modes   {shift capture}
+set in_test      [expr {$chimes_mode in $test_modes}]
+set core_period  [expr {$in_test ? 40.0 : 8.5106}]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period $core_period [get_ports clk]
+create_clock -name spi_sck -period 40.0         [get_ports spi_sck]
+create_clock -name tck     -period 50.0         [get_ports tck]
+
+# Forwarded clocks: toggle registers in the core drive their pads
+create_generated_clock -name out_clk -source [get_ports clk] -master_clock clk -divide_by 2 [get_ports out_clk]
+create_generated_clock -name in_clk  -source [get_ports clk] -master_clock clk -divide_by 4 [get_ports in_clk]
+
+# Setup uncertainty is 3% of each clock's own period
+set_clock_uncertainty -setup [expr {0.03 * $core_period}]     [get_clocks clk]
+set_clock_uncertainty -setup [expr {0.03 * 2 * $core_period}] [get_clocks out_clk]
+set_clock_uncertainty -setup [expr {0.03 * 4 * $core_period}] [get_clocks in_clk]
+set_clock_uncertainty -setup 1.2                              [get_clocks spi_sck]
+set_clock_uncertainty -setup 1.5                              [get_clocks tck]
+set_clock_uncertainty -hold  0.05                             [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# test_mode is a TAP register, set by SCAN_MODE: 1 only in shift and capture
+set_case_analysis $in_test [get_pins u_core.u_tap.test_mode*/Q]
+
+# scan_en selects the scan data input: 1 only in shift
+set_case_analysis [expr {$chimes_mode eq "shift"}] [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Board
+# ----------------------------------------------------------------------------
+
+set_load 10.0 [all_outputs]
+set_input_transition 0.5 [all_inputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Input and output ports
+# ----------------------------------------------------------------------------
+
+if {!$in_test} {
+    # The forwarded clocks reach their pins within a core period of the edge
+    # that toggles them
+    set_output_delay -clock clk     -max 0.0  [get_ports {in_clk out_clk}]
+    set_output_delay -clock clk     -min 0.0  [get_ports {in_clk out_clk}]
+
+    set_input_delay  -clock in_clk  -max 15.0 [get_ports in_port*]
+    set_input_delay  -clock in_clk  -min 0.0  [get_ports in_port*]
+    set_output_delay -clock out_clk -max 7.0  [get_ports {out_port* out_valid}]
+    set_output_delay -clock out_clk -min 0.0  [get_ports {out_port* out_valid}]
+
+    # in_port is sampled on the core edge where in_clk next rises, four core
+    # cycles after its launch (assertion in ports.sv)
+    set_multicycle_path -setup 4 -end -from [get_ports in_port*] -to [get_clocks clk]
+    set_multicycle_path -hold  3 -end -from [get_ports in_port*] -to [get_clocks clk]
+
+    # The output register loads only on the core edge where out_clk falls,
+    # never on the one where it rises, so hold is checked against the out_clk
+    # edge before the launch (assertion in output_register.sv)
+    set_multicycle_path -hold 1 -end -from [get_clocks clk] -to [get_ports {out_port* out_valid}]
+}
+
+# ----------------------------------------------------------------------------
+# SPI
+# ----------------------------------------------------------------------------
+
+# The master launches on SCK falling and samples MISO on SCK rising
+set spi_input_delay 18.0
+set spi_clock [at_mean_arrival spi_sck]
+set_input_delay  {*}$spi_clock -clock_fall -max $spi_input_delay [get_ports {spi_cs_n spi_mosi}]
+set_input_delay  {*}$spi_clock -clock_fall -min 0.0  [get_ports {spi_cs_n spi_mosi}]
+set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
+set_output_delay {*}$spi_clock -min 0.0  [get_ports spi_miso]
+
+# ----------------------------------------------------------------------------
+# JTAG
+# ----------------------------------------------------------------------------
+
+# The tester launches TDI and TMS on TCK falling and samples TDO on the
+# falling edge after the one that launched it
+set jtag_clock [at_mean_arrival tck]
+set_input_delay  {*}$jtag_clock -clock_fall -max 20.0 [get_ports {tdi tms}]
+set_input_delay  {*}$jtag_clock -clock_fall -min 0.0  [get_ports {tdi tms}]
+set_output_delay {*}$jtag_clock -clock_fall -max 20.0 [get_ports tdo]
+set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Scan data shares the port pins and runs at 25 MHz on clk
+if {$in_test} {
+    set tester_clock [at_mean_arrival clk]
+    set_input_delay  {*}$tester_clock -max 10.0 [get_ports in_port*]
+    set_input_delay  {*}$tester_clock -min 0.0  [get_ports in_port*]
+    set_output_delay {*}$tester_clock -max 10.0 [get_ports {out_port* out_valid in_clk out_clk}]
+    set_output_delay {*}$tester_clock -min 0.0  [get_ports {out_port* out_valid in_clk out_clk}]
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous signals
+# ----------------------------------------------------------------------------
+
+# Chip and TAP resets enter through synchronizers: bounded, no hold check
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n trst_n}]
+
+# fault_n is a level for the board, read at no clock edge: bounded, no hold check
+set_max_delay -ignore_clock_latency $core_period -to [get_ports fault_n]
+set_false_path -hold -to [get_ports fault_n]
+
+# The supervisor's reset output is synchronized in the core. Its pins have no
+# timing arcs, so only a bound applies and there is no hold check to remove.
+set_max_delay -ignore_clock_latency $core_period -from [get_pins u_supervisor/por_n]
+
+# The trim setting is static while the supervisor is in use: bounded only
+set_max_delay -ignore_clock_latency $core_period -to [get_pins u_supervisor/trim*]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# SCK and TCK are asynchronous to clk: every crossing is synchronized, so only
+# its delay is bounded, to one core period, and it has no hold check
+if {!$in_test} {
+    # SPI to core
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks spi_sck] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
+
+    # Core to SPI
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks spi_sck]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+}
+
+# spi_cs_n also enters a core synchronizer straight from its pin, in every
+# mode. Its board delay counts in the bound, which gives the wire a core
+# period, and it has no hold check.
+set_max_delay -ignore_clock_latency [expr {$spi_input_delay + $core_period}] -from [get_ports spi_cs_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+
+# TAP to core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# Core to TAP
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,21 @@
+# ============================================================================
+# global_place.tcl      Timing- and routability-driven global placement
+# ============================================================================
+
+source flow/libraries.tcl
+read_db $::env(RESULTS_DIR)/3_pdn.odb
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+source flow/forwarded_clocks.tcl
+
+set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+    lappend options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+    lappend options -routability_driven
+}
+global_placement {*}$options
+
+write_db  $::env(RESULTS_DIR)/4_1_global_place.odb
+write_def $::env(RESULTS_DIR)/4_1_global_place.def

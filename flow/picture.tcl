@@ -1,0 +1,14 @@
+# ============================================================================
+# picture.tcl      Image of a stage's layout from its DEF
+# ============================================================================
+
+source flow/abstracts.tcl
+read_def $::env(PICTURE_DEF)
+
+# Supply straps and region shading would hide the cells
+save_image -resolution 2.0 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false} \
+    -display_option {Misc/Instances/Names false} \
+    $::env(PICTURE_PNG)

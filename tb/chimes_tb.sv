@@ -1,0 +1,1236 @@
+// ============================================================================
+// chimes_tb.sv      Self-checking testbench of the Chimes-TMR chip
+// ============================================================================
+
+module chimes_tb;
+
+    import chimes_model::*;
+    import chimes_programs::*;
+
+    // ========================================================================
+    // Cycle timing of the chip
+    // ========================================================================
+
+    // The CONTROL.RUN write is handed to clk at the falling spi_sck edge
+    // after its last bit. Core 0 starts RUN_START_EDGES clk edges after the
+    // last clk edge before that falling edge, or one later where the
+    // synchronizer misses the first edge. A store at instruction word i of
+    // straight code writes its entry FIRST_ENTRY_CYCLES + i edges after the
+    // start. The earliest start gives the largest latency.
+    localparam int RUN_START_EDGES    = 5;
+    localparam int FIRST_ENTRY_CYCLES = 4;
+
+    localparam int RELEASE_LATENCY_MAX = 7;
+    localparam int REINTEGRATION_MAX   = 2000;
+    localparam int BIST_CYCLES_MAX     = 6000;
+
+    // ========================================================================
+    // Host and TAP maps
+    // ========================================================================
+
+    localparam logic [15:0] INSTRUCTION_MEMORY  = 16'h0000;
+    localparam logic [15:0] DATA_MEMORY         = 16'h0800;
+    localparam logic [15:0] REGISTER_ID         = 16'h1000;
+    localparam logic [15:0] REGISTER_CONTROL    = 16'h1001;
+    localparam logic [15:0] REGISTER_STAGGER    = 16'h1002;
+    localparam logic [15:0] REGISTER_LAG_LIMIT  = 16'h1003;
+    localparam logic [15:0] REGISTER_TRIM       = 16'h1004;
+    localparam logic [15:0] REGISTER_INJECT     = 16'h1005;
+    localparam logic [15:0] REGISTER_STATUS     = 16'h1008;
+    localparam logic [15:0] REGISTER_FAILURES   = 16'h1009;
+    localparam logic [15:0] REGISTER_REINTEGRATIONS = 16'h100A;
+    localparam logic [15:0] REGISTER_RELEASED   = 16'h100B;
+
+    localparam logic [31:0] CHIP_ID             = 32'h4348_0001;
+    localparam logic [31:0] TAP_IDCODE          = 32'h1CE3_1001;
+
+    localparam logic [3:0]  TAP_IDCODE_CODE     = 4'h1;
+    localparam logic [3:0]  TAP_SCAN_MODE       = 4'h8;
+    localparam logic [3:0]  TAP_BIST_RUN        = 4'h9;
+    localparam logic [3:0]  TAP_BIST_STATUS     = 4'hA;
+    localparam logic [3:0]  TAP_BYPASS          = 4'hF;
+    localparam logic [3:0]  TAP_IR_CAPTURE      = 4'b0101;
+
+    // ========================================================================
+    // Pins and chip
+    // ========================================================================
+
+    logic        clk;
+    logic        rst_n;
+    logic        scan_en;
+    logic [15:0] in_port;
+    wire         in_clk;
+    wire         spi_sck;
+    wire         spi_cs_n;
+    wire         spi_mosi;
+    wire         spi_miso;
+    wire  [15:0] out_port;
+    wire         out_valid;
+    wire         out_clk;
+    wire         fault_n;
+    wire         tck;
+    wire         tms;
+    wire         tdi;
+    wire         tdo;
+    wire         trst_n;
+
+    pullup (tdo);
+
+    chimes_chip dut (
+        .in_port   (in_port),
+        .in_clk    (in_clk),
+        .spi_sck   (spi_sck),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso),
+        .out_port  (out_port),
+        .out_valid (out_valid),
+        .out_clk   (out_clk),
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .fault_n   (fault_n),
+        .tck       (tck),
+        .tms       (tms),
+        .tdi       (tdi),
+        .tdo       (tdo),
+        .trst_n    (trst_n),
+        .scan_en   (scan_en)
+    );
+
+    spi_master spi (
+        .spi_sck  (spi_sck),
+        .spi_cs_n (spi_cs_n),
+        .spi_mosi (spi_mosi),
+        .spi_miso (spi_miso)
+    );
+
+    jtag_master jtag (
+        .tck    (tck),
+        .tms    (tms),
+        .tdi    (tdi),
+        .trst_n (trst_n),
+        .tdo    (tdo)
+    );
+
+    // ========================================================================
+    // Clock and cycle count
+    // ========================================================================
+
+    real    period_ns = 8.5106;
+    longint cycle = 0;
+    longint sck_fall_cycle = 0;
+    longint tck_rise_cycle = 0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        clk = 1'b0;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    always @(posedge clk) cycle <= cycle + 1;
+    always @(negedge spi_sck) sck_fall_cycle = cycle;
+    longint capture_cycle = 0;
+
+    always @(posedge tck) begin
+        tck_rise_cycle = cycle;
+        if (jtag.capturing) capture_cycle = cycle;
+    end
+
+    // ========================================================================
+    // Failure report
+    // ========================================================================
+
+    bit failed = 1'b0;
+
+    function automatic void fail(string message);
+        if (!failed) $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+        failed = 1'b1;
+        $finish;
+    endfunction
+
+    // ========================================================================
+    // Pin monitors
+    // ========================================================================
+
+    typedef struct {
+        logic [15:0] value;
+        longint      cycle;
+    } output_write_t;
+
+    bit            verbose = 1'b0;
+    bit            monitors_on = 1'b0;
+    logic          previous_out_clk = 1'b0;
+    logic          previous_in_clk = 1'b0;
+    logic [15:0]   previous_out_port = '0;
+    logic          previous_out_valid = 1'b0;
+    logic          previous_fault_n = 1'b1;
+    longint        in_clk_toggle_cycle = -1;
+    bit            out_clk_running = 1'b0;
+
+    output_write_t output_writes [$];
+    bit            checking = 1'b0;
+    bit            forbid_writes = 1'b0;
+
+    int            fault_falls = 0;
+    int            fault_rises = 0;
+    longint        fault_fall_cycle = 0;
+    longint        fault_rise_cycle = 0;
+
+    int            sample_counter = 0;
+    longint        sample_capture_cycle [int];
+
+    initial in_port = 16'h0000;
+
+    always @(negedge clk) begin
+        if (monitors_on) begin
+
+            // Forwarded clocks
+            if (out_clk_running && out_clk !== ~previous_out_clk) fail("out_clk does not toggle at every clk edge");
+            if (out_clk === 1'b1) out_clk_running = 1'b1;
+            if (in_clk !== previous_in_clk) begin
+                if (in_clk_toggle_cycle >= 0 && cycle - in_clk_toggle_cycle != 2) fail("in_clk does not toggle every second clk edge");
+                in_clk_toggle_cycle = cycle;
+            end
+
+            // Output port, judged as the board samples it
+            if ($isunknown({out_port, out_valid, fault_n})) fail("unknown value on out_port, out_valid or fault_n");
+            if ((out_port !== previous_out_port || out_valid !== previous_out_valid) && !(previous_out_clk && !out_clk))
+                fail("out_port or out_valid changed at an edge where out_clk did not fall");
+            if (previous_out_clk && !out_clk && out_valid) record_write(out_port);
+
+            // Fault pin
+            if (previous_fault_n && !fault_n) begin
+                fault_falls++;
+                fault_fall_cycle = cycle;
+                if (verbose) $display("fault_n falls at cycle %0d", cycle);
+            end
+            if (!previous_fault_n && fault_n) begin
+                fault_rises++;
+                fault_rise_cycle = cycle;
+                if (verbose) $display("fault_n rises at cycle %0d, %0d cycles low", cycle, cycle - fault_fall_cycle);
+            end
+
+            // Sensor, launched after each rising in_clk and taken by the chip
+            // at the next one
+            if (in_clk && !previous_in_clk) begin
+                sample_counter++;
+                in_port <= sample_counter[15:0];
+                sample_capture_cycle[sample_counter & 16'hFFFF] = cycle + 4;
+            end
+        end
+        previous_out_clk = out_clk;
+        previous_in_clk = in_clk;
+        previous_out_port = out_port;
+        previous_out_valid = out_valid;
+        previous_fault_n = fault_n;
+    end
+
+    // ========================================================================
+    // Output writes against the model
+    // ========================================================================
+
+    rv32e_core model;
+    int        outputs_checked = 0;
+    bit        samples_echoed = 1'b0;
+    bit        age_check = 1'b0;
+    longint    age_min = 0;
+    longint    age_max = 0;
+    int        last_sample = -1;
+
+    // In the echo program each read is written to the output port before
+    // the next read, so the write gives the sample that the cores took
+    function automatic logic [15:0] echoed_sample(output_write_t write);
+        int     value;
+        longint age;
+        value = int'(write.value);
+        if (!sample_capture_cycle.exists(value)) fail($sformatf("echoed sample %04h was never on in_port", write.value));
+        if (value <= last_sample) fail($sformatf("sample %04h is not newer than the previous one, %04h", write.value, last_sample));
+        age = write.cycle - sample_capture_cycle[value];
+        if (verbose) $display("sample %04h released %0d cycles after it was taken", write.value, age);
+        if (age_check && (age < age_min || age > age_max))
+            fail($sformatf("sample %04h reached out_port %0d cycles after it was taken, expected %0d to %0d", write.value, age, age_min, age_max));
+        last_sample = value;
+        return write.value;
+    endfunction
+
+    function automatic void check_write(output_write_t write);
+        int    index;
+        step_e outcome;
+        logic [15:0] mask;
+        logic [15:0] expected;
+
+        index = outputs_checked;
+        while (model.outputs.size() <= index) begin
+            outcome = model.run_to_output(index + 1, 100000);
+            if (outcome == STEP_NEEDS_SAMPLE) begin
+                model.samples.push_back(samples_echoed ? echoed_sample(write) : 16'h0000);
+            end else if (model.outputs.size() <= index) begin
+                fail($sformatf("output write %0d (%04h) has no counterpart in the model, which %s", index, write.value,
+                               model.halted ? model.halt_reason : "produced no further write"));
+                return;
+            end
+        end
+        if (model.model_error != "") fail(model.model_error);
+
+        mask = output_mask(model.outputs[index]);
+        expected = output_value(model.outputs[index]);
+        if ((write.value & mask) !== expected)
+            fail($sformatf("output write %0d is %04h, expected %04h (mask %04h)", index, write.value, expected, mask));
+        outputs_checked++;
+    endfunction
+
+    function automatic void record_write(logic [15:0] value);
+        output_write_t write;
+        write.value = value;
+        write.cycle = cycle;
+        output_writes.push_back(write);
+        if (verbose) $display("output write %04h at cycle %0d", value, cycle);
+        if (forbid_writes) fail($sformatf("output write of %04h where none may be released", value));
+        if (checking) check_write(write);
+    endfunction
+
+    // ========================================================================
+    // Waits
+    // ========================================================================
+
+    task automatic wait_cycles(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_until_cycle(input longint target);
+        while (cycle < target) @(negedge clk);
+    endtask
+
+    task automatic wait_outputs(input int count, input int timeout, input string what);
+        longint limit;
+        limit = cycle + timeout;
+        while (outputs_checked < count) begin
+            @(negedge clk);
+            if (cycle > limit) fail($sformatf("%s: %0d of %0d output writes after %0d cycles", what, outputs_checked, count, timeout));
+        end
+    endtask
+
+    // Waits for the monitor to count a fault_n edge after the given count,
+    // so that its cycle is recorded when the wait ends
+    task automatic wait_fault_edge(input bit rising, input int count_before, input int timeout, input string what);
+        longint limit;
+        limit = cycle + timeout;
+        while ((rising ? fault_rises : fault_falls) == count_before) begin
+            @(negedge clk);
+            if (cycle > limit) fail($sformatf("%s: fault_n did not %s within %0d cycles", what, rising ? "rise" : "fall", timeout));
+        end
+    endtask
+
+    // Waits until the program has written its last output and the model,
+    // run on, idles (or halts, where that is expected) with no write left
+    task automatic wait_program_end(input int timeout, input string what, input bit halt_expected = 1'b0);
+        longint limit;
+        step_e  outcome;
+        limit = cycle + timeout;
+        forever begin
+            if (outputs_checked == model.outputs.size()) begin
+                outcome = model.run_to_output(outputs_checked + 1, 100000);
+                if (outcome == STEP_HALTED && !halt_expected) fail({"the model halted: ", model.halt_reason});
+                if (outcome == STEP_IDLE && halt_expected) fail({what, ": the model did not halt"});
+                if ((outcome == STEP_IDLE || outcome == STEP_HALTED) && outputs_checked == model.outputs.size()) break;
+            end
+            @(negedge clk);
+            if (cycle > limit) fail($sformatf("%s: program not ended after %0d cycles, %0d output writes checked", what, timeout, outputs_checked));
+        end
+    endtask
+
+    // ========================================================================
+    // Host access
+    // ========================================================================
+
+    realtime spi_cs_hold = 10ns;
+
+    // Frames start at a random phase against clk
+    task automatic spi_phase();
+        #($urandom_range(0, 8000) * 1ps);
+    endtask
+
+    task automatic host_write(input logic [15:0] address, input logic [31:0] value);
+        spi_phase();
+        spi.write_word(address, value, spi_cs_hold);
+    endtask
+
+    task automatic host_read(input logic [15:0] address, output logic [31:0] value);
+        spi_phase();
+        spi.read_word(address, value);
+    endtask
+
+    task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+        logic [31:0] value;
+        host_read(address, value);
+        if (value !== expected) fail($sformatf("%s reads %08h, expected %08h", name, value, expected));
+    endtask
+
+    function automatic logic [31:0] status_word(int live, bit fail_safe, bit reintegrating, int halted, bit run);
+        return {23'h0, run, halted[2:0], reintegrating, fail_safe, live[2:0]};
+    endfunction
+
+    // STATUS, FAILURES and REINTEGRATIONS in one frame
+    task automatic expect_health(input logic [31:0] status, input int failures, input int reintegrations, input string when);
+        logic [31:0] words [$];
+        spi_phase();
+        spi.read_words(REGISTER_STATUS, 3, words);
+        if (words[0] !== status) fail($sformatf("%s: STATUS reads %08h, expected %08h", when, words[0], status));
+        if (words[1] !== failures) fail($sformatf("%s: FAILURES reads %0d, expected %0d", when, words[1], failures));
+        if (words[2] !== reintegrations) fail($sformatf("%s: REINTEGRATIONS reads %0d, expected %0d", when, words[2], reintegrations));
+    endtask
+
+    task automatic load_program(input program_t image);
+        logic [31:0] value;
+        spi_phase();
+        spi.write_words(INSTRUCTION_MEMORY, image, spi_cs_hold);
+        model.load_program(image);
+        host_read(INSTRUCTION_MEMORY + 16'(image.size() - 1), value);
+        if (value !== image[image.size() - 1]) fail($sformatf("last program word reads %08h, expected %08h", value, image[image.size() - 1]));
+    endtask
+
+    task automatic write_data_word(input int word, input logic [31:0] value);
+        host_write(DATA_MEMORY + 16'(word), value);
+        model.data_memory[word] = value;
+        model.data_written[word] = 1'b1;
+    endtask
+
+    // Every word that the model has written in the range
+    task automatic check_data_memory(input int first, input int count);
+        logic [31:0] words [$];
+        spi_phase();
+        spi.read_words(DATA_MEMORY + 16'(first), count, words);
+        for (int index = 0; index < count; index++) begin
+            if (model.data_written[first + index] && words[index] !== model.data_memory[first + index])
+                fail($sformatf("data word %0d reads %08h, expected %08h", first + index, words[index], model.data_memory[first + index]));
+        end
+    endtask
+
+    longint run_sck_cycle = 0;
+    bit     running = 1'b0;
+    int     largest_stagger = 0;
+
+    // RUN is cleared first where it is set, because only a rising RUN starts
+    // the cores
+    task automatic start_cores(input int stagger1, input int stagger2, input int lag_limit);
+        logic [31:0] words [$];
+        if (running) stop_cores();
+        largest_stagger = (stagger1 > stagger2) ? stagger1 : stagger2;
+        words.push_back({16'h0, stagger2[7:0], stagger1[7:0]});
+        words.push_back(lag_limit);
+        spi_phase();
+        spi.write_words(REGISTER_STAGGER, words, spi_cs_hold);
+        model.start();
+        outputs_checked = 0;
+        last_sample = -1;
+        forbid_writes = 1'b0;
+        checking = 1'b1;
+        host_write(REGISTER_CONTROL, 32'h1);
+        run_sck_cycle = sck_fall_cycle;
+        running = 1'b1;
+    endtask
+
+    task automatic stop_cores();
+        host_write(REGISTER_CONTROL, 32'h0);
+        wait_cycles(8);
+        checking = 1'b0;
+        running = 1'b0;
+    endtask
+
+    task automatic inject(input int core, input int register_index, input int bit_index);
+        host_write(REGISTER_INJECT, (core << 24) | (register_index << 16) | bit_index);
+        if (verbose) $display("INJECT core %0d x%0d bit %0d at cycle %0d", core, register_index, bit_index, cycle);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Outputs are judged again from the first cycle after the reset's
+    // synchronous release, two clk edges after rst_n rises
+    task automatic rearm_monitors();
+        @(posedge clk);
+        @(posedge clk);
+        @(negedge clk);
+        if (out_port !== 16'h0000 || out_valid !== 1'b0) fail($sformatf("out_port %04h, out_valid %b after chip reset", out_port, out_valid));
+        if (fault_n !== 1'b1) fail("fault_n low after chip reset");
+        previous_out_clk = out_clk;
+        previous_in_clk = in_clk;
+        previous_out_port = out_port;
+        previous_out_valid = out_valid;
+        previous_fault_n = fault_n;
+        in_clk_toggle_cycle = -1;
+        out_clk_running = 1'b0;
+        monitors_on = 1'b1;
+    endtask
+
+    // rst_n low for the given number of clk periods from now
+    task automatic pulse_rst_n(input int low_cycles);
+        monitors_on = 1'b0;
+        checking = 1'b0;
+        forbid_writes = 1'b0;
+        running = 1'b0;
+        rst_n = 1'b0;
+        #(low_cycles * period_ns * 1ns - 1ps);
+        if (in_clk !== 1'b0 || out_clk !== 1'b0) fail("forwarded clocks not low in chip reset");
+        #1ps;
+        rst_n = 1'b1;
+    endtask
+
+    // Chip reset from a random phase against clk
+    task automatic chip_reset(input int low_cycles);
+        @(negedge clk);
+        #($urandom_range(0, 8000) * 1ps);
+        pulse_rst_n(low_cycles);
+        rearm_monitors();
+    endtask
+
+    task automatic power_on();
+        rst_n = 1'b0;
+        scan_en = 1'b0;
+        #300ns;
+        jtag.reset_by_trst(50ns);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rearm_monitors();
+        jtag.idle(1);
+        expect_register(REGISTER_ID, CHIP_ID, "ID");
+    endtask
+
+    // ========================================================================
+    // Run: sustained workload
+    // ========================================================================
+
+    task automatic run_workload();
+        program_t    image;
+        rv32e_core   reference;
+        int          burst_writes;
+        int          total_entries;
+        longint      first_cycle;
+        longint      second_cycle;
+        logic [31:0] first_count;
+        logic [31:0] second_count;
+        real         interval;
+
+        image = workload_program(24, 48);
+        burst_writes = 24 * 16;
+        reference = new();
+        reference.load_program(image);
+        void'(reference.run(1000000));
+        total_entries = reference.entries.size();
+
+        load_program(image);
+        start_cores(0, 0, 1024);
+        wait_outputs(burst_writes, 20000, "output bursts");
+
+        // Release rate while the skew buffers hold a backlog. Both reads
+        // start at a falling clk edge, so their sampling points lie exactly
+        // second_cycle - first_cycle edges apart.
+        wait_cycles(40);
+        first_cycle = cycle;
+        spi.read_word(REGISTER_RELEASED, first_count);
+        wait_until_cycle(first_cycle + 900);
+        second_cycle = cycle;
+        spi.read_word(REGISTER_RELEASED, second_count);
+        if (first_count <= burst_writes || second_count >= total_entries - 16)
+            fail($sformatf("RELEASED %0d and %0d: the window is outside the backlog of data stores", first_count, second_count));
+        interval = real'(second_cycle - first_cycle) / real'(second_count - first_count);
+        $display("FIGURE release_interval_cycles %.2f", interval);
+        if (interval >= 1.005) fail($sformatf("release interval %.3f cycles, expected one release per cycle", interval));
+
+        wait_program_end(20000, "workload");
+        expect_register(REGISTER_RELEASED, total_entries, "RELEASED");
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "workload");
+        stop_cores();
+        check_data_memory(0, 32);
+        check_data_memory(64, 32);
+    endtask
+
+    // ========================================================================
+    // Run: output writes (data word 0, bursts, gaps at stagger 0)
+    // ========================================================================
+
+    task automatic run_outputs();
+        program_t    image;
+        logic [31:0] value;
+        logic [31:0] words [$];
+        rv32e_core   reference;
+        int          entries_per_run;
+
+        image = outputs_program(2);
+        reference = new();
+        reference.load_program(image);
+        void'(reference.run(100000));
+        entries_per_run = reference.entries.size();
+
+        load_program(image);
+        write_data_word(300, 32'h3030_0300);
+
+        // INJECT while RUN is 0 is ignored
+        inject(0, 8, 3);
+        start_cores(0, 0, 1024);
+        wait_program_end(20000, "outputs at stagger 0");
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "outputs at stagger 0");
+
+        // Memory accesses while RUN is 1
+        host_write(INSTRUCTION_MEMORY + 16'd5, 32'hDEAD_BEEF);
+        host_write(DATA_MEMORY + 16'd300, 32'h1234_5678);
+        expect_register(INSTRUCTION_MEMORY + 16'd5, 32'h0, "instruction word 5 while RUN is 1");
+        expect_register(DATA_MEMORY + 16'd300, 32'h0, "data word 300 while RUN is 1");
+
+        // Stopping keeps the last output
+        stop_cores();
+        forbid_writes = 1'b1;
+        wait_cycles(40);
+        if (out_port !== END_MARKER) fail($sformatf("out_port %04h after RUN cleared, expected it kept at %04h", out_port, END_MARKER));
+        expect_register(INSTRUCTION_MEMORY + 16'd5, image[5], "instruction word 5");
+        check_data_memory(0, 48);
+        check_data_memory(300, 1);
+
+        // Again with staggered cores
+        start_cores(1, 2, 1024);
+        wait_program_end(20000, "outputs at stagger 1 and 2");
+        expect_register(REGISTER_RELEASED, 2 * entries_per_run, "RELEASED after two runs");
+        stop_cores();
+        check_data_memory(0, 48);
+
+        // Back to back at the largest stagger, and reads of every register
+        start_cores(255, 128, 512);
+        wait_program_end(20000, "outputs at stagger 255 and 128");
+        spi_phase();
+        spi.read_words(REGISTER_ID, 12, words);
+        if (words[0] !== CHIP_ID) fail("ID in a block read");
+        if (words[1] !== 32'h1) fail("CONTROL in a block read");
+        if (words[2] !== 32'h80FF) fail($sformatf("STAGGER reads %08h", words[2]));
+        if (words[3] !== 32'd512) fail($sformatf("LAG_LIMIT reads %08h", words[3]));
+        if (words[4] !== 32'd8) fail($sformatf("TRIM reads %08h", words[4]));
+        if (words[5] !== 32'h0) fail("INJECT does not read 0");
+        if (words[11] !== 3 * entries_per_run) fail($sformatf("RELEASED reads %0d", words[11]));
+        host_write(REGISTER_LAG_LIMIT, 32'd100);
+        expect_register(REGISTER_LAG_LIMIT, 32'd512, "LAG_LIMIT written below 512");
+        stop_cores();
+    endtask
+
+    // ========================================================================
+    // Run: instruction set and halts
+    // ========================================================================
+
+    task automatic run_isa();
+        program_t image;
+
+        image = isa_program();
+        load_program(image);
+        write_data_word(MODE_WORD, 32'h0);
+        start_cores(0, 0, 1024);
+        wait_program_end(5000, "instruction set");
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "instruction set");
+        stop_cores();
+        check_data_memory(16, 48);
+
+        // All three cores halt at the same point, so none is failed. A
+        // halted core writes nothing more, which the model checks.
+        for (int halt_case = 1; halt_case <= HALT_CASES; halt_case++) begin
+            write_data_word(MODE_WORD, halt_case);
+            start_cores(halt_case % 3, 7 * halt_case, 512);
+            wait_program_end(5000, $sformatf("halt case %0d", halt_case), halt_case != HALT_CASES);
+            wait_cycles(300);
+            expect_health(status_word(7, 0, 0, (halt_case == HALT_CASES) ? 0 : 7, 1), 0, 0, $sformatf("halt case %0d", halt_case));
+            stop_cores();
+        end
+    endtask
+
+    // ========================================================================
+    // Run: release latency
+    // ========================================================================
+
+    // The simulation shows out_port at the edge where the output register
+    // loads. The pad then drives the board load within the next cycle, which
+    // is counted too.
+    task automatic run_latency();
+        program_t image;
+        int       store_indices [$];
+        int       latency;
+        int       worst;
+        longint   start_edge;
+        longint   entry_edge;
+        int       first;
+
+        image = latency_program(8, 11, store_indices);
+        load_program(image);
+        first = output_writes.size();
+        start_cores(0, 0, 1024);
+        start_edge = run_sck_cycle + RUN_START_EDGES;
+        wait_program_end(5000, "latency");
+
+        worst = 0;
+        for (int write = 0; write < store_indices.size(); write++) begin
+            entry_edge = start_edge + FIRST_ENTRY_CYCLES + store_indices[write];
+            latency = int'(output_writes[first + write].cycle - entry_edge) + 1;
+            if (latency < 2) fail($sformatf("output write %0d reached out_port %0d cycles after its entry: the cycle timing does not hold", write, latency));
+            if (latency > worst) worst = latency;
+        end
+        $display("FIGURE release_latency_cycles %0d", worst);
+        if (worst > RELEASE_LATENCY_MAX) fail($sformatf("release latency %0d cycles", worst));
+        stop_cores();
+    endtask
+
+    // ========================================================================
+    // Run: reintegration of each core, then a survivor lost during one
+    // ========================================================================
+
+    // Injects a fault and waits for the failure and the reintegration. The
+    // failure may wait for the latest core to present the entry.
+
+    task automatic fail_and_reintegrate(input int core, input int register_index, input int bit_index,
+                                        input int failures, input string what, output int low_cycles);
+        int falls;
+        falls = fault_falls;
+        inject(core, register_index, bit_index);
+        wait_fault_edge(1'b0, falls, largest_stagger + 200, {what, ": failure"});
+        wait_fault_edge(1'b1, fault_rises, REINTEGRATION_MAX + 100, {what, ": reintegration"});
+        low_cycles = int'(fault_rise_cycle - fault_fall_cycle);
+        if (low_cycles > REINTEGRATION_MAX) fail($sformatf("%s: reintegration took %0d cycles", what, low_cycles));
+        wait_cycles(200);
+        expect_health(status_word(7, 0, 0, 0, 1), failures, failures, what);
+    endtask
+
+    task automatic run_reintegration();
+        program_t    image;
+        int          low_cycles;
+        int          worst;
+        int          falls;
+        longint      limit;
+        longint      read_start;
+        logic [31:0] status;
+        logic [15:0] kept;
+
+        image = store_every_two_program(400);
+        load_program(image);
+        start_cores(0, 0, 1024);
+
+        worst = 0;
+        for (int core = 0; core < 3; core++) begin
+            wait_cycles(300);
+            fail_and_reintegrate(core, 8, 20 + core, core + 1, $sformatf("fault in core %0d", core), low_cycles);
+            if (low_cycles > worst) worst = low_cycles;
+        end
+        $display("FIGURE reintegration_cycles %0d", worst);
+
+        wait_program_end(20000, "reintegration");
+        stop_cores();
+        check_data_memory(0, 16);
+        check_data_memory(256, 8);
+
+        // The other survivor halts during the reintegration: fail-safe. A
+        // STATUS read samples about 150 cycles after it starts, and one that
+        // starts after the lag limit must see fail-safe.
+        start_cores(0, 0, 512);
+        wait_cycles(300);
+        falls = fault_falls;
+        inject(0, 8, 5);
+        wait_fault_edge(1'b0, falls, 200, "fault in core 0 before fail-safe");
+        inject(2, 6, 16);
+        limit = cycle + 512 + 100;
+        forever begin
+            read_start = cycle;
+            host_read(REGISTER_STATUS, status);
+            if (status[3]) break;
+            if (read_start > limit) fail($sformatf("no fail-safe within the lag limit after core 2 halted, STATUS %08h", status));
+        end
+        checking = 1'b0;
+        wait_cycles(20);
+        forbid_writes = 1'b1;
+        kept = out_port;
+        if (fault_n !== 1'b0) fail("fault_n high in fail-safe");
+
+        // Only a chip reset leaves fail-safe
+        host_write(REGISTER_CONTROL, 32'h0);
+        host_write(REGISTER_CONTROL, 32'h1);
+        wait_cycles(400);
+        host_read(REGISTER_STATUS, status);
+        if (!status[3]) fail("RUN cleared and set again left fail-safe");
+        if (fault_n !== 1'b0 || out_port !== kept) fail("fail-safe did not keep fault_n low and out_port");
+        chip_reset(4);
+        expect_health(status_word(7, 0, 0, 0, 0), 0, 0, "after chip reset from fail-safe");
+    endtask
+
+    // ========================================================================
+    // Run: repeated reintegration of core 1 from core 0, core 2 200 behind
+    // ========================================================================
+
+    // The survivors store in every cycle, so each copy stalls the source for
+    // up to 512 cycles. Unless the other survivor loses as many, the lag
+    // between them grows past the lag limit of 512 within two repeats.
+    task automatic run_drift();
+        program_t image;
+        int       low_cycles;
+        int       worst;
+
+        image = store_every_cycle_program(320);
+        load_program(image);
+        start_cores(0, 200, 512);
+
+        worst = 0;
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+            wait_cycles(300);
+            fail_and_reintegrate(1, 8, 17 + repeat_index, repeat_index + 1,
+                                 $sformatf("fault %0d in core 1", repeat_index), low_cycles);
+            if (low_cycles > worst) worst = low_cycles;
+        end
+        $display("FIGURE reintegration_cycles %0d", worst);
+
+        wait_program_end(30000, "drift");
+        expect_health(status_word(7, 0, 0, 0, 1), 4, 4, "drift");
+        stop_cores();
+        check_data_memory(0, 24);
+        check_data_memory(256, 8);
+    endtask
+
+    // ========================================================================
+    // Run: input replication
+    // ========================================================================
+
+    task automatic run_inputs();
+        program_t image;
+        int       low_cycles;
+        int       falls;
+        longint   inject_cycle;
+
+        image = inputs_program(150, 6);
+        load_program(image);
+
+        // Staggered echo: samples are fixed by core 1, the second reader, and
+        // released when core 2 presents them 100 cycles later. A shorter
+        // delay loop in core 0, the first reader, must not let it fix them
+        // earlier.
+        write_data_word(MODE_WORD, 32'h0);
+        samples_echoed = 1'b1;
+        age_min = 100;
+        age_max = 100 + 24;
+        age_check = 1'b1;
+        start_cores(100, 200, 1024);
+        wait_outputs(12, 5000, "echoed samples");
+        inject(0, 12, 1);
+        wait_outputs(40, 5000, "echoed samples after a timing fault in core 0");
+        age_check = 1'b0;
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "after a timing fault in the first reader");
+
+        // A fault in core 0, the first reader; the restarted core must take
+        // the source's read index
+        fail_and_reintegrate(0, 8, 20, 1, "fault in core 0 while reading", low_cycles);
+        wait_program_end(20000, "echo");
+        expect_health(status_word(7, 0, 0, 0, 1), 1, 1, "after the echo program");
+        stop_cores();
+        check_data_memory(0, 2);
+        check_data_memory(64, 64);
+
+        // Core 2 halts in a read-only loop. The others wait 16 reads ahead
+        // of it with no entry pending, and only the wait on the replication
+        // buffer can fail it.
+        write_data_word(MODE_WORD, 32'h1);
+        samples_echoed = 1'b0;
+        start_cores(0, 0, 512);
+        wait_outputs(1, 5000, "first batch");
+        falls = fault_falls;
+        inject(2, 7, 17);
+        inject_cycle = cycle;
+        wait_fault_edge(1'b0, falls, 512 + 300, "halted reader");
+        if (fault_fall_cycle < inject_cycle + 480) fail($sformatf("halted reader failed %0d cycles after the fault, before the lag limit", fault_fall_cycle - inject_cycle));
+        wait_fault_edge(1'b1, fault_rises, REINTEGRATION_MAX + 100, "halted reader reintegration");
+        wait_program_end(20000, "read-only batches");
+        expect_health(status_word(7, 0, 0, 0, 1), 2, 2, "after the read-only program");
+        stop_cores();
+    endtask
+
+    // ========================================================================
+    // Run: test access port, BIST and test mode
+    // ========================================================================
+
+    task automatic run_bist();
+        logic [3:0]  captured_ir;
+        logic [63:0] captured;
+        logic [31:0] status;
+        longint      start_cycle;
+        longint      limit;
+        int          bist_cycles;
+        program_t    image;
+
+        // IDCODE after reset, BYPASS, and an unused code
+        jtag.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h", captured[31:0]));
+        jtag.shift_ir(TAP_BYPASS, captured_ir);
+        if (captured_ir !== TAP_IR_CAPTURE) fail($sformatf("Capture-IR gives %04b", captured_ir));
+        jtag.shift_dr(64'hA5C3, 16, captured);
+        if (captured[15:0] !== 16'h4B86) fail($sformatf("BYPASS shifts %04h for A5C3", captured[15:0]));
+        jtag.shift_ir(4'h3, captured_ir);
+        jtag.shift_dr(64'h5A, 8, captured);
+        if (captured[7:0] !== 8'hB4) fail($sformatf("unused code 3 shifts %02h for 5A, not as BYPASS", captured[7:0]));
+        jtag.shift_ir(TAP_IDCODE_CODE, captured_ir);
+        jtag.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE instruction reads %08h", captured[31:0]));
+        if (jtag.outside_shift_driven != 0) fail($sformatf("tdo driven low in %0d TCK cycles outside Shift-IR and Shift-DR", jtag.outside_shift_driven));
+
+        // BIST while the cores run: the run is lost
+        image = counter_program(2000);
+        load_program(image);
+        start_cores(0, 0, 1024);
+        wait_outputs(20, 2000, "counter before BIST");
+        jtag.shift_ir(TAP_BIST_RUN, captured_ir);
+        start_cycle = tck_rise_cycle;
+        checking = 1'b0;
+        wait_cycles(30);
+        forbid_writes = 1'b1;
+
+        // Poll until done
+        jtag.shift_ir(TAP_BIST_STATUS, captured_ir);
+        limit = start_cycle + BIST_CYCLES_MAX + 400;
+        do begin
+            jtag.shift_dr(64'h0, 13, captured);
+            if (cycle > limit) fail($sformatf("BIST not done after %0d cycles", cycle - start_cycle));
+        end while (!captured[12]);
+        bist_cycles = int'(capture_cycle - start_cycle);
+        $display("FIGURE bist_cycles %0d", bist_cycles);
+        if (captured[11:0] !== 12'hFFF) fail($sformatf("BIST pass bits %03h", captured[11:0]));
+        jtag.shift_dr(64'h0, 13, captured);
+        if (captured[12:0] !== 13'h1FFF) fail($sformatf("BIST status %04h read again", captured[12:0]));
+
+        // Memories are loaded again after the BIST
+        host_write(REGISTER_CONTROL, 32'h0);
+        running = 1'b0;
+        wait_cycles(100);
+        forbid_writes = 1'b0;
+        foreach (model.data_written[word]) model.data_written[word] = 1'b0;
+        image = counter_program(20);
+        load_program(image);
+        start_cores(0, 0, 1024);
+        wait_program_end(2000, "counter after BIST");
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "after BIST");
+
+        // Test mode forces the supervisor trim to 8, so TRIM = 12 keeps the
+        // TAP in SCAN_MODE and the chip out of reset
+        checking = 1'b0;
+        monitors_on = 1'b0;
+        jtag.shift_ir(TAP_SCAN_MODE, captured_ir);
+        wait_cycles(20);
+        if (out_port[15:8] !== END_MARKER[15:8]) fail($sformatf("out_port[15:8] %02h in test mode", out_port[15:8]));
+        host_write(REGISTER_TRIM, 32'd12);
+        wait_cycles(300);
+        jtag.shift_dr(64'hA5, 8, captured);
+        if (captured[7:0] !== 8'h4A) fail($sformatf("SCAN_MODE left after TRIM = 12 in test mode (DR shifts %02h)", captured[7:0]));
+        if (out_port[15:8] !== END_MARKER[15:8] || fault_n !== 1'b1) fail("chip reset by TRIM = 12 in test mode");
+
+        // A TAP reset ends test mode, and the supervisor then sees trim 12
+        // and resets the whole chip through por_n
+        jtag.reset_by_trst(50ns);
+        jtag.idle(1);
+        wait_cycles(50);
+        if (out_port !== 16'h0000) fail($sformatf("out_port %04h: no chip reset from TRIM = 12 after test mode", out_port));
+        rearm_monitors();
+        forbid_writes = 1'b0;
+        expect_register(REGISTER_TRIM, 32'd8, "TRIM after the supervisor reset");
+        expect_register(REGISTER_STAGGER, 32'd0, "STAGGER after the supervisor reset");
+        jtag.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h after the supervisor reset", captured[31:0]));
+    endtask
+
+    // ========================================================================
+    // Run: resets against the BIST start
+    // ========================================================================
+
+    // rst_n falls in each clk cycle around the TCK edge that enters
+    // Run-Test/Idle under BIST_RUN. The BIST then either runs to done with
+    // every pass bit or does not start. Neither the chip reset nor a later
+    // TAP reset may start it again, which would stop the cores and erase the
+    // program.
+    task automatic run_tap_resets();
+        logic [3:0]  captured_ir;
+        logic [63:0] captured;
+        program_t    image;
+        realtime     reset_delay;
+
+        image = counter_program(20);
+        for (int offset = -5; offset <= 1; offset += 3) begin
+            jtag.idle(1);
+            reset_delay = 9 * 50ns + 25ns + (real'(offset) + real'($urandom_range(0, 999)) / 1000.0) * period_ns * 1ns;
+            @(negedge clk);
+            fork
+                jtag.shift_ir(TAP_BIST_RUN, captured_ir);
+                begin
+                    #(reset_delay);
+                    pulse_rst_n(4);
+                end
+            join
+            rearm_monitors();
+            wait_cycles(BIST_CYCLES_MAX + 200);
+            jtag.shift_ir(TAP_BIST_STATUS, captured_ir);
+            jtag.shift_dr(64'h0, 13, captured);
+            if (captured[12] && captured[11:0] !== 12'hFFF) fail($sformatf("BIST pass bits %03h after a chip reset at its start", captured[11:0]));
+            if (verbose) $display("chip reset %0d cycles after the BIST start: done %b", offset, captured[12]);
+
+            foreach (model.data_written[word]) model.data_written[word] = 1'b0;
+            load_program(image);
+            chip_reset(4);
+            wait_cycles(200);
+            start_cores(0, 0, 1024);
+            wait_program_end(2000, "counter after a chip reset that follows a BIST start");
+            stop_cores();
+            jtag.reset_by_trst(50ns);
+            jtag.idle(1);
+            wait_cycles(200);
+            start_cores(0, 0, 1024);
+            wait_program_end(2000, "counter after a TAP reset that follows a BIST start");
+            stop_cores();
+        end
+    endtask
+
+    // ========================================================================
+    // Run: resets
+    // ========================================================================
+
+    task automatic run_resets();
+        program_t    image;
+        logic [31:0] words [$];
+        logic [31:0] value;
+        logic [31:0] previous;
+        logic [63:0] captured;
+        logic [63:0] pattern;
+        logic [3:0]  captured_ir;
+        bit          bits [$];
+        bit          received [$];
+        realtime     last_bit_time;
+
+        // Every frame ends with spi_cs_n rising at the last falling spi_sck
+        // edge, and the program's last word and CONTROL.RUN must still be
+        // written
+        spi_cs_hold = 0ns;
+        image = counter_program(2000);
+        load_program(image);
+
+        // --------------------------------------------------------------------
+        // Chip reset alone, in mid-traffic, ending inside an SPI frame
+        // --------------------------------------------------------------------
+
+        jtag.shift_ir(TAP_BYPASS, captured_ir);
+        start_cores(0, 0, 1024);
+        wait_outputs(10, 2000, "counter before chip reset");
+        words = '{32'h0000_0303, 32'd700, 32'd10};
+        pattern = {$urandom, $urandom};
+        @(negedge clk);
+        fork
+            spi.write_words(REGISTER_STAGGER, words, spi_cs_hold);
+            jtag.shift_dr(pattern, 64, captured);
+            begin
+                #((8 + 16 + 32 + 12) * 40ns + $urandom_range(0, 40000) * 1ps);
+                pulse_rst_n(4);
+            end
+        join
+        if (captured !== pattern << 1) fail("a chip reset disturbed a TAP shift");
+        rearm_monitors();
+        forbid_writes = 1'b1;
+        jtag.shift_dr(64'hA5, 8, captured);
+        if (captured[7:0] !== 8'h4A) fail("a chip reset changed the TAP instruction");
+        spi.read_words(REGISTER_STAGGER, 3, words);
+        if (words[0] !== 32'h0 || words[1] !== 32'd1024 || words[2] !== 32'd8)
+            fail($sformatf("STAGGER, LAG_LIMIT, TRIM read %0h %0d %0d: the frame cut by the chip reset was not ignored", words[0], words[1], words[2]));
+        expect_health(status_word(7, 0, 0, 0, 0), 0, 0, "after chip reset in mid-traffic");
+        forbid_writes = 1'b0;
+
+        // --------------------------------------------------------------------
+        // TAP reset by trst_n alone, in mid-traffic
+        // --------------------------------------------------------------------
+
+        start_cores(0, 0, 1024);
+        wait_outputs(10, 2000, "counter before TAP reset");
+        jtag.shift_ir(TAP_BYPASS, captured_ir);
+        fork
+            begin
+                host_write(REGISTER_STAGGER, 32'h0202);
+                expect_register(REGISTER_STAGGER, 32'h0202, "STAGGER written during a TAP reset");
+            end
+            begin
+                #($urandom_range(0, 2000000) * 1ps);
+                jtag.shift_dr_then_reset({$urandom, $urandom}, 1 + $urandom_range(0, 30));
+                jtag.shift_dr(64'h0, 32, captured);
+                if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h in the first cycles after trst_n", captured[31:0]));
+            end
+        join
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "after TAP reset by trst_n");
+
+        // TAP reset by tms, the same
+        jtag.shift_ir(TAP_BYPASS, captured_ir);
+        jtag.reset_by_tms();
+        jtag.shift_dr(64'h0, 32, captured);
+        if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h after five tck with tms high", captured[31:0]));
+
+        // --------------------------------------------------------------------
+        // SPI frame reset alone, in mid-traffic
+        // --------------------------------------------------------------------
+
+        // The second word is cut after 16 bits and must be discarded; the
+        // next frame starts 100 ns after spi_cs_n rises
+        bits.delete();
+        spi.push_bits(bits, 8'h02, 8);
+        spi.push_bits(bits, REGISTER_STAGGER, 16);
+        spi.push_bits(bits, 32'h0404, 32);
+        spi.push_bits(bits, 32'd600, 32);
+        pattern = {$urandom, $urandom};
+        jtag.shift_ir(TAP_BYPASS, captured_ir);
+        fork
+            begin
+                spi_phase();
+                spi.frame(bits, received, 8 + 16 + 32 + 16, 20ns);
+                spi.read_words(REGISTER_STAGGER, 2, words);
+                if (words[0] !== 32'h0404) fail($sformatf("STAGGER reads %08h after a frame cut in its second word", words[0]));
+                if (words[1] !== 32'd1024) fail($sformatf("LAG_LIMIT reads %0d: a partial word was written", words[1]));
+            end
+            begin
+                jtag.shift_dr(pattern, 64, captured);
+                if (captured !== pattern << 1) fail("an SPI frame reset disturbed a TAP shift");
+            end
+        join
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "after SPI frame reset");
+
+        // --------------------------------------------------------------------
+        // All three resets together, at their minimum lengths
+        // --------------------------------------------------------------------
+
+        for (int round = 0; round < 3; round++) begin
+            start_cores(0, 0, 1024);
+            wait_outputs(5, 2000, "counter before the three resets");
+            jtag.shift_ir(TAP_BYPASS, captured_ir);
+            bits.delete();
+            spi.push_bits(bits, 8'h02, 8);
+            spi.push_bits(bits, REGISTER_STAGGER, 16);
+            spi.push_bits(bits, 32'h0505, 32);
+            spi.push_bits(bits, 32'd800, 32);
+            @(negedge clk);
+            fork
+                spi.frame(bits, received, 8 + 16 + 32 + 5 + round * 9, 5ns);
+                begin
+                    #((8 + 16 + 32 + 5 + round * 9) * 40ns - 100ns + $urandom_range(0, 150000) * 1ps);
+                    pulse_rst_n(4);
+                end
+                begin
+                    #((8 + 16 + 32 + 5 + round * 9) * 40ns - 100ns + $urandom_range(0, 150000) * 1ps);
+                    jtag.reset_by_trst(50ns);
+                end
+            join
+            rearm_monitors();
+            forbid_writes = 1'b1;
+            fork
+                begin
+                    jtag.shift_dr(64'h0, 32, captured);
+                    if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h after the three resets", captured[31:0]));
+                end
+                begin
+                    spi.read_words(REGISTER_STAGGER, 3, words);
+                    if (words[0] !== 32'h0 || words[1] !== 32'd1024 || words[2] !== 32'd8)
+                        fail($sformatf("STAGGER, LAG_LIMIT, TRIM read %0h %0d %0d after the three resets", words[0], words[1], words[2]));
+                end
+            join
+            expect_health(status_word(7, 0, 0, 0, 0), 0, 0, "after the three resets");
+            forbid_writes = 1'b0;
+        end
+
+        // --------------------------------------------------------------------
+        // Chip reset in each clk cycle of an SPI word's crossing
+        // --------------------------------------------------------------------
+
+        // A data word written with spi_cs_n rising at the last falling
+        // spi_sck edge; rst_n falls k clk periods after the last rising edge
+        write_data_word(399, 32'h3990_0399);
+        write_data_word(400, 32'h4000_0400);
+        write_data_word(402, 32'h4020_0402);
+        for (int offset = -3; offset <= 11; offset++) begin
+            realtime reset_delay;
+            previous = model.data_memory[400];
+            value = {$urandom} | 32'h1;
+            reset_delay = 20ns + 55 * 40ns + (real'(offset) + real'($urandom_range(0, 999)) / 1000.0) * period_ns * 1ns;
+            #200ns;
+            @(negedge clk);
+            fork
+                spi.write_word(DATA_MEMORY + 16'd400, value, 0ns);
+                begin
+                    #(reset_delay);
+                    pulse_rst_n(4);
+                end
+            join
+            rearm_monitors();
+            spi.write_word(DATA_MEMORY + 16'd401, value ^ 32'hFFFF_0000, 0ns);
+            spi.read_words(DATA_MEMORY + 16'd399, 4, words);
+            if (words[1] !== previous && words[1] !== value)
+                fail($sformatf("data word 400 reads %08h after a chip reset %0d cycles from its last bit, neither %08h nor %08h", words[1], offset, previous, value));
+            if (offset < 0 && words[1] !== previous) fail($sformatf("a write cut by a chip reset %0d cycles before its last bit took effect", -offset));
+            if (offset >= 10 && words[1] !== value) fail($sformatf("a write was lost to a chip reset %0d cycles after its last bit", offset));
+            if (words[0] !== 32'h3990_0399 || words[3] !== 32'h4020_0402) fail("a chip reset during a write changed a neighbouring word");
+            if (words[2] !== (value ^ 32'hFFFF_0000)) fail("the first write after a chip reset was lost");
+            model.data_memory[400] = words[1];
+            model.data_memory[401] = words[2];
+        end
+
+        // --------------------------------------------------------------------
+        // Chip reset in each clk cycle of a read request's crossing
+        // --------------------------------------------------------------------
+
+        // rst_n falls k clk periods after the last address bit of a read of
+        // ID. The slave stays in reset to the end of the frame, so every data
+        // bit must be 0.
+        for (int offset = -2; offset <= 10; offset++) begin
+            realtime reset_delay;
+            reset_delay = 20ns + 23 * 40ns + (real'(offset) + real'($urandom_range(0, 999)) / 1000.0) * period_ns * 1ns;
+            #200ns;
+            @(negedge clk);
+            fork
+                spi.read_word(REGISTER_ID, value);
+                begin
+                    #(reset_delay);
+                    pulse_rst_n(4);
+                end
+            join
+            rearm_monitors();
+            if (value !== 32'h0) fail($sformatf("a read cut by a chip reset %0d cycles after its address returned %08h", offset, value));
+            spi.read_word(REGISTER_ID, value);
+            if (value !== CHIP_ID) fail($sformatf("ID reads %08h in the first frame after a chip reset", value));
+        end
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    string  test_name;
+    int     seed = 1;
+    longint watchdog_cycles = 400000;
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        void'($urandom(seed));
+        model = new();
+        power_on();
+
+        case (test_name)
+            "workload":      run_workload();
+            "outputs":       run_outputs();
+            "latency":       run_latency();
+            "isa":           run_isa();
+            "reintegration": run_reintegration();
+            "drift":         run_drift();
+            "inputs":        run_inputs();
+            "bist":          run_bist();
+            "resets":        run_resets();
+            "tap_resets":    run_tap_resets();
+            default:         fail({"unknown test ", test_name});
+        endcase
+
+        if (!failed) $display("BENCH PASS");
+        $finish;
+    end
+
+    initial begin
+        wait (cycle > watchdog_cycles);
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    end
+
+endmodule

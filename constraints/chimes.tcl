@@ -93,6 +93,14 @@ set_input_delay  {*}$spi_clock -clock_fall -min 0.0  [get_ports {spi_cs_n spi_mo
 set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0  [get_ports spi_miso]
 
+# The frame reset releases the rising-edge MISO flop late against the first
+# rising edge of a frame. That flop's input is 0 at the first edge
+# (assertion first_edge_quiet in spi_slave.sv), so the release may be taken
+# one edge later.
+set miso_reset [get_pins u_core.u_host.u_spi_slave.spi_miso*/RESET_B]
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to $miso_reset
+set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to $miso_reset
+
 # ----------------------------------------------------------------------------
 # JTAG
 # ----------------------------------------------------------------------------

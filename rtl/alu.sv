@@ -19,6 +19,8 @@ module alu (
     logic [31:0] shift_input;
     logic [31:0] shift_output;
     logic [31:0] shifted;
+    logic [31:0] operand_reversed;
+    logic [31:0] shifted_reversed;
     logic        shift_left;
     logic        shift_fill;
 
@@ -37,11 +39,18 @@ module alu (
     // ------------------------------------------------------------------------
 
     // Left shifts run through the right shifter on bit-reversed data.
+    always_comb begin
+        for (int index = 0; index < 32; index++) begin
+            operand_reversed[index] = operand_a[31 - index];
+            shifted_reversed[index] = shifted[31 - index];
+        end
+    end
+
     assign shift_left   = operation == 3'b001;
-    assign shift_input  = shift_left ? 32'({<<{operand_a}}) : operand_a;
+    assign shift_input  = shift_left ? operand_reversed : operand_a;
     assign shift_fill   = arithmetic & ~shift_left & operand_a[31];
     assign shifted      = 32'($signed({shift_fill, shift_input}) >>> operand_b[4:0]);
-    assign shift_output = shift_left ? 32'({<<{shifted}}) : shifted;
+    assign shift_output = shift_left ? shifted_reversed : shifted;
 
     // ------------------------------------------------------------------------
     // Result

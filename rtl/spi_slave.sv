@@ -203,13 +203,25 @@ module spi_slave (
     // MISO is launched on the rising edge with the bit that the frame logic
     // will hold after the next falling edge, so the master has a whole SCK
     // period to sample it at the following rising edge. A falling-edge
-    // launch would leave nothing of the 20 ns output budget.
+    // launch would leave nothing of the 20 ns output budget. The data phase
+    // is decoded from registers alone, so no path runs from spi_mosi into
+    // this flop in the half period after its launch.
+    logic miso_next;
+
+    assign miso_next = read_frame & (((stage == DUMMY) && (bit_count == 5'd7)) || (stage == DATA)) & read_shift_next[31];
+
     always_ff @(posedge spi_sck or negedge frame_rst_n) begin
         if (!frame_rst_n) begin
             spi_miso <= 1'b0;
         end else begin
-            spi_miso <= (stage_next == DATA) & read_frame_next & read_shift_next[31];
+            spi_miso <= miso_next;
         end
     end
+
+    // The frame reset leaves this flop late against the first rising edge
+    // of a frame. Its input is 0 there, so the release may be seen one
+    // edge later, as the constraints allow.
+    first_edge_quiet: assert property (@(posedge spi_sck) disable iff (!frame_rst_n)
+        ((stage == HEADER) && (bit_count == 5'd0)) |-> !miso_next);
 
 endmodule

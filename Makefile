@@ -8,6 +8,14 @@ include flow/settings/floorplan.mk
 include flow/settings/scan.mk
 include flow/settings/pdn.mk
 include flow/settings/place.mk
+include flow/settings/scan_stitch.mk
+include flow/settings/cts.mk
+include flow/settings/route.mk
+include flow/settings/gds.mk
+include flow/settings/checks.mk
+include tools/eqcheck.mk
+include tools/xcheck.mk
+include verification.mk
 
 export FLOW_HOME           ?= /opt/orfs/flow
 export PDK_ROOT            ?= /opt/pdk
@@ -18,6 +26,7 @@ LOG_DIR                     = $(BUILD_DIR)/logs
 export RESULTS_DIR          = $(BUILD_DIR)/results
 export REPORTS_DIR          = $(BUILD_DIR)/reports
 export SYNTH_NETLIST_FILES  = $(BUILD_DIR)/synth/$(DESIGN_NAME).v
+export FINAL_DIR            = $(BUILD_DIR)/final
 
 RTL_FILES                   = $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
@@ -138,3 +147,104 @@ ci-flow: $(RESULTS_DIR)/4_1_global_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(KEY_DIR) $(BUILD_DIR)/placed.png
+
+# ----------------------------------------------------------------------------
+# Scan chains, clock tree and routing
+# ----------------------------------------------------------------------------
+
+SCAN_STITCH_INPUTS   = $(KEY_DIR)/detail_place.key flow/scan_stitch.tcl flow/forwarded_clocks.tcl \
+                       flow/settings/scan_stitch.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
+SCAN_STITCH_SETTINGS = $(call settings_of,flow/settings/scan_stitch.mk)
+
+CORNER_SCRIPTS       = flow/corners.tcl flow/settings/design.mk
+CTS_INPUTS           = $(KEY_DIR)/scan_stitch.key flow/cts.tcl flow/flow_timing.tcl flow/settings/cts.mk \
+                       $(CORNER_SCRIPTS) $(CONSTRAINTS)
+CTS_SETTINGS         = $(call settings_of,flow/settings/cts.mk) CTS_TOOL_OPTIONS=$(CTS_TOOL_OPTIONS)
+GLOBAL_ROUTE_INPUTS  = $(KEY_DIR)/cts.key flow/global_route.tcl flow/flow_timing.tcl flow/settings/route.mk \
+                       $(CORNER_SCRIPTS) $(CONSTRAINTS)
+GLOBAL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
+DETAIL_ROUTE_INPUTS  = $(KEY_DIR)/global_route.key flow/detail_route.tcl flow/flow_timing.tcl flow/settings/route.mk \
+                       $(CORNER_SCRIPTS) $(CONSTRAINTS)
+DETAIL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
+ECO_INPUTS           = $(KEY_DIR)/detail_route.key flow/eco.tcl flow/flow_timing.tcl flow/settings/route.mk \
+                       $(CORNER_SCRIPTS) $(CONSTRAINTS)
+ECO_SETTINGS         = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
+FINISH_KEY           = $(if $(filter 5_4_eco,$(FINISH_SOURCE)),eco,detail_route)
+FINISH_INPUTS        = $(KEY_DIR)/$(FINISH_KEY).key flow/finish.tcl flow/settings/route.mk $(CORNER_SCRIPTS) $(CONSTRAINTS)
+FINISH_SETTINGS      = $(call settings_of,flow/settings/route.mk)
+
+$(KEY_DIR)/scan_stitch.key: $(KEY_DIR)/detail_place.key
+$(KEY_DIR)/cts.key:         $(KEY_DIR)/scan_stitch.key
+$(KEY_DIR)/global_route.key: $(KEY_DIR)/cts.key
+$(KEY_DIR)/detail_route.key: $(KEY_DIR)/global_route.key
+$(KEY_DIR)/eco.key:          $(KEY_DIR)/detail_route.key
+$(KEY_DIR)/finish.key:       $(KEY_DIR)/$(FINISH_KEY).key
+
+$(eval $(call layout_stage,4_3_scan_stitch,scan_stitch,scan_stitch,$(RESULTS_DIR)/4_2_detail_place.odb))
+$(eval $(call layout_stage,5_1_cts,cts,cts,$(RESULTS_DIR)/4_3_scan_stitch.odb))
+$(eval $(call layout_stage,5_2_global_route,global_route,global_route,$(RESULTS_DIR)/5_1_cts.odb))
+$(eval $(call layout_stage,5_3_detail_route,detail_route,detail_route,$(RESULTS_DIR)/5_2_global_route.odb))
+$(eval $(call layout_stage,5_4_eco,eco,eco,$(RESULTS_DIR)/5_3_detail_route.odb))
+$(eval $(call layout_stage,6_finish,finish,finish,$(RESULTS_DIR)/$(FINISH_SOURCE).odb))
+
+.PHONY: scan_stitch cts global_route detail_route eco finish gds final_picture
+scan_stitch: $(RESULTS_DIR)/4_3_scan_stitch.odb
+	@head -9 $(RESULTS_DIR)/chains.txt
+
+cts: $(RESULTS_DIR)/5_1_cts.odb
+	@head -4 $(REPORTS_DIR)/5_cts.rpt
+
+global_route: $(RESULTS_DIR)/5_2_global_route.odb
+	@head -4 $(REPORTS_DIR)/5_2_global_route.rpt
+
+detail_route: $(RESULTS_DIR)/5_3_detail_route.odb
+
+eco: $(RESULTS_DIR)/5_4_eco.odb
+
+finish: $(RESULTS_DIR)/6_finish.odb
+	@head -4 $(REPORTS_DIR)/6_finish.rpt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+KIT_SCRIPTS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+FINAL_GDS     = $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+gds: $(FINAL_GDS)
+
+# The cells' layouts replace their abstracts, the kit's seal ring goes into
+# the top cell, and metal fill follows inside it
+$(FINAL_GDS): $(RESULTS_DIR)/6_finish.odb flow/gds_merge.py flow/settings/gds.mk
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	    -rd output=$(RESULTS_DIR)/6_merged.gds > $(LOG_DIR)/6_gds_merge.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds_merge.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(SEAL_RING_WIDTH) -rd height=$(SEAL_RING_HEIGHT) \
+	    -rd input=$(RESULTS_DIR)/6_merged.gds -rd output=$(RESULTS_DIR)/6_sealed.gds > $(LOG_DIR)/6_seal_ring.log 2>&1 || { tail -20 $(LOG_DIR)/6_seal_ring.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FILL_OPTIONS) \
+	    $(RESULTS_DIR)/6_sealed.gds > $(LOG_DIR)/6_metal_fill.log 2>&1 || { tail -20 $(LOG_DIR)/6_metal_fill.log; exit 1; }
+
+final_picture: $(BUILD_DIR)/final.png
+
+$(BUILD_DIR)/final.png: $(RESULTS_DIR)/6_finish.odb
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-layout
+CLOCK_CORNERS = slow fast
+
+# Chains, scan wire, hold buffers and pads on the final DEF, then clock
+# insertion and skew in every mode at both corners
+check-layout: $(RESULTS_DIR)/6_finish.odb
+	@for script in scan area pads; do \
+	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_CMD) scripts/check_$$script.tcl > $(LOG_DIR)/check_$$script.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_$$script.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	@for mode in $(MODES); do for corner in $(CLOCK_CORNERS); do \
+	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def MODE=$$mode TIMING_CORNERS=$$corner $(VIEW_CMD) scripts/check_clocks.tcl \
+	        > $(LOG_DIR)/check_clocks_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done; done

@@ -19,3 +19,6 @@ global_placement {*}$options
 
 write_db  $::env(RESULTS_DIR)/4_1_global_place.odb
 write_def $::env(RESULTS_DIR)/4_1_global_place.def
+
+# The netlist that CI proves equal to the RTL
+write_verilog $::env(RESULTS_DIR)/4_1_global_place.v

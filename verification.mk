@@ -1,0 +1,45 @@
+# ============================================================================
+# verification.mk      Models, CI and sign-off targets
+# ============================================================================
+
+SIGNOFF        = signoff
+SIGNOFF_CONFIG = signoff/chimes.toml
+SIGNOFF_JOBS   = 8
+
+.PHONY: test ci ci-function ci-early model signoff signoff-own
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test: ci
+
+ci: ci-function ci-flow eqcheck ci-early xcheck
+	@echo "CI PASS"
+
+# Sources, bench and mutants; the sign-off command compares the lock itself
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Constraints and taps on the placed database of the CI flow
+ci-early: $(RESULTS_DIR)/4_1_global_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early
+
+# ----------------------------------------------------------------------------
+# Sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+signoff: gds signoff-own
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff-own: check xcheck
+
+# The CI flow's netlist is written with its placed database
+$(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

@@ -21,3 +21,7 @@ PNR_CI_CMD  = PNR_HOOK=tools/hooks/ci_run.tcl $(PNR_TOOL) --no-guess --allow STA
 
 # Pictures: the layout tool draws none, so the open viewer reads the DEF
 VIEW_CMD    = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -exit
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# an option that OpenROAD's builder lacks; flow/cts.tcl appends these words
+export CTS_TOOL_OPTIONS = -max_skew $(CTS_MAX_SKEW)

@@ -448,8 +448,10 @@ module chimes_core (
         .bist_fail      (bist_fail[11:10])
     );
 
+    // Five heads per core bring the chip nearest its planned 33,000 cells,
+    // and four or more keep one release per cycle
     voter #(
-        .WINDOW_DEPTH (4)
+        .WINDOW_DEPTH (5)
     ) u_voter (
         .clk                 (clk),
         .rst_n               (chip_rst_n),

@@ -9,7 +9,8 @@ Chimes-TMR design review
 The plan of Chimes-TMR was reviewed against the statement of work before
 design work began. Each finding was shown with a concrete failing case and
 is fixed in the design as the tables state. The last column names the run
-or check that covers it.
+or check that covers it. Two later cases, found by the protocol model and
+by the unit testbench of the voter group, are listed in section 3.
 
 1 First review
 ==============
@@ -50,8 +51,9 @@ The first review found the cases below.
        the skew buffer, the bypass put s+2 into the window, and s+2 was
        released first.
      - serious
-     - The bypass is used only when the window is empty, the skew buffer
-       holds no unread entry and no read is in flight.
+     - The bypass is used only when the skew buffer holds no unread entry,
+       no read is in flight and the window is empty at that edge, which
+       includes a last entry released in the same cycle.
      - Bench run of stores in consecutive cycles at stagger 0. Voter unit
        testbench of each bypass and read-pointer phase.
    * - R4
@@ -93,13 +95,14 @@ The first review found the cases below.
        (capture outputs, SRAM inputs, loader, BIST) needed 146% of the
        usable tracks.
      - serious
-     - The crossing is cut to about 130 nets per core. Instruction
-       selection, byte-mask expansion and BIST compare sit in the channel,
+     - The crossing is cut down. Instruction selection in the SRAM
+       wrapper, byte-mask expansion and BIST compare sit in the channel,
        and the loader writes 32 bits at a time. The cut stays under 60% of
        its tracks, TopMetal1 may be used between the straps, and routing
        reaches TopMetal2.
      - Floorplan check in CI that counts the nets across the cut against
-       its tracks. Global route with no overflow there.
+       its tracks: 363 nets on 656 tracks, 55%. Global route with no
+       overflow there.
    * - R8
      - With the output register and the ``out_clk`` divider on the west,
        their pads on the east and ``out_clk`` at the end of the group,
@@ -145,8 +148,10 @@ A second review of the plan found the cases below.
        between the survivors, until a single recurring fault ended in
        fail-safe.
      - serious
-     - The other survivor is stalled as long as the copy stalls the
-       source. LAG_LIMIT has a minimum of 512, above the largest stagger.
+     - The other survivor is stalled in the cycles in which the copy
+       stalls the source, and a counter stalls it later for the cycles in
+       which the source is held. LAG_LIMIT has a minimum of 512, above the
+       largest stagger.
      - Bench run on repeated reintegration.
    * - S3
      - Raising ``spi_cs_n`` reset the SCK domain before the core clock
@@ -171,3 +176,39 @@ A second review of the plan found the cases below.
        clock domain has seen ``spi_cs_n`` high, so a cut frame is ignored
        to its end.
      - Bench reset run.
+
+3 Models and unit testbench
+===========================
+
+The protocol model and the unit testbench of the voter group found the
+cases below after the reviews.
+
+.. list-table:: Findings C1 and U1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Cores 0 and 2 halted while core 1 kept presenting entries alone.
+       The lag rule failed core 1, the good core, which was then restarted
+       from a halted source. All three cores ended halted with ``fault_n``
+       high.
+     - serious
+     - Halted cores are failed first by the stuck rule, and a lone
+       presenter is not judged while a missing core is halted. Two halted
+       cores now end in fail-safe.
+     - Protocol model, second-fault run. Voter unit testbench case with
+       two cores halted in the same cycle.
+   * - U1
+     - A core halted in the cycle after it committed a store, while the
+       other two waited on input reads, one of them before that entry. The
+       lag rule failed a waiting core and the stuck rule the halted one, so
+       a single fault ended in fail-safe.
+     - serious
+     - The lag rule waits while the stuck rule has a candidate.
+     - Voter unit testbench case in which only the halted core is failed
+       and reintegrated.

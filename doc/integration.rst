@@ -28,11 +28,13 @@ below. Timing is closed over the ranges given.
    IOVDD, IOVSS     10 + 10 3.3 V      3.0 to 3.6 V
    ================ ======= ========== ================
 
-The side of each supply pad is given in the specification, section 11.3.
-All twelve core supply pads must be bonded, because the core grid is
-designed to draw its current through all of them. Output timing assumes
-the 10 pF board load of the Chimes-TMR interface, section 1. A heavier
-load adds delay that comes out of the output budgets of section 2.
+The die is 2,831 x 2,756 um including its seal ring, and every pad has a
+70 um bond pad. The side of each supply pad is given in the
+specification, section 11.3. All twelve core supply pads must be bonded,
+because the core grid is designed to draw its current through all of
+them. Output timing assumes the 10 pF board load of the Chimes-TMR
+interface, section 1. A heavier load adds delay that comes out of the
+output budgets of section 2.
 
 ``tdo`` is high impedance outside the shift states of the TAP, so a pull
 resistor on the board keeps it defined. In functional use ``trst_n`` should
@@ -61,7 +63,7 @@ is 0 ns for each of them.
    ============================== ============== ============================================================
    ``in_port``                    in 15 ns       ``in_clk`` rising at its pin, captured at the next rising edge
    ``out_port``, ``out_valid``    out 7 ns       ``out_clk`` rising at its pin, on which the board samples
-   ``spi_mosi``, ``spi_cs_n``     in 18 ns       ``spi_sck`` falling, sampled on the next rising edge
+   ``spi_mosi``, ``spi_cs_n``     in 18 ns       ``spi_sck`` falling, on which the master launches
    ``spi_miso``                   out 20 ns      ``spi_sck`` rising, on which the master samples
    ``tdi``, ``tms``               in 20 ns       ``tck`` falling, sampled on the next rising edge
    ``tdo``                        out 20 ns      ``tck`` falling, on which the tester samples
@@ -76,8 +78,8 @@ less than the output pad delay after the 20 ns budget.
 asynchronous status output. The board may sample ``fault_n`` at any time.
 
 In normal operation an output write reaches ``out_port`` only when the
-last core has made it, so the largest start stagger adds to the actuator latency. At the largest
-stagger of 255 cycles that is 2.17 us.
+last core has made it, so the largest start stagger adds to the actuator
+latency. At the largest stagger of 255 cycles that is 2.17 us.
 
 3 Reset sequencing
 ==================
@@ -166,10 +168,9 @@ analog block placed as a black box in the notch at the north-east of the
 core. Its layout is not part of this design, and the chip is built and
 checked with its abstract. The supervisor needs the items below.
 
-* An abstract that fits the notch, 732 x 705 um in the planned outline,
-  with its signal pins at the south-west corner. That corner meets both
-  arms of the L, which gives ``trim`` and ``por_n`` the shortest route into
-  the core. Its supply pins connect to the core grid, and core signals
+* An abstract that fits the notch, 731.52 x 703.08 um, with its signal
+  pins at the south-west corner. That corner meets both arms of the L,
+  which gives ``trim`` and ``por_n`` the shortest route into the core. Its supply pins connect to the core grid, and core signals
   are kept off it.
 * Timing views at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
   (1.32 V, -40 C) corners. ``trim[3:0]`` are static inputs and ``por_n``

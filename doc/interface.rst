@@ -95,8 +95,8 @@ state but not a word already handed to the core clock domain, which is
 carried out. A write whose 32nd data bit has been clocked in (section 4.1) is
 therefore never lost, however soon ``spi_cs_n`` rises after it.
 
-In test mode the flip-flops' asynchronous resets come straight from
-``rst_n``.
+In test mode the flip-flops' asynchronous resets, the SPI frame reset
+among them, come straight from ``rst_n``.
 
 4 SPI host interface
 ====================
@@ -150,7 +150,8 @@ Addresses are 16-bit word addresses.
 
 A memory write goes to the same word of all three cores at once. A memory
 read returns core 0's word. Memory accesses are carried out only while
-CONTROL.RUN is 0; otherwise a write is ignored and a read returns 0.
+CONTROL.RUN is 0 and the BIST is not running. Otherwise a write is ignored
+and a read returns 0.
 
 4.3 Registers
 -------------
@@ -176,11 +177,30 @@ Register fields not listed read as 0 and ignore writes.
    ======== ================ ====== ============ =====================================================================
 
 Writing 1 to CONTROL.RUN while it is 0 clears the cores, skew buffers,
-voter window and input replication buffer, marks all three cores live,
-and starts core 0 at address 0. Core 1 starts STAGGER[7:0] cycles later
-and core 2 STAGGER[15:8] cycles later. Writing 0 stops and clears every
-core. The output port keeps its last value. Fail-safe and the counters
-are cleared only by a chip reset.
+voter window and input replication buffer, sets the sequence numbers to 0,
+marks all three cores live unless the chip is in fail-safe, and starts
+core 0 at address 0. Core 1 starts STAGGER[7:0] cycles later and core 2
+STAGGER[15:8] cycles later. A write of 1 while the BIST runs is ignored.
+Writing 0 while RUN is 1 stops and clears every core, and writing 0 while
+RUN is 0 has no effect. The output port keeps its last value. Fail-safe
+and the counters are cleared only by a chip reset.
+
+A write takes effect at fixed ``clk`` edges, counted from E1, the first
+``clk`` edge that captures the request after the falling ``spi_sck`` edge
+that ends the last data bit. The edges are listed below.
+
+.. table:: Timing of a register write
+
+   ====== ============================================================================
+   Edge   Event
+   ====== ============================================================================
+   E1     The request is captured by the first synchronizer stage.
+   E3     The command is taken into the ``clk`` domain.
+   E4     The register is written. A start or stop clears the cores for one cycle,
+          an INJECT write gives its one-cycle pulse, and a memory access goes to the
+          memory ports.
+   E5     Core 0 starts, and cores 1 and 2 follow by their STAGGER delays.
+   ====== ============================================================================
 
 A write to INJECT while RUN is 1 flips one bit of one register of one
 core, once. It is ignored for register 0 or core 3, and while RUN is 0.
@@ -250,13 +270,13 @@ Two entries agree when all 64 bits are equal.
 -----------
 
 The voter takes entries in sequence order. Entry s is decided when every
-live core has presented s, or when two live cores have presented equal
-entries for s and the third has not presented s within LAG_LIMIT cycles.
-An entry on which two or three cores agree is released, and a core that
-presented a different entry is marked failed. Released data stores only
-count in RELEASED. Released output writes go to the output port, at most
-one per ``out_clk`` period, in sequence order, and every later entry waits
-for them.
+live core has presented s, or by the lag rule of section 6.2. An entry on
+which two or three cores agree is released, and a core that presented a
+different entry is marked failed. Released data stores only count in
+RELEASED. Released output writes go to the output port, at most one per
+``out_clk`` period, in sequence order. An output write is released only
+when the output register has taken the one before it or takes it in that
+cycle, and every later entry waits for it.
 
 With three live cores the voter releases one data store per clock cycle.
 A released output write reaches ``out_port`` at most 7 clock cycles after
@@ -265,18 +285,49 @@ the third core's entry is written, when no older entry is waiting.
 6.2 Failure and fail-safe
 -------------------------
 
-A core is marked failed when its entry disagrees with two equal ones,
-when it has not presented an entry within LAG_LIMIT cycles of the other
-two, or when it has kept the other live cores waiting on the input
-replication buffer for LAG_LIMIT cycles. ``fault_n`` goes low when a core
-is marked failed and high again when it has been reintegrated.
+A core is marked failed when its entry disagrees with two equal ones, or
+by one of two rules that wait LAG_LIMIT cycles. ``fault_n`` goes low when
+a core is marked failed and high again when it has been reintegrated.
 
-The chip enters fail-safe when no two live cores agree on an entry, when
-only two cores are live and one has not presented an entry within LAG_LIMIT
-cycles of the other, when a second core fails during a reintegration, or
-when a reintegration has not ended 2,000 cycles after the failure. In
-fail-safe every core stops, the output port keeps its last value,
-``fault_n`` stays low, and only a chip reset leaves it.
+The lag rule applies when LAG_LIMIT cycles have passed since the first
+live core presented the expected entry, with no release and no change in
+the set of live cores since. Its outcomes are listed below.
+
+.. table:: Lag rule
+
+   ====== ===================== ==================================================================
+   Live   Cores that presented  Outcome
+   ====== ===================== ==================================================================
+   three  two, equal            The entry is released and the third core is marked failed.
+   three  two, different        Fail-safe.
+   three  one                   That core is marked failed, unless one of the others is halted.
+   two    one                   Fail-safe.
+   ====== ===================== ==================================================================
+
+The stuck rule looks at the live cores that are halted or waiting on the
+input replication buffer. It applies when one of the cases below has held,
+with the same outcome, for LAG_LIMIT cycles. While it has an outcome, the
+lag rule waits. The cases are listed below.
+
+.. table:: Stuck rule
+
+   ====== ================================================== ==================================
+   Live   Cores halted or waiting                            Outcome
+   ====== ================================================== ==================================
+   three  one halted                                         The halted core is marked failed.
+   three  two halted                                         Fail-safe.
+   three  none halted, two waiting on an input read          The third core is marked failed.
+   two    one halted                                         Fail-safe.
+   two    none halted, one waiting on an input read          Fail-safe.
+   any    every live core halted                             None, the program has ended.
+   ====== ================================================== ==================================
+
+The chip also enters fail-safe when no two live cores agree on an entry,
+when two cores are marked failed in the same cycle, when a core is marked
+failed while only two are live, or when a reintegration has not ended
+2,000 cycles after the failure. In fail-safe every core stops, the output
+port keeps its last value, ``fault_n`` stays low, and only a chip reset
+leaves it.
 
 6.3 Reintegration
 -----------------
@@ -287,8 +338,9 @@ the lower-numbered survivor), taking the source's data SRAM port on
 alternate cycles. Each data store that the source commits after the copy
 starts is also written into the failed core's data SRAM, in commit order
 and after any copy of the same word. Output writes are not forwarded.
-While the copy and register transfer stall the source, the other survivor
-is stalled for as many cycles, so the two survivors do not drift apart.
+The other survivor is stalled for as many cycles as the source loses to
+the copy, the hold and the register transfer, so the two survivors do not
+drift apart.
 
 The source is then held at the boundary after its entry s until the voter
 has released every entry up to s. Its PC and registers x1 to x15, its
@@ -361,8 +413,11 @@ Where two requests can meet on one resource, the outcome is as below.
    SPI frame during chip reset              Ignored to its end; the next frame is carried out
    Memory write over SPI while RUN is 1     Ignored; the read form returns 0
    Copy engine and source on one data word  The source's store is forwarded after the copy of that word
-   Output writes faster than out_clk        Held in order; the voter releases nothing behind them
+   Output writes faster than out_clk        Held in order; nothing behind a waiting output write is released
    Two cores' first reads of one sample     Both take the sample in the same cycle
    INJECT write while RUN is 0              Ignored
+   Memory access over SPI during BIST       A write is ignored and a read returns 0, as while RUN is 1
+   CONTROL.RUN = 1 written during BIST      Ignored
+   CONTROL.RUN = 0 written while RUN is 0   No effect
    BIST_RUN while RUN is 1                  Cores are stopped and cleared; the run is lost
    ======================================== =================================================================

@@ -40,45 +40,61 @@ sizes and margins derived from them.
 2 Units and sizes
 =================
 
-The units and their planned sizes are listed below. The estimates are the
-statement of work's, in instances after synthesis, without the SRAM macros.
+The units are listed below with their estimates and their cell counts at
+the first synthesis of the full chip (window depth 5, slow corner). The
+estimates are the statement of work's, in instances after synthesis,
+without the SRAM macros.
 
 .. table:: Units
 
-   ===================== ========== ============= ===============================================================
-   Unit                  Instances  Estimate      Contents
-   ===================== ========== ============= ===============================================================
-   ``cpu``               3          7,000 each    RV32E core, three stages, 15 x 32 register file in flip-flops
-   ``skew_buffer``       3          with voter    two 2P 256x32 macros, write and read pointers
-   ``voter``             1          4,500         window of heads per core, 64-bit two-of-three compare, release
-   ``resync``            1          1,500         copy engine, store forwarding, restart control
-   ``host``              1          2,500         SPI slave, clock-domain crossing, registers, program loader
-   ``ports``             1          1,000         input sampling and replication, output register, clock dividers
-   ``tap``, ``bist``     1 each     2,800         IEEE 1149.1 TAP, March C- engine
-   ``supply_supervisor`` 1          black box     power-on reset and supply monitor
-   Total                            33,000
-   ===================== ========== ============= ===============================================================
+   ===================== ========== ============= ======================= ===========================================================
+   Unit                  Count      Estimate      Cells                   Contents
+   ===================== ========== ============= ======================= ===========================================================
+   ``cpu``               3          7,000 each    6,457, 6,483, 6,558     RV32E core, three stages, 15 x 32 register file in flip-flops
+   ``skew_buffer``       3          with voter    604, 605, 610           two 2P 256x32 macros, commit register, pointers
+   ``voter``             1          4,500         5,984                   window of heads per core, 64-bit two-of-three compare, release
+   ``resync``            1          1,500         2,022                   copy engine, store forwarding, restart control
+   ``host``              1          2,500         1,334                   SPI slave, clock-domain crossing, registers, program loader
+   ``ports``             1          1,000         1,240                   input sampling and replication, output register, clock dividers
+   ``tap``, ``bist``     1 each     2,800         230, 257                IEEE 1149.1 TAP, March C- engine
+   ``chimes_core``       1                        436                     core control and memory-port selection
+   ``scan_port_mux``     1                        9                       scan outputs on ``out_port[7:0]``
+   ``reset_sync``        1                        4                       chip reset synchronizer
+   pads                  80                       80                      signal and supply pads
+   ``supply_supervisor`` 1          black box     1                       power-on reset and supply monitor
+   Total                            33,000        32,914
+   ===================== ========== ============= ======================= ===========================================================
+
+The total lies within 0.3% of the plan. The estimate of 4,500 for the
+voter includes the skew buffers, whose pointers and commit registers come
+to 1,819 cells, and the two together take 7,803. The resync unit and the
+ports are also above their estimates, and the cores, the host, the TAP and
+the BIST are below theirs.
 
 2.1 Window depth
 ----------------
 
 The voter parameter ``WINDOW_DEPTH`` sets how many head entries of each
-core are held in the window. The planned depth is 4, and 2 to 8 are
-accepted. Each step of depth adds 64 flip-flops per core (192 in all) and
-their compare selection. The depth also sets the release rate of data
-stores, because the window must cover the read latency of the skew buffer
-(the macro read and the capture at its pins) while one entry is decided
-per cycle.
+core are held in the window. The chip uses depth 5, and 2 to 8 are
+accepted. Each head adds 64 flip-flops per core (192 in all) and their
+compare selection, about 920 cells. The depth also sets the release rate
+of data stores, because every read in flight from the skew buffer (the
+request, the macro read and the capture at its pins) holds a window slot
+while one entry is decided per cycle. The depths are compared below.
 
 .. table:: Window depth
 
-   ============= ========================== ===================
-   Depth         Data stores released       Window flip-flops
-   ============= ========================== ===================
-   2             one every other cycle      384
-   4 (planned)   one per cycle              768
-   8             one per cycle              1,536
-   ============= ========================== ===================
+   ============= ========================== =================== ================
+   Depth         Data stores released       Window flip-flops   Chip cells
+   ============= ========================== =================== ================
+   2             one every other cycle      384                 not synthesized
+   4 (planned)   one per cycle              768                 31,987
+   5 (chip)      one per cycle              960                 32,914
+   8             one per cycle              1,536               not synthesized
+   ============= ========================== =================== ================
+
+Depth 5 brings the chip nearest the planned 33,000 cells and keeps one
+release per cycle.
 
 3 Core
 ======
@@ -96,9 +112,9 @@ Each core executes RV32E without CSRs (the Chimes-TMR interface, section
    ====== ======================================================================================
    F      The next PC drives the instruction SRAM address. The 64-bit read word is captured
           in the instruction register at the macro pins.
-   X      The 32-bit instruction is selected by PC[2] and decoded, the registers are read,
-          and the ALU, branch and load/store address are computed. Address and store data
-          go to the data SRAM.
+   X      The 32-bit instruction, selected by PC[2] in the SRAM wrapper, is decoded, the
+          registers are read, and the ALU, branch and load/store address are computed.
+          Address and store data go to the data SRAM.
    M      The data SRAM is accessed. Load data is captured in a load register at the macro
           pins, and a store is committed to the data SRAM and to the skew buffer.
    ====== ======================================================================================
@@ -121,7 +137,7 @@ The causes of a stall and their effect are listed below.
    Cause                                             Effect
    ================================================= ==========================================================
    Load result used by the next instruction          one cycle
-   Skew buffer with two or fewer free entries        no store or output write moves into M
+   Skew buffer full flag set (section 4)             no store or output write moves into M
    Loader or resync on the SRAM that the core needs  the core waits, because the memory port has priority
    Input-port read with no sample ready              the read waits in M (section 7.1)
    Resync stall                                      all stages are frozen for the cycle, with no side effect
@@ -136,10 +152,16 @@ The causes of a stall and their effect are listed below.
 Each core has a skew buffer of 256 entries in two 2P 256x32 macros. The
 data macro holds the store data and the address macro holds the sequence
 number, byte enables, output flag and word (the Chimes-TMR interface,
-section 5.2). Port A is written from the commit port of the core and port
-B is read by the voter. The full flag is registered and rises while two or
-fewer entries are free, which leaves room for the store in M during the
-cycle that the flag takes.
+section 5.2). The commit port of the core is registered in the skew
+buffer, because it comes from the core region. That register writes both
+macros through port A in the next cycle and also feeds the window bypass
+(section 5.1). Port B is read by the voter. The sequence counter numbers
+each entry as the register takes it. The resync unit loads it at a restart,
+and a run start sets it to 0.
+
+The full flag is registered and is set when the unread entries and the
+commit register together reach 254 or more. That leaves room for the
+store in M during the cycle that the flag takes.
 
 A core that leads by the largest stagger of 255 cycles while storing in each
 cycle can fill its buffer and stall. This narrows the stagger and changes
@@ -154,58 +176,90 @@ by more than the 256 entries of a buffer.
 ----------------------
 
 The voter prefetches the head entries of each live core into its window
-and decides them in sequence order, by the rule of the Chimes-TMR
-interface, section 6.1. The 64-bit two-of-three compare and the release
-decision take one cycle. A core whose entry differs from two equal ones is
-marked failed.
+and decides them in sequence order, by the rules of the Chimes-TMR
+interface, sections 6.1 and 6.2. The 64-bit two-of-three compare and the
+release decision take one cycle. A core whose entry differs from two equal
+ones is marked failed. The release and reintegration protocol is checked
+by the models in the Chimes-TMR voter and resync protocol models, which
+also give the decisions taken there.
 
-Released output writes go to the output register, which takes one write
-per ``out_clk`` period. An output write waits until the register can take
-it, and the entries behind it wait too. Data stores are released at the
-rate that section 2.1 gives.
+A released output write is registered as ``out_write`` and held until the
+output register takes it, at an edge where ``out_clk`` falls (section 7.2).
+The next output write is released only when the register takes the held
+one in that cycle or has already taken it, and every entry behind it waits.
+Data stores are released at the rate that section 2.1 gives.
 
-A committed entry is written straight into the window (the bypass) only
-when the window of that core is empty, its skew buffer holds no unread
-entry and no read is in flight. Entries therefore stay in sequence order.
+An entry in the commit register of the skew buffer is written straight
+into the window (the bypass) only when the skew buffer holds no unread
+entry, no read is in flight and the window is empty at that edge. The
+window counts as empty also when its last entry is released in the same
+cycle. Entries therefore stay in sequence order.
 
 5.2 Release latency
 -------------------
 
 A released output write must reach the ``out_port`` pins within 7 core
 cycles of the write of the third entry into its skew buffer, when no older
-entry is waiting (the Chimes-TMR interface, section 6.1). The clock edge
-that writes the third entry into its skew buffer also writes it into the
-window by the bypass, and the cycles after that edge are allotted as
-below. The voter has 4 cycles up to ``out_write``, the ports 2 and the
-pad 1.
+entry is waiting (the Chimes-TMR interface, section 6.1). The write is the
+clock edge at which the commit register of the skew buffer takes the
+entry. The cycles after that edge are allotted as below. The voter takes 2
+cycles up to ``out_write``, the ports 1 or 2 and the pad 1, so at most 5
+of the 7 cycles are used.
 
 .. table:: Release latency budget
 
-   ======= ============================================================ =========
+   ======= ============================================================ ============
    Cycle   Stage                                                        Unit
-   ======= ============================================================ =========
-   1       sequence match of the window heads                           voter
-   2       64-bit two-of-three compare and release                      voter
-   3       release register                                             voter
-   4       ``out_write`` to the ports, registered at the output end     voter
-   5       wait for the edge at which ``out_clk`` falls (0 or 1 cycle)  ports
-   6       output register loaded, ``out_port`` changes at the pad      ports
-   7       output pad into the board load (section 11.3)                pad
-   ======= ============================================================ =========
+   ======= ============================================================ ============
+   1       entry into the window by the bypass                          voter
+   2       sequence match, 64-bit two-of-three compare and release      voter
+           into ``out_write``
+   3       wait for the edge at which ``out_clk`` falls (0 or 1 cycle)  ports
+   4       output register loaded, ``out_port`` changes at the pad      ports
+           input
+   5       output pad into the board load (section 11.3)                pad
+   ======= ============================================================ ============
 
 5.3 Lag limit and fail-safe
 ---------------------------
 
 The lag limit is a host register in cycles (the Chimes-TMR interface,
-section 4.3). Its timer runs while two live cores have presented equal
-entries and the third has not, and while a live core keeps the others
-waiting on the input replication buffer. A later core presents each entry
+section 4.3). Two timers are compared with it, and their outcomes are
+given in the Chimes-TMR interface, section 6.2.
+
+The lag timer belongs to the expected entry. It starts when the first live
+core presents that entry, and it starts again at every release, at every
+change in the set of live cores and whenever no live core presents. Its
+compare with the limit is registered. A later core presents each entry
 later by its stagger, so the limit must stay above the largest stagger of
 255 cycles. The stored minimum of 512 allows that twice.
 
-The conditions for fail-safe are given in the Chimes-TMR interface,
-section 6.2. In fail-safe all cores are held, the output register keeps its
-value and ``fault_n`` stays low until a chip reset.
+The stuck timer watches the live cores that are halted or waiting on the
+input replication buffer. It runs while their pattern gives the same
+outcome, and starts again when the outcome changes. Cores that halt one
+after another at the end of a program change the outcome within the
+largest stagger, and every live core halted has no outcome. While
+the stuck rule has a candidate, the lag timer is not judged, because a
+core that a halted core holds on the input buffer is the victim and not
+the cause.
+
+The chip also enters fail-safe when two cores are marked failed in the
+same cycle, when a core is marked failed while only two are live, and when
+a reintegration is still running 2,000 cycles after its failure. In
+fail-safe all cores are held, the output register keeps its value and
+``fault_n`` stays low until a chip reset.
+
+5.4 Start of a run
+------------------
+
+A CONTROL.RUN write that starts or stops the cores asserts ``host_clear``
+for one cycle, and a running BIST keeps it asserted. The voter registers it
+and keeps the windows and skew buffers flushed for two cycles, so that a
+commit in flight at the clear is flushed too. The clear sets the sequence
+counters and the sequence number that the voter expects to 0, marks all
+three cores live unless the chip is in fail-safe, and ends any
+reintegration. The failure, reintegration and release counters keep their
+values.
 
 6 Resync
 ========
@@ -213,35 +267,53 @@ value and ``fault_n`` stays low until a chip reset.
 6.1 Sequence
 ------------
 
-A reintegration runs in the steps below.
+A reintegration runs in the steps below. The failed core is the target,
+and the lower-numbered survivor is the source.
 
-1. The failed core is stopped and cleared, and its skew buffer and window
-   are emptied.
-2. The 512 words of the data SRAM are copied from the source. The copy
-   takes the data SRAM port of the source on alternate cycles, and the
-   source stalls if it needs the port in such a cycle.
-3. Each data store that the source commits after the copy starts is taken
-   from the commit port of the source and written into the failed core, in
-   commit order and after any copy write of the same word. Output writes
-   are not forwarded.
-4. The source is held at the boundary after its entry s until the voter
-   has released all entries up to s and all forwarded stores are written.
-5. The PC and registers x1 to x15 are copied through the state ports. The
-   sequence counter of the failed core is set to s and its input read
-   index to that of the source.
-6. Both cores resume, and the voter counts the restarted core from s + 1.
+1. The target is cleared and kept from running. It is no longer live, so
+   the voter flushes its skew buffer and window.
+2. The 512 words of the data SRAM are read from the source on alternate
+   cycles, and each is written into the target three cycles after its
+   read. The source is stalled in every copy-read cycle.
+3. Each data store that the source commits from the start of the copy to
+   its boundary is taken from its commit port into a forward queue of two
+   entries. A store to a word that the copy has not read yet is dropped,
+   because the copy will read the new value. A store to a word in the copy
+   pipeline waits for the copy write. A full-word store is then written
+   into the target directly, and a partial store is read from the target,
+   merged and written. Copy writes have priority on the target port.
+   Output writes are not forwarded.
+4. After the last copy read the source is held at its boundary after entry
+   s. The boundary is reached when the voter has released every entry up to
+   s, the copy and every forwarded store are written and the target port is
+   idle.
+5. The PC and registers x1 to x15 are copied through the state ports, 16
+   words, each written a cycle after its read.
+6. The sequence counter of the target is loaded with s + 1 and its input
+   read index with that of the source. The voter marks the target live and
+   counts it from s + 1, and both cores resume in the same cycle.
 
 The instruction SRAM is not copied, because no core can write it. A second
-disagreement during a reintegration leads to fail-safe.
+disagreement during a reintegration leads to fail-safe. A source that has
+halted reaches its boundary only when the other survivor has halted too,
+so otherwise the reintegration ends in fail-safe (section 5.3). The copy
+engine is checked cycle by cycle, with every register of the resync unit,
+by the copy engine model in the Chimes-TMR voter and resync protocol
+models.
 
 6.2 Source and drift
 --------------------
 
-The source is the lower-numbered survivor. While the copy and the register
-transfer stall the source, the other survivor is stalled for as many
-cycles. The stagger between the two survivors therefore stays as it was,
-and repeated reintegrations don't add drift that would end in fail-safe
-through the lag limit.
+The other survivor is stalled in every cycle in which the copy stalls the
+source, and both are stalled while the forward queue is full. The source
+also loses the cycles in which it is held at its boundary and during the
+register transfer. A counter keeps the cycles that the source has lost and
+the other survivor has not, and the other survivor is stalled for them
+during the register transfer and after the restart. Both survivors lose
+the same number of cycles (735 each in the unit testbench at staggers of 0
+and 200). The stagger between them stays as it was, and repeated
+reintegrations don't add drift that would end in fail-safe through the lag
+limit.
 
 6.3 Time bound
 --------------
@@ -259,12 +331,13 @@ budget is broken down below.
    ============================================================ ==========
    copy of 512 words on alternate cycles                        1,024
    wait for the other survivor to present s                     255
-   register transfer, 16 words read and written                 32
+   register transfer, 16 words                                  17
    stop, flush, last forwarded stores and restart               64
-   Total                                                        1,375
+   Total                                                        1,360
    ============================================================ ==========
 
-This leaves 625 cycles of the 2,000.
+This leaves 640 cycles of the 2,000. The measured times are given in
+section 15.
 
 7 Ports
 =======
@@ -292,27 +365,36 @@ the survivors use. A reintegration copies the read index of the source
 The output register, ``out_valid`` and the ``out_clk`` toggle register
 form a small unit at the east edge, each register beside its pad and all
 on one clock branch. The ``out_clk`` pad sits in the middle of the
-``out_port`` group. The output register loads only at the clock edges at
-which ``out_clk`` falls. The ``in_clk`` toggle register sits with the
-input sampling on the west side.
+``out_port`` group. The output register takes a write only at a clock edge
+at which ``out_clk`` falls, and ``out_port`` and ``out_valid`` change at
+that edge. Its ready signal is ``out_clk`` itself, which is high in the
+cycle that ends with the falling edge. The ``in_clk`` toggle register sits
+with the input sampling on the west side.
 
 8 Host and test access
 ======================
 
-The SPI slave works in the ``spi_sck`` domain. Raising ``spi_cs_n`` resets
-only its bit counter and frame state. The request toggle and the held word
-that cross into the ``clk`` domain are reset only by the chip reset, and
-they stay stable until the ``clk`` domain has taken them. After a chip
+The SPI slave works in the ``spi_sck`` domain. Its frame logic takes
+``spi_mosi`` on the falling edge of ``spi_sck`` that ends each bit, and
+``spi_miso`` is launched on the rising edge (section 14.3). Raising
+``spi_cs_n`` resets only its bit counter and frame state. In test mode the
+frame reset comes from ``rst_n`` instead. The request toggle and the held
+word that cross into the ``clk`` domain are reset only by the chip reset,
+and they stay stable until the ``clk`` domain has taken them. After a chip
 reset the ``clk`` domain holds the slave in reset until a synchronizer
 there has seen ``spi_cs_n`` high (the Chimes-TMR interface, section 3).
 The crossings use two-flop synchronizers on a toggle or level handshake,
 and held data is qualified by a synchronized toggle.
 
-The host registers and the program loader work in the ``clk`` domain. The
-loader writes all three cores at once through their memory ports while
-RUN is 0, and writes the instruction SRAM 32 bits at a time into one half
-of a 64-bit word. In test mode the supervisor trim is forced to its reset
-value of 8, so scan shifting can't move the supervisor threshold.
+The host registers and the program loader work in the ``clk`` domain. A
+write takes effect at fixed ``clk`` edges after the request crosses, which
+the Chimes-TMR interface gives in section 4.3. The loader writes all three
+cores at once through their memory ports while RUN is 0, and writes the
+instruction SRAM 32 bits at a time into one half of a 64-bit word. While
+the BIST runs, the macros belong to it and the cores are held. Memory
+accesses over SPI are then treated as while RUN is 1, and a CONTROL.RUN
+write of 1 is ignored. In test mode the supervisor trim is forced to its
+reset value of 8, so scan shifting can't move the supervisor threshold.
 
 The TAP works in the ``tck`` domain and is reset by ``trst_n`` or
 ``por_n``, never by ``rst_n``. Its instructions are listed in the
@@ -358,8 +440,10 @@ voter, resync unit, ports and BIST. ``spi_sck`` and ``tck`` are
 asynchronous to ``clk`` and to each other. There are no internal divided
 clocks. The ports use enables, and ``in_clk`` and ``out_clk`` are toggle
 registers that drive their pads and are declared as generated clocks on
-those ports. The periods and setup uncertainties are listed below. Hold
-uncertainty is 0.05 ns for all clocks.
+those ports. The SPI slave uses both edges of ``spi_sck``. Its frame logic
+and its request register take the falling edge, and ``spi_miso`` is
+launched on the rising edge. The periods and setup uncertainties are
+listed below. Hold uncertainty is 0.05 ns for all clocks.
 
 .. table:: Clocks
 
@@ -411,8 +495,11 @@ clocks that the board runs in each. The periods are those of section 10.1.
    capture   scan         in phase with clk       stopped           test_mode 1, scan_en 0
    ========= ============ ======================= ================= ======================================
 
-All clocks are declared in all modes, so the crossings are timed as
-asynchronous also where the board stops a clock.
+The specification's limits declare every clock in every mode, so the
+crossings are timed as asynchronous in all modes, also where the board
+stops a clock. The constraints make one exception. In shift and capture,
+where ``clk`` and ``spi_sck`` run in phase, the paths between them are
+timed as synchronous.
 
 11 Floorplan
 ============
@@ -420,26 +507,28 @@ asynchronous also where the board stops a clock.
 11.1 Outline
 ------------
 
-The core is an L inside a rectangle of W x H. The notch at the north-east,
-0.35 W x 0.35 H, holds the supply supervisor. The outline is derived in
-section 14.1 and is fixed at RTL freeze. The die carries a seal ring and
-metal fill. The regions of the planned outline are listed below.
+The die is 2,831 x 2,756 um. The core is an L inside a rectangle of
+2,090.40 x 2,014.74 um (W x H) whose lower-left corner is placed at
+(370.08, 370.44). The notch at the north-east, 731.52 x 703.08 um, holds
+the supply supervisor. The outline is derived in section 14.1 and is
+fixed at RTL freeze. The die carries a seal ring and metal fill. The
+regions of the outline are listed below.
 
 .. table:: Regions
 
-   ============ ============= =========================================================================
-   Region       Size (um)     Contents
-   ============ ============= =========================================================================
-   north arm    1,358 x 705   memory strip of three rows, each an instruction SRAM (west) and a data
-                              SRAM (east) with a 40 um gap between them
-   east arm     732 x 1,310   skew strip of three pairs of 2P macros, each pair facing a 60 um
-                              channel that holds the window registers of its core
-   elbow        1,358 x 1,310 three core regions side by side, the voter on the east edge next to the
-                              skew strip, resync under the memory strip, host and input sampling on
-                              the west, TAP and BIST on the south
-   east edge    along pads    output register, ``out_valid`` and ``out_clk`` toggle register
-   notch        732 x 705     supply supervisor, pins at its south-west corner
-   ============ ============= =========================================================================
+   ============ ================= =========================================================================
+   Region       Size (um)         Contents
+   ============ ================= =========================================================================
+   north arm    1,358.88 x 703.08 memory strip of three rows, each an instruction SRAM (west) and a data
+                                  SRAM (east) with a 40 um gap between them
+   east arm     731.52 x 1,311.66 skew strip of three pairs of 2P macros, each pair facing a 60 um
+                                  channel that holds the window registers of its core
+   elbow        1,358.88 x        three core regions side by side, the voter on the east edge next to the
+                1,311.66          skew strip, resync under the memory strip, host and input sampling on
+                                  the west, TAP and BIST on the south
+   east edge    along pads        output register, ``out_valid`` and ``out_clk`` toggle register
+   notch        731.52 x 703.08   supply supervisor, pins at its south-west corner
+   ============ ================= =========================================================================
 
 Each core has a placement region of its own, which also keeps the three
 copies physically apart.
@@ -453,16 +542,17 @@ The upper two rows face each other across a 90 um channel that holds their
 capture registers. The skew pairs face their channels in the same way.
 
 The upper two rows reach the elbow only through the gap between the
-instruction and data SRAMs and through the east end of the strip, 157 um of
-Metal2 and Metal4 in all. Their crossing is held to about 130 nets per
-core. The 32-bit instruction is selected, the byte masks are expanded and
-the BIST data is generated and compared in the channel, and the loader
-writes the instruction SRAM 32 bits at a time through the store path of
-the core. The cut must stay under 60% of its tracks (section 14.1).
-TopMetal1 may carry signals between the grid straps where they must cross
-a macro strip. The buses from the two strips meet in the elbow, the
-release and failure signals of the voter run round the corner to the
-resync unit, and each long bus is registered at each end.
+instruction and data SRAMs and through the east end of the strip, on
+Metal2 and Metal4. To keep that crossing small, the instruction SRAM
+wrapper selects the 32-bit instruction in the channel, the byte masks are
+expanded and the BIST data is generated and compared there too, and the
+loader writes the instruction SRAM 32 bits at a time through the store
+path of the core. The cut must stay under 60% of its tracks, and its
+figures are derived in section 14.1 (review finding R7). TopMetal1 may
+carry signals between the grid straps where they must cross a macro strip.
+The buses from the two strips meet in the elbow, the release and failure
+signals of the voter run round the corner to the resync unit, and each
+long bus is registered at each end.
 
 11.3 Pad ring
 -------------
@@ -541,8 +631,9 @@ must stay under 10% of the cell area.
 The BIST runs March C- on all twelve macros in parallel through their BIST
 ports at 117.5 MHz. Its elements are w0, then (r0, w1) and (r1, w0) with
 rising addresses, then (r0, w1) and (r1, w0) with falling addresses, then
-r0. That is ten operations on each of 512 addresses, 5,120 cycles, and
-about 5,200 with the mode changes. Each macro has a pass bit. The
+r0. That is ten operations on each of 512 addresses, 5,120 cycles. The
+phases that hand the macros over and back and the compare after the last
+read add a few cycles (section 15). Each macro has a pass bit. The
 simulation on the final netlist must finish in under 50,000 cycles.
 
 14 Derived sizes and margins
@@ -570,25 +661,33 @@ notch takes 0.35 x 0.35 = 12.25% of the rectangle, so W x H is 3.69 /
 0.8775 = 4.21 mm2.
 
 The east arm must hold a 2P macro of 702.83 um with a margin on both sides.
-This sets 0.35 W at 732 um and W at 2,090 um, and H follows as 4.21 mm2 /
-2,090 um = 2,015 um. The planned L covers 3.695 mm2, which puts utilization
-at 52.96%.
+This sets 0.35 W at about 732 um and W at 2,090.40 um (4,355 sites of
+0.48 um). H follows from 4.21 mm2 / 2,090.40 um as 2,014.74 um (533 rows
+of 3.78 um). The notch is 0.35 W x 0.35 H rounded down to whole sites and
+rows, 731.52 x 703.08 um. The L then covers 4.212 - 0.514 = 3.697 mm2,
+which puts the planned utilization at 52.9%.
 
-The north arm is 0.35 H = 705 um high, and its three rows of 191.34 um with
-the 90 um channel take 664 um. A row is 784.48 + 40 + 416.64 = 1,241 um
-wide, which leaves 117 um at the east end of the 1,358 um arm. The east arm
-is 0.65 H = 1,310 um high, and its six macros of 136.97 um with three
-channels of 60 um take 1,002 um.
+The north arm is 703.08 um high, and its three rows of 191.34 um with the
+90 um channel take 664.02 um. A row is 784.48 + 40 + 416.64 = 1,241.12 um
+wide, which leaves 117.76 um at the east end of the 1,358.88 um arm. The
+east arm is 1,311.66 um high, and its six macros of 136.97 um with three
+channels of 60 um take 1,001.82 um.
 
-The cut of section 11.2 is 40 + 117 = 157 um wide. At the 0.48 um pitch of
-Metal2 and Metal4 it holds 654 tracks. The two upper rows cross it with
-about 260 nets, which is 40% of the tracks.
+The cut of section 11.2 is 40 + 117.76 = 157.76 um wide. At the 0.48 um
+pitch of Metal2 and Metal4 it holds 656 tracks. As placed, 363 nets from
+the two upper rows cross it, which is 55% of the tracks. The plan expected
+about 260 nets.
 
-The planned die is 2,570 x 2,500 um. It adds about 240 um on each side of
-the core for the 180 um pads, the core ring and the pad connections. The
-pads are 80 um wide between corners of 180 um. The north and south sides
-therefore hold (2,570 - 360) / 80 = 27.6, or 27 slots, and the east and
-west sides (2,500 - 360) / 80 = 26.75, or 26 slots.
+From the die edge inward lie the 70 um seal ring, the 70 um bond pads, the
+180 um pad cells and about 50 um for the core ring and the pad
+connections, so the core edge lies about 370 um inside the die. The plan
+allowed 240 um and a die of 2,570 x 2,500 um, which left no room for the
+bond pads and the seal ring of the kit, 140 um on each side. The die is a
+whole number of microns, so that the 1 um pad fillers close every row.
+The pads are 80 um wide between corners of 180 um, which start 140 um
+inside the die edge. The north and south sides therefore hold
+(2,831 - 640) / 80 = 27.4, or 27 slots, and the east and west sides
+(2,756 - 640) / 80 = 26.45, or 26 slots.
 
 14.2 SRAM read timing
 ---------------------
@@ -623,3 +722,39 @@ captured at the next one, 34.04 ns later. The input delay of 15 ns and the
 setup uncertainty of 1.02 ns leave 18.0 ns for the ``in_clk`` toggle
 register and its pad (about 4.6 ns), the ``in_port`` input pads and the
 wire to the sample register.
+
+The SPI master launches ``spi_mosi`` at a falling edge of ``spi_sck``. The
+slave takes it at the next falling edge, a whole period of 40 ns later.
+The input delay of 18 ns and the setup uncertainty of 1.2 ns leave 20.8 ns
+for the input pad, the wire and the clock insertion delay. A capture at the
+rising edge between them would leave 0.8 ns, which is less than the input
+pad takes. The master changes the next bit at the capture edge itself, so
+the hold check is against that edge and the input path carries hold
+buffers.
+
+``spi_miso`` is launched at a rising edge of ``spi_sck``, and the master
+samples it at the next rising edge, 40 ns later. The output delay of 20 ns
+and the setup uncertainty of 1.2 ns leave 18.8 ns for the clock insertion
+delay, the register and its 16 mA pad. A launch at the falling edge would
+leave 20 ns to the sampling edge, all of which the output delay takes.
+
+15 Measured results
+===================
+
+The figures below were measured on the RTL. The chip testbench figures
+come from its ten runs, all of which pass in the sign-off bench check. The
+unit testbench figures come from the testbenches of the voter group, which
+drive the voter, skew buffers and resync unit from behavioural cores.
+
+.. table:: Measured results
+
+   ========================= ============ ================ ==============================================
+   Figure                    Limit        Chip testbench   Unit testbench
+   ========================= ============ ================ ==============================================
+   Release interval (cycles) 1            1.00             1.00 at depth 4, 2.00 at depth 2
+   Release latency (cycles)  7            5                3 from the third commit to ``out_write``, 2 from
+                                                           the skew-buffer write
+   Reintegration (cycles)    2,000        1,050 (largest)  1,048 to 1,069, and 1,247 at staggers of 0 and
+                                                           200
+   BIST (cycles)             6,000        5,182
+   ========================= ============ ================ ==============================================

@@ -53,7 +53,8 @@ set_case_analysis [expr {$chimes_mode eq "shift"}] [get_ports scan_en]
 set_load 10.0 [all_outputs]
 set_input_transition 0.5 [all_inputs]
 
-source /opt/signoff/sdc.tcl
+# Board budgets count from the clock edge at its pin, since every port
+# has a pad
 
 # ----------------------------------------------------------------------------
 # Input and output ports
@@ -87,7 +88,7 @@ if {!$in_test} {
 
 # The master launches on SCK falling and samples MISO on SCK rising
 set spi_input_delay 18.0
-set spi_clock [at_mean_arrival spi_sck]
+set spi_clock [list -clock spi_sck]
 set_input_delay  {*}$spi_clock -clock_fall -max $spi_input_delay [get_ports {spi_cs_n spi_mosi}]
 set_input_delay  {*}$spi_clock -clock_fall -min 0.0  [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$spi_clock -max 20.0 [get_ports spi_miso]
@@ -107,7 +108,7 @@ set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to $miso_reset
 
 # The tester launches TDI and TMS on TCK falling and samples TDO on the
 # falling edge after the one that launched it
-set jtag_clock [at_mean_arrival tck]
+set jtag_clock [list -clock tck]
 set_input_delay  {*}$jtag_clock -clock_fall -max 20.0 [get_ports {tdi tms}]
 set_input_delay  {*}$jtag_clock -clock_fall -min 0.0  [get_ports {tdi tms}]
 set_output_delay {*}$jtag_clock -clock_fall -max 20.0 [get_ports tdo]
@@ -119,7 +120,7 @@ set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
 
 # Scan data shares the port pins and runs at 25 MHz on clk
 if {$in_test} {
-    set tester_clock [at_mean_arrival clk]
+    set tester_clock [list -clock clk]
     set_input_delay  {*}$tester_clock -max 10.0 [get_ports in_port*]
     set_input_delay  {*}$tester_clock -min 0.0  [get_ports in_port*]
     set_output_delay {*}$tester_clock -max 10.0 [get_ports {out_port* out_valid in_clk out_clk}]

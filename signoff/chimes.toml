@@ -91,3 +91,86 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The flops are swapped for scan flops after the floorplan and stitched
+# after placement, and the chain ends replace the RTL's tied-low scan
+# outputs on out_port[7:0]. The netlists therefore differ from the RTL in
+# test mode only, which the TAP's test_mode register selects.
+[[inserted]]
+hold   = { scan_en = 0, "u_core.u_tap.test_mode*/Q" = 0 }
+stage  = "layout"
+reason = "scan flops and chains are added in layout; with scan_en and test_mode low the chip is in functional operation"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_host.u_registers.u_cs_n_sync.meta"]
+reason = "the clk domain holds the SPI slave in reset after a chip reset until it has seen spi_cs_n high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_host.u_spi_slave.request_toggle", "u_core.u_host.u_registers.reply_toggle", "u_core.u_tap.bist_start_toggle", "u_core.u_bist.done"]
+reason = "request and reply toggles between spi_sck and clk, the BIST start toggle from tck and the BIST done level to tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host.u_spi_slave.request_write", "u_core.u_host.u_spi_slave.request_address", "u_core.u_host.u_spi_slave.request_data"]
+reason = "the SPI request word is held until the clk domain has taken it on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_host.u_registers.reply_data"]
+reason = "the read reply is held until the SPI slave has taken it on its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_bist.pass"]
+reason = "the pass bits are static while the synchronized done level is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_reset_sync.stages"]
+modes  = ["func", "jtag", "bist"]
+reason = "the chip reset pin enters the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_supervisor.por_n", "trst_n"]
+modes  = ["func", "jtag", "bist"]
+reason = "por_n joins rst_n ahead of the reset synchronizer; trst_n and por_n reset the TAP asynchronously as IEEE 1149.1 allows, released with TMS high so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_host.u_registers.spi_enable", "u_core.u_reset_sync.stages[1]"]
+modes  = ["func", "jtag", "bist"]
+reason = "the spi_sck domain's resets: spi_enable rises only while spi_cs_n is high, so the frame logic leaves reset when spi_cs_n falls with spi_sck idle; the chip reset clears the held request, which no spi_sck edge loads while the frame logic is in reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "trst_n", "u_supervisor.por_n"]
+modes  = ["capture"]
+reason = "in test mode the flops' asynchronous resets come straight from rst_n for the tester"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_host.u_spi_slave.spi_miso"]
+to     = ["out_port"]
+modes  = ["capture"]
+reason = "the last flop of scan chain 7 drives scan_out[7] on out_port[7] in test mode"
+
+# ----------------------------------------------------------------------------
+# Board loads on the output pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["g_out_port*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_in_clk/pad", "u_pad_spi_miso/pad", "u_pad_fault_n/pad", "u_pad_tdo/pad"]
+reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 to 6.5 pF and 1.2 ns, and inside their delay tables, which reach 15 pF"

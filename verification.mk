@@ -6,7 +6,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/chimes.toml
 SIGNOFF_JOBS   = 8
 
-.PHONY: test ci ci-function ci-early model signoff signoff-own
+.PHONY: test ci ci-function ci-early model signoff signoff-own readme-picture
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -43,3 +43,11 @@ signoff-own: check xcheck
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb
+
+# ----------------------------------------------------------------------------
+# README picture of the final layout, at 5 um a pixel
+# ----------------------------------------------------------------------------
+
+readme-picture: $(RESULTS_DIR)/6_finish.odb
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/chimes_layout.png PICTURE_RESOLUTION=5.0 \
+	    $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1

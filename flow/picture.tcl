@@ -6,7 +6,11 @@ source flow/abstracts.tcl
 read_def $::env(PICTURE_DEF)
 
 # Supply straps and region shading would hide the cells
-save_image -resolution 2.0 \
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Regions false} \

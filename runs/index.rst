@@ -1,0 +1,39 @@
+.. ============================================================================
+.. index.rst      Chimes-TMR layout runs
+.. ============================================================================
+
+=====================
+Chimes-TMR run record
+=====================
+
+1 Runs
+======
+
+Each run below went from synthesis of the full chip as far as the stage
+given. Slack is the functional mode's at the slow corner
+(slow_1p08V_125C) with 5% derates and 3% setup uncertainty, as the flow
+times it; hold is at the fast corner. Sign-off's own figures are in the
+record of the run that was signed off.
+
+.. table:: Runs
+
+   ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
+   Run   Commit    Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC    Cell area (um2) Util
+   ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
+   R01   191ac0d   detail place     -2.12     -222.6    -0.51     not run    -      620,000         51.1%
+   R02   8b13bc7   finish, GDS      0.00      0.00      +0.04     32 edges   0      711,000         47%
+   R03   921cb8b   finish, GDS      -0.36     -3.27     +0.03     69 edges   0      723,000         47%
+   ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
+
+Utilization counts cells and macros over the L-shaped core. R01's hold
+figure is with ideal clocks. Overflow is global routing's count of gcell
+edges over their adjusted capacity; none was over the real capacity.
+
+2 Records
+=========
+
+.. toctree::
+
+   r01_first_placement
+   r02_first_route
+   r03_window_five

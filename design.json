@@ -75,7 +75,9 @@
       "+test=latency",
       "+test=isa",
       "+test=reintegration",
+      "+test=failsafe",
       "+test=drift",
+      "+test=copy",
       "+test=inputs",
       "+test=bist",
       "+test=resets",

@@ -430,12 +430,12 @@ module voter #(
     // ------------------------------------------------------------------------
 
     for (genvar core = 0; core < 3; core++) begin : g_order
-        assert property (@(posedge clk)
+        assert property (@(posedge clk) disable iff (!rst_n)
             present[core] |-> (head[core][63:SEQUENCE_LSB] == release_sequence))
             else $error("voter: core %0d head out of sequence", core);
     end
 
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
         (mark != 3'b000) |-> three_live && ((mark == 3'b001) || (mark == 3'b010) || (mark == 3'b100)))
         else $error("voter: more than one core marked failed");
 

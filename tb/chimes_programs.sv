@@ -104,6 +104,14 @@ package chimes_programs;
             image.push_back(sw(8 + gap, 68 + 4 * gap, 6));
         end
 
+        // Bursts of data stores two cycles apart, so that a store can
+        // arrive while a read of its core's skew buffer is in flight
+        for (int burst = 0; burst < 6; burst++) begin
+            for (int index = 0; index < 3 + burst % 2; index++) image.push_back(sw(8 + (burst + index) % 8, 4 * (41 + index), 6));
+            image.push_back(nop());
+            image.push_back(nop());
+        end
+
         // Long burst, then data stores that wait behind it
         for (int index = 0; index < 24; index++) image.push_back(sw(8 + (3 * index) % 8, 0, 7));
         for (int index = 0; index < 16; index++) image.push_back(sw(8 + index % 8, 100 + 4 * index, 6));
@@ -139,7 +147,7 @@ package chimes_programs;
     endfunction
 
     // ------------------------------------------------------------------------
-    // One data store every two cycles, for reintegration
+    // Data stores for reintegration and fail-safe
     // ------------------------------------------------------------------------
 
     // x8 is stored and incremented in every pair, so one flipped bit in it
@@ -195,16 +203,132 @@ package chimes_programs;
         return image;
     endfunction
 
+    // Output writes only, for about 1,000 cycles, then data stores through
+    // x6. A fault in x6 injected during the first part halts a core at the
+    // first data store, at the same point in every core so injected.
+    function automatic program_t failsafe_program();
+        program_t image;
+        int loop;
+
+        emit_bases(image);
+        image.push_back(addi(8, 0, 1));
+        image.push_back(addi(1, 0, 40));
+        loop = image.size();
+        image.push_back(addi(8, 8, 1));
+        image.push_back(sw(8, 0, 7));
+        for (int index = 0; index < 20; index++) image.push_back(nop());
+        emit_branch_back(image, 1, loop);
+
+        image.push_back(addi(1, 0, 200));
+        loop = image.size();
+        image.push_back(sw(8, 0, 6));
+        image.push_back(addi(8, 8, 1));
+        image.push_back(sw(8, 4, 6));
+        image.push_back(addi(8, 8, 1));
+        image.push_back(sw(8, 0, 7));
+        emit_branch_back(image, 1, loop);
+        emit_end(image);
+        return image;
+    endfunction
+
+    // Passes over all 512 data words with word, halfword and byte stores,
+    // then a sum of every word written to the output port. Mode 0 stores
+    // in every second cycle and mode 1 in nearly every cycle. Each pass
+    // begins with an output write of x13, so a flipped bit there is found
+    // as the pass starts, when the copy starts at word 0 with the stores
+    // right behind it.
+    function automatic program_t sweep_program(int passes);
+        program_t image;
+        int dispatch;
+        int pass_loop;
+        int loop;
+        int every_cycle;
+        int sum_start;
+        int jump;
+
+        emit_bases(image);
+        image.push_back(lw(1, 4 * MODE_WORD, 6));
+        image.push_back(addi(8, 0, 'h11));
+        for (int index = 0; index < 4; index++) image.push_back(addi(9 + index, 0, 'h123 * (index + 1)));
+        image.push_back(addi(13, 0, 'h40));
+        image.push_back(addi(2, 0, passes));
+
+        pass_loop = image.size();
+        image.push_back(sw(13, 0, 7));
+        image.push_back(addi(13, 13, 1));
+        image.push_back(addi(3, 6, 0));
+        dispatch = image.size();
+        image.push_back(nop());
+
+        // One store every two cycles, 16 words a turn
+        image.push_back(addi(4, 0, 32));
+        loop = image.size();
+        for (int index = 0; index < 16; index++) begin
+            image.push_back(sw(8, 4 * index, 3));
+            image.push_back(addi(8, 8, 1));
+            if (index % 4 == 1) begin
+                image.push_back(sb(8, 4 * index + 1, 3));
+                image.push_back(addi(8, 8, 1));
+            end
+            if (index % 4 == 3) begin
+                image.push_back(sh(8, 4 * index + 2, 3));
+                image.push_back(addi(8, 8, 1));
+            end
+        end
+        image.push_back(addi(3, 3, 64));
+        emit_branch_back(image, 4, loop);
+        jump = image.size();
+        image.push_back(nop());
+
+        // A store in nearly every cycle, 16 words a turn
+        every_cycle = image.size();
+        image[dispatch] = bne(1, 0, 4 * (every_cycle - dispatch));
+        image.push_back(addi(4, 0, 32));
+        loop = image.size();
+        for (int index = 0; index < 16; index++) begin
+            image.push_back(sw(8 + index % 5, 4 * index, 3));
+            if (index % 4 == 1) image.push_back(sb(8 + index % 5, 4 * index + 3, 3));
+            if (index % 4 == 2) image.push_back(sh(9, 4 * index, 3));
+        end
+        image.push_back(addi(8, 8, 1));
+        image.push_back(addi(3, 3, 64));
+        emit_branch_back(image, 4, loop);
+
+        sum_start = image.size();
+        image[jump] = jal(0, 4 * (sum_start - jump));
+        image.push_back(addi(2, 2, -1));
+        image.push_back(bne(2, 0, 4 * (pass_loop - image.size())));
+
+        // Sum of all words, four a turn
+        image.push_back(addi(5, 0, 0));
+        image.push_back(addi(3, 6, 0));
+        image.push_back(addi(4, 0, 128));
+        loop = image.size();
+        for (int index = 0; index < 4; index++) begin
+            image.push_back(lw(14, 4 * index, 3));
+            image.push_back(add_(5, 5, 14));
+        end
+        image.push_back(slli(15, 5, 1));
+        image.push_back(xor_(5, 5, 15));
+        image.push_back(addi(3, 3, 16));
+        emit_branch_back(image, 4, loop);
+        image.push_back(sw(5, 0, 7));
+        image.push_back(srli(5, 5, 16));
+        image.push_back(sw(5, 0, 7));
+        emit_end(image);
+        return image;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Input port programs, chosen by the mode word
     // ------------------------------------------------------------------------
 
-    // Mode 0 reads the input port about every 20 cycles, echoes each sample
-    // to the output port, keeps the last 64 in data words 64 to 127 and
-    // their sum in word 1. Its delay count stays in x12, so a flipped bit
-    // there changes the timing of one core and none of its entries. Mode 1
-    // reads in batches of 128 with no entry in between and writes the batch
-    // number after each.
+    // Mode 0 reads the input port about every 20 cycles, in the cycle after
+    // a data store commits, echoes each sample to the output port, keeps
+    // the last 64 in data words 64 to 127 and their sum in word 1. Its
+    // delay count stays in x12, so a flipped bit there changes the timing of
+    // one core and none of its entries. Mode 1 reads in batches of 128 with
+    // no entry in between and writes the batch number after each.
     function automatic program_t inputs_program(int echo_reads, int batches);
         program_t image;
         int dispatch;
@@ -222,12 +346,12 @@ package chimes_programs;
         image.push_back(addi(4, 6, 256));
         image.push_back(addi(12, 0, 3));
         loop = image.size();
+        image.push_back(sw(8, 4, 6));
         image.push_back(lw(5, 4, 7));
         image.push_back(sw(5, 0, 7));
         image.push_back(add_(3, 4, 9));
         image.push_back(sw(5, 0, 3));
         image.push_back(add_(8, 8, 5));
-        image.push_back(sw(8, 4, 6));
         image.push_back(addi(9, 9, 4));
         image.push_back(andi(9, 9, 255));
         image.push_back(add_(11, 12, 0));

@@ -17,8 +17,8 @@ module chimes_tb;
     // synchronizer misses the first edge. A store at instruction word i of
     // straight code writes its entry FIRST_ENTRY_CYCLES + i edges after the
     // start. The earliest start gives the largest latency.
-    localparam int RUN_START_EDGES    = 5;
-    localparam int FIRST_ENTRY_CYCLES = 4;
+    localparam int RUN_START_EDGES     = 5;
+    localparam int FIRST_ENTRY_CYCLES  = 4;
 
     localparam int RELEASE_LATENCY_MAX = 7;
     localparam int REINTEGRATION_MAX   = 2000;
@@ -28,28 +28,28 @@ module chimes_tb;
     // Host and TAP maps
     // ========================================================================
 
-    localparam logic [15:0] INSTRUCTION_MEMORY  = 16'h0000;
-    localparam logic [15:0] DATA_MEMORY         = 16'h0800;
-    localparam logic [15:0] REGISTER_ID         = 16'h1000;
-    localparam logic [15:0] REGISTER_CONTROL    = 16'h1001;
-    localparam logic [15:0] REGISTER_STAGGER    = 16'h1002;
-    localparam logic [15:0] REGISTER_LAG_LIMIT  = 16'h1003;
-    localparam logic [15:0] REGISTER_TRIM       = 16'h1004;
-    localparam logic [15:0] REGISTER_INJECT     = 16'h1005;
-    localparam logic [15:0] REGISTER_STATUS     = 16'h1008;
-    localparam logic [15:0] REGISTER_FAILURES   = 16'h1009;
+    localparam logic [15:0] INSTRUCTION_MEMORY      = 16'h0000;
+    localparam logic [15:0] DATA_MEMORY             = 16'h0800;
+    localparam logic [15:0] REGISTER_ID             = 16'h1000;
+    localparam logic [15:0] REGISTER_CONTROL        = 16'h1001;
+    localparam logic [15:0] REGISTER_STAGGER        = 16'h1002;
+    localparam logic [15:0] REGISTER_LAG_LIMIT      = 16'h1003;
+    localparam logic [15:0] REGISTER_TRIM           = 16'h1004;
+    localparam logic [15:0] REGISTER_INJECT         = 16'h1005;
+    localparam logic [15:0] REGISTER_STATUS         = 16'h1008;
+    localparam logic [15:0] REGISTER_FAILURES       = 16'h1009;
     localparam logic [15:0] REGISTER_REINTEGRATIONS = 16'h100A;
-    localparam logic [15:0] REGISTER_RELEASED   = 16'h100B;
+    localparam logic [15:0] REGISTER_RELEASED       = 16'h100B;
 
-    localparam logic [31:0] CHIP_ID             = 32'h4348_0001;
-    localparam logic [31:0] TAP_IDCODE          = 32'h1CE3_1001;
+    localparam logic [31:0] CHIP_ID                 = 32'h4348_0001;
+    localparam logic [31:0] TAP_IDCODE              = 32'h1CE3_1001;
 
-    localparam logic [3:0]  TAP_IDCODE_CODE     = 4'h1;
-    localparam logic [3:0]  TAP_SCAN_MODE       = 4'h8;
-    localparam logic [3:0]  TAP_BIST_RUN        = 4'h9;
-    localparam logic [3:0]  TAP_BIST_STATUS     = 4'hA;
-    localparam logic [3:0]  TAP_BYPASS          = 4'hF;
-    localparam logic [3:0]  TAP_IR_CAPTURE      = 4'b0101;
+    localparam logic [3:0]  TAP_IDCODE_CODE         = 4'h1;
+    localparam logic [3:0]  TAP_SCAN_MODE           = 4'h8;
+    localparam logic [3:0]  TAP_BIST_RUN            = 4'h9;
+    localparam logic [3:0]  TAP_BIST_STATUS         = 4'hA;
+    localparam logic [3:0]  TAP_BYPASS              = 4'hF;
+    localparam logic [3:0]  TAP_IR_CAPTURE          = 4'b0101;
 
     // ========================================================================
     // Pins and chip
@@ -170,6 +170,7 @@ module chimes_tb;
     output_write_t output_writes [$];
     bit            checking = 1'b0;
     bit            forbid_writes = 1'b0;
+    int            output_limit = -1;
 
     int            fault_falls = 0;
     int            fault_rises = 0;
@@ -286,6 +287,7 @@ module chimes_tb;
         output_writes.push_back(write);
         if (verbose) $display("output write %04h at cycle %0d", value, cycle);
         if (forbid_writes) fail($sformatf("output write of %04h where none may be released", value));
+        if (output_limit >= 0 && outputs_checked >= output_limit) fail($sformatf("output write of %04h after the last one that may be released", value));
         if (checking) check_write(write);
     endfunction
 
@@ -424,6 +426,7 @@ module chimes_tb;
         outputs_checked = 0;
         last_sample = -1;
         forbid_writes = 1'b0;
+        output_limit = -1;
         checking = 1'b1;
         host_write(REGISTER_CONTROL, 32'h1);
         run_sck_cycle = sck_fall_cycle;
@@ -469,6 +472,7 @@ module chimes_tb;
         monitors_on = 1'b0;
         checking = 1'b0;
         forbid_writes = 1'b0;
+        output_limit = -1;
         running = 1'b0;
         rst_n = 1'b0;
         #(low_cycles * period_ns * 1ns - 1ps);
@@ -485,11 +489,19 @@ module chimes_tb;
         rearm_monitors();
     endtask
 
+    // The SCK and TCK domains see no clock in reset unless the bench gives
+    // one, so both clocks run while the resets are asserted and every
+    // register is reset from a random start
     task automatic power_on();
-        rst_n = 1'b0;
+        rst_n = 1'b1;
         scan_en = 1'b0;
-        #300ns;
-        jtag.reset_by_trst(50ns);
+        #1ns;
+        rst_n = 1'b0;
+        fork
+            spi.idle_clocks(4);
+            jtag.power_on_reset();
+        join
+        #100ns;
         @(negedge clk);
         rst_n = 1'b1;
         rearm_monitors();
@@ -566,6 +578,19 @@ module chimes_tb;
         load_program(image);
         write_data_word(300, 32'h3030_0300);
 
+        // Addresses outside the map neither alias a memory word nor read
+        // other than 0
+        write_data_word(0, 32'h0000_A0A0);
+        host_write(16'h0400, 32'hBAD0_0400);
+        host_write(16'h0A00, 32'hBAD0_0A00);
+        host_write(16'h2000, 32'hBAD0_2000);
+        expect_register(INSTRUCTION_MEMORY, image[0], "instruction word 0 after a write to 0x0400");
+        expect_register(DATA_MEMORY, 32'h0000_A0A0, "data word 0 after a write to 0x0A00");
+        expect_register(16'h0400, 32'h0, "address 0x0400");
+        expect_register(16'h0A00, 32'h0, "address 0x0A00");
+        expect_register(16'h1006, 32'h0, "address 0x1006");
+        expect_register(16'h100C, 32'h0, "address 0x100C");
+
         // INJECT while RUN is 0 is ignored
         inject(0, 8, 3);
         start_cores(0, 0, 1024);
@@ -594,7 +619,7 @@ module chimes_tb;
         stop_cores();
         check_data_memory(0, 48);
 
-        // Back to back at the largest stagger, and reads of every register
+        // Again at the largest staggers, then a block read of every register
         start_cores(255, 128, 512);
         wait_program_end(20000, "outputs at stagger 255 and 128");
         spi_phase();
@@ -675,18 +700,19 @@ module chimes_tb;
     endtask
 
     // ========================================================================
-    // Run: reintegration of each core, then a survivor lost during one
+    // Run: reintegration of each core
     // ========================================================================
 
     // Injects a fault and waits for the failure and the reintegration. The
     // failure may wait for the latest core to present the entry.
 
     task automatic fail_and_reintegrate(input int core, input int register_index, input int bit_index,
-                                        input int failures, input string what, output int low_cycles);
+                                        input int failures, input string what, output int low_cycles,
+                                        input int detect_cycles = 200);
         int falls;
         falls = fault_falls;
         inject(core, register_index, bit_index);
-        wait_fault_edge(1'b0, falls, largest_stagger + 200, {what, ": failure"});
+        wait_fault_edge(1'b0, falls, largest_stagger + detect_cycles, {what, ": failure"});
         wait_fault_edge(1'b1, fault_rises, REINTEGRATION_MAX + 100, {what, ": reintegration"});
         low_cycles = int'(fault_rise_cycle - fault_fall_cycle);
         if (low_cycles > REINTEGRATION_MAX) fail($sformatf("%s: reintegration took %0d cycles", what, low_cycles));
@@ -698,15 +724,17 @@ module chimes_tb;
         program_t    image;
         int          low_cycles;
         int          worst;
-        int          falls;
-        longint      limit;
-        longint      read_start;
-        logic [31:0] status;
-        logic [15:0] kept;
 
         image = store_every_two_program(400);
         load_program(image);
         start_cores(0, 0, 1024);
+
+        // INJECT names no core 3 and no register 0
+        wait_cycles(200);
+        inject(3, 8, 20);
+        inject(1, 0, 20);
+        wait_cycles(300);
+        expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "INJECT of core 3 and of register 0");
 
         worst = 0;
         for (int core = 0; core < 3; core++) begin
@@ -720,28 +748,46 @@ module chimes_tb;
         stop_cores();
         check_data_memory(0, 16);
         check_data_memory(256, 8);
+    endtask
 
-        // The other survivor halts during the reintegration: fail-safe. A
-        // STATUS read samples about 150 cycles after it starts, and one that
-        // starts after the lag limit must see fail-safe.
+    // ========================================================================
+    // Run: fail-safe
+    // ========================================================================
+
+    // Polls STATUS until fail-safe. A read samples about 150 cycles after it
+    // starts, and one that starts after the limit must see fail-safe.
+    task automatic wait_fail_safe(input longint limit, input string what);
+        logic [31:0] status;
+        longint      read_start;
+        forever begin
+            read_start = cycle;
+            host_read(REGISTER_STATUS, status);
+            if (status[3]) break;
+            if (read_start > limit) fail($sformatf("%s: no fail-safe within the lag limit, STATUS %08h", what, status));
+        end
+        if (fault_n !== 1'b0) fail({what, ": fault_n high in fail-safe"});
+    endtask
+
+    task automatic run_failsafe();
+        program_t    image;
+        int          falls;
+        logic [31:0] status;
+        logic [15:0] kept;
+
+        // The other survivor halts during a reintegration
+        image = store_every_two_program(400);
+        load_program(image);
         start_cores(0, 0, 512);
         wait_cycles(300);
         falls = fault_falls;
         inject(0, 8, 5);
         wait_fault_edge(1'b0, falls, 200, "fault in core 0 before fail-safe");
         inject(2, 6, 16);
-        limit = cycle + 512 + 100;
-        forever begin
-            read_start = cycle;
-            host_read(REGISTER_STATUS, status);
-            if (status[3]) break;
-            if (read_start > limit) fail($sformatf("no fail-safe within the lag limit after core 2 halted, STATUS %08h", status));
-        end
+        wait_fail_safe(cycle + 512 + 100, "survivor halted in a reintegration");
         checking = 1'b0;
         wait_cycles(20);
         forbid_writes = 1'b1;
         kept = out_port;
-        if (fault_n !== 1'b0) fail("fault_n high in fail-safe");
 
         // Only a chip reset leaves fail-safe
         host_write(REGISTER_CONTROL, 32'h0);
@@ -752,6 +798,48 @@ module chimes_tb;
         if (fault_n !== 1'b0 || out_port !== kept) fail("fail-safe did not keep fault_n low and out_port");
         chip_reset(4);
         expect_health(status_word(7, 0, 0, 0, 0), 0, 0, "after chip reset from fail-safe");
+
+        // Cores 0 and 2 halt at the same store while core 1 goes on alone:
+        // fail-safe, and no output write after the last one before the halt
+        image = failsafe_program();
+        load_program(image);
+        start_cores(0, 0, 512);
+        wait_outputs(2, 1000, "output writes before the halts");
+        inject(0, 6, 16);
+        inject(2, 6, 16);
+        output_limit = 40;
+        wait_outputs(40, 2000, "output writes before the halts");
+        wait_fail_safe(cycle + 512 + 100, "two cores halted");
+        wait_cycles(200);
+        host_read(REGISTER_STATUS, status);
+        if (!status[3] || fault_n !== 1'b0) fail($sformatf("two halted cores: STATUS %08h, fault_n %b", status, fault_n));
+        chip_reset(4);
+    endtask
+
+    // ========================================================================
+    // Run: copy against the source's stores
+    // ========================================================================
+
+    // Core 0 is failed as a pass starts and copied from core 1 while core 1
+    // sweeps all data words. A restarted core with one wrong word gives a
+    // different sum and is failed again, and the released sum is the
+    // model's.
+    task automatic run_copy();
+        program_t image;
+        int       low_cycles;
+
+        image = sweep_program(4);
+        load_program(image);
+        for (int mode = 0; mode < 2; mode++) begin
+            write_data_word(MODE_WORD, mode);
+            start_cores(0, 3 * mode, 1024);
+            wait_outputs(1, 1000, "first pass");
+            fail_and_reintegrate(0, 13, 20, mode + 1, $sformatf("sweep mode %0d", mode), low_cycles, 2500);
+            wait_program_end(20000, $sformatf("sweep mode %0d", mode));
+            expect_health(status_word(7, 0, 0, 0, 1), mode + 1, mode + 1, $sformatf("after sweep mode %0d", mode));
+            stop_cores();
+            check_data_memory(0, 64);
+        end
     endtask
 
     // ========================================================================
@@ -765,16 +853,22 @@ module chimes_tb;
         program_t image;
         int       low_cycles;
         int       worst;
+        int       first;
 
         image = store_every_cycle_program(320);
         load_program(image);
         start_cores(0, 200, 512);
 
+        // Each repeat waits as long for core 2, 200 cycles behind the source,
+        // while the stagger between the survivors stays as it was
         worst = 0;
         for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
             wait_cycles(300);
             fail_and_reintegrate(1, 8, 17 + repeat_index, repeat_index + 1,
                                  $sformatf("fault %0d in core 1", repeat_index), low_cycles);
+            if (repeat_index == 0) first = low_cycles;
+            if (low_cycles < first - 16 || low_cycles > first + 16)
+                fail($sformatf("reintegration %0d took %0d cycles against %0d for the first: the survivors' stagger changed", repeat_index, low_cycles, first));
             if (low_cycles > worst) worst = low_cycles;
         end
         $display("FIGURE reintegration_cycles %0d", worst);
@@ -839,6 +933,18 @@ module chimes_tb;
         wait_fault_edge(1'b1, fault_rises, REINTEGRATION_MAX + 100, "halted reader reintegration");
         wait_program_end(20000, "read-only batches");
         expect_health(status_word(7, 0, 0, 0, 1), 2, 2, "after the read-only program");
+        stop_cores();
+
+        // Core 1 halts at a read in the cycle after it commits a store, while
+        // core 0 waits there for a second reader and core 2, 40 cycles
+        // behind, has not made that store yet. Core 1 alone is failed.
+        write_data_word(MODE_WORD, 32'h0);
+        samples_echoed = 1'b1;
+        start_cores(0, 40, 512);
+        wait_outputs(5, 2000, "echo before the halted reader");
+        fail_and_reintegrate(1, 7, 17, 3, "core 1 halted at a read after a store", low_cycles, 512 + 300);
+        wait_program_end(20000, "echo after the halted reader");
+        expect_health(status_word(7, 0, 0, 0, 1), 3, 3, "after the halted reader");
         stop_cores();
     endtask
 
@@ -937,19 +1043,23 @@ module chimes_tb;
     // Run: resets against the BIST start
     // ========================================================================
 
-    // rst_n falls in each clk cycle around the TCK edge that enters
-    // Run-Test/Idle under BIST_RUN. The BIST then either runs to done with
-    // every pass bit or does not start. Neither the chip reset nor a later
-    // TAP reset may start it again, which would stop the cores and erase the
-    // program.
+    // rst_n falls 12, 4 and 0 clk cycles before the TCK edge that enters
+    // Run-Test/Idle under BIST_RUN. A start after the reset has ended runs
+    // the BIST to done with every pass bit, and one that the reset meets
+    // runs to done or not at all. Neither that chip reset nor a later TAP
+    // reset may start the BIST again, which would stop the cores and erase
+    // the program.
     task automatic run_tap_resets();
         logic [3:0]  captured_ir;
         logic [63:0] captured;
         program_t    image;
         realtime     reset_delay;
+        int          offsets [3] = '{-12, -4, 0};
+        int          offset;
 
         image = counter_program(20);
-        for (int offset = -5; offset <= 1; offset += 3) begin
+        foreach (offsets[index]) begin
+            offset = offsets[index];
             jtag.idle(1);
             reset_delay = 9 * 50ns + 25ns + (real'(offset) + real'($urandom_range(0, 999)) / 1000.0) * period_ns * 1ns;
             @(negedge clk);
@@ -965,7 +1075,8 @@ module chimes_tb;
             jtag.shift_ir(TAP_BIST_STATUS, captured_ir);
             jtag.shift_dr(64'h0, 13, captured);
             if (captured[12] && captured[11:0] !== 12'hFFF) fail($sformatf("BIST pass bits %03h after a chip reset at its start", captured[11:0]));
-            if (verbose) $display("chip reset %0d cycles after the BIST start: done %b", offset, captured[12]);
+            if (offset <= -12 && !captured[12]) fail("a BIST start after a chip reset was lost");
+            if (verbose) $display("chip reset %0d cycles from the BIST start: done %b", offset, captured[12]);
 
             foreach (model.data_written[word]) model.data_written[word] = 1'b0;
             load_program(image);
@@ -1034,6 +1145,27 @@ module chimes_tb;
             fail($sformatf("STAGGER, LAG_LIMIT, TRIM read %0h %0d %0d: the frame cut by the chip reset was not ignored", words[0], words[1], words[2]));
         expect_health(status_word(7, 0, 0, 0, 0), 0, 0, "after chip reset in mid-traffic");
         forbid_writes = 1'b0;
+
+        // The frame stops in its second word for the chip reset and goes on
+        // after it with bits that read as a complete write of STAGGER. They
+        // must be ignored to the end of the frame.
+        bits.delete();
+        spi.push_bits(bits, 8'h02, 8);
+        spi.push_bits(bits, REGISTER_LAG_LIMIT, 16);
+        spi.push_bits(bits, 32'd900, 32);
+        spi.push_bits(bits, 32'd0, 13);
+        spi.frame(bits, received, -1, 0ns, -1, 1'b1);
+        #($urandom_range(0, 8000) * 1ps);
+        pulse_rst_n(4);
+        rearm_monitors();
+        bits.delete();
+        spi.push_bits(bits, 8'h02, 8);
+        spi.push_bits(bits, REGISTER_STAGGER, 16);
+        spi.push_bits(bits, 32'h0707, 32);
+        spi.frame(bits, received, -1, 10ns, -1, 1'b0, 1'b1);
+        spi.read_words(REGISTER_STAGGER, 2, words);
+        if (words[0] !== 32'h0 || words[1] !== 32'd1024)
+            fail($sformatf("STAGGER and LAG_LIMIT read %0h %0d: bits after a chip reset within a frame were carried out", words[0], words[1]));
 
         // --------------------------------------------------------------------
         // TAP reset by trst_n alone, in mid-traffic
@@ -1200,7 +1332,7 @@ module chimes_tb;
 
     string  test_name;
     int     seed = 1;
-    longint watchdog_cycles = 400000;
+    longint watchdog_cycles = 200000;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1216,6 +1348,8 @@ module chimes_tb;
             "latency":       run_latency();
             "isa":           run_isa();
             "reintegration": run_reintegration();
+            "failsafe":      run_failsafe();
+            "copy":          run_copy();
             "drift":         run_drift();
             "inputs":        run_inputs();
             "bist":          run_bist();

@@ -68,6 +68,18 @@ module jtag_master (
         state = TEST_LOGIC_RESET;
     endtask
 
+    // trst_n falls and TCK runs with tms high before trst_n rises, so that
+    // every TAP register is reset whatever it started from
+    task automatic power_on_reset();
+        bit tdo_value;
+        trst_n = 1'b1;
+        #1ns;
+        trst_n = 1'b0;
+        for (int count = 0; count < 5; count++) clock(1'b1, 1'b0, tdo_value);
+        trst_n = 1'b1;
+        state = TEST_LOGIC_RESET;
+    endtask
+
     task automatic reset_by_trst(input realtime width);
         trst_n = 1'b0;
         #(width);

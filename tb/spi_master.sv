@@ -34,17 +34,21 @@ module spi_master (
     // Sends the bits most significant first and keeps what spi_miso carried
     // at each rising edge. The frame ends after bit_count bits (a value below
     // the length cuts the frame), with spi_cs_n rising cs_hold after the last
-    // falling edge of spi_sck.
+    // falling edge of spi_sck. An open end leaves spi_cs_n low, and a
+    // continued frame goes on from there without a new selection.
     task automatic frame(input bit bits [$], output bit received [$], input int bit_count = -1,
-                         input realtime cs_hold = 10ns, input int data_start_bit = -1);
+                         input realtime cs_hold = 10ns, input int data_start_bit = -1,
+                         input bit open_end = 1'b0, input bit continued = 1'b0);
         int length;
         realtime since_end;
 
         length = (bit_count < 0) ? bits.size() : bit_count;
         received.delete();
 
-        since_end = $realtime - frame_end_time;
-        if (since_end < FRAME_GAP) #(FRAME_GAP - since_end);
+        if (!continued) begin
+            since_end = $realtime - frame_end_time;
+            if (since_end < FRAME_GAP) #(FRAME_GAP - since_end);
+        end
 
         spi_mosi = (length > 0) ? bits[0] : 1'b0;
         spi_cs_n = 1'b0;
@@ -62,10 +66,22 @@ module spi_master (
                 #(HALF_PERIOD - 1ns);
             end
         end
+        if (open_end) return;
         #(cs_hold);
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
         frame_end_time = $realtime;
+    endtask
+
+    // Clock pulses with spi_cs_n high, which no frame sees
+    task automatic idle_clocks(input int count);
+        spi_cs_n = 1'b1;
+        for (int index = 0; index < count; index++) begin
+            #(HALF_PERIOD);
+            spi_sck = 1'b1;
+            #(HALF_PERIOD);
+            spi_sck = 1'b0;
+        end
     endtask
 
     // Holds spi_cs_n high for the frame gap from now

@@ -24,9 +24,9 @@ test: ci
 ci: ci-function ci-flow eqcheck ci-early xcheck
 	@echo "CI PASS"
 
-# Sources, bench and mutants; the sign-off command compares the lock itself
+# Sources, bench, coverage and mutants; the sign-off command compares the lock itself
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed database of the CI flow
 ci-early: $(RESULTS_DIR)/4_1_global_place.def

@@ -233,10 +233,10 @@ package chimes_programs;
 
     // Passes over all 512 data words with word, halfword and byte stores,
     // then a sum of every word written to the output port. Mode 0 stores
-    // in every second cycle and mode 1 in nearly every cycle. Each pass
-    // begins with an output write of x13, so a flipped bit there is found
-    // as the pass starts, when the copy starts at word 0 with the stores
-    // right behind it.
+    // in every second cycle and mode 1 in nearly every cycle. Each pass and
+    // the sum begin with an output write of x13, so a flipped bit there is
+    // found as the pass starts, when the copy starts at word 0 with the
+    // stores right behind it, or as the sum starts.
     function automatic program_t sweep_program(int passes);
         program_t image;
         int dispatch;
@@ -299,15 +299,16 @@ package chimes_programs;
         image.push_back(addi(2, 2, -1));
         image.push_back(bne(2, 0, 4 * (pass_loop - image.size())));
 
-        // Sum of all words, four a turn
+        // Sum of all words, four a turn, after an output write of x13. The
+        // loads are back to back, so that a copy stall can meet a load held
+        // in write-back.
+        image.push_back(sw(13, 0, 7));
         image.push_back(addi(5, 0, 0));
         image.push_back(addi(3, 6, 0));
         image.push_back(addi(4, 0, 128));
         loop = image.size();
-        for (int index = 0; index < 4; index++) begin
-            image.push_back(lw(14, 4 * index, 3));
-            image.push_back(add_(5, 5, 14));
-        end
+        for (int index = 0; index < 4; index++) image.push_back(lw(10 + index, 4 * index, 3));
+        for (int index = 0; index < 4; index++) image.push_back(add_(5, 5, 10 + index));
         image.push_back(slli(15, 5, 1));
         image.push_back(xor_(5, 5, 15));
         image.push_back(addi(3, 3, 16));
@@ -379,13 +380,14 @@ package chimes_programs;
     // Instruction set and halts
     // ------------------------------------------------------------------------
 
-    localparam int HALT_CASES = 12;
+    localparam int HALT_CASES = 13;
 
     // Mode 0 runs every instruction group, with each result stored to data
     // words 16 to 63 and some also written to the output port. Mode k from
     // 1 to HALT_CASES writes 0x100 + k to the output port and jumps to case
     // k of a table, where a halting instruction stands before a second
-    // write. The last case is FENCE, which must not halt.
+    // write. The last case is FENCE, which must not halt, so a core that
+    // misses the misaligned load of case 12 runs on into it.
     function automatic program_t isa_program();
         program_t image;
         int dispatch;
@@ -495,6 +497,7 @@ package chimes_programs;
                 9:  image.push_back(lw(9, -4, 6));
                 10: image.push_back(jalr(0, 0, 2));
                 11: image.push_back(lui(4, 1));
+                12: image.push_back(lw(9, 2, 6));
                 default: image.push_back(fence());
             endcase
             if (halt_case == 11) image.push_back(jalr(0, 4, 0));

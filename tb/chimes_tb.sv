@@ -22,6 +22,7 @@ module chimes_tb;
 
     localparam int RELEASE_LATENCY_MAX = 7;
     localparam int REINTEGRATION_MAX   = 2000;
+    localparam int BIST_CYCLES_MIN     = 5120;
     localparam int BIST_CYCLES_MAX     = 6000;
 
     // ========================================================================
@@ -591,6 +592,20 @@ module chimes_tb;
         expect_register(16'h1006, 32'h0, "address 0x1006");
         expect_register(16'h100C, 32'h0, "address 0x100C");
 
+        // Bursts across 0x0200 in the instruction SRAM, above the program
+        words.delete();
+        for (int index = 0; index < 6; index++) words.push_back(32'h01FE_0000 + 32'h0001_0101 * index);
+        spi_phase();
+        spi.write_words(INSTRUCTION_MEMORY + 16'h01FE, words, spi_cs_hold);
+        for (int first = 0; first < 3; first += 2) begin
+            logic [31:0] readback [$];
+            spi_phase();
+            spi.read_words(INSTRUCTION_MEMORY + 16'h01FE + 16'(first), 6 - first, readback);
+            foreach (readback[index])
+                if (readback[index] !== words[first + index])
+                    fail($sformatf("instruction word %03h reads %08h in a burst, expected %08h", 16'h01FE + first + index, readback[index], words[first + index]));
+        end
+
         // INJECT while RUN is 0 is ignored
         inject(0, 8, 3);
         start_cores(0, 0, 1024);
@@ -820,23 +835,33 @@ module chimes_tb;
     // Run: copy against the source's stores
     // ========================================================================
 
-    // Core 0 is failed as a pass starts and copied from core 1 while core 1
-    // sweeps all data words. A restarted core with one wrong word gives a
+    // A core is failed either as the last pass starts, so that the
+    // survivors store to words that the copy has passed, or as the sum
+    // starts, while the survivors load back to back. No later pass writes
+    // those words again, so a restarted core with one wrong word gives a
     // different sum and is failed again, and the released sum is the
     // model's.
+    localparam int SWEEP_PASSES = 4;
+
     task automatic run_copy();
         program_t image;
         int       low_cycles;
+        int       falls;
+        int       modes   [3] = '{0, 1, 1};
+        int       targets [3] = '{0, 1, 2};
+        int       starts  [3] = '{SWEEP_PASSES - 1, SWEEP_PASSES - 1, SWEEP_PASSES};
 
-        image = sweep_program(4);
+        image = sweep_program(SWEEP_PASSES);
         load_program(image);
-        for (int mode = 0; mode < 2; mode++) begin
-            write_data_word(MODE_WORD, mode);
-            start_cores(0, 3 * mode, 1024);
-            wait_outputs(1, 1000, "first pass");
-            fail_and_reintegrate(0, 13, 20, mode + 1, $sformatf("sweep mode %0d", mode), low_cycles, 2500);
-            wait_program_end(20000, $sformatf("sweep mode %0d", mode));
-            expect_health(status_word(7, 0, 0, 0, 1), mode + 1, mode + 1, $sformatf("after sweep mode %0d", mode));
+        foreach (modes[index]) begin
+            write_data_word(MODE_WORD, modes[index]);
+            start_cores(0, 3 * index, 1024);
+            wait_outputs(starts[index], 5000, "passes before the fault");
+            fail_and_reintegrate(targets[index], 13, 20, index + 1, $sformatf("sweep %0d, fault in core %0d", index, targets[index]), low_cycles, 2500);
+            falls = fault_falls;
+            wait_program_end(20000, $sformatf("sweep %0d", index));
+            expect_health(status_word(7, 0, 0, 0, 1), index + 1, index + 1, $sformatf("after sweep %0d", index));
+            if (fault_falls != falls || fault_n !== 1'b1) fail($sformatf("sweep %0d: fault_n fell after the reintegration", index));
             stop_cores();
             check_data_memory(0, 64);
         end
@@ -848,7 +873,9 @@ module chimes_tb;
 
     // The survivors store in every cycle, so each copy stalls the source for
     // up to 512 cycles. Unless the other survivor loses as many, the lag
-    // between them grows past the lag limit of 512 within two repeats.
+    // between them grows past the lag limit of 512 within two repeats. The
+    // repeats take the same time to within a cycle, so a survivor that loses
+    // one cycle more in each is found too.
     task automatic run_drift();
         program_t image;
         int       low_cycles;
@@ -867,7 +894,7 @@ module chimes_tb;
             fail_and_reintegrate(1, 8, 17 + repeat_index, repeat_index + 1,
                                  $sformatf("fault %0d in core 1", repeat_index), low_cycles);
             if (repeat_index == 0) first = low_cycles;
-            if (low_cycles < first - 16 || low_cycles > first + 16)
+            if (low_cycles < first - 1 || low_cycles > first + 1)
                 fail($sformatf("reintegration %0d took %0d cycles against %0d for the first: the survivors' stagger changed", repeat_index, low_cycles, first));
             if (low_cycles > worst) worst = low_cycles;
         end
@@ -996,6 +1023,7 @@ module chimes_tb;
         end while (!captured[12]);
         bist_cycles = int'(capture_cycle - start_cycle);
         $display("FIGURE bist_cycles %0d", bist_cycles);
+        if (bist_cycles < BIST_CYCLES_MIN) fail($sformatf("BIST done after %0d cycles, fewer than the %0d operations of March C-", bist_cycles, BIST_CYCLES_MIN));
         if (captured[11:0] !== 12'hFFF) fail($sformatf("BIST pass bits %03h", captured[11:0]));
         jtag.shift_dr(64'h0, 13, captured);
         if (captured[12:0] !== 13'h1FFF) fail($sformatf("BIST status %04h read again", captured[12:0]));

@@ -23,51 +23,89 @@ detailed_placement
 # Early SRAM clocks
 # ----------------------------------------------------------------------------
 
-# An SRAM read leaves about 1.4 ns of the cycle to its capture register,
-# while its inputs keep about a nanosecond to spare. Each SRAM clock pin
-# therefore moves up the tree by some levels, where the net still has room
-# under the fanout limit, to arrive earlier than its capture registers.
-set block [ord::get_db_block]
+# An SRAM read leaves about 1.4 ns of the cycle to its capture register.
+# Each SRAM's clock pins therefore move up the tree by some levels, where
+# the net still has room under the fanout limit, to arrive earlier than
+# their capture registers. The upper nets span a wide area, so the pins of
+# each SRAM get a buffer of their own beside them, to keep their slew under
+# the macro's limit.
+set block         [ord::get_db_block]
+set units         [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set buffer_count  0
+
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_supervisor"} {
         continue
     }
-    foreach clock_pin [$inst getITerms] {
-        if {![string match *CLK [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL"} {
-            continue
+    set clock_pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend clock_pins $iterm
         }
-        set net [$clock_pin getNet]
-        for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                break
-            }
-            set upper [[$driver findITerm A] getNet]
-            if {[llength [$upper getITerms]] > 8} {
-                break
-            }
-            set net $upper
-        }
-        $clock_pin disconnect
-        $clock_pin connect $net
     }
+    if {![llength $clock_pins]} {
+        continue
+    }
+
+    set net [[lindex $clock_pins 0] getNet]
+    for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+        set driver [tree_driver $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getITerms]] > 8} {
+            break
+        }
+        set net $upper
+    }
+
+    set local_net [odb::dbNet_create $block "sram_clock_net_$buffer_count"]
+    $local_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$buffer_count"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local_net
+    set xs {}
+    set ys {}
+    foreach clock_pin $clock_pins {
+        lassign [$clock_pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        $clock_pin disconnect
+        $clock_pin connect $local_net
+    }
+
+    # Beside the pins, outside the macro on the edge that they face
+    set box [$inst getBBox]
+    set x   [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y   [expr {[tcl::mathfunc::min {*}$ys]}]
+    if {$y < ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMin] - 8 * $units}]
+    } else {
+        set y [expr {[$box yMax] + 8 * $units}]
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    incr buffer_count
 }
+puts "SRAM clock buffers: $buffer_count"
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Constraints after the tree
+# Propagated clocks
 # ----------------------------------------------------------------------------
 
-# The port budgets count from the mean arrival at the registers, which only
-# the built tree gives
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_sdc constraints/func.sdc
-source flow/flow_timing.tcl
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -4,8 +4,8 @@
 
 source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/5_2_global_route.odb
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source flow/flow_timing.tcl
 

@@ -1,11 +1,11 @@
 # ============================================================================
-# global_route.tcl      SRAM pin diodes, global route and antenna repair
+# global_route.tcl      SRAM pin diodes, global route, repair and antennas
 # ============================================================================
 
 source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/5_1_cts.odb
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source flow/flow_timing.tcl
 
@@ -17,20 +17,14 @@ set units [$block getDbUnitsPerMicron]
 # SRAM pin diodes
 # ----------------------------------------------------------------------------
 
-# The router's antenna check sees no gate area behind an SRAM input and no
-# diffusion behind its outputs, so the kit's deck can find faults that the
-# router passes. A diode stands beside each such pin and gate.
+# The router's antenna check sees no gate area behind an SRAM input, so the
+# kit's deck can find faults that the router passes. A diode stands beside
+# each such pin. The nets that an SRAM drives need none here: the router
+# finds no diffusion behind an SRAM output and so checks them strictly,
+# and antenna repair places what they need. The diode's capacitance would
+# otherwise add to the SRAM output's load, which its limit does not allow.
 set diode_master [$db findMaster $::env(ANTENNA_CELL)]
 set diode_count  0
-
-proc add_diode {net x y} {
-    global block diode_master diode_count units
-    set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
-    [$diode findITerm A] connect $net
-    $diode setLocation [expr {round($x)}] [expr {round($y)}]
-    $diode setPlacementStatus PLACED
-    incr diode_count
-}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -40,24 +34,38 @@ foreach inst [$block getInsts] {
     set macro_box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
             continue
         }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            set below [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMin] - 4 * $units : [$macro_box yMax] + 4 * $units}]
-            add_diode $net $x $below
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-                    set box [[$load getInst] getBBox]
-                    add_diode $net [$box xMax] [$box yMin]
-                }
-            }
-        }
+        lassign [$iterm getAvgXY] found x y
+        set below [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2 ? [$macro_box yMin] - 4 * $units : [$macro_box yMax] + 4 * $units}]
+        set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
+        [$diode findITerm A] connect $net
+        $diode setLocation [expr {round($x)}] [expr {round($below)}]
+        $diode setPlacementStatus PLACED
+        incr diode_count
     }
 }
 puts "SRAM pin diodes: $diode_count"
+
+# ----------------------------------------------------------------------------
+# Scan input delay
+# ----------------------------------------------------------------------------
+
+# In test mode the tester's data at in_port holds for no time after the clock
+# edge at its pin, while the chain heads and the sample registers clock about
+# 2 ns later on the tree. The flow times the functional mode only, so each
+# in_port input gets a fixed string of delay cells behind its pad.
+foreach port [get_ports $::env(SCAN_INPUT_PORT)*] {
+    set pad     [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+    set pad_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
+    set loads   [get_pins -of_objects $pad_net -filter "direction == input"]
+    for {set stage 0} {$stage < $::env(SCAN_INPUT_DELAY_CELLS)} {incr stage} {
+        set delay [insert_buffer -buffer_cell $::env(SCAN_INPUT_DELAY_CELL) -load_pins $loads \
+            -buffer_name scan_input_delay -net_name scan_input_delay_net]
+        set_dont_touch $delay
+    }
+}
 
 global_connect
 detailed_placement
@@ -77,6 +85,26 @@ global_route \
     -congestion_report_file $::env(REPORTS_DIR)/5_2_congestion.rpt \
     -allow_congestion \
     -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+
+# Wires that cross a macro strip come out longer on the global routes than
+# in the placement estimate, so slew, load and setup are repaired again.
+# The margin covers the difference between the router's extraction and
+# sign-off's.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)

@@ -105,19 +105,18 @@ keep_out $strip_east                     $cut_y0 $notch_x0 $cut_y1
 
 # The three cores stand side by side in the elbow, within margins that keep
 # the host on the west, the voter on the east, TAP and BIST on the south and
-# the resync unit under the memory strip. The SRAM wrappers, with their
-# capture registers and BIST compare, stay out of the regions and follow
-# their macros into the channel.
+# the resync unit under the memory strip. The SRAM wrappers stay out of
+# the regions and follow their macros into the channel.
 lassign $::env(CORE_REGION_MARGINS) margin_west margin_east margin_south margin_north
 set column_x0    [expr {$core_x0 + $margin_west}]
 set column_width [expr {($notch_x0 - $margin_east - $column_x0) / 3.0}]
 set column_y0    [expr {$core_y0 + $margin_south}]
 set column_y1    [expr {$notch_y0 - $margin_north}]
 
-# A region holds the cells whose names fit the pattern but not the
+# A region holds the cells whose names fit one of the patterns but not the
 # exceptions, and the placer keeps other cells out of it. The placer takes
 # the bounding box of a region's boxes, so each region is one box.
-proc make_region {name box pattern {exceptions {}}} {
+proc make_region {name box patterns {exceptions {}}} {
     set block  [ord::get_db_block]
     set units  [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -130,10 +129,15 @@ proc make_region {name box pattern {exceptions {}}} {
     set members 0
     foreach inst [$block getInsts] {
         set inst_name [string map {\\ {}} [$inst getName]]
-        if {[[$inst getMaster] isBlock] || ![string match $pattern $inst_name]} {
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set excepted 0
+        set excepted 1
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                set excepted 0
+            }
+        }
         foreach exception $exceptions {
             if {[string match $exception $inst_name]} {
                 set excepted 1
@@ -145,7 +149,7 @@ proc make_region {name box pattern {exceptions {}}} {
         }
     }
     if {$members == 0} {
-        error "region $name: no cell fits $pattern"
+        error "region $name: no cell fits $patterns"
     }
 }
 
@@ -161,3 +165,25 @@ foreach unit {u_cpu0 u_cpu1 u_cpu2} {
 # between the skew strip and the core's east edge, beside their pads
 set column_east [expr {$notch_x0 + $skew_width + $halo_x}]
 make_region output_register [list $column_east $core_y0 $core_x1 $notch_y0] $::env(OUTPUT_REGISTER_CELLS)
+
+# The registers that capture an SRAM's outputs stand in a strip along the
+# edge that holds its pins, so that the wire on each output stays within the
+# macro's load limit
+foreach unit $::env(MEMORY_ROWS) {
+    foreach memory {u_imem u_dmem} {
+        set macro [find_macro $unit $memory]
+        set box   [$macro getBBox]
+        set units [$block getDbUnitsPerMicron]
+        set x0    [expr {[$box xMin] / double($units)}]
+        set x1    [expr {[$box xMax] / double($units)}]
+        if {[$macro getOrient] eq "MX"} {
+            set y0 [expr {[$box yMax] / double($units) + $halo_y}]
+            set y1 [expr {$y0 + $::env(CAPTURE_REGION_DEPTH)}]
+        } else {
+            set y1 [expr {[$box yMin] / double($units) - $halo_y}]
+            set y0 [expr {$y1 - $::env(CAPTURE_REGION_DEPTH)}]
+        }
+        set patterns [lmap register $::env(CAPTURE_REGISTERS) {set register "u_core.$unit.$memory.$register"}]
+        make_region "capture_${unit}_$memory" [list $x0 $y0 $x1 $y1] $patterns
+    }
+}

@@ -308,9 +308,10 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-set tie_master    [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
-set mux_master    [$db findMaster $::env(SCAN_MUX_CELL)]
+set lockup_master      [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set lockup_fall_master [$db findMaster $::env(SCAN_LOCKUP_FALL_CELL)]
+set tie_master         [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
+set mux_master         [$db findMaster $::env(SCAN_MUX_CELL)]
 
 set lockups {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -322,28 +323,39 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set inst  [dict get $flops $name inst]
         set clock [dict get $flops $name clock]
 
-        # Where a rising-edge flop of one clock feeds a rising-edge flop of
-        # the other, a latch on the launching clock's leaf net holds the data
-        # for the low phase, so that the capture clock may be late by up to
-        # half a period. A falling-edge capture has that half period already.
-        set launch_edge  [expr {$previous_inst eq "" ? "" : [dict get $flops [plain_name $previous_inst] edge]}]
-        set capture_edge [dict get $flops $name edge]
-        if {$previous_clock ne "" && $clock ne $previous_clock && $launch_edge eq "rise" && $capture_edge eq "rise"} {
-            set latch_name "scan_lockup_$chain"
-            set latch [odb::dbInst_create $block $lockup_master $latch_name]
-            set tie   [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
-            set high  [odb::dbNet_create $block "${latch_name}_high"]
-            set held  [odb::dbNet_create $block "${latch_name}_q"]
-            [$tie findITerm L_HI] connect $high
-            [$latch findITerm RESET_B] connect $high
+        # Every change of clock along a chain passes a latch beside the
+        # launching flop, on its clock net. Before a rising-edge capture it is open low and
+        # holds the data for the high phase, so that the capture clock may be
+        # late by up to half a period. Before a falling-edge capture it must
+        # be open high instead, because a latch open low would release the
+        # data at the very edge that captures it.
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            set launch_name [plain_name $previous_inst]
+            if {[dict get $flops $launch_name edge] ne "rise"} {
+                error "chain $chain changes clock behind the falling-edge flop $launch_name"
+            }
+            set capture_edge [dict get $flops $name edge]
+            set latch_master [expr {$capture_edge eq "rise" ? $lockup_master : $lockup_fall_master}]
+            set latch_name "scan_lockup_${chain}_[llength $lockup($chain)]"
+            set latch [odb::dbInst_create $block $latch_master $latch_name]
             [$latch findITerm D] connect $previous
-            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+            foreach gate_pin {GATE GATE_N} {
+                if {[$latch findITerm $gate_pin] ne "NULL"} {
+                    [$latch findITerm $gate_pin] connect [[$previous_inst findITerm CLK] getNet]
+                }
+            }
+            set held [odb::dbNet_create $block "${latch_name}_q"]
             [$latch findITerm Q] connect $held
-            lassign [center $previous_inst] x0 y0
-            lassign [center $inst] x1 y1
-            place_near $latch [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-            place_near $tie   [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-            lappend lockup($chain) [list $latch_name $previous_clock $clock [plain_name $previous_inst] $name]
+            lassign [center $previous_inst] x y
+            place_near $latch $x $y
+            if {[$latch findITerm RESET_B] ne "NULL"} {
+                set tie  [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
+                set high [odb::dbNet_create $block "${latch_name}_high"]
+                [$tie findITerm L_HI] connect $high
+                [$latch findITerm RESET_B] connect $high
+                place_near $tie $x $y
+            }
+            lappend lockup($chain) [list $latch_name $previous_clock $clock $launch_name $name]
             set previous $held
         }
 

@@ -6,8 +6,8 @@ source flow/abstracts.tcl
 read_def $::env(ROUTED_DEF)
 source flow/corners.tcl
 
-set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # The extraction reaches the timer only through SPEF

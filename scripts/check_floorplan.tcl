@@ -145,8 +145,8 @@ if {$::env(PLACED_STAGE) eq "detail"} {
         "$rows_in rows in the notch, the macro halos or $blockages blockages; $intruders cells there before legalization"
 }
 
-# Each core keeps to its own column of the elbow, and the output register to
-# the column beside its pads
+# Each core keeps to its own column of the elbow, the output register to
+# the column beside its pads, and the SRAM capture registers to their strips
 set strays  0
 set members 0
 set names   {}
@@ -163,6 +163,9 @@ foreach group [$block getGroups] {
     lappend names [$group getName]
 }
 set wanted [list u_cpu0 u_cpu1 u_cpu2 output_register]
+foreach unit $::env(MEMORY_ROWS) {
+    lappend wanted capture_${unit}_u_imem capture_${unit}_u_dmem
+}
 result regions [expr {$strays == 0 && [lsort $names] eq [lsort $wanted]}] \
     "[join [lsort $names] {, }]: $strays of $members cells outside their region"
 

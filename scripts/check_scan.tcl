@@ -1,5 +1,5 @@
 # ============================================================================
-# check_scan.tcl      Scan chain lengths and scan wire share
+# check_scan.tcl      Scan chains, lockup latches and scan wire share
 # ============================================================================
 
 source flow/abstracts.tcl
@@ -41,6 +41,49 @@ proc pad_net {port} {
         }
     }
     error "no pad net for $port"
+}
+
+# The port whose pad drives a clock net, through the tree's buffers and
+# inverters and through clock gates
+proc clock_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        switch -glob [[$driver getMaster] getName] {
+            sg13g2_IOPad* {
+                return [[lindex [[[$driver findITerm pad] getNet] getBTerms] 0] getName]
+            }
+            sg13g2_slgcp_* -
+            sg13g2_lgcp_* {
+                set net [[$driver findITerm CLK] getNet]
+            }
+            sg13g2_buf_* -
+            sg13g2_inv_* {
+                set net [[$driver findITerm A] getNet]
+            }
+            default {
+                return ""
+            }
+        }
+    }
+    return ""
+}
+
+proc gate_net {inst} {
+    foreach pin {GATE GATE_N} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
 }
 
 # ----------------------------------------------------------------------------
@@ -86,13 +129,20 @@ proc scan_loads {net {inverted 0}} {
 }
 
 # From each input pad, every net leads to exactly one scan pin, until the
-# output mux of the same bit is reached
+# output mux of the same bit is reached. Wherever the clock changes between
+# two flops, a lockup latch on the launching flop's clock must stand between
+# them.
 set scan_nets {}
 set lengths   {}
+set crossings {}
+set unlocked  {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net   [pad_net "$::env(SCAN_INPUT_PORT)\[$chain\]"]
     set flops 0
     set end   ""
+    set launch_clock ""
+    set launch_name  ""
+    set latch_clock  ""
     for {set step 0} {$step < 100000} {incr step} {
         lassign [scan_loads $net] next nets
         foreach path_net $nets {
@@ -107,14 +157,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             set end [plain_name $inst]
             break
         }
-        if {![string match scan_lockup_* [plain_name $inst]]} {
+        if {[string match scan_lockup_* [plain_name $inst]]} {
+            set latch_clock [clock_of [gate_net $inst]]
+        } else {
             incr flops
+            set clock [clock_of [[$inst findITerm CLK] getNet]]
+            if {$clock eq ""} {
+                set clock "an unknown clock"
+            }
+            if {$launch_clock ne "" && $clock ne $launch_clock} {
+                lappend crossings "$chain:[plain_name $inst]"
+                if {$latch_clock ne $launch_clock} {
+                    lappend unlocked "chain $chain from $launch_clock at $launch_name to $clock at [plain_name $inst]"
+                }
+            }
+            set launch_clock $clock
+            set launch_name  [plain_name $inst]
+            set latch_clock  ""
         }
         set net [[$inst findITerm Q] getNet]
     }
     set expected "$::env(SCAN_OUTPUT_MUX).scan_out_mux_$chain"
     result "chain $chain" [expr {$end eq $expected}] "$flops flops, ends at $end"
     lappend lengths $flops
+}
+
+set locked [expr {[llength $crossings] - [llength $unlocked]}]
+result "lockup latches" [expr {![llength $unlocked]}] \
+    "[llength $crossings] clock changes in the chains, $locked behind a lockup latch"
+foreach crossing $unlocked {
+    puts "      no lockup latch: $crossing"
 }
 
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]

@@ -174,3 +174,14 @@ reason = "the last flop of scan chain 7 drives scan_out[7] on out_port[7] in tes
 [[timing.macro_pin]]
 name   = ["g_out_port*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_in_clk/pad", "u_pad_spi_miso/pad", "u_pad_fault_n/pad", "u_pad_tdo/pad"]
 reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 to 6.5 pF and 1.2 ns, and inside their delay tables, which reach 15 pF"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The latch sits where a scan chain passes from clk flops into the
+# spi_sck segment, so that shifting across the two trees holds
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch at the chain's crossing between the clk and spi_sck domains"

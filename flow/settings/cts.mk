@@ -8,8 +8,10 @@
 export CTS_CLUSTER_SIZE      = 8
 export CTS_MAX_SKEW          = 0.15
 
-# Tree levels by which the SRAM clock pins stand above their own leaf
+# Tree levels by which the SRAM clock pins stand above their own leaf, and
+# the buffer that drives each SRAM's clock pins from there
 export SRAM_CLOCK_LEVELS     = 2
+export SRAM_CLOCK_BUFFER     = sg13g2_buf_8
 
 # Hold repair at both corners. The SRAM inputs take an extra hold
 # uncertainty in the flow alone, in place of a wider margin everywhere.

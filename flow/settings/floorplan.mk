@@ -50,6 +50,11 @@ export MACRO_PLACE_HALO  = 5 5
 # south and north
 export CORE_REGION_MARGINS = 150 200 120 150
 
+# Registers on the SRAM outputs, kept in a strip of this depth (um) along
+# the edge that holds the pins
+export CAPTURE_REGISTERS     = read_data* load_data* port_data*
+export CAPTURE_REGION_DEPTH  = 16
+
 # Cells kept at the core's east edge, beside the output pads
 export OUTPUT_REGISTER_CELLS = u_core.u_ports.u_output_register.*
 

@@ -15,8 +15,21 @@ export GRT_ADJUSTMENT_UPPER     = 0.15
 export SIGNAL_LAYERS            = Metal1-TopMetal1
 export CLOCK_LAYERS             = Metal2-Metal5
 
-# Diodes beside every SRAM input and every gate that an SRAM drives, since
-# the SRAM abstracts carry no antenna values
+# Setup repair on the global routes and in the ECO aims this far past zero
+# slack, which covers sign-off's extraction at the slow corner
+export ROUTE_SETUP_MARGIN       = 0.45
+
+# Slew and load repair on the global routes and in the ECO keeps these
+# shares (%) of each limit in hand, for sign-off's extraction
+export REPAIR_SLEW_MARGIN       = 15
+export REPAIR_CAP_MARGIN        = 10
+
+# Delay cells behind each scan input pad, for hold in test mode
+export SCAN_INPUT_DELAY_CELL    = sg13g2_dlygate4sd3_1
+export SCAN_INPUT_DELAY_CELLS   = 5
+
+# Diodes beside every SRAM input, since the SRAM abstracts carry no antenna
+# values
 export ANTENNA_CELL             = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN     = 30
 

@@ -13,9 +13,6 @@ include flow/settings/cts.mk
 include flow/settings/route.mk
 include flow/settings/gds.mk
 include flow/settings/checks.mk
-include tools/eqcheck.mk
-include tools/xcheck.mk
-include verification.mk
 
 export FLOW_HOME           ?= /opt/orfs/flow
 export PDK_ROOT            ?= /opt/pdk
@@ -248,3 +245,11 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 	        > $(LOG_DIR)/check_clocks_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
+
+# ----------------------------------------------------------------------------
+# Equivalence, reset check, CI and sign-off, after the stage variables
+# ----------------------------------------------------------------------------
+
+include tools/eqcheck.mk
+include tools/xcheck.mk
+include verification.mk

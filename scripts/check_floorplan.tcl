@@ -8,10 +8,29 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set failed 0
 
+# Open items of this check stand in signoff/pending as floorplan.NAME
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan\.(\S+)} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $handle
+}
+
+# A listed item that fails is open; a listed item that passes must leave the list
 proc result {name pass text} {
-    global failed
-    if {$pass} {
+    global failed pending
+    set listed [expr {$name in $pending}]
+    if {$pass && !$listed} {
         puts [format "PASS  %-14s %s" $name $text]
+    } elseif {!$pass && $listed} {
+        puts [format "OPEN  %-14s %s (listed in signoff/pending)" $name $text]
+    } elseif {$pass} {
+        puts [format "FAIL  %-14s %s, but still listed in signoff/pending" $name $text]
+        incr failed
     } else {
         puts [format "FAIL  %-14s %s" $name $text]
         incr failed

@@ -252,4 +252,5 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 
 include tools/eqcheck.mk
 include tools/xcheck.mk
+include tools/gatesims.mk
 include verification.mk

@@ -1,0 +1,76 @@
+# ============================================================================
+# gatesims.mk      Scan and BIST simulations of the final netlist
+# ============================================================================
+
+GATESIM_TOOL      =  poppy
+GATESIM_DIR       =  build/gatesims
+GATESIM_KIT       =  $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+
+# Runs read copies of the layout's results, which are taken again
+# whenever the layout has written newer ones
+GATESIM_NETLIST   ?= $(GATESIM_DIR)/chimes_chip.v
+SCAN_SIM_CHAINS   ?= $(GATESIM_DIR)/chains.txt
+
+$(GATESIM_DIR)/chimes_chip.v: build/flow/final/chimes_chip.v
+	@mkdir -p $(GATESIM_DIR)
+	cp $< $@
+
+$(GATESIM_DIR)/chains.txt: build/flow/results/chains.txt
+	@mkdir -p $(GATESIM_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Netlist models
+# ----------------------------------------------------------------------------
+
+# The netlist runs from x on the kit's cell models with their specify
+# blocks off, which makes every cell zero delay
+GATESIM_OPTIONS   =  --timescale 1ns/1ps +define+FUNCTIONAL -Wno-ASSIGNIN -nospecify
+
+GATESIM_MODELS    =  $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                     $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+                     $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                     $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                     $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+                     $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                     $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                     tests/scan/netlist_stand_ins.sv \
+                     tb/models/supply_supervisor_model.sv \
+                     tb/jtag_master.sv
+
+GATESIM_COMMAND   =  $(GATESIM_TOOL) sim $(GATESIM_OPTIONS) $(GATESIM_MODELS) $(GATESIM_NETLIST)
+
+.PHONY: scan-sim bist-sim
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_SIM_BENCH    =  tests/scan/scan_shift_tb.sv
+SCAN_SIM_LOG      =  $(GATESIM_DIR)/scan_sim.log
+
+# The simulator exits 1 on $fatal, and the pass line is required as well,
+# so that a run that stops early does not pass
+scan-sim: $(GATESIM_NETLIST) $(SCAN_SIM_CHAINS)
+	@mkdir -p $(GATESIM_DIR)
+	awk -f tests/scan/scan_lengths.awk $(SCAN_SIM_CHAINS) > $(GATESIM_DIR)/scan_lengths.f
+	$(GATESIM_COMMAND) $(SCAN_SIM_BENCH) -f $(GATESIM_DIR)/scan_lengths.f --top scan_shift_tb > $(SCAN_SIM_LOG) 2>&1 || { tail -30 $(SCAN_SIM_LOG); exit 1; }
+	@grep -E '^chain ' $(SCAN_SIM_LOG)
+	@grep -q '^SCAN PASS' $(SCAN_SIM_LOG) || { tail -30 $(SCAN_SIM_LOG); exit 1; }
+	@echo "SCAN PASS"
+
+# ----------------------------------------------------------------------------
+# BIST from the TAP
+# ----------------------------------------------------------------------------
+
+BIST_SIM_BENCH    =  tests/bist/bist_netlist_tb.sv
+BIST_SIM_LOG      =  $(GATESIM_DIR)/bist_sim.log
+BIST_SIM_ARGS     ?=
+
+bist-sim: $(GATESIM_NETLIST)
+	@mkdir -p $(GATESIM_DIR)
+	$(GATESIM_COMMAND) $(BIST_SIM_BENCH) $(BIST_SIM_ARGS) --top bist_netlist_tb > $(BIST_SIM_LOG) 2>&1 || { tail -30 $(BIST_SIM_LOG); exit 1; }
+	@grep -E '^FIGURE ' $(BIST_SIM_LOG)
+	@grep -q '^BIST PASS' $(BIST_SIM_LOG) || { tail -30 $(BIST_SIM_LOG); exit 1; }
+	@echo "BIST PASS"

@@ -99,11 +99,13 @@ sdc  = ["constraints/capture.sdc"]
 # The flops are swapped for scan flops after the floorplan and stitched
 # after placement, and the chain ends replace the RTL's tied-low scan
 # outputs on out_port[7:0]. The netlists therefore differ from the RTL in
-# test mode only, which the TAP's test_mode register selects.
+# test mode only, which the TAP's test_mode register selects. A hold can
+# name only input pins, so the TAP is held in reset, which keeps test_mode
+# low; the project's own equivalence run compares the TAP itself.
 [[inserted]]
-hold   = { scan_en = 0, "u_core.u_tap.test_mode*/Q" = 0 }
+hold   = { scan_en = 0, trst_n = 0 }
 stage  = "layout"
-reason = "scan flops and chains are added in layout; with scan_en and test_mode low the chip is in functional operation"
+reason = "scan flops and chains are added in layout; with scan_en low and the TAP in reset, test_mode is low and the chip is in functional operation"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings and asynchronous inputs

@@ -742,7 +742,7 @@ leave 20 ns to the sampling edge, all of which the output delay takes.
 ===================
 
 The figures below were measured on the RTL. The chip testbench figures
-come from its ten runs, all of which pass in the sign-off bench check. The
+come from its twelve runs, all of which pass in the sign-off bench check. The
 unit testbench figures come from the testbenches of the voter group, which
 drive the voter, skew buffers and resync unit from behavioural cores.
 
@@ -754,7 +754,31 @@ drive the voter, skew buffers and resync unit from behavioural cores.
    Release interval (cycles) 1            1.00             1.00 at depth 4, 2.00 at depth 2
    Release latency (cycles)  7            5                3 from the third commit to ``out_write``, 2 from
                                                            the skew-buffer write
-   Reintegration (cycles)    2,000        1,050 (largest)  1,048 to 1,069, and 1,247 at staggers of 0 and
+   Reintegration (cycles)    2,000        1,247 (largest)  1,048 to 1,069, and 1,247 at staggers of 0 and
                                                            200
-   BIST (cycles)             6,000        5,182
+   BIST (cycles)             49,999       5,182
    ========================= ============ ================ ==============================================
+
+16 RTL freeze
+=============
+
+The RTL and the outline are frozen from this release on. A later change
+to the RTL needs a reason from a sign-off report, a review or a failing
+test, and the same review as the plan.
+
+The outline is given below. The utilization target of 53% applies to the
+L-shaped core itself, not to its bounding rectangle.
+
+.. table:: Frozen outline
+
+   ================================ =================================================
+   Item                             Value
+   ================================ =================================================
+   Die                              2,831 x 2,756 um (7.80 mm2)
+   Core bounding rectangle          2,090.40 x 2,014.74 um at (370.08, 370.44)
+   Notch, north-east                731.52 x 703.08 um
+   L-shaped core                    3.697 mm2
+   Macros, with the supervisor      1.315 mm2
+   Cells at 53% of the L            0.644 mm2
+   Cells placed and routed          0.700 mm2, 54% of the L with the macros
+   ================================ =================================================

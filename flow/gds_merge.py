@@ -75,7 +75,8 @@ top = chip.top_cell()
 # A black box is drawn as its pins alone (drawing, pin and label shapes),
 # with no device and no obstruction, so that the decks compare its pins and
 # check spacing to them. Its abstract has a FOREIGN cell, which the DEF
-# reader leaves empty.
+# reader leaves empty. Its outline also gets the kit's NoMetFiller layer,
+# which keeps the metal fill off the area that its own layout will take.
 drawing = {}
 pin     = {}
 label   = {}
@@ -92,7 +93,8 @@ with open(os.path.join(platform_dir, "sg13g2.map")) as map_file:
         elif purposes == ["PIN", "LEFPIN"]:
             pin[name] = (number, datatype)
 
-units = 1.0 / chip.dbu
+no_fill = chip.layer(160, 0)
+units   = 1.0 / chip.dbu
 for path in os.environ["BLACK_BOX_LEFS"].split():
     pin_name = None
     layer    = None
@@ -106,6 +108,9 @@ for path in os.environ["BLACK_BOX_LEFS"].split():
                 if cell is None:
                     sys.exit(f"gds_merge: black box {words[1]} is not in the DEF")
                 cell.clear()
+            elif words[0] == "SIZE":
+                width, height = float(words[1]), float(words[3])
+                cell.shapes(no_fill).insert(pya.Box(0, 0, round(width * units), round(height * units)))
             elif words[0] == "PIN":
                 pin_name = words[1]
             elif words[0] == "OBS":

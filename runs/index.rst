@@ -20,13 +20,17 @@ record of the run that was signed off.
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
    Run   Commit    Stage reached    WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC    Cell area (um2) Util
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
-   R01   191ac0d   detail place     -2.12     -222.6    -0.51     not run    -      620,000         51.1%
-   R02   8b13bc7   finish, GDS      0.00      0.00      +0.04     32 edges   0      711,000         47%
-   R03   921cb8b   finish, GDS      -0.36     -3.27     +0.03     69 edges   0      723,000         47%
+   R01   191ac0d   detail place     -2.12     -222.6    -0.51     not run    -      620,000         45%  
+   R02   8b13bc7   finish, GDS      0.00      0.00      +0.04     32 edges   0      663,000         47%
+   R03   921cb8b   finish, GDS      -0.36     -3.27     +0.03     69 edges   0      675,000         47%
+   R04   50db3cc   finish, GDS      +0.12     0.00      +0.05     38 edges   0      700,000         48%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
-Utilization counts cells and macros over the L-shaped core. R01's hold
-figure is with ideal clocks. Overflow is global routing's count of gcell
+Utilization counts cells and macros over the core's bounding rectangle
+(4.21 mm2), as the flow and sign-off report it; over the L-shaped core
+itself (3.70 mm2) R04 is 54%. R01's hold figure is with ideal clocks.
+R04's setup figure is its worst flop-to-flop path; the flow reports
+0.00 ns at the scan lockup latch, which borrows time. Overflow is global routing's count of gcell
 edges over their adjusted capacity; none was over the real capacity.
 
 2 Records
@@ -34,6 +38,8 @@ edges over their adjusted capacity; none was over the real capacity.
 
 .. toctree::
 
+   synthesis
    r01_first_placement
    r02_first_route
    r03_window_five
+   r04_signoff_fixes

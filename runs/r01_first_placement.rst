@@ -8,7 +8,8 @@ R01 First placement
 
 The first synthesis of the full RTL gave 32,654 cells, and the floorplan,
 pad ring, grid and placement stages ran through detailed placement with
-scan flops swapped in. The L-shaped core was 51.1% used.
+scan flops swapped in. The L-shaped core was 51.1% used (45% of its
+bounding rectangle).
 
 Functional slack missed the target of -0.43 ns by far. The worst groups
 were these:

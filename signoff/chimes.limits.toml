@@ -134,3 +134,12 @@ max    = 2000
 [[goal]]
 figure = "bench_max_bist_cycles"            # under 50,000 cycles
 max    = 49999
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# Die 2,831 x 2,756 um around the L-shaped core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7802236

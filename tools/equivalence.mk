@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk      Equivalence of a flow netlist with the RTL
+# equivalence.mk  Equivalence of a flow netlist with the RTL
 # ============================================================================
 
 EQ_TOOL         = eqcheck
@@ -50,12 +50,12 @@ EQ_REMOVED_functional   =
 EQ_CONSTANTS_tap        = $(SCAN_ENABLE_PORT): 0
 EQ_REMOVED_tap          = out_port
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(NETLIST) $(addprefix eqcheck-,$(EQ_RUNS))
-	@echo "EQCHECK PASS"
+equivalence: $(NETLIST) $(addprefix equivalence-,$(EQ_RUNS))
+	@echo "EQUIVALENCE PASS"
 
-eqcheck-%: $(NETLIST)
+equivalence-%: $(NETLIST)
 	rm -rf $(EQ_DIR)/$*
 	mkdir -p $(EQ_DIR)/$*/inputs
 	$(EQ_REF_TOOL) ref --top $(DESIGN_NAME) --three-state $(addprefix --lib ,$(EQ_LIBERTY)) \
@@ -65,7 +65,7 @@ eqcheck-%: $(NETLIST)
 	python3 tools/eqcheck_netlist.py $(NETLIST) $(EQ_DIR)/$*/inputs/netlist.v $(EQ_REMOVED_$*)
 	cp $(EQ_PADS) $(EQ_DIR)/$*/inputs/pads.v
 	realpath -e $(EQ_LIBERTY) > /dev/null
-	{ echo "# Generated from $(EQ_JOB) by make eqcheck"; \
+	{ echo "# Generated from $(EQ_JOB) by make equivalence"; \
 	  sed -e "1,3d" \
 	      -e "s|@TOP@|$(DESIGN_NAME)|" \
 	      -e "s|@LIBERTY@|$$(realpath -e $(EQ_LIBERTY) | sed "s/.*/'&'/" | paste -sd,)|" \

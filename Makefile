@@ -253,7 +253,7 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 # Equivalence, reset check, CI and sign-off, after the stage variables
 # ----------------------------------------------------------------------------
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
 include verification.mk

@@ -257,3 +257,4 @@ include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
 include verification.mk
+-include views.mk

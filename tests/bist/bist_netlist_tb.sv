@@ -14,8 +14,17 @@ module bist_netlist_tb;
     localparam logic [11:0] ALL_PASS        = 12'hFFF;
     localparam int          STATUS_BITS     = 13;
 
-    // The specification's limit for the BIST on the final netlist
+    // The specification's limit for the BIST on the final netlist, and the
+    // ten March C- operations on each of 512 addresses, below which the
+    // engine cannot have run its elements
     localparam int          CYCLE_LIMIT     = 50000;
+    localparam int          MARCH_CYCLES    = 5120;
+
+    localparam string       MACRO_NAMES [12] = '{
+        "cpu0 imem", "cpu0 dmem", "skew0 data", "skew0 addr",
+        "cpu1 imem", "cpu1 dmem", "skew1 data", "skew1 addr",
+        "cpu2 imem", "cpu2 dmem", "skew2 data", "skew2 addr"
+    };
 
     // ========================================================================
     // Pins and chip
@@ -72,6 +81,11 @@ module bist_netlist_tb;
 
     always #(CLOCK_PERIOD / 2) clk = ~clk;
 
+    // Stuck cell for the fault run
+`ifdef BIST_STUCK_MACRO
+    stuck_bit #(.MACRO(`BIST_STUCK_MACRO)) stuck ();
+`endif
+
     // ========================================================================
     // Cycle count
     // ========================================================================
@@ -94,16 +108,12 @@ module bist_netlist_tb;
     // ========================================================================
 
     initial begin
-        int          watchdog;
-        logic [11:0] expected_pass;
         logic [3:0]  captured_ir;
         logic [63:0] captured;
         longint      start_cycle;
         longint      bist_cycles;
 
         $timeformat(-9, 2, " ns", 0);
-        if (!$value$plusargs("bist_watchdog=%d", watchdog)) watchdog = CYCLE_LIMIT;
-        if (!$value$plusargs("bist_expected_pass=%h", expected_pass)) expected_pass = ALL_PASS;
 
         // Chip and TAP reset together, held past the supervisor's 200 ns
         #300ns;
@@ -121,20 +131,24 @@ module bist_netlist_tb;
         jtag.shift_ir(TAP_BIST_STATUS, captured_ir);
         do begin
             jtag.shift_dr(64'h0, STATUS_BITS, captured);
-            if (cycle - start_cycle > watchdog) begin
+            if (cycle - start_cycle > CYCLE_LIMIT) begin
                 $fatal(1, "BIST FAIL: not done after %0d cycles, status %04h", cycle - start_cycle, captured[12:0]);
             end
         end while (captured[12] !== 1'b1);
 
         bist_cycles = capture_cycle - start_cycle;
         $display("FIGURE bist_cycles %0d", bist_cycles);
-        $display("pass bits %03h, expected %03h", captured[11:0], expected_pass);
+        $display("pass bits %03h, expected %03h", captured[11:0], ALL_PASS);
+        for (int macro = 0; macro < 12; macro++) begin
+            if (captured[macro] !== 1'b1) $display("macro %0d (%s) pass bit %b", macro, MACRO_NAMES[macro], captured[macro]);
+        end
         if (bist_cycles >= CYCLE_LIMIT) $fatal(1, "BIST FAIL: %0d cycles, limit %0d", bist_cycles, CYCLE_LIMIT);
-        if (captured[11:0] !== expected_pass) $fatal(1, "BIST FAIL: pass bits %03h, expected %03h", captured[11:0], expected_pass);
+        if (bist_cycles < MARCH_CYCLES) $fatal(1, "BIST FAIL: done after %0d cycles, March C- takes %0d", bist_cycles, MARCH_CYCLES);
+        if (captured[11:0] !== ALL_PASS) $fatal(1, "BIST FAIL: pass bits %03h, expected %03h", captured[11:0], ALL_PASS);
 
         // Status holds until the next start
         jtag.shift_dr(64'h0, STATUS_BITS, captured);
-        if (captured[12:0] !== {1'b1, expected_pass}) $fatal(1, "BIST FAIL: status %04h read again", captured[12:0]);
+        if (captured[12:0] !== {1'b1, ALL_PASS}) $fatal(1, "BIST FAIL: status %04h read again", captured[12:0]);
 
         $display("BIST PASS");
         $finish;

@@ -19,6 +19,7 @@ function next_edge(time, edge) {
 # Chain header
 $1 == "chain" {
     declared[$2] = $5
+    declared_lockups[$2] = $6
     next
 }
 
@@ -37,6 +38,10 @@ $3 == "flop" {
     flops[chain]++
 }
 
+$3 == "lockup" {
+    lockups[$1]++
+}
+
 END {
     if (length(declared) == 0) {
         print "scan_lengths.awk: no chain header" > "/dev/stderr"
@@ -45,6 +50,10 @@ END {
     for (chain in declared) {
         if (flops[chain] != declared[chain]) {
             printf "scan_lengths.awk: chain %s lists %d flops, its header %d\n", chain, flops[chain], declared[chain] > "/dev/stderr"
+            exit 1
+        }
+        if (lockups[chain] != declared_lockups[chain]) {
+            printf "scan_lengths.awk: chain %s lists %d lockup latches, its header %d\n", chain, lockups[chain], declared_lockups[chain] > "/dev/stderr"
             exit 1
         }
         printf "+scan_flops_%s=%d\n", chain, flops[chain]

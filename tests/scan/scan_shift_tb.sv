@@ -92,6 +92,9 @@ module scan_shift_tb;
             end
             if (expected_length[chain] > longest) longest = expected_length[chain];
         end
+        if ($test$plusargs($sformatf("scan_length_%0d=", CHAINS))) begin
+            $fatal(1, "SCAN FAIL: more than %0d chains listed, and only %0d scan pins", CHAINS, CHAINS);
+        end
     endtask
 
     // ========================================================================

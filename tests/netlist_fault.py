@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# ============================================================================
+# netlist_fault.py      Faulty netlist copies for the gate-level tests
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+
+def read_chain(chains_path, chain):
+    flops = {}
+    with open(chains_path) as chains:
+        for line in chains:
+            fields = line.split()
+            if len(fields) == 6 and fields[0] == str(chain) and fields[2] == "flop":
+                flops[int(fields[1])] = fields[3]
+    if not flops:
+        sys.exit(f"netlist_fault.py: chain {chain} has no flops in {chains_path}")
+    return flops
+
+
+# Instances carry escaped names, as in CELL \NAME (.PIN(NET), ...);
+def find_instance(netlist, name):
+    if name.startswith("\\"):
+        name = name[1:]
+    exact = re.compile(r"^\s*\S+\s+\\" + re.escape(name) + r"\s+\(", re.MULTILINE)
+    matches = list(exact.finditer(netlist))
+    if not matches:
+        register = re.compile(r"^\s*\S+\s+\\" + re.escape(name) + r"\$\S*\s+\(", re.MULTILINE)
+        matches = list(register.finditer(netlist))
+    if len(matches) != 1:
+        sys.exit(f"netlist_fault.py: {len(matches)} instances match {name}")
+    start = matches[0].start()
+    end = netlist.index(");", start) + 2
+    return start, end
+
+
+def pin_pattern(pin):
+    return re.compile(r"\." + pin + r"\((\s*(?:\\\S+\s|[^()\s]+)\s*)\)")
+
+
+def pin_net(netlist, name, pin):
+    start, end = find_instance(netlist, name)
+    match = pin_pattern(pin).search(netlist, start, end)
+    if match is None:
+        sys.exit(f"netlist_fault.py: {name} has no pin {pin}")
+    return match.group(1).strip()
+
+
+# An escaped name ends at white space, so one is kept before the bracket
+def connect(netlist, name, pin, net):
+    if net.startswith("\\"):
+        net += " "
+    start, end = find_instance(netlist, name)
+    block, count = pin_pattern(pin).subn(lambda match: f".{pin}({net})", netlist[start:end])
+    if count != 1:
+        sys.exit(f"netlist_fault.py: {name} has {count} pins {pin}")
+    return netlist[:start] + block + netlist[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a copy of a netlist with one pin connection changed.")
+    parser.add_argument("fault", choices=["broken-link", "cut-link", "no-reset"],
+                        help="broken-link: a chain's flop takes the scan input of the flop before it, which is then "
+                             "skipped; cut-link: its scan input is tied low; no-reset: a flop's reset is tied off")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--chains", help="chains.txt of the netlist")
+    parser.add_argument("--chain", type=int, default=3)
+    parser.add_argument("--position", type=int, default=300)
+    parser.add_argument("--flop", help="instance or register bit name, for no-reset")
+    arguments = parser.parse_args()
+
+    with open(arguments.netlist) as source:
+        netlist = source.read()
+
+    # Scan links
+    if arguments.fault in ("broken-link", "cut-link"):
+        if arguments.chains is None:
+            sys.exit("netlist_fault.py: --chains is needed")
+        flops = read_chain(arguments.chains, arguments.chain)
+        position = arguments.position
+        if position not in flops or position - 1 not in flops:
+            sys.exit(f"netlist_fault.py: chain {arguments.chain} has no flops at {position - 1} and {position}")
+        target = flops[position]
+        old_net = pin_net(netlist, target, "SCD")
+        if arguments.fault == "broken-link":
+            new_net = pin_net(netlist, flops[position - 1], "SCD")
+            note = f"skips flop {position - 1}"
+        else:
+            new_net = "1'b0"
+            note = "tied low"
+        netlist = connect(netlist, target, "SCD", new_net)
+        print(f"{arguments.fault}: chain {arguments.chain} flop {position} {target}")
+        print(f"{arguments.fault}: SCD {old_net} -> {new_net}, {note}")
+
+    # Flop reset
+    else:
+        if arguments.flop is None:
+            sys.exit("netlist_fault.py: --flop is needed")
+        old_net = pin_net(netlist, arguments.flop, "RESET_B")
+        netlist = connect(netlist, arguments.flop, "RESET_B", "1'b1")
+        print(f"no-reset: {arguments.flop} RESET_B {old_net} -> 1'b1")
+
+    with open(arguments.output, "w") as target_file:
+        target_file.write(netlist)
+
+
+if __name__ == "__main__":
+    main()

@@ -39,23 +39,45 @@ GATESIM_MODELS    =  $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_
                      tb/models/supply_supervisor_model.sv \
                      tb/jtag_master.sv
 
-GATESIM_COMMAND   =  $(GATESIM_TOOL) sim $(GATESIM_OPTIONS) $(GATESIM_MODELS) $(GATESIM_NETLIST)
+GATESIM_COMMAND   =  $(GATESIM_TOOL) sim $(GATESIM_OPTIONS) $(GATESIM_MODELS)
+
+# Faulty copies of the netlist, written beside the runs' logs
+NETLIST_FAULT     =  python3 tests/netlist_fault.py
+GATESIM_FAULT_DIR =  $(GATESIM_DIR)/faults
 
 .PHONY: scan-sim bist-sim
+
+# The reset check of xcheck.mk runs on the same netlist
+xcheck: $(GATESIM_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
 SCAN_SIM_BENCH    =  tests/scan/scan_shift_tb.sv
-SCAN_SIM_LOG      =  $(GATESIM_DIR)/scan_sim.log
+
+# SCAN_SIM_FAULT=broken-link gives one flop the scan input of the flop ahead
+# of it, which the chain then skips, and cut-link ties that input low, both
+# in a copy of the netlist. Either run must fail.
+SCAN_SIM_FAULT          ?=
+SCAN_SIM_FAULT_CHAIN    ?= 3
+SCAN_SIM_FAULT_POSITION ?= 300
+SCAN_SIM_FAULTS          = broken-link cut-link
+
+SCAN_SIM_NAME     =  scan_sim$(if $(SCAN_SIM_FAULT),_$(SCAN_SIM_FAULT))
+SCAN_SIM_LOG      =  $(GATESIM_DIR)/$(SCAN_SIM_NAME).log
+SCAN_SIM_NETLIST  =  $(if $(SCAN_SIM_FAULT),$(GATESIM_FAULT_DIR)/$(SCAN_SIM_NAME).v,$(GATESIM_NETLIST))
 
 # The simulator exits 1 on $fatal, and the pass line is required as well,
 # so that a run that stops early does not pass
 scan-sim: $(GATESIM_NETLIST) $(SCAN_SIM_CHAINS)
-	@mkdir -p $(GATESIM_DIR)
+	$(if $(filter-out $(SCAN_SIM_FAULTS),$(SCAN_SIM_FAULT)),$(error SCAN_SIM_FAULT is one of $(SCAN_SIM_FAULTS)))
+	@mkdir -p $(GATESIM_DIR) $(GATESIM_FAULT_DIR)
+	$(if $(SCAN_SIM_FAULT),$(NETLIST_FAULT) $(SCAN_SIM_FAULT) $(GATESIM_NETLIST) $(SCAN_SIM_NETLIST) \
+	    --chains $(SCAN_SIM_CHAINS) --chain $(SCAN_SIM_FAULT_CHAIN) --position $(SCAN_SIM_FAULT_POSITION))
 	awk -f tests/scan/scan_lengths.awk $(SCAN_SIM_CHAINS) > $(GATESIM_DIR)/scan_lengths.f
-	$(GATESIM_COMMAND) $(SCAN_SIM_BENCH) -f $(GATESIM_DIR)/scan_lengths.f --top scan_shift_tb > $(SCAN_SIM_LOG) 2>&1 || { tail -30 $(SCAN_SIM_LOG); exit 1; }
+	$(GATESIM_COMMAND) $(SCAN_SIM_NETLIST) $(SCAN_SIM_BENCH) -f $(GATESIM_DIR)/scan_lengths.f --top scan_shift_tb \
+	    > $(SCAN_SIM_LOG) 2>&1 || { tail -30 $(SCAN_SIM_LOG); exit 1; }
 	@grep -E '^chain ' $(SCAN_SIM_LOG)
 	@grep -q '^SCAN PASS' $(SCAN_SIM_LOG) || { tail -30 $(SCAN_SIM_LOG); exit 1; }
 	@echo "SCAN PASS"
@@ -65,12 +87,22 @@ scan-sim: $(GATESIM_NETLIST) $(SCAN_SIM_CHAINS)
 # ----------------------------------------------------------------------------
 
 BIST_SIM_BENCH    =  tests/bist/bist_netlist_tb.sv
-BIST_SIM_LOG      =  $(GATESIM_DIR)/bist_sim.log
-BIST_SIM_ARGS     ?=
+
+# BIST_SIM_FAULT=stuck-bit holds one cell of the macro whose pass bit is
+# BIST_SIM_FAULT_MACRO at 0, through tests/bist/stuck_bit.sv. The run must fail.
+BIST_SIM_FAULT       ?=
+BIST_SIM_FAULT_MACRO ?= 5
+BIST_SIM_FAULTS       = stuck-bit
+
+BIST_SIM_NAME     =  bist_sim$(if $(BIST_SIM_FAULT),_$(BIST_SIM_FAULT))
+BIST_SIM_LOG      =  $(GATESIM_DIR)/$(BIST_SIM_NAME).log
+BIST_SIM_FILES    =  $(if $(BIST_SIM_FAULT),+define+BIST_STUCK_MACRO=$(BIST_SIM_FAULT_MACRO) tests/bist/stuck_bit.sv)
 
 bist-sim: $(GATESIM_NETLIST)
+	$(if $(filter-out $(BIST_SIM_FAULTS),$(BIST_SIM_FAULT)),$(error BIST_SIM_FAULT is one of $(BIST_SIM_FAULTS)))
 	@mkdir -p $(GATESIM_DIR)
-	$(GATESIM_COMMAND) $(BIST_SIM_BENCH) $(BIST_SIM_ARGS) --top bist_netlist_tb > $(BIST_SIM_LOG) 2>&1 || { tail -30 $(BIST_SIM_LOG); exit 1; }
+	$(GATESIM_COMMAND) $(GATESIM_NETLIST) $(BIST_SIM_FILES) $(BIST_SIM_BENCH) --top bist_netlist_tb \
+	    > $(BIST_SIM_LOG) 2>&1 || { tail -30 $(BIST_SIM_LOG); exit 1; }
 	@grep -E '^FIGURE ' $(BIST_SIM_LOG)
 	@grep -q '^BIST PASS' $(BIST_SIM_LOG) || { tail -30 $(BIST_SIM_LOG); exit 1; }
 	@echo "BIST PASS"

@@ -10,18 +10,19 @@ R05 Tests of the final netlist
 =========
 
 The scan shift, BIST and four-state reset simulations ran on the final
-netlist of the layout built at commit 672e523, the commit checked out when
-``build/flow/final/chimes_chip.v`` was written. The run had started from
-2d47f6e, and the commits between the two rename the equivalence step only,
-so no input of synthesis or layout differs. The files had the hashes below.
+netlist of the layout built at commit d4f2886, the commit checked out when
+``build/flow/final/chimes_chip.v`` was written. The working tree then also
+held changes to the flow scripts and constraints that were not yet
+committed, so the commit alone does not rebuild this netlist, and the
+hashes below identify it.
 
 .. table:: Inputs
 
    ==================================== ==================================================================
    File                                 SHA-256
    ==================================== ==================================================================
-   ``build/flow/final/chimes_chip.v``   ``97548812b70d547a406d9672918ebcee213dbc60d3572aa116b79a37eea443d2``
-   ``build/flow/results/chains.txt``    ``e0e380d8c4b4a15482e8ad67f0fbcb8f440a844c09691342975a552d3f6b1cb4``
+   ``build/flow/final/chimes_chip.v``   ``5a0f4d22e9989aac04fc0963aee7c85d783e763e71f9f9aa43be4601a85d4e12``
+   ``build/flow/results/chains.txt``    ``c6dff05027d90d8b80690058c79262e24c36a49d863081c352e249f995c53a3e``
    ==================================== ==================================================================
 
 The runs read copies of both files, given as ``GATESIM_NETLIST`` and
@@ -79,25 +80,27 @@ stuck cell by ``tests/bist/stuck_bit.sv``, which holds one bit of one
 word of a macro model's array. Every fault run must exit non-zero. The
 table gives the runs of this record.
 
-.. table:: Runs on the netlist of 672e523
+.. table:: Runs on the netlist of d4f2886
 
    ============================================ ============================================== ====== =======
    Command                                      Input                                          Exit   Time
    ============================================ ============================================== ====== =======
-   ``make scan-sim``                            netlist                                        0      2.9 s
-   ``make scan-sim SCAN_SIM_FAULT=broken-link`` chain 3 flop 300 takes flop 299's scan input   2      4.0 s
-   ``make scan-sim SCAN_SIM_FAULT=cut-link``    chain 3 flop 300 scan input tied low           2      3.5 s
-   ``make bist-sim``                            netlist                                        0      1.5 s
-   ``make bist-sim BIST_SIM_FAULT=stuck-bit``   cpu1 dmem, address 100 bit 7 stuck at 0        2      1.5 s
+   ``make scan-sim``                            netlist                                        0      2.6 s
+   ``make scan-sim SCAN_SIM_FAULT=broken-link`` chain 3 flop 300 takes flop 299's scan input   2      3.5 s
+   ``make scan-sim SCAN_SIM_FAULT=cut-link``    chain 3 flop 300 scan input tied low           2      3.7 s
+   ``make bist-sim``                            netlist                                        0      1.7 s
+   ``make bist-sim BIST_SIM_FAULT=stuck-bit``   cpu1 dmem, address 100 bit 7 stuck at 0        2      1.6 s
    ``make xcheck``                              netlist                                        0      0.4 s
    ``make xcheck XCHECK_FAULT=no-reset``        ``out_port[12]`` register reset tied off       2      1.9 s
    ``make xcheck-rtl``                          RTL                                            0      0.2 s
    ============================================ ============================================== ====== =======
 
-The checks added to the benches were each seen to fail once as well. A
-``chains.txt`` with one lockup added to a header stopped the length
-script, a ninth chain's length stopped the scan bench, and the BIST bench
-with a March C- floor of 6,000 cycles failed at 5,152.
+The same eight runs gave the same results on the earlier netlist of
+672e523 (SHA-256 ``97548812...``). The checks added to the benches were
+each seen to fail once on that netlist as well. A ``chains.txt`` with one
+lockup added to a header stopped the length script, a ninth chain's
+length stopped the scan bench, and the BIST bench with a March C- floor
+of 6,000 cycles failed at 5,152.
 
 5 Log excerpts
 ==============
@@ -115,8 +118,8 @@ Scan shift, netlist::
 
 Scan shift, ``SCAN_SIM_FAULT=broken-link``::
 
-   broken-link: chain 3 flop 300 u_core.u_skew1.entry_data[4]$_DFFE_PP_
-   broken-link: SCD \u_core._0113_ -> \u_core._0604_, skips flop 299
+   broken-link: chain 3 flop 300 u_core.u_voter.g_window[2].u_window.slot[1][33]$_DFFE_PP_
+   broken-link: SCD \u_core.u_voter.g_window[2].u_window.slot[1][32] -> \u_core._0603_, skips flop 299
    chain 2  PASS  length 622  expected 622  flops 622
    chain 3  FAIL  length 621  expected 622  flops 622
    chain 4  PASS  length 621  expected 621  flops 621
@@ -124,7 +127,7 @@ Scan shift, ``SCAN_SIM_FAULT=broken-link``::
 
 Scan shift, ``SCAN_SIM_FAULT=cut-link``::
 
-   cut-link: SCD \u_core._0113_ -> 1'b0, tied low
+   cut-link: SCD \u_core.u_voter.g_window[2].u_window.slot[1][32] -> 1'b0, tied low
    chain 3  FAIL  no single length up to 686  expected 622  flops 622
    SCAN FAIL: 1 of 8 chains
 
@@ -148,7 +151,7 @@ Reset check, netlist::
 
 Reset check, ``XCHECK_FAULT=no-reset``::
 
-   no-reset: u_core.u_ports.u_output_register.out_port[12] RESET_B net21845 -> 1'b1
+   no-reset: u_core.u_ports.u_output_register.out_port[12] RESET_B net14505 -> 1'b1
    out_port is X000, not 0 at 457.41 ns
    out_port is X000, not 0 at 461.67 ns
    XCHECK FAIL: 128 unknown or wrong output samples after reset
@@ -164,4 +167,4 @@ The simulations have no delays, so they show connectivity and function,
 not timing, which sign-off's timing checks cover. The scan test shifts
 only, and no capture cycle is simulated. Every run warns 32 times that a
 supply pad's tie value reaches the ``pad`` port of the empty bond pad
-stand-in, which has no effect. A later netlist of the ECO has not been tested.
+stand-in, which has no effect. A netlist written after the one above has not been tested.

@@ -28,7 +28,7 @@ export FINAL_DIR            = $(BUILD_DIR)/final
 RTL_FILES                   = $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 VIEWS                       = $(sort $(wildcard views/*))
-LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/settings/design.mk
+LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/layer_rc.tcl flow/settings/design.mk
 
 .PHONY: all synth floorplan scan pdn global_place place picture check ci-flow clean FORCE
 
@@ -153,7 +153,7 @@ SCAN_STITCH_INPUTS   = $(KEY_DIR)/detail_place.key flow/scan_stitch.tcl flow/for
                        flow/settings/scan_stitch.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 SCAN_STITCH_SETTINGS = $(call settings_of,flow/settings/scan_stitch.mk)
 
-CORNER_SCRIPTS       = flow/corners.tcl flow/settings/design.mk
+CORNER_SCRIPTS       = flow/corners.tcl flow/layer_rc.tcl flow/scale_spef.py flow/settings/design.mk
 CTS_INPUTS           = $(KEY_DIR)/scan_stitch.key flow/cts.tcl flow/flow_timing.tcl flow/settings/cts.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 CTS_SETTINGS         = $(call settings_of,flow/settings/cts.mk) CTS_TOOL_OPTIONS=$(CTS_TOOL_OPTIONS)
@@ -163,7 +163,7 @@ GLOBAL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/
 DETAIL_ROUTE_INPUTS  = $(KEY_DIR)/global_route.key flow/detail_route.tcl flow/flow_timing.tcl flow/settings/route.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 DETAIL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
-ECO_INPUTS           = $(KEY_DIR)/detail_route.key flow/eco.tcl flow/flow_timing.tcl flow/settings/route.mk \
+ECO_INPUTS           = $(KEY_DIR)/detail_route.key flow/eco.tcl flow/eco_report.tcl flow/settings/route.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 ECO_SETTINGS         = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
 FINISH_KEY           = $(if $(filter 5_4_eco,$(FINISH_SOURCE)),eco,detail_route)
@@ -181,7 +181,26 @@ $(eval $(call layout_stage,4_3_scan_stitch,scan_stitch,scan_stitch,$(RESULTS_DIR
 $(eval $(call layout_stage,5_1_cts,cts,cts,$(RESULTS_DIR)/4_3_scan_stitch.odb))
 $(eval $(call layout_stage,5_2_global_route,global_route,global_route,$(RESULTS_DIR)/5_1_cts.odb))
 $(eval $(call layout_stage,5_3_detail_route,detail_route,detail_route,$(RESULTS_DIR)/5_2_global_route.odb))
-$(eval $(call layout_stage,5_4_eco,eco,eco,$(RESULTS_DIR)/5_3_detail_route.odb))
+
+# The ECO repairs one mode at a time, each session starting from the last
+# one's database, and then reports every mode at both corners
+$(RESULTS_DIR)/5_4_eco.odb: $(KEY_DIR)/eco.key | $(RESULTS_DIR)/5_3_detail_route.odb
+	@previous=$(RESULTS_DIR)/5_3_detail_route; \
+	for mode in $(ECO_MODES); do \
+	    ECO_MODE=$$mode ECO_SOURCE=$$previous ECO_TARGET=$(RESULTS_DIR)/5_4_eco_$$mode \
+	        $(PNR_CMD) flow/eco.tcl > $(LOG_DIR)/5_4_eco_$$mode.log 2>&1 || { tail -20 $(LOG_DIR)/5_4_eco_$$mode.log; exit 1; }; \
+	    grep -E '^ECO (round|delay)' $(LOG_DIR)/5_4_eco_$$mode.log; \
+	    previous=$(RESULTS_DIR)/5_4_eco_$$mode; \
+	done; \
+	cp $$previous.odb $@; cp $$previous.def $(RESULTS_DIR)/5_4_eco.def
+	@rm -f $(REPORTS_DIR)/5_4_eco_modes.rpt; \
+	for mode in $(MODES); do \
+	    ECO_MODE=$$mode ECO_LAST_MODE=$(lastword $(ECO_MODES)) $(PNR_CMD) flow/eco_report.tcl > $(LOG_DIR)/5_4_eco_report_$$mode.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/5_4_eco_report_$$mode.log; exit 1; }; \
+	    grep -E "^$$mode " $(LOG_DIR)/5_4_eco_report_$$mode.log >> $(REPORTS_DIR)/5_4_eco_modes.rpt || exit 1; \
+	done; \
+	cat $(REPORTS_DIR)/5_4_eco_modes.rpt
+
 $(eval $(call layout_stage,6_finish,finish,finish,$(RESULTS_DIR)/$(FINISH_SOURCE).odb))
 
 .PHONY: scan_stitch cts global_route detail_route eco finish gds final_picture

@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/4_1_global_place.odb
 read_sdc constraints/$::env(MODE).sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 set block  [ord::get_db_block]
 set faults 0

@@ -5,7 +5,7 @@
 source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/4_3_scan_stitch.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 source flow/flow_timing.tcl
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/5_2_global_route.odb
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 source flow/flow_timing.tcl
 
 set_thread_count $::env(ROUTE_THREADS)

@@ -6,7 +6,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/$::env(FINISH_SOURCE).odb
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -25,10 +25,8 @@ write_verilog $::env(FINAL_DIR)/$::env(DESIGN_NAME).v
 # Reports
 # ----------------------------------------------------------------------------
 
-# The extraction reaches the timer only through SPEF
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
-read_spef  $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
+# The extraction reaches the timer only through SPEF, one copy a corner
+extract_for_timing $::env(FINAL_DIR)/$::env(DESIGN_NAME).spef
 set report $::env(REPORTS_DIR)/6_finish.rpt
 report_wns                                                                   > $report
 report_tns                                                                  >> $report

@@ -8,7 +8,7 @@ source flow/libraries.tcl
 read_verilog $::env(SYNTH_NETLIST_FILES)
 link_design chimes_chip
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
 # Die and core

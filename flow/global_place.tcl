@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/3_pdn.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
 
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]

@@ -6,7 +6,7 @@ source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/5_1_cts.odb
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 source flow/flow_timing.tcl
 
 set block [ord::get_db_block]

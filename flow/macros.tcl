@@ -168,7 +168,31 @@ make_region output_register [list $column_east $core_y0 $core_x1 $notch_y0] $::e
 
 # The registers that capture an SRAM's outputs stand in a strip along the
 # edge that holds its pins, so that the wire on each output stays within the
-# macro's load limit
+# macro's load limit. The wrapper's gates that read them join the strip:
+# the instruction SRAM's word select then sends one word of 32 bits across
+# the lower row, not both halves of the 64-bit register.
+proc add_readers {group pattern} {
+    set readers {}
+    foreach register [$group getInsts] {
+        foreach iterm [$register getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+                    [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                    dict set readers $inst 1
+                }
+            }
+        }
+    }
+    foreach inst [dict keys $readers] {
+        $group addInst $inst
+    }
+}
+
 foreach unit $::env(MEMORY_ROWS) {
     foreach memory {u_imem u_dmem} {
         set macro [find_macro $unit $memory]
@@ -185,5 +209,6 @@ foreach unit $::env(MEMORY_ROWS) {
         }
         set patterns [lmap register $::env(CAPTURE_REGISTERS) {set register "u_core.$unit.$memory.$register"}]
         make_region "capture_${unit}_$memory" [list $x0 $y0 $x1 $y1] $patterns
+        add_readers [$block findGroup "capture_${unit}_$memory"] "u_core.$unit.$memory.*"
     }
 }

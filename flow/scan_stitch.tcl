@@ -5,7 +5,7 @@
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/4_2_detail_place.odb
 read_sdc constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
 
 set block [ord::get_db_block]

@@ -8,14 +8,11 @@ source flow/corners.tcl
 
 read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 
 # The extraction reaches the timer only through SPEF
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $::env(REPORTS_DIR)/check_clocks_$::env(MODE)_$::env(TIMING_CORNERS).spef
-write_spef $spef
-read_spef  $spef
+extract_for_timing $::env(REPORTS_DIR)/check_clocks_$::env(MODE)_$::env(TIMING_CORNERS).spef
 
 set failed 0
 

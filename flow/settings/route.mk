@@ -15,9 +15,11 @@ export GRT_ADJUSTMENT_UPPER     = 0.15
 export SIGNAL_LAYERS            = Metal1-TopMetal1
 export CLOCK_LAYERS             = Metal2-Metal5
 
-# Setup repair on the global routes and in the ECO aims this far past zero
-# slack, which covers sign-off's extraction at the slow corner
-export ROUTE_SETUP_MARGIN       = 0.45
+# Setup repair on the global routes aims this far past zero slack. Of the
+# 1,640 worst ends, the routed and extracted design read a median 0.13 ns
+# better than the global routes, and 5% of them 0.11 ns or more worse
+# (scripts/estimate_correlation.tcl, run R05).
+export ROUTE_SETUP_MARGIN       = 0.11
 
 # Slew and load repair on the global routes and in the ECO keeps these
 # shares (%) of each limit in hand, for sign-off's extraction
@@ -48,8 +50,13 @@ export FILL_CELLS               = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13
 # ----------------------------------------------------------------------------
 
 # The routed database that the fill cells go into: 5_3_detail_route, or
-# 5_4_eco after rounds of hold repair on extracted wires
+# 5_4_eco after the rounds of repair on extracted wires
 export FINISH_SOURCE            = 5_4_eco
-export ECO_HOLD_MARGIN          = 0.03
+
+# Each mode in turn, the functional one last so that its setup repair sees
+# every delay cell of the others
+export ECO_MODES                = shift capture bist jtag func
 export ECO_ROUNDS               = 3
+export ECO_SETUP_MARGIN         = 0.05
+export ECO_HOLD_MARGIN          = 0.03
 export ECO_DELAY_CELL           = sg13g2_dlygate4sd1_1

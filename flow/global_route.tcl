@@ -53,9 +53,10 @@ puts "SRAM pin diodes: $diode_count"
 # ----------------------------------------------------------------------------
 
 # In test mode the tester's data at in_port holds for no time after the clock
-# edge at its pin, while the chain heads and the sample registers clock about
-# 2 ns later on the tree. The flow times the functional mode only, so each
-# in_port input gets a fixed string of delay cells behind its pad.
+# edge at its pin, while the chain heads and the sample registers clock later
+# on the tree. Each in_port input gets a fixed string of delay cells behind
+# its pad, so that this interface does not follow the tree; the ECO repairs
+# what test-mode hold still misses.
 foreach port [get_ports $::env(SCAN_INPUT_PORT)*] {
     set pad     [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]] -filter "ref_name =~ sg13g2_IOPad*"]
     set pad_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]

@@ -26,7 +26,10 @@ export ROUTE_SETUP_MARGIN       = 0.11
 export REPAIR_SLEW_MARGIN       = 15
 export REPAIR_CAP_MARGIN        = 10
 
-# Delay cells behind each scan input pad, for hold in test mode
+# Delay cells behind each scan input pad. In test mode the tester's data at
+# in_port holds for no time after the clock edge at the clk pad, while the
+# chain heads clock about 1.0 ns later on the tree at the fast corner. Five
+# cells give 1.18 ns there and leave 0.41 ns of hold slack (run R05).
 export SCAN_INPUT_DELAY_CELL    = sg13g2_dlygate4sd3_1
 export SCAN_INPUT_DELAY_CELLS   = 5
 

@@ -46,6 +46,12 @@ set_case_analysis $in_test [get_pins u_core.u_tap.test_mode*/Q]
 # scan_en selects the scan data input: 1 only in shift
 set_case_analysis [expr {$chimes_mode eq "shift"}] [get_ports scan_en]
 
+# The chains shift only with the chip out of reset, and a TAP reset would
+# clear test_mode, so rst_n and trst_n stay high in shift
+if {$chimes_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {rst_n trst_n}]
+}
+
 # ----------------------------------------------------------------------------
 # Board
 # ----------------------------------------------------------------------------
@@ -72,14 +78,19 @@ if {!$in_test} {
     set_output_delay -clock out_clk -min 0.0  [get_ports {out_port* out_valid}]
 
     # in_port is sampled on the core edge where in_clk next rises, four core
-    # cycles after its launch (assertion in ports.sv)
+    # cycles after its launch (assertions sample_load_on_in_clk_rise and
+    # sample_stable_between_rises in ports.sv). The scan data inputs that
+    # in_port[7:0] feeds at the chain heads fall under it too. scan_en is
+    # low in these modes, so they are never selected.
     set_multicycle_path -setup 4 -end -from [get_ports in_port*] -to [get_clocks clk]
     set_multicycle_path -hold  3 -end -from [get_ports in_port*] -to [get_clocks clk]
 
     # The output register loads only on the core edge where out_clk falls,
     # never on the one where it rises, so hold is checked against the out_clk
-    # edge before the launch (assertion in output_register.sv)
-    set_multicycle_path -hold 1 -end -from [get_clocks clk] -to [get_ports {out_port* out_valid}]
+    # edge before the launch (assertions load_on_out_clk_fall and
+    # outputs_change_on_out_clk_fall in output_register.sv)
+    set output_register [get_cells {u_core.u_ports.u_output_register.out_port* u_core.u_ports.u_output_register.out_valid*}]
+    set_multicycle_path -hold 1 -end -from $output_register -to [get_ports {out_port* out_valid}]
 }
 
 # ----------------------------------------------------------------------------
@@ -131,7 +142,10 @@ if {$in_test} {
 # Asynchronous signals
 # ----------------------------------------------------------------------------
 
-# Chip and TAP resets enter through synchronizers: bounded, no hold check
+# rst_n enters the reset synchronizer, and trst_n resets the TAP directly,
+# released with TMS high. In capture, rst_n reaches every flop's reset for
+# the tester and must change only while clk is stopped. Bounded, no hold
+# check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n trst_n}]
 
@@ -139,7 +153,8 @@ set_false_path -hold -from [get_ports {rst_n trst_n}]
 set_max_delay -ignore_clock_latency $core_period -to [get_ports fault_n]
 set_false_path -hold -to [get_ports fault_n]
 
-# The supervisor's reset output is synchronized in the core. Its pins have no
+# The supervisor's reset output joins rst_n ahead of the reset synchronizer
+# and resets the TAP and the BIST start toggle directly. Its pins have no
 # timing arcs, so only a bound applies and there is no hold check to remove.
 set_max_delay -ignore_clock_latency $core_period -from [get_pins u_supervisor/por_n]
 
@@ -157,7 +172,8 @@ if {!$in_test} {
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks spi_sck] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
-    # Core to SPI
+    # Core to SPI. The scan path from the lockup latch into the spi_sck
+    # segment also crosses here, unselected while scan_en is low.
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks spi_sck]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 }

@@ -268,6 +268,14 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
 
+# Endpoints under each timing exception in every mode, and no bound across
+# clocks over a path between registers of one clock
+.PHONY: check-exceptions
+check-exceptions: $(RESULTS_DIR)/6_finish.odb
+	REPORTS_DIR=$(REPORTS_DIR) ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_CMD) scripts/exception_coverage.tcl \
+	    > $(LOG_DIR)/check_exceptions.log 2>&1 || { tail -20 $(LOG_DIR)/check_exceptions.log; exit 1; }
+	@tail -5 $(LOG_DIR)/check_exceptions.log
+
 # ----------------------------------------------------------------------------
 # Equivalence, reset check, CI and sign-off, after the stage variables
 # ----------------------------------------------------------------------------

@@ -6,6 +6,12 @@ include  = "signoff/chimes.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The bench run whose activity gives power and the IR drop: the heavier of
+# the three-core workload (40.4 mW) and the all-macro BIST run (44.1 mW),
+# each measured with -D power_run=test=NAME (run R05)
+[vars]
+power_run = "test=bist"
+
 [files]
 synth = "build/flow/synth/chimes_chip.v"
 def   = "build/flow/final/chimes_chip.def"
@@ -187,3 +193,10 @@ reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 to 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latch at the chain's crossing between the clk and spi_sck domains"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "$power_run"

@@ -39,8 +39,10 @@ written each cycle of the March C- sequence. signoff/chimes.toml now
 takes its activity for power and IR drop (power_run = "test=bist"). At
 0.268% the drop is a sixth of the limit.
 
-The BIST run's average includes the TAP sequence that starts the test and
-reads the pass bits, about a tenth of its length, at lower activity; the
-drop during the March sequence alone was not measured. The supervisor's
+The BIST run's average includes the TAP sequences that start the test
+and read the pass bits. The March sequence itself takes 5,152 cycles
+(43.8 us) of the 141.9 us run, so power and drop during that sequence
+alone are higher than these averages; they were not measured (sign-off's
+power window, from_ns and to_ns, would give them). The supervisor's
 power is only what its Liberty states, and glitch power is left out, as
 sign-off's notes say.

@@ -15,5 +15,6 @@ at 117.5 MHz. Its documents are listed below.
    specification
    interface
    integration
+   views
    protocol_models
    design_review

@@ -1,0 +1,247 @@
+.. ============================================================================
+.. views.rst      Hand-off views of the Chimes-TMR chip
+.. ============================================================================
+
+============================
+Chimes-TMR hand-off views
+============================
+
+The chip is handed to integration and to the board team as the views
+below. Every view is written from the final database of the layout flow
+(the finished, routed and filled design) and from committed files only.
+``make views`` builds them into ``build/views/`` and checks each one. It
+never runs a flow stage, because it names the flow's results by their full
+paths, which no flow rule matches. A missing result stops the build.
+``VIEWS_SOURCE`` names another flow folder and ``VIEWS_DIR`` another
+output folder. The tools that run each step are named in the project's
+tool notes.
+
+1 Views
+=======
+
+The views and their files under ``build/views/`` are listed below.
+
+.. table:: Views
+
+   ====================== ====================================== ==========================================
+   View                   File                                   Made from
+   ====================== ====================================== ==========================================
+   GDS                    ``gds/chimes_chip.gds``                the GDS that sign-off checked, copied
+   LEF abstract           ``lef/chimes_chip.lef``                the final database
+   Netlist                ``netlist/chimes_chip.v``              the final database, without
+                                                                 physical-only cells
+   Netlist, physical      ``netlist/chimes_chip_physical.v``     the final database, every cell
+   SPEF                   ``spef/chimes_chip_CORNER.spef``       extractions of the final database
+   Liberty                ``lib/chimes_chip_CORNER.lib``         the final database, its SPEF and the
+                                                                 func mode's constraints
+   SDC                    ``sdc/chimes_chip_MODE.sdc``           the signed-off constraints of each mode
+   Scan chains            ``scan/chimes_chip_chains.txt``        the final netlist and the flow's chain list
+   Checksums              ``chimes_chip.sha256``                 every view above
+   ====================== ====================================== ==========================================
+
+CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.2 V, 25 C) or ``fast``
+(1.32 V, -40 C). MODE is ``func``, ``jtag``, ``bist``, ``shift`` or
+``capture``. The logs of every session are kept in ``build/views/logs/``.
+
+2 Layout views
+==============
+
+2.1 GDS
+-------
+
+The GDS is a byte-for-byte copy of the one that sign-off reads, with the
+seal ring and the fill of the GDS step. The copy is compared with its
+source, and its top cell is checked to be ``chimes_chip`` alone, with
+shapes on the seal ring layer (39/0) and on the fill datatype 22 of Activ,
+GatPoly and Metal1 to Metal5.
+
+2.2 LEF abstract
+----------------
+
+The abstract is a CLASS BLOCK macro of the whole die, 2,831 x 2,756 um.
+Its pins are the 70 um bond pad openings on TopMetal2, one port for each
+bond pad: 48 signal pins, and VDD, VSS, IOVDD and IOVSS with one port for
+each of their pads. Every routing layer is blocked over the die, TopMetal2
+included, so the abstract serves for package and board placement, not for
+routing over the chip. The number of ports in the file is checked against
+the pin shapes of the database.
+
+2.3 Netlists
+------------
+
+Both netlists are flat Verilog of the final database, without supply
+connections. The physical netlist holds every instance. The other leaves
+out the physical-only cells, which are listed below, and suits simulation
+and timing. The kit's cells have no tap cell, and the flow places no
+decap cells, so those two groups are empty on this chip.
+
+.. table:: Physical-only cells
+
+   ========================= ==================================
+   Cells                     Kind
+   ========================= ==================================
+   ``sg13g2_fill_*``         core fill
+   ``sg13g2_decap_*``        decap
+   ``sg13g2_tap*``           tap
+   ``sg13g2_antennanp``      antenna diode
+   ``sg13g2_Filler*``        I/O filler
+   ``sg13g2_Corner``         I/O corner
+   ``bondpad_70x70``         bond pad
+   ========================= ==================================
+
+The instances of each file are counted and checked against the database.
+Supply pins of the supervisor and the pads that sit on a supply net are
+written as constants (``1'b1`` or ``1'b0``).
+
+3 Parasitics
+============
+
+The nominal wires are extracted with the flow's rules, which sign-off
+uses as well. The flow's wire estimates leave a tenth of the kit's via
+resistance in the database, and the extraction takes each via's value
+from there, so the technology LEF's resistance per cut is restored first.
+The corner files are copies of the nominal extraction with every
+capacitance scaled by the factor with which sign-off reads that corner.
+Resistance is not scaled. The factors are listed below, and each is
+written into its file as a comment.
+
+.. table:: Corner factors
+
+   ========= ==================
+   Corner    Capacitance
+   ========= ==================
+   slow      1.12
+   typ       1.00
+   fast      0.88
+   ========= ==================
+
+On the final database of the development copy the nominal extraction
+held 627.5 pF over 45,577 nets. A sign-off extraction of another database
+of the same day held 615.7 pF over 45,529 nets, so the views' wires read
+about 2% above sign-off's.
+
+4 Timing models
+===============
+
+4.1 Models
+----------
+
+Each corner's model is written in a session of its own, with only that
+corner's libraries loaded, because a session with several corners gives
+the fast model the slow corner's clock latency. The session reads the
+final database, the func mode's constraints with propagated clocks and
+the corner's SPEF. The constraints set no driving cell, which would tie
+every corner's model to the slow library, and the build stops if any
+constraint file names one. Each model is one cell, ``chimes_chip``, in a
+library named ``chimes_chip_CORNER``.
+
+The models carry no on-chip variation derate. Left in, the derates reach
+the models' setup and hold constraints but not their output arcs, so they
+are removed before the model is written, and the top applies its own
+derates to the model as to any other cell. The tool leaves out path
+exceptions with ``-through`` or ``-to`` and says so in its log, which
+makes the models tighter than the chip where such exceptions apply.
+
+4.2 Check
+---------
+
+Each model is timed in a second session, in a top that holds only the
+model, with the func mode's clocks, 0.5 ns input transitions and 10 pF on
+the outputs. The same paths are timed on the routed chip at the same
+corner, with the same SPEF and without derates. A path passes when the two
+agree within 0.01 ns. The paths are listed below.
+
+.. table:: Compared paths
+
+   ================= ==================================================================
+   Path              Figure
+   ================= ==================================================================
+   ``out_port_max``  late delay from the rising edge at ``clk`` to ``out_port[0]``
+   ``out_port_min``  early delay from the rising edge at ``clk`` to ``out_port[0]``
+   ``spi_miso_max``  late delay from the rising edge at ``spi_sck`` to ``spi_miso``
+   ``spi_mosi``      setup slack of ``spi_mosi`` against the falling edge of
+                     ``spi_sck``, with the func mode's 18 ns input delay
+   ================= ==================================================================
+
+The comparison on the final database of the development copy is listed
+below (ns). ``make views`` writes it again to ``build/views/model_check.txt``
+on every build.
+
+.. table:: Model against chip
+
+   ====== ================ ========== ========== ============
+   Corner Path             Chip       Model      Difference
+   ====== ================ ========== ========== ============
+   slow   ``out_port_max`` 7.1217     7.1240     0.0023
+   slow   ``out_port_min`` 6.9339     6.9301     -0.0038
+   slow   ``spi_miso_max`` 7.2005     7.2029     0.0024
+   slow   ``spi_mosi``     16.0614    16.0614    0.0000
+   typ    ``out_port_max`` 4.3750     4.3757     0.0007
+   typ    ``out_port_min`` 4.0643     4.0636     -0.0007
+   typ    ``spi_miso_max`` 4.3391     4.3393     0.0002
+   typ    ``spi_mosi``     17.9759    17.9759    0.0000
+   fast   ``out_port_max`` 2.9940     2.9945     0.0005
+   fast   ``out_port_min`` 2.6732     2.6726     -0.0006
+   fast   ``spi_miso_max`` 2.9083     2.9086     0.0003
+   fast   ``spi_mosi``     18.9700    18.9700    0.0000
+   ====== ================ ========== ========== ============
+
+A slow model timed against the typical chip differs by 1.9 to 2.9 ns on
+every path and fails the check.
+
+5 Constraints
+=============
+
+Each mode's SDC is written from the files that sign-off reads for that
+mode, with every sourced file in its place, so that it stands alone. Each
+is checked by reading it on the final database beside the mode's own
+files, writing out the constraints that the timer holds in both sessions,
+and comparing the two. They must be equal.
+
+6 Scan chains
+=============
+
+6.1 Description
+---------------
+
+The chain description is traced from the final netlist. From each scan
+input pad it follows the scan data through buffers and delay cells from
+flop to flop and through the lockup latches to the scan output mux of its
+chain. Each flop's clock is traced back through the clock tree and clock
+gates to its port, and the number of inverters on the way gives its edge.
+The traced chains are then compared cell by cell with the flow's own
+chain list. Any difference in order, kind, clock or edge stops the build.
+
+The file's header describes its format. The records first give the
+test-mode setup, in the order in which a tester applies them: the scan
+clocks, the chip and TAP reset, the SCAN_MODE instruction (0x8) through
+the TAP, and the ``scan_en`` level of the shift and capture operations.
+The chains and their cells follow. The chains of the development copy are
+listed below.
+
+.. table:: Scan chains
+
+   ======= ================ ================= ======= ========= ==============
+   Chain   Scan input       Scan output       Flops   Lockups   Shift cycles
+   ======= ================ ================= ======= ========= ==============
+   0       ``in_port[0]``   ``out_port[0]``   622     0         622
+   1       ``in_port[1]``   ``out_port[1]``   622     0         622
+   2       ``in_port[2]``   ``out_port[2]``   622     0         622
+   3       ``in_port[3]``   ``out_port[3]``   622     0         622
+   4       ``in_port[4]``   ``out_port[4]``   621     0         621
+   5       ``in_port[5]``   ``out_port[5]``   621     0         621
+   6       ``in_port[6]``   ``out_port[6]``   621     1         620
+   7       ``in_port[7]``   ``out_port[7]``   621     0         621
+   ======= ================ ================= ======= ========= ==============
+
+6.2 The spi_sck segment
+-----------------------
+
+Chain 6 passes from ``clk`` flops into the ``spi_sck`` flops through a
+lockup latch that is transparent while ``clk`` is high. Its first
+``spi_sck`` flop takes its data at the falling edge, half a cycle after
+the last ``clk`` flop, so the two flops share one shift cycle. They load
+the same value, and an unload shows only the capture of the falling-edge
+flop, because the ``clk`` flop's capture is overwritten before it moves
+on. Chain 6 is therefore one shift cycle shorter than its flops, and a
+pattern generator must treat the two flops as one scan cell.

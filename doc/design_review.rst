@@ -10,7 +10,9 @@ The plan of Chimes-TMR was reviewed against the statement of work before
 design work began. Each finding was shown with a concrete failing case and
 is fixed in the design as the tables state. The last column names the run
 or check that covers it. Two later cases, found by the protocol model and
-by the unit testbench of the voter group, are listed in section 3.
+by the unit testbench of the voter group, are listed in section 3. A case
+found at integration, after the RTL freeze, is listed in section 4 and is
+met on the board instead.
 
 1 First review
 ==============
@@ -212,3 +214,32 @@ cases below after the reviews.
      - The lag rule waits while the stuck rule has a candidate.
      - Voter unit testbench case in which only the halted core is failed
        and reintegrated.
+
+4 Integration
+=============
+
+The integration notes brought up the case below after the RTL freeze.
+
+.. list-table:: Finding I1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A host shares one MISO line between Chimes-TMR and a second slave
+       and reads the second slave. Chimes-TMR drives ``spi_miso`` low
+       through its two-state pad while ``spi_cs_n`` is high, so the two
+       drivers fight and the second slave's read data is corrupted.
+     - minor
+     - None in the chip, whose RTL is frozen. The interface states that
+       ``spi_miso`` is always driven, and the board gives the chip a MISO
+       line of its own or a three-state buffer that ``spi_cs_n`` low
+       enables. A three-state pad would also put ``spi_miso`` beyond its
+       pad's tables, as ``tdo`` is, because no three-state pad of the kit
+       is characterized above 10 pF.
+     - Not checked. The Chimes-TMR interface, sections 1 and 4.1, and the
+       integration notes, sections 1.3 and 10.2.

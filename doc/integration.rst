@@ -16,6 +16,9 @@ are defined in the Chimes-TMR interface.
 1 Supplies and pads
 ===================
 
+1.1 Supplies
+------------
+
 The core and the pad ring have separate supplies, which are listed
 below. Timing is closed over the ranges given.
 
@@ -28,29 +31,120 @@ below. Timing is closed over the ranges given.
    IOVDD, IOVSS     10 + 10 3.3 V      3.0 to 3.6 V
    ================ ======= ========== ================
 
+All twelve core supply pads must be bonded, because the core grid is
+designed to draw its current through all of them. No core supply pad
+faces the supervisor's notch.
+
+1.2 Pad ring
+------------
+
 The die is 2,831 x 2,756 um including its seal ring, and every pad has a
-70 um bond pad. The side of each supply pad is given in the
-specification, section 11.3. All twelve core supply pads must be bonded,
-because the core grid is designed to draw its current through all of
-them. Output timing assumes the 10 pF board load of the Chimes-TMR
-interface, section 1. A heavier load adds delay that comes out of the
-output budgets of section 2.
+70 um bond pad. The pads of each side are listed below in order, the
+south and north sides from west to east and the west and east sides from
+south to north. The east pads stand at an 82 um pitch from the south end
+of their row, and the pads of the other sides are spread evenly over
+theirs. The bond pad positions are those of the chip's LEF abstract
+(section 9).
+
+.. table:: Pads by side
+
+   ====== ====== =====================================================================================
+   Side   Pads   Order
+   ====== ====== =====================================================================================
+   west   25     ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sck``, IOVSS, IOVDD, ``in_clk``,
+                 ``in_port[0]`` to ``in_port[7]``, VDD, VSS, ``in_port[8]`` to ``in_port[15]``
+   east   24     VSS, VDD, ``out_port[0]`` to ``out_port[7]``, ``out_clk``, ``out_port[8]`` to
+                 ``out_port[15]``, ``out_valid``, IOVDD, IOVSS, IOVDD, IOVSS
+   south  19     IOVDD, IOVSS, VDD, VSS, ``scan_en``, ``trst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+                 ``clk``, ``rst_n``, ``fault_n``, VDD, VSS, IOVDD, IOVSS, IOVDD, IOVSS
+   north  12     IOVDD, VDD, VSS, IOVSS, IOVDD, VDD, VSS, IOVSS, IOVDD, IOVSS, IOVDD, IOVSS
+   ====== ====== =====================================================================================
+
+1.3 Pad cells
+-------------
+
+Every signal has a pad of the kit. The pad cells and their loads at the
+pin are listed below, with the pin capacitance of the slow corner.
+
+.. table:: Signal pad cells
+
+   ======================== ===================================== ========= ==================
+   Pad cell                 Signals                               Pin       Load tables
+   ======================== ===================================== ========= ==================
+   sg13g2_IOPadIn           26 inputs                             0.22 pF   none
+   sg13g2_IOPadOut16mA      21 outputs, two-state, with           not given to 15 pF
+                            ``spi_miso``
+   sg13g2_IOPadTriOut16mA   ``tdo``, three-state                  0.25 pF   to 10 pF
+   ======================== ===================================== ========= ==================
 
 ``tdo`` is high impedance outside the shift states of the TAP, so a pull
 resistor on the board keeps it defined. In functional use ``trst_n`` should
 be held low and ``scan_en`` tied low. The TAP then stays in reset and the
 chip can't enter test mode.
 
-2 Clocks and budgets at the pins
-================================
+``spi_miso`` is driven at all times and can't share a MISO line with
+other slaves. The chip drives it through a two-state pad, like every
+output but ``tdo``, and the SPI slave has no output enable. Its MISO
+flip-flop is low outside the data phase of a READ frame and is held low
+while ``spi_cs_n`` is high (the Chimes-TMR interface, section 4.1). The
+board must therefore give the chip a MISO line of its own, or put a
+three-state buffer that ``spi_cs_n`` low enables between ``spi_miso`` and
+a shared line. The buffer's delay then comes out of the ``spi_miso``
+budget of section 3.2.
 
-``clk`` runs at 117.5 MHz (8.51 ns) in functional use, JTAG access and
-BIST, and at 25 MHz in scan. ``spi_sck`` runs at up to 25 MHz and ``tck``
-at up to 20 MHz. The three are asynchronous to each other. ``in_clk``
-(``clk``/4) and ``out_clk`` (``clk``/2) are forwarded by the chip, and the
-board times the sensor and actuator ports against them (the Chimes-TMR
-interface, section 2). The clock periods of all modes are given in the
-specification, section 10.1.
+2 Clocks
+========
+
+The board supplies three clocks, and the chip forwards two clocks that it
+divides from ``clk``. They are listed below with their periods in each
+mode. The three input clocks are asynchronous to each other. The modes
+and the clocks that run in each are defined in the specification,
+section 10.3.
+
+.. table:: Clocks
+
+   ============ ========== ======================== ============================ ======================
+   Clock        Pin side   Source                   func, jtag, bist             shift, capture
+   ============ ========== ======================== ============================ ======================
+   ``clk``      south      board or tester          117.5 MHz (8.51 ns)          25 MHz (40 ns)
+   ``spi_sck``  west       SPI master               25 MHz at most (40 ns)       25 MHz, in phase
+                                                                                 with ``clk``
+   ``tck``      south      JTAG tester              20 MHz at most (50 ns)       stopped once
+                                                                                 SCAN_MODE is loaded
+   ``in_clk``   west       chip, ``clk`` / 4        29.4 MHz (34.04 ns)          6.25 MHz (160 ns)
+   ``out_clk``  east       chip, ``clk`` / 2        58.8 MHz (17.02 ns)          12.5 MHz (80 ns)
+   ============ ========== ======================== ============================ ======================
+
+The board times the sensor and actuator ports against ``in_clk`` and
+``out_clk`` at their pins (the Chimes-TMR interface, section 2). Both start
+low after a chip reset and run whenever the chip is out of reset.
+
+3 Board loads and budgets
+=========================
+
+3.1 Loads
+---------
+
+Timing assumes the board conditions below at every pin.
+
+.. table:: Board conditions
+
+   ====================== ========== ===============================================================
+   Condition              Value      Pins
+   ====================== ========== ===============================================================
+   Output load            10 pF      every output, including the trace and the far end's input
+   Input transition       0.5 ns     every input
+   ====================== ========== ===============================================================
+
+The 16 mA output pads take about 4.2 ns into 10 pF at the slow corner.
+The 10 pF lies above their Liberty limit (2.1 pF at the slow corner, 6.5
+pF at the fast one) and inside their delay tables, which reach 15 pF, so
+the timing of the two-state outputs is characterized. ``tdo`` is the
+exception, because its pad's tables end at 10 pF (section 10.1). A heavier
+load adds delay that comes out of the budgets of section 3.2.
+
+3.2 Budgets at the pins
+-----------------------
 
 The board budgets at the pins are listed below. Each is the time that the
 board and the device at its far end may take outside the chip. The minimum
@@ -58,17 +152,17 @@ is 0 ns for each of them.
 
 .. table:: Budgets at the pins
 
-   ============================== ============== ============================================================
-   Pins                           Budget         Reference
-   ============================== ============== ============================================================
-   ``in_port``                    in 15 ns       ``in_clk`` rising at its pin, captured at the next rising edge
-   ``out_port``, ``out_valid``    out 7 ns       ``out_clk`` rising at its pin, on which the board samples
-   ``spi_mosi``, ``spi_cs_n``     in 18 ns       ``spi_sck`` falling, on which the master launches
-   ``spi_miso``                   out 20 ns      ``spi_sck`` rising, on which the master samples
-   ``tdi``, ``tms``               in 20 ns       ``tck`` falling, sampled on the next rising edge
-   ``tdo``                        out 20 ns      ``tck`` falling, on which the tester samples
-   all, in scan                   in, out 10 ns  ``clk`` at 40 ns
-   ============================== ============== ============================================================
+   ============================== ============== ===================== ============================================================
+   Pins                           Budget         Modes                 Reference
+   ============================== ============== ===================== ============================================================
+   ``in_port``                    in 15 ns       func, jtag, bist      ``in_clk`` rising at its pin, captured at the next rising edge
+   ``out_port``, ``out_valid``    out 7 ns       func, jtag, bist      ``out_clk`` rising at its pin, on which the board samples
+   ``spi_mosi``, ``spi_cs_n``     in 18 ns       all                   ``spi_sck`` falling, on which the master launches
+   ``spi_miso``                   out 20 ns      all                   ``spi_sck`` rising, on which the master samples
+   ``tdi``, ``tms``               in 20 ns       all                   ``tck`` falling, sampled on the next rising edge
+   ``tdo``                        out 20 ns      all                   ``tck`` falling, on which the tester samples
+   every scan pin                 in, out 10 ns  shift, capture        ``clk`` at 40 ns
+   ============================== ============== ===================== ============================================================
 
 The tester must sample ``tdo`` on the falling edge of ``tck`` that follows
 its launch, a full period later. Sampling on the rising edge would leave
@@ -81,15 +175,39 @@ In normal operation an output write reaches ``out_port`` only when the
 last core has made it, so the largest start stagger adds to the actuator
 latency. At the largest stagger of 255 cycles that is 2.17 us.
 
-3 Reset sequencing
-==================
+4 Resets
+========
+
+4.1 Reset inputs
+----------------
+
+The resets that the board and the supervisor apply are listed below with
+their minimum lengths. What each clears is given in the Chimes-TMR
+interface, section 3.
+
+.. table:: Resets
+
+   ============ ======================== ================================= ==========================
+   Reset        Pin or source            Active                            Minimum length
+   ============ ======================== ================================= ==========================
+   Power-on     supervisor ``por_n``     low, until the supply is valid    set by the supervisor
+   Chip reset   ``rst_n``                low, asynchronous                 4 ``clk`` cycles
+   TAP reset    ``trst_n``               low, asynchronous                 1 ``tck`` cycle
+   SPI frame    ``spi_cs_n``             high                              100 ns
+   ============ ======================== ================================= ==========================
+
+The chip reset is released two ``clk`` edges after ``rst_n`` rises, so
+``clk`` must run while it is low and for those two edges after.
+
+4.2 Reset sequence
+------------------
 
 The supply supervisor holds the chip reset and the TAP reset through
 ``por_n`` until the supply is valid. The board then applies the steps
 below.
 
 1. Hold ``rst_n`` low with ``clk`` running for at least the minimum length
-   of the chip reset (the Chimes-TMR interface, section 3).
+   of the chip reset.
 2. Keep ``spi_cs_n`` high while ``rst_n`` is low and for at least 100 ns
    after it rises. A frame that a chip reset cuts is ignored to its end,
    so a host that was in mid-frame must end the frame first.
@@ -99,14 +217,64 @@ A chip reset does not touch the TAP, and a TAP reset does not touch the
 rest of the chip. ``in_clk`` and ``out_clk`` start low after a chip reset.
 Fail-safe is left only by a chip reset.
 
-4 Programming sequence
+5 Supply supervisor
+===================
+
+5.1 Block and views
+-------------------
+
+The supply supervisor and power-on reset of the product family is an
+analog block placed as a black box in the notch at the north-east of the
+core. Its layout is not part of this design, and the chip is built and
+checked with the abstract, timing views and simulation model below. They
+were written for the black box and not derived from the block's layout,
+so the block as delivered must match their size, pins and leakage.
+
+.. table:: Supervisor views
+
+   ============== ================================================================================
+   View           Contents
+   ============== ================================================================================
+   Abstract       240 x 200 um, placed unrotated 20 um in from the notch's south-west corner.
+                  ``trim[3:0]`` and ``por_n`` on Metal3 at the west edge, 2.4 to 12.8 um above
+                  the south-west corner. VDD and VSS as four Metal4 straps each, which the
+                  core grid's Metal5 stripes cross. Metal1 to Metal4 are obstructed.
+   Timing         Slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with
+                  no timing arcs. ``trim`` inputs of 0.005 pF and 1.0 ns maximum transition,
+                  ``por_n`` with a 0.1 pF maximum load.
+   Model          Holds ``por_n`` low for 200 ns after power-up, and pulls it low while the
+                  trim is 12 or more, as a threshold above the supply would.
+   ============== ================================================================================
+
+The notch is 731.52 x 703.08 um, so the block may grow to that size with
+its signal pins kept at its south-west corner. That corner meets both arms
+of the L and gives ``trim`` and ``por_n`` the shortest route into the
+core. Core signals and the fill are kept off the block.
+
+5.2 Timing
+----------
+
+The views give the supervisor's pins no arcs, so the constraints bound
+its two paths instead. ``por_n`` is asynchronous and joins ``rst_n``
+ahead of the reset synchronizer, and its path from the block is held
+within one core period (8.51 ns) with no hold check. ``trim[3:0]`` is
+static while the supervisor is in use, and its path from the TRIM
+register is held within the same bound.
+
+The trim comes from the TRIM register, with a reset value of 8, which
+test mode forces. ``por_n`` resets the chip and the TAP. A trim that sets
+the threshold above the supply pulls ``por_n`` low, which resets the chip
+and with it TRIM, so the program and settings are lost. The trim steps of
+the supervisor must therefore be known before TRIM is written.
+
+6 Programming sequence
 ======================
 
 The host programs the chip over SPI with the frames of the Chimes-TMR
 interface, section 4.1, in the steps below. Addresses and fields are those
 of sections 4.2 and 4.3.
 
-1. Reset the chip as section 3 describes. CONTROL.RUN is then 0.
+1. Reset the chip as section 4.2 describes. CONTROL.RUN is then 0.
 2. Read ID and compare it with 0x4348_0001 to check the link.
 3. Write the program into the instruction SRAM from address 0x0000 and
    the initial data into the data SRAM from 0x0800, and read them back to
@@ -123,10 +291,10 @@ of sections 4.2 and 4.3.
 A new program is loaded by writing 0 to CONTROL.RUN and repeating steps 3
 to 7. After fail-safe the chip must be reset first.
 
-5 Test sequence
+7 Test sequence
 ===============
 
-5.1 Identification and BIST
+7.1 Identification and BIST
 ---------------------------
 
 The tester runs the memory self-test over JTAG with ``clk`` at 117.5 MHz,
@@ -144,7 +312,7 @@ interface, section 8.
 The BIST overwrites the memories, so the program must be loaded again
 before the cores run.
 
-5.2 Scan
+7.2 Scan
 --------
 
 Scan runs with ``clk`` at 25 MHz, in the steps below.
@@ -160,28 +328,124 @@ Scan runs with ``clk`` at 25 MHz, in the steps below.
 5. Capture with ``scan_en`` low for one ``clk`` cycle.
 6. Leave test mode with a TAP reset or another instruction.
 
-6 Supply supervisor
+8 Power and IR drop
 ===================
 
-The supply supervisor and power-on reset of the product family is an
-analog block placed as a black box in the notch at the north-east of the
-core. Its layout is not part of this design, and the chip is built and
-checked with its abstract. The supervisor needs the items below.
+.. note::
 
-* An abstract that fits the notch, 731.52 x 703.08 um, with its signal
-  pins at the south-west corner. That corner meets both arms of the L,
-  which gives ``trim`` and ``por_n`` the shortest route into the core. Its supply pins connect to the core grid, and core signals
-  are kept off it.
-* Timing views at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-  (1.32 V, -40 C) corners. ``trim[3:0]`` are static inputs and ``por_n``
-  is an asynchronous output.
-* A simulation model. It holds ``por_n`` low for 200 ns after power-up,
-  and pulls it low while the trim is 12 or more, as a threshold above the
-  supply would.
-* The trim from the TRIM register, with a reset value of 8, which test
-  mode forces.
+   This section takes the figures of the release sign-off run, which are
+   entered in the last column of the table when that run is made. Until
+   then the column is empty and only the figures of run R04 stand.
 
-``por_n`` resets the chip and the TAP. A trim that sets the threshold above
-the supply pulls ``por_n`` low, which resets the chip and with it TRIM, so
-the program and settings are lost. The trim steps of the supervisor must
-therefore be known before TRIM is written.
+The core power and the static drop of the core grid are listed below.
+Power is that of the final netlist with its parasitics, at the typical
+corner in func mode, with the activity of the chip testbench's sustained
+three-core workload (its ``workload`` run). The drop limit is derived in
+the specification, section 12. It holds at the workload only while the
+workload draws more than the BIST run, so the BIST power must be compared
+with it.
+
+.. table:: Power and IR drop
+
+   =============================== ============ ==================== ====================
+   Figure                          Limit        Run R04              Release run
+   =============================== ============ ==================== ====================
+   Power at the workload           none         39.49 mW
+   Power at BIST                   none         not measured
+   Static drop on VDD, workload    1.6%         0.26%
+   Static drop on VSS, workload    1.6%         0.21%
+   BIST against workload power     workload     not compared
+                                   heavier
+   =============================== ============ ==================== ====================
+
+Run R04 is the whole sign-off of the layout of commit 50db3cc. Its
+figures are given in the Chimes-TMR run record, in the record of R04, and
+the drop on VSS in the status table of the project overview.
+
+9 Views
+=======
+
+The chip is handed over as a GDS with seal ring and fill, a LEF abstract
+with its pad pins, Liberty timing models at the three corners, the final
+netlist, SPEF at each corner, one SDC for each mode and the scan chain
+description with its test-mode setup. They are built from the final
+database by ``make views``. Each view, its file and how it was made and
+checked are given in the Chimes-TMR hand-off views, section 1 (Views).
+
+10 Open items
+=============
+
+10.1 Sign-off items
+-------------------
+
+The items that sign-off still reports stand in the project's list of
+open items. Each is listed below with what it means for the board.
+
+.. table:: Open sign-off items
+
+   ============================== ================================== ==================================================
+   Item                           Figure (run R04)                   Meaning for the board
+   ============================== ================================== ==================================================
+   ``tdo`` pad load               10.25 pF against 10 pF tables      The ``tdo`` load must stay at 10 pF, trace,
+                                                                     pull resistor and tester input included.
+   Flop load in core 1            302.1 fF against 300 fF, slow      None. The pin is inside the core.
+   Activ and GatPoly density      29.3% and 12.3% of the die         None for the board. The GDS can't be
+                                  against 35% and 15%, 10 Activ      manufactured until the density rules pass.
+                                  windows under 25%
+   Metal density by window        37 windows under 25%               As for Activ and GatPoly.
+   ============================== ================================== ==================================================
+
+The ``tdo`` pad (sg13g2_IOPadTriOut16mA) sees the board's 10 pF and its
+own 0.25 pF, which lie above the 10 pF top of its delay and transition
+tables at every corner. ``tdo`` must stay three-state for IEEE 1149.1, and
+every three-state and bidirectional pad cell of the kit ends its tables at
+the same 10 pF, so no other pad removes the item. The pads were read from
+the kit's IO Liberty at the three sign-off corners, and their figures are
+listed below. The pin capacitance is the larger of the pin's rise and
+fall values, which the timer adds to the board load.
+
+.. table:: Three-state and bidirectional pads of the kit
+
+   ======================== ============== ========================== ========================== ============
+   Pad cell                 Kind           Pin (pF), slow, typ, fast  Limit (pF), slow, typ,     Table top
+                                                                      fast
+   ======================== ============== ========================== ========================== ============
+   sg13g2_IOPadTriOut4mA    three-state    0.171, 0.167, 0.164        0.66, 1.11, 1.69           10 pF
+   sg13g2_IOPadTriOut16mA   three-state    0.251, 0.243, 0.237        2.22, 4.21, 6.50           10 pF
+   sg13g2_IOPadTriOut30mA   three-state    0.347, 0.332, 0.321        0.70, 4.86, 10.08          10 pF
+   sg13g2_IOPadInOut4mA     bidirectional  0.192, 0.190, 0.189        0.60, 1.08, 1.65           10 pF
+   sg13g2_IOPadInOut16mA    bidirectional  0.273, 0.266, 0.261        2.19, 4.20, 6.47           10 pF
+   sg13g2_IOPadInOut30mA    bidirectional  0.371, 0.358, 0.347        0.67, 4.83, 10.00          10 pF
+   ======================== ============== ========================== ========================== ============
+
+Beyond the last index the timer extends the last segment of each table,
+7 to 10 pF, in a straight line. The ``tdo`` delay at 10.25 pF therefore
+rests on that extension and not on a characterized point. The figures of
+the ``tdo`` pad's data arc are listed below, each from the steeper of its
+rise and fall tables.
+
+.. table:: tdo pad beyond its tables
+
+   ================= ========= =========== ================ ================ =================
+   Corner            Load      Delay at    Slope, 7 to      Delay added      Transition added
+                               10 pF       10 pF            beyond 10 pF     beyond 10 pF
+   ================= ========= =========== ================ ================ =================
+   slow_1p08V_125C   10.25 pF  4.64 ns     0.169 ns/pF      0.042 ns         0.084 ns
+   typ_1p20V_25C     10.24 pF  2.81 ns     0.110 ns/pF      0.027 ns         0.053 ns
+   fast_1p32V_m40C   10.24 pF  1.96 ns     0.078 ns/pF      0.018 ns         0.036 ns
+   ================= ========= =========== ================ ================ =================
+
+The delay at 10 pF is the table's largest, at the slowest input
+transition. In every table of the pad's data and enable arcs, the slopes
+of the segments from 4 to 7 pF and from 7 to 10 pF differ by less than
+5%. The tables are therefore close to straight where they end, and the
+extension over 0.25 pF is in error by well under 0.01 ns. The timed
+``tdo`` path includes the extension, and it met its budget in every mode
+and corner of run R04.
+
+10.2 Limitations
+----------------
+
+``spi_miso`` is not three-state, and the chip can't share a MISO line
+with other slaves (section 1.3). This is not a sign-off item. It is
+entered in the Chimes-TMR design review as finding I1.

@@ -30,7 +30,7 @@ The chip has 48 signal pins. Outputs drive a 10 pF board load.
    spi_sck         in     west     SPI clock, 25 MHz at most, mode 0
    spi_cs_n        in     west     SPI chip select, active low
    spi_mosi        in     west     SPI data in
-   spi_miso        out    west     SPI data out
+   spi_miso        out    west     SPI data out, always driven
    out_port[15:0]  out    east     Voted actuator output
    out_valid       out    east     High for one out_clk period after each output write
    out_clk         out    east     Forwarded clock, clk / 2
@@ -131,6 +131,12 @@ byte and a 16-bit word address.
 A partial word at the end of a WRITE frame is discarded. Outside the data
 phase of a READ frame ``spi_miso`` is low. ``spi_cs_n`` must stay high for
 at least 100 ns between frames.
+
+``spi_miso`` is never high impedance, so the chip can't share a MISO line
+with other slaves. Its pad is a two-state output pad, as for every output
+but ``tdo``, and the slave has no output enable. The MISO flip-flop is
+held low while ``spi_cs_n`` is high and is low outside the data phase, so
+a deselected chip drives the line low.
 
 4.2 Address map
 ---------------

@@ -335,32 +335,37 @@ Scan runs with ``clk`` at 25 MHz, in the steps below.
 
    This section takes the figures of the release sign-off run, which are
    entered in the last column of the table when that run is made. Until
-   then the column is empty and only the figures of run R04 stand.
+   then the column is empty and only the figures of runs R04 and R05
+   stand.
 
 The core power and the static drop of the core grid are listed below.
 Power is that of the final netlist with its parasitics, at the typical
-corner in func mode, with the activity of the chip testbench's sustained
-three-core workload (its ``workload`` run). The drop limit is derived in
-the specification, section 12. It holds at the workload only while the
-workload draws more than the BIST run, so the BIST power must be compared
-with it.
+corner in func mode, averaged over a whole run of the chip testbench. The
+workload run is the sustained three-core workload, and the BIST run
+includes the TAP sequences around the March C- test. The drop limit is
+derived in the specification, section 12, and holds at the power of the
+heavier run. That is the BIST run, so sign-off takes its activity for
+power and drop.
 
 .. table:: Power and IR drop
 
-   =============================== ============ ==================== ====================
-   Figure                          Limit        Run R04              Release run
-   =============================== ============ ==================== ====================
-   Power at the workload           none         39.49 mW
-   Power at BIST                   none         not measured
-   Static drop on VDD, workload    1.6%         0.26%
-   Static drop on VSS, workload    1.6%         0.21%
-   BIST against workload power     workload     not compared
-                                   heavier
-   =============================== ============ ==================== ====================
+   ============================== ======== ======================== ============ ============
+   Figure                         Limit    Run R04                  Run R05      Release run
+   ============================== ======== ======================== ============ ============
+   Power, workload run            none     39.49 mW                 40.38 mW
+   Power of the pads, workload    none     not reported             11.50 mW
+   Power, BIST run                none     not measured             44.05 mW
+   Static drop, workload          1.6%     0.26% VDD, 0.21% VSS     0.244%
+   Static drop, BIST run          1.6%     not measured             0.268%
+   ============================== ======== ======================== ============ ============
 
-Run R04 is the whole sign-off of the layout of commit 50db3cc. Its
-figures are given in the Chimes-TMR run record, in the record of R04, and
-the drop on VSS in the status table of the project overview.
+Run R04 is the whole sign-off of the layout of commit 50db3cc, and run R05
+measured both runs on the layout of commit b25caa5. Their figures are
+given in the Chimes-TMR run record, in the records of R04 and R05, and
+R04's drop on VSS in the status table of the project overview. The March
+sequence itself takes 43.8 us of the 141.9 us BIST run, so the power
+during that sequence is higher than the run's average. It was not
+measured.
 
 9 Views
 =======

@@ -221,13 +221,14 @@ def survey(path, board_load):
                         arcs.setdefault(timing_type, []).append(table)
             if not tables:
                 raise LibertyError(f"{where}: no delay or transition table")
+            # The timer takes the rise or fall capacitance where the pin has one
             try:
-                capacitance = float(pin.attribute("capacitance"))
+                capacitance = max(float(pin.attribute(name)) for name in
+                                  ("capacitance", "rise_capacitance", "fall_capacitance")
+                                  if pin.attribute(name) is not None)
                 max_capacitance = float(pin.attribute("max_capacitance"))
             except (TypeError, ValueError):
                 raise LibertyError(f"{where}: capacitance or max_capacitance missing") from None
-
-            # The timer sees the board load plus the pad's own pin
             load = board_load + capacitance
             data_arc = arcs.get("combinational", [])
             delays = [table for table in data_arc if table.kind in DELAY_TABLES]
@@ -361,7 +362,8 @@ def main():
                 board_load = options.board_load
 
         print(f"Board load {board_load:g} pF. Delay and Trans: top load index of the pad pin's delay and "
-              f"transition tables. Load: board load plus pin capacitance. D@top: largest delay at the top "
+              f"transition tables. Pin: largest of the pad pin's capacitance, rise_capacitance and "
+              f"fall_capacitance. Load: board load plus Pin. D@top: largest delay at the top "
               f"index. dD/dC, dT/dC: slope of the last table segment, ns/pF. +D, +T: extrapolated beyond "
               f"the top at Load, ns.\n")
         failed = False

@@ -24,12 +24,13 @@ record of the run that was signed off.
    R02   8b13bc7   finish, GDS      0.00      0.00      +0.04     32 edges   0      663,000         47%
    R03   921cb8b   finish, GDS      -0.36     -3.27     +0.03     69 edges   0      675,000         47%
    R04   50db3cc   finish, GDS      +0.12     0.00      +0.05     38 edges   0      700,000         48%
+   R05   b25caa5   finish           +0.05     0.00      +0.03     75 edges   0      711,000         48%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
 (4.21 mm2), as the flow and sign-off report it; over the L-shaped core
 itself (3.70 mm2) R04 is 54%. R01's hold figure is with ideal clocks.
-R04's setup figure is its worst flop-to-flop path; the flow reports
+R04's and R05's setup figures are their worst ends that are no latch, and R05's are the ECO's at the slow corner, in every mode; the flow reports
 0.00 ns at the scan lockup latch, which borrows time. Overflow is global routing's count of gcell
 edges over their adjusted capacity; none was over the real capacity.
 
@@ -43,3 +44,7 @@ edges over their adjusted capacity; none was over the real capacity.
    r02_first_route
    r03_window_five
    r04_signoff_fixes
+   r05_flow_correlation
+   r05_power
+   r05_exceptions
+   r05_netlist_tests

@@ -234,6 +234,16 @@ listed below.
    7       ``in_port[7]``   ``out_port[7]``   621     0         621
    ======= ================ ================= ======= ========= ==============
 
+The description was also checked once in a simulation of the physical
+netlist of the development copy, outside ``make views``. The simulation
+applied the setup records as written, loaded random data into all eight
+chains, compared every flop with the value that its BIT gives, captured
+once and compared each of the 4,971 unloaded bits with the captured value
+of its cell. Everything agreed. A copy with two flops of chain 0 swapped
+failed on four bits. The shared cycle of section 6.2 was not told apart,
+because its two flops captured equal values in all four seeds that were
+run.
+
 6.2 The spi_sck segment
 -----------------------
 

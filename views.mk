@@ -72,11 +72,12 @@ $(VIEWS_WORK)/nominal.spef: $(VIEWS_DB) flow/views/parasitics.tcl
 	$(VIEWS_SESSION) $(PNR_CMD) flow/views/parasitics.tcl > $(VIEWS_LOGS)/parasitics.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOGS)/parasitics.log; rm -f $@; exit 1; }
 
-# Capacitance of each corner against the nominal extraction, the factors
-# with which sign-off reads its corners
-capacitance_factor_slow = 1.12
-capacitance_factor_typ  = 1.00
-capacitance_factor_fast = 0.88
+# Capacitance of each corner against the router's extraction: sign-off
+# reads its corners at 1.12, 1.00 and 0.88 times its nominal extraction,
+# which the router's reads 1.7% over (run R05)
+capacitance_factor_slow = 1.10
+capacitance_factor_typ  = 0.983
+capacitance_factor_fast = 0.865
 
 $(VIEWS_DIR)/spef/$(DESIGN_NAME)_%.spef: $(VIEWS_WORK)/nominal.spef scripts/corner_spef.py
 	@mkdir -p $(@D)

@@ -173,7 +173,7 @@ scheme = "other"
 from   = ["u_core.u_host.u_spi_slave.spi_miso"]
 to     = ["out_port"]
 modes  = ["capture"]
-reason = "the last flop of scan chain 7 drives scan_out[7] on out_port[7] in test mode"
+reason = "the last flop of the scan chain that ends in the spi_sck segment drives that chain's scan output on out_port in test mode"
 
 # ----------------------------------------------------------------------------
 # Board loads on the output pads

@@ -16,12 +16,14 @@ extract_for_timing $::env(REPORTS_DIR)/check_clocks_$::env(MODE)_$::env(TIMING_C
 
 set failed 0
 
-# Registers whose data comes from an input or goes to an output
+# Registers whose data comes from an input or goes to an output. In capture
+# mode rst_n reaches every flop's reset under a bound, and those reset pins
+# carry no data.
 set port_registers {}
 foreach {side ports property} [list -from [all_inputs] endpoint -to [all_outputs] startpoint] {
     foreach path_end [find_timing_paths $side $ports -group_path_count 10000 -endpoint_path_count 1] {
         set pin [get_property $path_end $property]
-        if {[get_property $pin is_port]} {
+        if {[get_property $pin is_port] || [regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
             continue
         }
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1

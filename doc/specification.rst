@@ -593,10 +593,9 @@ The core supply enters only at the 6 + 6 core supply pads.
 The static drop on each rail must stay within 2% at 1.25 times the heavier
 of the all-macro BIST run and the sustained three-core workload. The drop
 is linear in current, and sign-off computes it at the power of the
-workload, so the limit there is 2% / 1.25 = 1.6% (19 mV of 1.2 V). This
-holds while the workload is the heavier of the two. Should the BIST run
-draw more, the limit at the workload scales down by the ratio of the two
-powers.
+heavier run, so the limit there is 2% / 1.25 = 1.6% (19 mV of 1.2 V). The
+BIST run is the heavier (44.1 mW against 40.4 mW for the workload, run
+R05), and sign-off takes its activity for power and drop.
 
 The chip is one level. A single grid runs from the core supply pads to
 all cells and macros, and one analysis covers it. No drop of a lower level
@@ -674,9 +673,11 @@ east arm is 1,311.66 um high, and its six macros of 136.97 um with three
 channels of 60 um take 1,001.82 um.
 
 The cut of section 11.2 is 40 + 117.76 = 157.76 um wide. At the 0.48 um
-pitch of Metal2 and Metal4 it holds 656 tracks. As placed, 363 nets from
-the two upper rows cross it, which is 55% of the tracks. The plan expected
-about 260 nets.
+pitch of Metal2 and Metal4 it holds 656 tracks, of which at most 60% may
+carry nets that cross it. The plan expected about 260 nets. Each upper
+row's capture strips send the load and port registers' 64 outputs of the
+data SRAM and one 32-bit word of the instruction SRAM, whose word select
+stands in the strip, so 391 nets cross (59.6%, run R05).
 
 From the die edge inward lie the 70 um seal ring, the 70 um bond pads, the
 180 um pad cells and about 50 um for the core ring and the pad

@@ -7,6 +7,12 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit with a message, and prints nothing
+def fail(message):
+    print(f"gds_merge: {message}", file=sys.stderr)
+    sys.exit(1)
+
 platform_dir = os.environ["PLATFORM_DIR"]
 kit_dir      = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 macros       = os.environ["MACROS"].split()
@@ -18,7 +24,7 @@ def macro_file(folder, name):
         path = os.path.join(base, folder, name)
         if os.path.exists(path):
             return path
-    sys.exit(f"gds_merge: no {folder} view of {name}")
+    fail(f"no {folder} view of {name}")
 
 
 # ----------------------------------------------------------------------------
@@ -106,7 +112,7 @@ for path in os.environ["BLACK_BOX_LEFS"].split():
             if words[0] == "MACRO":
                 cell = chip.cell(words[1])
                 if cell is None:
-                    sys.exit(f"gds_merge: black box {words[1]} is not in the DEF")
+                    fail(f"black box {words[1]} is not in the DEF")
                 cell.clear()
             elif words[0] == "SIZE":
                 width, height = float(words[1]), float(words[3])
@@ -134,7 +140,7 @@ for instance in top.each_inst():
     if cell.is_empty():
         empty.append(cell.name)
 if empty:
-    sys.exit(f"gds_merge: no layout for {', '.join(sorted(set(empty)))}")
+    fail(f"no layout for {', '.join(sorted(set(empty)))}")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

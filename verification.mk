@@ -36,8 +36,9 @@ ci-early: $(RESULTS_DIR)/4_1_global_place.def
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run
 signoff: gds signoff-own
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 signoff-own: check check-layout check-exceptions xcheck scan-sim bist-sim
 

@@ -97,28 +97,23 @@ written as constants (``1'b1`` or ``1'b0``).
 ============
 
 The nominal wires are extracted with the flow's rules, which sign-off
-uses as well. The flow's wire estimates leave a tenth of the kit's via
-resistance in the database, and the extraction takes each via's value
-from there, so the technology LEF's resistance per cut is restored first.
-The corner files are copies of the nominal extraction with every
-capacitance scaled by the factor with which sign-off reads that corner.
-Resistance is not scaled. The factors are listed below, and each is
-written into its file as a comment.
+uses as well, after the technology LEF's resistance per cut is set on the
+database, as sign-off sets it. The corner files are copies of the nominal
+extraction with every capacitance scaled by the factor with which sign-off
+reads that corner, divided by 1.017, because the router's extraction
+reads 1.7% more capacitance than sign-off's nominal one on the same layout
+(run R05). Resistance is not scaled. The factors are listed below, and
+each is written into its file as a comment.
 
 .. table:: Corner factors
 
-   ========= ==================
-   Corner    Capacitance
-   ========= ==================
-   slow      1.12
-   typ       1.00
-   fast      0.88
-   ========= ==================
-
-On the final database of the development copy the nominal extraction
-held 627.5 pF over 45,577 nets. A sign-off extraction of another database
-of the same day held 615.7 pF over 45,529 nets, so the views' wires read
-about 2% above sign-off's.
+   ========= ============== ==================
+   Corner    Sign-off       Views
+   ========= ============== ==================
+   slow      1.12           1.10
+   typ       1.00           0.983
+   fast      0.88           0.865
+   ========= ============== ==================
 
 4 Timing models
 ===============

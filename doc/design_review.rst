@@ -243,3 +243,35 @@ The integration notes brought up the case below after the RTL freeze.
        is characterized above 10 pF.
      - Not checked. The Chimes-TMR interface, sections 1 and 4.1, and the
        integration notes, sections 1.3 and 10.2.
+
+5 Hand-off
+==========
+
+The chain description of the hand-off views brought up the case below.
+
+.. list-table:: Finding H1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The scan chain that passes from ``clk`` flops into the falling-edge
+       ``spi_sck`` segment shifts one cycle fewer than it has flops. Its
+       lockup latch is open while the clock is high, so the first
+       falling-edge flop takes the bit that the last ``clk`` flop took at
+       the rising edge of the same cycle. The two flops always hold the same
+       value, and a test pattern can neither set nor observe the ``clk``
+       flop on its own, which costs one scan cell of coverage.
+     - minor
+     - None yet. A latch open while the clock is low would hold the old bit
+       for the falling edge, but its release at that same edge needs a
+       bound on the skew between the ``clk`` and ``spi_sck`` trees in test
+       mode, which the flow does not set. Ending the chain at the segment,
+       or starting it there, avoids the latch altogether.
+     - The chain description marks both flops with one bit, and the scan
+       shift simulation of the final netlist checks that chain at its
+       shift length (620 cycles for 621 flops).

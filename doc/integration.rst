@@ -331,13 +331,6 @@ Scan runs with ``clk`` at 25 MHz, in the steps below.
 8 Power and IR drop
 ===================
 
-.. note::
-
-   This section takes the figures of the release sign-off run, which are
-   entered in the last column of the table when that run is made. Until
-   then the column is empty and only the figures of runs R04 and R05
-   stand.
-
 The core power and the static drop of the core grid are listed below.
 Power is that of the final netlist with its parasitics, at the typical
 corner in func mode, averaged over a whole run of the chip testbench. The
@@ -350,17 +343,20 @@ power and drop.
 .. table:: Power and IR drop
 
    ============================== ======== ======================== ============ ============
-   Figure                         Limit    Run R04                  Run R05      Release run
+   Figure                         Limit    Run R04                  Run R05      Run R06
    ============================== ======== ======================== ============ ============
    Power, workload run            none     39.49 mW                 40.38 mW
    Power of the pads, workload    none     not reported             11.50 mW
-   Power, BIST run                none     not measured             44.05 mW
+   Power, BIST run                none     not measured             44.05 mW     44.05 mW
    Static drop, workload          1.6%     0.26% VDD, 0.21% VSS     0.244%
-   Static drop, BIST run          1.6%     not measured             0.268%
+   Static drop, BIST run          1.6%     not measured             0.268%       0.268%
    ============================== ======== ======================== ============ ============
 
-Run R04 is the whole sign-off of the layout of commit 50db3cc, and run R05
-measured both runs on the layout of commit b25caa5. Their figures are
+Run R04 is the whole sign-off of the layout of commit 50db3cc, run R05
+measured both runs on the layout of commit b25caa5, and run R06, the
+release run, is the whole sign-off of commit 30944d3, which takes the BIST
+run's activity. The layouts of R05 and R06 are the same (the final DEF and
+netlist are equal byte for byte). Their figures are
 given in the Chimes-TMR run record, in the records of R04 and R05, and
 R04's drop on VSS in the status table of the project overview. The March
 sequence itself takes 43.8 us of the 141.9 us BIST run, so the power
@@ -389,15 +385,10 @@ open items. Each is listed below with what it means for the board.
 .. table:: Open sign-off items
 
    ============================== ================================== ==================================================
-   Item                           Figure (run R04)                   Meaning for the board
+   Item                           Figure (run R06)                   Meaning for the board
    ============================== ================================== ==================================================
    ``tdo`` pad load               10.25 pF against 10 pF tables      The ``tdo`` load must stay at 10 pF, trace,
                                                                      pull resistor and tester input included.
-   Flop load in core 1            302.1 fF against 300 fF, slow      None. The pin is inside the core.
-   Activ and GatPoly density      29.3% and 12.3% of the die         None for the board. The GDS can't be
-                                  against 35% and 15%, 10 Activ      manufactured until the density rules pass.
-                                  windows under 25%
-   Metal density by window        37 windows under 25%               As for Activ and GatPoly.
    ============================== ================================== ==================================================
 
 The ``tdo`` pad (sg13g2_IOPadTriOut16mA) sees the board's 10 pF and its

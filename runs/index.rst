@@ -25,6 +25,7 @@ record of the run that was signed off.
    R03   921cb8b   finish, GDS      -0.36     -3.27     +0.03     69 edges   0      675,000         47%
    R04   50db3cc   finish, GDS      +0.12     0.00      +0.05     38 edges   0      700,000         48%
    R05   b25caa5   finish           +0.05     0.00      +0.03     75 edges   0      711,000         48%
+   R06   30944d3   sign-off, GDS    +0.05     0.00      +0.03     75 edges   0      712,000         48%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -48,3 +49,5 @@ edges over their adjusted capacity; none was over the real capacity.
    r05_power
    r05_exceptions
    r05_netlist_tests
+   r05_fill
+   r06_release

@@ -6,7 +6,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/chimes.toml
 SIGNOFF_JOBS   = 8
 
-.PHONY: test ci ci-function ci-early model signoff signoff-own readme-picture
+.PHONY: test ci ci-function ci-early model signoff signoff-own readme-picture record-pictures
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -52,3 +52,13 @@ $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb
 readme-picture: $(RESULTS_DIR)/6_finish.odb
 	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/chimes_layout.png PICTURE_RESOLUTION=5.0 \
 	    $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
+
+# Plan view with macros, core regions and the notch, and a close view of
+# the memory strip where rows 0 and 1 of the north arm meet
+STRIP_VIEW_AREA = 1110 1862 1240 1962
+
+record-pictures: $(RESULTS_DIR)/6_finish.odb
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/chimes_plan.png PICTURE_WIDTH=2000 \
+	    PICTURE_REGIONS=1 PICTURE_NAMES=1 PICTURE_WIRES=0 $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/plan_picture.log 2>&1
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=runs/chimes_strip.png PICTURE_WIDTH=2000 \
+	    PICTURE_AREA="$(STRIP_VIEW_AREA)" PICTURE_NAMES=1 PICTURE_WIRES=0 $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/strip_picture.log 2>&1

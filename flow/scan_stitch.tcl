@@ -106,11 +106,13 @@ foreach inst [$block getInsts] {
 }
 
 # Rising-edge flops of the main clock fill the chains. The side clock's
-# flops form one segment at the end of a chain, falling-edge flops first: a
-# falling-edge flop behind a rising-edge one would take its new value in the
-# same cycle and lose the old one. The segment starts on a falling-edge flop,
-# which captures half a period after the main clock's launch, so the chain
-# input is never timed into the side clock.
+# flops form one segment at the head of a chain: falling-edge flops, then
+# rising-edge ones, then the main clock's. A falling-edge flop at the scan
+# input takes its bit in the cycle in which the tester drives it, half a
+# period early, and the latch between the two edges holds the bit for that
+# half period, so that every flop costs exactly one shift cycle. The change
+# of clock is then rising edge to rising edge, behind a latch that holds
+# the old bit while the launching clock is high.
 set main_clock [lindex $::env(SCAN_CLOCKS) 0]
 set side_clock [lindex $::env(SCAN_CLOCKS) 1]
 set main_flops {}
@@ -241,6 +243,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr next $take
 }
 
+# A synchronizer's first stage may neither end a chain nor feed a lockup
+# latch, which stands at every segment's end: the last flop that is not one
+# moves to the end
+proc off_sync_end {names} {
+    global sync_first
+    for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
+        set name [lindex $names $index]
+        if {$name ni $sync_first} {
+            return [concat [lreplace $names $index $index] [list $name]]
+        }
+    }
+    error "a chain segment holds only synchronizer first stages: $names"
+}
+
 # Chain ends: the input pad and the output mux cell of each bit
 proc mux_cell {bit} {
     set block [ord::get_db_block]
@@ -263,7 +279,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$chain == $side_chain && [llength $side_flops]} {
         set segments {}
         set here $start_point($chain)
-        foreach group [list $band($chain) $side_fall $side_rise] {
+        foreach group [list $side_fall $side_rise $band($chain)] {
             if {[llength $group]} {
                 lappend segments [nearest_first $here $group]
                 set here [point [lindex $segments end end]]
@@ -273,19 +289,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set here $start_point($chain)
         foreach segment $segments next [lrange $segments 1 end] {
             set there [expr {[llength $next] ? [point [lindex $next 0]] : $end_point($chain)}]
-            set segment [shorten $here $segment $there]
+            set segment [off_sync_end [shorten $here $segment $there]]
             lappend order($chain) {*}$segment
             set here [point [lindex $segment end]]
         }
     } else {
         set main_order    [nearest_first $start_point($chain) $band($chain)]
-        set order($chain) [shorten $start_point($chain) $main_order $end_point($chain)]
-    }
-
-    # A chain may not end on a synchronizer's first stage
-    set last [lindex $order($chain) end]
-    if {$last in $sync_first} {
-        set order($chain) [linsert [lrange $order($chain) 0 end-1] end-1 $last]
+        set order($chain) [off_sync_end [shorten $start_point($chain) $main_order $end_point($chain)]]
     }
 }
 
@@ -308,63 +318,92 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-set lockup_master      [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-set lockup_fall_master [$db findMaster $::env(SCAN_LOCKUP_FALL_CELL)]
-set tie_master         [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
-set mux_master         [$db findMaster $::env(SCAN_MUX_CELL)]
+# Shift timing in half periods, with rising edges at even counts and the
+# scan input driven just after count 0. A flop takes its bit at its next
+# edge. A lockup latch stands on the launching flop's clock net and is open
+# while that net is low, so it passes the bit at the launching flop's
+# opposite edge.
+proc next_edge {time edge} {
+    set parity [expr {$edge eq "rise" ? 0 : 1}]
+    expr {$time + 1 + (($time + 1) % 2 != $parity)}
+}
 
-set lockups {}
+proc opposite {edge} {
+    expr {$edge eq "rise" ? "fall" : "rise"}
+}
+
+# Flop K of a chain must take the bit driven K shift cycles before the scan
+# output is strobed. A latch at a change of clock with a change of edge
+# would open at the capture edge of the other tree, which no hold margin
+# covers.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set time     0
+    set position 0
+    set previous ""
+    foreach name $order($chain) {
+        set clock [dict get $flops $name clock]
+        set edge  [dict get $flops $name edge]
+        if {$previous ne ""} {
+            set previous_clock [dict get $flops $previous clock]
+            set previous_edge  [dict get $flops $previous edge]
+            if {$clock ne $previous_clock && $edge ne $previous_edge} {
+                error "chain $chain passes from $previous_edge $previous_clock at $previous to $edge $clock at $name"
+            }
+            if {$clock ne $previous_clock || $edge ne $previous_edge} {
+                set time [next_edge $time [opposite $previous_edge]]
+            }
+        }
+        set time [next_edge $time $edge]
+        incr position
+        if {($time + 1) / 2 != $position} {
+            error "chain $chain: flop $position ($name) takes its bit in shift cycle [expr {($time + 1) / 2}]"
+        }
+        set previous $name
+    }
+    if {$time != 2 * $position} {
+        error "chain $chain ends on a falling-edge flop, which the scan output shows a cycle early"
+    }
+}
+
+set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set tie_master    [$db findMaster $::env(SCAN_TIE_HIGH_CELL)]
+set mux_master    [$db findMaster $::env(SCAN_MUX_CELL)]
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [lindex [pad_net "$::env(SCAN_INPUT_PORT)\[$chain\]"] 1]
-    set previous_clock ""
-    set previous_inst  ""
+    set previous_name ""
     set lockup($chain) {}
     foreach name $order($chain) {
-        set inst  [dict get $flops $name inst]
-        set clock [dict get $flops $name clock]
+        set inst [dict get $flops $name inst]
 
-        # Every change of clock along a chain passes a latch beside the
-        # launching flop, on its clock net. Before a rising-edge capture it is open low and
-        # holds the data for the high phase, so that the capture clock may be
-        # late by up to half a period. Before a falling-edge capture it must
-        # be open high instead, because a latch open low would release the
-        # data at the very edge that captures it.
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
-            set launch_name [plain_name $previous_inst]
-            if {[dict get $flops $launch_name edge] ne "rise"} {
-                error "chain $chain changes clock behind the falling-edge flop $launch_name"
-            }
-            set capture_edge [dict get $flops $name edge]
-            set latch_master [expr {$capture_edge eq "rise" ? $lockup_master : $lockup_fall_master}]
+        # Lockup latch wherever the clock or the edge changes
+        if {$previous_name ne ""
+            && ([dict get $flops $name clock] ne [dict get $flops $previous_name clock]
+                || [dict get $flops $name edge] ne [dict get $flops $previous_name edge])} {
+            set previous_inst [dict get $flops $previous_name inst]
             set latch_name "scan_lockup_${chain}_[llength $lockup($chain)]"
-            set latch [odb::dbInst_create $block $latch_master $latch_name]
+            set latch [odb::dbInst_create $block $lockup_master $latch_name]
             [$latch findITerm D] connect $previous
-            foreach gate_pin {GATE GATE_N} {
-                if {[$latch findITerm $gate_pin] ne "NULL"} {
-                    [$latch findITerm $gate_pin] connect [[$previous_inst findITerm CLK] getNet]
-                }
-            }
+            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
             set held [odb::dbNet_create $block "${latch_name}_q"]
             [$latch findITerm Q] connect $held
             lassign [center $previous_inst] x y
             place_near $latch $x $y
-            if {[$latch findITerm RESET_B] ne "NULL"} {
-                set tie  [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
-                set high [odb::dbNet_create $block "${latch_name}_high"]
-                [$tie findITerm L_HI] connect $high
-                [$latch findITerm RESET_B] connect $high
-                place_near $tie $x $y
-            }
-            lappend lockup($chain) [list $latch_name $previous_clock $clock $launch_name $name]
+            set tie  [odb::dbInst_create $block $tie_master "${latch_name}_tie"]
+            set high [odb::dbNet_create $block "${latch_name}_high"]
+            [$tie findITerm L_HI] connect $high
+            [$latch findITerm RESET_B] connect $high
+            place_near $tie $x $y
+            set level [expr {[dict get $flops $previous_name edge] eq "rise" ? "low" : "high"}]
+            lappend lockup($chain) [list $latch_name [dict get $flops $previous_name clock] $level $previous_name $name]
             set previous $held
         }
 
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
         $scan_data connect $previous
-        set previous       [output_net $inst]
-        set previous_clock $clock
-        set previous_inst  $inst
+        set previous      [output_net $inst]
+        set previous_name $name
     }
     set chain_end($chain) $previous
 }
@@ -439,14 +478,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [llength $order($chain)] [llength $lockup($chain)] $wire]
 }
 puts $file ""
-puts $file "# chain  position  kind  instance  clock  edge"
+puts $file "# chain  position  kind  instance  clock  edge or open level"
 for {set chain 0} {$chain < $chains} {incr chain} {
     set position 0
     set latches $lockup($chain)
     foreach name $order($chain) {
         foreach entry $latches {
             if {[lindex $entry 4] eq $name} {
-                puts $file [format "%d %d lockup %s %s" $chain $position [lindex $entry 0] [lindex $entry 1]]
+                puts $file [format "%d %d lockup %s %s %s" $chain $position [lindex $entry 0] [lindex $entry 1] [lindex $entry 2]]
                 incr position
             }
         }

@@ -72,16 +72,17 @@ if {!$in_test} {
     set_output_delay -clock clk     -max 0.0  [get_ports {in_clk out_clk}]
     set_output_delay -clock clk     -min 0.0  [get_ports {in_clk out_clk}]
 
-    set_input_delay  -clock in_clk  -max 15.0 [get_ports in_port*]
+    set in_port_delay 15.0
+    set_input_delay  -clock in_clk  -max $in_port_delay [get_ports in_port*]
     set_input_delay  -clock in_clk  -min 0.0  [get_ports in_port*]
     set_output_delay -clock out_clk -max 7.0  [get_ports {out_port* out_valid}]
     set_output_delay -clock out_clk -min 0.0  [get_ports {out_port* out_valid}]
 
     # in_port is sampled on the core edge where in_clk next rises, four core
     # cycles after its launch (assertions sample_load_on_in_clk_rise and
-    # sample_stable_between_rises in ports.sv). The scan data inputs that
-    # in_port[7:0] feeds at the chain heads fall under it too. scan_en is
-    # low in these modes, so they are never selected.
+    # sample_stable_between_rises in ports.sv). The scan data inputs of the
+    # clk flops at the chain heads fall under it too. scan_en is low in
+    # these modes, so they are never selected.
     set_multicycle_path -setup 4 -end -from [get_ports in_port*] -to [get_clocks clk]
     set_multicycle_path -hold  3 -end -from [get_ports in_port*] -to [get_clocks clk]
 
@@ -168,14 +169,21 @@ set_max_delay -ignore_clock_latency $core_period -to [get_pins u_supervisor/trim
 # SCK and TCK are asynchronous to clk: every crossing is synchronized, so only
 # its delay is bounded, to one core period, and it has no hold check
 if {!$in_test} {
-    # SPI to core
+    # SPI to core. The scan path from the lockup latch into the clk flops
+    # also crosses here, unselected while scan_en is low.
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks spi_sck] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 
-    # Core to SPI. The scan path from the lockup latch into the spi_sck
-    # segment also crosses here, unselected while scan_en is low.
+    # Core to SPI
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks spi_sck]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+
+    # in_port to SPI. The chain that starts with the spi_sck segment takes
+    # in_port at the scan input of a falling-edge spi_sck flop, which
+    # scan_en leaves unselected in these modes. The bound counts the board
+    # delay of in_port and gives the wire a core period, with no hold check.
+    set_max_delay -ignore_clock_latency [expr {$in_port_delay + $core_period}] -from [get_clocks in_clk] -to [get_clocks spi_sck]
+    set_false_path -hold -from [get_clocks in_clk] -to [get_clocks spi_sck]
 }
 
 # spi_cs_n also enters a core synchronizer straight from its pin, in every

@@ -57,18 +57,14 @@ HEADER = """\
 #       which it is transparent (high or low). INSTANCE is the flat name of
 #       the netlist.
 #
-# BIT runs from 1 at the scan input to LENGTH at the scan output. After a
-# load of LENGTH shift cycles, a cell holds the value that stood on
-# SCAN_IN in shift cycle LENGTH - BIT + 1, counted from 1. In shift cycle K
-# of an unload, counted from 0 before the first one, SCAN_OUT shows the
-# captured value of the cell whose BIT is LENGTH - K. SCAN_IN changes after
-# the rising edge of clk, and SCAN_OUT is strobed before the next rising
-# edge.
-#
-# A falling-edge flop behind a rising-edge one takes its bit in the same
-# cycle, so the two share a BIT. They load the same value, and an unload
-# shows only the later cell's capture, because the earlier one's is
-# overwritten before it moves on.
+# BIT runs from 1 at the scan input to LENGTH at the scan output, and
+# LENGTH equals FLOPS: the n-th flop from the scan input has BIT n, and a
+# lockup latch has the BIT of the flop before it. After a load of LENGTH
+# shift cycles, a cell holds the value that stood on SCAN_IN in shift cycle
+# LENGTH - BIT + 1, counted from 1. In shift cycle K of an unload, counted
+# from 0 before the first one, SCAN_OUT shows the captured value of the
+# flop whose BIT is LENGTH - K. SCAN_IN changes after the rising edge of
+# clk, and SCAN_OUT is strobed before the next rising edge.
 """
 
 
@@ -211,23 +207,36 @@ def trace_chains(netlist):
     return chains
 
 
-def bits(cells):
-    """Shift cycle of each cell, from times in half periods with rising edges
-    at even counts. A lockup latch adds no edge and takes the bit of the
-    flop behind it."""
-    time = None
+def next_edge(time, edge):
+    """The first edge of this kind after a time in half periods, with rising
+    edges at even counts."""
+    parity = 0 if edge == "rise" else 1
+    return time + 1 + ((time + 1) % 2 != parity)
+
+
+def bits(chain, cells):
+    """Shift cycle of each cell. The scan input is driven just after count 0,
+    and a flop takes its bit at its next edge. A lockup latch passes the bit
+    at once if it is open after the bit arrives, else when it opens."""
+    time = 0
+    flops = 0
     result = []
-    for kind, _, _, edge in cells:
-        if kind == "flop":
-            if time is None:
-                time = 2 if edge == "rise" else 1
-            elif edge == "rise":
-                time = time + 2 if time % 2 == 0 else time + 1
-            else:
-                time = time + 2 if time % 2 == 1 else time + 1
-        result.append(None if time is None else time // 2)
-    if not result or result[0] is None or result[0] == 0:
-        sys.exit("chain_description.py: a chain starts on a lockup latch or a falling-edge flop")
+    for kind, name, _, edge in cells:
+        if kind == "lockup":
+            open_after = "high" if time % 2 == 0 else "low"
+            if edge != open_after:
+                time = next_edge(time, "fall" if edge == "low" else "rise")
+            result.append(max(flops, 1))
+            continue
+        time = next_edge(time, edge)
+        flops += 1
+        if (time + 1) // 2 != flops:
+            sys.exit(f"chain_description.py: chain {chain} flop {flops} ({name}) takes its bit in shift cycle {(time + 1) // 2}")
+        result.append(flops)
+    if not flops or time != 2 * flops:
+        sys.exit(f"chain_description.py: chain {chain} does not end on a rising-edge flop")
+    if cells[0][0] == "lockup":
+        sys.exit(f"chain_description.py: chain {chain} starts on a lockup latch")
     return result
 
 
@@ -253,7 +262,7 @@ def compare(chains, flow_cells):
             continue
         for position, (cell, entry) in enumerate(zip(cells, listed)):
             kind, name, clock, edge = cell
-            if entry[0] != kind or entry[1] != name or entry[2] != clock or (kind == "flop" and entry[3] != edge):
+            if entry[0] != kind or entry[1] != name or entry[2] != clock or entry[3:4] != [edge]:
                 failures.append(f"chain {chain} position {position}: netlist {kind} {name} {clock} {edge}, flow's list {' '.join(entry)}")
                 break
     return failures
@@ -342,7 +351,7 @@ def main():
             print(f"FAIL  {failure}")
         sys.exit("chain_description.py: the netlist's chains differ from the flow's list")
 
-    chain_bits = [bits(cells) for _, _, cells in chains]
+    chain_bits = [bits(chain, cells) for chain, (_, _, cells) in enumerate(chains)]
     write(arguments.output, chains, chain_bits)
     for chain, (scan_in, scan_out, cells) in enumerate(chains):
         flops = sum(1 for cell in cells if cell[0] == "flop")

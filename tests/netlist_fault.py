@@ -8,16 +8,16 @@ import re
 import sys
 
 
-def read_chain(chains_path, chain):
-    flops = {}
+def read_chain(chains_path, chain, kind="flop"):
+    cells = {}
     with open(chains_path) as chains:
         for line in chains:
             fields = line.split()
-            if len(fields) == 6 and fields[0] == str(chain) and fields[2] == "flop":
-                flops[int(fields[1])] = fields[3]
-    if not flops:
+            if len(fields) == 6 and fields[0] == str(chain) and fields[2] == kind:
+                cells[int(fields[1])] = fields[3]
+    if kind == "flop" and not cells:
         sys.exit(f"netlist_fault.py: chain {chain} has no flops in {chains_path}")
-    return flops
+    return cells
 
 
 # Instances carry escaped names, as in CELL \NAME (.PIN(NET), ...);
@@ -61,9 +61,10 @@ def connect(netlist, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one pin connection changed.")
-    parser.add_argument("fault", choices=["broken-link", "cut-link", "no-reset"],
+    parser.add_argument("fault", choices=["broken-link", "cut-link", "skip-lockup", "no-reset"],
                         help="broken-link: a chain's flop takes the scan input of the flop before it, which is then "
-                             "skipped; cut-link: its scan input is tied low; no-reset: a flop's reset is tied off")
+                             "skipped; cut-link: its scan input is tied low; skip-lockup: the flop after a lockup "
+                             "latch takes the latch's input; no-reset: a flop's reset is tied off")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chains.txt of the netlist")
@@ -94,6 +95,23 @@ def main():
         netlist = connect(netlist, target, "SCD", new_net)
         print(f"{arguments.fault}: chain {arguments.chain} flop {position} {target}")
         print(f"{arguments.fault}: SCD {old_net} -> {new_net}, {note}")
+
+    # Lockup latch bypassed
+    elif arguments.fault == "skip-lockup":
+        if arguments.chains is None:
+            sys.exit("netlist_fault.py: --chains is needed")
+        latches = read_chain(arguments.chains, arguments.chain, "lockup")
+        flops = read_chain(arguments.chains, arguments.chain)
+        position = arguments.position
+        if position not in latches or position + 1 not in flops:
+            sys.exit(f"netlist_fault.py: chain {arguments.chain} has no lockup latch at {position} before a flop")
+        latch = latches[position]
+        target = flops[position + 1]
+        old_net = pin_net(netlist, target, "SCD")
+        new_net = pin_net(netlist, latch, "D")
+        netlist = connect(netlist, target, "SCD", new_net)
+        print(f"skip-lockup: chain {arguments.chain} lockup {position} {latch}, flop {position + 1} {target}")
+        print(f"skip-lockup: SCD {old_net} -> {new_net}, the latch's input")
 
     # Flop reset
     else:

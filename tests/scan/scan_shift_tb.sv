@@ -77,22 +77,20 @@ module scan_shift_tb;
     // Chain lengths
     // ========================================================================
 
-    int expected_length [CHAINS];
-    int flop_count      [CHAINS];
+    // Every flop costs exactly one shift cycle, so a chain's length in
+    // cycles is its flop count
+    int flop_count [CHAINS];
     int longest;
 
     task automatic read_lengths();
         longest = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            if (!$value$plusargs($sformatf("scan_length_%0d=%%d", chain), expected_length[chain])) begin
-                $fatal(1, "SCAN FAIL: no +scan_length_%0d", chain);
-            end
             if (!$value$plusargs($sformatf("scan_flops_%0d=%%d", chain), flop_count[chain])) begin
                 $fatal(1, "SCAN FAIL: no +scan_flops_%0d", chain);
             end
-            if (expected_length[chain] > longest) longest = expected_length[chain];
+            if (flop_count[chain] > longest) longest = flop_count[chain];
         end
-        if ($test$plusargs($sformatf("scan_length_%0d=", CHAINS))) begin
+        if ($test$plusargs($sformatf("scan_flops_%0d=", CHAINS))) begin
             $fatal(1, "SCAN FAIL: more than %0d chains listed, and only %0d scan pins", CHAINS, CHAINS);
         end
     endtask
@@ -166,14 +164,14 @@ module scan_shift_tb;
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             length = seen_length(chain, lag_limit);
-            if (length == expected_length[chain]) begin
-                $display("chain %0d  PASS  length %0d  expected %0d  flops %0d", chain, length, expected_length[chain], flop_count[chain]);
+            if (length == flop_count[chain]) begin
+                $display("chain %0d  PASS  length %0d  flops %0d", chain, length, flop_count[chain]);
             end else begin
                 failures++;
                 if (length < 0) begin
-                    $display("chain %0d  FAIL  no single length up to %0d  expected %0d  flops %0d", chain, lag_limit, expected_length[chain], flop_count[chain]);
+                    $display("chain %0d  FAIL  no single length up to %0d  flops %0d", chain, lag_limit, flop_count[chain]);
                 end else begin
-                    $display("chain %0d  FAIL  length %0d  expected %0d  flops %0d", chain, length, expected_length[chain], flop_count[chain]);
+                    $display("chain %0d  FAIL  length %0d  flops %0d", chain, length, flop_count[chain]);
                 end
             end
         end

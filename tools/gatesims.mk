@@ -58,11 +58,13 @@ SCAN_SIM_BENCH    =  tests/scan/scan_shift_tb.sv
 
 # SCAN_SIM_FAULT=broken-link gives one flop the scan input of the flop ahead
 # of it, which the chain then skips, and cut-link ties that input low, both
-# in a copy of the netlist. Either run must fail.
+# in a copy of the netlist. skip-lockup connects the flop after the lockup
+# latch at SCAN_SIM_FAULT_POSITION to the latch's input. Every such run must
+# fail.
 SCAN_SIM_FAULT          ?=
 SCAN_SIM_FAULT_CHAIN    ?= 3
 SCAN_SIM_FAULT_POSITION ?= 300
-SCAN_SIM_FAULTS          = broken-link cut-link
+SCAN_SIM_FAULTS          = broken-link cut-link skip-lockup
 
 SCAN_SIM_NAME     =  scan_sim$(if $(SCAN_SIM_FAULT),_$(SCAN_SIM_FAULT))
 SCAN_SIM_LOG      =  $(GATESIM_DIR)/$(SCAN_SIM_NAME).log

@@ -20,11 +20,12 @@ def read_chain(chains_path, chain, kind="flop"):
     return cells
 
 
-# Instances carry escaped names, as in CELL \NAME (.PIN(NET), ...);
+# Flops carry escaped names, as in CELL \NAME (.PIN(NET), ...); the
+# stitch's latches plain ones
 def find_instance(netlist, name):
     if name.startswith("\\"):
         name = name[1:]
-    exact = re.compile(r"^\s*\S+\s+\\" + re.escape(name) + r"\s+\(", re.MULTILINE)
+    exact = re.compile(r"^\s*\S+\s+\\?" + re.escape(name) + r"\s+\(", re.MULTILINE)
     matches = list(exact.finditer(netlist))
     if not matches:
         register = re.compile(r"^\s*\S+\s+\\" + re.escape(name) + r"\$\S*\s+\(", re.MULTILINE)

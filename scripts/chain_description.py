@@ -161,7 +161,7 @@ def trace_chains(netlist):
     for name, (master, pins) in instances.items():
         if SCAN_FLOP.match(master):
             data_pin = "SCD"
-        elif name.startswith("scan_lockup_"):
+        elif name.startswith("scan_lockup_") and any(pin in pins for pin in LOCKUP_GATES):
             data_pin = "D"
         else:
             continue

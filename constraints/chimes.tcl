@@ -72,8 +72,7 @@ if {!$in_test} {
     set_output_delay -clock clk     -max 0.0  [get_ports {in_clk out_clk}]
     set_output_delay -clock clk     -min 0.0  [get_ports {in_clk out_clk}]
 
-    set in_port_delay 15.0
-    set_input_delay  -clock in_clk  -max $in_port_delay [get_ports in_port*]
+    set_input_delay  -clock in_clk  -max 15.0 [get_ports in_port*]
     set_input_delay  -clock in_clk  -min 0.0  [get_ports in_port*]
     set_output_delay -clock out_clk -max 7.0  [get_ports {out_port* out_valid}]
     set_output_delay -clock out_clk -min 0.0  [get_ports {out_port* out_valid}]
@@ -180,9 +179,11 @@ if {!$in_test} {
 
     # in_port to SPI. The chain that starts with the spi_sck segment takes
     # in_port at the scan input of a falling-edge spi_sck flop, which
-    # scan_en leaves unselected in these modes. The bound counts the board
-    # delay of in_port and gives the wire a core period, with no hold check.
-    set_max_delay -ignore_clock_latency [expr {$in_port_delay + $core_period}] -from [get_clocks in_clk] -to [get_clocks spi_sck]
+    # scan_en leaves unselected in these modes. The path is bounded to the
+    # period of in_clk, the four core cycles in which the sample registers
+    # take in_port, with no hold check. The timer counts the bound from the
+    # in_clk edge at its pin, so the forwarded clock's latency lies inside it.
+    set_max_delay -ignore_clock_latency [expr {4 * $core_period}] -from [get_clocks in_clk] -to [get_clocks spi_sck]
     set_false_path -hold -from [get_clocks in_clk] -to [get_clocks spi_sck]
 }
 

@@ -168,12 +168,9 @@ from   = ["rst_n", "trst_n", "u_supervisor.por_n"]
 modes  = ["capture"]
 reason = "in test mode the flops' asynchronous resets come straight from rst_n for the tester"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_core.u_host.u_spi_slave.spi_miso"]
-to     = ["out_port"]
-modes  = ["capture"]
-reason = "the last flop of the scan chain that ends in the spi_sck segment drives that chain's scan output on out_port in test mode"
+# Every scan chain ends on a clk flop, and the spi_sck segment's lockup
+# latches feed scan inputs alone, so the chains add no crossing in capture
+# mode
 
 # ----------------------------------------------------------------------------
 # Board loads on the output pads
@@ -187,12 +184,13 @@ reason = "the board's 10 pF lies above the output pads' Liberty limit of 2.1 to 
 # Structure
 # ----------------------------------------------------------------------------
 
-# The latch sits where a scan chain passes from clk flops into the
-# spi_sck segment, so that shifting across the two trees holds
+# Two latches stand in the chain that starts with the spi_sck segment: one
+# between its falling-edge and rising-edge flops, one where it passes from
+# spi_sck into the clk flops
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "scan lockup latch at the chain's crossing between the clk and spi_sck domains"
+reason = "scan lockup latches on the launching flop's clock: one holds the last falling-edge spi_sck bit until the rising edge, one holds the spi_sck bit across the clk edge where the chain passes into the clk flops"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -205,14 +205,16 @@ flop to flop and through the lockup latches to the scan output mux of its
 chain. Each flop's clock is traced back through the clock tree and clock
 gates to its port, and the number of inverters on the way gives its edge.
 The traced chains are then compared cell by cell with the flow's own
-chain list. Any difference in order, kind, clock or edge stops the build.
+chain list. Any difference in order, kind, clock, edge or latch level stops
+the build. So does a flop that takes its bit in another shift cycle than
+its position in the chain, or a chain that ends on a falling-edge flop.
 
 The file's header describes its format. The records first give the
 test-mode setup, in the order in which a tester applies them: the scan
 clocks, the chip and TAP reset, the SCAN_MODE instruction (0x8) through
 the TAP, and the ``scan_en`` level of the shift and capture operations.
-The chains and their cells follow. The chains of the development copy are
-listed below.
+The chains and their cells follow. The chains of the layout of run R07
+are listed below.
 
 .. table:: Scan chains
 
@@ -225,7 +227,7 @@ listed below.
    3       ``in_port[3]``   ``out_port[3]``   622     0         622
    4       ``in_port[4]``   ``out_port[4]``   621     0         621
    5       ``in_port[5]``   ``out_port[5]``   621     0         621
-   6       ``in_port[6]``   ``out_port[6]``   621     1         620
+   6       ``in_port[6]``   ``out_port[6]``   621     2         621
    7       ``in_port[7]``   ``out_port[7]``   621     0         621
    ======= ================ ================= ======= ========= ==============
 
@@ -235,18 +237,25 @@ applied the setup records as written, loaded random data into all eight
 chains, compared every flop with the value that its BIT gives, captured
 once and compared each of the 4,971 unloaded bits with the captured value
 of its cell. Everything agreed. A copy with two flops of chain 0 swapped
-failed on four bits. The shared cycle of section 6.2 was not told apart,
-because its two flops captured equal values in all four seeds that were
-run.
+failed on four bits. That check ran on the chain order of release 1.0,
+before the change of section 6.2, and has not been repeated since.
 
 6.2 The spi_sck segment
 -----------------------
 
-Chain 6 passes from ``clk`` flops into the ``spi_sck`` flops through a
-lockup latch that is transparent while ``clk`` is high. Its first
-``spi_sck`` flop takes its data at the falling edge, half a cycle after
-the last ``clk`` flop, so the two flops share one shift cycle. They load
-the same value, and an unload shows only the capture of the falling-edge
-flop, because the ``clk`` flop's capture is overwritten before it moves
-on. Chain 6 is therefore one shift cycle shorter than its flops, and a
-pattern generator must treat the two flops as one scan cell.
+Chain 6 starts with the ``spi_sck`` flops. Its scan input feeds the 139
+falling-edge flops, a latch that is transparent while ``spi_sck`` is high
+(``scan_lockup_6_0``) passes their last bit to the rising-edge flop
+``spi_miso``, and a latch that is transparent while ``spi_sck`` is low
+(``scan_lockup_6_1``) passes that flop's bit to the ``clk`` flops. Each
+latch is gated by the clock net of the flop before it and closes at that
+flop's edge.
+
+The first falling-edge flop takes its bit half a period after the rising
+edge at which the tester drives the scan input, which would leave it in
+the same shift cycle as the flop behind it. ``scan_lockup_6_0`` holds the
+last falling-edge bit through the low phase and returns that half period.
+Every flop therefore costs exactly one shift cycle, and each chain is as
+long in cycles as it has flops. ``scan_lockup_6_1`` holds the ``spi_sck``
+bit while the clock is high, so the ``clk`` flop behind it has half a
+period of hold margin against the ``spi_sck`` tree.

@@ -20,7 +20,8 @@ module tap (
     localparam logic [3:0]  SCAN_MODE   = 4'h8;
     localparam logic [3:0]  BIST_RUN    = 4'h9;
     localparam logic [3:0]  BIST_STATUS = 4'hA;
-    localparam logic [31:0] ID_VALUE    = 32'h1CE3_1001;
+    localparam logic [3:0]  VERSION     = 4'h2;
+    localparam logic [27:0] PART_VALUE  = 28'hCE3_1001;
 
     logic tap_rst_n;
 
@@ -144,6 +145,34 @@ module tap (
     );
 
     // ------------------------------------------------------------------------
+    // Version field
+    // ------------------------------------------------------------------------
+
+    // Every version bit has a tie-high and a tie-low cell, both kept, and the
+    // bit is wired to the one that VERSION chooses. A new version then needs
+    // a change of metal alone.
+    logic [3:0] version_high;
+    logic [3:0] version_low;
+    logic [3:0] version;
+
+    (* keep *) sg13g2_tiehi u_version28_high (.L_HI (version_high[0]));
+    (* keep *) sg13g2_tielo u_version28_low  (.L_LO (version_low[0]));
+    (* keep *) sg13g2_tiehi u_version29_high (.L_HI (version_high[1]));
+    (* keep *) sg13g2_tielo u_version29_low  (.L_LO (version_low[1]));
+    (* keep *) sg13g2_tiehi u_version30_high (.L_HI (version_high[2]));
+    (* keep *) sg13g2_tielo u_version30_low  (.L_LO (version_low[2]));
+    (* keep *) sg13g2_tiehi u_version31_high (.L_HI (version_high[3]));
+    (* keep *) sg13g2_tielo u_version31_low  (.L_LO (version_low[3]));
+
+    for (genvar index = 0; index < 4; index++) begin : g_version
+        if (VERSION[index]) begin : g_high
+            assign version[index] = version_high[index];
+        end else begin : g_low
+            assign version[index] = version_low[index];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Data registers
     // ------------------------------------------------------------------------
 
@@ -156,7 +185,7 @@ module tap (
             dr_shift <= '0;
         end else if (state == CAPTURE_DR) begin
             case (instruction)
-                IDCODE:      dr_shift <= ID_VALUE;
+                IDCODE:      dr_shift <= {version, PART_VALUE};
                 BIST_STATUS: dr_shift <= {19'd0, done_synced, bist_pass & {12{done_synced}}};
                 default:     dr_shift <= '0;
             endcase

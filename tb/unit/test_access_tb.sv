@@ -14,6 +14,8 @@ module test_access_tb;
     localparam logic [3:0] BIST_STATUS = 4'hA;
     localparam logic [3:0] BYPASS      = 4'hF;
 
+    localparam logic [31:0] ID_VALUE   = 32'h2CE3_1001;
+
     logic        clk;
     logic        rst_n;
     logic        por_n;
@@ -297,10 +299,10 @@ module test_access_tb;
         // IDCODE after reset, without loading the instruction
         u_jtag.idle(2);
         read_dr(32, captured);
-        expect_value("IDCODE after reset", captured[31:0], 32'h1CE3_1001);
+        expect_value("IDCODE after reset", captured[31:0], ID_VALUE);
         load_ir(IDCODE);
         read_dr(32, captured);
-        expect_value("IDCODE", captured[31:0], 32'h1CE3_1001);
+        expect_value("IDCODE", captured[31:0], ID_VALUE);
 
         // BYPASS, and an unassigned code acting as BYPASS
         load_ir(BYPASS);
@@ -324,7 +326,7 @@ module test_access_tb;
         expect_value("test_mode after five TMS", 64'(test_mode), 64'd0);
         u_jtag.idle(1);
         read_dr(32, captured);
-        expect_value("IDCODE after TMS reset", captured[31:0], 32'h1CE3_1001);
+        expect_value("IDCODE after TMS reset", captured[31:0], ID_VALUE);
         load_ir(SCAN_MODE);
         u_jtag.reset_by_trst(30ns);
         expect_value("test_mode after trst_n", 64'(test_mode), 64'd0);
@@ -396,7 +398,7 @@ module test_access_tb;
         expect_value("starts after power-on", 64'(starts_seen - starts_before), 64'd0);
         u_jtag.idle(2);
         read_dr(32, captured);
-        expect_value("IDCODE after power-on", captured[31:0], 32'h1CE3_1001);
+        expect_value("IDCODE after power-on", captured[31:0], ID_VALUE);
 
         if (u_jtag.outside_shift_driven != 0) begin
             $error("tdo driven outside the shift states %0d times", u_jtag.outside_shift_driven);

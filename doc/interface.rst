@@ -390,7 +390,7 @@ shift least significant bit first.
    ============ ======= ============== ========================================================================
    Instruction  Code    Data register  Action
    ============ ======= ============== ========================================================================
-   IDCODE       0x1     32 bits        Captures 0x1CE3_1001
+   IDCODE       0x1     32 bits        Captures 0x2CE3_1001, version 0x2 in bits 31:28
    SCAN_MODE    0x8     1 bit bypass   Test mode while this is the current instruction
    BIST_RUN     0x9     1 bit bypass   Entering Run-Test/Idle starts the BIST
    BIST_STATUS  0xA     13 bits        Captures {done, pass[11:0]}

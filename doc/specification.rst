@@ -403,6 +403,15 @@ starts the BIST by a toggle synchronized into ``clk``, and BIST_STATUS
 captures synchronized copies of the BIST result, which is stable while
 done is set.
 
+IDCODE holds the part value 0xCE3_1001 in bits 27:0 and the version in
+bits 31:28. Release 1.0 reads version 0x1, and release 1.1 reads version
+0x2 (IDCODE 0x2CE3_1001). Each version bit has its own tie-high and
+tie-low cell, and only the chosen one drives the bit. The two cells of a
+pair stand side by side in one row, within 20 um of each other and of the
+nearest TAP cell, and are kept through every repair, fill and ECO step.
+A later version then needs a change of metal alone, which the integration
+notes describe.
+
 9 Memories
 ==========
 
@@ -766,6 +775,19 @@ drive the voter, skew buffers and resync unit from behavioural cores.
 The RTL and the outline are frozen from this release on. A later change
 to the RTL needs a reason from a sign-off report, a review or a failing
 test, and the same review as the plan.
+
+The RTL changes made after the freeze are listed below with their
+reasons.
+
+.. table:: RTL changes after freeze
+
+   ======== ================================================ ==================================================
+   Release  Change                                           Reason
+   ======== ================================================ ==================================================
+   1.1      ``tap`` takes each IDCODE version bit from a     Chimes-TMR design review, finding P1. With one tie
+            tie-high and tie-low pair, and the version       cell for each bit, a new version needs a tie cell
+            becomes 0x2                                      of the other kind, which is a base-layer change.
+   ======== ================================================ ==================================================
 
 The outline is given below. The utilization target of 53% applies to the
 L-shaped core itself, not to its bounding rectangle.

@@ -261,10 +261,10 @@ $(BUILD_DIR)/final.png: $(RESULTS_DIR)/6_finish.odb
 .PHONY: check-layout
 CLOCK_CORNERS = slow fast
 
-# Chains, scan wire, hold buffers and pads on the final DEF, then clock
-# insertion and skew in every mode at both corners
+# Chains, scan wire, hold buffers, pads and version ties on the final DEF,
+# then clock insertion and skew in every mode at both corners
 check-layout: $(RESULTS_DIR)/6_finish.odb
-	@for script in scan area pads; do \
+	@for script in scan area pads version_ties; do \
 	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_CMD) scripts/check_$$script.tcl > $(LOG_DIR)/check_$$script.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_$$script.log; [ $$status -eq 0 ] || exit 1; \
 	done
@@ -273,6 +273,17 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 	        > $(LOG_DIR)/check_clocks_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
+
+# The IDCODE version ties on one DEF, the final one unless VERSION_DEF
+# names another
+.PHONY: check-version
+VERSION_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+
+check-version:
+	@mkdir -p $(LOG_DIR)
+	@ROUTED_DEF=$(VERSION_DEF) $(VIEW_CMD) scripts/check_version_ties.tcl > $(LOG_DIR)/check_version_ties.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_version_ties.log; \
+	[ $$status -eq 0 ] || { grep -E '^Error' $(LOG_DIR)/check_version_ties.log; exit 1; }
 
 # Endpoints under each timing exception in every mode, and no bound across
 # clocks over a path between registers of one clock

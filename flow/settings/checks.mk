@@ -12,3 +12,8 @@ export PADS_WEST            = 25
 export PADS_EAST            = 24
 export PADS_SOUTH           = 19
 export PADS_NORTH           = 12
+
+# IDCODE version field of this release, and the most that a version tie may
+# stand from its pair and from the nearest TAP cell, in um
+export IDCODE_VERSION       = 0x2
+export VERSION_TIE_REACH    = 20

@@ -1,5 +1,5 @@
 # ============================================================================
-# gatesims.mk      Scan and BIST simulations of the final netlist
+# gatesims.mk      Scan, BIST and IDCODE simulations of the final netlist
 # ============================================================================
 
 GATESIM_TOOL      =  poppy
@@ -45,7 +45,7 @@ GATESIM_COMMAND   =  $(GATESIM_TOOL) sim $(GATESIM_OPTIONS) $(GATESIM_MODELS)
 NETLIST_FAULT     =  python3 tests/netlist_fault.py
 GATESIM_FAULT_DIR =  $(GATESIM_DIR)/faults
 
-.PHONY: scan-sim bist-sim
+.PHONY: scan-sim bist-sim idcode-sim
 
 # The reset check of xcheck.mk runs on the same netlist
 xcheck: $(GATESIM_NETLIST)
@@ -106,3 +106,33 @@ bist-sim: $(GATESIM_NETLIST)
 	@grep -E '^FIGURE ' $(BIST_SIM_LOG)
 	@grep -q '^BIST PASS' $(BIST_SIM_LOG) || { tail -30 $(BIST_SIM_LOG); exit 1; }
 	@echo "BIST PASS"
+
+# ----------------------------------------------------------------------------
+# IDCODE from the TAP
+# ----------------------------------------------------------------------------
+
+IDCODE_SIM_BENCH  =  tests/idcode/idcode_netlist_tb.sv
+
+# IDCODE_SIM_FAULT=moved-tie takes version bit IDCODE_SIM_FAULT_BIT from the
+# other tie of its pair, in a copy of the netlist, as the metal change does.
+# It must fail against the stated version, and pass when IDCODE_SIM_VERSION
+# gives the new one.
+IDCODE_SIM_FAULT     ?=
+IDCODE_SIM_FAULT_BIT ?= 29
+IDCODE_SIM_FAULTS     = moved-tie
+IDCODE_SIM_VERSION   ?= $(IDCODE_VERSION)
+
+IDCODE_SIM_NAME    =  idcode_sim$(if $(IDCODE_SIM_FAULT),_$(IDCODE_SIM_FAULT))
+IDCODE_SIM_LOG     =  $(GATESIM_DIR)/$(IDCODE_SIM_NAME).log
+IDCODE_SIM_NETLIST =  $(if $(IDCODE_SIM_FAULT),$(GATESIM_FAULT_DIR)/$(IDCODE_SIM_NAME).v,$(GATESIM_NETLIST))
+IDCODE_SIM_VALUE   =  32'h$(patsubst 0x%,%,$(IDCODE_SIM_VERSION))CE31001
+
+idcode-sim: $(GATESIM_NETLIST)
+	$(if $(filter-out $(IDCODE_SIM_FAULTS),$(IDCODE_SIM_FAULT)),$(error IDCODE_SIM_FAULT is one of $(IDCODE_SIM_FAULTS)))
+	@mkdir -p $(GATESIM_DIR) $(GATESIM_FAULT_DIR)
+	$(if $(IDCODE_SIM_FAULT),$(NETLIST_FAULT) $(IDCODE_SIM_FAULT) $(GATESIM_NETLIST) $(IDCODE_SIM_NETLIST) --bit $(IDCODE_SIM_FAULT_BIT))
+	$(GATESIM_COMMAND) +define+IDCODE_EXPECTED="$(IDCODE_SIM_VALUE)" $(IDCODE_SIM_NETLIST) $(IDCODE_SIM_BENCH) --top idcode_netlist_tb \
+	    > $(IDCODE_SIM_LOG) 2>&1 || { tail -30 $(IDCODE_SIM_LOG); exit 1; }
+	@grep -E '^IDCODE [a-z]' $(IDCODE_SIM_LOG)
+	@grep -q '^IDCODE PASS' $(IDCODE_SIM_LOG) || { tail -30 $(IDCODE_SIM_LOG); exit 1; }
+	@echo "IDCODE PASS"

@@ -48,6 +48,27 @@ def pin_net(netlist, name, pin):
     return match.group(1).strip()
 
 
+# A tie that drives nothing may be written with an empty pin, or without it
+def tie_net(netlist, name, pin):
+    start, end = find_instance(netlist, name)
+    if re.search(r"\." + pin + r"\(\s*\)", netlist[start:end]) or "." + pin + "(" not in netlist[start:end]:
+        return ""
+    return pin_net(netlist, name, pin)
+
+
+def set_tie(netlist, name, pin, net):
+    start, end = find_instance(netlist, name)
+    block = netlist[start:end]
+    if net.startswith("\\"):
+        net += " "
+    changed, count = re.subn(r"\." + pin + r"\((\s*(?:\\\S+\s|[^()\s]+)?\s*)\)", lambda match: f".{pin}({net})", block)
+    if count == 0:
+        changed, count = re.subn(r"\(\s*\)\s*;$", f"(.{pin}({net}));", block)
+    if count != 1:
+        sys.exit(f"netlist_fault.py: {name} has {count} pins {pin}")
+    return netlist[:start] + changed + netlist[end:]
+
+
 # An escaped name ends at white space, so one is kept before the bracket
 def connect(netlist, name, pin, net):
     if net.startswith("\\"):
@@ -61,15 +82,17 @@ def connect(netlist, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one pin connection changed.")
-    parser.add_argument("fault", choices=["broken-link", "cut-link", "no-reset"],
+    parser.add_argument("fault", choices=["broken-link", "cut-link", "no-reset", "moved-tie"],
                         help="broken-link: a chain's flop takes the scan input of the flop before it, which is then "
-                             "skipped; cut-link: its scan input is tied low; no-reset: a flop's reset is tied off")
+                             "skipped; cut-link: its scan input is tied low; no-reset: a flop's reset is tied off; "
+                             "moved-tie: an IDCODE version bit is taken from the other tie of its pair")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chains.txt of the netlist")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=300)
     parser.add_argument("--flop", help="instance or register bit name, for no-reset")
+    parser.add_argument("--bit", type=int, default=29, help="IDCODE version bit, 28 to 31, for moved-tie")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -94,6 +117,17 @@ def main():
         netlist = connect(netlist, target, "SCD", new_net)
         print(f"{arguments.fault}: chain {arguments.chain} flop {position} {target}")
         print(f"{arguments.fault}: SCD {old_net} -> {new_net}, {note}")
+
+    # Version tie, as the metal change of the integration notes makes it
+    elif arguments.fault == "moved-tie":
+        high = f"u_core.u_tap.u_version{arguments.bit}_high"
+        low = f"u_core.u_tap.u_version{arguments.bit}_low"
+        high_net = tie_net(netlist, high, "L_HI")
+        low_net = tie_net(netlist, low, "L_LO")
+        netlist = set_tie(netlist, high, "L_HI", low_net)
+        netlist = set_tie(netlist, low, "L_LO", high_net)
+        print(f"moved-tie: bit {arguments.bit} {high} L_HI {high_net or '(open)'} -> {low_net or '(open)'}")
+        print(f"moved-tie: bit {arguments.bit} {low} L_LO {low_net or '(open)'} -> {high_net or '(open)'}")
 
     # Flop reset
     else:

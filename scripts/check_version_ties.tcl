@@ -140,7 +140,11 @@ if {$failures == 0 && $version == $expected} {
     puts [format "PASS  version field     0x%X, stated 0x%X, every tie within %s um of its pair and the TAP" \
         $version $expected $reach]
 } else {
-    puts [format "FAIL  version field     %s, stated 0x%X" \
-        [expr {$failures ? "$failures bits wrong" : [format 0x%X $version]}] $expected]
+    if {$failures} {
+        set found "$failures bits wrong"
+    } else {
+        set found [format 0x%X $version]
+    }
+    puts [format "FAIL  version field     %s, stated 0x%X" $found $expected]
     error "the version tie pairs do not give the stated version"
 }

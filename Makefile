@@ -274,6 +274,19 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
 
+# Chip reset tree: equal depth to every sink, insertion and spread, limits,
+# recovery and removal, in every mode at every corner
+.PHONY: check-reset
+RESET_CORNERS = slow typ fast
+
+check-reset: $(RESULTS_DIR)/6_finish.odb
+	@failed=0; for mode in $(MODES); do for corner in $(RESET_CORNERS); do \
+	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def RESET_SPEF=$(FINAL_DIR)/$(DESIGN_NAME) MODE=$$mode TIMING_CORNERS=$$corner \
+	        $(VIEW_CMD) scripts/reset_tree_report.tcl > $(LOG_DIR)/check_reset_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_reset_$${mode}_$$corner.log; \
+	    [ $$status -eq 0 ] || { tail -3 $(LOG_DIR)/check_reset_$${mode}_$$corner.log; failed=1; }; \
+	done; done; exit $$failed
+
 # Endpoints under each timing exception in every mode, and no bound across
 # clocks over a path between registers of one clock
 .PHONY: check-exceptions

@@ -10,14 +10,16 @@ proc macro_view {folder name} {
     lindex [glob $platform_dir/$folder/$name $sram_dir/$folder/$name] 0
 }
 
-# The kit's SRAM views stop at -55 C, which stands in for -40 C
+# The kit's SRAM views stop at -55 C, which stands in for -40 C. The
+# typical corner serves reports alone.
 set conditions {
     slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
     fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
+    typ  {1p20V_25C  1p2V_3p3V_25C   1p20V_25C}
 }
 
-# Both corners, or those that TIMING_CORNERS names
-set corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : [dict keys $conditions]}]
+# Slow and fast, or those that TIMING_CORNERS names
+set corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : {slow fast}}]
 define_corners {*}$corners
 
 foreach corner $corners {

@@ -48,7 +48,7 @@ SCAN_INPUTS         = $(KEY_DIR)/floorplan.key flow/scan_replace.tcl flow/settin
 PDN_INPUTS          = $(KEY_DIR)/scan.key flow/pdn.tcl flow/settings/pdn.mk $(LIBRARY_SCRIPTS)
 GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/forwarded_clocks.tcl flow/settings/place.mk \
                       $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
-DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl \
+DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl \
                       flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 
 # The values of every variable that a stage's settings files export

@@ -7,6 +7,7 @@ read_db $::env(RESULTS_DIR)/4_1_global_place.odb
 read_sdc constraints/func.sdc
 source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
+source flow/reset_tree.tcl
 
 estimate_parasitics -placement
 repair_design

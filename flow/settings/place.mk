@@ -9,3 +9,20 @@ export PLACE_SEED             = 1
 
 # Setup repair before the clock tree aims this far past zero slack
 export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------------
+
+# The tree is built from the output of the reset's test-mode mux in this
+# unit. A leaf buffer takes at most 8 RESET_B pins (Liberty's fanout limit
+# on IHP) and every level above it splits its sinks alike, so that every
+# sink sits the same number of stages down. An upper net reaches at most
+# the radius (um) from its buffer to a load: some 3 mm of wire and 0.6 pF
+# at the slow corner, a quarter of the buf_8 limit. A leaf carries 8 pins
+# of 4.8 fF and its own wire, well inside the buf_4 limit of 1.2 pF.
+export RESET_TREE_UNIT        = u_core.u_reset_sync
+export RESET_TREE_FANOUT      = 8
+export RESET_TREE_BUFFER      = sg13g2_buf_8
+export RESET_TREE_LEAF_BUFFER = sg13g2_buf_4
+export RESET_TREE_RADIUS      = 1000

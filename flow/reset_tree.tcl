@@ -259,8 +259,17 @@ foreach group $groups {
 }
 lappend level_reach [expr {$leaf_reach / $units}]
 
-set top [build_level $sinks $schedule 0]
-[lindex $top 2] connect $reset_root
+set top [build_level $sinks $schedule 1]
+
+# The mux, a small cell, stands far from the middle of the sinks. A buffer
+# beside it drives the long wire to the top of the tree, which the mux
+# alone drove with 0.5 ns of slew and left open to crosstalk.
+lassign [new_buffer $::env(RESET_TREE_BUFFER) 0] root_buffer root_net
+[$root_buffer findITerm A] connect $reset_root
+[lindex $top 2] connect $root_net
+set mux_box [$reset_mux getBBox]
+$root_buffer setLocation [$mux_box xMin] [$mux_box yMin]
+$root_buffer setPlacementStatus PLACED
 
 # Repair after this point leaves the tree as built
 foreach inst $tree_insts {
@@ -270,4 +279,4 @@ foreach net $tree_nets {
     $net setDoNotTouch 1
 }
 
-puts "Reset tree: [llength $schedule] levels above the leaves (halvings $schedule, reach by level [lmap reach $level_reach {format %.0f $reach}] um), $buffer_count buffers, [expr {[llength $schedule] + 1}] stages to every sink"
+puts "Reset tree: [llength $schedule] levels above the leaves (halvings $schedule, reach by level [lmap reach $level_reach {format %.0f $reach}] um), $buffer_count buffers, [expr {[llength $schedule] + 2}] stages to every sink"

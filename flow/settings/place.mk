@@ -18,11 +18,15 @@ export SETUP_SLACK_MARGIN     = 0.0
 # unit. A leaf buffer takes at most 8 RESET_B pins (Liberty's fanout limit
 # on IHP) and every level above it splits its sinks alike, so that every
 # sink sits the same number of stages down. An upper net reaches at most
-# the radius (um) from its buffer to a load: some 3 mm of wire and 0.6 pF
-# at the slow corner, a quarter of the buf_8 limit. A leaf carries 8 pins
-# of 4.8 fF and its own wire, well inside the buf_4 limit of 1.2 pF.
+# the radius (um) from its buffer to a load, about 2 mm of wire and 0.4 pF
+# at the slow corner, a tenth of the buf_16 limit of 4.8 pF. A leaf carries
+# up to 8 pins of 4.8 fF and its own wire, under a fifth of the buf_8
+# limit. Weaker drivers pass these limits too, but repair's noise check
+# then finds the longest nets open to a flip by switching neighbours
+# (buf_8 at a radius of 1000 um, buf_4 on leaves reaching 630 um), and
+# those nets are not repaired once the tree is built.
 export RESET_TREE_UNIT        = u_core.u_reset_sync
 export RESET_TREE_FANOUT      = 8
-export RESET_TREE_BUFFER      = sg13g2_buf_8
-export RESET_TREE_LEAF_BUFFER = sg13g2_buf_4
-export RESET_TREE_RADIUS      = 1000
+export RESET_TREE_BUFFER      = sg13g2_buf_16
+export RESET_TREE_LEAF_BUFFER = sg13g2_buf_8
+export RESET_TREE_RADIUS      = 600

@@ -48,7 +48,7 @@ SCAN_INPUTS         = $(KEY_DIR)/floorplan.key flow/scan_replace.tcl flow/settin
 PDN_INPUTS          = $(KEY_DIR)/scan.key flow/pdn.tcl flow/settings/pdn.mk $(LIBRARY_SCRIPTS)
 GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/forwarded_clocks.tcl flow/settings/place.mk \
                       $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
-DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl \
+DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl \
                       flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 
 # The values of every variable that a stage's settings files export
@@ -284,6 +284,19 @@ check-version:
 	@ROUTED_DEF=$(VERSION_DEF) $(VIEW_CMD) scripts/check_version_ties.tcl > $(LOG_DIR)/check_version_ties.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_version_ties.log; \
 	[ $$status -eq 0 ] || { grep -E '^Error' $(LOG_DIR)/check_version_ties.log; exit 1; }
+
+# Chip reset tree: equal depth to every sink, insertion and spread, limits,
+# recovery and removal, in every mode at every corner
+.PHONY: check-reset
+RESET_CORNERS = slow typ fast
+
+check-reset: $(RESULTS_DIR)/6_finish.odb
+	@failed=0; for mode in $(MODES); do for corner in $(RESET_CORNERS); do \
+	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def RESET_SPEF=$(FINAL_DIR)/$(DESIGN_NAME) MODE=$$mode TIMING_CORNERS=$$corner \
+	        $(VIEW_CMD) scripts/reset_tree_report.tcl > $(LOG_DIR)/check_reset_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_reset_$${mode}_$$corner.log; \
+	    [ $$status -eq 0 ] || { tail -3 $(LOG_DIR)/check_reset_$${mode}_$$corner.log; failed=1; }; \
+	done; done; exit $$failed
 
 # Endpoints under each timing exception in every mode, and no bound across
 # clocks over a path between registers of one clock

@@ -17,6 +17,8 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
+source flow/spare_cells.tcl
+
 write_db  $::env(RESULTS_DIR)/4_1_global_place.odb
 write_def $::env(RESULTS_DIR)/4_1_global_place.def
 

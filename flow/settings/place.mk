@@ -9,3 +9,29 @@ export PLACE_SEED             = 1
 
 # Setup repair before the clock tree aims this far past zero slack
 export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each group holds these cells, with one low and one high tie cell. The
+# flop is clocked from the chip clock and joins a scan chain.
+export SPARE_CELLS            = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbp_1
+export SPARE_TIE_CELLS        = sg13g2_tielo sg13g2_tiehi
+export SPARE_PREFIX           = spare_
+export SPARE_CLOCK_PORT       = clk
+
+# Every cell must lie within the reach (um, straight line between centres)
+# of a group's centre. Placement aims at the reach less the margin, which
+# is kept for legalization. A square grid of 180 um leaves no point more
+# than 127 um (180 / sqrt 2) from a node, inside the 130 um aimed at.
+export SPARE_REACH            = 150
+export SPARE_MARGIN           = 20
+export SPARE_PITCH            = 180
+
+# Largest distance (um) between a member's centre and its group's centre
+export SPARE_SPREAD           = 30
+
+# Core regions that take the groups standing in them. The capture strips
+# and the output column take none, so no group is placed there.
+export SPARE_REGIONS          = u_cpu0 u_cpu1 u_cpu2

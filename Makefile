@@ -261,10 +261,10 @@ $(BUILD_DIR)/final.png: $(RESULTS_DIR)/6_finish.odb
 .PHONY: check-layout
 CLOCK_CORNERS = slow fast
 
-# Chains, scan wire, hold buffers and pads on the final DEF, then clock
-# insertion and skew in every mode at both corners
+# Chains, scan wire, hold buffers, pads and spare cells on the final DEF,
+# then clock insertion and skew in every mode at both corners
 check-layout: $(RESULTS_DIR)/6_finish.odb
-	@for script in scan area pads; do \
+	@for script in scan area pads spares; do \
 	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_CMD) scripts/check_$$script.tcl > $(LOG_DIR)/check_$$script.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_$$script.log; [ $$status -eq 0 ] || exit 1; \
 	done

@@ -30,9 +30,10 @@ VIEWS_SPEF             = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/spef/$(DE
 VIEWS_LIB              = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lib/$(DESIGN_NAME)_$(corner).lib)
 VIEWS_SDC              = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN_NAME)_$(mode).sdc)
 VIEWS_CHAINS           = $(VIEWS_DIR)/scan/$(DESIGN_NAME)_chains.txt
+VIEWS_SPARES           = $(VIEWS_DIR)/spares/$(DESIGN_NAME)_spares.txt
 
 VIEWS_ALL              = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_NETLIST_PHYSICAL) \
-                         $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHAINS)
+                         $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHAINS) $(VIEWS_SPARES)
 
 VIEWS_SESSION          = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 
@@ -133,6 +134,16 @@ $(VIEWS_CHAINS): $(VIEWS_NETLIST) $(VIEWS_FLOW_CHAINS) scripts/chain_description
 	@mkdir -p $(@D)
 	python3 scripts/chain_description.py --netlist $(VIEWS_NETLIST) --flow-list $(VIEWS_FLOW_CHAINS) --output $@ \
 	    || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+$(VIEWS_SPARES): $(VIEWS_DB) flow/views/spares.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(VIEWS_SESSION) VIEWS_SPARES=$@ $(PNR_CMD) flow/views/spares.tcl > $(VIEWS_LOGS)/spares.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/spares.log; rm -f $@; exit 1; }
+	@grep -E '^spares:' $(VIEWS_LOGS)/spares.log
 
 # ----------------------------------------------------------------------------
 # Checksums

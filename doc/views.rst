@@ -36,6 +36,7 @@ The views and their files under ``build/views/`` are listed below.
                                                                  func mode's constraints
    SDC                    ``sdc/chimes_chip_MODE.sdc``           the signed-off constraints of each mode
    Scan chains            ``scan/chimes_chip_chains.txt``        the final netlist and the flow's chain list
+   Spare cells            ``spares/chimes_chip_spares.txt``      the final database
    Checksums              ``chimes_chip.sha256``                 every view above
    ====================== ====================================== ==========================================
 
@@ -250,3 +251,20 @@ the same value, and an unload shows only the capture of the falling-edge
 flop, because the ``clk`` flop's capture is overwritten before it moves
 on. Chain 6 is therefore one shift cycle shorter than its flops, and a
 pattern generator must treat the two flops as one scan cell.
+
+7 Spare cells
+=============
+
+The spare cell list names every cell of the spare groups, which are kept
+for metal-only changes. Each line gives the group, the instance, the cell,
+the placement origin in um as in the DEF, the orientation, and each input
+with what drives it: ``low`` or ``high`` for a tie cell of the same group,
+``clock``, ``scan_enable`` or ``chain`` for the flop. Every output is open
+except the flop's Q, which drives the next scan input of its chain. The
+header gives the number of groups and cells and their area. The build
+stops if the database holds no spare cell.
+
+The spare flops are scan cells like any other and appear in the chain
+description as well. A change that takes a spare flop leaves CLK, SCE
+and SCD as they are and connects D, RESET_B and the outputs. Q keeps its
+load in the chain.

@@ -202,9 +202,10 @@ foreach site $sites {
     }
 
     # Gates and the scan flop. The flop has no dont-touch, which the clock
-    # tree builder refuses on a sink. It is kept because its output drives
-    # the next scan flop once the chains are stitched. Until then its scan
-    # input reads its own output, as scan_replace leaves every flop.
+    # tree builder refuses on a sink, and the ECO's hold repair may buffer
+    # its scan input. It is kept because its output drives the next scan
+    # flop once the chains are stitched. Until then its scan input reads
+    # its own output, as scan_replace leaves every flop.
     set counts [dict create]
     foreach master_name $::env(SPARE_CELLS) {
         set function [function_of $master_name]

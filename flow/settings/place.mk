@@ -24,13 +24,17 @@ export SPARE_CLOCK_PORT       = clk
 # Every cell must lie within the reach (um, straight line between centres)
 # of a group's centre. Placement aims at the reach less the margin, which
 # is kept for legalization. A square grid of 180 um leaves no point more
-# than 127 um (180 / sqrt 2) from a node, inside the 130 um aimed at.
+# than 127 um (180 / sqrt 2) from a node, inside the 130 um aimed at. On
+# this floorplan that gives 103 groups on the grid and one more where the
+# grid leaves a gap, 104 in all.
 export SPARE_REACH            = 150
 export SPARE_MARGIN           = 20
 export SPARE_PITCH            = 180
 
-# Largest distance (um) between a member's centre and its group's centre
-export SPARE_SPREAD           = 30
+# Largest distance (um) between a member's centre and its group's centre.
+# Each legalization after the tree moves members again, the flop most,
+# since it carries no dont-touch (43 um at most in run R07).
+export SPARE_SPREAD           = 50
 
 # Core regions that take the groups standing in them. The capture strips
 # and the output column take none, so no group is placed there.

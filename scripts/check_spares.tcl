@@ -167,7 +167,7 @@ dict for {index members} $groups {
             } elseif {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
                 incr open
             } else {
-                lappend faults "$name/$pin drives [expr {[llength [$net getITerms]] - 1}] pins"
+                lappend faults "$name/$pin is joined to [expr {[llength [$net getITerms]] - 1}] other pins"
             }
         }
         if {$sequential} {

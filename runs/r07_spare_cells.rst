@@ -83,7 +83,7 @@ the project's checks.
    setup, shift, slow (ECO)           1.545 ns                 1.424 ns
    hold, every mode, fast (ECO)       0.030 ns                 0.031 ns
    clk sinks at the tree              4,870                    4,974
-   congestion markers, global route   35                       44
+   global route overflow              84 tracks on 75 edges    88 tracks on 75 edges
    ================================== ======================== ========================
 
 The spares add 14,530 um2 (2.0% of the cell area). The other 3,100 um2

@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS    = $(KEY_DIR)/synth.key flow/floorplan.tcl flow/pad_ring.tcl 
                       flow/settings/floorplan.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS) $(VIEWS)
 SCAN_INPUTS         = $(KEY_DIR)/floorplan.key flow/scan_replace.tcl flow/settings/scan.mk $(LIBRARY_SCRIPTS)
 PDN_INPUTS          = $(KEY_DIR)/scan.key flow/pdn.tcl flow/settings/pdn.mk $(LIBRARY_SCRIPTS)
-GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/forwarded_clocks.tcl flow/settings/place.mk \
+GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/spare_cells.tcl flow/forwarded_clocks.tcl flow/settings/place.mk \
                       $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl \
                       flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
@@ -261,10 +261,10 @@ $(BUILD_DIR)/final.png: $(RESULTS_DIR)/6_finish.odb
 .PHONY: check-layout
 CLOCK_CORNERS = slow fast
 
-# Chains, scan wire, hold buffers, pads and version ties on the final DEF,
+# Chains, scan wire, hold buffers, pads, version ties and spare cells on the final DEF,
 # then clock insertion and skew in every mode at both corners
 check-layout: $(RESULTS_DIR)/6_finish.odb
-	@for script in scan area pads version_ties; do \
+	@for script in scan area pads version_ties spares; do \
 	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def $(VIEW_CMD) scripts/check_$$script.tcl > $(LOG_DIR)/check_$$script.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(LOG_DIR)/check_$$script.log; [ $$status -eq 0 ] || exit 1; \
 	done

@@ -36,6 +36,7 @@ The views and their files under ``build/views/`` are listed below.
                                                                  func mode's constraints
    SDC                    ``sdc/chimes_chip_MODE.sdc``           the signed-off constraints of each mode
    Scan chains            ``scan/chimes_chip_chains.txt``        the final netlist and the flow's chain list
+   Spare cells            ``spares/chimes_chip_spares.txt``      the final database
    Checksums              ``chimes_chip.sha256``                 every view above
    ====================== ====================================== ==========================================
 
@@ -259,3 +260,20 @@ Every flop therefore costs exactly one shift cycle, and each chain is as
 long in cycles as it has flops. ``scan_lockup_6_1`` holds the ``spi_sck``
 bit while the clock is high, so the ``clk`` flop behind it has half a
 period of hold margin against the ``spi_sck`` tree.
+
+7 Spare cells
+=============
+
+The spare cell list names every cell of the spare groups, which are kept
+for metal-only changes. Each line gives the group, the instance, the cell,
+the placement origin in um as in the DEF, the orientation, and each input
+with what drives it: ``low`` or ``high`` for a tie cell of the same group,
+``clock``, ``scan_enable`` or ``chain`` for the flop. Every output is open
+except the flop's Q, which drives the next scan input of its chain. The
+header gives the number of groups and cells and their area. The build
+stops if the database holds no spare cell.
+
+The spare flops are scan cells like any other and appear in the chain
+description as well. A change that takes a spare flop leaves CLK, SCE
+and SCD as they are and connects D, RESET_B and the outputs. Q keeps its
+load in the chain.

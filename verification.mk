@@ -40,7 +40,7 @@ ci-early: $(RESULTS_DIR)/4_1_global_place.def
 signoff: gds signoff-own
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-signoff-own: check check-layout check-exceptions xcheck scan-sim bist-sim idcode-sim
+signoff-own: check check-layout check-reset check-exceptions xcheck scan-sim bist-sim idcode-sim
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

@@ -54,7 +54,7 @@ export SPARE_PITCH            = 180
 
 # Largest distance (um) between a member's centre and its group's centre.
 # Each legalization after the tree moves members again, the flop most,
-# since it carries no dont-touch (43 um at most in run R07).
+# since it carries no dont-touch (43 um at most in run R10).
 export SPARE_SPREAD           = 50
 
 # Core regions that take the groups standing in them. The capture strips

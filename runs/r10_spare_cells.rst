@@ -1,13 +1,13 @@
 .. ============================================================================
-.. r07_spare_cells.rst      Spare cell groups for metal-only changes
+.. r10_spare_cells.rst      Spare cell groups for metal-only changes
 .. ============================================================================
 
 ==============================
-R07 Spare cells
+R10 Spare cells
 ==============================
 
 Release 1.0 held no spare cells, so a metal-only change had nothing to
-connect. R07 is ``make finish`` of commit 0471002, with synthesis, the
+connect. R10 is ``make finish`` of commit 0471002, with synthesis, the
 floorplan, scan replacement and the grid taken from the R06 build (their
 inputs are unchanged since commit 30944d3), then the project's checks, a
 partial sign-off (placement, structure, equiv and rtl), ``make gds`` and
@@ -59,14 +59,14 @@ The spare check on the final DEF (``make check-layout``) reads::
     PASS  spread         members lie up to 42.9 um from their group's centre, limit 50 um
     PASS  reach          50381 cells, 0 beyond 150 um of a group, farthest within it 130.9 um (rebuffer24689)
 
-The figures of R06 and R07 are compared below. Placed cells, cell area
+The figures of R06 and R10 are compared below. Placed cells, cell area
 and utilization are sign-off's (placement check), the rest the flow's and
 the project's checks.
 
-.. table:: R06 against R07
+.. table:: R06 against R10
 
    ================================== ======================== ========================
-   Figure                             R06                      R07
+   Figure                             R06                      R10
    ================================== ======================== ========================
    spare groups, cells                none                     104, 936
    spare cell area                    none                     14,530 um2
@@ -118,9 +118,9 @@ file.
    ============================================ =================================================
    R06's final DEF and chain list               FAIL on all five items, 0 groups, 48,943 cells
                                                 out of reach
-   R07's final DEF with group 50 moved 600 um   FAIL groups (group 7 holds sg13g2_nor2_2),
+   R10's final DEF with group 50 moved 600 um   FAIL groups (group 7 holds sg13g2_nor2_2),
    east and spare_7_nor2_0 made a nor2_2        FAIL reach (46 cells beyond 150 um)
-   R07's final DEF with spare_3_inv_0/Y on the  FAIL connections (Y joined to 4 other pins,
+   R10's final DEF with spare_3_inv_0/Y on the  FAIL connections (Y joined to 4 other pins,
    high tie net in place of spare_3_nand2_0/A   spare_3_nand2_0/A not tied within its group)
    ============================================ =================================================
 

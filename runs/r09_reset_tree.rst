@@ -1,15 +1,15 @@
 .. ============================================================================
-.. r07_reset_tree.rst      Buffered tree for the chip reset
+.. r09_reset_tree.rst      Buffered tree for the chip reset
 .. ============================================================================
 
 =====================================
-R07 Buffered tree for the chip reset
+R09 Buffered tree for the chip reset
 =====================================
 
 The chip reset leaves the test-mode mux in the reset synchronizer
 (``chip_rst_n``) and reaches 3,342 RESET_B pins, every one of them on a
 scan flop. In release 1.0 it reached them through whatever buffers the
-placement-stage repair and the later slew repairs had strung. R07 builds a
+placement-stage repair and the later slew repairs had strung. R09 builds a
 balanced tree from the mux output in the placement stage, protects it from
 later repair, and measures both layouts with the same script.
 
@@ -91,10 +91,10 @@ of that corner (the nominal one at typical) and the project's SDC of the
 mode. Insertion is the late rising arrival at each RESET_B less that at
 the mux output, under the SDC's 5% derates. The table gives both releases.
 
-.. table:: Reset distribution, R06 against R07
+.. table:: Reset distribution, R06 against R09
 
    ================================== ==================== ====================
-   Figure                             R06                  R07
+   Figure                             R06                  R09
    ================================== ==================== ====================
    stages, mux to sink                4 to 34              8 at every sink
    repeaters                          1,193                608
@@ -118,7 +118,7 @@ reset is held high and the tree has no check.
 .. table:: Worst recovery and removal slack at the tree's sinks
 
    ================================== ============ ============ ============ ============
-   Mode and check                     R06 slow     R06 fast     R07 slow     R07 fast
+   Mode and check                     R06 slow     R06 fast     R09 slow     R09 fast
    ================================== ============ ============ ============ ============
    func, jtag, bist: recovery         1.927 ns     5.771 ns     5.319 ns     6.920 ns
    func, jtag, bist: removal          0.719 ns     0.273 ns     0.728 ns     0.313 ns
@@ -134,7 +134,7 @@ sink now arrives 1.366 ns after the mux at the slow corner, against
 4 Timing of the chip
 ====================
 
-Sign-off's slack and electrical checks were run on the R07 layout
+Sign-off's slack and electrical checks were run on the R09 layout
 (``signoff run --only slack,electrical``). Its recovery and removal at the
 tree agree with the report above within 12 ps (5.318 and 0.716 ns at
 slow, 6.915 and 0.308 ns at fast). Setup misses at the slow corner in
@@ -147,10 +147,10 @@ func, jtag and bist, on 2 of 11,696 endpoints:
 Electrical fails only on the ``tdo`` pad (10.25 pF), as in R06. The table
 gives the flow's ECO report beside sign-off.
 
-.. table:: Setup and hold, R06 against R07
+.. table:: Setup and hold, R06 against R09
 
    ================================ ============ ============ ============
-   Figure                           R06 flow     R07 flow     R07 sign-off
+   Figure                           R06 flow     R09 flow     R09 sign-off
    ================================ ============ ============ ============
    setup, func, jtag, bist, slow    0.053 ns     -0.039 ns    -0.044 ns
    setup, shift, capture, slow      1.545 ns     1.667 ns     met
@@ -167,7 +167,7 @@ repairs that the new netlist starts, not a path of the tree.
 5 Commands
 ==========
 
-R07 is ``make finish`` from commit a748839 (the flow from synthesis was
+R09 is ``make finish`` from commit a748839 (the flow from synthesis was
 reused from R06 up to global placement, which was run again), then
 ``make check-reset``. R06 was measured with the same script on the release
 build's final DEF and SPEF, with ``ROUTED_DEF``, ``RESET_SPEF``, ``MODE``

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r07_version_field.rst      Metal-programmable IDCODE version field
+.. r08_version_field.rst      Metal-programmable IDCODE version field
 .. ============================================================================
 
 ======================================
-R07 Metal-programmable version field
+R08 Metal-programmable version field
 ======================================
 
 1 Cause and fix
@@ -140,10 +140,10 @@ read 0x3CE3_1001 (``IDCODE_SIM_VERSION=0x3``), and both failed against
 
 The layout figures of the flow's own reports are given below.
 
-.. table:: R06 against R07, flow reports
+.. table:: R06 against R08, flow reports
 
    ====================================== ================= =================
-   Figure                                 R06               R07
+   Figure                                 R06               R08
    ====================================== ================= =================
    IDCODE                                 0x1CE3_1001       0x2CE3_1001
    version tie cells                      none              8, in one row

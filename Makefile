@@ -30,7 +30,7 @@ CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.
 VIEWS                       = $(sort $(wildcard views/*))
 LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/layer_rc.tcl flow/settings/design.mk
 
-.PHONY: all synth floorplan scan pdn global_place place picture check ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place picture check macro-spacing ci-flow clean FORCE
 
 all: place
 
@@ -124,8 +124,12 @@ $(BUILD_DIR)/placed.png: $(RESULTS_DIR)/4_2_detail_place.odb
 	PICTURE_DEF=$(RESULTS_DIR)/4_2_detail_place.def PICTURE_PNG=$@ $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # The floorplan and scan targets, held against the latest placement
-check: $(RESULTS_DIR)/4_2_detail_place.odb
+check: $(RESULTS_DIR)/4_2_detail_place.odb macro-spacing
 	PLACED_DEF=$(RESULTS_DIR)/4_2_detail_place.def PLACED_STAGE=detail $(VIEW_CMD) scripts/check_floorplan.tcl
+
+# MACRO_SPACING against the space rules of the layers at the macros' edges
+macro-spacing:
+	python3 scripts/macro_spacing.py --expect $(MACRO_SPACING)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -135,7 +139,7 @@ MODES = func jtag bist shift capture
 
 # Through global placement, then the constraint, macro and supply checks in
 # every mode, and the floorplan check
-ci-flow: $(RESULTS_DIR)/4_1_global_place.odb
+ci-flow: $(RESULTS_DIR)/4_1_global_place.odb macro-spacing
 	@for mode in $(MODES); do \
 	    echo "ci checks, $$mode mode"; \
 	    MODE=$$mode $(PNR_CI_CMD) flow/ci_checks.tcl > $(LOG_DIR)/ci_checks_$$mode.log 2>&1 || { tail -30 $(LOG_DIR)/ci_checks_$$mode.log; exit 1; }; \

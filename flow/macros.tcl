@@ -33,11 +33,14 @@ proc place {inst x y orientation} {
 
 # Three rows in the north arm, instruction SRAM west and data SRAM east. The
 # upper two rows face each other across the channel, the lowest faces south.
+# The lowest row stands MACRO_SPACING below the middle one, since the two
+# rows' NWells and Metal2 reach their shared edge and the kit gives its
+# SRAMs no abutment rule.
 lassign [macro_size [find_macro [lindex $::env(MEMORY_ROWS) 0] u_imem]] imem_width memory_height
 
 set row_y(2)   [expr {$core_y1 - $memory_height}]
 set row_y(1)   [expr {$row_y(2) - $::env(MEMORY_CHANNEL) - $memory_height}]
-set row_y(0)   [expr {$row_y(1) - $memory_height}]
+set row_y(0)   [expr {$row_y(1) - $::env(MACRO_SPACING) - $memory_height}]
 set row_side   {R0 MX R0}
 set dmem_x     [expr {$core_x0 + $imem_width + $::env(MEMORY_GAP)}]
 

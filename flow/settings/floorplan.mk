@@ -43,6 +43,13 @@ export MEMORY_CHANNEL    = 90
 export SKEW_PAIRS        = u_skew0 u_skew1 u_skew2
 export SKEW_CHANNEL      = 60
 
+# Least space between two macros, held between memory rows 0 and 1. Their
+# NWells of different nets meet the shared edge, so NW.b1 (1.80 um) sets
+# it, rounded up to a whole row (3.78 um) so that the halo and the capture
+# strip below row 0 keep all their rows. scripts/macro_spacing.py derives
+# it from the macros' layouts and the kit's rules.
+export MACRO_SPACING     = 3.78
+
 # Rows stop this far from every macro
 export MACRO_PLACE_HALO  = 5 5
 

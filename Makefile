@@ -30,7 +30,7 @@ CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.
 VIEWS                       = $(sort $(wildcard views/*))
 LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/layer_rc.tcl flow/settings/design.mk
 
-.PHONY: all synth floorplan scan pdn global_place place picture check macro-spacing ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place picture check check-floorplan macro-spacing ci-flow clean FORCE
 
 all: place
 
@@ -126,6 +126,13 @@ $(BUILD_DIR)/placed.png: $(RESULTS_DIR)/4_2_detail_place.odb
 # The floorplan and scan targets, held against the latest placement
 check: $(RESULTS_DIR)/4_2_detail_place.odb macro-spacing
 	PLACED_DEF=$(RESULTS_DIR)/4_2_detail_place.def PLACED_STAGE=detail $(VIEW_CMD) scripts/check_floorplan.tcl
+
+# The floorplan check alone on a DEF that is given, such as an older
+# release's, which builds nothing
+FLOORPLAN_DEF   ?= $(RESULTS_DIR)/4_1_global_place.def
+FLOORPLAN_STAGE ?= global
+check-floorplan:
+	PLACED_DEF=$(FLOORPLAN_DEF) PLACED_STAGE=$(FLOORPLAN_STAGE) $(VIEW_CMD) scripts/check_floorplan.tcl
 
 # MACRO_SPACING against the space rules of the layers at the macros' edges
 macro-spacing:

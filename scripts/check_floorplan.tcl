@@ -339,6 +339,31 @@ lassign [box_um $supervisor] x0 y0 x1 y1
 result supervisor [expr {[$supervisor getOrient] eq "R0" && $x0 >= $notch_x0 && $y0 >= $notch_y0 && $x1 <= $notch_x1 && $y1 <= $notch_y1}] \
     "[$supervisor getOrient] at ($x0, $y0) in the notch, pins at its south-west corner"
 
+# Every two macros keep MACRO_SPACING apart, measured along the axis on
+# which they face each other. Two macros that share no span on either axis
+# stand diagonally, and the larger of their two gaps is taken.
+set names    [lsort [dict keys $macros]]
+set smallest ""
+set closest  {}
+set short    0
+foreach first $names {
+    lassign [box_um [dict get $macros $first]] ax0 ay0 ax1 ay1
+    foreach second [lrange $names [expr {[lsearch $names $first] + 1}] end] {
+        lassign [box_um [dict get $macros $second]] bx0 by0 bx1 by1
+        set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+        if {$gap < $::env(MACRO_SPACING) - 0.0005} {
+            incr short
+        }
+        if {$smallest eq "" || $gap < $smallest} {
+            set smallest $gap
+            set closest  [list $first $second]
+        }
+    }
+}
+result macro-spacing [expr {$short == 0}] \
+    [format "%d pairs under %.2f um, smallest gap %.3f um between %s and %s" \
+        $short $::env(MACRO_SPACING) $smallest {*}$closest]
+
 # ----------------------------------------------------------------------------
 # Memory-strip cut
 # ----------------------------------------------------------------------------

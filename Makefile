@@ -30,7 +30,7 @@ CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.
 VIEWS                       = $(sort $(wildcard views/*))
 LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/layer_rc.tcl flow/settings/design.mk
 
-.PHONY: all synth floorplan scan pdn global_place place picture check check-floorplan macro-spacing ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place picture check check-floorplan macro-spacing drc-macro-edges ci-flow clean FORCE
 
 all: place
 
@@ -137,6 +137,13 @@ check-floorplan:
 # MACRO_SPACING against the space rules of the layers at the macros' edges
 macro-spacing:
 	python3 scripts/macro_spacing.py --expect $(MACRO_SPACING)
+
+# Markers of the DRC deck's raw output in the gaps between macros, which
+# must hold none, and along the macro edges
+DRC_REPORTS ?= build/signoff/chimes/drc
+DRC_DEF     ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+drc-macro-edges:
+	python3 scripts/drc_macro_edges.py --def $(DRC_DEF) --reports $(DRC_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -10,6 +10,8 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
+import klayout.db as db
+
 
 def fail(message):
     print(f"FAIL  drc-macro-edges  {message}")
@@ -85,22 +87,45 @@ def gaps(outlines, widest):
 # Markers of the deck's reports
 # ----------------------------------------------------------------------------
 
+# A deep run reports a marker in the cell that holds it, with the
+# placements of that cell in its parents
+def placements(root, top):
+    parents = {}
+    for cell in root.iter("cell"):
+        name = cell.findtext("name")
+        if name is None or cell.find("references") is None:
+            continue
+        if cell.findtext("variant"):
+            name += ":" + cell.findtext("variant")
+        parents[name] = [(ref.findtext("parent"), db.DCplxTrans.from_s(ref.findtext("trans")))
+                         for ref in cell.find("references").iter("ref")]
+
+    def to_top(name, depth=0):
+        if name == top:
+            return [db.DCplxTrans()]
+        if depth > 50 or not parents.get(name):
+            fail(f"cell {name} has no placement in {top}")
+        return [above * trans for parent, trans in parents[name] for above in to_top(parent, depth + 1)]
+
+    return to_top
+
+
 def markers(paths, top):
     found = []
     for path in paths:
         root = ElementTree.parse(path).getroot()
+        to_top = placements(root, top)
         for item in root.iter("item"):
             rule = item.findtext("category", "").strip("'")
-            cell = item.findtext("cell", "")
-            if cell != top:
-                fail(f"{os.path.basename(path)}: a {rule} marker in cell {cell}, not in {top}")
             points = []
             for value in item.iter("value"):
-                points += [(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", value.text or "")]
+                points += [db.DPoint(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", value.text or "")]
             if not points:
                 fail(f"{os.path.basename(path)}: a {rule} marker without coordinates")
-            xs, ys = [point[0] for point in points], [point[1] for point in points]
-            found.append((rule, (min(xs), min(ys), max(xs), max(ys))))
+            for trans in to_top(item.findtext("cell", "")):
+                moved = [trans * point for point in points]
+                xs, ys = [point.x for point in moved], [point.y for point in moved]
+                found.append((rule, (min(xs), min(ys), max(xs), max(ys))))
     return found
 
 

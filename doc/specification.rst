@@ -540,6 +540,8 @@ The SRAM abstracts block Metal1 to Metal4 and carry all pins on their
 bottom edge. The lowest row of the memory strip faces south to the logic.
 The upper two rows face each other across a 90 um channel that holds their
 capture registers. The skew pairs face their channels in the same way.
+The lowest row stands 3.78 um below the middle one, because no two macros
+may abut (section 14.1).
 
 The upper two rows reach the elbow only through the gap between the
 instruction and data SRAMs and through the east end of the strip, on
@@ -667,7 +669,7 @@ rows, 731.52 x 703.08 um. The L then covers 4.212 - 0.514 = 3.697 mm2,
 which puts the planned utilization at 52.9%.
 
 The north arm is 703.08 um high, and its three rows of 191.34 um with the
-90 um channel take 664.02 um. A row is 784.48 + 40 + 416.64 = 1,241.12 um
+90 um channel and the 3.78 um space below the middle row take 667.80 um. A row is 784.48 + 40 + 416.64 = 1,241.12 um
 wide, which leaves 117.76 um at the east end of the 1,358.88 um arm. The
 east arm is 1,311.66 um high, and its six macros of 136.97 um with three
 channels of 60 um take 1,001.82 um.
@@ -678,6 +680,15 @@ carry nets that cross it. The plan expected about 260 nets. Each upper
 row's capture strips send the load and port registers' 64 outputs of the
 data SRAM and one 32-bit word of the instruction SRAM, whose word select
 stands in the strip, so 391 nets cross (59.6%, run R05).
+
+The SRAMs' NWell and Metal1 to Metal4 reach their outlines, and the kit
+gives its SRAMs no abutment rule. Every two macros therefore keep at least
+the largest space rule of those layers apart, NW.b1 (1.80 um of PWell
+between NWells of different nets). The macros stand outside the rows and
+their halos cut whole rows, so the space is rounded up to one row of
+3.78 um. A space of 1.80 um left the capture strip below the lowest row
+one row short, and detailed placement failed. The closest pairs after
+those rows are the 40 um gaps between the instruction and data SRAMs.
 
 From the die edge inward lie the 70 um seal ring, the 70 um bond pads, the
 180 um pad cells and about 50 um for the core ring and the pad

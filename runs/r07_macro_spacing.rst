@@ -53,7 +53,7 @@ The macros are placed with ``place_macro -exact``, which keeps the given
 origin on the 0.005 um manufacturing grid and snaps it to no site or row.
 Their halos cut whole rows, however, and the capture strip below row 0
 holds whole rows. With a space of 1.80 um the strip lost one of its four
-rows and detailed placement stopped (DPL-0036, 443 sites short). The
+rows and detailed placement failed, 443 sites short. The
 spacing is therefore NW.b1 rounded up to the row height of the core site
 (0.48 x 3.78 um), 3.78 um, which is MACRO_SPACING in
 flow/settings/floorplan.mk. The other pairs lie far above it.

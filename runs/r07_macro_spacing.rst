@@ -118,8 +118,10 @@ about 80 minutes. scripts/drc_window.py clipped the chip GDS to rows 0 and
 window, once with ``no_feol=true`` and once with ``no_beol=true
 no_offgrid=true no_angle=true no_pin=true no_forbidden=true``. The R06
 window was cut from sign-off's checked GDS, and the R07 window from the
-flow's GDS after the kit's metal fill (6_metal_fill.gds), since the
-project's gap fill had not finished.
+flow's GDS after the kit's metal fill (6_metal_fill.gds). The project's
+gap fill did not finish in R07. After its Activ and GatPoly lines its main
+process and three workers stood idle for 40 minutes and were stopped, so
+R07 has no final GDS.
 
 .. table:: Markers in the gaps between macros
 
@@ -179,6 +181,7 @@ flow places against it. The project draws no metal between them.
   tree and its repair were not examined, and no second run was made to
   tell the move from run-to-run spread.
 - The deck was not run on the whole R07 GDS, and the R07 window lacks the
-  project's gap fill.
+  project's gap fill, which stalled (section 3). Whether the stall comes
+  from the three cores that R07 ran on was not examined.
 - The supervisor has no layout in the kit. Its abstract's Metal1 to
   Metal4 reach its outline, and it stands at least 97 um from every SRAM.

@@ -30,7 +30,7 @@ CONSTRAINTS                 = $(sort $(wildcard constraints/*.sdc constraints/*.
 VIEWS                       = $(sort $(wildcard views/*))
 LIBRARY_SCRIPTS             = flow/abstracts.tcl flow/libraries.tcl flow/layer_rc.tcl flow/settings/design.mk
 
-.PHONY: all synth floorplan scan pdn global_place place picture check ci-flow clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place picture check check-floorplan macro-spacing drc-macro-edges ci-flow clean FORCE
 
 all: place
 
@@ -124,8 +124,26 @@ $(BUILD_DIR)/placed.png: $(RESULTS_DIR)/4_2_detail_place.odb
 	PICTURE_DEF=$(RESULTS_DIR)/4_2_detail_place.def PICTURE_PNG=$@ $(VIEW_CMD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 # The floorplan and scan targets, held against the latest placement
-check: $(RESULTS_DIR)/4_2_detail_place.odb
+check: $(RESULTS_DIR)/4_2_detail_place.odb macro-spacing
 	PLACED_DEF=$(RESULTS_DIR)/4_2_detail_place.def PLACED_STAGE=detail $(VIEW_CMD) scripts/check_floorplan.tcl
+
+# The floorplan check alone on a DEF that is given, such as an older
+# release's, which builds nothing
+FLOORPLAN_DEF   ?= $(RESULTS_DIR)/4_1_global_place.def
+FLOORPLAN_STAGE ?= global
+check-floorplan:
+	PLACED_DEF=$(FLOORPLAN_DEF) PLACED_STAGE=$(FLOORPLAN_STAGE) $(VIEW_CMD) scripts/check_floorplan.tcl
+
+# MACRO_SPACING against the space rules of the layers at the macros' edges
+macro-spacing:
+	python3 scripts/macro_spacing.py --expect $(MACRO_SPACING)
+
+# Markers of the DRC deck's raw output in the gaps between macros, which
+# must hold none, and along the macro edges
+DRC_REPORTS ?= build/signoff/chimes/drc
+DRC_DEF     ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+drc-macro-edges:
+	python3 scripts/drc_macro_edges.py --def $(DRC_DEF) --reports $(DRC_REPORTS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -135,7 +153,7 @@ MODES = func jtag bist shift capture
 
 # Through global placement, then the constraint, macro and supply checks in
 # every mode, and the floorplan check
-ci-flow: $(RESULTS_DIR)/4_1_global_place.odb
+ci-flow: $(RESULTS_DIR)/4_1_global_place.odb macro-spacing
 	@for mode in $(MODES); do \
 	    echo "ci checks, $$mode mode"; \
 	    MODE=$$mode $(PNR_CI_CMD) flow/ci_checks.tcl > $(LOG_DIR)/ci_checks_$$mode.log 2>&1 || { tail -30 $(LOG_DIR)/ci_checks_$$mode.log; exit 1; }; \

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. r07_macro_spacing.rst      Space between the SRAM rows of cores 0 and 1
+.. r11_macro_spacing.rst      Space between the SRAM rows of cores 0 and 1
 .. ============================================================================
 
 ==============================
-R07 Macro spacing
+R11 Macro spacing
 ==============================
 
 In release 1.0 (run R06) memory row 0 abutted row 1 at y = 1912.5 um. The
@@ -12,7 +12,7 @@ line. Sign-off did not count them, because they lie in the kit's black
 boxes, but they are shapes of two different macros that stand closer than
 the rules allow. The kit's SRAM documentation gives no abutment rule. Row
 0 now stands 3.78 um (one row) below row 1, and the floorplan check holds
-every two macros to that space. R07 ran the flow of the branch from
+every two macros to that space. R11 ran the flow of the branch from
 synthesis through the GDS merge and the kit's metal fill on cores 0 to 2.
 A whole sign-off run was not made.
 
@@ -76,23 +76,23 @@ flow/settings/floorplan.mk. The other pairs lie far above it.
 =================
 
 The floorplan check now reports ``macro-spacing`` over every pair of the
-13 macros. It failed on the release database and passed on R07, as the
+13 macros. It failed on the release database and passed on R11, as the
 report lines below show (``make check-floorplan FLOORPLAN_DEF=...``).
 
 .. code-block:: text
 
    R06 4_1_global_place.def
    FAIL  macro-spacing  2 pairs under 3.78 um, smallest gap 0.000 um between u_core.u_cpu0.u_dmem.u_macro and u_core.u_cpu1.u_dmem.u_macro
-   R07 4_2_detail_place.def
+   R11 4_2_detail_place.def
    PASS  macro-spacing  0 pairs under 3.78 um, smallest gap 3.780 um between u_core.u_cpu0.u_dmem.u_macro and u_core.u_cpu1.u_dmem.u_macro
 
 ``make macro-spacing MACRO_SPACING=0`` fails in the same way. The move
 changes the other floorplan figures little.
 
-.. table:: Floorplan and global route, R06 against R07
+.. table:: Floorplan and global route, R06 against R11
 
    ================================== ================= =================
-   Figure                             R06               R07
+   Figure                             R06               R11
    ================================== ================= =================
    strip cut, detailed placement      391 nets, 60%     375 nets, 57%
    strip cut, global placement        386 nets, 59%     380 nets, 58%
@@ -117,11 +117,11 @@ about 80 minutes. scripts/drc_window.py clipped the chip GDS to rows 0 and
 (ihp-sg13g2.drc, deep mode, recommended rules on) then ran twice on each
 window, once with ``no_feol=true`` and once with ``no_beol=true
 no_offgrid=true no_angle=true no_pin=true no_forbidden=true``. The R06
-window was cut from sign-off's checked GDS, and the R07 window from the
+window was cut from sign-off's checked GDS, and the R11 window from the
 flow's GDS after the kit's metal fill (6_metal_fill.gds). The project's
-gap fill did not finish in R07. After its Activ and GatPoly lines its main
+gap fill did not finish in R11. After its Activ and GatPoly lines its main
 process and three workers stood idle for 40 minutes and were stopped, so
-R07 has no final GDS.
+R11 has no final GDS.
 
 .. table:: Markers in the gaps between macros
 
@@ -130,13 +130,13 @@ R07 has no final GDS.
    ============================== ========= ========= ============
    R06 sign-off, whole chip       1,942     388       0
    R06 window                     1,936     388       0
-   R07 window                     0         0         0
+   R11 window                     0         0         0
    ============================== ========= ========= ============
 
 No marker of any run lies within 3 um of a macro edge. Every other marker
 of the two windows lies within 1.5 um of the window's own edge, where the
 clip cuts wires and cells (widths, vias, contacts), except 32
-metal1_pin_Offgrid markers in the R07 window. These lie inside row 0's
+metal1_pin_Offgrid markers in the R11 window. These lie inside row 0's
 instruction SRAM, in the kit's cell RM_IHPSG13_1P_BLDRV, whose Metal1 pin
 boxes stand 1 nm off the grid. The R06 window, cut from sign-off's checked
 GDS, does not show them. The whole-chip M2.b count is 6 higher than the
@@ -175,13 +175,13 @@ flow places against it. The project draws no metal between them.
 ====================
 
 - Timing after the ECO: func, jtag and bist end at -0.575 ns setup at the
-  slow corner in R07, against +0.053 ns in R06 (finish wns -0.57 ns). The
+  slow corner in R11, against +0.053 ns in R06 (finish wns -0.57 ns). The
   worst path is u_core.u_cpu0.u_imem.u_macro to read_data[58] of row 0,
   whose SRAM clock arrives 0.9 ns after the capture register's. The clock
   tree and its repair were not examined, and no second run was made to
   tell the move from run-to-run spread.
-- The deck was not run on the whole R07 GDS, and the R07 window lacks the
+- The deck was not run on the whole R11 GDS, and the R11 window lacks the
   project's gap fill, which stalled (section 3). Whether the stall comes
-  from the three cores that R07 ran on was not examined.
+  from the three cores that R11 ran on was not examined.
 - The supervisor has no layout in the kit. Its abstract's Metal1 to
   Metal4 reach its outline, and it stands at least 97 um from every SRAM.

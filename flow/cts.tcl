@@ -33,6 +33,7 @@ set block         [ord::get_db_block]
 set units         [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set buffer_count  0
+set moved_count   0
 
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
@@ -70,6 +71,28 @@ foreach inst [$block getInsts] {
         set net $upper
     }
 
+    # The tree builder sizes each driver for the pins below it, and the
+    # SRAM's buffer adds a wire across the strip. Behind a weak driver (a
+    # buf_1 gave 0.75 ns and 0.86 ns of slew) the early clock is lost, so
+    # the buffer moves further up to a driver of its own strength. Resizing
+    # that driver instead would move the clock of its other branches too.
+    set wanted [regexp -inline {\d+$} $::env(SRAM_CLOCK_BUFFER)]
+    for {set extra 0} {$extra < $::env(SRAM_CLOCK_LEVELS)} {incr extra} {
+        set driver [tree_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> strength] ||
+            $strength >= $wanted} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        set upper_driver [tree_driver $upper]
+        if {[llength [$upper getITerms]] > 8 || $upper_driver eq "" ||
+            ![string match sg13g2_buf_* [[$upper_driver getMaster] getName]]} {
+            break
+        }
+        set net $upper
+        incr moved_count
+    }
+
     set local_net [odb::dbNet_create $block "sram_clock_net_$buffer_count"]
     $local_net setSigType CLOCK
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$buffer_count"]
@@ -98,7 +121,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     incr buffer_count
 }
-puts "SRAM clock buffers: $buffer_count"
+puts "SRAM clock buffers: $buffer_count, moved past weak drivers: $moved_count levels"
 detailed_placement
 
 # ----------------------------------------------------------------------------

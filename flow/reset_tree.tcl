@@ -130,41 +130,85 @@ proc distance {a b} {
 }
 
 # Leaf groups take at most the fanout limit of sinks
-set fanout     $::env(RESET_TREE_FANOUT)
-set leaf_split 0
-while {ceil(double([llength $sinks]) / (1 << $leaf_split)) > $fanout} {
-    incr leaf_split
-}
+set fanout $::env(RESET_TREE_FANOUT)
 
 # Each level above the leaves splits every group alike, so that every sink
 # sits at the same depth. A level takes as many halvings as the fanout
 # allows while every net stays within the radius, and at least one.
-set max_split   [expr {int(floor(log($fanout) / log(2)))}]
-set radius      [expr {$::env(RESET_TREE_RADIUS) * $units}]
-set schedule    {}
-set level_reach {}
-set groups      [list $sinks]
-set remaining   $leaf_split
-while {$remaining > 0} {
-    for {set splits [expr {min($max_split, $remaining)}]} {$splits >= 1} {incr splits -1} {
-        set next  {}
-        set reach 0
-        foreach group $groups {
-            set center [centroid $group]
-            foreach part [split_points $group $splits] {
-                set reach [expr {max($reach, [distance $center [centroid $part]])}]
-                lappend next $part
+set max_split [expr {int(floor(log($fanout) / log(2)))}]
+set radius    [expr {$::env(RESET_TREE_RADIUS) * $units}]
+
+proc plan_levels {sinks} {
+    global fanout max_split radius units
+    set leaf_split 0
+    while {ceil(double([llength $sinks]) / (1 << $leaf_split)) > $fanout} {
+        incr leaf_split
+    }
+    set schedule  {}
+    set reaches   {}
+    set groups    [list $sinks]
+    set remaining $leaf_split
+    while {$remaining > 0} {
+        for {set splits [expr {min($max_split, $remaining)}]} {$splits >= 1} {incr splits -1} {
+            set next  {}
+            set reach 0
+            foreach group $groups {
+                set center [centroid $group]
+                foreach part [split_points $group $splits] {
+                    set reach [expr {max($reach, [distance $center [centroid $part]])}]
+                    lappend next $part
+                }
+            }
+            if {$reach <= $radius || $splits == 1} {
+                break
             }
         }
-        if {$reach <= $radius || $splits == 1} {
-            break
+        lappend schedule $splits
+        lappend reaches [expr {$reach / $units}]
+        set groups $next
+        incr remaining -$splits
+    }
+    set leaf_reach 0
+    foreach group $groups {
+        set center [centroid $group]
+        foreach point $group {
+            set leaf_reach [expr {max($leaf_reach, [distance $center $point])}]
         }
     }
-    lappend schedule $splits
-    lappend level_reach [expr {$reach / $units}]
-    set groups $next
-    incr remaining -$splits
+    lappend reaches [expr {$leaf_reach / $units}]
+    list $schedule $reaches
 }
+
+# The sinks above the lowest memory row get a subtree of their own, so that
+# one tree net crosses that row, whose openings the memory strip's nets
+# fill. Its top levels take a single child each until both subtrees are
+# equally deep.
+set strip_row ""
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $::env(RESET_TREE_STRIP_MACRO)} {
+        set strip_row [$inst getBBox]
+    }
+}
+if {$strip_row eq ""} {
+    error "reset_tree: no macro $::env(RESET_TREE_STRIP_MACRO)"
+}
+set lower_sinks {}
+set upper_sinks {}
+foreach sink $sinks {
+    if {[lindex $sink 1] > [$strip_row yMax]} {
+        lappend upper_sinks $sink
+    } else {
+        lappend lower_sinks $sink
+    }
+}
+set parts {}
+foreach part_sinks [list $lower_sinks $upper_sinks] {
+    if {[llength $part_sinks]} {
+        lappend parts [list $part_sinks {*}[plan_levels $part_sinks]]
+    }
+}
+set depth [tcl::mathfunc::max {*}[lmap part $parts {llength [lindex $part 1]}]]
+set level_reach [lindex $parts 0 2]
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -250,23 +294,21 @@ proc build_level {points schedule level} {
     list {*}$location [$buffer findITerm A]
 }
 
-set leaf_reach 0
-foreach group $groups {
-    set center [centroid $group]
-    foreach point $group {
-        set leaf_reach [expr {max($leaf_reach, [distance $center $point])}]
-    }
+set tops {}
+foreach part $parts {
+    lassign $part part_sinks schedule
+    set schedule [concat [lrepeat [expr {$depth - [llength $schedule]}] 0] $schedule]
+    lappend tops [build_level $part_sinks $schedule 1]
 }
-lappend level_reach [expr {$leaf_reach / $units}]
-
-set top [build_level $sinks $schedule 1]
 
 # The mux, a small cell, stands far from the middle of the sinks. A buffer
 # beside it drives the long wire to the top of the tree, which the mux
 # alone drove with 0.5 ns of slew and left open to crosstalk.
 lassign [new_buffer $::env(RESET_TREE_BUFFER) 0] root_buffer root_net
 [$root_buffer findITerm A] connect $reset_root
-[lindex $top 2] connect $root_net
+foreach top $tops {
+    [lindex $top 2] connect $root_net
+}
 set mux_box [$reset_mux getBBox]
 $root_buffer setLocation [$mux_box xMin] [$mux_box yMin]
 $root_buffer setPlacementStatus PLACED
@@ -279,4 +321,4 @@ foreach net $tree_nets {
     $net setDoNotTouch 1
 }
 
-puts "Reset tree: [llength $schedule] levels above the leaves (halvings $schedule, reach by level [lmap reach $level_reach {format %.0f $reach}] um), $buffer_count buffers, [expr {[llength $schedule] + 2}] stages to every sink"
+puts "Reset tree: [llength $lower_sinks] sinks below and [llength $upper_sinks] above the lowest memory row, $depth levels above the leaves (lower halvings [lindex $parts 0 1], reach by level [lmap reach $level_reach {format %.0f $reach}] um), $buffer_count buffers, [expr {$depth + 2}] stages to every sink"

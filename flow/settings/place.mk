@@ -31,6 +31,9 @@ export RESET_TREE_BUFFER      = sg13g2_buf_16
 export RESET_TREE_LEAF_BUFFER = sg13g2_buf_8
 export RESET_TREE_RADIUS      = 600
 
+# The lowest memory row, above which the sinks form a subtree of their own
+export RESET_TREE_STRIP_MACRO = u_core.u_cpu0.u_imem.u_macro
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

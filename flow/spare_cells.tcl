@@ -187,6 +187,7 @@ foreach site $sites {
     foreach entry $open_regions {
         if {[inside $x $y [lindex $entry 1]]} {
             set region_group [$block findGroup [lindex $entry 0]]
+            set region_box   [lindex $entry 1]
         }
     }
 
@@ -251,6 +252,11 @@ foreach site $sites {
         set width [expr {$width + [um [[$inst getMaster] getWidth]]}]
     }
     set place_x [expr {$x - $width / 2}]
+
+    # A group that joins a region lies wholly inside it
+    if {$region_group ne "NULL"} {
+        set place_x [expr {min(max($place_x, [lindex $region_box 0]), [lindex $region_box 2] - $width)}]
+    }
     foreach inst $members {
         set master [$inst getMaster]
         $inst setLocation [expr {round($place_x * $units)}] [expr {round(($y - $row_height / 2) * $units)}]

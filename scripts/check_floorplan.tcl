@@ -8,12 +8,17 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set failed 0
 
-# Open items of this check stand in signoff/pending as floorplan.NAME
+# Open items of this check stand in signoff/pending as floorplan.NAME, or
+# as floorplan.STAGE.NAME where only the placement of that stage misses
 set pending {}
 if {[file exists signoff/pending]} {
     set handle [open signoff/pending]
     foreach line [split [read $handle] "\n"] {
-        if {[regexp {^floorplan\.(\S+)} $line -> item]} {
+        if {[regexp {^floorplan\.(global|detail)\.(\S+)} $line -> stage item]} {
+            if {$stage eq $::env(PLACED_STAGE)} {
+                lappend pending $item
+            }
+        } elseif {[regexp {^floorplan\.(\S+)} $line -> item]} {
             lappend pending $item
         }
     }

@@ -183,8 +183,12 @@ if {!$in_test} {
     # period of in_clk, the four core cycles in which the sample registers
     # take in_port, with no hold check. The timer counts the bound from the
     # in_clk edge at its pin, so the forwarded clock's latency lies inside it.
-    set_max_delay -ignore_clock_latency [expr {4 * $core_period}] -from [get_clocks in_clk] -to [get_clocks spi_sck]
-    set_false_path -hold -from [get_clocks in_clk] -to [get_clocks spi_sck]
+    # The path exists only once the chains are stitched, which the lockup
+    # latches mark, and a bound over no path is refused.
+    if {[llength [get_cells -quiet scan_lockup_*]]} {
+        set_max_delay -ignore_clock_latency [expr {4 * $core_period}] -from [get_clocks in_clk] -to [get_clocks spi_sck]
+        set_false_path -hold -from [get_clocks in_clk] -to [get_clocks spi_sck]
+    }
 }
 
 # spi_cs_n also enters a core synchronizer straight from its pin, in every

@@ -12,7 +12,9 @@ is fixed in the design as the tables state. The last column names the run
 or check that covers it. Two later cases, found by the protocol model and
 by the unit testbench of the voter group, are listed in section 3. A case
 found at integration, after the RTL freeze, is listed in section 4 and is
-met on the board instead.
+met on the board instead. The hand-off views of release 1.0 brought up the
+case of section 5, and the records of release 1.0 the cases of section 6,
+which release 1.1 fixes.
 
 1 First review
 ==============
@@ -242,7 +244,7 @@ The integration notes brought up the case below after the RTL freeze.
        pad's tables, as ``tdo`` is, because no three-state pad of the kit
        is characterized above 10 pF.
      - Not checked. The Chimes-TMR interface, sections 1 and 4.1, and the
-       integration notes, sections 1.3 and 10.2.
+       integration notes, sections 1.3 and 11.2.
 
 5 Hand-off
 ==========
@@ -260,18 +262,168 @@ The chain description of the hand-off views brought up the case below.
      - Covered by
    * - H1
      - The scan chain that passes from ``clk`` flops into the falling-edge
-       ``spi_sck`` segment shifts one cycle fewer than it has flops. Its
-       lockup latch is open while the clock is high, so the first
-       falling-edge flop takes the bit that the last ``clk`` flop took at
-       the rising edge of the same cycle. The two flops always hold the same
-       value, and a test pattern can neither set nor observe the ``clk``
-       flop on its own, which costs one scan cell of coverage.
+       ``spi_sck`` segment shifts one cycle fewer than it has flops (620
+       cycles for 621 flops in chain 6 of release 1.0). Its lockup latch is
+       open while the clock is high, so the first falling-edge flop takes
+       the bit that the last ``clk`` flop took at the rising edge of the
+       same cycle, and a test pattern can neither set nor observe that
+       ``clk`` flop on its own.
      - minor
-     - None yet. A latch open while the clock is low would hold the old bit
-       for the falling edge, but its release at that same edge needs a
-       bound on the skew between the ``clk`` and ``spi_sck`` trees in test
-       mode, which the flow does not set. Ending the chain at the segment,
-       or starting it there, avoids the latch altogether.
-     - The chain description marks both flops with one bit, and the scan
-       shift simulation of the final netlist checks that chain at its
-       shift length (620 cycles for 621 flops).
+     - Chain 6 starts with the segment: scan input, the falling-edge
+       ``spi_sck`` flops, ``scan_lockup_6_0``, the rising-edge flop
+       ``spi_miso``, ``scan_lockup_6_1``, then the ``clk`` flops. Both
+       latches are open while the clock net of the flop before them is
+       low. The stitch counts every flop's shift cycle in half periods and
+       stops on a flop outside its own cycle, on a chain that ends on a
+       falling-edge flop, and on a synchronizer's first stage at the end of
+       a chain or before a latch.
+     - Closed in release 1.1. The scan shift simulation of the final
+       netlist runs every chain at its length in flops and passes (run
+       R07, and the release run R12). It fails on the netlist of release
+       1.0 (620 cycles for 621 flops) and on the ``skip-lockup`` copy.
+
+6 Release 1.1
+=============
+
+The records of release 1.0, read as an integrator reads a hand-off,
+brought up the cases below. The plan for release 1.1 was then read
+against the statement of work, and its findings carry the IDs P1 to P5.
+Each case is fixed on the database of release 1.1 and covered by the run
+named in the last column.
+
+.. list-table:: Findings M1, H2, H3, P1 to P5 and V1
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The SRAM rows of cores 0 and 1 abutted at y = 1912.5 um. The raw
+       output of the DRC deck held 1,942 M2.b and 388 NW.b1 markers along
+       that edge, which sign-off does not count because they lie inside the
+       macros' black boxes. The kit gives its SRAMs no abutment rule, and a
+       DRC run on the full GDS flags both.
+     - serious
+     - Every two macros keep ``MACRO_SPACING`` = 3.78 um. NW.b1 (1.80 um)
+       is the largest space rule of any layer that reaches an SRAM's edge
+       (NWell, Metal1 to Metal4), and it is rounded up to one row, so that
+       the halo and capture strip below row 0 keep whole rows.
+       ``make macro-spacing`` derives the figure from the macros' GDS and
+       the kit's rules. The floorplan check holds every macro pair to it.
+     - Run R11: the floorplan check and ``make drc-macro-edges`` fail on
+       release 1.0, and a window of rows 0 and 1 shows no marker in a gap.
+       The release run R12 reads the raw deck output of the whole chip.
+   * - H2
+     - With the ``spi_sck`` segment at the head of chain 6, ``in_port[6]``
+       reaches the scan input of a falling-edge ``spi_sck`` flop. The timer
+       checks scan-input setup whatever ``scan_en`` is, so func, jtag and
+       bist time an ``in_clk`` to ``spi_sck`` path that nothing bounded. A
+       first bound of the board delay and one core period missed by
+       3.527 ns at the slow corner, because the timer counts ``in_clk``
+       from its pin and the path holds the scan input delay cells.
+     - minor
+     - The path is bounded to ``in_clk``'s period (four core periods) with
+       no hold check, in func, jtag and bist only. ``scan_en`` leaves that
+       scan input unselected in these modes.
+     - Run R07: sign-off's constrained, exceptions, crossings and slack
+       checks pass in every mode (7.005 ns of slack in func at the slow
+       corner), and ``make check-exceptions`` shows the bound on exactly
+       one endpoint with no bound over a path of one clock. Release run
+       R12.
+   * - H3
+     - The order scan input, falling-edge ``spi_sck`` flops, rising-edge
+       ``spi_sck`` flop, latch, ``clk`` flops still loses a cycle. The
+       first falling-edge flop takes the scan input half a period after the
+       rising edge that drives it, and the rising-edge flop takes the last
+       falling-edge bit half a period later, so the segment shifts one
+       cycle fewer than it has flops.
+     - minor
+     - A second latch, ``scan_lockup_6_0``, open while ``spi_sck`` is high,
+       stands between the falling-edge flops and ``spi_miso`` and holds the
+       last falling-edge bit through the low phase. Its hold margin at the
+       fast corner in shift mode is 0.159 ns at D and 0.197 ns at Q (run
+       R07).
+     - Run R07: the ``skip-lockup`` copy, which builds the order without
+       that latch, fails the scan shift simulation at 620 cycles. Release
+       run R12.
+   * - P1
+     - The version field of IDCODE was built from one tie cell per bit.
+       Moving the version from 0x1 to 0x2 needs a tie-low where only a
+       tie-high stands, which is a base-layer change.
+     - serious
+     - Each version bit has a tie-high and a tie-low cell side by side
+       beside the TAP, both kept, with the chosen one connected (an RTL
+       change after freeze, specification section 16). Release 1.1 reads
+       version 0x2 (0x2CE3_1001). The metal-only procedure is in the
+       integration notes, section 7.3.
+     - ``make check-version`` in ``make check-layout`` (both ties of every
+       bit within 20 um of each other and of the TAP, and the connected
+       ties give 0x2) and ``make idcode-sim`` on the final netlist, run R08
+       and the release run R12. Both fail on release 1.0, and a metal
+       change of bit 28 on R08's database reads 0x3.
+   * - V1
+     - After a metal revision of the version field, the RTL still states
+       the old version, so equivalence of the changed netlist fails at
+       ``tdo``.
+     - minor
+     - The procedure sets ``VERSION`` in the TAP and ``IDCODE_VERSION`` in
+       the check settings with the metal change.
+     - Run R08: equivalence of a copy with bit 29 moved ends NOT-EQUIVALENT
+       and names ``u_version29_low``.
+   * - P2
+     - The ``tdo`` load was to be called a fault of the sign-off command.
+       The 0.25 pF over the board's 10 pF is the pad pin's own rise
+       capacitance at each corner (0.2505, 0.2430 and 0.2369 pF), which a
+       static timer adds as a pin of the net.
+     - serious
+     - Dropped. The ``tdo`` row stays a listed miss in signoff/pending with
+       its cause stated.
+     - None needed.
+   * - P3
+     - The new scan order brings the ``in_clk`` to ``spi_sck`` path of H2,
+       a capture-mode crossing entry that names the old order, and the risk
+       of a synchronizer's first stage feeding a lockup latch.
+     - serious
+     - The bound of H2. The capture-mode entry for ``spi_miso`` is removed,
+       since no scan crossing is left in capture mode. The stitch stops on
+       a synchronizer's first stage before a latch or at a chain's end.
+     - Run R07 and the release run R12: sign-off's constrained, crossings
+       and slack checks in every mode, and the scan shift simulation at
+       full length.
+   * - P4
+     - The chip reset reached its 3,342 reset pins through 4 to 34 stages
+       of repair buffers (1,193 repeaters), with insertion from 0.685 to
+       5.633 ns at the slow corner (release 1.0). A clock-tree builder
+       takes no reset pins as sinks, and declaring the reset a clock would
+       change every mode's checks.
+     - serious
+     - A placement-stage script builds a balanced tree from the output of
+       the reset's test-mode mux, so that capture mode uses the same tree:
+       fanout 8, sg13g2_buf_16 above sg13g2_buf_8 leaves, a buffer beside
+       the mux, every pin 9 stages down, and a subtree of its own for the
+       pins above the lowest memory row. Its buffers and nets are
+       dont-touch, so later repairs leave them alone.
+     - ``make check-reset``: depth, insertion and spread at every corner,
+       recovery and removal in every mode at the slow and fast corners.
+       It fails on release 1.0 on depth. Runs R09 and R12 (spread 0.542,
+       0.401 and 0.301 ns at the slow, typical and fast corners).
+   * - P5
+     - A production block keeps spare cells for metal-only changes, and
+       release 1.0 had none. Spare flops left out of the chains would break
+       the rule that every flop outside the TAP is scanned, a spare flop
+       with a dont-touch stops the clock tree builder, and a committed spare
+       list would be generated data.
+     - minor
+     - 104 spare groups on a 180 um grid over the L, each with two
+       inverters, NAND2, NOR2, a mux, a buffer, a scan flop with reset and
+       two tie cells. The gates, ties and tie nets are dont-touch. The
+       spare flops are scan flops on ``clk`` and ``scan_en`` in the chains
+       and carry no dont-touch, because each drives a scan input. The spare
+       list is a hand-off view of ``make views``.
+     - Spare check of ``make check-layout`` (every cell within 150 um of a
+       group, groups complete, inputs tied, outputs open, spare flops in the
+       chain list), which fails on release 1.0 and on two planted copies
+       (run R10). Release run R12.

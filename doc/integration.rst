@@ -140,7 +140,7 @@ The 16 mA output pads take about 4.2 ns into 10 pF at the slow corner.
 The 10 pF lies above their Liberty limit (2.1 pF at the slow corner, 6.5
 pF at the fast one) and inside their delay tables, which reach 15 pF, so
 the timing of the two-state outputs is characterized. ``tdo`` is the
-exception, because its pad's tables end at 10 pF (section 10.1). A heavier
+exception, because its pad's tables end at 10 pF (section 11.1). A heavier
 load adds delay that comes out of the budgets of section 3.2.
 
 3.2 Budgets at the pins
@@ -216,6 +216,34 @@ below.
 A chip reset does not touch the TAP, and a TAP reset does not touch the
 rest of the chip. ``in_clk`` and ``out_clk`` start low after a chip reset.
 Fail-safe is left only by a chip reset.
+
+4.3 Reset distribution
+----------------------
+
+The chip reset reaches its flip-flops through a buffered tree that the
+placement stage builds from the output of the reset synchronizer's
+test-mode mux. The synchronized reset in func, jtag and bist and ``rst_n``
+in capture therefore pass the same tree. Every one of the 3,342 reset pins
+lies 9 buffer stages below the mux, with at most 8 pins on a leaf buffer.
+The 277 pins above the lowest memory row hang from a subtree of their own,
+so that one tree net crosses that row.
+Insertion delay and its spread are given below for run R12.
+
+.. table:: Reset tree, run R12
+
+   ================== ============================ ===========
+   Corner             Insertion, mux to reset pin  Spread
+   ================== ============================ ===========
+   slow_1p08V_125C    1.543 to 2.085 ns            0.542 ns
+   typ_1p20V_25C      1.021 to 1.422 ns            0.401 ns
+   fast_1p32V_m40C    0.713 to 1.014 ns            0.301 ns
+   ================== ============================ ===========
+
+Recovery and removal are met in every mode at the slow and fast corners,
+with at least 5.339 ns of recovery and 0.471 ns of removal slack
+(run R12, ``make check-reset``). Shift mode holds the reset inactive. In
+release 1.0 slew repair had strung the reset through 4 to 34 buffers, with
+insertion from 0.685 to 5.633 ns at the slow corner.
 
 5 Supply supervisor
 ===================
@@ -303,7 +331,7 @@ interface, section 8.
 
 1. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles with
    ``tms`` high.
-2. Shift out IDCODE and compare it with 0x1CE3_1001.
+2. Shift out IDCODE and compare it with 0x2CE3_1001 (release 1.1).
 3. Load BIST_RUN and enter Run-Test/Idle. The BIST starts and the cores
    are stopped.
 4. Load BIST_STATUS and shift it out until done is set.
@@ -327,6 +355,51 @@ Scan runs with ``clk`` at 25 MHz, in the steps below.
    ``in_port[7:0]`` and the scan outputs ``out_port[7:0]``.
 5. Capture with ``scan_en`` low for one ``clk`` cycle.
 6. Leave test mode with a TAP reset or another instruction.
+
+Every chain shifts exactly as many cycles as it has flip-flops, so each
+flip-flop is a scan cell of its own. Chain 6 starts with the ``spi_sck``
+flip-flops: its scan input feeds the falling-edge flip-flops, a lockup
+latch passes their last bit to the rising-edge flip-flop ``spi_miso``, and
+a second latch passes that bit to the ``clk`` flip-flops. The chain
+description of the hand-off views lists every cell with its clock and
+edge.
+
+7.3 Version field
+-----------------
+
+IDCODE bits 31:28 hold the version, which is 0x2 in release 1.1. Each bit
+is driven by one cell of a tie pair in ``u_core.u_tap``
+(``u_versionN_high`` and ``u_versionN_low`` for bit N), and the other cell
+of the pair has an open output. The eight cells stand in one row beside the
+TAP, each tie-high next to its own tie-low, and they are fixed and
+dont-touch in the database, so that repair, fill and ECO steps leave them
+in place. A new version changes Via1 and the metal above it, and no cell.
+The steps below are taken for every bit whose value changes.
+
+1. In the netlist, the bit's net is disconnected from the output of the
+   tie that drives it (L_HI of ``_high``, L_LO of ``_low``) and connected
+   to the output of the other tie of the pair. The net keeps its name and
+   its reader in the TAP.
+2. In the layout, the Via1 on the old tie's output and the Metal2 to it
+   are removed, and Metal2 with a new Via1 joins the net to the other
+   tie's output in the same row. With OpenROAD on the final database:
+   clear dont-touch on the pair and its net, start an incremental global
+   route, disconnect and connect the two pins, destroy the wires of the
+   touched nets, end the global route, run the detailed router, and set
+   dont-touch again.
+3. ``VERSION`` in the TAP's RTL and ``IDCODE_VERSION`` in the layout
+   check settings are set to the new version, so that the equivalence
+   check, the testbenches and the layout checks state it.
+
+The COMPONENTS, PINS and SPECIALNETS sections of the new DEF must equal
+those of the previous database, and an XOR of the two GDS files must be
+empty on every layer below Metal1. ``make check-version VERSION_DEF=FILE``
+must report the new version with both ties of every bit within 20 um of
+each other and of the TAP, ``make idcode-sim`` on the new netlist must read
+the new IDCODE, and equivalence, DRC and LVS must pass. Run R08 moved bit
+28 this way on a trial database: only that bit's net was routed anew, the
+cell, pin and supply sections stayed equal, and both checks read 0x3
+(0x3CE3_1001).
 
 8 Power and IR drop
 ===================
@@ -373,10 +446,65 @@ description with its test-mode setup. They are built from the final
 database by ``make views``. Each view, its file and how it was made and
 checked are given in the Chimes-TMR hand-off views, section 1 (Views).
 
-10 Open items
+10 Spare cells
+==============
+
+The core holds 104 groups of spare cells for metal-only changes. Each
+group contains the cells below. The gate inputs are tied to the group's
+own tie cells, and every output is open except the flop's Q, which drives
+the next scan input of its chain.
+
+.. table:: Cells of a spare group
+
+   =================== ======= ==============================================
+   Cell                Count   Inputs
+   =================== ======= ==============================================
+   sg13g2_inv_2        2       A low
+   sg13g2_nand2_1      1       A and B high
+   sg13g2_nor2_1       1       A and B low
+   sg13g2_mux2_1       1       A0 and A1 low, S high
+   sg13g2_buf_2        1       A low
+   sg13g2_sdfrbp_1     1       D low, RESET_B high, CLK on ``clk``, SCE on
+                               ``scan_en``, SCD in its chain
+   sg13g2_tielo        1       none
+   sg13g2_tiehi        1       none
+   =================== ======= ==============================================
+
+The groups stand on a 180 um grid over the L, with more where the grid
+leaves a gap, so that every cell of the chip lies within 150 um of a
+group's centre, measured in a straight line between cell centres. The
+figures of run R12 are given below.
+
+.. table:: Spare cells, run R12
+
+   ==================================== ==================================
+   Figure                               Value
+   ==================================== ==================================
+   Groups, cells                        104, 936
+   Area                                 14,530 um2 (1.9% of cell area)
+   Farthest cell from a group's centre  132.4 um (limit 150 um)
+   Farthest member from its centre      26.4 um (limit 50 um)
+   Spare flops in the chains            104
+   ==================================== ==================================
+
+The gates, the tie cells and their nets are dont-touch in the database, so
+no repair sizes or removes them. The spare flops are not, because the
+clock tree builder refuses a dont-touch sink. They are kept because each
+drives a scan input, and they are scanned like every flop outside the TAP.
+
+A metal-only change starts from the final database. The spare list of the
+hand-off views names each spare with its place and what drives each
+input. A gate is taken by moving its inputs from the tie net to the new
+nets and joining its output to its loads. A flop is taken by joining D,
+RESET_B and its outputs, while CLK, SCE and SCD stay as they are, so that
+the chains and their description keep their order. The touched nets are
+then routed incrementally, as section 7.3 describes for the version field,
+and the views are written again.
+
+11 Open items
 =============
 
-10.1 Sign-off items
+11.1 Sign-off items
 -------------------
 
 The items that sign-off still reports stand in the project's list of
@@ -439,7 +567,7 @@ extension over 0.25 pF is in error by well under 0.01 ns. The timed
 ``tdo`` path includes the extension, and it met its budget in every mode
 and corner of run R04.
 
-10.2 Limitations
+11.2 Limitations
 ----------------
 
 ``spi_miso`` is not three-state, and the chip can't share a MISO line

@@ -35,6 +35,29 @@ R04's and R05's setup figures are their worst ends that are no latch, and R05's 
 0.00 ns at the scan lockup latch, which borrows time. Overflow is global routing's count of gcell
 edges over their adjusted capacity; none was over the real capacity.
 
+The runs for release 1.1 each changed one item on a build of its own,
+from the commit given, and were then joined into run R12, the release
+run. They are listed below with their scope.
+
+.. table:: Runs for release 1.1
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R07   6f263f5   scan order at the spi_sck segment, flow to finish, scan      r07_scan_order
+                   checks and sign-off's timing checks
+   R08   8e1e207   IDCODE version tie pairs, flow to finish, checks, bench,     r08_version_field
+                   mutants and equivalence
+   R09   a748839   reset tree, flow to finish, reset report, sign-off's slack   r09_reset_tree
+                   and electrical checks
+   R10   0471002   spare cells, flow to finish, checks, views                   r10_spare_cells
+   R11   2ed9579   macro spacing, flow to the kit's metal fill, DRC deck on a   r11_macro_spacing
+                   window of rows 0 and 1
+   R12   c60d0b4   release 1.1, ``make signoff`` from a clean checkout          r12_release
+   R13   0390ed1   rebuild with the stitched-chain guard, sign-off's timing     r12_release
+                   and electrical checks
+   ===== ========= ============================================================ ==============================
+
 2 Records
 =========
 
@@ -51,3 +74,9 @@ edges over their adjusted capacity; none was over the real capacity.
    r05_netlist_tests
    r05_fill
    r06_release
+   r07_scan_order
+   r08_version_field
+   r09_reset_tree
+   r10_spare_cells
+   r11_macro_spacing
+   r12_release

@@ -16,80 +16,122 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is **not signed off**. Its whole sign-off run, R06, ended
-**SIGNOFF OPEN**: 28 checks passed and one, electrical, failed on a single
-item that stands in signoff/pending. The `tdo` pad sees the board's 10 pF
-plus its own 0.25 pF, 10.25 pF at the slow corner and 10.24 pF at the
-others, against the 10 pF top of its delay tables, in every mode. TDO
-stays three-state for IEEE 1149.1, and every three-state and
-bidirectional pad of the kit ends its tables at 10 pF, so no pad choice
-removes the item. The timer extends the tables' last segment, which adds
-0.042 ns of delay at the slow corner (doc/integration.rst, section 10).
+Release 1.1 is **not signed off**. Its whole sign-off run, R12, ended
+**SIGNOFF OPEN**: 28 checks passed, and electrical failed on the one item
+that stands in signoff/pending, as in release 1.0. The `tdo` pad sees the
+board's 10 pF plus its own pin, whose rise capacitance the timer adds as a
+pin of the net (0.2505, 0.2430 and 0.2369 pF at the slow, typical and fast
+corners), against the 10 pF top of its delay tables. TDO stays three-state
+for IEEE 1149.1, and every three-state and bidirectional pad of the kit
+ends its tables at 10 pF (doc/integration.rst, section 11).
 
-Release 1.0 is the commit that carries this README. Its figures come from
-the whole sign-off run R06, `make signoff` from a clean checkout of
-commit 30944d3 (runs/r06_release.rst); the commits after it change
-documents and run records only.
+Release 1.1 is the commit that carries this README. Its figures come from
+run R12, `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
+commit c60d0b4, restarted at the project's own checks from commit e26fd59
+with every stage reused by its content key (runs/r12_release.rst). Commit
+0390ed1 then made the bound of the in_port path into the spi_sck segment
+wait for the stitched chains, for CI's early run. Its rebuild differs from
+R12's database from the scan stitch on, and only sign-off's timing and
+electrical checks were run on it (run R13: setup 0.111 ns, hold 0.031 ns,
+tdo open as above). The later commits change documents and run records. Release 1.0 remains at
+commit 44b3d13 (figures of run R06 on commit 30944d3), and a checkout of
+that commit builds it.
 
 ![Final layout](runs/chimes_layout.png)
 
-The picture is the routed layout of run R06, with the supply straps
-hidden.
+The picture is the routed layout of run R12, with the supply straps
+hidden. runs/chimes_plan.png shows the macros, the core regions and the
+notch at 2,000 pixels, and runs/chimes_strip.png the space between memory
+rows 0 and 1 next to the gap between the instruction and data SRAMs.
+
+### Changes since release 1.0
+
+- Memory rows 0 and 1 no longer abut. Every two macros keep 3.78 um, the
+  kit's NW.b1 space (1.80 um) rounded up to one row, derived from the
+  macros' layouts and the kit's rules (runs/r11_macro_spacing.rst). The
+  floorplan check holds every pair to it.
+- Scan chain 6 starts with the `spi_sck` segment, with a second lockup
+  latch between its falling-edge and rising-edge flops, so every chain
+  shifts exactly as many cycles as it has flops (review finding H1,
+  runs/r07_scan_order.rst).
+- The chip reset is a balanced buffer tree from the reset's test-mode mux,
+  9 stages to each of its 3,342 pins, in place of repair chains of 4 to 34
+  buffers (runs/r09_reset_tree.rst).
+- 104 groups of spare cells lie over the L, every cell within 150 um of
+  one, and their list is a hand-off view (runs/r10_spare_cells.rst).
+- IDCODE reads 0x2CE3_1001. Each bit of its version field has a tie-high
+  and a tie-low cell side by side beside the TAP, so a later version needs
+  a metal change alone (runs/r08_version_field.rst). This is the one RTL
+  change after freeze.
+- An SRAM's early clock buffer takes its clock from a tree driver of its
+  own strength, since a weak one lost the early clock on core 2's
+  instruction reads.
 
 ## Targets
 
 The table gives the targets of the statement of work against the figures
-of run R06.
+of release 1.0 and release 1.1, each with the run that made it.
 
-| Target | Limit | Measured, run R06 | Status |
-|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met in every mode and corner, worst end 0.083 ns | closed |
-| Hold, every mode and corner | 50 ps uncertainty | met, worst 0.026 ns (fast) | closed |
-| Scan shift and capture on the clk pad | 40 ns | met | closed |
-| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | closed |
-| Release interval (bench) | at most 1 cycle | 1 | closed |
-| Release latency (bench) | at most 7 cycles | 5 | closed |
-| Reintegration (bench) | at most 2,000 cycles | 1,247 (largest) | closed |
-| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | 5,152 cycles, 12 of 12 | closed |
-| Scan chains | 8, lengths within 4 flops | 621 to 622 flops, 1 lockup latch | closed |
-| Scan-only wire | under 7% of signal wire | 1.96% | closed |
-| Hold cells | under 10% of cell area | 1.19% | closed |
-| Utilization of the L core | 53% | 51.5% placed | closed |
-| Memory-strip cut (floorplan) | 60% of its tracks | 59.6% (391 of 656) | closed |
-| Static IR drop | 1.6% at the heavier of BIST and workload | 0.268% at the BIST run (44.05 mW) | closed |
-| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | closed |
-| Cells at synthesis | at most 66,000 | 32,869 | closed |
-| Coverage | 90% of lines and branches | 96.4% and 94.1% | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | closed |
-| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | closed |
-| DRC with seal ring and fill | no marker | 0 counted; Activ 36.84%, GatPoly 16.82%, no metal window under 25% | closed |
-| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF against its 10 pF tables | open |
+| Target | Limit | Release 1.0 | Release 1.1 | Status |
+|---|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, worst end that is no latch 0.083 ns (R06) | met, 0.135 ns (R12) | closed |
+| Hold, every mode and corner | 50 ps uncertainty | met, 0.026 ns (R06) | met, 0.046 ns (R12) | closed |
+| Scan shift and capture on the clk pad | 40 ns | met (R06) | met (R12) | closed |
+| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 (R06) | sdc 49 of 49, slack 99 of 99 (R12) | closed |
+| Release interval (bench) | at most 1 cycle | 1 (R06) | 1 (R12) | closed |
+| Release latency (bench) | at most 7 cycles | 5 (R06) | 5 (R12) | closed |
+| Reintegration (bench) | at most 2,000 cycles | 1,050 (R06) | 1,050 (R12) | closed |
+| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | 5,152 cycles, 12 of 12 (R06) | pass, 12 of 12 (R12) | closed |
+| Scan chains | 8, lengths within 4 flops, one cycle a flop | 621 to 622 flops, chain 6 shifts 620 for 621 (R06) | 634 to 635 flops, each shifts once a flop (R12) | closed |
+| Scan-only wire | under 7% of signal wire | 1.96% (R06) | 2.06% (R12) | closed |
+| Hold cells | under 10% of cell area | 1.19% (R06) | 0.99% (R12) | closed |
+| Utilization of the L core | 53% | 51.5% placed (R06) | 52.5% placed (R12) | closed |
+| Memory-strip cut, detailed placement | 60% of its tracks | 59.6%, 391 of 656 (R06) | 59.6%, 391 of 656 (R12); 62% at global placement | closed, global open |
+| Space between macros | the largest space rule at their edges | rows 0 and 1 abut (R06) | at least 3.78 um, no raw DRC marker in a gap (R12) | closed |
+| Static IR drop | 1.6% at the heavier of BIST and workload | 0.268%, 44.05 mW (R06) | 0.306%, 45.08 mW (R12) | closed |
+| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 (R06) | 7,802,236 um2 (R12) | closed |
+| Cells at synthesis | at most 66,000 | 32,869 (R06) | 32,950 (R12) | closed |
+| Coverage | 90% of lines and branches | 96.4% and 94.1% (R06) | 96.4% and 94.1% (R12) | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (R06) | 29 of 30, 19 of 20 (R12) | closed |
+| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass (R06) | pass (R12) | closed |
+| DRC with seal ring and fill | no marker | 0 counted (R06) | 0 counted, Activ 36.92% (R12) | closed |
+| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF (R06) | tdo pad 10.25 pF (R12) | open |
+
+Setup is given as the worst end that is no latch. Sign-off's own figure,
+setup_slack_ns, was 0 in release 1.0 at the scan lockup latch, which borrowed time, and is the worst end, 0.135 ns, in release 1.1, where no latch borrows. Reintegration is the bench's figure of the
+sign-off run. The unit testbench of the voter group gave 1,247 cycles as
+its largest in run R03, at staggers of 0 and 200, and that figure was the
+one in the release 1.0 table.
 
 The RTL is frozen with its outline (the specification, section 16): die
 2,831 x 2,756 um, an L-shaped core in a 2,090 x 2,015 um rectangle with a
-732 x 703 um notch at the north-east, and 3.70 mm2 of core.
+732 x 703 um notch at the north-east, and 3.70 mm2 of core. The version
+field of IDCODE is the one change after freeze, with its reason.
 
 ## Open items and known weaknesses
 
 Open, each in signoff/pending or the review table with its figure:
 
 - The `tdo` pad load, above.
-- Review finding H1: the scan chain that passes into the falling-edge
-  `spi_sck` segment shifts 620 cycles for 621 flops, so one scan cell
-  cannot be set or observed on its own.
+- The memory-strip cut at global placement, the stage that CI checks: 409
+  nets on 656 tracks (62%). Detailed placement, where the floorplan
+  target is held, meets it in run R12 with 391 nets (59.6%). The synthesis
+  after the version-field change places differently, and two attempts to
+  cut the count at global placement did not help (signoff/pending).
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
   (doc/interface.rst, doc/integration.rst).
 
 Noticed, and not checked further:
 
-- The raw DRC output holds 1,942 M2.b and 388 NW.b1 markers where the
-  SRAM rows of cores 0 and 1 abut, and 1,106 Pad.fR markers at the bond
-  pads; sign-off counts none, since they lie in the kit's black boxes.
-- The reset tree is a chain of up to 80 buffers built by slew repair, not
-  a planned tree; recovery is met in every mode.
+- The raw DRC output of R12 has no marker in any macro gap; its 1,106
+  Pad.fR markers are the kit's recommended exit length at the bond pads,
+  where the kit's pad cells meet them (runs/r12_release.rst).
+- No metal-only change was made with a spare cell. The version field's
+  procedure was tried once, on a trial database (run R08).
+- The scan simulations have no delays, and no capture cycle is simulated.
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -97,27 +139,15 @@ Noticed, and not checked further:
   extents, because on the whole GDS it passed 22.6 GB in 8 minutes.
 - One mutant of 30 and one of 20 survive; both bars pass.
 
-## Changes since the first full pass
+## Release 1.0 and the first full pass
 
 The first full pass (runs R03 and R04) ended SIGNOFF FAIL on electrical
-and drc. Since then:
-
-- The flow's extraction takes the kit's via resistance (it had a tenth)
-  and sign-off's corner factors on capacitance; its slack now reads within
-  30 ps of sign-off's (runs/r05_flow_correlation.rst).
-- The ECO stage repairs and reports all five modes at both corners, and
-  repairs slew and load once with margin; the 302 fF pin of R04 is gone.
-- The instruction SRAM's word select stands in its capture strip, so the
-  memory-strip cut is 59.6% of its tracks, within the floorplan's 60%.
-- The kit's filler makes the Activ, GatPoly and metal fill, and the
-  project's fill closes the metal gaps it leaves (runs/r05_fill.rst).
-- Power and IR drop take the BIST run's activity, the heavier of the two
-  (runs/r05_power.rst).
-- Timing exceptions are counted per mode and narrowed from 16,251 to 9,285
-  excepted endpoints (runs/r05_exceptions.rst).
-- Scan, BIST and reset simulations run on the final netlist and each is
-  shown to fail on a planted fault (runs/r05_netlist_tests.rst).
-- `make views` builds the hand-off views (doc/views.rst).
+and drc. Release 1.0 (run R06) then brought the kit's via resistance and
+sign-off's corner factors into the flow's extraction, an ECO stage that
+repairs and reports all five modes at both corners, the instruction
+SRAM's word select in its capture strip, the kit's fill, power and IR drop
+at the BIST run, narrowed timing exceptions, netlist simulations with
+planted faults, and the hand-off views (runs/r06_release.rst).
 
 ## Build and test
 
@@ -134,7 +164,9 @@ placed design, and a four-state reset simulation of the RTL.
 `make gds` builds the filled, sealed GDS. `make signoff` rebuilds
 everything, runs the project's own checks (floorplan, scan chains, pads,
 clocks, area, timing exceptions, four-state reset, scan and BIST
-simulations of the final netlist) and then the whole sign-off;
+simulations of the final netlist, the reset tree, the version ties, the
+spare cells and the IDCODE read of the final netlist) and then the whole
+sign-off;
 `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv. `make views` writes
 the hand-off views from the final database. `make model` runs the
 protocol models (outside CI). Point `build/` at a folder of your own first
@@ -162,6 +194,7 @@ tools/README.rst names the versions and which tool runs each step.
 | Liberty timing model, slow, typ and fast | lib/chimes_chip_CORNER.lib |
 | One SDC per mode, as signed off | sdc/chimes_chip_MODE.sdc |
 | Scan chain description and test-mode setup | scan/chimes_chip_chains.txt |
+| Spare cells with their places and input ties | spares/chimes_chip_spares.txt |
 | Checksums of the views | chimes_chip.sha256 |
 
 ## Contents

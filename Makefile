@@ -332,4 +332,5 @@ include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
 include verification.mk
+include eco.mk
 -include views.mk

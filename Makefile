@@ -252,20 +252,24 @@ gds: $(FINAL_GDS)
 # into the top cell. The kit's Activ and GatPoly fill is made on a copy of
 # the cells' extents, its metal fill on the chip, and flow/fill.py joins the
 # two and fills the gaps that the kit's metal fill leaves.
-$(FINAL_GDS): $(RESULTS_DIR)/6_finish.odb flow/gds_merge.py flow/fill.py flow/settings/gds.mk
-	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def \
-	    -rd output=$(RESULTS_DIR)/6_merged.gds > $(LOG_DIR)/6_gds_merge.log 2>&1 || { tail -20 $(LOG_DIR)/6_gds_merge.log; exit 1; }
+define gds_steps
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(1) \
+	    -rd output=$(2)/6_merged.gds > $(3)/6_gds_merge.log 2>&1 || { tail -20 $(3)/6_gds_merge.log; exit 1; }
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(SEAL_RING_WIDTH) -rd height=$(SEAL_RING_HEIGHT) \
-	    -rd input=$(RESULTS_DIR)/6_merged.gds -rd output=$(RESULTS_DIR)/6_sealed.gds > $(LOG_DIR)/6_seal_ring.log 2>&1 || { tail -20 $(LOG_DIR)/6_seal_ring.log; exit 1; }
-	klayout -zz -r flow/fill.py -rd step=outlines -rd input=$(RESULTS_DIR)/6_sealed.gds \
-	    -rd output=$(RESULTS_DIR)/6_fill_outlines.gds > $(LOG_DIR)/6_fill_outlines.log 2>&1 || { tail -20 $(LOG_DIR)/6_fill_outlines.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS_DIR)/6_activ_fill.gds $(ACTIV_FILL_OPTIONS) \
-	    $(RESULTS_DIR)/6_fill_outlines.gds > $(LOG_DIR)/6_activ_fill.log 2>&1 || { tail -20 $(LOG_DIR)/6_activ_fill.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(RESULTS_DIR)/6_metal_fill.gds $(FILL_OPTIONS) \
-	    $(RESULTS_DIR)/6_sealed.gds > $(LOG_DIR)/6_metal_fill.log 2>&1 || { tail -20 $(LOG_DIR)/6_metal_fill.log; exit 1; }
-	klayout -zz -r flow/fill.py -rd input=$(RESULTS_DIR)/6_metal_fill.gds -rd activ_fill=$(RESULTS_DIR)/6_activ_fill.gds \
-	    -rd output=$@ > $(LOG_DIR)/6_fill.log 2>&1 || { tail -20 $(LOG_DIR)/6_fill.log; exit 1; }
-	@grep -E "density|lowest" $(LOG_DIR)/6_fill.log
+	    -rd input=$(2)/6_merged.gds -rd output=$(2)/6_sealed.gds > $(3)/6_seal_ring.log 2>&1 || { tail -20 $(3)/6_seal_ring.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd step=outlines -rd input=$(2)/6_sealed.gds \
+	    -rd output=$(2)/6_fill_outlines.gds > $(3)/6_fill_outlines.log 2>&1 || { tail -20 $(3)/6_fill_outlines.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/6_activ_fill.gds $(ACTIV_FILL_OPTIONS) \
+	    $(2)/6_fill_outlines.gds > $(3)/6_activ_fill.log 2>&1 || { tail -20 $(3)/6_activ_fill.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/6_metal_fill.gds $(FILL_OPTIONS) \
+	    $(2)/6_sealed.gds > $(3)/6_metal_fill.log 2>&1 || { tail -20 $(3)/6_metal_fill.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd input=$(2)/6_metal_fill.gds -rd activ_fill=$(2)/6_activ_fill.gds \
+	    -rd output=$(4) > $(3)/6_fill.log 2>&1 || { tail -20 $(3)/6_fill.log; exit 1; }
+	@grep -E "density|lowest" $(3)/6_fill.log
+endef
+
+$(FINAL_GDS): $(RESULTS_DIR)/6_finish.odb flow/gds_merge.py flow/fill.py flow/settings/gds.mk
+	$(call gds_steps,$(FINAL_DIR)/$(DESIGN_NAME).def,$(RESULTS_DIR),$(LOG_DIR),$@)
 
 final_picture: $(BUILD_DIR)/final.png
 

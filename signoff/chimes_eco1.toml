@@ -20,13 +20,13 @@ gds   = "build/eco1/final/chimes_chip.gds"
 # Metal-only change against release 1.1
 # ----------------------------------------------------------------------------
 
-# TopMetal1 carries signals across the memory strips in release 1.1, and the
-# router moves neighbouring wires when it routes the new nets, so only the
-# grid's top layers are held
+# TopMetal1 carries signals across the memory strips in release 1.1. The
+# ECO routes below it and holds every net with wires on it, so TopMetal1
+# and TopVia1 stay with the grid's top layers
 [frozen]
 start  = "build/flow/final/chimes_chip.def"
 keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["TopMetal2", "TopVia2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

@@ -1065,6 +1065,39 @@ module chimes_tb;
         expect_register(REGISTER_STAGGER, 32'd0, "STAGGER after the supervisor reset");
         jtag.shift_dr(64'h0, 32, captured);
         if (captured[31:0] !== TAP_IDCODE) fail($sformatf("IDCODE reads %08h after the supervisor reset", captured[31:0]));
+
+        // Scan outputs in place of the port's low byte
+        image = counter_program(20);
+        load_program(image);
+        start_cores(0, 0, 1024);
+        wait_program_end(2000, "counter before the scan outputs");
+        stop_cores();
+        if (out_port[7:0] === 8'h00) fail("out_port[7:0] is 0 before test mode, so the scan outputs can't be told from it");
+        monitors_on = 1'b0;
+        jtag.shift_ir(TAP_SCAN_MODE, captured_ir);
+        scan_flush();
+        if (out_port[7:0] !== 8'h00) fail($sformatf("out_port[7:0] %02h in test mode after zeros were shifted in, not the scan outputs", out_port[7:0]));
+        pulse_rst_n(4);
+        jtag.reset_by_trst(50ns);
+        jtag.idle(1);
+        chip_reset(4);
+    endtask
+
+    // The RTL ties the scan outputs low, while the netlist's chain ends
+    // hold whatever the design left in them. Zeros shifted through every
+    // chain make the two agree. The SPI segment at the head of chain 6
+    // shifts on spi_sck, which must run first.
+    localparam int SCAN_SCK_CYCLES   = 300;
+    localparam int SCAN_CLOCK_CYCLES = 800;
+
+    task automatic scan_flush();
+        in_port = 16'h0000;
+        @(negedge clk);
+        scan_en = 1'b1;
+        spi.idle_clocks(SCAN_SCK_CYCLES);
+        wait_cycles(SCAN_CLOCK_CYCLES);
+        scan_en = 1'b0;
+        wait_cycles(2);
     endtask
 
     // ========================================================================

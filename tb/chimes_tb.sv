@@ -1086,13 +1086,15 @@ module chimes_tb;
     // The RTL ties the scan outputs low, while the netlist's chain ends
     // hold whatever the design left in them. Zeros shifted through every
     // chain make the two agree. The SPI segment at the head of chain 6
-    // shifts on spi_sck, which must run first.
+    // shifts on spi_sck, which must run first. scan_en opens the sample
+    // register's clock gate, so in_port is first taken at two rises of
+    // in_clk, and the register then holds its value through the shift.
     localparam int SCAN_SCK_CYCLES   = 300;
     localparam int SCAN_CLOCK_CYCLES = 800;
 
     task automatic scan_flush();
         in_port = 16'h0000;
-        @(negedge clk);
+        wait_cycles(8);
         scan_en = 1'b1;
         spi.idle_clocks(SCAN_SCK_CYCLES);
         wait_cycles(SCAN_CLOCK_CYCLES);

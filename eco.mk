@@ -18,16 +18,16 @@ ECO_CONFIG   = signoff/chimes_eco1.toml
 # The frozen sources stay as they are; release 1.2's RTL, model and bench
 # are a copy with the patches of eco/ applied in name order
 eco-sources:
-	@rm -rf $(ECO_SRC_DIR).new
-	@mkdir -p $(ECO_SRC_DIR).new
-	@cp -r rtl tb $(ECO_SRC_DIR).new/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_SRC_DIR).new < $$patch || exit 1; \
-	done
-	@if [ -d $(ECO_SRC_DIR) ] && diff -r -q $(ECO_SRC_DIR) $(ECO_SRC_DIR).new > /dev/null; then \
-	    rm -rf $(ECO_SRC_DIR).new; \
+	@mkdir -p $(ECO_DIR)
+	@new=$$(mktemp -d $(ECO_DIR)/src.XXXXXX); \
+	cp -r rtl tb $$new/; \
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; \
+	done; \
+	if [ -d $(ECO_SRC_DIR) ] && diff -r -q $(ECO_SRC_DIR) $$new > /dev/null; then \
+	    rm -rf $$new; \
 	else \
-	    rm -rf $(ECO_SRC_DIR); mv $(ECO_SRC_DIR).new $(ECO_SRC_DIR); echo "eco sources patched"; \
+	    rm -rf $(ECO_SRC_DIR); mv $$new $(ECO_SRC_DIR); echo "eco sources patched"; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -120,3 +120,10 @@ eco-gds: $(ECO_GDS)
 
 $(ECO_GDS): $(ECO_RESULTS_DIR)/6_eco.odb flow/gds_merge.py flow/fill.py flow/settings/gds.mk
 	$(call gds_steps,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def,$(ECO_RESULTS_DIR),$(ECO_LOG_DIR),$@)
+
+# ----------------------------------------------------------------------------
+# Project checks of release 1.2
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-signoff-own
+eco-signoff-own: eco-equivalence eco-report

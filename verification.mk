@@ -6,7 +6,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/chimes.toml
 SIGNOFF_JOBS   = 8
 
-.PHONY: test ci ci-function ci-early model signoff signoff-own readme-picture record-pictures
+.PHONY: test ci ci-function ci-early ci-eco1 model signoff signoff-own readme-picture record-pictures
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -21,7 +21,7 @@ model:
 
 test: ci
 
-ci: ci-function ci-flow equivalence ci-early xcheck-rtl
+ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1
 	@echo "CI PASS"
 
 # Sources, bench, coverage and mutants; the sign-off command compares the lock itself
@@ -32,13 +32,25 @@ ci-function:
 ci-early: $(RESULTS_DIR)/4_1_global_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early
 
+# Release 1.2: the patched sources and bench, and the early checks on the
+# patched RTL's synthesis, since CI builds no ECO database
+ci-eco1: eco-sources $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-eco1
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO_SYNTH_NETLIST) --out build/signoff/ci-eco1-early
+
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run
-signoff: gds signoff-own
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+# Both levels are built and checked first: release 1.1 (chimes), then the
+# ECO of release 1.2 (chimes_eco1). Each sign-off runs even when the other
+# fails, and either failure fails the target.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs
+signoff: gds signoff-own eco-gds eco-signoff-own
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	exit $$status
 
 signoff-own: check check-layout check-reset check-exceptions xcheck scan-sim bist-sim idcode-sim
 

@@ -331,9 +331,10 @@ lag rule waits. The cases are listed below.
 The chip also enters fail-safe when no two live cores agree on an entry,
 when two cores are marked failed in the same cycle, when a core is marked
 failed while only two are live, or when a reintegration has not ended
-2,000 cycles after the failure. In fail-safe every core stops, the output
-port keeps its last value, ``fault_n`` stays low, and only a chip reset
-leaves it.
+2,000 cycles after the failure. In fail-safe every core stops,
+``fault_n`` stays low, and only a chip reset leaves it. From release 1.2
+the output port is then driven to 0 (section 7.2). Release 1.1 keeps the
+port at its last value.
 
 6.3 Reintegration
 -----------------
@@ -378,6 +379,17 @@ changes ``out_port`` on an edge where ``out_clk`` falls and raises
 are each seen as a ``out_valid`` pulse. After reset ``out_port`` is 0 and
 ``out_valid`` is low.
 
+An ``out_clk`` period is the two clock cycles that end where ``out_clk``
+falls, and an output write is carried out at that edge. From release 1.2
+the port is made safe in fail-safe. Fail-safe is entered at the clock edge
+where STATUS bit 3 rises. At the first edge after it where ``out_clk``
+falls, ``out_port`` becomes 0x0000 and ``out_valid`` rises for one
+``out_clk`` period, exactly as for a released output write of 0. The port
+then stays 0 with ``out_valid`` low until a chip reset. A write carried out
+at the edge where fail-safe is entered is completed as usual, and the safe
+write follows one ``out_clk`` period later. Release 1.1 leaves the port at
+its last value in fail-safe and writes no safe value.
+
 8 Test access port
 ==================
 
@@ -390,7 +402,7 @@ shift least significant bit first.
    ============ ======= ============== ========================================================================
    Instruction  Code    Data register  Action
    ============ ======= ============== ========================================================================
-   IDCODE       0x1     32 bits        Captures 0x2CE3_1001, version 0x2 in bits 31:28
+   IDCODE       0x1     32 bits        Captures 0x3CE3_1001, version 0x3 in bits 31:28 (release 1.1: 0x2CE3_1001)
    SCAN_MODE    0x8     1 bit bypass   Test mode while this is the current instruction
    BIST_RUN     0x9     1 bit bypass   Entering Run-Test/Idle starts the BIST
    BIST_STATUS  0xA     13 bits        Captures {done, pass[11:0]}
@@ -426,4 +438,6 @@ Where two requests can meet on one resource, the outcome is as below.
    CONTROL.RUN = 1 written during BIST      Ignored
    CONTROL.RUN = 0 written while RUN is 0   No effect
    BIST_RUN while RUN is 1                  Cores are stopped and cleared; the run is lost
+   Output write due at the safe write       Not carried out; the safe write of 0 takes its place, and no
+                                            later write reaches the port (release 1.1: carried out)
    ======================================== =================================================================

@@ -332,9 +332,9 @@ check-exceptions: $(RESULTS_DIR)/6_finish.odb
 # Equivalence, reset check, CI and sign-off, after the stage variables
 # ----------------------------------------------------------------------------
 
+include eco.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
 include verification.mk
-include eco.mk
 -include views.mk

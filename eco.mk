@@ -127,3 +127,17 @@ $(ECO_GDS): $(ECO_RESULTS_DIR)/6_eco.odb flow/gds_merge.py flow/fill.py flow/set
 
 .PHONY: eco-signoff-own
 eco-signoff-own: eco-equivalence eco-report
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The east edge with the nets that the ECO changed, in red
+ECO_VIEW_AREA = 2180 380 2480 1720
+
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS_DIR)/6_eco.odb
+	klayout -zz -r flow/eco_picture.py -rd def_file=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def \
+	    -rd nets_file=$(ECO_RESULTS_DIR)/eco_nets.txt -rd area="$(ECO_VIEW_AREA)" -rd width=700 \
+	    -rd picture=runs/chimes_eco_east.png > $(ECO_LOG_DIR)/eco_picture.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco_picture.log; exit 1; }
+	@tail -1 $(ECO_LOG_DIR)/eco_picture.log

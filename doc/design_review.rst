@@ -427,3 +427,117 @@ named in the last column.
        group, groups complete, inputs tied, outputs open, spare flops in the
        chain list), which fails on release 1.0 and on two planted copies
        (run R10). Release run R12.
+
+7 Release 1.2
+=============
+
+The plan of release 1.2, the safe output in fail-safe as a metal-only ECO,
+was read against the statement of work and the records of release 1.1,
+and its findings carry the IDs E1 to E4. The cases E5 to E9 came up while
+the ECO was built and tested. Each is covered by the run or test named in
+the last column. Run R14 is the ECO's own record and run R15 the release
+run of both levels.
+
+.. list-table:: Findings E1 to E9
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.1 routes signals on TopMetal1 across the memory strips,
+       and the new nets run 1.2 mm down the east edge past six skew-buffer
+       macros. An incremental route moved neighbouring wires, and in run
+       R14 its first pass gave ``u_core.u_cpu1._0171_`` a new TopVia1 at
+       (1171.1, 1541.8) um, so a frozen TopMetal1 failed.
+     - serious
+     - The ECO routes in a session where the 606 unchanged nets with wires
+       on TopMetal1 are special wiring, on Metal1 to Metal5 only, and
+       splices the regular nets' wires into the edited DEF. TopMetal1 and
+       TopVia1 are then held with TopMetal2 and TopVia2.
+     - Frozen check of ``chimes_eco1`` (layers TopVia1, TopMetal1, TopVia2
+       and TopMetal2 unchanged), and the mask list of the layer-by-layer
+       GDS comparison. Runs R14 and R15.
+   * - E2
+     - A configuration must include the locked limits of its own name, and
+       the tdo row keyed ``chimes:`` does not cover level ``chimes_eco1``,
+       which would end FAIL, not OPEN.
+     - serious
+     - signoff/chimes_eco1.limits.toml is the locked copy, the ECO's frozen
+       table and metal-only goals stand in signoff/chimes_eco1.toml, and
+       the tdo row has a ``chimes_eco1`` key.
+     - Lock check and whole sign-off of ``chimes_eco1``, run R15.
+   * - E3
+     - The project's own checks hold IDCODE to version 0x2 and fail on any
+       spare taken off its ties, so they fail on the ECO database by
+       design.
+     - minor
+     - The ECO level runs them with version 0x3 and the list of used
+       spares that the ECO script writes (``ECO_SPARES``).
+     - ``make eco-signoff-own`` passes on the ECO database. Each check
+       fails on a planted fault: a wrong version and a used spare left off
+       the list. Run R15.
+   * - E4
+     - With the port pages only in eco/ patches, the committed interface
+       and integration notes would state release 1.1's behaviour for the
+       chip that release 1.2's views deliver.
+     - minor
+     - doc/ describes release 1.2, with release 1.1's behaviour beside it.
+       Only the RTL, the reference model and the testbench are patches.
+     - Read at release against the ECO's bench run ``safe_output`` and the
+       IDCODE simulation of the ECO netlist.
+   * - E5
+     - A session that held every unchanged net as special wiring left four
+       shorts on Metal2 at the outputs of spare cells
+       (``spare_75_buf_0`` beside ``u_core.u_cpu1._1285_``, and three
+       more), because other nets' wires pass over the open pins of the
+       spares and no way into the pin is left.
+     - serious
+     - Only the nets with TopMetal1 wires are held. The router moves other
+       neighbours where a spare's pin needs the room, which reroutes 137
+       nets in all, 79 of them changed by the ECO.
+     - Routing, antenna and DRC checks of ``chimes_eco1``, and the frozen
+       check's nets_rerouted. Runs R14 and R15.
+   * - E6
+     - The voter decides a disagreeing entry one cycle after releasing the
+       output write before it, while that write still waits for the output
+       register. The safe write then replaces it, so a released write is
+       never seen at the port.
+     - minor
+     - None: this is the specified outcome for a write due at the safe
+       write (interface, section 9). The interface's release rule in
+       section 6.1 covers releases, not a write already released.
+     - Bench run ``safe_output`` with fail-safe entered in each phase of
+       ``out_clk`` while writes stream.
+   * - E7
+     - ``out_clk`` is a forwarded clock, and the NAND2 of ``safe_load_n``
+       adds a pin to the net that drives its pad.
+     - minor
+     - The NAND2 stands 12 um from the ``out_clk`` flop, in group 71.
+     - Sign-off's clocks, electrical and port budget checks of
+       ``chimes_eco1``. Run R15.
+   * - E8
+     - Where a NOR2 takes the inverted next value of a port bit, the
+       inverter that drives the flop in release 1.1 keeps its input and
+       loses its load. Seven such inverters have open outputs.
+     - minor
+     - None needed: no cell may be removed, and an open output is no
+       structural fault.
+     - Structure check and equivalence of ``chimes_eco1``. Run R15.
+   * - E9
+     - The SPI slave's surviving mutant inverts bit 5 of the address
+       register's output. The register's hold path feeds the inverted
+       value back, so the bit flips on every hold cycle, and an odd number
+       of holds lies between loading an address and using it. No test at
+       the pins can tell the mutant apart.
+     - minor
+     - None: the mutant is equivalent to the design. The other survivor
+       at release 1.1, the scan output mux select, is now caught by the
+       bench run ``bist``, which shifts zeros through every chain in test
+       mode and reads ``out_port[7:0]``.
+     - ``make mutant-proof`` proves the mutant equal to the design from
+       reset, and a control without the feedback fails. Mutants at both
+       levels.

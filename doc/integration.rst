@@ -367,7 +367,9 @@ edge.
 7.3 Version field
 -----------------
 
-IDCODE bits 31:28 hold the version, which is 0x2 in release 1.1. Each bit
+IDCODE bits 31:28 hold the version, which is 0x3 in release 1.2 and 0x2
+in release 1.1. Release 1.2 moved bit 28 from its tie-low to its tie-high
+cell by the steps below, in its ECO stage (section 10.1). Each bit
 is driven by one cell of a tie pair in ``u_core.u_tap``
 (``u_versionN_high`` and ``u_versionN_low`` for bit N), and the other cell
 of the pair has an open output. The eight cells stand in one row beside the
@@ -498,8 +500,75 @@ input. A gate is taken by moving its inputs from the tie net to the new
 nets and joining its output to its loads. A flop is taken by joining D,
 RESET_B and its outputs, while CLK, SCE and SCD stay as they are, so that
 the chains and their description keep their order. The touched nets are
-then routed incrementally, as section 7.3 describes for the version field,
-and the views are written again.
+then routed as section 10.1 describes, and the views are written again.
+
+10.1 Release 1.2
+----------------
+
+Release 1.2 drives the output port to 0 in fail-safe with spare cells
+alone, on release 1.1's finished database, and moves IDCODE bit 28 to its
+tie-high cell. ``make eco-layout`` runs the three steps below, and
+``make eco-gds`` makes the GDS with the same merge, seal ring and fill as
+release 1.1.
+
+1. flow/eco_safe_output.tcl connects the spares, whose groups and gates
+   flow/settings/eco.mk names, and removes the wires of every net whose
+   pins change. It writes the list of the spares it used
+   (eco_spares.txt) and of the changed nets.
+2. flow/eco_held_wires.py writes a copy of that DEF in which every
+   unchanged net with wires on TopMetal1 (606 nets) is special wiring
+   with the same shapes. flow/eco_route.tcl routes that copy
+   incrementally on Metal1 to Metal5, so the router can move other
+   neighbours where a spare's pin needs the room, but never a held wire,
+   and puts no new wire on TopMetal1.
+3. The regular nets' wires are spliced back into the edited DEF, and
+   flow/eco_finish.tcl makes the database and the extraction from it.
+
+The spares take the functions below. ``safe_load_n`` is
+NAND2(``fail_safe``, ``out_clk``), buffered down the output register's
+column. Each port bit's next value is gated by a mux with A0 on its tie
+(the bit is ``next`` while ``safe_load_n`` is high, 0 otherwise), by a
+NOR2 of the inverted next value and ``safe_load``, where an inverter
+drives the flop in release 1.1 (that inverter's output is left open), or
+by a NAND2 and an inverter. The spare flop of group 83 holds
+``safe_written``. It leaves its ties for the chip reset net of
+``out_valid`` and a NAND2 that sets it, while CLK, SCE and SCD stay in
+chain order.
+
+.. table:: Spare cells used by release 1.2
+
+   ====================================== ====================== =======================================
+   Function                               Groups                 Cells
+   ====================================== ====================== =======================================
+   ``fail_safe`` repeaters                75, 77, 79, 69         4 buf_2
+   ``safe_load_n`` and its buffer tree    71, 59, 47, 35, 15     1 nand2_1, 5 buf_2
+   ``safe_load`` beside each NOR2 or mux  15, 35, 47, 59, 71,    7 inv_2
+                                          82, 83
+   Port bits 0, 4, 6, 8, 11, 15           15, 35, 47, 59, 71, 82 6 mux2_1
+   Port bits 1, 3, 5, 9, 10, 12, 13       15, 35, 47, 59, 71,    7 nor2_1
+                                          83, 82
+   Port bits 2, 7, 14                     35, 47, 82             3 nand2_1, 3 inv_2
+   ``safe_written`` and its set term      83                     1 sdfrbp_1, 1 nand2_1
+   ``out_valid``                          83                     1 mux2_1
+   ====================================== ====================== =======================================
+
+The 39 cells leave the spares below in the three columns of groups nearest
+the east edge (group 3, south of port bit 0, is unused). Group 82 stands
+170 um west of group 83, and the repeaters lie on the way from the voter.
+
+.. table:: Spares left after release 1.2 (free of total)
+
+   ===================== ======= ======= ======= ======= ======= =======
+   Column                inv_2   nand2   nor2    mux2    buf_2   flop
+   ===================== ======= ======= ======= ======= ======= =======
+   East, x 2,400-2,440   6/14    3/7     1/7     1/7     2/7     6/7
+   x 2,240-2,280         12/14   6/7     6/7     6/7     7/7     7/7
+   x 2,050-2,090         14/14   7/7     7/7     7/7     6/7     7/7
+   ===================== ======= ======= ======= ======= ======= =======
+
+A further change at the east edge has one NOR2 and one mux left in the
+output register's column, so it must take gates from the columns to the
+west.
 
 11 Open items
 =============

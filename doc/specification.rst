@@ -23,7 +23,8 @@ counted. A core whose entry disagrees, or which falls too far behind the
 others, is marked failed. The resync unit then copies the data memory and
 registers of a survivor into it while the other two keep running, and
 restarts it at a sequence boundary. When no two cores agree the chip
-enters a fail-safe state in which the output port keeps its last value.
+enters a fail-safe state, in which release 1.2 drives the output port to 0
+and release 1.1 leaves it at its last value.
 
 The host loads programs and reads status over an SPI slave. A 16-bit input
 port carries sensor samples, replicated so that staggered cores read equal
@@ -246,8 +247,12 @@ the cause.
 The chip also enters fail-safe when two cores are marked failed in the
 same cycle, when a core is marked failed while only two are live, and when
 a reintegration is still running 2,000 cycles after its failure. In
-fail-safe all cores are held, the output register keeps its value and
-``fault_n`` stays low until a chip reset.
+fail-safe all cores are held and ``fault_n`` stays low until a chip reset.
+In release 1.2 the output register writes 0 at the first fall of
+``out_clk`` after the entry, with one ``out_valid`` pulse, in place of
+any output write due at that edge, and then holds 0. A spare flop,
+``safe_written``, reset by the chip reset, marks that the safe write has
+been made. In release 1.1 the output register keeps its value.
 
 5.4 Start of a run
 ------------------
@@ -404,8 +409,9 @@ captures synchronized copies of the BIST result, which is stable while
 done is set.
 
 IDCODE holds the part value 0xCE3_1001 in bits 27:0 and the version in
-bits 31:28. Release 1.0 reads version 0x1, and release 1.1 reads version
-0x2 (IDCODE 0x2CE3_1001). Each version bit has its own tie-high and
+bits 31:28. Release 1.0 reads version 0x1, release 1.1 reads version
+0x2 (IDCODE 0x2CE3_1001), and release 1.2 reads version 0x3 (IDCODE
+0x3CE3_1001). Each version bit has its own tie-high and
 tie-low cell, and only the chosen one drives the bit. The two cells of a
 pair stand side by side in one row, within 20 um of each other and of the
 nearest TAP cell, and are kept through every repair, fill and ECO step.
@@ -798,6 +804,10 @@ reasons.
    1.1      ``tap`` takes each IDCODE version bit from a     Chimes-TMR design review, finding P1. With one tie
             tie-high and tie-low pair, and the version       cell for each bit, a new version needs a tie cell
             becomes 0x2                                      of the other kind, which is a base-layer change.
+   1.2      ``output_register`` writes 0 in fail-safe and    The actuators must be off in fail-safe. Made as a
+            ``tap``'s version becomes 0x3; ``ports`` and     metal-only ECO on release 1.1's database: the
+            ``chimes_core`` bring ``fail_safe`` to it        patch is eco/rtl.patch and the frozen RTL stays
+                                                             as it is (Chimes-TMR design review, section 7).
    ======== ================================================ ==================================================
 
 The outline is given below. The utilization target of 53% applies to the

@@ -125,6 +125,63 @@ foreach line [lrange $incomplete 0 9] {
 }
 
 # ----------------------------------------------------------------------------
+# Spares used by an ECO
+# ----------------------------------------------------------------------------
+
+# The cells that ECO_SPARES lists leave the tie checks below and are checked
+# for real connections instead. Every other spare keeps all of its checks.
+set used {}
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    source scripts/eco_spare_list.tcl
+    set used [read_eco_spares $::env(ECO_SPARES)]
+}
+
+# A used spare stays where it was placed. At least one input other than the
+# flop's clock and scan pins comes from a cell that is no tie, and a gate's
+# output drives a pin or a port. A floating input is a fault.
+proc used_spare_faults {inst index sequential entry} {
+    global units
+    lassign $entry group x y function
+    set name   [plain_name $inst]
+    set faults {}
+    if {$group != $index} {
+        lappend faults "$name is listed in group $group, not $index"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    set origin_x [expr {$origin_x / double($units)}]
+    set origin_y [expr {$origin_y / double($units)}]
+    if {abs($origin_x - $x) > 0.005 || abs($origin_y - $y) > 0.005} {
+        lappend faults [format "%s is listed at (%.3f, %.3f) but placed at (%.3f, %.3f)" $name $x $y $origin_x $origin_y]
+    }
+    set driven 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ($sequential && $pin in {CLK SCE SCD Q})} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+            if {$driver eq "NULL" && ($net eq "NULL" || [llength [$net getBTerms]] == 0)} {
+                lappend faults "$name/$pin is open"
+            } elseif {$driver eq "NULL" || [[$driver getMaster] getName] ni $::env(SPARE_TIE_CELLS)} {
+                incr driven
+            }
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            incr loaded
+        }
+    }
+    if {!$driven} {
+        lappend faults "$name is listed as used, but every input comes from a tie"
+    }
+    if {!$sequential && !$loaded} {
+        lappend faults "$name is listed as used, but its output drives nothing"
+    }
+    return $faults
+}
+
+# ----------------------------------------------------------------------------
 # Ties and outputs
 # ----------------------------------------------------------------------------
 
@@ -136,6 +193,8 @@ set tied    0
 set open    0
 set faults  {}
 set flops   {}
+set members_used {}
+set used_faults  {}
 dict for {index members} $groups {
     foreach inst $members {
         set name   [plain_name $inst]
@@ -147,7 +206,12 @@ dict for {index members} $groups {
         if {$sequential} {
             lappend flops $name
         }
-        foreach iterm [$inst getITerms] {
+        if {[dict exists $used $name]} {
+            lappend members_used $name
+            lappend used_faults {*}[used_spare_faults $inst $index $sequential [dict get $used $name]]
+        }
+        set tie_pins [expr {[dict exists $used $name] ? {} : [$inst getITerms]}]
+        foreach iterm $tie_pins {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -189,6 +253,23 @@ result connections [expr {$group_count > 0 && ![llength $faults]}] \
     "$tied inputs tied, $open outputs open, [llength $faults] faults"
 foreach line [lrange $faults 0 9] {
     puts "      $line"
+}
+
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    dict for {name entry} $used {
+        if {$name ni $members_used} {
+            lappend used_faults "$name is listed as used, but is no gate or flop of a spare group"
+        }
+    }
+    result used [expr {![llength $used_faults]}] \
+        "[dict size $used] spares listed in $::env(ECO_SPARES), [llength $members_used] found, [llength $used_faults] faults"
+    foreach name $members_used {
+        lassign [dict get $used $name] group x y function
+        puts [format "      %-20s group %-4s %s" $name $group $function]
+    }
+    foreach line [lrange $used_faults 0 9] {
+        puts "      $line"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -32,8 +32,11 @@ VIEWS_SDC              = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN_
 VIEWS_CHAINS           = $(VIEWS_DIR)/scan/$(DESIGN_NAME)_chains.txt
 VIEWS_SPARES           = $(VIEWS_DIR)/spares/$(DESIGN_NAME)_spares.txt
 
+# Files that a later release hands off beside the views, already written
+VIEWS_EXTRA           ?=
+
 VIEWS_ALL              = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_NETLIST_PHYSICAL) \
-                         $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHAINS) $(VIEWS_SPARES)
+                         $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHAINS) $(VIEWS_SPARES) $(VIEWS_EXTRA)
 
 VIEWS_SESSION          = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 

@@ -277,3 +277,61 @@ The spare flops are scan cells like any other and appear in the chain
 description as well. A change that takes a spare flop leaves CLK, SCE
 and SCD as they are and connects D, RESET_B and the outputs. Q keeps its
 load in the chain.
+
+8 Release 1.2 views
+===================
+
+Release 1.2 is a metal-only change of release 1.1's routed database, in
+which spare cells leave their ties and version bit 28 moves to its tie-high
+cell. ``make eco-views`` writes its views into ``build/eco1/views/`` by the
+rules of ``make views``, from the ECO's results listed below. ``make views``
+itself is unchanged and writes release 1.1's views.
+
+.. table:: Sources of the release 1.2 views
+
+   ======================== ==========================================
+   Source                   File under ``build/eco1/``
+   ======================== ==========================================
+   Database                 ``flow/results/6_finish.odb``
+   GDS                      ``final/chimes_chip.gds``
+   Chain list               ``flow/results/chains.txt``
+   List of used spares      ``flow/results/eco_spares.txt``
+   ======================== ==========================================
+
+The list of used spares holds one line for each spare cell that the ECO
+connected: the instance, its group, the x and y of its placement origin in
+um as in the DEF, and its function as free text. Lines that start with
+``#`` are comments.
+
+Two views differ from those of release 1.1. The spare cell list has a last
+column, which marks each cell ``spare``, or ``used:`` followed by the
+function that the list of used spares gives it. An input of a used cell
+names its net. A listed instance that is no spare cell stops the build.
+The mask list ``masks/chimes_chip_masks.txt`` is added, and the checksums
+cover it.
+
+8.1 Mask list
+-------------
+
+The mask list compares the top cell of release 1.1's GDS with that of
+release 1.2, flat and layer by layer. Each layer of either file is one
+line, with its name from the kit's layer table, its GDS layer and
+datatype, the number and area of the polygons in the XOR of the two
+layers, and whether it differs. Texts are not compared. A metal-only
+change must leave the layers below unchanged, and the build stops if one
+of them differs.
+
+.. table:: Layers that must not differ
+
+   ======================== ==========================================
+   Layers                   Reason
+   ======================== ==========================================
+   Every layer but Metal1   base layers of a metal-only change
+   to Metal5, TopMetal1,
+   TopMetal2 and their vias
+   TopMetal2, TopVia2       held frozen by sign-off for release 1.2
+   ======================== ==========================================
+
+``make eco-masks`` writes the same comparison to
+``build/eco1/reports/masks.txt``. A comparison that fails keeps its report
+as ``masks.txt.failed``, so that the next build compares again.

@@ -323,14 +323,13 @@ of them differs.
 
 .. table:: Layers that must not differ
 
-   ======================== ==========================================
-   Layers                   Reason
-   ======================== ==========================================
-   Every layer but Metal1   base layers of a metal-only change
-   to Metal5, TopMetal1,
-   TopMetal2 and their vias
-   TopMetal2, TopVia2       held frozen by sign-off for release 1.2
-   ======================== ==========================================
+   ========== ==============================================================
+   Group      Layers
+   ========== ==============================================================
+   Base       every layer but Metal1 to Metal5, TopMetal1, TopMetal2 and
+              their vias
+   Frozen     TopMetal2 and TopVia2, which sign-off holds for release 1.2
+   ========== ==============================================================
 
 ``make eco-masks`` writes the same comparison to
 ``build/eco1/reports/masks.txt``. A comparison that fails keeps its report

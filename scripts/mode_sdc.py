@@ -31,6 +31,20 @@ def inline(path, seen):
     return lines
 
 
+# The modes of a configuration and of the files that it includes, whose
+# paths are given from the top of the project
+def read_modes(path, seen):
+    if path in seen:
+        sys.exit(f"mode_sdc.py: {path} is included twice")
+    seen.add(path)
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    modes = list(config.get("mode", []))
+    for included in config.get("include", []):
+        modes.extend(read_modes(included, seen))
+    return modes
+
+
 def main():
     parser = argparse.ArgumentParser(description="One self-contained SDC per signed-off mode")
     parser.add_argument("--config", required=True, help="sign-off configuration with the [[mode]] lists")
@@ -38,8 +52,10 @@ def main():
     parser.add_argument("--prefix", default="", help="start of each file's name, before the mode")
     arguments = parser.parse_args()
 
-    with open(arguments.config, "rb") as file:
-        modes = tomllib.load(file).get("mode", [])
+    modes = read_modes(arguments.config, set())
+    names = [mode["name"] for mode in modes]
+    if len(set(names)) != len(names):
+        sys.exit(f"mode_sdc.py: {arguments.config} lists a mode twice: {', '.join(names)}")
     if not modes:
         sys.exit(f"mode_sdc.py: {arguments.config} lists no mode")
 

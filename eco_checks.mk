@@ -116,7 +116,9 @@ eco-plant: $(abspath $(RESULTS_DIR))/6_finish.odb
 	    > $(ECO_PLANT_DIR)/plant.log 2>&1 || { tail -20 $(ECO_PLANT_DIR)/plant.log; exit 1; }
 	@grep -E '^plant:' $(ECO_PLANT_DIR)/plant.log
 	cp $(RESULTS_DIR)/chains.txt $(ECO_PLANT_DIR)/flow/results/
-	for file in $(FINAL_GDS) $(wildcard $(FINAL_DIR)/$(DESIGN_NAME)*.spef); do cp $$file $(ECO_PLANT_DIR)/final/ || exit 1; done
+	for file in $(FINAL_GDS) $(foreach corner,$(RESET_CORNERS),$(FINAL_DIR)/$(DESIGN_NAME)$(if $(filter-out typ,$(corner)),_$(corner)).spef); do \
+	    cp $$file $(ECO_PLANT_DIR)/final/ || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Simulations of the ECO's netlist

@@ -106,7 +106,8 @@ eco-views: $(ECO_VIEWS_MASKS) $(ECO_SPARES)
 # A stand-in for the ECO's results, written into ECO_PLANT_DIR from release
 # 1.1's database: spare group ECO_PLANT_GROUP's NAND and flop leave their
 # ties and version bit 28 moves to its tie-high cell. The release 1.1 GDS
-# and extraction are copied beside it unchanged.
+# and extraction are copied beside it unchanged. The moved pins keep the
+# old wires, so the extraction of eco-views refuses the stand-in as open.
 ECO_PLANT_DIR      ?= build/eco1_plant
 ECO_PLANT_GROUP    ?= 7
 

@@ -293,7 +293,7 @@ check-layout: $(RESULTS_DIR)/6_finish.odb
 	@for mode in $(MODES); do for corner in $(CLOCK_CORNERS); do \
 	    ROUTED_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def MODE=$$mode TIMING_CORNERS=$$corner $(VIEW_CMD) scripts/check_clocks.tcl \
 	        > $(LOG_DIR)/check_clocks_$${mode}_$$corner.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN|INFO)  ' $(LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
 
 # The IDCODE version ties on one DEF, the final one unless VERSION_DEF
@@ -338,3 +338,4 @@ include tools/xcheck.mk
 include tools/gatesims.mk
 include verification.mk
 -include views.mk
+include eco_checks.mk

@@ -94,6 +94,7 @@ $(ECO_RESULTS_DIR)/6_eco.odb: $(ECO_KEY_DIR)/layout.key | $(RESULTS_DIR)/6_finis
 	python3 flow/eco_held_wires.py splice $(ECO_RESULTS_DIR)/6_eco_edit.def $(ECO_RESULTS_DIR)/eco_routed_nets.txt \
 	    $(ECO_RESULTS_DIR)/6_eco_scratch_routed.def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
 	$(ECO_ENV) $(PNR_CMD) flow/eco_finish.tcl > $(ECO_LOG_DIR)/6_eco_finish.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/6_eco_finish.log; exit 1; }
+	cp $(RESULTS_DIR)/chains.txt $(ECO_RESULTS_DIR)/chains.txt
 
 # Every mode at both corners, before and after
 eco-report: $(ECO_RESULTS_DIR)/6_eco.odb
@@ -125,8 +126,11 @@ $(ECO_GDS): $(ECO_RESULTS_DIR)/6_eco.odb flow/gds_merge.py flow/fill.py flow/set
 # Project checks of release 1.2
 # ----------------------------------------------------------------------------
 
+# The same checks as release 1.1's, on the ECO's database and netlist with
+# version 0x3 and the used spares, and the comparison of the two GDS
 .PHONY: eco-signoff-own
-eco-signoff-own: eco-equivalence eco-report
+eco-signoff-own: eco-check-layout eco-check-reset eco-check-exceptions eco-xcheck eco-scan-sim eco-bist-sim \
+                 eco-idcode-sim eco-equivalence eco-report eco-masks
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -5,12 +5,10 @@
 # The ECO's database, final DEF and netlist, and its list of used spares
 ECO_RESULTS_DIR    ?= $(ECO_DIR)/flow/results
 ECO_FINAL_DIR      ?= $(ECO_DIR)/final
-ECO_DB             ?= $(ECO_RESULTS_DIR)/6_finish.odb
+ECO_DB             ?= $(ECO_RESULTS_DIR)/6_eco.odb
 ECO_DEF            ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
 ECO_GDS            ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
 ECO_SPARES         ?= $(ECO_RESULTS_DIR)/eco_spares.txt
-ECO_LOG_DIR         = $(ECO_DIR)/logs
-ECO_REPORTS_DIR     = $(ECO_DIR)/reports
 
 # Version field of release 1.2, which overrides that of checks.mk in every
 # ECO check
@@ -20,7 +18,7 @@ ECO_IDCODE_VERSION  = 0x3
 ECO_CHECK_SETTINGS  = ROUTED_DEF=$(ECO_DEF) RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) \
                       ECO_SPARES=$(ECO_SPARES) IDCODE_VERSION=$(ECO_IDCODE_VERSION)
 
-.PHONY: eco-check-layout eco-check-version eco-check-reset eco-masks eco-views eco-plant
+.PHONY: eco-check-layout eco-check-version eco-check-reset eco-check-exceptions eco-masks eco-views eco-plant
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -38,7 +36,7 @@ eco-check-layout: $(ECO_DEF) $(ECO_SPARES)
 	@for mode in $(MODES); do for corner in $(CLOCK_CORNERS); do \
 	    $(ECO_CHECK_SETTINGS) MODE=$$mode TIMING_CORNERS=$$corner $(VIEW_CMD) scripts/check_clocks.tcl \
 	        > $(ECO_LOG_DIR)/check_clocks_$${mode}_$$corner.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(ECO_LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	    status=$$?; grep -E '^(PASS|FAIL|OPEN|INFO)  ' $(ECO_LOG_DIR)/check_clocks_$${mode}_$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done; done
 
 eco-check-version: $(ECO_DEF)
@@ -58,6 +56,13 @@ eco-check-reset: $(ECO_DEF)
 	    [ $$status -eq 0 ] || { tail -3 $(ECO_LOG_DIR)/check_reset_$${mode}_$$corner.log; failed=1; }; \
 	done; done; exit $$failed
 
+# Endpoints under each timing exception in every mode on the ECO's DEF
+eco-check-exceptions: $(ECO_DEF)
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORTS_DIR)
+	$(ECO_CHECK_SETTINGS) $(VIEW_CMD) scripts/exception_coverage.tcl \
+	    > $(ECO_LOG_DIR)/check_exceptions.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/check_exceptions.log; exit 1; }
+	@tail -5 $(ECO_LOG_DIR)/check_exceptions.log
+
 # ----------------------------------------------------------------------------
 # Masks
 # ----------------------------------------------------------------------------
@@ -65,7 +70,7 @@ eco-check-reset: $(ECO_DEF)
 # Layers that the metal-only change must leave as they are: the base layers
 # and the layers that sign-off holds frozen. Release 1.1's GDS is named by
 # its full path, which no flow rule matches, so that no flow stage runs.
-ECO_FROZEN_LAYERS   = base,TopMetal2,TopVia2
+ECO_FROZEN_LAYERS   = base,TopVia1,TopMetal1,TopVia2,TopMetal2
 ECO_BASE_GDS       ?= $(abspath $(FINAL_GDS))
 ECO_MASKS           = $(ECO_REPORTS_DIR)/masks.txt
 ECO_MASK_THREADS   ?= 3

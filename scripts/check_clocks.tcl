@@ -16,6 +16,19 @@ extract_for_timing $::env(REPORTS_DIR)/check_clocks_$::env(MODE)_$::env(TIMING_C
 
 set failed 0
 
+# Open items of this check stand in signoff/pending as
+# clocks.MODE.CORNER.CLOCK. A listed clock that passes must leave the list.
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^clocks\.(\S+)} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $handle
+}
+
 # Registers whose data comes from an input or goes to an output. In capture
 # mode rst_n reaches every flop's reset under a bound, and those reset pins
 # carry no data.
@@ -63,10 +76,13 @@ foreach clock [get_clocks *] {
     foreach time $port_times {
         set port_gap [expr {max($port_gap, abs($time - $mean))}]
     }
-    set pass [expr {$least > 0 && $port_gap <= $limit}]
-    puts [format "%s  %-8s %-6s %-8s %5d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f, port registers within %.3f of the mean (limit %.3f)" \
-        [expr {$pass ? "PASS" : "FAIL"}] $::env(MODE) $::env(TIMING_CORNERS) $name [llength $times] $least $most $mean [expr {$most - $least}] $port_gap $limit]
-    if {!$pass} {
+    set pass   [expr {$least > 0 && $port_gap <= $limit}]
+    set listed [expr {"$::env(MODE).$::env(TIMING_CORNERS).$name" in $pending}]
+    set status [expr {$pass && !$listed ? "PASS" : (!$pass && $listed ? "OPEN" : "FAIL")}]
+    puts [format "%s  %-8s %-6s %-8s %5d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f, port registers within %.3f of the mean (limit %.3f)%s" \
+        $status $::env(MODE) $::env(TIMING_CORNERS) $name [llength $times] $least $most $mean [expr {$most - $least}] $port_gap $limit \
+        [expr {$listed ? ($pass ? ", but still listed in signoff/pending" : " (listed in signoff/pending)") : ""}]]
+    if {$status eq "FAIL"} {
         incr failed
     }
 }

@@ -336,6 +336,7 @@ include eco.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
+include tools/mutants.mk
 include verification.mk
 -include views.mk
 include eco_checks.mk

@@ -21,7 +21,7 @@ model:
 
 test: ci
 
-ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1
+ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1 mutant-equivalence
 	@echo "CI PASS"
 
 # Sources, bench, coverage and mutants; the sign-off command compares the lock itself

@@ -538,6 +538,6 @@ run of both levels.
        at release 1.1, the scan output mux select, is now caught by the
        bench run ``bist``, which shifts zeros through every chain in test
        mode and reads ``out_port[7:0]``.
-     - ``make mutant-proof`` proves the mutant equal to the design from
+     - ``make mutant-equivalence`` proves the mutant equal to the design from
        reset, and a control without the feedback fails. Mutants at both
        levels.

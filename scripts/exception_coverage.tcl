@@ -19,12 +19,31 @@ proc short_name {file} {
 # Modes
 # ----------------------------------------------------------------------------
 
+# A configuration and the files that it includes, in order
+proc config_files {config} {
+    set stream [open $config]
+    set text [read $stream]
+    close $stream
+    set files [list $config]
+    if {[regexp -line {^include\s*=\s*(.*)$} $text -> value]} {
+        foreach included [regexp -all -inline {[^",\[\]\s]+} $value] {
+            lappend files {*}[config_files $included]
+        }
+    }
+    return $files
+}
+
 # The [[mode]] tables of the sign-off configuration: name and SDC files
 proc read_modes {config} {
     set modes {}
     set in_mode 0
-    set stream [open $config]
-    foreach line [split [read $stream] \n] {
+    set text {}
+    foreach file [config_files $config] {
+        set stream [open $file]
+        append text [read $stream] \n
+        close $stream
+    }
+    foreach line [split $text \n] {
         set line [string trim $line]
         if {[string index $line 0] eq "\["} {
             set in_mode [expr {$line eq {[[mode]]}}]
@@ -39,7 +58,6 @@ proc read_modes {config} {
             dict set modes $name [regexp -all -inline {[^",\s]+} $files]
         }
     }
-    close $stream
     if {![dict size $modes]} {
         error "no \[\[mode\]\] in $config"
     }

@@ -582,10 +582,13 @@ open items. Each is listed below with what it means for the board.
 .. table:: Open sign-off items
 
    ============================== ================================== ==================================================
-   Item                           Figure (run R06)                   Meaning for the board
+   Item                           Figure (runs R06 and R15)          Meaning for the board
    ============================== ================================== ==================================================
-   ``tdo`` pad load               10.25 pF against 10 pF tables      The ``tdo`` load must stay at 10 pF, trace,
-                                                                     pull resistor and tester input included.
+   ``tdo`` pad load               10.25 pF against 10 pF tables,     The ``tdo`` load must stay at 10 pF, trace,
+                                  both releases                      pull resistor and tester input included.
+   Clock spread at port registers 0.348 ns from the mean insertion   None: the two registers are the ``spi_cs_n``
+                                  against 0.300 ns, slow corner,     synchronizer and the ``in_clk`` register, and
+                                  the project's own clock check      sign-off's port budgets pass.
    ============================== ================================== ==================================================
 
 The ``tdo`` pad (sg13g2_IOPadTriOut16mA) sees the board's 10 pF and its

@@ -292,7 +292,7 @@ itself is unchanged and writes release 1.1's views.
    ======================== ==========================================
    Source                   File under ``build/eco1/``
    ======================== ==========================================
-   Database                 ``flow/results/6_finish.odb``
+   Database                 ``flow/results/6_eco.odb``
    GDS                      ``final/chimes_chip.gds``
    Chain list               ``flow/results/chains.txt``
    List of used spares      ``flow/results/eco_spares.txt``
@@ -328,9 +328,10 @@ of them differs.
    ========== ==============================================================
    Base       every layer but Metal1 to Metal5, TopMetal1, TopMetal2 and
               their vias
-   Frozen     TopMetal2 and TopVia2, which sign-off holds for release 1.2
+   Frozen     TopVia1, TopMetal1, TopVia2 and TopMetal2, which sign-off
+              holds for release 1.2
    ========== ==============================================================
 
 ``make eco-masks`` writes the same comparison to
-``build/eco1/reports/masks.txt``. A comparison that fails keeps its report
+``build/eco1/flow/reports/masks.txt``. A comparison that fails keeps its report
 as ``masks.txt.failed``, so that the next build compares again.

@@ -630,7 +630,11 @@ within 4 flip-flops of each other. The chains use shared port pins (the
 Chimes-TMR interface, section 1) and are stitched in placement order. The
 scan-only wire must stay under 7% of the routed signal wirelength. The
 ``spi_sck`` domain is scanned on ``spi_sck``, with a lockup latch at every
-chain crossing between ``clk`` and ``spi_sck``. In test mode the
+chain crossing between ``clk`` and ``spi_sck``. The chain that starts with
+the ``spi_sck`` segment takes its falling-edge flops first, and a second
+latch, open while ``spi_sck`` is high, holds the last of them for the
+half period until the rising-edge flops take it, so that every chain
+shifts once per flop. In test mode the
 asynchronous resets come straight from ``rst_n`` and ``scan_en`` opens the
 clock gates.
 

@@ -26,6 +26,7 @@ record of the run that was signed off.
    R04   50db3cc   finish, GDS      +0.12     0.00      +0.05     38 edges   0      700,000         48%
    R05   b25caa5   finish           +0.05     0.00      +0.03     75 edges   0      711,000         48%
    R06   30944d3   sign-off, GDS    +0.05     0.00      +0.03     75 edges   0      712,000         48%
+   R15   3072de5   sign-off, GDS    +0.07     0.00      +0.03     87 edges   0      756,000         49%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -34,6 +35,9 @@ itself (3.70 mm2) R04 is 54%. R01's hold figure is with ideal clocks.
 R04's and R05's setup figures are their worst ends that are no latch, and R05's are the ECO's at the slow corner, in every mode; the flow reports
 0.00 ns at the scan lockup latch, which borrows time. Overflow is global routing's count of gcell
 edges over their adjusted capacity; none was over the real capacity.
+R15's row is release 1.1's level, whose setup figure is the ECO report's
+worst end at the slow corner; release 1.2's ECO changes none of its
+figures (runs/r14_eco_safe_output.rst).
 
 The runs for release 1.1 each changed one item on a build of its own,
 from the commit given, and were then joined into run R12, the release
@@ -58,6 +62,20 @@ run. They are listed below with their scope.
                    and electrical checks
    ===== ========= ============================================================ ==============================
 
+Release 1.2 is an ECO on the finished database of release 1.1. Its runs
+are listed below.
+
+.. table:: Runs for release 1.2
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R14   268a459   safe output ECO by spare cells, five routing passes, frozen  r14_eco_safe_output
+                   check, timing, masks; a whole sign-off of the last pass
+   R15   3072de5   releases 1.1 and 1.2, ``make signoff`` of both levels from   r15_release
+                   a clean checkout
+   ===== ========= ============================================================ ==============================
+
 2 Records
 =========
 
@@ -80,3 +98,5 @@ run. They are listed below with their scope.
    r10_spare_cells
    r11_macro_spacing
    r12_release
+   r14_eco_safe_output
+   r15_release

@@ -203,16 +203,18 @@ TopMetal1, TopVia2 and TopMetal2 are equal.
 6 Other figures
 ===============
 
+The figures below are those of the release run R15 at both levels.
+
 .. table:: Release 1.1 against release 1.2
 
    =============================== ================== ==================
    Figure                          Release 1.1        Release 1.2
    =============================== ================== ==================
-   Cells, cell area                unchanged          unchanged
+   Cells, cell area                756,258 um2        unchanged
    Hold cells                      1.39%              1.39%
-   Spares free                     936                897
-   Static IR drop (BIST run)       see R15            0.311%
-   Power (BIST run)                see R15            44.37 mW
+   Spare cells free                936                897
+   Static IR drop (BIST run)       0.311%             0.311%
+   Power (BIST run)                44.366 mW          44.367 mW
    =============================== ================== ==================
 
 The hold-cell share is that of the rebuild of release 1.1's release commit

@@ -3,17 +3,35 @@ chimes,bench_bist_cycles,5182
 chimes,bench_reintegration_cycles,1050
 chimes,bench_release_interval_cycles,1
 chimes,bench_release_latency_cycles,5
-chimes,cell_area_um2,746372
+chimes,cell_area_um2,756258
 chimes,core_area_um2,4.21161e+06
 chimes,die_area_um2,7.80224e+06
 chimes,excepted_endpoints,9285
 chimes,exceptions,26
-chimes,hold_slack_ns,0.045594
+chimes,hold_slack_ns,0.031165
 chimes,max_delays_ns,167.064
 chimes,multicycles,10
 chimes,period_ns,8.5106
-chimes,power_mw,45.0832
-chimes,setup_slack_ns,0.134538
+chimes,power_mw,44.3661
+chimes,setup_slack_ns,0.110896
 chimes,synth_cells,32950
 chimes,timed_endpoints,73071
-chimes,wire_length_um,4.38409e+06
+chimes,wire_length_um,4.41862e+06
+chimes_eco1,bench_bist_cycles,5182
+chimes_eco1,bench_reintegration_cycles,1050
+chimes_eco1,bench_release_interval_cycles,1
+chimes_eco1,bench_release_latency_cycles,5
+chimes_eco1,cell_area_um2,756258
+chimes_eco1,core_area_um2,4.21161e+06
+chimes_eco1,die_area_um2,7.80224e+06
+chimes_eco1,excepted_endpoints,9287
+chimes_eco1,exceptions,26
+chimes_eco1,hold_slack_ns,0.031165
+chimes_eco1,max_delays_ns,167.064
+chimes_eco1,multicycles,10
+chimes_eco1,period_ns,8.5106
+chimes_eco1,power_mw,44.3667
+chimes_eco1,setup_slack_ns,0.111025
+chimes_eco1,synth_cells,33262
+chimes_eco1,timed_endpoints,73080
+chimes_eco1,wire_length_um,4.42513e+06

@@ -16,35 +16,72 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is **not signed off**. Its whole sign-off run, R12, ended
-**SIGNOFF OPEN**: 28 checks passed, and electrical failed on the one item
-that stands in signoff/pending, as in release 1.0. The `tdo` pad sees the
-board's 10 pF plus its own pin, whose rise capacitance the timer adds as a
-pin of the net (0.2505, 0.2430 and 0.2369 pF at the slow, typical and fast
-corners), against the 10 pF top of its delay tables. TDO stays three-state
-for IEEE 1149.1, and every three-state and bidirectional pad of the kit
-ends its tables at 10 pF (doc/integration.rst, section 11).
+Release 1.2 drives the actuators off in fail-safe: at the first fall of
+`out_clk` after fail-safe is entered, `out_port` becomes 0 with one
+`out_valid` pulse, and it stays 0 until a chip reset. IDCODE reads
+0x3CE3_1001. The change is a metal-only ECO with 39 spare cells on release
+1.1's finished database. No cell is added, removed, moved or resized, and
+the masks Metal1 to Metal5 and Via1 to Via4 change, while every base
+layer and TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as release 1.1
+drew them (runs/r14_eco_safe_output.rst).
 
-Release 1.1 is the commit that carries this README. Its figures come from
-run R12, `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
-commit c60d0b4, restarted at the project's own checks from commit e26fd59
-with every stage reused by its content key (runs/r12_release.rst). Commit
-0390ed1 then made the bound of the in_port path into the spi_sck segment
-wait for the stitched chains, for CI's early run. Its rebuild differs from
-R12's database from the scan stitch on, and only sign-off's timing and
-electrical checks were run on it (run R13: setup 0.111 ns, hold 0.031 ns,
-tdo open as above). The later commits change documents and run records. Release 1.0 remains at
-commit 44b3d13 (figures of run R06 on commit 30944d3), and a checkout of
-that commit builds it.
+Release 1.2 is **not signed off**. Its release run, R15, is
+`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit
+3072de5, which builds release 1.1 (level `chimes`) and the ECO (level
+`chimes_eco1`) to GDS, runs the project's checks on both and then both
+sign-offs (runs/r15_release.rst). Both levels ended **SIGNOFF OPEN**:
+`chimes` passed 28 checks and `chimes_eco1` 29, the frozen check among
+them, and at each electrical failed only on the `tdo` pad load, which
+stands in signoff/pending for both levels. The `tdo` pad sees the board's
+10 pF plus its own pin (0.25 pF), against the 10 pF top of its delay
+tables, and every three-state pad of the kit ends its tables there. The
+project's checks passed at both levels, with one item of the clock check
+open (below).
+
+Release 1.2 is commit 3072de5, which R15 built; the later commits change
+documents and run records only. The release 1.2 sources are those of
+release 1.1 with eco/rtl.patch and
+eco/bench.patch applied to a copy (`make eco-sources`), so that `make`
+still builds release 1.1's database. Release 1.1 is commit 3cff47c
+(figures of run R12 on commit c60d0b4), and release 1.0 is commit 44b3d13
+(run R06 on commit 30944d3). A checkout of either builds it.
+
+### Changes since release 1.1
+
+- In fail-safe the output port is written 0 once, with one `out_valid`
+  pulse, in place of any output write due at that edge, and holds 0 until
+  a chip reset (doc/interface.rst, sections 7.2 and 9). A spare flop holds
+  the fact that the safe value has been written.
+- IDCODE's version is 0x3: bit 28 moved from its tie-low to its tie-high
+  cell.
+- The ECO's nets are routed below TopMetal1, in a session that holds every
+  net with TopMetal1 wires, so that TopMetal1 keeps release 1.1's mask
+  (doc/integration.rst, section 10.1).
+- The bench catches the scan output mux mutant that survived in release
+  1.1. The SPI address mutant that still survives is proved equal to the
+  design (`make mutant-equivalence`, in CI).
+- `make signoff` builds both levels and runs both sign-offs, and `make eco-views`
+  writes release 1.2's hand-off views with the list of changed masks and
+  the used spares marked.
 
 ![Final layout](runs/chimes_layout.png)
 
-The picture is the routed layout of run R12, with the supply straps
-hidden. runs/chimes_plan.png shows the macros, the core regions and the
-notch at 2,000 pixels, and runs/chimes_strip.png the space between memory
-rows 0 and 1 next to the gap between the instruction and data SRAMs.
+The picture is the routed layout of release 1.2 from run R15, with the
+supply straps hidden (`make readme-picture FINAL_DIR=build/eco1/final`).
+runs/chimes_eco_east.png shows the ECO's nets at the east edge, and
+runs/chimes_plan.png and runs/chimes_strip.png (run R12) the macros, the
+core regions and the notch, and the space between memory rows 0 and 1.
+
+## Release 1.1
+
+Release 1.1 is commit 3cff47c and was not signed off. Its run R12 ended
+SIGNOFF OPEN with the `tdo` pad load alone, on a build of commit c60d0b4
+(runs/r12_release.rst). Its release commit, whose rebuild differs from
+R12's database from the scan stitch on, went through the whole sign-off
+in R15 as level `chimes`: SIGNOFF OPEN with the `tdo` pad load alone.
+R15 also found the clock check's open item below on it.
 
 ### Changes since release 1.0
 
@@ -72,72 +109,85 @@ rows 0 and 1 next to the gap between the instruction and data SRAMs.
 ## Targets
 
 The table gives the targets of the statement of work against the figures
-of release 1.0 and release 1.1, each with the run that made it.
+of release 1.1 (run R12) and release 1.2 (run R15, level `chimes_eco1`).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Status |
+| Target | Limit | Release 1.1 (R12) | Release 1.2 (R15) | Status |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, worst end that is no latch 0.083 ns (R06) | met, 0.135 ns (R12) | closed |
-| Hold, every mode and corner | 50 ps uncertainty | met, 0.026 ns (R06) | met, 0.046 ns (R12) | closed |
-| Scan shift and capture on the clk pad | 40 ns | met (R06) | met (R12) | closed |
-| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 (R06) | sdc 49 of 49, slack 99 of 99 (R12) | closed |
-| Release interval (bench) | at most 1 cycle | 1 (R06) | 1 (R12) | closed |
-| Release latency (bench) | at most 7 cycles | 5 (R06) | 5 (R12) | closed |
-| Reintegration (bench) | at most 2,000 cycles | 1,050 (R06) | 1,050 (R12) | closed |
-| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | 5,152 cycles, 12 of 12 (R06) | pass, 12 of 12 (R12) | closed |
-| Scan chains | 8, lengths within 4 flops, one cycle a flop | 621 to 622 flops, chain 6 shifts 620 for 621 (R06) | 634 to 635 flops, each shifts once a flop (R12) | closed |
-| Scan-only wire | under 7% of signal wire | 1.96% (R06) | 2.06% (R12) | closed |
-| Hold cells | under 10% of cell area | 1.19% (R06) | 0.99% (R12) | closed |
-| Utilization of the L core | 53% | 51.5% placed (R06) | 52.5% placed (R12) | closed |
-| Memory-strip cut, detailed placement | 60% of its tracks | 59.6%, 391 of 656 (R06) | 59.6%, 391 of 656 (R12); 62% at global placement | closed, global open |
-| Space between macros | the largest space rule at their edges | rows 0 and 1 abut (R06) | at least 3.78 um, no raw DRC marker in a gap (R12) | closed |
-| Static IR drop | 1.6% at the heavier of BIST and workload | 0.268%, 44.05 mW (R06) | 0.306%, 45.08 mW (R12) | closed |
-| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 (R06) | 7,802,236 um2 (R12) | closed |
-| Cells at synthesis | at most 66,000 | 32,869 (R06) | 32,950 (R12) | closed |
-| Coverage | 90% of lines and branches | 96.4% and 94.1% (R06) | 96.4% and 94.1% (R12) | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (R06) | 29 of 30, 19 of 20 (R12) | closed |
-| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass (R06) | pass (R12) | closed |
-| DRC with seal ring and fill | no marker | 0 counted (R06) | 0 counted, Activ 36.92% (R12) | closed |
-| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF (R06) | tdo pad 10.25 pF (R12) | open |
+| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.135 ns | met, 0.111 ns | closed |
+| Hold, every mode and corner | 50 ps uncertainty | met, 0.046 ns | met, 0.031 ns | closed |
+| Scan shift and capture on the clk pad | 40 ns | met | met | closed |
+| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49, slack 99 of 99 | closed |
+| Release interval (bench) | at most 1 cycle | 1 | 1 | closed |
+| Release latency (bench) | at most 7 cycles | 5 | 5 | closed |
+| Reintegration (bench) | at most 2,000 cycles | 1,050 | 1,050 | closed |
+| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12 | pass, 12 of 12, 5,152 cycles | closed |
+| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | the same chains, each shifts once a flop | closed |
+| Scan-only wire | under 7% of signal wire | 2.06% | 2.05% | closed |
+| Hold cells | under 10% of cell area | 0.99% | 1.39% | closed |
+| Utilization of the L core | 53% | 52.5% placed | 52.5% placed | closed |
+| Memory-strip cut, detailed placement | 60% of its tracks | 59.6%, 391 of 656; 62% at global placement | unchanged | closed, global open |
+| Space between macros | the largest space rule at their edges | at least 3.78 um | unchanged | closed |
+| Static IR drop | 1.6% at the heavier of BIST and workload | 0.306%, 45.08 mW | 0.311%, 44.37 mW | closed |
+| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | closed |
+| Cells at synthesis | at most 66,000 | 32,950 | 32,950 in the layout; 33,262 in the patched RTL's synthesis | closed |
+| Coverage | 90% of lines and branches | 96.4% and 94.1% | 96.9% and 94.7% | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
+| Metal-only ECO | no cell added, removed, moved or resized; TopMetal2 and TopVia2 held | - | 0 of each, 137 nets rerouted, TopMetal1 and TopVia1 held too | closed |
+| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
+| DRC with seal ring and fill | no marker | 0 counted, Activ 36.92% | 0 counted | closed |
+| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
 
-Setup is given as the worst end that is no latch. Sign-off's own figure,
-setup_slack_ns, was 0 in release 1.0 at the scan lockup latch, which borrowed time, and is the worst end, 0.135 ns, in release 1.1, where no latch borrows. Reintegration is the bench's figure of the
-sign-off run. The unit testbench of the voter group gave 1,247 cycles as
-its largest in run R03, at staggers of 0 and 200, and that figure was the
-one in the release 1.0 table.
-
-The RTL is frozen with its outline (the specification, section 16): die
-2,831 x 2,756 um, an L-shaped core in a 2,090 x 2,015 um rectangle with a
-732 x 703 um notch at the north-east, and 3.70 mm2 of core. The version
-field of IDCODE is the one change after freeze, with its reason.
+Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
+Level `chimes` of R15, the rebuild of release 1.1's release commit, gives
+0.111 ns of setup, 0.031 ns of hold, 756,258 um2 of cells, 44.37 mW and
+0.311%, and R12's database differs from it from the scan stitch on.
+Reintegration is the bench's figure. The RTL is frozen with its outline
+(the specification, section 16): die 2,831 x 2,756 um, an L-shaped core in
+a 2,090 x 2,015 um rectangle with a 732 x 703 um notch at the north-east,
+and 3.70 mm2 of core. The changes after freeze are the version field
+(release 1.1) and the safe output (release 1.2, as a patch).
 
 ## Open items and known weaknesses
 
 Open, each in signoff/pending or the review table with its figure:
 
-- The `tdo` pad load, above.
+- The `tdo` pad load, at both levels (doc/integration.rst, section 11).
+- The project's clock check: at the slow corner the `spi_cs_n`
+  synchronizer's first stage and the `in_clk` register lie 0.348 and
+  0.345 ns below the mean insertion of `clk` (1.703 ns), against its
+  0.300 ns. It was found on the rebuild of release 1.1's release commit,
+  whose clock tree differs from R12's, and the ECO keeps that tree.
+  Sign-off's clocks check and the port budgets pass.
 - The memory-strip cut at global placement, the stage that CI checks: 409
   nets on 656 tracks (62%). Detailed placement, where the floorplan
-  target is held, meets it in run R12 with 391 nets (59.6%). The synthesis
-  after the version-field change places differently, and two attempts to
-  cut the count at global placement did not help (signoff/pending).
+  target is held, meets it with 391 nets (59.6%). Release 1.1's database
+  is frozen, so it stays.
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
   (doc/interface.rst, doc/integration.rst).
 
 Noticed, and not checked further:
 
+- A write that the voter released one cycle before a disagreeing entry is
+  lost to the safe write (review finding E6), as the interface states.
+- FAILURES reads 1 after two live cores disagree during a reintegration.
+  The interface's wording ("marked failed while only two are live") could
+  be read either way.
+- The ECO's scratch session reports 12 markers on held nets, which are
+  artefacts of their special wiring and are not in the final DEF
+  (runs/r14_eco_safe_output.rst).
+- The output register's column keeps one NOR2 and one mux, so a further
+  change at the east edge must take gates from the columns to the west.
 - The raw DRC output of R12 has no marker in any macro gap; its 1,106
   Pad.fR markers are the kit's recommended exit length at the bond pads,
   where the kit's pad cells meet them (runs/r12_release.rst).
-- No metal-only change was made with a spare cell. The version field's
-  procedure was tried once, on a trial database (run R08).
 - The scan simulations have no delays, and no capture cycle is simulated.
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
 - The kit's Activ and GatPoly fill runs on a copy that holds the cells'
   extents, because on the whole GDS it passed 22.6 GB in 8 minutes.
-- One mutant of 30 and one of 20 survive; both bars pass.
+- The host ID register still reads 0x4348_0001 in both releases.
 
 ## Release 1.0 and the first full pass
 
@@ -159,16 +209,25 @@ It runs the sign-off command's lock, design, bench and mutant checks,
 synthesis and layout through global placement with the constraint,
 macro and supply checks of every mode, the equivalence proof of that
 netlist against the RTL, the sign-off command's early checks on the
-placed design, and a four-state reset simulation of the RTL.
+placed design, and a four-state reset simulation of the RTL. For release
+1.2 it applies eco/ to a copy of the sources, runs the lock, design and
+bench checks of level `chimes_eco1` and its early checks on the patched
+RTL's synthesis, and proves the surviving SPI mutant equal to the design.
+The other checks of `chimes_eco1`, coverage and mutants among them, run
+only in `make signoff`, since CI builds no ECO database.
 
-`make gds` builds the filled, sealed GDS. `make signoff` rebuilds
-everything, runs the project's own checks (floorplan, scan chains, pads,
-clocks, area, timing exceptions, four-state reset, scan and BIST
-simulations of the final netlist, the reset tree, the version ties, the
-spare cells and the IDCODE read of the final netlist) and then the whole
-sign-off;
-`SIGNOFF_OPTIONS=--record` renews runs/signoff.csv. `make views` writes
-the hand-off views from the final database. `make model` runs the
+`make gds` builds release 1.1's filled, sealed GDS, and `make eco-gds`
+release 1.2's, from the ECO on release 1.1's database (`make eco-layout`).
+`make signoff` builds both, runs the project's own checks on each
+(floorplan, scan chains, pads, clocks, area, timing exceptions,
+four-state reset, scan and BIST simulations of the final netlist, the
+reset tree, the version ties, the spare cells and the IDCODE read of the
+final netlist; for release 1.2 also the equivalence of the ECO netlist
+with the patched RTL, timing before and after, and the mask comparison)
+and then the whole sign-off of level `chimes` and of level
+`chimes_eco1`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
+`make views` writes release 1.1's hand-off views and `make eco-views`
+release 1.2's. `make model` runs the
 protocol models (outside CI). Point `build/` at a folder of your own first
 if it should live elsewhere (for example `ln -s /var/cache/chimes/build
 build`).
@@ -203,7 +262,8 @@ tools/README.rst names the versions and which tool runs each step.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `chimes_chip` |
 | tb/ | top-level testbench, reference model and unit benches |
-| tests/ | scan, BIST and reset simulations of the final netlist, and their fault copies |
+| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy and the SPI mutant |
+| eco/ | release 1.2's RTL and bench patches and its design description |
 | model/ | Murphi models of the voter and resync protocol |
 | constraints/ | one SDC per mode (func, jtag, bist, shift, capture) |
 | flow/ | floorplan, pad ring, grid, scan, placement, clock tree, routing, ECO, GDS and fill stages, and the hand-off views (flow/views/) |

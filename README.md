@@ -40,13 +40,13 @@ tables, and every three-state pad of the kit ends its tables there. The
 project's checks passed at both levels, with one item of the clock check
 open (below).
 
-Release 1.2 is commit 3072de5, which R15 built; the later commits change
-documents and run records only. The release 1.2 sources are those of
-release 1.1 with eco/rtl.patch and
-eco/bench.patch applied to a copy (`make eco-sources`), so that `make`
-still builds release 1.1's database. Release 1.1 is commit 3cff47c
-(figures of run R12 on commit c60d0b4), and release 1.0 is commit 44b3d13
-(run R06 on commit 30944d3). A checkout of either builds it.
+Release 1.2 is commit 3072de5, which R15 built, and the later commits
+change documents and run records only. Its sources are those of release
+1.1 with eco/rtl.patch and eco/bench.patch applied to a copy
+(`make eco-sources`), so that `make` still builds release 1.1's database.
+Release 1.1 is commit 3cff47c (figures of run R12 on commit c60d0b4), and
+release 1.0 is commit 44b3d13 (run R06 on commit 30944d3). A checkout of
+either builds it.
 
 ### Changes since release 1.1
 
@@ -62,9 +62,9 @@ still builds release 1.1's database. Release 1.1 is commit 3cff47c
 - The bench catches the scan output mux mutant that survived in release
   1.1. The SPI address mutant that still survives is proved equal to the
   design (`make mutant-equivalence`, in CI).
-- `make signoff` builds both levels and runs both sign-offs, and `make eco-views`
-  writes release 1.2's hand-off views with the list of changed masks and
-  the used spares marked.
+- `make signoff` builds both levels and runs both sign-offs, and
+  `make eco-views` writes release 1.2's hand-off views with the list of
+  changed masks and the used spares marked.
 
 ![Final layout](runs/chimes_layout.png)
 

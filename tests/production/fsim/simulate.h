@@ -1,0 +1,60 @@
+// ============================================================================
+// simulate.h      Good-machine and fault simulation runs
+// ============================================================================
+
+#pragma once
+
+#include "design.h"
+#include "faults.h"
+#include "program.h"
+
+#include <string>
+#include <vector>
+
+struct SegmentCount {
+    long strobed = 0;       // S marks
+    long compared = 0;      // L and H in the completed program
+    long masked = 0;        // S marks the good machine left X
+    long macro_fed = 0;     // of those, defined once the stand-ins give 0
+};
+
+struct GoodRun {
+    std::vector<SegmentCount> segments;
+    std::vector<std::string>  mismatches;
+    long                      races = 0;
+    std::vector<std::string>  race_names;
+    long                      oscillations = 0;
+    double                    seconds = 0;
+    long                      tester_cycles = 0;
+};
+
+// Fills the S marks of the program in place
+GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_fed);
+
+struct FaultResult {
+    bool detected = false;
+    int  segment = -1;
+    int  pattern = -1;
+    long cycle = -1;
+    bool excited = false;
+    bool reached_state = false;
+    bool reached_masked = false;
+};
+
+struct FaultRunOptions {
+    int                      threads = 1;
+    int                      width = 1;
+    std::vector<std::string> segments;   // strobes counted only here, empty for all
+    bool                     verbose = true;
+};
+
+struct FaultRunStatistics {
+    double seconds = 0;
+    double good_seconds = 0;
+    int    groups = 0;
+    long   group_cycles = 0;
+};
+
+std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& program,
+                                    const std::vector<Fault>& faults, const FaultRunOptions& options,
+                                    FaultRunStatistics& statistics);

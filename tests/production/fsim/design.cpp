@@ -53,12 +53,18 @@ private:
     Netlist&       netlist_;
     const Liberty& liberty_;
 
+    // Cells of one type share their functions, which keeps the table small
     int add_program(Program program) {
+        auto found = program_index_.find(program.codes);
+        if (found != program_index_.end()) return found->second;
         design_.programs.push_back(std::move(program));
         int index = static_cast<int>(design_.programs.size()) - 1;
         design_.functions.push_back(flatten_function(design_.programs.back(), index));
+        program_index_.emplace(design_.programs.back().codes, index);
         return index;
     }
+
+    std::map<std::vector<int16_t>, int> program_index_;
 
     // ------------------------------------------------------------------------
     // Instances
@@ -368,13 +374,31 @@ private:
                 if (!repeated) gate_pairs.emplace_back(net, static_cast<int>(g));
             }
         }
+        std::vector<std::pair<int, int>> role_pairs;
         for (size_t s = 0; s < design_.sequentials.size(); ++s) {
             const Sequential& element = design_.sequentials[s];
+            std::vector<uint8_t> roles(element.input_count, 0);
+            auto mark = [&](int function, uint8_t role) {
+                if (function < 0) return;
+                for (auto code : design_.programs[function].codes) {
+                    if (code >= 0) roles[code] |= role;
+                }
+            };
+            mark(element.clock_function, ROLE_CLOCK);
+            mark(element.data_function, ROLE_DATA);
+            mark(element.clear_function, ROLE_CLEAR);
+            mark(element.preset_function, ROLE_CLEAR);
             for (int i = 0; i < element.input_count; ++i) {
                 int net = design_.sequential_inputs[element.first_input + i];
                 bool repeated = false;
                 for (int j = 0; j < i; ++j) repeated |= design_.sequential_inputs[element.first_input + j] == net;
-                if (!repeated) sequential_pairs.emplace_back(net, static_cast<int>(s));
+                if (repeated) continue;
+                uint8_t role = 0;
+                for (int j = i; j < element.input_count; ++j) {
+                    if (design_.sequential_inputs[element.first_input + j] == net) role |= roles[j];
+                }
+                sequential_pairs.emplace_back(net, static_cast<int>(s));
+                role_pairs.emplace_back(net, role);
             }
         }
         for (size_t m = 0; m < design_.macros.size(); ++m) {
@@ -394,6 +418,9 @@ private:
         }
         compress(nets, gate_pairs, design_.gate_fanout_start, design_.gate_fanout);
         compress(nets, sequential_pairs, design_.sequential_fanout_start, design_.sequential_fanout);
+        std::vector<int> roles;
+        compress(nets, role_pairs, design_.sequential_fanout_start, roles);
+        design_.sequential_fanout_role.assign(roles.begin(), roles.end());
         compress(nets, macro_pairs, design_.macro_fanout_start, design_.macro_fanout);
     }
 

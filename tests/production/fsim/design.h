@@ -8,6 +8,7 @@
 #include "liberty.h"
 #include "netlist.h"
 
+#include <cstdint>
 #include <string>
 #include <vector>
 
@@ -19,6 +20,9 @@ struct Gate {
     int instance;
     int level;
 };
+
+// Roles of a state element's input pins
+enum PinRole : uint8_t { ROLE_CLOCK = 1, ROLE_DATA = 2, ROLE_CLEAR = 4 };
 
 struct Sequential {
     bool latch;
@@ -88,6 +92,7 @@ struct Design {
     // Fanout, compressed by net
     std::vector<int> gate_fanout_start, gate_fanout;
     std::vector<int> sequential_fanout_start, sequential_fanout;
+    std::vector<uint8_t> sequential_fanout_role;   // which functions of the element read the net
     std::vector<int> macro_fanout_start, macro_fanout;
     std::vector<int> driver_gate;   // -1 where the net has no gate driver
 

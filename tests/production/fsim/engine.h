@@ -19,6 +19,9 @@ constexpr int MAXIMUM_INPUTS     = 8;
 
 template <int L>
 class Engine {
+    template <int>
+    friend class Engine;
+
 public:
     using W = Word<L>;
     using V = Value<L>;
@@ -32,6 +35,8 @@ public:
             if (element.input_count > MAXIMUM_INPUTS) fail("a state element has more than 8 inputs");
         }
         net_force_.assign(design.net_count(), -1);
+        for (const auto& gate : design.gates) gate_level_.push_back(static_cast<uint8_t>(gate.level));
+        if (design.level_count > 255) fail("more than 255 logic levels");
         gate_injection_.assign(design.gates.size(), -1);
         sequential_injection_.assign(design.sequentials.size(), -1);
         level_queue_.resize(design.level_count);
@@ -99,7 +104,8 @@ public:
         state_.assign(design_.sequentials.size(), V::unknown());
         clock_last_.assign(design_.sequentials.size(), V::unknown());
         data_last_.assign(design_.sequentials.size(), V::unknown());
-        sequential_dirty_.assign(design_.sequentials.size(), 1);
+        clear_last_.assign(design_.sequentials.size(), V::unknown());
+        sequential_dirty_.assign(design_.sequentials.size(), ROLE_CLOCK | ROLE_DATA | ROLE_CLEAR);
         dirty_sequentials_.clear();
         for (size_t s = 0; s < design_.sequentials.size(); ++s) dirty_sequentials_.push_back(static_cast<int>(s));
         macro_state_.clear();
@@ -147,8 +153,31 @@ public:
     long races() const { return races_; }
     const std::vector<std::string>& race_names() const { return race_names_; }
 
-    void track_good_levels(std::vector<uint8_t>* seen) { seen_ = seen; }
     void check_races(bool enabled) { check_races_ = enabled; }
+
+    // ------------------------------------------------------------------------
+    // Moving one machine between groups, at a cycle boundary
+    // ------------------------------------------------------------------------
+
+    template <int M>
+    void copy_machine(const Engine<M>& from, int source, int target) {
+        copy_values(from.net_, net_, source, target);
+        copy_values(from.state_, state_, source, target);
+        copy_values(from.clock_last_, clock_last_, source, target);
+        copy_values(from.data_last_, data_last_, source, target);
+        copy_values(from.clear_last_, clear_last_, source, target);
+        for (size_t m = 0; m < macro_state_.size(); ++m) {
+            copy_values(from.macro_state_[m].memory, macro_state_[m].memory, source, target);
+            macro_state_[m].all_unknown.set_bit(target, from.macro_state_[m].all_unknown.bit(source));
+            copy_values(from.macro_state_[m].clock_last, macro_state_[m].clock_last, source, target);
+            for (size_t p = 0; p < macro_state_[m].output.size(); ++p) {
+                copy_values(from.macro_state_[m].output[p], macro_state_[m].output[p], source, target);
+            }
+        }
+        reached_state_.set_bit(target, from.reached_state_.bit(source));
+        standin_ = from.standin_;
+        standin_zero_ = from.standin_zero_;
+    }
 
     // ------------------------------------------------------------------------
     // Propagation at one time point
@@ -177,6 +206,7 @@ private:
 
     struct MacroState {
         std::vector<V>              memory;
+        W                           all_unknown = W::all();
         std::vector<std::vector<V>> output;
         std::vector<V>              clock_last;
     };
@@ -202,11 +232,13 @@ private:
     std::vector<std::vector<Injection>> injection_lists_;
 
     std::vector<char> gate_queued_;
+    std::vector<uint8_t> gate_level_;
     std::vector<std::vector<int>> level_queue_;
     std::vector<V> state_;
     std::vector<V> clock_last_;
     std::vector<V> data_last_;
-    std::vector<char> sequential_dirty_;
+    std::vector<V> clear_last_;
+    std::vector<uint8_t> sequential_dirty_;
     std::vector<int> dirty_sequentials_;
     std::vector<MacroState> macro_state_;
     std::vector<char> macro_dirty_;
@@ -214,6 +246,9 @@ private:
     std::vector<int> macro_fanout_start_;
     std::vector<int> macro_fanout_;
     std::vector<PendingWrite> pending_;
+    std::vector<MemoryWrite> writes_;
+    std::vector<V> address_, data_, mask_;
+    std::vector<std::vector<V>> output_;
     bool standin_ = false;
     bool standin_zero_ = false;
 
@@ -230,7 +265,28 @@ private:
     long races_ = 0;
     bool check_races_ = false;
     std::vector<std::string> race_names_;
-    std::vector<uint8_t>* seen_ = nullptr;
+
+    template <int M>
+    static void copy_values(const std::vector<Value<M>>& from, std::vector<V>& to, int source, int target) {
+        int source_word = source >> 6;
+        int target_word = target >> 6;
+        uint64_t source_mask = uint64_t(1) << (source & 63);
+        int shift = (target & 63) - (source & 63);
+        uint64_t target_mask = uint64_t(1) << (target & 63);
+        for (size_t i = 0; i < from.size(); ++i) {
+            uint64_t zero = from[i].zero.w[source_word] & source_mask;
+            uint64_t one = from[i].one.w[source_word] & source_mask;
+            if (shift > 0) {
+                zero <<= shift;
+                one <<= shift;
+            } else if (shift < 0) {
+                zero >>= -shift;
+                one >>= -shift;
+            }
+            to[i].zero.w[target_word] = (to[i].zero.w[target_word] & ~target_mask) | zero;
+            to[i].one.w[target_word] = (to[i].one.w[target_word] & ~target_mask) | one;
+        }
+    }
 
     void inject(int& slot, int local, int machine, int stuck) {
         if (slot < 0) {
@@ -258,20 +314,17 @@ private:
         if (force >= 0) value = v_force(value, forces_[force].first, forces_[force].second);
         if (value == net_[net]) return false;
         net_[net] = value;
-        if (seen_) (*seen_)[net] |= static_cast<uint8_t>((value.zero.w[0] & 1) | ((value.one.w[0] & 1) << 1));
         for (int i = design_.gate_fanout_start[net]; i < design_.gate_fanout_start[net + 1]; ++i) {
             int gate = design_.gate_fanout[i];
             if (!gate_queued_[gate]) {
                 gate_queued_[gate] = 1;
-                level_queue_[design_.gates[gate].level].push_back(gate);
+                level_queue_[gate_level_[gate]].push_back(gate);
             }
         }
         for (int i = design_.sequential_fanout_start[net]; i < design_.sequential_fanout_start[net + 1]; ++i) {
             int element = design_.sequential_fanout[i];
-            if (!sequential_dirty_[element]) {
-                sequential_dirty_[element] = 1;
-                dirty_sequentials_.push_back(element);
-            }
+            if (!sequential_dirty_[element]) dirty_sequentials_.push_back(element);
+            sequential_dirty_[element] |= design_.sequential_fanout_role[i];
         }
         for (int i = macro_fanout_start_[net]; i < macro_fanout_start_[net + 1]; ++i) {
             int macro = macro_fanout_[i];
@@ -411,6 +464,7 @@ private:
     bool update_state(bool damp) {
         pending_.clear();
         for (int s : dirty_sequentials_) {
+            uint8_t roles = sequential_dirty_[s];
             sequential_dirty_[s] = 0;
             ++state_evaluations_;
             const Sequential& element = design_.sequentials[s];
@@ -418,14 +472,31 @@ private:
             int count = element.input_count;
             V copy[MAXIMUM_INPUTS];
             const V* faulted = faulted_inputs(nets, count, sequential_injection_[s], copy);
-            V clock = evaluate(design_.functions[element.clock_function], nets, count, faulted);
-            V data = evaluate(design_.functions[element.data_function], nets, count, faulted);
+            if (element.latch) roles = ROLE_CLOCK | ROLE_DATA | ROLE_CLEAR;
+
+            // Data alone moves nothing until the next edge
+            if (!element.latch && roles == ROLE_DATA) {
+                data_last_[s] = evaluate(design_.functions[element.data_function], nets, count, faulted);
+                continue;
+            }
             const V& state = state_[s];
             V next = state;
+            if (roles & ROLE_CLEAR) {
+                if (element.clear_function >= 0) {
+                    clear_last_[s] = evaluate(design_.functions[element.clear_function], nets, count, faulted);
+                } else if (element.preset_function >= 0) {
+                    clear_last_[s] = evaluate(design_.functions[element.preset_function], nets, count, faulted);
+                } else {
+                    clear_last_[s] = V::constant(0);
+                }
+            }
             if (element.latch) {
-                next = v_select(clock.one, data, next);
-                next = v_select(clock.unknown_mask(), v_merge(state, data), next);
-            } else {
+                V enable = evaluate(design_.functions[element.clock_function], nets, count, faulted);
+                V data = evaluate(design_.functions[element.data_function], nets, count, faulted);
+                next = v_select(enable.one, data, next);
+                next = v_select(enable.unknown_mask(), v_merge(state, data), next);
+            } else if (roles & ROLE_CLOCK) {
+                V clock = evaluate(design_.functions[element.clock_function], nets, count, faulted);
                 const V& last = clock_last_[s];
                 W rise = last.zero & clock.one;
                 W same = (last.zero & clock.zero) | (last.one & clock.one) | (last.unknown_mask() & clock.unknown_mask());
@@ -433,19 +504,20 @@ private:
                 const V& before = data_last_[s];
                 next = v_select(rise, before, next);
                 next = v_select(uncertain, v_merge(state, before), next);
-                if (check_races_ && (rise.w[0] & 1) && data.level(0) != before.level(0)) note_race(element);
-                data_last_[s] = data;
+                clock_last_[s] = clock;
+                if (roles & ROLE_DATA) {
+                    V data = evaluate(design_.functions[element.data_function], nets, count, faulted);
+                    if (check_races_ && (rise.w[0] & 1) && data.level(0) != before.level(0)) note_race(element);
+                    data_last_[s] = data;
+                }
+            } else if (roles & ROLE_DATA) {
+                data_last_[s] = evaluate(design_.functions[element.data_function], nets, count, faulted);
             }
-            clock_last_[s] = clock;
-            if (element.clear_function >= 0) {
-                V clear = evaluate(design_.functions[element.clear_function], nets, count, faulted);
-                next = v_select(clear.one, V::constant(0), next);
-                next = v_select(clear.unknown_mask(), v_merge(next, V::constant(0)), next);
-            }
-            if (element.preset_function >= 0) {
-                V preset = evaluate(design_.functions[element.preset_function], nets, count, faulted);
-                next = v_select(preset.one, V::constant(1), next);
-                next = v_select(preset.unknown_mask(), v_merge(next, V::constant(1)), next);
+            const V& clear = clear_last_[s];
+            int forced = element.clear_function >= 0 ? 0 : 1;
+            if (element.clear_function >= 0 || element.preset_function >= 0) {
+                next = v_select(clear.one, V::constant(forced), next);
+                next = v_select(clear.unknown_mask(), v_merge(next, V::constant(forced)), next);
             }
             if (next != state) {
                 if (damp) {
@@ -501,23 +573,38 @@ private:
         MacroState& state = macro_state_[m];
         int bits = macro.data_bits;
         W spoiled = W::none();
-        std::vector<MemoryWrite> writes;
-        std::vector<std::vector<V>> output = state.output;
-
+        W active_ports[2];
+        W rise_ports[2];
+        bool any_active = false;
         for (size_t p = 0; p < macro.ports.size(); ++p) {
             const MacroPort& port = macro.ports[p];
             const V& select = net_[port.bist_select];
             V clock = v_mux(net_[port.clock], net_[port.bist_clock], select);
             W uncertain;
-            W rise = edge_of(state.clock_last[p], clock, uncertain);
+            rise_ports[p] = edge_of(state.clock_last[p], clock, uncertain);
             state.clock_last[p] = clock;
-            W active = rise | uncertain;
+            active_ports[p] = rise_ports[p] | uncertain;
+            any_active |= active_ports[p].any();
+        }
+        if (!any_active) return;
+
+        writes_.clear();
+        std::vector<MemoryWrite>& writes = writes_;
+        output_ = state.output;
+        std::vector<std::vector<V>>& output = output_;
+
+        for (size_t p = 0; p < macro.ports.size(); ++p) {
+            const MacroPort& port = macro.ports[p];
+            const V& select = net_[port.bist_select];
+            W rise = rise_ports[p];
+            W active = active_ports[p];
             if (!active.any()) continue;
 
             V enable = v_mux(net_[port.enable], net_[port.bist_enable], select);
             V write = v_mux(net_[port.write], net_[port.bist_write], select);
             V read = v_mux(net_[port.read], net_[port.bist_read], select);
-            std::vector<V> address(macro.address_bits);
+            std::vector<V>& address = address_;
+            address.resize(macro.address_bits);
             W address_known = W::all();
             for (int i = 0; i < macro.address_bits; ++i) {
                 address[i] = v_mux(net_[port.address[i]], net_[port.bist_address[i]], select);
@@ -533,7 +620,8 @@ private:
             spoiled = spoiled | and_not(write_maybe, write_good);
             W output_unknown = and_not(output_maybe, read_old | write_through);
 
-            std::vector<V> data, mask;
+            std::vector<V>& data = data_;
+            std::vector<V>& mask = mask_;
             if (write_good.any()) {
                 data.resize(bits);
                 mask.resize(bits);
@@ -593,8 +681,12 @@ private:
             }
             for (int b = 0; b < bits; ++b) word[b] = v_select(entry.machines, value[b], word[b]);
         }
-        if (spoiled.any()) {
-            for (auto& cell : state.memory) cell = v_select(spoiled, V::unknown(), cell);
+        // Machines whose whole memory is X already need no second sweep
+        for (const auto& entry : writes) state.all_unknown = and_not(state.all_unknown, entry.machines);
+        W sweep = and_not(spoiled, state.all_unknown);
+        if (sweep.any()) {
+            for (auto& cell : state.memory) cell = v_select(sweep, V::unknown(), cell);
+            state.all_unknown = state.all_unknown | sweep;
         }
 
         for (size_t p = 0; p < macro.ports.size(); ++p) {

@@ -11,22 +11,27 @@ IR_CAPTURE = "HLHLX"
 
 
 # Shift cycles from scan input to strobe under the flush program's timing:
-# inputs change at 0, strobe before the rising edge, falling edge last. Each
-# flop takes its predecessor's value from before the edge, and a latch open
-# after the edge then follows its predecessor.
+# strobe at 8 ns, rising edge at 10, scan input change at 20, falling edge
+# at 30. Each flop takes its predecessor's value from before the edge, and a
+# latch open after the edge then follows its predecessor.
+# The lag counts tester cycles from the cycle that drives a bit to the cycle
+# whose strobe sees it.
 def shift_cycles(cells):
     values = [None] * len(cells)
     observed = []
+    scan_in = None
     for cycle in range(2 * len(cells) + 8):
         observed.append(values[-1])
-        for edge, open_level in (("rise", "high"), ("fall", "low")):
+        for edge, open_level, driven in (("rise", "high", cycle), ("fall", "low", None)):
             before = list(values)
             for index, (kind, level) in enumerate(cells):
                 if kind == "flop" and level == edge:
-                    values[index] = cycle if index == 0 else before[index - 1]
+                    values[index] = scan_in if index == 0 else before[index - 1]
             for index, (kind, level) in enumerate(cells):
                 if kind == "lockup" and level == open_level:
-                    values[index] = cycle if index == 0 else values[index - 1]
+                    values[index] = scan_in if index == 0 else values[index - 1]
+            if driven is not None:
+                scan_in = driven
     lags = {cycle - token for cycle, token in enumerate(observed) if token is not None}
     if len(lags) != 1:
         raise SystemExit(f"chain description gives no single shift length: {sorted(lags)}")
@@ -97,9 +102,9 @@ def main():
         unknown_before = sum(sampled[cycle][chain] == "X" for cycle in range(length))
         if compared == 0 or wrong:
             failures += 1
-            print(f"FAIL  chain {chain}  length {length}  flops {flops[chain]}  {wrong} of {compared} bits differ")
+            print(f"FAIL  chain {chain}  lag {length}  flops {flops[chain]}  {wrong} of {compared} bits differ")
         else:
-            print(f"PASS  chain {chain}  length {length}  flops {flops[chain]}  {compared} bits back, "
+            print(f"PASS  chain {chain}  lag {length}  flops {flops[chain]}  {compared} bits back, "
                   f"{unknown_before} X before")
     print(f"{CHAINS + 1 - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)

@@ -103,7 +103,8 @@ def main():
         stream.write("output " + " ".join(OUTPUTS) + "\n")
         stream.write("end\n")
         stream.write("timing tap 100\n  pulse tck 25 75\n  strobe 20\nend\n")
-        stream.write("timing scan 40\n  pulse clk spi_sck 10 30\n  strobe 8\nend\n")
+        others = " ".join(name for name in INPUTS if name not in ("clk", "spi_sck"))
+        stream.write(f"timing scan 40\n  pulse clk spi_sck 10 30\n  nrz {others} 20\n  strobe 8\nend\n")
         stream.write("segment reset model\n")
         stream.write("\n".join(writer.lines) + "\n")
 

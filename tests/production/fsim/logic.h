@@ -4,6 +4,8 @@
 
 #pragma once
 
+#define FSIM_INLINE inline __attribute__((always_inline))
+
 #include <cstdint>
 
 // A value is a pair of planes: bit set in `zero` for a known 0, in `one` for
@@ -40,27 +42,27 @@ struct Word {
 };
 
 template <int L>
-inline Word<L> operator&(Word<L> a, const Word<L>& b) {
+FSIM_INLINE Word<L> operator&(Word<L> a, const Word<L>& b) {
     for (int i = 0; i < L; ++i) a.w[i] &= b.w[i];
     return a;
 }
 template <int L>
-inline Word<L> operator|(Word<L> a, const Word<L>& b) {
+FSIM_INLINE Word<L> operator|(Word<L> a, const Word<L>& b) {
     for (int i = 0; i < L; ++i) a.w[i] |= b.w[i];
     return a;
 }
 template <int L>
-inline Word<L> operator^(Word<L> a, const Word<L>& b) {
+FSIM_INLINE Word<L> operator^(Word<L> a, const Word<L>& b) {
     for (int i = 0; i < L; ++i) a.w[i] ^= b.w[i];
     return a;
 }
 template <int L>
-inline Word<L> operator~(Word<L> a) {
+FSIM_INLINE Word<L> operator~(Word<L> a) {
     for (int i = 0; i < L; ++i) a.w[i] = ~a.w[i];
     return a;
 }
 template <int L>
-inline Word<L> and_not(Word<L> a, const Word<L>& b) {
+FSIM_INLINE Word<L> and_not(Word<L> a, const Word<L>& b) {
     for (int i = 0; i < L; ++i) a.w[i] &= ~b.w[i];
     return a;
 }
@@ -93,40 +95,40 @@ struct Value {
 };
 
 template <int L>
-inline Value<L> v_not(const Value<L>& a) { return {a.one, a.zero}; }
+FSIM_INLINE Value<L> v_not(const Value<L>& a) { return {a.one, a.zero}; }
 template <int L>
-inline Value<L> v_and(const Value<L>& a, const Value<L>& b) { return {a.zero | b.zero, a.one & b.one}; }
+FSIM_INLINE Value<L> v_and(const Value<L>& a, const Value<L>& b) { return {a.zero | b.zero, a.one & b.one}; }
 template <int L>
-inline Value<L> v_or(const Value<L>& a, const Value<L>& b) { return {a.zero & b.zero, a.one | b.one}; }
+FSIM_INLINE Value<L> v_or(const Value<L>& a, const Value<L>& b) { return {a.zero & b.zero, a.one | b.one}; }
 template <int L>
-inline Value<L> v_xor(const Value<L>& a, const Value<L>& b) {
+FSIM_INLINE Value<L> v_xor(const Value<L>& a, const Value<L>& b) {
     return {(a.zero & b.zero) | (a.one & b.one), (a.zero & b.one) | (a.one & b.zero)};
 }
 // Known wherever the select is known or both data inputs agree
 template <int L>
-inline Value<L> v_mux(const Value<L>& zero_input, const Value<L>& one_input, const Value<L>& select) {
+FSIM_INLINE Value<L> v_mux(const Value<L>& zero_input, const Value<L>& one_input, const Value<L>& select) {
     return {(select.zero & zero_input.zero) | (select.one & one_input.zero) | (zero_input.zero & one_input.zero),
             (select.zero & zero_input.one) | (select.one & one_input.one) | (zero_input.one & one_input.one)};
 }
 template <int L>
-inline Value<L> v_tristate(const Value<L>& data, const Value<L>& enable) {
+FSIM_INLINE Value<L> v_tristate(const Value<L>& data, const Value<L>& enable) {
     return {data.zero & enable.one, data.one & enable.one};
 }
 // Keeps what both agree on, X elsewhere
 template <int L>
-inline Value<L> v_merge(const Value<L>& a, const Value<L>& b) { return {a.zero & b.zero, a.one & b.one}; }
+FSIM_INLINE Value<L> v_merge(const Value<L>& a, const Value<L>& b) { return {a.zero & b.zero, a.one & b.one}; }
 template <int L>
-inline Value<L> v_select(const Word<L>& mask, const Value<L>& taken, const Value<L>& kept) {
+FSIM_INLINE Value<L> v_select(const Word<L>& mask, const Value<L>& taken, const Value<L>& kept) {
     return {(taken.zero & mask) | and_not(kept.zero, mask), (taken.one & mask) | and_not(kept.one, mask)};
 }
 // Machines whose value differs from the good machine in bit 0
 template <int L>
-inline Word<L> v_differs_from_good(const Value<L>& v) {
+FSIM_INLINE Word<L> v_differs_from_good(const Value<L>& v) {
     Word<L> good_zero = Word<L>::filled(0 - (v.zero.w[0] & 1));
     Word<L> good_one = Word<L>::filled(0 - (v.one.w[0] & 1));
     return (v.zero ^ good_zero) | (v.one ^ good_one);
 }
 template <int L>
-inline Value<L> v_force(const Value<L>& v, const Word<L>& stuck_zero, const Word<L>& stuck_one) {
+FSIM_INLINE Value<L> v_force(const Value<L>& v, const Word<L>& stuck_zero, const Word<L>& stuck_one) {
     return {and_not(v.zero, stuck_one) | stuck_zero, and_not(v.one, stuck_zero) | stuck_one};
 }

@@ -19,7 +19,7 @@ const char* const USAGE =
     "usage:\n"
     "  fsim universe --netlist V --liberty L [--liberty L2 ...] --out FAULTS.txt\n"
     "  fsim good     --netlist V --liberty L ... --chains CHAINS --program STIMULUS.pvec --out COMPLETED.pvec\n"
-    "                [--report GOOD.txt]\n"
+    "                [--report GOOD.txt] [--macro-fed FLOPS.txt]\n"
     "  fsim faults   --netlist V --liberty L ... --program COMPLETED.pvec --faults LIST.txt --threads N\n"
     "                --out RESULTS.csv [--segments a,b,...] [--width 1|2|4]\n"
     "  fsim selftest --liberty L ... --cases DIR\n";
@@ -170,7 +170,7 @@ void write_good_report(const std::string& path, const Design& design, const Test
 }
 
 int good_mode(const Arguments& arguments) {
-    arguments.allow({"netlist", "liberty", "chains", "program", "out", "report"});
+    arguments.allow({"netlist", "liberty", "chains", "program", "out", "report", "macro-fed"});
     Netlist netlist;
     Liberty liberty;
     Design design;
@@ -186,6 +186,12 @@ int good_mode(const Arguments& arguments) {
     }
     program.write(arguments.one("out"), "# Expected values completed by fsim good\n");
     if (!report.empty()) write_good_report(report, design, program, run);
+    std::string macro_fed = arguments.optional("macro-fed");
+    if (!macro_fed.empty()) {
+        std::ofstream stream(macro_fed);
+        for (int s : design.flops_fed_by_macros()) stream << design.instances[design.sequentials[s].instance].name << '\n';
+        if (!stream) fail("cannot write " + macro_fed);
+    }
     long strobed = 0, masked = 0;
     for (const auto& count : run.segments) {
         strobed += count.strobed;
@@ -243,10 +249,9 @@ int faults_mode(const Arguments& arguments) {
     long detected = 0;
     for (const auto& result : results) detected += result.detected;
     std::fprintf(stderr,
-                 "fsim: %ld of %zu faults detected (%.2f%%), %d groups of %d, %ld group cycles, good machine %.1f s, "
-                 "total %.1f s on %d threads\n",
-                 detected, faults.size(), 100.0 * detected / faults.size(), statistics.groups, 64 * options.width - 1,
-                 statistics.group_cycles, statistics.good_seconds, statistics.seconds, options.threads);
+                 "fsim: %ld of %zu faults detected (%.2f%%), %d first groups, %ld group cycles, %.1f s on %d threads\n",
+                 detected, faults.size(), 100.0 * detected / faults.size(), statistics.groups, statistics.group_cycles,
+                 statistics.seconds, options.threads);
     return 0;
 }
 

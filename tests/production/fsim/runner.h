@@ -53,60 +53,93 @@ struct RunOptions {
     int  last_segment = -1;    // stop after this segment, -1 for all
 };
 
-// Strobe(context) is called at each strobe; Continue() before each cycle
-template <int L, typename Strobe, typename Continue>
-void run_program(Engine<L>& engine, const Design& design, const TesterProgram& program, const PortMap& ports,
-                 const RunOptions& options, Strobe&& strobe, Continue&& keep_going) {
-    engine.reset();
+// Position in the program between tester cycles
+struct Cursor {
+    size_t cycle = 0;          // next entry of the cycle list
+    int    repeat = 0;         // repeats of that entry already run
+    long   tester_cycle = 0;
     double cycle_start = 0.0;
-    bool powered = false;
-    engine.set_net_level(design.power_on_net, 0);
-    int segment = -1;
-    long tester_cycle = 0;
+    bool   powered = false;
+    int    segment = -1;
+};
 
-    for (size_t c = 0; c < program.cycles.size(); ++c) {
-        const Cycle& cycle = program.cycles[c];
-        if (options.last_segment >= 0 && cycle.segment > options.last_segment) break;
-        if (cycle.segment != segment) {
-            segment = cycle.segment;
-            engine.set_macro_mode(program.segments[segment].standin, options.standin_zero);
+template <int L>
+void start_program(Engine<L>& engine, const Design& design) {
+    engine.reset();
+    engine.set_net_level(design.power_on_net, 0);
+}
+
+// Runs from the cursor to entry `end` of the cycle list. Strobe(context)
+// is called at each strobe, Settled() after each time point and Continue()
+// before each cycle; false from Continue() stops the run there.
+template <int L, typename Strobe, typename Settled, typename Continue>
+bool run_cycles(Engine<L>& engine, const Design& design, const TesterProgram& program, const PortMap& ports,
+                const RunOptions& options, Cursor& cursor, size_t end, Strobe&& strobe, Settled&& settled,
+                Continue&& keep_going) {
+    end = std::min(end, program.cycles.size());
+    while (cursor.cycle < end) {
+        const Cycle& cycle = program.cycles[cursor.cycle];
+        if (options.last_segment >= 0 && cycle.segment > options.last_segment) {
+            cursor.cycle = program.cycles.size();
+            return true;
+        }
+        if (cycle.segment != cursor.segment) {
+            cursor.segment = cycle.segment;
+            engine.set_macro_mode(program.segments[cursor.segment].standin, options.standin_zero);
         }
         const TimingSet& timing = program.timings[cycle.timing];
         const char* drives = program.drives(cycle);
-        for (int repeat = 0; repeat < cycle.repeat; ++repeat, ++tester_cycle) {
-            if (!keep_going()) return;
-            try {
-                double power_on_at = powered ? -1.0 : std::max(0.0, POWER_ON_DELAY_NS - cycle_start);
-                for (const TimePoint& point : timing.points) {
-                    if (power_on_at >= 0 && power_on_at < point.time - 1e-9) {
-                        engine.set_net_level(design.power_on_net, 1);
-                        engine.propagate();
-                        powered = true;
-                        power_on_at = -1.0;
-                    }
-                    if (power_on_at >= 0 && power_on_at <= point.time + 1e-9) {
-                        engine.set_net_level(design.power_on_net, 1);
-                        powered = true;
-                        power_on_at = -1.0;
-                    }
-                    for (const InputAction& action : point.actions) {
-                        int level = action.kind == InputAction::Low ? 0
-                                    : action.kind == InputAction::PulseHigh ? (drives[action.input] == '1')
-                                                                           : drives[action.input] - '0';
-                        engine.set_net_level(ports.input_nets[action.input], level);
-                    }
-                    engine.propagate();
-                    if (point.strobe) strobe(StrobeContext{static_cast<int>(c), tester_cycle, cycle.segment});
-                }
-                if (power_on_at >= 0 && power_on_at < timing.period) {
+        if (!keep_going()) return false;
+        try {
+            double power_on_at = cursor.powered ? -1.0 : std::max(0.0, POWER_ON_DELAY_NS - cursor.cycle_start);
+            for (const TimePoint& point : timing.points) {
+                if (power_on_at >= 0 && power_on_at < point.time - 1e-9) {
                     engine.set_net_level(design.power_on_net, 1);
                     engine.propagate();
-                    powered = true;
+                    settled();
+                    cursor.powered = true;
+                    power_on_at = -1.0;
                 }
-            } catch (const Failure& failure) {
-                fail(program.path + ":" + std::to_string(cycle.line + 1) + ": " + failure.what());
+                if (power_on_at >= 0 && power_on_at <= point.time + 1e-9) {
+                    engine.set_net_level(design.power_on_net, 1);
+                    cursor.powered = true;
+                    power_on_at = -1.0;
+                }
+                for (const InputAction& action : point.actions) {
+                    int level = action.kind == InputAction::Low ? 0
+                                : action.kind == InputAction::PulseHigh ? (drives[action.input] == '1')
+                                                                       : drives[action.input] - '0';
+                    engine.set_net_level(ports.input_nets[action.input], level);
+                }
+                engine.propagate();
+                settled();
+                if (point.strobe) {
+                    strobe(StrobeContext{static_cast<int>(cursor.cycle), cursor.tester_cycle, cycle.segment});
+                }
             }
-            cycle_start += timing.period;
+            if (power_on_at >= 0 && power_on_at < timing.period) {
+                engine.set_net_level(design.power_on_net, 1);
+                engine.propagate();
+                settled();
+                cursor.powered = true;
+            }
+        } catch (const Failure& failure) {
+            fail(program.path + ":" + std::to_string(cycle.line + 1) + ": " + failure.what());
+        }
+        cursor.cycle_start += timing.period;
+        ++cursor.tester_cycle;
+        if (++cursor.repeat >= cycle.repeat) {
+            cursor.repeat = 0;
+            ++cursor.cycle;
         }
     }
+    return true;
+}
+
+template <int L, typename Strobe, typename Continue>
+void run_program(Engine<L>& engine, const Design& design, const TesterProgram& program, const PortMap& ports,
+                 const RunOptions& options, Strobe&& strobe, Continue&& keep_going) {
+    start_program(engine, design);
+    Cursor cursor;
+    run_cycles(engine, design, program, ports, options, cursor, program.cycles.size(), strobe, [] {}, keep_going);
 }

@@ -99,9 +99,12 @@ int selftest_mode(const std::vector<std::string>& liberty_paths, const std::stri
                 if (expected.size() != faults.size()) fail(base + ".faults: every fault needs '# detected' or '# undetected'");
                 FaultRunOptions options;
                 options.verbose = false;
-                for (int width : {1, 4}) {
+                // Short chunks make the cases regroup and narrow their groups too
+                for (int width : {1, 2, 4}) {
                     options.width = width;
-                    options.threads = width == 1 ? 1 : 3;
+                    options.threads = width == 2 ? 3 : 1;
+                    options.chunk_cycles = width == 1 ? 2048 : 2;
+                    options.churn = width != 1;
                     FaultRunStatistics statistics;
                     auto results = run_faults(design, program, faults, options, statistics);
                     for (size_t f = 0; f < faults.size(); ++f) {

@@ -6,7 +6,9 @@
 
 #include "runner.h"
 
+#include <algorithm>
 #include <atomic>
+#include <memory>
 #include <cstdlib>
 #include <cstdio>
 #include <mutex>
@@ -83,13 +85,37 @@ GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_
 
 namespace {
 
+// Groups run in step from one chunk boundary to the next, and the faults
+// still undetected at a boundary are packed into fewer or narrower groups
+constexpr int WIDEST = 4;
+
 struct Context {
     const Design&             design;
     const TesterProgram&      program;
     const PortMap&            ports;
     const std::vector<Fault>& faults;
+    const FaultRunOptions&    options;
     std::vector<char>         counted_segment;
     int                       last_segment;
+    std::vector<size_t>       boundaries;     // cycle-list entries that end each chunk
+    std::vector<FaultResult>& results;
+    std::vector<uint8_t>&     seen;           // per fault: 1 once the site was 0, 2 once it was 1
+    FaultRunStatistics&       statistics;
+    Stopwatch                 clock;
+    std::mutex                report;
+};
+
+template <int L>
+struct Group {
+    using W = Word<L>;
+
+    explicit Group(const Design& design) : engine(design) {}
+
+    Engine<L>        engine;
+    Cursor           cursor;
+    std::vector<int> faults;   // machine i + 1 holds faults[i]
+    W                live = W::none();
+    long             cycles = 0;
 };
 
 template <int L>
@@ -107,105 +133,231 @@ void place_fault(Engine<L>& engine, int machine, const Fault& fault, const Desig
     }
 }
 
-// Runs faults [first, first + count) in machines 1 and up
 template <int L>
-long simulate_group(Engine<L>& engine, const Context& context, int first, int count,
-                    std::vector<FaultResult>& results) {
+void load_faults(Group<L>& group, Context& context) {
+    group.engine.clear_faults();
+    group.live = Word<L>::none();
+    for (size_t i = 0; i < group.faults.size(); ++i) {
+        place_fault(group.engine, static_cast<int>(i) + 1, context.faults[group.faults[i]], context.design);
+        group.live.set_bit(static_cast<int>(i) + 1, true);
+    }
+}
+
+// One group from its cursor to the chunk boundary
+template <int L>
+void run_chunk(Group<L>& group, Context& context, size_t end) {
     using W = Word<L>;
-    engine.clear_faults();
-    for (int i = 0; i < count; ++i) place_fault(engine, i + 1, context.faults[first + i], context.design);
-    W live = W::none();
-    for (int i = 0; i < count; ++i) live.set_bit(i + 1, true);
+    Engine<L>& engine = group.engine;
+    const TesterProgram& program = context.program;
+    size_t outputs = program.outputs.size();
     W masked_difference = W::none();
-    size_t outputs = context.program.outputs.size();
     long cycles = 0;
 
     auto strobe = [&](const StrobeContext& strobe_context) {
-        const Cycle& cycle = context.program.cycles[strobe_context.cycle_index];
-        const char* expects = context.program.expects(cycle);
+        const Cycle& cycle = program.cycles[strobe_context.cycle_index];
+        const char* expects = program.expects(cycle);
         bool counted = context.counted_segment[strobe_context.segment];
         W detected = W::none();
         for (size_t k = 0; k < outputs; ++k) {
             const Value<L>& value = engine.value(context.ports.output_nets[k]);
             char expected = expects[k];
-            if (expected == 'L') {
-                if (counted) detected = detected | value.one;
-            } else if (expected == 'H') {
-                if (counted) detected = detected | value.zero;
+            if (expected == 'L' || expected == 'H') {
+                if (value.level(0) != (expected == 'H')) {
+                    fail(program.outputs[k] + " expected " + expected + ", the good machine gives " +
+                         (value.level(0) == 2 ? "X" : std::to_string(value.level(0))));
+                }
+                if (counted) detected = detected | (expected == 'L' ? value.one : value.zero);
             } else {
                 masked_difference = masked_difference | v_differs_from_good(value);
             }
         }
-        detected = detected & live;
+        detected = detected & group.live;
         if (!detected.any()) return;
-        for (int i = 0; i < count; ++i) {
-            if (!detected.bit(i + 1)) continue;
-            FaultResult& result = results[first + i];
+        for (size_t i = 0; i < group.faults.size(); ++i) {
+            if (!detected.bit(static_cast<int>(i) + 1)) continue;
+            FaultResult& result = context.results[group.faults[i]];
             result.detected = true;
             result.segment = strobe_context.segment;
             result.pattern = cycle.pattern;
             result.cycle = strobe_context.tester_cycle;
         }
-        live = and_not(live, detected);
+        group.live = and_not(group.live, detected);
+    };
+    auto settled = [&] {
+        for (size_t i = 0; i < group.faults.size(); ++i) {
+            int fault = group.faults[i];
+            if (context.seen[fault] == 3) continue;
+            const Fault& record = context.faults[fault];
+            int level = engine.value(context.design.instances[record.instance].pins[record.pin].net).level(0);
+            if (level < 2) context.seen[fault] |= static_cast<uint8_t>(1 << level);
+        }
     };
     RunOptions options;
     options.last_segment = context.last_segment;
-    run_program(engine, context.design, context.program, context.ports, options, strobe, [&] {
+    run_cycles(engine, context.design, program, context.ports, options, group.cursor, end, strobe, settled, [&] {
         ++cycles;
-        return live.any();
+        return group.live.any();
     });
-    W reached = engine.reached_state();
-    for (int i = 0; i < count; ++i) {
-        FaultResult& result = results[first + i];
-        if (result.detected) continue;
-        result.reached_state = reached.bit(i + 1);
-        result.reached_masked = masked_difference.bit(i + 1);
+    group.cycles += cycles;
+    for (size_t i = 0; i < group.faults.size(); ++i) {
+        if (masked_difference.bit(static_cast<int>(i) + 1)) context.results[group.faults[i]].reached_masked = true;
     }
-    return cycles;
 }
 
 template <int L>
-void run_groups(const Context& context, const FaultRunOptions& options, std::vector<FaultResult>& results,
-                FaultRunStatistics& statistics) {
-    const int per_group = 64 * L - 1;
-    int fault_count = static_cast<int>(context.faults.size());
-    int groups = (fault_count + per_group - 1) / per_group;
-    statistics.groups = groups;
-    std::atomic<int> next{0};
-    std::atomic<long> group_cycles{0};
-    std::atomic<int> finished{0};
-    std::mutex report;
-    std::string error;
-    Stopwatch clock;
+void finish_groups(std::vector<std::unique_ptr<Group<L>>>& groups, Context& context) {
+    for (auto& group : groups) {
+        Word<L> reached = group->engine.reached_state();
+        for (size_t i = 0; i < group->faults.size(); ++i) {
+            if (reached.bit(static_cast<int>(i) + 1)) context.results[group->faults[i]].reached_state = true;
+        }
+        context.statistics.group_cycles += group->cycles;
+    }
+}
 
+template <typename Work>
+void parallel(int count, int threads, Work&& work) {
+    std::atomic<int> next{0};
+    std::string error;
+    std::mutex lock;
     auto worker = [&] {
         try {
-            Engine<L> engine(context.design);
             while (true) {
-                int group = next++;
-                if (group >= groups) break;
-                int first = group * per_group;
-                int count = std::min(per_group, fault_count - first);
-                long cycles = simulate_group(engine, context, first, count, results);
-                group_cycles += cycles;
-                int done = ++finished;
-                if (options.verbose) {
-                    std::lock_guard<std::mutex> lock(report);
-                    std::fprintf(stderr, "fsim: group %d of %d done after %ld cycles, %.1f s\n", done, groups, cycles,
-                                 clock.seconds());
-                }
+                int item = next++;
+                if (item >= count) break;
+                work(item);
             }
         } catch (const std::exception& failure) {
-            std::lock_guard<std::mutex> lock(report);
+            std::lock_guard<std::mutex> guard(lock);
             if (error.empty()) error = failure.what();
-            next = groups;
+            next = count;
         }
     };
-    std::vector<std::thread> threads;
-    for (int t = 0; t < options.threads; ++t) threads.emplace_back(worker);
-    for (auto& thread : threads) thread.join();
+    std::vector<std::thread> pool;
+    for (int t = 0; t < std::min(threads, count); ++t) pool.emplace_back(worker);
+    for (auto& thread : pool) thread.join();
     if (!error.empty()) fail(error);
-    statistics.group_cycles = group_cycles;
+}
+
+int width_for(size_t faults, const Context& context) {
+    int widest = std::min(context.options.width, WIDEST);
+    for (int width = widest; width > 1; width /= 2) {
+        size_t groups = (faults + 64 * width - 2) / (64 * width - 1);
+        if (static_cast<int>(groups) >= context.options.threads) return width;
+    }
+    return 1;
+}
+
+template <int L>
+void run_from(std::vector<std::unique_ptr<Group<L>>>& groups, Context& context, size_t chunk);
+
+// Packs the live faults of the old groups into new groups of width M
+template <int L, int M>
+void regroup(std::vector<std::unique_ptr<Group<L>>>& old_groups, Context& context, size_t chunk) {
+    struct Origin {
+        int group;
+        int machine;
+    };
+    std::vector<std::pair<int, Origin>> live;
+    for (size_t g = 0; g < old_groups.size(); ++g) {
+        const Group<L>& group = *old_groups[g];
+        for (size_t i = 0; i < group.faults.size(); ++i) {
+            if (group.live.bit(static_cast<int>(i) + 1)) {
+                live.push_back({group.faults[i], {static_cast<int>(g), static_cast<int>(i) + 1}});
+            }
+        }
+    }
+    std::sort(live.begin(), live.end(), [](const auto& a, const auto& b) { return a.first < b.first; });
+    int reference = -1;
+    for (size_t g = 0; g < old_groups.size() && reference < 0; ++g) {
+        if (old_groups[g]->cursor.cycle == context.boundaries[chunk - 1] ||
+            old_groups[g]->cursor.cycle >= context.program.cycles.size()) {
+            reference = static_cast<int>(g);
+        }
+    }
+    if (reference < 0) fail("no group reached the chunk boundary");
+
+    const int per_group = 64 * M - 1;
+    int count = static_cast<int>((live.size() + per_group - 1) / per_group);
+    std::vector<std::unique_ptr<Group<M>>> groups(count);
+    parallel(count, context.options.threads, [&](int g) {
+        auto group = std::make_unique<Group<M>>(context.design);
+        group->engine.reset();
+        group->cursor = old_groups[reference]->cursor;
+        size_t first = static_cast<size_t>(g) * per_group;
+        size_t last = std::min(live.size(), first + per_group);
+        for (size_t i = first; i < last; ++i) group->faults.push_back(live[i].first);
+        for (int machine = 0; machine < 64 * M; ++machine) {
+            size_t index = first + machine - 1;
+            if (machine == 0 || index >= last) {
+                group->engine.copy_machine(old_groups[reference]->engine, 0, machine);
+            } else {
+                const Origin& origin = live[index].second;
+                group->engine.copy_machine(old_groups[origin.group]->engine, origin.machine, machine);
+            }
+        }
+        load_faults(*group, context);
+        groups[g] = std::move(group);
+    });
+    finish_groups(old_groups, context);
+    old_groups.clear();
+    run_from(groups, context, chunk);
+}
+
+template <int L>
+void run_from(std::vector<std::unique_ptr<Group<L>>>& groups, Context& context, size_t chunk) {
+    while (chunk < context.boundaries.size()) {
+        size_t end = context.boundaries[chunk];
+        parallel(static_cast<int>(groups.size()), context.options.threads,
+                 [&](int g) { run_chunk(*groups[g], context, end); });
+        ++chunk;
+
+        size_t live = 0;
+        int active = 0;
+        for (const auto& group : groups) {
+            int count = 0;
+            for (int i = 0; i < 64 * L; ++i) count += group->live.bit(i);
+            live += count;
+            active += count > 0;
+        }
+        if (context.options.verbose) {
+            std::lock_guard<std::mutex> guard(context.report);
+            long cycle = 0;
+            for (const auto& group : groups) cycle = std::max(cycle, group->cursor.tester_cycle);
+            std::fprintf(stderr, "fsim: cycle %ld: %zu faults left in %d groups of %d, %.1f s\n", cycle, live, active,
+                         64 * L - 1, context.clock.seconds());
+        }
+        if (live == 0 || chunk >= context.boundaries.size()) break;
+
+        int width = width_for(live, context);
+        int wanted = static_cast<int>((live + 64 * width - 2) / (64 * width - 1));
+        if (context.options.churn) width = std::min(context.options.width, 1 << (chunk % 3));
+        else if (width == L && wanted >= active) continue;
+        switch (width) {
+            case 1: regroup<L, 1>(groups, context, chunk); return;
+            case 2: regroup<L, 2>(groups, context, chunk); return;
+            default: regroup<L, 4>(groups, context, chunk); return;
+        }
+    }
+    finish_groups(groups, context);
+    groups.clear();
+}
+
+template <int L>
+void start_groups(Context& context, const std::vector<int>& batch) {
+    const int per_group = 64 * L - 1;
+    int count = static_cast<int>((batch.size() + per_group - 1) / per_group);
+    std::vector<std::unique_ptr<Group<L>>> groups(count);
+    parallel(count, context.options.threads, [&](int g) {
+        auto group = std::make_unique<Group<L>>(context.design);
+        size_t first = static_cast<size_t>(g) * per_group;
+        for (size_t i = first; i < std::min(batch.size(), first + per_group); ++i) group->faults.push_back(batch[i]);
+        load_faults(*group, context);
+        start_program(group->engine, context.design);
+        groups[g] = std::move(group);
+    });
+    context.statistics.groups += count;
+    run_from(groups, context, 0);
 }
 
 }  // namespace
@@ -213,14 +365,16 @@ void run_groups(const Context& context, const FaultRunOptions& options, std::vec
 std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& program,
                                     const std::vector<Fault>& faults, const FaultRunOptions& options,
                                     FaultRunStatistics& statistics) {
-    Stopwatch clock;
     PortMap ports(design, program);
     for (char c : program.expect_text) {
         if (c == 'S') fail(program.path + ": strobe marks left; run the good machine first");
     }
+    if (options.width != 1 && options.width != 2 && options.width != 4) fail("--width must be 1, 2 or 4");
 
-    Context context{design, program, ports, faults, std::vector<char>(program.segments.size(), 1),
-                    static_cast<int>(program.segments.size()) - 1};
+    std::vector<FaultResult> results(faults.size());
+    std::vector<uint8_t> seen(faults.size(), 0);
+    Context context{design, program, ports, faults, options, std::vector<char>(program.segments.size(), 1),
+                    static_cast<int>(program.segments.size()) - 1, {}, results, seen, statistics, {}, {}};
     if (!options.segments.empty()) {
         std::fill(context.counted_segment.begin(), context.counted_segment.end(), 0);
         context.last_segment = -1;
@@ -235,51 +389,33 @@ std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& p
             if (!found) fail(program.path + ": no segment named " + name);
         }
     }
-
-    // The good machine alone first: it must match every expected value, and
-    // it records the levels each net takes for the excitation column
-    std::vector<uint8_t> seen(design.net_count(), 0);
-    seen[NET_ZERO] = 1;
-    seen[NET_ONE] = 2;
-    {
-        Engine<1> engine(design);
-        engine.track_good_levels(&seen);
-        std::vector<std::string> mismatches;
-        auto strobe = [&](const StrobeContext& strobe_context) {
-            const Cycle& cycle = program.cycles[strobe_context.cycle_index];
-            const char* expects = program.expects(cycle);
-            for (size_t k = 0; k < program.outputs.size(); ++k) {
-                if (expects[k] != 'L' && expects[k] != 'H') continue;
-                int level = engine.value(ports.output_nets[k]).level(0);
-                if (level != (expects[k] == 'H') && mismatches.size() < 10) {
-                    mismatches.push_back(program.path + ":" + std::to_string(cycle.line + 1) + ": " +
-                                         program.outputs[k] + " expected " + expects[k]);
-                }
-            }
-        };
-        RunOptions run_options;
-        run_options.last_segment = context.last_segment;
-        run_program(engine, design, program, ports, run_options, strobe, [] { return true; });
-        if (!mismatches.empty()) {
-            std::string message = "the good machine differs from the program's expected values:";
-            for (const auto& line : mismatches) message += "\n  " + line;
-            fail(message);
+    long since = 0;
+    for (size_t c = 0; c < program.cycles.size(); ++c) {
+        since += program.cycles[c].repeat;
+        if (since >= options.chunk_cycles) {
+            context.boundaries.push_back(c + 1);
+            since = 0;
         }
     }
-    statistics.good_seconds = clock.seconds();
+    if (context.boundaries.empty() || context.boundaries.back() != program.cycles.size()) {
+        context.boundaries.push_back(program.cycles.size());
+    }
 
-    std::vector<FaultResult> results(faults.size());
-    switch (options.width) {
-        case 1: run_groups<1>(context, options, results, statistics); break;
-        case 2: run_groups<2>(context, options, results, statistics); break;
-        case 4: run_groups<4>(context, options, results, statistics); break;
-        default: fail("--width must be 1, 2 or 4");
+    // Batches bound the memory of the groups alive at one time
+    size_t batch_faults = static_cast<size_t>(std::max(16, 4 * options.threads)) * (64 * WIDEST - 1);
+    for (size_t first = 0; first < faults.size(); first += batch_faults) {
+        std::vector<int> batch;
+        for (size_t f = first; f < std::min(faults.size(), first + batch_faults); ++f) batch.push_back(static_cast<int>(f));
+        switch (width_for(batch.size(), context)) {
+            case 1: start_groups<1>(context, batch); break;
+            case 2: start_groups<2>(context, batch); break;
+            default: start_groups<4>(context, batch); break;
+        }
     }
     for (size_t f = 0; f < faults.size(); ++f) {
-        const PinSite& site = design.instances[faults[f].instance].pins[faults[f].pin];
         uint8_t opposite = faults[f].stuck ? 1 : 2;
-        results[f].excited = (seen[site.net] & opposite) != 0;
+        results[f].excited = (seen[f] & opposite) != 0;
     }
-    statistics.seconds = clock.seconds();
+    statistics.seconds = context.clock.seconds();
     return results;
 }

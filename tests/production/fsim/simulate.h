@@ -43,14 +43,15 @@ struct FaultResult {
 
 struct FaultRunOptions {
     int                      threads = 1;
-    int                      width = 1;
+    int                      width = 4;         // widest group: 64 times this, less the good machine
     std::vector<std::string> segments;   // strobes counted only here, empty for all
     bool                     verbose = true;
+    long                     chunk_cycles = 2048;   // regrouping may follow each chunk
+    bool                     churn = false;         // regroup at every boundary, for the self-test
 };
 
 struct FaultRunStatistics {
     double seconds = 0;
-    double good_seconds = 0;
     int    groups = 0;
     long   group_cycles = 0;
 };

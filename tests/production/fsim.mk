@@ -19,7 +19,8 @@ FSIM_CHAINS       ?= build/eco1/flow/results/chains.txt
 FSIM_THREADS      ?= 8
 FSIM_WORK          = $(PRODUCTION_DIR)/fsim_checks
 
-.PHONY: fsim fsim-checks fsim-selftest fsim-selftest-negative fsim-flush fsim-flush-negative fsim-speed
+.PHONY: fsim fsim-checks fsim-selftest fsim-selftest-negative fsim-flush fsim-flush-negative fsim-speed \
+        fsim-crosscheck fsim-crosscheck-negative fsim-repeat
 
 fsim: $(FSIM)
 
@@ -27,7 +28,8 @@ $(FSIM): $(FSIM_SOURCES) $(FSIM_HEADERS)
 	@mkdir -p $(@D)
 	g++ $(FSIM_CXXFLAGS) -o $@ $(FSIM_SOURCES)
 
-fsim-checks: fsim-selftest fsim-selftest-negative fsim-flush fsim-flush-negative
+fsim-checks: fsim-selftest fsim-selftest-negative fsim-flush fsim-flush-negative fsim-crosscheck \
+             fsim-crosscheck-negative fsim-repeat
 
 # ----------------------------------------------------------------------------
 # Small netlists with known results
@@ -90,3 +92,49 @@ fsim-speed: $(FSIM_WORK)/universe.txt $(FSIM_WORK)/flush_expected.pvec
 	    'NR % int(total / wanted) == 0 && taken < wanted { print; taken++ }' > $(FSIM_WORK)/speed_faults.txt
 	$(FSIM) faults --netlist $(FSIM_NETLIST) $(FSIM_LIBERTY) --program $(FSIM_WORK)/flush_expected.pvec \
 	    --faults $(FSIM_WORK)/speed_faults.txt --threads $(FSIM_THREADS) --out $(FSIM_WORK)/speed_results.csv
+
+# ----------------------------------------------------------------------------
+# Fault injection against faulty netlists, and repeatability
+# ----------------------------------------------------------------------------
+
+# The first FSIM_CROSS_CYCLES cycles of a completed program, and every n-th
+# fault of the universe
+FSIM_CROSS_PROGRAM ?= $(FSIM_WORK)/flush_expected.pvec
+FSIM_CROSS_CYCLES  ?= 2500
+FSIM_CROSS_FAULTS  ?= 600
+
+$(FSIM_WORK)/cross_program.pvec: $(FSIM_CROSS_PROGRAM)
+	awk '/^[VR] / { cycles++ } cycles <= $(FSIM_CROSS_CYCLES)' $< > $@
+
+$(FSIM_WORK)/cross_faults.txt: $(FSIM_WORK)/universe.txt
+	grep -v '^#' $< | awk -v total=$$(grep -vc '^#' $<) -v wanted=$(FSIM_CROSS_FAULTS) \
+	    'NR % int(total / wanted) == 1 && taken < wanted { print; taken++ }' > $@
+
+$(FSIM_WORK)/cross_results.csv: $(FSIM) $(FSIM_WORK)/cross_program.pvec $(FSIM_WORK)/cross_faults.txt
+	$(FSIM) faults --netlist $(FSIM_NETLIST) $(FSIM_LIBERTY) --program $(FSIM_WORK)/cross_program.pvec \
+	    --faults $(FSIM_WORK)/cross_faults.txt --threads $(FSIM_THREADS) --out $@
+
+FSIM_CROSS_ARGS = --fsim $(FSIM) --netlist $(FSIM_NETLIST) --liberty $(FSIM_CELL_LIBERTY) \
+                  --liberty $(FSIM_PAD_LIBERTY) --chains $(FSIM_CHAINS) --program $(FSIM_WORK)/cross_program.pvec \
+                  --jobs $(FSIM_THREADS)
+
+fsim-crosscheck: $(FSIM_WORK)/cross_results.csv
+	python3 $(FSIM_DIR)/fault_crosscheck.py $(FSIM_CROSS_ARGS) --results $< --count 8 --work $(FSIM_WORK)/cross
+
+# A detection cycle moved by one must be caught
+fsim-crosscheck-negative: $(FSIM_WORK)/cross_results.csv
+	@awk -F, 'BEGIN { OFS = "," } NR > 1 && $$2 == 1 && !done { $$5 = $$5 + 1; done = 1 } { print }' $< \
+	    > $(FSIM_WORK)/cross_moved.csv
+	@if python3 $(FSIM_DIR)/fault_crosscheck.py $(FSIM_CROSS_ARGS) --results $(FSIM_WORK)/cross_moved.csv \
+	    --count 1 --work $(FSIM_WORK)/cross_moved > $(FSIM_WORK)/cross_moved.txt; then \
+	    cat $(FSIM_WORK)/cross_moved.txt; echo "FAIL  cross-check passed a moved detection"; exit 1; \
+	fi
+	@grep FAIL $(FSIM_WORK)/cross_moved.txt
+	@echo "PASS  cross-check rejects a moved detection"
+
+# Other thread counts give other groups, and the results must not change
+fsim-repeat: $(FSIM_WORK)/cross_results.csv
+	$(FSIM) faults --netlist $(FSIM_NETLIST) $(FSIM_LIBERTY) --program $(FSIM_WORK)/cross_program.pvec \
+	    --faults $(FSIM_WORK)/cross_faults.txt --threads 3 --out $(FSIM_WORK)/cross_results_3.csv
+	cmp $< $(FSIM_WORK)/cross_results_3.csv
+	@echo "PASS  results repeat at 3 and $(FSIM_THREADS) threads"

@@ -439,10 +439,41 @@ private:
         return copy;
     }
 
+    // Gate records a few places ahead, and their nets a little nearer, load
+    // while the current gate is evaluated
+    void prefetch_gate(const std::vector<int>& queue, size_t i) const {
+        constexpr size_t RECORD_AHEAD = 8;
+        constexpr size_t NETS_AHEAD = 4;
+        if (i + RECORD_AHEAD < queue.size()) {
+            const Gate& gate = design_.gates[queue[i + RECORD_AHEAD]];
+            __builtin_prefetch(&gate);
+            __builtin_prefetch(&design_.gate_inputs[gate.first_input]);
+        }
+        if (i + NETS_AHEAD < queue.size()) {
+            const Gate& gate = design_.gates[queue[i + NETS_AHEAD]];
+            const int* nets = &design_.gate_inputs[gate.first_input];
+            for (int k = 0; k < gate.input_count; ++k) __builtin_prefetch(&net_[nets[k]]);
+            __builtin_prefetch(&net_[gate.output]);
+        }
+    }
+
+    void prefetch_sequential(size_t i) const {
+        constexpr size_t AHEAD = 4;
+        if (i + AHEAD >= dirty_sequentials_.size()) return;
+        int s = dirty_sequentials_[i + AHEAD];
+        const Sequential& element = design_.sequentials[s];
+        const int* nets = &design_.sequential_inputs[element.first_input];
+        for (int k = 0; k < element.input_count; ++k) __builtin_prefetch(&net_[nets[k]]);
+        __builtin_prefetch(&state_[s]);
+        __builtin_prefetch(&clock_last_[s]);
+        __builtin_prefetch(&data_last_[s]);
+    }
+
     void settle() {
         for (size_t level = 0; level < level_queue_.size(); ++level) {
             auto& queue = level_queue_[level];
             for (size_t i = 0; i < queue.size(); ++i) {
+                prefetch_gate(queue, i);
                 int g = queue[i];
                 gate_queued_[g] = 0;
                 ++gate_evaluations_;
@@ -463,7 +494,9 @@ private:
     // Every element reads the nets as they stand before any state changes
     bool update_state(bool damp) {
         pending_.clear();
-        for (int s : dirty_sequentials_) {
+        for (size_t d = 0; d < dirty_sequentials_.size(); ++d) {
+            prefetch_sequential(d);
+            int s = dirty_sequentials_[d];
             uint8_t roles = sequential_dirty_[s];
             sequential_dirty_[s] = 0;
             ++state_evaluations_;

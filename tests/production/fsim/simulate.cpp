@@ -239,13 +239,23 @@ void parallel(int count, int threads, Work&& work) {
     if (!error.empty()) fail(error);
 }
 
+// Chooses the width that ends a chunk soonest: rounds of groups over the
+// threads, times the cost of one group. Costs are relative to width 4, as
+// measured on the release 1.2 capture patterns.
 int width_for(size_t faults, const Context& context) {
-    int widest = std::min(context.options.width, WIDEST);
-    for (int width = widest; width > 1; width /= 2) {
+    const double cost[] = {0.0, 0.70, 0.77, 0.0, 1.0};
+    int best = 1;
+    double best_time = 0.0;
+    for (int width = 1; width <= std::min(context.options.width, WIDEST); width *= 2) {
         size_t groups = (faults + 64 * width - 2) / (64 * width - 1);
-        if (static_cast<int>(groups) >= context.options.threads) return width;
+        size_t rounds = (groups + context.options.threads - 1) / context.options.threads;
+        double time = static_cast<double>(rounds) * cost[width];
+        if (width == 1 || time <= best_time) {
+            best = width;
+            best_time = time;
+        }
     }
-    return 1;
+    return best;
 }
 
 template <int L>

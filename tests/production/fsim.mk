@@ -38,14 +38,15 @@ fsim-checks: fsim-selftest fsim-selftest-negative fsim-flush fsim-flush-negative
 fsim-selftest: $(FSIM)
 	$(FSIM) selftest --liberty $(FSIM_CELL_LIBERTY) --cases $(FSIM_DIR)/cases
 
-# The wrong cases hold one false strobe and one false fault label, and the
-# self-test must report both
+# The wrong cases hold one false strobe, one false fault label and a latch
+# that oscillates, and the self-test must report all three
 fsim-selftest-negative: $(FSIM)
 	@mkdir -p $(FSIM_WORK)
 	@if $(FSIM) selftest --liberty $(FSIM_CELL_LIBERTY) --cases $(FSIM_DIR)/wrong_cases > $(FSIM_WORK)/negative.txt; then \
 	    cat $(FSIM_WORK)/negative.txt; echo "FAIL  self-test passed wrong expectations"; exit 1; \
 	fi
 	@grep -q "got H, expected L" $(FSIM_WORK)/negative.txt && grep -q "u_out/A sa0 detected" $(FSIM_WORK)/negative.txt \
+	    && grep -q "did not settle" $(FSIM_WORK)/negative.txt \
 	    || { cat $(FSIM_WORK)/negative.txt; echo "FAIL  self-test missed a planted error"; exit 1; }
 	@echo "PASS  self-test rejects the wrong cases"
 

@@ -306,7 +306,6 @@ private:
         auto single = [&](const std::string& name) { return bus(name, 1)[0]; };
 
         Macro macro;
-        macro.instance = -1;
         macro.data_bits = bits;
         macro.address_bits = 0;
         while ((1 << macro.address_bits) < words) ++macro.address_bits;
@@ -364,7 +363,7 @@ private:
 
     void build_fanout() {
         int nets = design_.net_count();
-        std::vector<std::pair<int, int>> gate_pairs, sequential_pairs, macro_pairs;
+        std::vector<std::pair<int, int>> gate_pairs, sequential_pairs;
         for (size_t g = 0; g < design_.gates.size(); ++g) {
             const Gate& gate = design_.gates[g];
             for (int i = 0; i < gate.input_count; ++i) {
@@ -401,27 +400,11 @@ private:
                 role_pairs.emplace_back(net, role);
             }
         }
-        for (size_t m = 0; m < design_.macros.size(); ++m) {
-            std::vector<int> seen;
-            for (const auto& port : design_.macros[m].ports) {
-                std::vector<int> inputs = {port.clock, port.enable, port.write, port.read, port.bist_clock,
-                                           port.bist_select, port.bist_enable, port.bist_write, port.bist_read};
-                for (const auto* list : {&port.address, &port.data, &port.mask, &port.bist_address,
-                                         &port.bist_data, &port.bist_mask}) {
-                    inputs.insert(inputs.end(), list->begin(), list->end());
-                }
-                seen.insert(seen.end(), inputs.begin(), inputs.end());
-            }
-            std::sort(seen.begin(), seen.end());
-            seen.erase(std::unique(seen.begin(), seen.end()), seen.end());
-            for (int net : seen) macro_pairs.emplace_back(net, static_cast<int>(m));
-        }
         compress(nets, gate_pairs, design_.gate_fanout_start, design_.gate_fanout);
         compress(nets, sequential_pairs, design_.sequential_fanout_start, design_.sequential_fanout);
         std::vector<int> roles;
         compress(nets, role_pairs, design_.sequential_fanout_start, roles);
         design_.sequential_fanout_role.assign(roles.begin(), roles.end());
-        compress(nets, macro_pairs, design_.macro_fanout_start, design_.macro_fanout);
     }
 
     void levelise() {
@@ -454,7 +437,6 @@ private:
             if (source[net] || driver[net] >= 0) fail("net " + design_.net_names[net] + " has two drivers");
             driver[net] = static_cast<int>(g);
         }
-        design_.driver_gate = driver;
 
         // Levels by depth-first search, with loop detection
         std::vector<int> state(design_.gates.size(), 0);

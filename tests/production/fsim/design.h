@@ -48,7 +48,6 @@ struct MacroPort {
 };
 
 struct Macro {
-    int                    instance;
     int                    address_bits;
     int                    data_bits;
     std::vector<MacroPort> ports;
@@ -93,8 +92,6 @@ struct Design {
     std::vector<int> gate_fanout_start, gate_fanout;
     std::vector<int> sequential_fanout_start, sequential_fanout;
     std::vector<uint8_t> sequential_fanout_role;   // which functions of the element read the net
-    std::vector<int> macro_fanout_start, macro_fanout;
-    std::vector<int> driver_gate;   // -1 where the net has no gate driver
 
     // Statistics
     int skipped_no_logic = 0;

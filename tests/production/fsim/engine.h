@@ -123,7 +123,6 @@ public:
         for (size_t m = 0; m < design_.macros.size(); ++m) dirty_macros_.push_back(static_cast<int>(m));
         reached_state_ = W::none();
         oscillations_ = 0;
-        good_oscillations_ = 0;
         races_ = 0;
         standin_ = false;
     }
@@ -149,7 +148,6 @@ public:
     const V& value(int net) const { return net_[net]; }
     W reached_state() const { return reached_state_; }
     long oscillations() const { return oscillations_; }
-    long good_oscillations() const { return good_oscillations_; }
     long races() const { return races_; }
     const std::vector<std::string>& race_names() const { return race_names_; }
 
@@ -185,7 +183,6 @@ public:
 
     void propagate() {
         for (int pass = 0;; ++pass) {
-            ++passes_;
             if (pass >= MAXIMUM_PASSES) fail("no stable state after " + std::to_string(pass) + " passes");
             settle();
             if (dirty_sequentials_.empty() && dirty_macros_.empty()) return;
@@ -255,13 +252,6 @@ private:
     W reached_state_ = W::none();
     long oscillations_ = 0;
 
-public:
-    long gate_evaluations_ = 0;
-    long state_evaluations_ = 0;
-    long passes_ = 0;
-
-private:
-    long good_oscillations_ = 0;
     long races_ = 0;
     bool check_races_ = false;
     std::vector<std::string> race_names_;
@@ -476,7 +466,6 @@ private:
                 prefetch_gate(queue, i);
                 int g = queue[i];
                 gate_queued_[g] = 0;
-                ++gate_evaluations_;
                 const Gate& gate = design_.gates[g];
                 const int* nets = &design_.gate_inputs[gate.first_input];
                 V copy[MAXIMUM_INPUTS];
@@ -499,7 +488,6 @@ private:
             int s = dirty_sequentials_[d];
             uint8_t roles = sequential_dirty_[s];
             sequential_dirty_[s] = 0;
-            ++state_evaluations_;
             const Sequential& element = design_.sequentials[s];
             const int* nets = &design_.sequential_inputs[element.first_input];
             int count = element.input_count;
@@ -556,7 +544,6 @@ private:
                 if (damp) {
                     next = v_merge(next, state);
                     ++oscillations_;
-                    if (next.level(0) != state.level(0)) ++good_oscillations_;
                 }
                 pending_.push_back({static_cast<int>(s), next});
             }

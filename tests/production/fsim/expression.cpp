@@ -264,26 +264,6 @@ Program compile_function(const std::string& function, const std::function<int(co
     return generator.program;
 }
 
-std::string Program::text() const {
-    std::string result;
-    for (auto code : codes) {
-        if (!result.empty()) result += ' ';
-        switch (code) {
-            case OP_ZERO: result += "0"; break;
-            case OP_ONE: result += "1"; break;
-            case OP_NOT: result += "not"; break;
-            case OP_AND: result += "and"; break;
-            case OP_OR: result += "or"; break;
-            case OP_XOR: result += "xor"; break;
-            case OP_MUX: result += "mux"; break;
-            case OP_TRI: result += "tri"; break;
-            case OP_X: result += "x"; break;
-            default: result += "in" + std::to_string(code); break;
-        }
-    }
-    return result;
-}
-
 // ----------------------------------------------------------------------------
 // Flat forms
 // ----------------------------------------------------------------------------

@@ -25,9 +25,6 @@ enum Opcode : int16_t {
 struct Program {
     std::vector<int16_t> codes;
     int                  depth = 0;
-
-    bool is_single_input() const { return codes.size() == 1 && codes[0] >= 0; }
-    std::string text() const;
 };
 
 // Names resolve to input indexes through the callback
@@ -48,13 +45,6 @@ struct Function {
     uint8_t input[MAXIMUM_LITERALS] = {};
     uint8_t inverted[MAXIMUM_LITERALS] = {};
     int     program = -1;      // index of the stack program, used by Generic
-
-    // Single non-inverted or inverted input, -1 otherwise
-    int single_input(bool& invert) const {
-        if ((kind != SumOfProducts && kind != ProductOfSums) || literal_count != 1) return -1;
-        invert = inverted[0];
-        return input[0];
-    }
 };
 
 Function flatten_function(const Program& program, int program_index);

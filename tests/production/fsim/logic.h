@@ -88,10 +88,6 @@ struct Value {
 
     // 0, 1 or 2 for X, for one machine
     int level(int machine) const { return one.bit(machine) ? 1 : zero.bit(machine) ? 0 : 2; }
-    void set_level(int machine, int value) {
-        zero.set_bit(machine, value == 0);
-        one.set_bit(machine, value == 1);
-    }
 };
 
 template <int L>

@@ -246,6 +246,9 @@ int faults_mode(const Arguments& arguments) {
     FaultRunStatistics statistics;
     auto results = run_faults(design, program, faults, options, statistics);
     write_results(arguments.one("out"), program, design, faults, results);
+    if (statistics.oscillations) {
+        std::fprintf(stderr, "fsim: %ld faulty state bits oscillated and were set to X\n", statistics.oscillations);
+    }
     long detected = 0;
     for (const auto& result : results) detected += result.detected;
     std::fprintf(stderr,

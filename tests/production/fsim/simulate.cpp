@@ -9,7 +9,6 @@
 #include <algorithm>
 #include <atomic>
 #include <memory>
-#include <cstdlib>
 #include <cstdio>
 #include <mutex>
 #include <thread>
@@ -52,13 +51,12 @@ GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_
         }
     };
     run_program(engine, design, program, ports, options, strobe, [] { return true; });
-    if (getenv("FSIM_COUNTS")) {
-        std::fprintf(stderr, "fsim: %ld gate evaluations, %ld state evaluations, %ld passes\n",
-                     engine.gate_evaluations_, engine.state_evaluations_, engine.passes_);
-    }
     result.races = engine.races();
     result.race_names = engine.race_names();
     result.oscillations = engine.oscillations();
+    if (result.oscillations) {
+        fail("the good machine did not settle: " + std::to_string(result.oscillations) + " state bits oscillated");
+    }
     result.tester_cycles = program.tester_cycles();
 
     if (count_macro_fed) {
@@ -212,6 +210,7 @@ void finish_groups(std::vector<std::unique_ptr<Group<L>>>& groups, Context& cont
             if (reached.bit(static_cast<int>(i) + 1)) context.results[group->faults[i]].reached_state = true;
         }
         context.statistics.group_cycles += group->cycles;
+        context.statistics.oscillations += group->engine.oscillations();
     }
 }
 

@@ -54,6 +54,7 @@ struct FaultRunStatistics {
     double seconds = 0;
     int    groups = 0;
     long   group_cycles = 0;
+    long   oscillations = 0;   // faulty state bits set to X after too many passes
 };
 
 std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& program,

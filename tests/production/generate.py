@@ -1,0 +1,604 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate.py      Production test program for Chimes-TMR
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+
+# ============================================================================
+# Pins and timing sets
+# ============================================================================
+
+INPUTS = (["clk", "rst_n", "spi_sck", "spi_cs_n", "spi_mosi", "tck", "tms", "tdi", "trst_n", "scan_en"]
+          + [f"in_port[{bit}]" for bit in range(16)])
+OUTPUTS = (["tdo", "spi_miso", "fault_n", "in_clk", "out_clk", "out_valid"]
+           + [f"out_port[{bit}]" for bit in range(16)])
+
+CHAINS     = 8
+SCAN_INS   = [f"in_port[{chain}]" for chain in range(CHAINS)]
+SCAN_OUTS  = [f"out_port[{chain}]" for chain in range(CHAINS)]
+FREE_INPUTS = ["spi_cs_n", "spi_mosi"] + [f"in_port[{bit}]" for bit in range(8, 16)]
+
+# The core period is 1000/117.5 ns, written to the picosecond below it, so
+# that clk rises at 2.0 ns and the strobe lies half a nanosecond before.
+CORE_PERIOD = "8.510638"
+
+TIMINGS = {
+    "tap":  {"period": "100", "pulse": {"tck": ("25", "75")}, "strobe": "20"},
+    "scan": {"period": "40", "pulse": {"clk": ("10", "30"), "spi_sck": ("10", "30")}, "strobe": "8"},
+    "core": {"period": CORE_PERIOD, "pulse": {"clk": ("2.0", "6.255")}, "strobe": "1.5"},
+}
+
+TAP_PERIOD_NS  = 100.0
+SCAN_PERIOD_NS = 40.0
+CORE_PERIOD_NS = 1000.0 / 117.5
+
+# ============================================================================
+# TAP codes and expected values
+# ============================================================================
+
+IR_CAPTURE       = 0b0101
+IR_IDCODE        = 0x1
+IR_SCAN_MODE     = 0x8
+IR_BIST_RUN      = 0x9
+IR_BIST_STATUS   = 0xA
+IDCODE_VALUE     = 0x3CE31001
+BIST_PASS_ALL    = 0xFFF
+
+# ============================================================================
+# Pseudo-random generator
+# ============================================================================
+
+
+class Xorshift64Star:
+    """Marsaglia's xorshift64 with the multiplier of Vigna's xorshift64*.
+
+    Every draw takes the top bits of the product, whose low bits are the
+    weaker ones. Written out here so that no library version can change a
+    pattern.
+    """
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = seed & self.MASK
+        if self.state == 0:
+            raise ValueError("xorshift64* needs a nonzero seed")
+
+    def next64(self):
+        x = self.state
+        x ^= x >> 12
+        x ^= (x << 25) & self.MASK
+        x ^= x >> 27
+        self.state = x
+        return (x * 0x2545F4914F6CDD1D) & self.MASK
+
+    def bit(self):
+        return self.next64() >> 63
+
+    def below(self, limit):
+        return (self.next64() >> 32) % limit
+
+
+CAPTURE_SEED = 0x43484D45_13000001
+RESET_SEED   = 0x43484D45_13000002
+
+# ============================================================================
+# Chain description
+# ============================================================================
+
+
+class Cell:
+    def __init__(self, chain, position, kind, instance, clock, edge):
+        self.chain    = chain
+        self.position = position
+        self.kind     = kind
+        self.instance = instance
+        self.clock    = clock
+        self.edge     = edge
+
+
+class Chain:
+    def __init__(self, index, scan_in, scan_out, flops, lockups):
+        self.index    = index
+        self.scan_in  = scan_in
+        self.scan_out = scan_out
+        self.flops    = flops
+        self.lockups  = lockups
+        self.cells    = []
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "chain" and len(words) == 7:
+                index = int(words[1])
+                chains[index] = Chain(index, words[2], words[3], int(words[4]), int(words[5]))
+            elif len(words) == 6 and words[2] in ("flop", "lockup"):
+                chain = chains.get(int(words[0]))
+                if chain is None:
+                    raise SystemExit(f"{path}:{number}: cell of an undeclared chain")
+                cell = Cell(int(words[0]), int(words[1]), words[2], words[3], words[4], words[5])
+                if cell.position != len(chain.cells):
+                    raise SystemExit(f"{path}:{number}: position {cell.position} out of order")
+                if (cell.kind, cell.edge) not in (("flop", "rise"), ("flop", "fall"), ("lockup", "high"), ("lockup", "low")):
+                    raise SystemExit(f"{path}:{number}: unknown cell kind {cell.kind} {cell.edge}")
+                chain.cells.append(cell)
+            else:
+                raise SystemExit(f"{path}:{number}: unparsed line")
+
+    if sorted(chains) != list(range(len(chains))) or not chains:
+        raise SystemExit(f"{path}: chains are not numbered 0 to n-1")
+    for chain in chains.values():
+        flops   = sum(1 for cell in chain.cells if cell.kind == "flop")
+        lockups = len(chain.cells) - flops
+        if (flops, lockups) != (chain.flops, chain.lockups):
+            raise SystemExit(f"{path}: chain {chain.index} lists {flops} flops and {lockups} lockups, "
+                             f"its header {chain.flops} and {chain.lockups}")
+        if chain.cells[-1].kind != "flop":
+            raise SystemExit(f"{path}: chain {chain.index} ends on a latch")
+        if chain.scan_in != SCAN_INS[chain.index] or chain.scan_out != SCAN_OUTS[chain.index]:
+            raise SystemExit(f"{path}: chain {chain.index} uses {chain.scan_in} and {chain.scan_out}")
+    return [chains[index] for index in range(len(chains))]
+
+# ============================================================================
+# Shift model
+# ============================================================================
+
+# Every cell holds a label: ("in", cycle) for the scan input driven in that
+# shift cycle, ("cap", position) for the value the cell itself captured, or
+# None for a value the pattern does not know. A scan cycle drives the inputs
+# at 0 ns, raises clk and spi_sck at 10 ns and lowers them at 30 ns.
+
+
+def clock_edge(chain, labels, rising, scan_in_label):
+    before = list(labels)
+    for index, cell in enumerate(chain.cells):
+        if cell.kind == "flop" and (cell.edge == "rise") == rising:
+            labels[index] = before[index - 1] if index else scan_in_label
+    for index, cell in enumerate(chain.cells):
+        if cell.kind == "lockup" and (cell.edge == "high") == rising:
+            labels[index] = labels[index - 1] if index else scan_in_label
+
+
+def shift_cycle(chain, labels, scan_in_label):
+    strobed = labels[-1]
+    clock_edge(chain, labels, True, scan_in_label)
+    clock_edge(chain, labels, False, scan_in_label)
+    return strobed
+
+
+def capture_cycle(chain, labels):
+    clock_edge(chain, labels, True, None)
+    for index, cell in enumerate(chain.cells):
+        if cell.kind == "flop" and cell.edge == "rise":
+            labels[index] = ("cap", index)
+    clock_edge(chain, labels, False, None)
+    for index, cell in enumerate(chain.cells):
+        if cell.kind == "flop" and cell.edge == "fall":
+            labels[index] = ("cap", index)
+
+
+class ShiftPlan:
+    """Which shift cycle loads each flop, and which one unloads it.
+
+    The falling-edge segment at the head of chain 6 takes its bit half a
+    period after clk's rising edge, so with the scan input driven before
+    that edge the chain needs one cycle more than it has flops.
+    """
+
+    def __init__(self, chains):
+        self.chains = chains
+        self.cycles = 0
+        self.load   = []
+        self.unload = []
+        for chain in chains:
+            labels = [None] * len(chain.cells)
+            flops  = [index for index, cell in enumerate(chain.cells) if cell.kind == "flop"]
+            cycles = 0
+            while any(labels[index] is None for index in flops):
+                shift_cycle(chain, labels, ("in", cycles))
+                cycles += 1
+                if cycles > 2 * len(chain.cells) + 8:
+                    raise SystemExit(f"chain {chain.index} never loads in the shift model")
+            self.cycles = max(self.cycles, cycles)
+
+        for chain in chains:
+            labels = [None] * len(chain.cells)
+            for cycle in range(self.cycles):
+                shift_cycle(chain, labels, ("in", cycle))
+            load = {}
+            for index, cell in enumerate(chain.cells):
+                if cell.kind == "flop":
+                    load[index] = labels[index][1]
+            self.load.append(load)
+
+            capture_cycle(chain, labels)
+            unload = []
+            for cycle in range(self.cycles):
+                strobed = shift_cycle(chain, labels, ("in", cycle))
+                unload.append(strobed[1] if strobed and strobed[0] == "cap" else None)
+            captured = {position for position in unload if position is not None}
+            missing = [index for index, cell in enumerate(chain.cells) if cell.kind == "flop" and index not in captured]
+            if missing:
+                raise SystemExit(f"chain {chain.index}: positions {missing[:5]} are never unloaded")
+            self.unload.append(unload)
+
+    def flush_expected(self, chain_index, bits_driven, cycles):
+        """Scan-out label in each of a run of shift cycles, from power-on."""
+        chain  = self.chains[chain_index]
+        labels = [None] * len(chain.cells)
+        expected = []
+        for cycle in range(cycles):
+            strobed = shift_cycle(chain, labels, ("in", cycle))
+            expected.append(bits_driven[strobed[1]] if strobed else None)
+        return expected
+
+# ============================================================================
+# Program
+# ============================================================================
+
+
+class Program:
+    """Cycles of the program, and the drive state carried between them."""
+
+    def __init__(self):
+        self.lines   = []
+        self.drives  = {name: "0" for name in INPUTS}
+        self.cycles  = {}
+        self.time_ns = {}
+        self.part    = None
+
+    def segment(self, name, mode):
+        self.part = name
+        self.cycles.setdefault(name, 0)
+        self.time_ns.setdefault(name, 0.0)
+        self.lines.append(("segment", name, mode))
+
+    def pattern(self, number):
+        self.lines.append(("pattern", number))
+
+    def comment(self, text):
+        self.lines.append(("comment", text))
+
+    def cycle(self, timing, expects=None, count=1, **changes):
+        for key, value in changes.items():
+            self.set(key, value)
+        drives = "".join(self.drives[name] for name in INPUTS)
+        expects = expects or {}
+        unknown = set(expects) - set(OUTPUTS)
+        if unknown:
+            raise ValueError(f"not an output: {sorted(unknown)}")
+        expect_text = "".join(expects.get(name, "X") for name in OUTPUTS)
+        if count > 1:
+            if set(expect_text) != {"X"}:
+                raise ValueError("a repeated cycle can't strobe")
+            self.lines.append(("R", count, timing, drives, expect_text))
+        else:
+            self.lines.append(("V", timing, drives, expect_text))
+        self.cycles[self.part] += count
+        self.time_ns[self.part] += count * {"tap": TAP_PERIOD_NS, "scan": SCAN_PERIOD_NS, "core": CORE_PERIOD_NS}[timing]
+
+    def set(self, name, value):
+        if name not in self.drives:
+            raise ValueError(f"not an input: {name}")
+        self.drives[name] = str(int(value))
+
+    def drive(self, **values):
+        for name, value in values.items():
+            self.set(name, value)
+
+    def drive_pin(self, name, value):
+        self.set(name, value)
+
+    # ------------------------------------------------------------------------
+    # Writing
+    # ------------------------------------------------------------------------
+
+    def write(self, path, title):
+        with open(path, "w") as handle:
+            write_pvec(handle, self.lines, title)
+
+
+def write_pvec(handle, lines, title):
+    handle.write(f"# {title}\n")
+    handle.write("# Generated by tests/production/generate.py; do not edit.\n")
+    handle.write("pvec 1\n")
+    handle.write("signals\n")
+    handle.write("input  " + " ".join(INPUTS) + "\n")
+    handle.write("output " + " ".join(OUTPUTS) + "\n")
+    handle.write("end\n")
+    for name, timing in TIMINGS.items():
+        handle.write(f"timing {name} {timing['period']}\n")
+        for signal, (rise, fall) in timing["pulse"].items():
+            handle.write(f"  pulse {signal} {rise} {fall}\n")
+        handle.write(f"  strobe {timing['strobe']}\n")
+        handle.write("end\n")
+    for line in lines:
+        kind = line[0]
+        if kind == "segment":
+            handle.write(f"segment {line[1]} {line[2]}\n")
+        elif kind == "pattern":
+            handle.write(f"pattern {line[1]}\n")
+        elif kind == "comment":
+            handle.write(f"# {line[1]}\n")
+        elif kind == "V":
+            handle.write(f"V {line[1]} {line[2]} {line[3]}\n")
+        elif kind == "R":
+            handle.write(f"R {line[1]} {line[2]} {line[3]} {line[4]}\n")
+
+# ============================================================================
+# TAP sequences
+# ============================================================================
+
+
+class Tap:
+    """TAP moves in the tap timing set, tms and tdi set before tck rises.
+
+    tdo changes on tck's falling edge, so the bit shifted out in a cycle is
+    the one strobed at 20 ns of the same cycle.
+    """
+
+    def __init__(self, program, timing="tap", slow_factor=1):
+        self.program = program
+        self.timing  = timing
+        self.slow    = slow_factor
+
+    def clock(self, tms, tdi=0, expect_tdo=None):
+        expects = {"tdo": expect_tdo} if expect_tdo else None
+        if self.timing == "tap":
+            self.program.cycle("tap", expects, tms=tms, tdi=tdi, tck=1)
+            return
+        # tck as data in the core timing set: low half, then high half, the
+        # strobe of tdo in the last low cycle before the rise
+        for index in range(self.slow):
+            last_low = index == self.slow - 1
+            self.program.cycle(self.timing, expects if last_low else None, tms=tms, tdi=tdi, tck=0)
+        for index in range(self.slow):
+            self.program.cycle(self.timing, tck=1)
+        self.program.set("tck", 0)
+
+    def reset_by_tms(self):
+        for _ in range(5):
+            self.clock(1)
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.clock(0)
+
+    def shift_ir(self, code, check_capture=True):
+        self.clock(1)
+        self.clock(1)
+        self.clock(0)
+        self.clock(0)
+        for bit in range(4):
+            expect = ("H" if (IR_CAPTURE >> bit) & 1 else "L") if check_capture else None
+            self.clock(1 if bit == 3 else 0, (code >> bit) & 1, expect)
+        self.clock(1)
+        self.clock(0)
+
+    def shift_dr(self, length, value=0, expected=None):
+        self.clock(1)
+        self.clock(0)
+        self.clock(0)
+        for bit in range(length):
+            expect = None
+            if expected is not None:
+                expect = "H" if (expected >> bit) & 1 else "L"
+            self.clock(1 if bit == length - 1 else 0, (value >> bit) & 1, expect)
+        self.clock(1)
+        self.clock(0)
+
+# ============================================================================
+# Entry and flush
+# ============================================================================
+
+
+def entry(program):
+    """Power-on, TAP reset, SCAN_MODE and Run-Test/Idle."""
+    program.segment("entry", "standin")
+    tap = Tap(program)
+
+    # supervisor reset
+    program.drive(rst_n=0, trst_n=0, tms=1, spi_cs_n=1, scan_en=0)
+    for _ in range(3):
+        program.cycle("tap", tck=0)
+
+    # TAP reset
+    for _ in range(5):
+        tap.clock(1)
+    program.drive(trst_n=1, rst_n=1)
+    tap.idle(2)
+
+    tap.shift_ir(IR_SCAN_MODE)
+    tap.idle(1)
+    program.cycle("tap", tck=0)
+
+
+def scan_drives(program, scan_en):
+    program.drive(scan_en=scan_en, rst_n=1, trst_n=1, tck=0, tms=0, tdi=0, spi_cs_n=1, spi_mosi=0)
+    for bit in range(8, 16):
+        program.drive_pin(f"in_port[{bit}]", 0)
+
+
+def flush(program, plan):
+    """0011 through every chain, long enough to fill and read each one."""
+    program.segment("flush", "standin")
+    scan_drives(program, 1)
+    cycles = 2 * plan.cycles
+    bits = [(cycle >> 1) & 1 for cycle in range(cycles)]
+    expected = [plan.flush_expected(chain.index, bits, cycles) for chain in plan.chains]
+    program.comment("load chain data 0011 repeated")
+    for cycle in range(cycles):
+        for chain in plan.chains:
+            program.drive_pin(SCAN_INS[chain.index], bits[cycle])
+        expects = {}
+        for chain in plan.chains:
+            value = expected[chain.index][cycle]
+            if value is not None:
+                expects[SCAN_OUTS[chain.index]] = "H" if value else "L"
+        program.cycle("scan", expects, clk=1, spi_sck=1)
+
+# ============================================================================
+# Scan patterns
+# ============================================================================
+
+
+class ScanPattern:
+    """Bits for every flop, the free inputs at capture, and how to capture."""
+
+    def __init__(self, kind, cells, free_inputs=None, note=""):
+        self.kind        = kind
+        self.cells       = cells
+        self.free_inputs = free_inputs or {}
+        self.note        = note
+
+
+def random_fill(plan, generator):
+    cells = []
+    for chain in plan.chains:
+        cells.append({index: generator.bit() for index in plan.load[chain.index]})
+    return cells
+
+
+def load_unload(program, plan, load_cells, unload_from):
+    """One overlapped shift: load this pattern, unload the previous one."""
+    scan_drives(program, 1)
+    program.comment("load chain data")
+    driven = [[0] * plan.cycles for _ in plan.chains]
+    if load_cells is not None:
+        for chain in plan.chains:
+            for index, cycle in plan.load[chain.index].items():
+                driven[chain.index][cycle] = load_cells[chain.index][index]
+    for cycle in range(plan.cycles):
+        expects = {}
+        for chain in plan.chains:
+            program.drive_pin(SCAN_INS[chain.index], driven[chain.index][cycle])
+            if unload_from and plan.unload[chain.index][cycle] is not None:
+                expects[SCAN_OUTS[chain.index]] = "S"
+        program.cycle("scan", expects, clk=1, spi_sck=1)
+
+
+CAPTURE_STROBED = [name for name in OUTPUTS if name != "tdo"]
+
+
+def capture(program, pattern):
+    for name, value in pattern.free_inputs.items():
+        program.drive_pin(name, value)
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, scan_en=0, clk=1, spi_sck=1)
+
+
+def reset_capture(program, low_cycles):
+    """Clocks stopped, rst_n low, then high again, before the unload."""
+    program.cycle("scan", scan_en=0, clk=0, spi_sck=0)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, rst_n=0)
+    program.cycle("scan", rst_n=0, count=low_cycles - 1)
+    program.cycle("scan", rst_n=1)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
+
+
+def scan_section(program, plan, name, patterns, first_number, capture_step):
+    program.segment(name, "standin")
+    previous = False
+    for number, pattern in enumerate(patterns, first_number):
+        program.pattern(number)
+        if pattern.note:
+            program.comment(pattern.note)
+        load_unload(program, plan, pattern.cells, previous)
+        capture_step(program, pattern)
+        previous = True
+    program.comment("unload of the last pattern")
+    load_unload(program, plan, None, previous)
+
+
+def capture_patterns(plan, count, generator):
+    patterns = []
+    for _ in range(count):
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        patterns.append(ScanPattern("random", random_fill(plan, generator), free))
+    return patterns
+
+# ============================================================================
+# Report
+# ============================================================================
+
+
+def write_parts_report(path, program, notes):
+    with open(path, "w") as handle:
+        handle.write("Production test program, cycles and tester time by part\n\n")
+        handle.write(f"{'part':<12} {'cycles':>10} {'time (us)':>12}\n")
+        total_cycles = 0
+        total_time   = 0.0
+        for name, cycles in program.cycles.items():
+            time_us = program.time_ns[name] / 1000.0
+            handle.write(f"{name:<12} {cycles:>10} {time_us:>12.2f}\n")
+            total_cycles += cycles
+            total_time   += time_us
+        handle.write(f"{'total':<12} {total_cycles:>10} {total_time:>12.2f}\n")
+        for note in notes:
+            handle.write(f"\n{note}\n")
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+
+def build_program(chains, options):
+    plan    = ShiftPlan(chains)
+    program = Program()
+    notes   = [f"Scan shift: {plan.cycles} cycles a load; chain lengths "
+               + ", ".join(str(chain.flops) for chain in chains) + " flops."]
+
+    entry(program)
+    flush(program, plan)
+
+    generator = Xorshift64Star(CAPTURE_SEED)
+    patterns  = capture_patterns(plan, options.capture_patterns, generator)
+    scan_section(program, plan, "capture", patterns, 1, capture)
+    return program, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chimes-TMR production test program")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    stimulus = commands.add_parser("program", help="write the stimulus with strobe marks")
+    stimulus.add_argument("--chains", required=True)
+    stimulus.add_argument("--out", required=True)
+    stimulus.add_argument("--report")
+    stimulus.add_argument("--capture-patterns", type=int, default=8)
+
+    views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
+    views.add_argument("--completed", required=True)
+    views.add_argument("--chains", required=True)
+    views.add_argument("--stil", required=True)
+    views.add_argument("--pvec", required=True)
+
+    options = parser.parse_args()
+
+    if options.command == "program":
+        chains = read_chains(options.chains)
+        program, notes = build_program(chains, options)
+        program.write(options.out, "Chimes-TMR production test program, stimulus")
+        if options.report:
+            write_parts_report(options.report, program, notes)
+        print(f"wrote {options.out}: " + ", ".join(f"{name} {cycles}" for name, cycles in program.cycles.items()))
+    elif options.command == "views":
+        chains = read_chains(options.chains)
+        import stil_view
+        stil_view.write_views(options.completed, chains, options.stil, options.pvec)
+
+
+if __name__ == "__main__":
+    main()

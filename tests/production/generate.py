@@ -9,6 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import rv32e
+
 
 # ============================================================================
 # Pins and timing sets
@@ -499,15 +501,6 @@ def capture(program, pattern):
     program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, scan_en=0, clk=1, spi_sck=1)
 
 
-def reset_capture(program, low_cycles):
-    """Clocks stopped, rst_n low, then high again, before the unload."""
-    program.cycle("scan", scan_en=0, clk=0, spi_sck=0)
-    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, rst_n=0)
-    program.cycle("scan", rst_n=0, count=low_cycles - 1)
-    program.cycle("scan", rst_n=1)
-    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
-
-
 def scan_section(program, plan, name, patterns, first_number, capture_step):
     program.segment(name, "standin")
     previous = False
@@ -528,6 +521,329 @@ def capture_patterns(plan, count, generator):
         free = {name: generator.bit() for name in FREE_INPUTS}
         patterns.append(ScanPattern("random", random_fill(plan, generator), free))
     return patterns
+
+# ============================================================================
+# Reset patterns
+# ============================================================================
+
+RESET_LOW_CYCLES = 6
+
+
+def reset_patterns(plan, generator):
+    """One load of mostly ones, one of mostly zeros, then random fills."""
+    patterns = []
+    for density in (15, 1, 8, 8):
+        cells = []
+        for chain in plan.chains:
+            cells.append({index: int(generator.below(16) < density) for index in plan.load[chain.index]})
+        patterns.append(ScanPattern("reset", cells, note=f"load chain data, ones in {density} of 16 cells"))
+    return patterns
+
+
+def reset_step(program, pattern):
+    """Clocks stopped, rst_n low, then high again, before the unload.
+
+    scan_en stays high, so the asynchronous resets are the only change.
+    """
+    program.cycle("scan", clk=0, spi_sck=0)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, rst_n=0)
+    program.cycle("scan", rst_n=0, count=RESET_LOW_CYCLES - 1)
+    program.cycle("scan", rst_n=1)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
+
+# ============================================================================
+# Chip reset and leaving test mode
+# ============================================================================
+
+CHIP_RESET_CYCLES = 8
+
+
+def chip_reset(program):
+    """rst_n low in test mode, then a TAP reset, then a clocked release.
+
+    rst_n goes low while test mode still routes it to every asynchronous
+    reset, so no scan load survives into the functional parts.
+    """
+    program.segment("chip_reset", "standin")
+    program.drive(scan_en=0, clk=0, spi_sck=0, spi_cs_n=1, spi_mosi=0, tck=0, tms=0, tdi=0)
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    for bit in range(8, 16):
+        program.drive_pin(f"in_port[{bit}]", 0)
+    program.cycle("scan", rst_n=0, count=4)
+
+    # TAP reset
+    program.cycle("tap", trst_n=0)
+    program.cycle("tap", trst_n=1)
+
+    # clocked release
+    program.cycle("core", clk=1, rst_n=0, count=CHIP_RESET_CYCLES)
+    program.cycle("core", rst_n=1, count=8)
+    program.cycle("core", {name: "S" for name in CAPTURE_STROBED})
+
+# ============================================================================
+# BIST
+# ============================================================================
+
+TCK_HALF_CYCLES = 3
+BIST_WAIT       = 6000
+
+
+def bist(program):
+    """March C- on all twelve macros, started and read through the TAP.
+
+    tck is data in the core timing set, three core cycles low and three
+    high (19.6 MHz).
+    """
+    program.segment("bist", "model")
+    tap = Tap(program, "core", TCK_HALF_CYCLES)
+    program.drive(clk=1)
+
+    tap.idle(2)
+    tap.shift_ir(IR_BIST_STATUS)
+    tap.shift_dr(13, expected=0)
+
+    tap.shift_ir(IR_BIST_RUN)
+    program.cycle("core", count=BIST_WAIT)
+
+    tap.shift_ir(IR_BIST_STATUS)
+    tap.shift_dr(13, expected=(1 << 12) | BIST_PASS_ALL)
+
+# ============================================================================
+# SPI
+# ============================================================================
+
+SPI_LOW_CYCLES  = 3
+SPI_HIGH_CYCLES = 2
+SPI_GAP_CYCLES  = 16
+
+COMMAND_WRITE = 0x02
+COMMAND_READ  = 0x0B
+
+REGISTER_ID       = 0x1000
+REGISTER_CONTROL  = 0x1001
+REGISTER_STAGGER  = 0x1002
+REGISTER_STATUS   = 0x1008
+REGISTER_FAILURES = 0x1009
+REGISTER_RELEASED = 0x100B
+ID_VALUE          = 0x43480001
+
+
+class Spi:
+    """Mode 0 frames with spi_sck as data in the core timing set.
+
+    spi_mosi changes one cycle after the falling edge and spi_miso is
+    strobed in the last cycle before the rising edge, so no data pin
+    changes at an edge the slave samples on.
+    """
+
+    def __init__(self, program):
+        self.program = program
+
+    def frame(self, bits, strobes=None):
+        strobes = strobes or {}
+        program = self.program
+        for index, bit in enumerate(bits):
+            if index == 0:
+                program.cycle("core", spi_cs_n=0, spi_mosi=bit, spi_sck=0)
+            else:
+                program.cycle("core", spi_sck=0)
+                program.cycle("core", spi_mosi=bit)
+            first_low = 1 if index == 0 else 2
+            for cycle in range(first_low, SPI_LOW_CYCLES):
+                expect = strobes.get(index) if cycle == SPI_LOW_CYCLES - 1 else None
+                program.cycle("core", {"spi_miso": expect} if expect else None)
+            program.cycle("core", spi_sck=1, count=SPI_HIGH_CYCLES)
+        program.cycle("core", spi_sck=0)
+        program.cycle("core")
+        program.cycle("core", spi_cs_n=1, spi_mosi=0)
+        program.cycle("core", count=SPI_GAP_CYCLES)
+
+    @staticmethod
+    def bits_of(value, width):
+        return [(value >> bit) & 1 for bit in range(width - 1, -1, -1)]
+
+    def write(self, address, words):
+        bits = self.bits_of(COMMAND_WRITE, 8) + self.bits_of(address, 16)
+        for word in words:
+            bits += self.bits_of(word, 32)
+        self.frame(bits)
+
+    def read(self, address, expected):
+        """Reads one word; expected is a value or a string of 32 marks."""
+        bits = self.bits_of(COMMAND_READ, 8) + self.bits_of(address, 16) + [0] * 8 + [0] * 32
+        if isinstance(expected, str):
+            marks = expected
+        else:
+            marks = "".join("H" if bit else "L" for bit in self.bits_of(expected, 32))
+        self.frame(bits, {32 + index: mark for index, mark in enumerate(marks)})
+
+# ============================================================================
+# Functional test program
+# ============================================================================
+
+STUB_WORDS     = [64, 128, 256, 512]
+BURST_ROUNDS   = 40
+BURST_WRITES   = 8
+STAGGER_VALUE  = (48 << 8) | 24
+
+
+def test_program():
+    """Data SRAM walk, instruction SRAM address walk and an output burst.
+
+    Every data word is written with its own word number repeated at bits
+    0, 9, 18 and 27, read back and stored complemented, then read again
+    into a checksum. The output burst outruns the voter's one output per
+    out_clk period, so every skew buffer fills and its macro is read.
+    """
+    code = rv32e.Assembler()
+    emit = code.emit
+
+    # constants
+    emit("lui", "x1", 0x10)
+    emit("lui", "x2", 0x20)
+    emit("lui", "x4", 0x08040)
+    emit("addi", "x4", "x4", 0x201)
+    emit("addi", "x5", "x0", 512)
+
+    # write every word
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    emit("addi", "x7", "x0", 0)
+    code.label("write")
+    emit("sw", "x7", "x6", 0)
+    emit("add", "x7", "x7", "x4")
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@write")
+
+    # read back, store complemented
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    code.label("invert")
+    emit("lw", "x8", "x6", 0)
+    emit("xori", "x8", "x8", -1)
+    emit("sw", "x8", "x6", 0)
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@invert")
+
+    # read again into a rotating checksum
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    emit("addi", "x9", "x0", 0)
+    code.label("checksum")
+    emit("lw", "x8", "x6", 0)
+    emit("slli", "x10", "x9", 1)
+    emit("srli", "x11", "x9", 31)
+    emit("xor", "x9", "x10", "x11")
+    emit("add", "x9", "x9", "x8")
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@checksum")
+    emit("sw", "x9", "x2", 0)
+    emit("srli", "x10", "x9", 16)
+    emit("sw", "x10", "x2", 0)
+
+    # instruction SRAM address walk
+    emit("addi", "x12", "x0", 0)
+    for word in STUB_WORDS:
+        emit("jal", "x13", f"@stub{word}")
+    emit("sw", "x12", "x2", 0)
+
+    # output burst
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x5", "x0", BURST_ROUNDS)
+    emit("addi", "x14", "x9", 0)
+    emit("xori", "x15", "x9", -1)
+    code.label("burst")
+    for index in range(BURST_WRITES):
+        emit("sw", "x14" if index % 2 == 0 else "x15", "x2", 0)
+    emit("add", "x14", "x14", "x4")
+    emit("xor", "x15", "x15", "x14")
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@burst")
+
+    # signature
+    emit("xor", "x10", "x9", "x12")
+    emit("add", "x10", "x10", "x15")
+    emit("sw", "x10", "x2", 0)
+    emit("ecall")
+
+    main_words = code.here
+    if main_words > STUB_WORDS[0]:
+        raise SystemExit(f"main program has {main_words} words and runs into the first stub")
+
+    for step, word in enumerate(STUB_WORDS):
+        code.origin(word)
+        code.label(f"stub{word}")
+        emit("addi", "x12", "x12", 1 << step)
+        emit("jalr", "x0", "x13", 0)
+
+    return code.assemble()
+
+
+def contiguous_runs(words):
+    runs = []
+    for address in sorted(words):
+        if runs and runs[-1][0] + len(runs[-1][1]) == address:
+            runs[-1][1].append(words[address])
+        else:
+            runs.append((address, [words[address]]))
+    return runs
+
+
+def functional(program, notes):
+    program.segment("functional", "model")
+    spi   = Spi(program)
+    words = test_program()
+    model = rv32e.run(words)
+
+    # chip reset after the BIST
+    program.drive(clk=1, tck=0, tms=0, tdi=0, spi_sck=0, spi_cs_n=1, spi_mosi=0)
+    program.cycle("core", rst_n=0, count=CHIP_RESET_CYCLES)
+    program.cycle("core", rst_n=1, count=SPI_GAP_CYCLES)
+
+    spi.read(REGISTER_ID, ID_VALUE)
+    spi.write(REGISTER_STAGGER, [STAGGER_VALUE])
+    for address, run in contiguous_runs(words):
+        spi.write(address, run)
+    spi.write(REGISTER_CONTROL, [1])
+
+    # The cores need at most three cycles an instruction here, and the
+    # voter two cycles for each output write.
+    wait = 3 * model["steps"] + 2 * len(model["outputs"]) + 1000
+    program.cycle("core", count=wait)
+
+    released = model["entries"]
+    status   = 0x1E7
+    spi.read(REGISTER_FAILURES, 0)
+    spi.read(REGISTER_RELEASED, released)
+    spi.read(REGISTER_STATUS, status)
+
+    signature = model["outputs"][-1]
+    expects = {f"out_port[{bit}]": "H" if (signature >> bit) & 1 else "L" for bit in range(16)}
+    expects.update({"out_valid": "L", "fault_n": "H", "spi_miso": "L", "in_clk": "S", "out_clk": "S"})
+    program.cycle("core", expects)
+
+    notes.append(f"Functional program: {len(words)} instruction words, {model['steps']} instructions a core, "
+                 f"{model['entries']} entries ({len(model['outputs'])} output writes), signature "
+                 f"{signature:#06x}, wait {wait} core cycles after the start.")
+
+# ============================================================================
+# IDCODE
+# ============================================================================
+
+
+def idcode(program):
+    program.segment("idcode", "model")
+    tap = Tap(program)
+    program.drive(clk=0, spi_sck=0, spi_cs_n=1)
+    program.cycle("tap", trst_n=0, tck=0)
+    program.cycle("tap", trst_n=1)
+    tap.idle(1)
+    tap.shift_dr(32, expected=IDCODE_VALUE)
+    program.cycle("tap", tck=0)
 
 # ============================================================================
 # Report
@@ -566,6 +882,15 @@ def build_program(chains, options):
     generator = Xorshift64Star(CAPTURE_SEED)
     patterns  = capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1, capture)
+
+    generator = Xorshift64Star(RESET_SEED)
+    resets    = reset_patterns(plan, generator)
+    scan_section(program, plan, "reset", resets, len(patterns) + 1, reset_step)
+
+    chip_reset(program)
+    bist(program)
+    functional(program, notes)
+    idcode(program)
     return program, notes
 
 

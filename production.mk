@@ -1,0 +1,147 @@
+# ============================================================================
+# production.mk      Production test program, STIL view and coverage
+# ============================================================================
+
+.PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
+        production-coverage production-coverage-working production-curve production-t1-check \
+        production-t1-check-planted production-selftest
+
+PRODUCTION_DIR       ?= build/production
+PRODUCTION_LEVEL_DIR ?= build/eco1
+PRODUCTION_CHAINS    ?= $(PRODUCTION_LEVEL_DIR)/flow/results/chains.txt
+PRODUCTION_NETLIST   ?= $(PRODUCTION_LEVEL_DIR)/final/chimes_chip.v
+PRODUCTION_KIT       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+PRODUCTION_LIBERTY   ?= $(PRODUCTION_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(PRODUCTION_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+PRODUCTION_FSIM      ?= $(PRODUCTION_DIR)/fsim
+PRODUCTION_THREADS   ?= 8
+PRODUCTION_PENDING   ?= signoff/pending
+PRODUCTION_PYTHON    ?= python3
+
+GENERATOR            =  tests/production/generate.py
+GENERATOR_SOURCES    =  $(GENERATOR) tests/production/rv32e.py tests/production/stil_view.py
+STIL_CHECK           =  tests/production/stil_check.py
+COVERAGE             =  tests/production/coverage.py
+
+LIBERTY_OPTIONS      =  $(foreach file,$(PRODUCTION_LIBERTY),--liberty $(file))
+FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Pattern counts and samples
+# ----------------------------------------------------------------------------
+
+CAPTURE_PATTERNS     ?= 8
+WORKING_SAMPLE       ?= 2000
+WORKING_SEED         ?= 0x5745524B
+FRESH_SAMPLE         ?= 4600
+FRESH_SEED           ?= 0x46524553
+CURVE_POINTS         ?= 16 32 64 128 256
+
+# ----------------------------------------------------------------------------
+# Fault simulator
+# ----------------------------------------------------------------------------
+
+# The fault simulator's own make include builds $(PRODUCTION_FSIM). Without
+# it every target that needs the binary stops here.
+ifneq ($(wildcard tests/production/fsim.mk),)
+include tests/production/fsim.mk
+else
+$(PRODUCTION_FSIM):
+	@echo "production: no rule for the fault simulator (tests/production/fsim.mk is missing)"
+	@exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Program
+# ----------------------------------------------------------------------------
+
+production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
+
+$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+	@mkdir -p $(PRODUCTION_DIR)
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) --capture-patterns $(CAPTURE_PATTERNS) \
+	    --out $@ --report $(PRODUCTION_DIR)/parts.txt
+
+# ----------------------------------------------------------------------------
+# Good machine and views
+# ----------------------------------------------------------------------------
+
+production-good: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec
+
+$(PRODUCTION_DIR)/completed.pvec: $(PRODUCTION_DIR)/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+	$(PRODUCTION_FSIM) good $(FSIM_DESIGN) --chains $(PRODUCTION_CHAINS) --program $< \
+	    --out $@ --report $(PRODUCTION_DIR)/good.txt
+
+$(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec &: $(PRODUCTION_DIR)/completed.pvec $(GENERATOR_SOURCES)
+	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
+	    --stil $(PRODUCTION_DIR)/chimes_chip.stil --pvec $(PRODUCTION_DIR)/program.pvec
+
+# ----------------------------------------------------------------------------
+# STIL agreement
+# ----------------------------------------------------------------------------
+
+production-stil-check: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) check $^
+
+# Each planted copy must be refused
+production-stil-check-planted: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec
+	@mkdir -p $(PRODUCTION_DIR)/planted
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-vector $< $(PRODUCTION_DIR)/planted/vector.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/vector.stil $(PRODUCTION_DIR)/program.pvec
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-scan $< $(PRODUCTION_DIR)/planted/scan.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/scan.stil $(PRODUCTION_DIR)/program.pvec
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-time $< $(PRODUCTION_DIR)/planted/time.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/time.stil $(PRODUCTION_DIR)/program.pvec
+	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data and waveform time were each refused"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+$(PRODUCTION_DIR)/faults.txt: $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+	@mkdir -p $(PRODUCTION_DIR)
+	$(PRODUCTION_FSIM) universe $(FSIM_DESIGN) --out $@
+
+$(PRODUCTION_DIR)/working_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
+	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(WORKING_SAMPLE) --seed $(WORKING_SEED) --out $@
+
+$(PRODUCTION_DIR)/fresh_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
+	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(FRESH_SAMPLE) --seed $(FRESH_SEED) --out $@
+
+$(PRODUCTION_DIR)/%_results.csv: $(PRODUCTION_DIR)/%_sample.txt $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM)
+	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $(PRODUCTION_DIR)/program.pvec --faults $< \
+	    --threads $(PRODUCTION_THREADS) --out $@
+
+COVERAGE_REPORT = $(PRODUCTION_PYTHON) $(COVERAGE) report --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
+                  --pending $(PRODUCTION_PENDING)
+
+production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
+	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/fresh_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage.txt
+
+production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
+	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
+
+# ----------------------------------------------------------------------------
+# Macro-fed bits
+# ----------------------------------------------------------------------------
+
+production-t1-check: $(PRODUCTION_DIR)/program.pvec
+	$(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $< --chains $(PRODUCTION_CHAINS) \
+	    --macro-fed $(PRODUCTION_DIR)/macro_fed.txt
+
+production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
+	@mkdir -p $(PRODUCTION_DIR)/planted
+	$(PRODUCTION_PYTHON) $(GENERATOR) t1-plant --program $< --chains $(PRODUCTION_CHAINS) \
+	    --macro-fed $(PRODUCTION_DIR)/macro_fed.txt --out $(PRODUCTION_DIR)/planted/t1.pvec
+	! $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $(PRODUCTION_DIR)/planted/t1.pvec \
+	    --chains $(PRODUCTION_CHAINS) --macro-fed $(PRODUCTION_DIR)/macro_fed.txt
+	@echo "T1 CHECK PLANTED PASS: an expected bit from a macro-fed flop was refused"
+
+# ----------------------------------------------------------------------------
+# Self-test without a database
+# ----------------------------------------------------------------------------
+
+production-selftest:
+	@mkdir -p $(PRODUCTION_DIR)/selftest
+	$(PRODUCTION_PYTHON) $(GENERATOR) selftest --chains tests/production/selftest_chains.txt \
+	    --out $(PRODUCTION_DIR)/selftest

@@ -4,7 +4,7 @@
 
 .PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
         production-coverage production-coverage-working production-curve production-t1-check \
-        production-t1-check-planted production-selftest
+        production-t1-check-planted production-voter-check production-selftest
 
 PRODUCTION_DIR       ?= build/production
 PRODUCTION_LEVEL_DIR ?= build/eco1
@@ -120,6 +120,11 @@ production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
 
 production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
 	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
+
+# The voter patterns must release, fail a core or find no majority as their
+# heads say, in the good machine
+production-voter-check: $(PRODUCTION_DIR)/program.pvec
+	$(PRODUCTION_PYTHON) $(GENERATOR) voter-check --program $< --chains $(PRODUCTION_CHAINS)
 
 # ----------------------------------------------------------------------------
 # Macro-fed bits

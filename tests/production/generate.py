@@ -6,6 +6,7 @@
 import argparse
 import os
 import sys
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -89,6 +90,7 @@ class Xorshift64Star:
 
 CAPTURE_SEED = 0x43484D45_13000001
 RESET_SEED   = 0x43484D45_13000002
+VOTER_SEED   = 0x43484D45_13000003
 
 # ============================================================================
 # Chain description
@@ -617,6 +619,83 @@ def capture_patterns(plan, count, generator):
     return patterns
 
 # ============================================================================
+# Voter compare patterns
+# ============================================================================
+
+VOTER = "u_core.u_voter."
+ENTRY_BITS = 64
+OUTPUT_BIT = 41
+
+# The three heads are compared only while every core is live, nothing is
+# being cleared and fail-safe is off. The output-write flag is cleared so that
+# a wrongly chosen majority with bit 41 set is still applied.
+VOTER_STATE = {f"live[{core}]": 1 for core in range(3)}
+VOTER_STATE.update({"fail_safe": 0, "clear_registered": 0, "clear_delayed": 0, "reintegrating": 0, "out_write": 0})
+VOTER_STATE.update({f"stuck_action_held[{bit}]": 0 for bit in range(4)})
+VOTER_STATE.update({f"g_window[{core}].u_window.filled[0]": 1 for core in range(3)})
+
+
+def register_cells(plan):
+    """Chain and position of every flop, by its register name."""
+    cells = {}
+    for chain in plan.chains:
+        for index in plan.load[chain.index]:
+            name = chain.cells[index].instance.split("$", 1)[0]
+            cells[name] = (chain.index, index)
+    return cells
+
+
+def voter_heads(generator):
+    """Head triples: all equal, one core apart in every bit, one bit apart.
+
+    Each one-bit pattern leaves two compares one bit apart around a centre
+    head, at different bits, so no two heads agree and the good machine
+    finds no majority. A compare that wrongly reports equal then fails a
+    core instead.
+    """
+    def entry():
+        return (generator.next64() & ~(1 << OUTPUT_BIT)) & ((1 << ENTRY_BITS) - 1)
+
+    full = (1 << ENTRY_BITS) - 1
+    triples = []
+    for _ in range(2):
+        value = entry()
+        triples.append(("equal", (value, value, value)))
+        triples.append(("core 0 apart", (value ^ full, value, value)))
+
+    pairings = [(0, 1, 2), (1, 0, 2), (2, 0, 1)]
+    halves   = [(0, 0), (32, 0), (32, 32)]
+    for (centre, first, second), (first_base, second_base) in zip(pairings, halves):
+        for step in range(32):
+            value = entry()
+            heads = [value] * 3
+            first_bit  = first_base + step
+            second_bit = second_base + (step + 1) % 32
+            heads[first]  ^= 1 << first_bit
+            heads[second] ^= 1 << second_bit
+            triples.append((f"centre {centre}, bits {first_bit} and {second_bit}", tuple(heads)))
+    return triples
+
+
+def voter_patterns(plan, generator):
+    cells = register_cells(plan)
+    patterns = []
+    for note, heads in voter_heads(generator):
+        fill = random_fill(plan, generator)
+        values = {VOTER + name: value for name, value in VOTER_STATE.items()}
+        for core, head in enumerate(heads):
+            for bit in range(ENTRY_BITS):
+                values[f"{VOTER}g_window[{core}].u_window.slot[0][{bit}]"] = (head >> bit) & 1
+        for name, value in values.items():
+            if name not in cells:
+                raise SystemExit(f"voter pattern needs {name}, which no chain holds")
+            chain, index = cells[name]
+            fill[chain][index] = value
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        patterns.append(ScanPattern("voter", fill, free, note=f"voter heads: {note}"))
+    return patterns
+
+# ============================================================================
 # Reset patterns
 # ============================================================================
 
@@ -944,176 +1023,32 @@ def idcode(program):
 # ============================================================================
 
 
+PART_CLOCKS = {
+    "entry":      "tck 10 MHz",
+    "flush":      "scan 25 MHz",
+    "capture":    "scan 25 MHz",
+    "reset":      "scan 25 MHz",
+    "chip_reset": "tck 10 MHz, clk 117.5 MHz",
+    "bist":       "clk 117.5 MHz, tck 19.6 MHz",
+    "functional": "clk 117.5 MHz, spi_sck 23.5 MHz",
+    "idcode":     "tck 10 MHz",
+}
+
+
 def write_parts_report(path, program, notes):
     with open(path, "w") as handle:
         handle.write("Production test program, cycles and tester time by part\n\n")
-        handle.write(f"{'part':<12} {'cycles':>10} {'time (us)':>12}\n")
+        handle.write(f"{'part':<12} {'clocks':<32} {'cycles':>10} {'time (us)':>12}\n")
         total_cycles = 0
         total_time   = 0.0
         for name, cycles in program.cycles.items():
             time_us = program.time_ns[name] / 1000.0
-            handle.write(f"{name:<12} {cycles:>10} {time_us:>12.2f}\n")
+            handle.write(f"{name:<12} {PART_CLOCKS.get(name, ''):<32} {cycles:>10} {time_us:>12.2f}\n")
             total_cycles += cycles
             total_time   += time_us
-        handle.write(f"{'total':<12} {total_cycles:>10} {total_time:>12.2f}\n")
+        handle.write(f"{'total':<12} {'':<32} {total_cycles:>10} {total_time:>12.2f}\n")
         for note in notes:
             handle.write(f"\n{note}\n")
-
-# ============================================================================
-# Macro-fed bits
-# ============================================================================
-
-
-def read_macro_fed(path):
-    names = set()
-    with open(path) as handle:
-        for line in handle:
-            text = line.split("#", 1)[0].strip()
-            if text:
-                names.add(text.split()[0])
-    if not names:
-        raise SystemExit(f"{path}: no flops listed")
-    return names
-
-
-def capture_unloads(lines, plan):
-    """Expect strings of every capture unload cycle, with the cell each strobes.
-
-    Yields (line index, chain, cell instance) for every scan-out strobe
-    of a captured bit in the capture part.
-    """
-    cycles = []
-    inside = False
-    markers = []
-    for index, line in enumerate(lines):
-        if line[0] == "segment":
-            inside = line[1] == "capture"
-        elif inside and line[0] == "pattern":
-            markers.append(len(cycles))
-        elif inside and line[0] == "V":
-            cycles.append(index)
-        elif inside and line[0] == "R":
-            raise SystemExit("capture part holds a repeated cycle")
-    block = plan.cycles + 1
-    if not markers or markers != [number * block for number in range(len(markers))] \
-            or len(cycles) != len(markers) * block + plan.cycles:
-        raise SystemExit("capture part does not have the load, capture, unload structure")
-    for number in range(len(markers)):
-        start = (number + 1) * block
-        for cycle in range(plan.cycles):
-            for chain in plan.chains:
-                position = plan.unload[chain.index][cycle]
-                if position is not None:
-                    yield cycles[start + cycle], chain, chain.cells[position].instance
-
-
-def t1_check(options):
-    chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
-    inputs, outputs, timings, lines = read_pvec(options.program)
-    fed = read_macro_fed(options.macro_fed)
-    known = {cell.instance for chain in chains for cell in chain.cells}
-    unknown = sorted(fed - known)
-    if unknown:
-        raise SystemExit(f"{options.macro_fed}: {len(unknown)} flops are in no chain, first {unknown[0]}")
-    checked = 0
-    wrong = []
-    for index, chain, instance in capture_unloads(lines, plan):
-        if instance not in fed:
-            continue
-        checked += 1
-        mark = lines[index][3][outputs.index(chain.scan_out)]
-        if mark != "X":
-            wrong.append(f"{instance}: {mark} on {chain.scan_out}")
-    for item in wrong[:20]:
-        print(item)
-    if wrong:
-        print(f"T1 CHECK FAIL: {len(wrong)} of {checked} macro-fed unload bits are compared")
-        return 1
-    if checked == 0:
-        print("T1 CHECK FAIL: no macro-fed bit was unloaded")
-        return 1
-    print(f"T1 CHECK PASS: {checked} unload bits of {len(fed)} macro-fed flops are all masked")
-    return 0
-
-
-def t1_plant(options):
-    chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
-    inputs, outputs, timings, lines = read_pvec(options.program)
-    fed = read_macro_fed(options.macro_fed)
-    for index, chain, instance in capture_unloads(lines, plan):
-        if instance in fed:
-            kind, timing, drives, expects = lines[index]
-            column = outputs.index(chain.scan_out)
-            lines[index] = (kind, timing, drives, expects[:column] + "L" + expects[column + 1:])
-            break
-    with open(options.out, "w") as handle:
-        write_pvec(handle, timings, lines, "planted: one macro-fed unload bit expected low")
-    print(f"planted: {instance} expected low on {chain.scan_out}")
-
-# ============================================================================
-# Self-test
-# ============================================================================
-
-XORSHIFT_FIRST = [0xB795BB8B461AEF75, 0x7EB8568A44647B1E, 0xCC79F2EA95B89CDF]
-SELFTEST_LOAD  = {0: 7, 1: 6, 2: 5, 4: 3, 6: 2, 7: 1, 8: 0}
-
-
-def selftest(options):
-    import subprocess
-
-    failures = rv32e.check_known()
-
-    generator = Xorshift64Star(CAPTURE_SEED)
-    drawn = [generator.next64() for _ in XORSHIFT_FIRST]
-    if drawn != XORSHIFT_FIRST:
-        failures.append("xorshift64* draws differ from the recorded ones")
-
-    # shift model of a falling-edge head
-    chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
-    if plan.cycles != 8:
-        failures.append(f"shift plan needs {plan.cycles} cycles, expected 8")
-    if plan.load[1] != SELFTEST_LOAD:
-        failures.append(f"chain 1 load cycles {plan.load[1]}, expected {SELFTEST_LOAD}")
-
-    # program, a stand-in completion, views and their agreement
-    class Settings:
-        capture_patterns = 2
-    program, notes = build_program(chains, Settings)
-    os.makedirs(options.out, exist_ok=True)
-    stimulus = os.path.join(options.out, "stimulus.pvec")
-    program.write(stimulus, "self-test stimulus")
-    completed = os.path.join(options.out, "completed.pvec")
-    inputs, outputs, timings, lines = read_pvec(stimulus)
-    lines = [line[:-1] + (line[-1].replace("S", "L"),) if line[0] in ("V", "R") else line for line in lines]
-    with open(completed, "w") as handle:
-        write_pvec(handle, timings, lines, "self-test completion, every strobe mark expected low")
-    stil = os.path.join(options.out, "chimes_chip.stil")
-    vectors = os.path.join(options.out, "program.pvec")
-    write_views(completed, chains, stil, vectors)
-
-    checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stil_check.py")
-    agree = subprocess.run([sys.executable, checker, "check", stil, vectors], capture_output=True, text=True)
-    print(agree.stdout.strip())
-    if agree.returncode != 0:
-        failures.append("STIL check refused the self-test views")
-    for plant in ("plant-vector", "plant-scan", "plant-time"):
-        planted = os.path.join(options.out, f"{plant}.stil")
-        subprocess.run([sys.executable, checker, plant, stil, planted], check=True, capture_output=True)
-        refused = subprocess.run([sys.executable, checker, "check", planted, vectors], capture_output=True, text=True)
-        if refused.returncode == 0:
-            failures.append(f"STIL check passed the {plant} copy")
-
-    for failure in failures:
-        print(failure)
-    if failures:
-        print(f"GENERATOR SELFTEST FAIL: {len(failures)} problems")
-        return 1
-    print(f"GENERATOR SELFTEST PASS: {len(rv32e.KNOWN)} encodings, xorshift64* draws, shift model, "
-          f"views of {sum(program.cycles.values())} cycles agree, three planted views refused")
-    return 0
 
 # ============================================================================
 # Command line
@@ -1130,7 +1065,10 @@ def build_program(chains, options):
     flush(program, plan)
 
     generator = Xorshift64Star(CAPTURE_SEED)
-    patterns  = capture_patterns(plan, options.capture_patterns, generator)
+    patterns  = []
+    if options.voter_patterns:
+        patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
+    patterns += capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1, capture)
 
     generator = Xorshift64Star(RESET_SEED)
@@ -1153,6 +1091,7 @@ def main():
     stimulus.add_argument("--out", required=True)
     stimulus.add_argument("--report")
     stimulus.add_argument("--capture-patterns", type=int, default=8)
+    stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
 
     views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
     views.add_argument("--completed", required=True)
@@ -1168,6 +1107,10 @@ def main():
         if name == "t1-plant":
             check.add_argument("--out", required=True)
 
+    voter = commands.add_parser("voter-check", help="decisions of the voter patterns in a completed program")
+    voter.add_argument("--program", required=True)
+    voter.add_argument("--chains", required=True)
+
     test = commands.add_parser("selftest", help="self-test on a made-up chain description")
     test.add_argument("--chains", required=True)
     test.add_argument("--out", required=True)
@@ -1180,6 +1123,8 @@ def main():
         return t1_plant(options)
     if options.command == "selftest":
         return selftest(options)
+    if options.command == "voter-check":
+        return voter_check(options)
     if options.command == "program":
         chains = read_chains(options.chains)
         program, notes = build_program(chains, options)

@@ -6,7 +6,6 @@
 import argparse
 import os
 import sys
-from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -1049,6 +1048,222 @@ def write_parts_report(path, program, notes):
         handle.write(f"{'total':<12} {'':<32} {total_cycles:>10} {total_time:>12.2f}\n")
         for note in notes:
             handle.write(f"\n{note}\n")
+
+# ============================================================================
+# Macro-fed bits
+# ============================================================================
+
+
+def read_macro_fed(path):
+    names = set()
+    with open(path) as handle:
+        for line in handle:
+            text = line.split("#", 1)[0].strip()
+            if text:
+                names.add(text.split()[0])
+    if not names:
+        raise SystemExit(f"{path}: no flops listed")
+    return names
+
+
+def capture_unloads(lines, plan):
+    """Expect strings of every capture unload cycle, with the cell each strobes.
+
+    Yields (line index, chain, cell instance) for every scan-out strobe
+    of a captured bit in the capture part.
+    """
+    cycles = []
+    inside = False
+    markers = []
+    for index, line in enumerate(lines):
+        if line[0] == "segment":
+            inside = line[1] == "capture"
+        elif inside and line[0] == "pattern":
+            markers.append(len(cycles))
+        elif inside and line[0] == "V":
+            cycles.append(index)
+        elif inside and line[0] == "R":
+            raise SystemExit("capture part holds a repeated cycle")
+    block = plan.cycles + 1
+    if not markers or markers != [number * block for number in range(len(markers))] \
+            or len(cycles) != len(markers) * block + plan.cycles:
+        raise SystemExit("capture part does not have the load, capture, unload structure")
+    for number in range(len(markers)):
+        start = (number + 1) * block
+        for cycle in range(plan.cycles):
+            for chain in plan.chains:
+                position = plan.unload[chain.index][cycle]
+                if position is not None:
+                    yield cycles[start + cycle], chain, chain.cells[position].instance
+
+
+def t1_check(options):
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    fed = read_macro_fed(options.macro_fed)
+    known = {cell.instance for chain in chains for cell in chain.cells}
+    unknown = sorted(fed - known)
+    if unknown:
+        raise SystemExit(f"{options.macro_fed}: {len(unknown)} flops are in no chain, first {unknown[0]}")
+    checked = 0
+    wrong = []
+    for index, chain, instance in capture_unloads(lines, plan):
+        if instance not in fed:
+            continue
+        checked += 1
+        mark = lines[index][3][outputs.index(chain.scan_out)]
+        if mark != "X":
+            wrong.append(f"{instance}: {mark} on {chain.scan_out}")
+    for item in wrong[:20]:
+        print(item)
+    if wrong:
+        print(f"T1 CHECK FAIL: {len(wrong)} of {checked} macro-fed unload bits are compared")
+        return 1
+    if checked == 0:
+        print("T1 CHECK FAIL: no macro-fed bit was unloaded")
+        return 1
+    print(f"T1 CHECK PASS: {checked} unload bits of {len(fed)} macro-fed flops are all masked")
+    return 0
+
+
+def t1_plant(options):
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    fed = read_macro_fed(options.macro_fed)
+    for index, chain, instance in capture_unloads(lines, plan):
+        if instance in fed:
+            kind, timing, drives, expects = lines[index]
+            column = outputs.index(chain.scan_out)
+            lines[index] = (kind, timing, drives, expects[:column] + "L" + expects[column + 1:])
+            break
+    with open(options.out, "w") as handle:
+        write_pvec(handle, timings, lines, "planted: one macro-fed unload bit expected low")
+    print(f"planted: {instance} expected low on {chain.scan_out}")
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+XORSHIFT_FIRST = [0xB795BB8B461AEF75, 0x7EB8568A44647B1E, 0xCC79F2EA95B89CDF]
+SELFTEST_LOAD  = {0: 7, 1: 6, 2: 5, 4: 3, 6: 2, 7: 1, 8: 0}
+
+
+def selftest(options):
+    import subprocess
+
+    failures = rv32e.check_known()
+
+    generator = Xorshift64Star(CAPTURE_SEED)
+    drawn = [generator.next64() for _ in XORSHIFT_FIRST]
+    if drawn != XORSHIFT_FIRST:
+        failures.append("xorshift64* draws differ from the recorded ones")
+
+    # shift model of a falling-edge head
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    if plan.cycles != 8:
+        failures.append(f"shift plan needs {plan.cycles} cycles, expected 8")
+    if plan.load[1] != SELFTEST_LOAD:
+        failures.append(f"chain 1 load cycles {plan.load[1]}, expected {SELFTEST_LOAD}")
+
+    # program, a stand-in completion, views and their agreement
+    class Settings:
+        capture_patterns = 2
+        voter_patterns   = False
+    program, notes = build_program(chains, Settings)
+    os.makedirs(options.out, exist_ok=True)
+    stimulus = os.path.join(options.out, "stimulus.pvec")
+    program.write(stimulus, "self-test stimulus")
+    completed = os.path.join(options.out, "completed.pvec")
+    inputs, outputs, timings, lines = read_pvec(stimulus)
+    lines = [line[:-1] + (line[-1].replace("S", "L"),) if line[0] in ("V", "R") else line for line in lines]
+    with open(completed, "w") as handle:
+        write_pvec(handle, timings, lines, "self-test completion, every strobe mark expected low")
+    stil = os.path.join(options.out, "chimes_chip.stil")
+    vectors = os.path.join(options.out, "program.pvec")
+    write_views(completed, chains, stil, vectors)
+
+    checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stil_check.py")
+    agree = subprocess.run([sys.executable, checker, "check", stil, vectors], capture_output=True, text=True)
+    print(agree.stdout.strip())
+    if agree.returncode != 0:
+        failures.append("STIL check refused the self-test views")
+    for plant in ("plant-vector", "plant-scan", "plant-time"):
+        planted = os.path.join(options.out, f"{plant}.stil")
+        subprocess.run([sys.executable, checker, plant, stil, planted], check=True, capture_output=True)
+        refused = subprocess.run([sys.executable, checker, "check", planted, vectors], capture_output=True, text=True)
+        if refused.returncode == 0:
+            failures.append(f"STIL check passed the {plant} copy")
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        print(f"GENERATOR SELFTEST FAIL: {len(failures)} problems")
+        return 1
+    print(f"GENERATOR SELFTEST PASS: {len(rv32e.KNOWN)} encodings, xorshift64* draws, shift model, "
+          f"views of {sum(program.cycles.values())} cycles agree, three planted views refused")
+    return 0
+
+# ============================================================================
+# Voter decisions in the good machine
+# ============================================================================
+
+
+def expected_decision(note):
+    if note == "equal":
+        return {"released": 1, "failed[0]": 0, "failed[1]": 0, "failed[2]": 0, "fail_safe": 0}
+    if note == "core 0 apart":
+        return {"released": 1, "failed[0]": 1, "failed[1]": 0, "failed[2]": 0, "fail_safe": 0}
+    return {"released": 0, "failed[0]": 0, "failed[1]": 0, "failed[2]": 0, "fail_safe": 1}
+
+
+def voter_check(options):
+    """The unloaded decision flops of every voter pattern match its heads."""
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    triples = voter_heads(Xorshift64Star(VOTER_SEED))
+    wanted = {}
+    for chain in chains:
+        for index, cell in enumerate(chain.cells):
+            name = cell.instance.split("$", 1)[0]
+            if name.startswith(VOTER) and name[len(VOTER):] in ("released", "fail_safe", "failed[0]", "failed[1]", "failed[2]"):
+                wanted[(chain.index, index)] = name[len(VOTER):]
+    if len(wanted) != 5:
+        raise SystemExit("voter decision flops not all found in the chains")
+
+    cycles = []
+    inside = False
+    for line in lines:
+        if line[0] == "segment":
+            inside = line[1] == "capture"
+        elif inside and line[0] == "V":
+            cycles.append(line)
+
+    block = plan.cycles + 1
+    problems = []
+    for number, (note, heads) in enumerate(triples):
+        start = (number + 1) * block
+        seen = {}
+        for cycle in range(plan.cycles):
+            for chain in chains:
+                position = plan.unload[chain.index][cycle]
+                if (chain.index, position) in wanted:
+                    seen[wanted[(chain.index, position)]] = cycles[start + cycle][3][outputs.index(chain.scan_out)]
+        expected = expected_decision(note)
+        got = {name: seen.get(name) for name in expected}
+        if any(got[name] != "LH"[value] for name, value in expected.items()):
+            problems.append(f"pattern {number + 1} ({note}): {got}, expected "
+                            + ", ".join(f"{name} {value}" for name, value in expected.items()))
+    for problem in problems[:20]:
+        print(problem)
+    if problems:
+        print(f"VOTER CHECK FAIL: {len(problems)} of {len(triples)} patterns decide otherwise")
+        return 1
+    print(f"VOTER CHECK PASS: {len(triples)} patterns release, fail a core or find no majority as loaded")
+    return 0
 
 # ============================================================================
 # Command line

@@ -854,11 +854,14 @@ class Spi:
 # Functional test program
 # ============================================================================
 
-STUB_WORDS     = [64, 128, 256, 512]
-BURST_ROUNDS   = 40
-BURST_WRITES   = 8
-STAGGER_VALUE  = (48 << 8) | 24
+STUB_WORDS      = [64, 128, 256, 512]
+BURST_ROUNDS    = 40
+BURST_WRITES    = 8
+STAGGER_VALUE   = (48 << 8) | 24
 
+# In a zero-delay simulation of the final netlist the reads after the wait
+# pass from 13,000 cycles on and fail at 12,000.
+FUNCTIONAL_WAIT = 15000
 
 def test_program():
     """Data SRAM walk, instruction SRAM address walk and an output burst.
@@ -965,7 +968,7 @@ def contiguous_runs(words):
     return runs
 
 
-def functional(program, notes):
+def functional(program, notes, wait=None):
     program.segment("functional", "model")
     spi   = Spi(program)
     words = test_program()
@@ -982,9 +985,8 @@ def functional(program, notes):
         spi.write(address, run)
     spi.write(REGISTER_CONTROL, [1])
 
-    # The cores need at most three cycles an instruction here, and the
-    # voter two cycles for each output write.
-    wait = 3 * model["steps"] + 2 * len(model["outputs"]) + 1000
+    if wait is None:
+        wait = FUNCTIONAL_WAIT
     program.cycle("core", count=wait)
 
     released = model["entries"]
@@ -1172,6 +1174,7 @@ def selftest(options):
     class Settings:
         capture_patterns = 2
         voter_patterns   = False
+        functional_wait  = None
     program, notes = build_program(chains, Settings)
     os.makedirs(options.out, exist_ok=True)
     stimulus = os.path.join(options.out, "stimulus.pvec")
@@ -1292,7 +1295,7 @@ def build_program(chains, options):
 
     chip_reset(program)
     bist(program)
-    functional(program, notes)
+    functional(program, notes, options.functional_wait)
     idcode(program)
     return program, notes
 
@@ -1307,6 +1310,7 @@ def main():
     stimulus.add_argument("--report")
     stimulus.add_argument("--capture-patterns", type=int, default=8)
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
+    stimulus.add_argument("--functional-wait", type=int)
 
     views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
     views.add_argument("--completed", required=True)

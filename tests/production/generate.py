@@ -32,7 +32,8 @@ CORE_PERIOD = "8.510638"
 
 TIMINGS = {
     "tap":  {"period": "100", "pulse": {"tck": ("25", "75")}, "nrz": {}, "strobe": "20"},
-    "scan": {"period": "40", "pulse": {"clk": ("10", "30"), "spi_sck": ("10", "30")}, "nrz": {}, "strobe": "8"},
+    "scan": {"period": "40", "pulse": {"clk": ("10", "30"), "spi_sck": ("10", "30")},
+             "nrz": {name: "20" for name in INPUTS if name not in ("clk", "spi_sck")}, "strobe": "8"},
     "core": {"period": CORE_PERIOD, "pulse": {"clk": ("2.0", "6.255")}, "nrz": {}, "strobe": "1.5"},
 }
 
@@ -158,93 +159,145 @@ def read_chains(path):
 # ============================================================================
 
 # Every cell holds a label: ("in", cycle) for the scan input driven in that
-# shift cycle, ("cap", position) for the value the cell itself captured, or
-# None for a value the pattern does not know. A scan cycle drives the inputs
-# at 0 ns, raises clk and spi_sck at 10 ns and lowers them at 30 ns.
+# cycle of a load, ("cap", position) for the value the flop itself captured
+# or was reset to, or None for a value the pattern does not know. The chains
+# are followed through exactly the cycles that the program applies, with the
+# events in the order the scan timing set gives them.
 
 
-def clock_edge(chain, labels, rising, scan_in_label):
-    before = list(labels)
-    for index, cell in enumerate(chain.cells):
-        if cell.kind == "flop" and (cell.edge == "rise") == rising:
-            labels[index] = before[index - 1] if index else scan_in_label
-    for index, cell in enumerate(chain.cells):
-        if cell.kind == "lockup" and (cell.edge == "high") == rising:
-            labels[index] = labels[index - 1] if index else scan_in_label
+class ScanCycle:
+    def __init__(self, clocks, scan_en, scan_in=None, reset=False):
+        self.clocks  = clocks
+        self.scan_en = scan_en
+        self.scan_in = scan_in
+        self.reset   = reset
 
 
-def shift_cycle(chain, labels, scan_in_label):
-    strobed = labels[-1]
-    clock_edge(chain, labels, True, scan_in_label)
-    clock_edge(chain, labels, False, scan_in_label)
-    return strobed
+def scan_events():
+    timing = TIMINGS["scan"]
+    if timing["pulse"].get("clk") != timing["pulse"].get("spi_sck"):
+        raise SystemExit("the shift model needs clk and spi_sck to pulse together")
+    rise, fall = timing["pulse"]["clk"]
+    drive = {timing["nrz"].get(name, "0") for name in INPUTS if name not in timing["pulse"]}
+    if len(drive) != 1:
+        raise SystemExit("the shift model needs every scan input to change at one time")
+    events = [(float(timing["strobe"]), "strobe"), (float(rise), "rise"), (float(fall), "fall"),
+              (float(drive.pop()), "drive")]
+    return [kind for at, kind in sorted(events)]
 
 
-def capture_cycle(chain, labels):
-    clock_edge(chain, labels, True, None)
-    for index, cell in enumerate(chain.cells):
-        if cell.kind == "flop" and cell.edge == "rise":
-            labels[index] = ("cap", index)
-    clock_edge(chain, labels, False, None)
-    for index, cell in enumerate(chain.cells):
-        if cell.kind == "flop" and cell.edge == "fall":
-            labels[index] = ("cap", index)
+class ChainModel:
+    def __init__(self, chain, scan_en):
+        self.chain   = chain
+        self.labels  = [None] * len(chain.cells)
+        self.scan_en = scan_en
+        self.scan_in = None
+        self.high    = False
+        self.loaded  = {}
+
+    def edge(self, rising):
+        cells  = self.chain.cells
+        before = list(self.labels)
+        for index, cell in enumerate(cells):
+            if cell.kind == "flop" and (cell.edge == "rise") == rising:
+                if self.scan_en:
+                    self.labels[index] = before[index - 1] if index else self.scan_in
+                else:
+                    self.loaded[index] = before[index]
+                    self.labels[index] = ("cap", index)
+        self.high = rising
+        self.follow()
+
+    def follow(self):
+        for index, cell in enumerate(self.chain.cells):
+            if cell.kind == "lockup" and (cell.edge == "high") == self.high:
+                self.labels[index] = self.labels[index - 1]
+
+    def run(self, cycles, events):
+        strobed = []
+        for cycle in cycles:
+            for event in events:
+                if event == "strobe":
+                    strobed.append(self.labels[-1])
+                elif event == "drive":
+                    self.scan_en = cycle.scan_en
+                    self.scan_in = cycle.scan_in
+                    if cycle.reset:
+                        for index, cell in enumerate(self.chain.cells):
+                            if cell.kind == "flop":
+                                self.loaded[index] = self.labels[index]
+                                self.labels[index] = ("cap", index)
+                        self.follow()
+                elif cycle.clocks:
+                    self.edge(event == "rise")
+        return strobed
+
+
+RESET_LOW_CYCLES = 6
+
+# An input driven in a scan cycle is seen by that cycle's falling edge and
+# the next cycle's rising edge. The capture therefore takes two cycles: the
+# first drives scan_en low, so its rise ends the load and its fall captures
+# the falling-edge flops, and the second raises scan_en again, so its rise
+# captures the rising-edge flops and its fall starts their unload.
+PATTERN_STEPS = {
+    "capture": [ScanCycle(True, 0), ScanCycle(True, 1)],
+    "reset":   [ScanCycle(False, 1), ScanCycle(False, 1, reset=True)]
+               + [ScanCycle(False, 1)] * (RESET_LOW_CYCLES - 1) + [ScanCycle(False, 1)] * 2,
+}
 
 
 class ShiftPlan:
-    """Which shift cycle loads each flop, and which one unloads it.
+    """Which load cycle fills each flop, and which unload cycle shows it.
 
-    The falling-edge segment at the head of chain 6 takes its bit half a
-    period after clk's rising edge, so with the scan input driven before
-    that edge the chain needs one cycle more than it has flops.
+    Worked out per pattern kind by following every chain through a load,
+    the kind's capture or reset cycles and an unload.
     """
 
     def __init__(self, chains):
         self.chains = chains
-        self.cycles = 0
-        self.load   = []
-        self.unload = []
+        self.events = scan_events()
         for chain in chains:
-            labels = [None] * len(chain.cells)
-            flops  = [index for index, cell in enumerate(chain.cells) if cell.kind == "flop"]
-            cycles = 0
-            while any(labels[index] is None for index in flops):
-                shift_cycle(chain, labels, ("in", cycles))
-                cycles += 1
-                if cycles > 2 * len(chain.cells) + 8:
-                    raise SystemExit(f"chain {chain.index} never loads in the shift model")
-            self.cycles = max(self.cycles, cycles)
+            if chain.cells[0].kind != "flop":
+                raise SystemExit(f"chain {chain.index} starts with a latch")
 
-        for chain in chains:
-            labels = [None] * len(chain.cells)
-            for cycle in range(self.cycles):
-                shift_cycle(chain, labels, ("in", cycle))
-            load = {}
-            for index, cell in enumerate(chain.cells):
-                if cell.kind == "flop":
-                    load[index] = labels[index][1]
-            self.load.append(load)
+        longest = max(len(chain.cells) for chain in chains) + 8
+        self.cycles = {}
+        for kind, steps in PATTERN_STEPS.items():
+            self.cycles[kind] = 0
+            for chain in chains:
+                load, unload = self.trace(chain, longest, steps)
+                if len(load) != chain.flops:
+                    raise SystemExit(f"chain {chain.index}: {chain.flops - len(load)} flops never load")
+                self.cycles[kind] = max(self.cycles[kind], longest - min(load.values()),
+                                        max(cycle for cycle, position in enumerate(unload) if position is not None) + 1)
 
-            capture_cycle(chain, labels)
-            unload = []
-            for cycle in range(self.cycles):
-                strobed = shift_cycle(chain, labels, ("in", cycle))
-                unload.append(strobed[1] if strobed and strobed[0] == "cap" else None)
-            captured = {position for position in unload if position is not None}
-            missing = [index for index, cell in enumerate(chain.cells) if cell.kind == "flop" and index not in captured]
-            if missing:
-                raise SystemExit(f"chain {chain.index}: positions {missing[:5]} are never unloaded")
-            self.unload.append(unload)
+        self.flops  = [[index for index, cell in enumerate(chain.cells) if cell.kind == "flop"] for chain in chains]
+        self.load   = {}
+        self.unload = {}
+        for kind, steps in PATTERN_STEPS.items():
+            self.load[kind], self.unload[kind] = [], []
+            for chain in chains:
+                load, unload = self.trace(chain, self.cycles[kind], steps)
+                shown = {position for position in unload if position is not None}
+                if len(load) != chain.flops or len(shown) != chain.flops:
+                    raise SystemExit(f"chain {chain.index}: the {kind} plan misses flops")
+                self.load[kind].append(load)
+                self.unload[kind].append(unload)
+
+    def trace(self, chain, cycles, steps):
+        model = ChainModel(chain, 1)
+        model.run([ScanCycle(True, 1, ("in", cycle)) for cycle in range(cycles)] + steps, self.events)
+        load = {index: label[1] for index, label in model.loaded.items() if label and label[0] == "in"}
+        strobed = model.run([ScanCycle(True, 1, ("out", cycle)) for cycle in range(cycles)], self.events)
+        unload = [label[1] if label and label[0] == "cap" else None for label in strobed]
+        return load, unload
 
     def flush_expected(self, chain_index, bits_driven, cycles):
-        """Scan-out label in each of a run of shift cycles, from power-on."""
-        chain  = self.chains[chain_index]
-        labels = [None] * len(chain.cells)
-        expected = []
-        for cycle in range(cycles):
-            strobed = shift_cycle(chain, labels, ("in", cycle))
-            expected.append(bits_driven[strobed[1]] if strobed else None)
-        return expected
+        """Scan-out value in each cycle of a flush that follows the TAP entry."""
+        model = ChainModel(self.chains[chain_index], 0)
+        strobed = model.run([ScanCycle(True, 1, ("in", cycle)) for cycle in range(cycles)], self.events)
+        return [bits_driven[label[1]] if label and label[0] == "in" else None for label in strobed]
 
 # ============================================================================
 # Program
@@ -324,8 +377,11 @@ def write_pvec(handle, timings, lines, title):
         handle.write(f"timing {name} {timing['period']}\n")
         for signal, (rise, fall) in timing["pulse"].items():
             handle.write(f"  pulse {signal} {rise} {fall}\n")
+        by_time = {}
         for signal, at in timing.get("nrz", {}).items():
-            handle.write(f"  nrz {signal} {at}\n")
+            by_time.setdefault(at, []).append(signal)
+        for at, signals in by_time.items():
+            handle.write(f"  nrz {' '.join(signals)} {at}\n")
         handle.write(f"  strobe {timing['strobe']}\n")
         handle.write("end\n")
     for line in lines:
@@ -419,9 +475,8 @@ def write_views(completed, chains, stil_path, pvec_path):
         raise SystemExit(f"{completed}: {marks} strobe marks left, not a completed program")
     with open(pvec_path, "w") as handle:
         write_pvec(handle, timings, lines, "Chimes-TMR production test program, simulation vectors")
-    plan = ShiftPlan(chains)
     stil_view.write_stil(stil_path, os.path.basename(completed), inputs, outputs, timings, lines, chains,
-                         shift_template(), plan.cycles)
+                         shift_template())
 
 
 # ============================================================================
@@ -531,7 +586,7 @@ def flush(program, plan):
     """0011 through every chain, long enough to fill and read each one."""
     program.segment("flush", "standin")
     scan_drives(program, 1)
-    cycles = 2 * plan.cycles
+    cycles = 2 * max(plan.cycles.values())
     bits = [(cycle >> 1) & 1 for cycle in range(cycles)]
     expected = [plan.flush_expected(chain.index, bits, cycles) for chain in plan.chains]
     program.comment("load chain data 0011 repeated")
@@ -563,24 +618,27 @@ class ScanPattern:
 def random_fill(plan, generator):
     cells = []
     for chain in plan.chains:
-        cells.append({index: generator.bit() for index in plan.load[chain.index]})
+        cells.append({index: generator.bit() for index in plan.flops[chain.index]})
     return cells
 
 
-def load_unload(program, plan, load_cells, unload_from):
+def load_unload(program, plan, load_cells, load_kind, unload_kind):
     """One overlapped shift: load this pattern, unload the previous one."""
     scan_drives(program, 1)
     program.comment("load chain data")
-    driven = [[0] * plan.cycles for _ in plan.chains]
+    cycles = plan.cycles[load_kind or unload_kind]
+    if load_kind and unload_kind and plan.cycles[unload_kind] != cycles:
+        raise SystemExit(f"a {load_kind} load can't unload a {unload_kind} pattern")
+    driven = [[0] * cycles for _ in plan.chains]
     if load_cells is not None:
         for chain in plan.chains:
-            for index, cycle in plan.load[chain.index].items():
+            for index, cycle in plan.load[load_kind][chain.index].items():
                 driven[chain.index][cycle] = load_cells[chain.index][index]
-    for cycle in range(plan.cycles):
+    for cycle in range(cycles):
         expects = {}
         for chain in plan.chains:
             program.drive_pin(SCAN_INS[chain.index], driven[chain.index][cycle])
-            if unload_from and plan.unload[chain.index][cycle] is not None:
+            if unload_kind and plan.unload[unload_kind][chain.index][cycle] is not None:
                 expects[SCAN_OUTS[chain.index]] = "S"
         program.cycle("scan", expects, clk=1, spi_sck=1)
 
@@ -589,32 +647,39 @@ CAPTURE_STROBED = [name for name in OUTPUTS if name != "tdo"]
 
 
 def capture(program, pattern):
-    for name, value in pattern.free_inputs.items():
-        program.drive_pin(name, value)
     for chain in range(CHAINS):
         program.drive_pin(SCAN_INS[chain], 0)
-    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, scan_en=0, clk=1, spi_sck=1)
+    for name, value in pattern.free_inputs.items():
+        program.drive_pin(name, value)
+    program.cycle("scan", scan_en=0, clk=1, spi_sck=1)
+    scan_drives(program, 1)
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, clk=1, spi_sck=1)
 
 
-def scan_section(program, plan, name, patterns, first_number, capture_step):
+def scan_section(program, plan, name, patterns, first_number):
     program.segment(name, "standin")
-    previous = False
+    previous = None
     for number, pattern in enumerate(patterns, first_number):
         program.pattern(number)
         if pattern.note:
             program.comment(pattern.note)
-        load_unload(program, plan, pattern.cells, previous)
-        capture_step(program, pattern)
-        previous = True
+        load_unload(program, plan, pattern.cells, pattern.kind, previous)
+        if pattern.kind == "capture":
+            capture(program, pattern)
+        else:
+            reset_step(program, pattern)
+        previous = pattern.kind
     program.comment("unload of the last pattern")
-    load_unload(program, plan, None, previous)
+    load_unload(program, plan, None, None, previous)
 
 
 def capture_patterns(plan, count, generator):
     patterns = []
     for _ in range(count):
         free = {name: generator.bit() for name in FREE_INPUTS}
-        patterns.append(ScanPattern("random", random_fill(plan, generator), free))
+        patterns.append(ScanPattern("capture", random_fill(plan, generator), free))
     return patterns
 
 # ============================================================================
@@ -638,7 +703,7 @@ def register_cells(plan):
     """Chain and position of every flop, by its register name."""
     cells = {}
     for chain in plan.chains:
-        for index in plan.load[chain.index]:
+        for index in plan.flops[chain.index]:
             name = chain.cells[index].instance.split("$", 1)[0]
             cells[name] = (chain.index, index)
     return cells
@@ -691,14 +756,12 @@ def voter_patterns(plan, generator):
             chain, index = cells[name]
             fill[chain][index] = value
         free = {name: generator.bit() for name in FREE_INPUTS}
-        patterns.append(ScanPattern("voter", fill, free, note=f"voter heads: {note}"))
+        patterns.append(ScanPattern("capture", fill, free, note=f"voter heads: {note}"))
     return patterns
 
 # ============================================================================
 # Reset patterns
 # ============================================================================
-
-RESET_LOW_CYCLES = 6
 
 
 def reset_patterns(plan, generator):
@@ -707,7 +770,7 @@ def reset_patterns(plan, generator):
     for density in (15, 1, 8, 8):
         cells = []
         for chain in plan.chains:
-            cells.append({index: int(generator.below(16) < density) for index in plan.load[chain.index]})
+            cells.append({index: int(generator.below(16) < density) for index in plan.flops[chain.index]})
         patterns.append(ScanPattern("reset", cells, note=f"load chain data, ones in {density} of 16 cells"))
     return patterns
 
@@ -718,8 +781,9 @@ def reset_step(program, pattern):
     scan_en stays high, so the asynchronous resets are the only change.
     """
     program.cycle("scan", clk=0, spi_sck=0)
-    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, rst_n=0)
-    program.cycle("scan", rst_n=0, count=RESET_LOW_CYCLES - 1)
+    program.cycle("scan", rst_n=0)
+    program.cycle("scan", count=RESET_LOW_CYCLES - 2)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
     program.cycle("scan", rst_n=1)
     program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
 
@@ -1086,15 +1150,16 @@ def capture_unloads(lines, plan):
             cycles.append(index)
         elif inside and line[0] == "R":
             raise SystemExit("capture part holds a repeated cycle")
-    block = plan.cycles + 1
+    shift = plan.cycles["capture"]
+    block = shift + len(PATTERN_STEPS["capture"])
     if not markers or markers != [number * block for number in range(len(markers))] \
-            or len(cycles) != len(markers) * block + plan.cycles:
+            or len(cycles) != len(markers) * block + shift:
         raise SystemExit("capture part does not have the load, capture, unload structure")
     for number in range(len(markers)):
         start = (number + 1) * block
-        for cycle in range(plan.cycles):
+        for cycle in range(shift):
             for chain in plan.chains:
-                position = plan.unload[chain.index][cycle]
+                position = plan.unload["capture"][chain.index][cycle]
                 if position is not None:
                     yield cycles[start + cycle], chain, chain.cells[position].instance
 
@@ -1149,7 +1214,9 @@ def t1_plant(options):
 # ============================================================================
 
 XORSHIFT_FIRST = [0xB795BB8B461AEF75, 0x7EB8568A44647B1E, 0xCC79F2EA95B89CDF]
-SELFTEST_LOAD  = {0: 7, 1: 6, 2: 5, 4: 3, 6: 2, 7: 1, 8: 0}
+SELFTEST_CYCLES = {"capture": 7, "reset": 8}
+SELFTEST_LOAD   = {"capture": {0: 6, 1: 5, 2: 4, 4: 3, 6: 2, 7: 1, 8: 0},
+                   "reset":   {0: 7, 1: 6, 2: 5, 4: 3, 6: 2, 7: 1, 8: 0}}
 
 
 def selftest(options):
@@ -1164,11 +1231,17 @@ def selftest(options):
 
     # shift model of a falling-edge head
     chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
-    if plan.cycles != 8:
-        failures.append(f"shift plan needs {plan.cycles} cycles, expected 8")
-    if plan.load[1] != SELFTEST_LOAD:
-        failures.append(f"chain 1 load cycles {plan.load[1]}, expected {SELFTEST_LOAD}")
+    try:
+        plan = ShiftPlan(chains)
+    except SystemExit as error:
+        print(error)
+        print("GENERATOR SELFTEST FAIL: no shift plan")
+        return 1
+    if plan.cycles != SELFTEST_CYCLES:
+        failures.append(f"shift plan needs {plan.cycles} cycles, expected {SELFTEST_CYCLES}")
+    for kind, expected in SELFTEST_LOAD.items():
+        if plan.load[kind][1] != expected:
+            failures.append(f"chain 1 {kind} load cycles {plan.load[kind][1]}, expected {expected}")
 
     # program, a stand-in completion, views and their agreement
     class Settings:
@@ -1245,14 +1318,14 @@ def voter_check(options):
         elif inside and line[0] == "V":
             cycles.append(line)
 
-    block = plan.cycles + 1
+    block = plan.cycles["capture"] + len(PATTERN_STEPS["capture"])
     problems = []
     for number, (note, heads) in enumerate(triples):
         start = (number + 1) * block
         seen = {}
-        for cycle in range(plan.cycles):
+        for cycle in range(plan.cycles["capture"]):
             for chain in chains:
-                position = plan.unload[chain.index][cycle]
+                position = plan.unload["capture"][chain.index][cycle]
                 if (chain.index, position) in wanted:
                     seen[wanted[(chain.index, position)]] = cycles[start + cycle][3][outputs.index(chain.scan_out)]
         expected = expected_decision(note)
@@ -1276,7 +1349,8 @@ def voter_check(options):
 def build_program(chains, options):
     plan    = ShiftPlan(chains)
     program = Program()
-    notes   = [f"Scan shift: {plan.cycles} cycles a load; chain lengths "
+    notes   = [f"Scan shift: {plan.cycles['capture']} cycles a capture pattern's load, "
+               f"{plan.cycles['reset']} a reset pattern's; chain lengths "
                + ", ".join(str(chain.flops) for chain in chains) + " flops."]
 
     entry(program)
@@ -1287,11 +1361,11 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
     patterns += capture_patterns(plan, options.capture_patterns, generator)
-    scan_section(program, plan, "capture", patterns, 1, capture)
+    scan_section(program, plan, "capture", patterns, 1)
 
     generator = Xorshift64Star(RESET_SEED)
     resets    = reset_patterns(plan, generator)
-    scan_section(program, plan, "reset", resets, len(patterns) + 1, reset_step)
+    scan_section(program, plan, "reset", resets, len(patterns) + 1)
 
     chip_reset(program)
     bist(program)

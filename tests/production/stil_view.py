@@ -25,12 +25,12 @@ def identifier(name):
 # ============================================================================
 
 
-def shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs, length):
-    """Indices of V lines that form whole load_unload calls.
+def shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs):
+    """Runs of V lines that form load_unload calls.
 
-    A run qualifies where every cycle uses the scan timing set, drives the
-    template on every input but the scan inputs, and strobes nothing but
-    the scan outputs. A run is cut into calls of exactly one load each.
+    A run is every stretch of consecutive cycles that use the scan timing
+    set, drive the template on every input but the scan inputs and strobe
+    nothing but the scan outputs.
     """
     scan_in_columns  = {inputs.index(name) for name in scan_ins}
     scan_out_columns = {outputs.index(name) for name in scan_outs}
@@ -45,26 +45,16 @@ def shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs, leng
         return all(mark == "X" for column, mark in enumerate(expects) if column not in scan_out_columns)
 
     calls = {}
-    index = 0
-    while index < len(lines):
-        if not fits(lines[index]):
-            index += 1
+    run = []
+    for index, line in enumerate(lines + [("end",)]):
+        if line[0] == "comment":
             continue
-        run = [index]
-        scan = index + 1
-        while scan < len(lines) and len(run) < length:
-            if lines[scan][0] in ("comment",):
-                scan += 1
-                continue
-            if not fits(lines[scan]):
-                break
-            run.append(scan)
-            scan += 1
-        if len(run) == length:
+        if fits(line):
+            run.append(index)
+            continue
+        if run:
             calls[run[0]] = run
-            index = run[-1] + 1
-        else:
-            index = run[-1] + 1
+        run = []
     return calls
 
 # ============================================================================
@@ -72,10 +62,10 @@ def shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs, leng
 # ============================================================================
 
 
-def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift_template, shift_cycles):
+def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift_template):
     scan_ins  = [chain.scan_in for chain in chains]
     scan_outs = [chain.scan_out for chain in chains]
-    calls     = shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs, shift_cycles)
+    calls     = shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs)
     inside    = {index for run in calls.values() for index in run}
     signals   = inputs + outputs
 
@@ -134,9 +124,8 @@ def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift
             out.write(f"        ScanOut {quoted(chain.scan_out)};\n")
             out.write("        ScanMasterClock " + " ".join(quoted(clock) for clock in clocks) + ";\n")
             if chain.lockups:
-                out.write("        Ann {* The head of this chain takes the scan input on the falling edge "
-                          "of spi_sck and its lockup latches add one shift cycle, so a load of "
-                          f"{shift_cycles} cycles fills it. *}}\n")
+                out.write("        Ann {* The head of this chain is clocked on the falling edge of spi_sck, "
+                          "and lockup latches join it to the rising-edge flops. *}\n")
             out.write("        ScanCells\n")
             for cell in flops:
                 out.write(f"            {quoted(cell.instance)}\n")

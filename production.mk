@@ -35,7 +35,9 @@ WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
 FRESH_SAMPLE         ?= 4600
 FRESH_SEED           ?= 0x46524553
-CURVE_POINTS         ?= 16 32 64 128 256
+CURVE_PATTERNS       ?= 256
+CURVE_POINTS         ?= 16,32,64,128,256
+LATER_SEGMENTS       =  reset,chip_reset,bist,functional,idcode
 
 # ----------------------------------------------------------------------------
 # Fault simulator
@@ -121,6 +123,32 @@ production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
 production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
 	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
 
+# Pattern-count curve on the working sample, from a program with
+# $(CURVE_PATTERNS) random patterns
+CURVE_DIR            =  $(PRODUCTION_DIR)/curve
+
+$(CURVE_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+	@mkdir -p $(CURVE_DIR)
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) --capture-patterns $(CURVE_PATTERNS) \
+	    --out $@ --report $(CURVE_DIR)/parts.txt
+
+$(CURVE_DIR)/completed.pvec: $(CURVE_DIR)/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+	$(PRODUCTION_FSIM) good $(FSIM_DESIGN) --chains $(PRODUCTION_CHAINS) --program $< \
+	    --out $@ --report $(CURVE_DIR)/good.txt
+
+$(CURVE_DIR)/full.csv: $(CURVE_DIR)/completed.pvec $(PRODUCTION_DIR)/working_sample.txt
+	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
+	    --threads $(PRODUCTION_THREADS) --out $@
+
+$(CURVE_DIR)/later.csv: $(CURVE_DIR)/completed.pvec $(PRODUCTION_DIR)/working_sample.txt
+	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
+	    --threads $(PRODUCTION_THREADS) --segments $(LATER_SEGMENTS) --out $@
+
+production-curve: $(CURVE_DIR)/full.csv $(CURVE_DIR)/later.csv
+	$(PRODUCTION_PYTHON) $(COVERAGE) curve --sample $(PRODUCTION_DIR)/working_sample.txt --results $(CURVE_DIR)/full.csv \
+	    --later $(CURVE_DIR)/later.csv --parts $(CURVE_DIR)/parts.txt --points $(CURVE_POINTS) \
+	    --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) --out $(CURVE_DIR)/curve.txt
+
 # The voter patterns must release, fail a core or find no majority as their
 # heads say, in the good machine
 production-voter-check: $(PRODUCTION_DIR)/program.pvec
@@ -130,16 +158,17 @@ production-voter-check: $(PRODUCTION_DIR)/program.pvec
 # Macro-fed bits
 # ----------------------------------------------------------------------------
 
+# The good-machine report lists the flops whose capture can come from a macro
 production-t1-check: $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $< --chains $(PRODUCTION_CHAINS) \
-	    --macro-fed $(PRODUCTION_DIR)/macro_fed.txt
+	    --macro-fed $(PRODUCTION_DIR)/good.txt
 
 production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 	@mkdir -p $(PRODUCTION_DIR)/planted
 	$(PRODUCTION_PYTHON) $(GENERATOR) t1-plant --program $< --chains $(PRODUCTION_CHAINS) \
-	    --macro-fed $(PRODUCTION_DIR)/macro_fed.txt --out $(PRODUCTION_DIR)/planted/t1.pvec
+	    --macro-fed $(PRODUCTION_DIR)/good.txt --out $(PRODUCTION_DIR)/planted/t1.pvec
 	! $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $(PRODUCTION_DIR)/planted/t1.pvec \
-	    --chains $(PRODUCTION_CHAINS) --macro-fed $(PRODUCTION_DIR)/macro_fed.txt
+	    --chains $(PRODUCTION_CHAINS) --macro-fed $(PRODUCTION_DIR)/good.txt
 	@echo "T1 CHECK PLANTED PASS: an expected bit from a macro-fed flop was refused"
 
 # ----------------------------------------------------------------------------

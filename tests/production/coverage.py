@@ -307,6 +307,68 @@ def report(options):
     return 0
 
 # ============================================================================
+# Pattern-count curve
+# ============================================================================
+
+
+def random_range(parts):
+    with open(parts) as handle:
+        for line in handle:
+            match = re.search(r"random (\d+)-(\d+)", line)
+            if line.startswith("Patterns:") and match:
+                return int(match.group(1)), int(match.group(2))
+    raise SystemExit(f"{parts}: no range of random patterns")
+
+
+def curve(options):
+    """Coverage after the first k random patterns, the rest of the program kept.
+
+    The full run gives each fault's first detection. A second run counts
+    detections only after the capture part, so a fault first caught by a
+    late random pattern still counts where a later part also catches it.
+    """
+    faults = read_faults(options.sample)
+    full   = read_results(options.results, faults)
+    later  = read_results(options.later, faults)
+    first, last = random_range(options.parts)
+    untestable = set()
+    if options.netlist:
+        netlist = Netlist(options.netlist, options.liberty)
+        for fault in faults:
+            if full[fault]["detected"] != "1" and classify(fault, full[fault], netlist)[0] == "untestable":
+                untestable.add(fault)
+    testable = len(faults) - len(untestable)
+
+    def caught(limit):
+        count = 0
+        for fault in faults:
+            row = full[fault]
+            if later[fault]["detected"] == "1":
+                count += 1
+            elif row["detected"] == "1" and (row["segment"] in ("entry", "flush")
+                                             or (row["segment"] == "capture" and int(row["pattern"]) < first + limit)):
+                count += 1
+        return count
+
+    points = [0] + [point for point in options.points if point <= last - first + 1]
+    lines = [f"Coverage of {options.sample} by the number of random capture patterns",
+             f"({len(faults)} faults, {len(untestable)} untestable by construction, voter patterns and the later parts kept)",
+             "",
+             f"{'random patterns':>16} {'detected':>9} {'of sample':>10} {'of testable':>12} {'lower bound':>12} {'gain':>7}"]
+    previous = None
+    for point in points:
+        found = caught(point)
+        gain = "" if previous is None else f"{found - previous:+d}"
+        lines.append(f"{point:>16} {found:>9} {100.0 * found / len(faults):>9.2f}% {100.0 * found / testable:>11.2f}% "
+                     f"{100.0 * clopper_pearson_lower(found, testable):>11.2f}% {gain:>7}")
+        previous = found
+    text = "\n".join(lines) + "\n"
+    with open(options.out, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+    return 0
+
+# ============================================================================
 # Command line
 # ============================================================================
 
@@ -329,7 +391,19 @@ def main():
     summary.add_argument("--pending", required=True)
     summary.add_argument("--out", required=True)
 
+    growth = commands.add_parser("curve", help="coverage against the number of random patterns")
+    growth.add_argument("--sample", required=True)
+    growth.add_argument("--results", required=True)
+    growth.add_argument("--later", required=True)
+    growth.add_argument("--parts", required=True)
+    growth.add_argument("--points", type=lambda text: [int(item) for item in text.split(",")], required=True)
+    growth.add_argument("--netlist")
+    growth.add_argument("--liberty", action="append", default=[])
+    growth.add_argument("--out", required=True)
+
     options = parser.parse_args()
+    if options.command == "curve":
+        return curve(options)
     if options.command == "sample":
         chosen = sample(read_faults(options.universe), options.count, options.seed)
         with open(options.out, "w") as handle:

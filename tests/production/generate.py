@@ -1120,15 +1120,27 @@ def write_parts_report(path, program, notes):
 # ============================================================================
 
 
+MACRO_FED_TITLE = "Flops whose capture data can come from a macro output:"
+
+
 def read_macro_fed(path):
+    """Flop names listed under the good-machine report's macro-fed title."""
     names = set()
+    listed = None
+    inside = False
     with open(path) as handle:
         for line in handle:
-            text = line.split("#", 1)[0].strip()
-            if text:
-                names.add(text.split()[0])
-    if not names:
-        raise SystemExit(f"{path}: no flops listed")
+            if line.startswith(MACRO_FED_TITLE):
+                listed = int(line[len(MACRO_FED_TITLE):].split()[0])
+                inside = True
+            elif inside and line.startswith("  ") and line.strip():
+                names.add(line.strip())
+            elif inside:
+                inside = False
+    if listed is None:
+        raise SystemExit(f"{path}: no list of macro-fed flops")
+    if listed != len(names) or not names:
+        raise SystemExit(f"{path}: {len(names)} macro-fed flops read, the report says {listed}")
     return names
 
 
@@ -1360,12 +1372,15 @@ def build_program(chains, options):
     patterns  = []
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
+    voters = len(patterns)
     patterns += capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1)
 
     generator = Xorshift64Star(RESET_SEED)
     resets    = reset_patterns(plan, generator)
     scan_section(program, plan, "reset", resets, len(patterns) + 1)
+    notes.append(f"Patterns: voter {1}-{voters}, random {voters + 1}-{len(patterns)}, "
+                 f"reset {len(patterns) + 1}-{len(patterns) + len(resets)}.")
 
     chip_reset(program)
     bist(program)

@@ -87,7 +87,7 @@ def clopper_pearson_lower(k, n, confidence=CONFIDENCE):
 # ============================================================================
 
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+|supply_supervisor)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)?\s*\)")
 
 
 def liberty_directions(paths):
@@ -123,16 +123,16 @@ class Netlist:
             cell_type = match.group(1)
             name = match.group(2).strip().lstrip("\\")
             self.cells[name] = cell_type
-            for pin, net in CONNECTION.findall(match.group(3)):
-                net = (net or "").strip().lstrip("\\")
-                self.pins[(name, pin)] = net
+            for pin, expression in CONNECTION.findall(match.group(3)):
+                nets = [item.strip().lstrip("\\") for item in expression.strip("{} \n").split(",")] if expression else []
+                nets = [net for net in nets if net]
                 direction = directions.get(cell_type, {}).get(pin)
-                if not net:
-                    continue
-                if direction == "output":
-                    self.drivers[net] = (name, pin, cell_type)
-                elif direction == "input" or not cell_type.startswith("sg13g2_"):
-                    self.readers[net] += 1
+                self.pins[(name, pin)] = nets[0] if len(nets) == 1 else ""
+                for net in nets:
+                    if direction == "output":
+                        self.drivers[net] = (name, pin, cell_type)
+                    elif direction == "input" or not cell_type.startswith("sg13g2_"):
+                        self.readers[net] += 1
         self.directions = directions
         scan_en = self.pins.get(("u_pad_scan_en", "p2c"))
         self.scan_enable_nets = self.buffer_tree(scan_en) if scan_en else set()

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -699,13 +700,23 @@ VOTER_STATE.update({f"stuck_action_held[{bit}]": 0 for bit in range(4)})
 VOTER_STATE.update({f"g_window[{core}].u_window.filled[0]": 1 for core in range(3)})
 
 
+# A register that resets to 1 sits on a reset-to-0 scan cell that holds its
+# complement (synthesis marks it _PN1 in the cell name), so a register value
+# is loaded inverted into such a cell.
+COMPLEMENT = re.compile(r"\$_DFFE?_[PN][PN]1")
+
+
+def holds_complement(instance):
+    return bool(COMPLEMENT.search(instance))
+
+
 def register_cells(plan):
-    """Chain and position of every flop, by its register name."""
+    """Chain, position and stored polarity of every flop, by register name."""
     cells = {}
     for chain in plan.chains:
         for index in plan.flops[chain.index]:
-            name = chain.cells[index].instance.split("$", 1)[0]
-            cells[name] = (chain.index, index)
+            instance = chain.cells[index].instance
+            cells[instance.split("$", 1)[0]] = (chain.index, index, int(holds_complement(instance)))
     return cells
 
 
@@ -753,8 +764,8 @@ def voter_patterns(plan, generator):
         for name, value in values.items():
             if name not in cells:
                 raise SystemExit(f"voter pattern needs {name}, which no chain holds")
-            chain, index = cells[name]
-            fill[chain][index] = value
+            chain, index, inverted = cells[name]
+            fill[chain][index] = value ^ inverted
         free = {name: generator.bit() for name in FREE_INPUTS}
         patterns.append(ScanPattern("capture", fill, free, note=f"voter heads: {note}"))
     return patterns

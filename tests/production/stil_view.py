@@ -114,7 +114,12 @@ def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift
         out.write("}\n\n")
 
         # chains
+        inverted = [cell.instance for chain in chains for cell in chain.cells
+                    if cell.kind == "flop" and re.search(r"\$_DFFE?_[PN][PN]1", cell.instance)]
         out.write("ScanStructures {\n")
+        if inverted:
+            out.write("    Ann {* These cells hold the complement of their register, which resets to 1: "
+                      + " ".join(inverted) + " *}\n")
         for chain in chains:
             flops  = [cell for cell in chain.cells if cell.kind == "flop"]
             clocks = sorted({cell.clock for cell in flops})

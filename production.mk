@@ -76,6 +76,7 @@ $(PRODUCTION_DIR)/completed.pvec: $(PRODUCTION_DIR)/stimulus.pvec $(PRODUCTION_F
 
 $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec &: $(PRODUCTION_DIR)/completed.pvec $(GENERATOR_SOURCES)
 	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
+	    --macro-fed $(PRODUCTION_DIR)/good.txt --summary $(PRODUCTION_DIR)/masks.txt \
 	    --stil $(PRODUCTION_DIR)/chimes_chip.stil --pvec $(PRODUCTION_DIR)/program.pvec
 
 # ----------------------------------------------------------------------------

@@ -465,7 +465,7 @@ def read_pvec(path):
     return inputs, outputs, timings, lines
 
 
-def write_views(completed, chains, stil_path, pvec_path):
+def write_views(completed, chains, stil_path, pvec_path, macro_fed=None, summary=None):
     import stil_view
 
     inputs, outputs, timings, lines = read_pvec(completed)
@@ -474,6 +474,28 @@ def write_views(completed, chains, stil_path, pvec_path):
     marks = sum(line[-1].count("S") for line in lines if line[0] in ("V", "R"))
     if marks:
         raise SystemExit(f"{completed}: {marks} strobe marks left, not a completed program")
+
+    # Every capture unload bit of a flop whose data can come from a macro is
+    # masked, also where the good machine found it defined, because the
+    # simulations of the kit's macro models can't follow the stand-ins.
+    strobed = sum(len(line[-1]) - line[-1].count("X") for line in lines if line[0] == "V")
+    masked  = 0
+    if macro_fed:
+        fed = read_macro_fed(macro_fed)
+        plan = ShiftPlan(chains)
+        for index, chain, instance in list(capture_unloads(lines, plan)):
+            if instance not in fed:
+                continue
+            kind, timing, drives, expects = lines[index]
+            column = outputs.index(chain.scan_out)
+            if expects[column] != "X":
+                lines[index] = (kind, timing, drives, expects[:column] + "X" + expects[column + 1:])
+                masked += 1
+    if summary:
+        with open(summary, "w") as handle:
+            handle.write(f"{'compared bits in the completed program':<44} {strobed:>8}\n")
+            handle.write(f"{'masked as macro-fed capture flops':<44} {masked:>8}\n")
+            handle.write(f"{'compared bits in the simulation vectors':<44} {strobed - masked:>8}\n")
     with open(pvec_path, "w") as handle:
         write_pvec(handle, timings, lines, "Chimes-TMR production test program, simulation vectors")
     stil_view.write_stil(stil_path, os.path.basename(completed), inputs, outputs, timings, lines, chains,
@@ -1417,6 +1439,8 @@ def main():
     views.add_argument("--chains", required=True)
     views.add_argument("--stil", required=True)
     views.add_argument("--pvec", required=True)
+    views.add_argument("--macro-fed", help="good-machine report that lists the macro-fed flops")
+    views.add_argument("--summary", help="file for the count of masked bits")
 
     for name in ("t1-check", "t1-plant"):
         check = commands.add_parser(name, help="masking of macro-fed capture bits")
@@ -1453,7 +1477,7 @@ def main():
         print(f"wrote {options.out}: " + ", ".join(f"{name} {cycles}" for name, cycles in program.cycles.items()))
     elif options.command == "views":
         chains = read_chains(options.chains)
-        write_views(options.completed, chains, options.stil, options.pvec)
+        write_views(options.completed, chains, options.stil, options.pvec, options.macro_fed, options.summary)
     return 0
 
 

@@ -1,0 +1,1485 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate.py      Production test program for Chimes-TMR
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rv32e
+
+
+# ============================================================================
+# Pins and timing sets
+# ============================================================================
+
+INPUTS = (["clk", "rst_n", "spi_sck", "spi_cs_n", "spi_mosi", "tck", "tms", "tdi", "trst_n", "scan_en"]
+          + [f"in_port[{bit}]" for bit in range(16)])
+OUTPUTS = (["tdo", "spi_miso", "fault_n", "in_clk", "out_clk", "out_valid"]
+           + [f"out_port[{bit}]" for bit in range(16)])
+
+CHAINS     = 8
+SCAN_INS   = [f"in_port[{chain}]" for chain in range(CHAINS)]
+SCAN_OUTS  = [f"out_port[{chain}]" for chain in range(CHAINS)]
+FREE_INPUTS = ["spi_cs_n", "spi_mosi"] + [f"in_port[{bit}]" for bit in range(8, 16)]
+
+# The core period is 1000/117.5 ns, written to the picosecond below it, so
+# that clk rises at 2.0 ns and the strobe lies half a nanosecond before.
+CORE_PERIOD = "8.510638"
+
+TIMINGS = {
+    "tap":  {"period": "100", "pulse": {"tck": ("25", "75")}, "nrz": {}, "strobe": "20"},
+    "scan": {"period": "40", "pulse": {"clk": ("10", "30"), "spi_sck": ("10", "30")},
+             "nrz": {name: "20" for name in INPUTS if name not in ("clk", "spi_sck")}, "strobe": "8"},
+    "core": {"period": CORE_PERIOD, "pulse": {"clk": ("2.0", "6.255")}, "nrz": {}, "strobe": "1.5"},
+}
+
+TAP_PERIOD_NS  = 100.0
+SCAN_PERIOD_NS = 40.0
+CORE_PERIOD_NS = 1000.0 / 117.5
+
+# ============================================================================
+# TAP codes and expected values
+# ============================================================================
+
+IR_CAPTURE       = 0b0101
+IR_IDCODE        = 0x1
+IR_SCAN_MODE     = 0x8
+IR_BIST_RUN      = 0x9
+IR_BIST_STATUS   = 0xA
+IDCODE_VALUE     = 0x3CE31001
+BIST_PASS_ALL    = 0xFFF
+
+# ============================================================================
+# Pseudo-random generator
+# ============================================================================
+
+
+class Xorshift64Star:
+    """Marsaglia's xorshift64 with the multiplier of Vigna's xorshift64*.
+
+    Every draw takes the top bits of the product, whose low bits are the
+    weaker ones. Written out here so that no library version can change a
+    pattern.
+    """
+
+    MASK = (1 << 64) - 1
+
+    def __init__(self, seed):
+        self.state = seed & self.MASK
+        if self.state == 0:
+            raise ValueError("xorshift64* needs a nonzero seed")
+
+    def next64(self):
+        x = self.state
+        x ^= x >> 12
+        x ^= (x << 25) & self.MASK
+        x ^= x >> 27
+        self.state = x
+        return (x * 0x2545F4914F6CDD1D) & self.MASK
+
+    def bit(self):
+        return self.next64() >> 63
+
+    def below(self, limit):
+        return (self.next64() >> 32) % limit
+
+
+CAPTURE_SEED = 0x43484D45_13000001
+RESET_SEED   = 0x43484D45_13000002
+VOTER_SEED   = 0x43484D45_13000003
+
+# ============================================================================
+# Chain description
+# ============================================================================
+
+
+class Cell:
+    def __init__(self, chain, position, kind, instance, clock, edge):
+        self.chain    = chain
+        self.position = position
+        self.kind     = kind
+        self.instance = instance
+        self.clock    = clock
+        self.edge     = edge
+
+
+class Chain:
+    def __init__(self, index, scan_in, scan_out, flops, lockups):
+        self.index    = index
+        self.scan_in  = scan_in
+        self.scan_out = scan_out
+        self.flops    = flops
+        self.lockups  = lockups
+        self.cells    = []
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "chain" and len(words) == 7:
+                index = int(words[1])
+                chains[index] = Chain(index, words[2], words[3], int(words[4]), int(words[5]))
+            elif len(words) == 6 and words[2] in ("flop", "lockup"):
+                chain = chains.get(int(words[0]))
+                if chain is None:
+                    raise SystemExit(f"{path}:{number}: cell of an undeclared chain")
+                cell = Cell(int(words[0]), int(words[1]), words[2], words[3], words[4], words[5])
+                if cell.position != len(chain.cells):
+                    raise SystemExit(f"{path}:{number}: position {cell.position} out of order")
+                if (cell.kind, cell.edge) not in (("flop", "rise"), ("flop", "fall"), ("lockup", "high"), ("lockup", "low")):
+                    raise SystemExit(f"{path}:{number}: unknown cell kind {cell.kind} {cell.edge}")
+                chain.cells.append(cell)
+            else:
+                raise SystemExit(f"{path}:{number}: unparsed line")
+
+    if sorted(chains) != list(range(len(chains))) or not chains:
+        raise SystemExit(f"{path}: chains are not numbered 0 to n-1")
+    for chain in chains.values():
+        flops   = sum(1 for cell in chain.cells if cell.kind == "flop")
+        lockups = len(chain.cells) - flops
+        if (flops, lockups) != (chain.flops, chain.lockups):
+            raise SystemExit(f"{path}: chain {chain.index} lists {flops} flops and {lockups} lockups, "
+                             f"its header {chain.flops} and {chain.lockups}")
+        if chain.cells[-1].kind != "flop":
+            raise SystemExit(f"{path}: chain {chain.index} ends on a latch")
+        if chain.scan_in != SCAN_INS[chain.index] or chain.scan_out != SCAN_OUTS[chain.index]:
+            raise SystemExit(f"{path}: chain {chain.index} uses {chain.scan_in} and {chain.scan_out}")
+    return [chains[index] for index in range(len(chains))]
+
+# ============================================================================
+# Shift model
+# ============================================================================
+
+# Every cell holds a label: ("in", cycle) for the scan input driven in that
+# cycle of a load, ("cap", position) for the value the flop itself captured
+# or was reset to, or None for a value the pattern does not know. The chains
+# are followed through exactly the cycles that the program applies, with the
+# events in the order the scan timing set gives them.
+
+
+class ScanCycle:
+    def __init__(self, clocks, scan_en, scan_in=None, reset=False):
+        self.clocks  = clocks
+        self.scan_en = scan_en
+        self.scan_in = scan_in
+        self.reset   = reset
+
+
+def scan_events():
+    timing = TIMINGS["scan"]
+    if timing["pulse"].get("clk") != timing["pulse"].get("spi_sck"):
+        raise SystemExit("the shift model needs clk and spi_sck to pulse together")
+    rise, fall = timing["pulse"]["clk"]
+    drive = {timing["nrz"].get(name, "0") for name in INPUTS if name not in timing["pulse"]}
+    if len(drive) != 1:
+        raise SystemExit("the shift model needs every scan input to change at one time")
+    events = [(float(timing["strobe"]), "strobe"), (float(rise), "rise"), (float(fall), "fall"),
+              (float(drive.pop()), "drive")]
+    return [kind for at, kind in sorted(events)]
+
+
+class ChainModel:
+    def __init__(self, chain, scan_en):
+        self.chain   = chain
+        self.labels  = [None] * len(chain.cells)
+        self.scan_en = scan_en
+        self.scan_in = None
+        self.high    = False
+        self.loaded  = {}
+
+    def edge(self, rising):
+        cells  = self.chain.cells
+        before = list(self.labels)
+        for index, cell in enumerate(cells):
+            if cell.kind == "flop" and (cell.edge == "rise") == rising:
+                if self.scan_en:
+                    self.labels[index] = before[index - 1] if index else self.scan_in
+                else:
+                    self.loaded[index] = before[index]
+                    self.labels[index] = ("cap", index)
+        self.high = rising
+        self.follow()
+
+    def follow(self):
+        for index, cell in enumerate(self.chain.cells):
+            if cell.kind == "lockup" and (cell.edge == "high") == self.high:
+                self.labels[index] = self.labels[index - 1]
+
+    def run(self, cycles, events):
+        strobed = []
+        for cycle in cycles:
+            for event in events:
+                if event == "strobe":
+                    strobed.append(self.labels[-1])
+                elif event == "drive":
+                    self.scan_en = cycle.scan_en
+                    self.scan_in = cycle.scan_in
+                    if cycle.reset:
+                        for index, cell in enumerate(self.chain.cells):
+                            if cell.kind == "flop":
+                                self.loaded[index] = self.labels[index]
+                                self.labels[index] = ("cap", index)
+                        self.follow()
+                elif cycle.clocks:
+                    self.edge(event == "rise")
+        return strobed
+
+
+RESET_LOW_CYCLES = 6
+
+# An input driven in a scan cycle is seen by that cycle's falling edge and
+# the next cycle's rising edge. The capture therefore takes two cycles: the
+# first drives scan_en low, so its rise ends the load and its fall captures
+# the falling-edge flops, and the second raises scan_en again, so its rise
+# captures the rising-edge flops and its fall starts their unload.
+PATTERN_STEPS = {
+    "capture": [ScanCycle(True, 0), ScanCycle(True, 1)],
+    "reset":   [ScanCycle(False, 1), ScanCycle(False, 1, reset=True)]
+               + [ScanCycle(False, 1)] * (RESET_LOW_CYCLES - 1) + [ScanCycle(False, 1)] * 2,
+}
+
+
+class ShiftPlan:
+    """Which load cycle fills each flop, and which unload cycle shows it.
+
+    Worked out per pattern kind by following every chain through a load,
+    the kind's capture or reset cycles and an unload.
+    """
+
+    def __init__(self, chains):
+        self.chains = chains
+        self.events = scan_events()
+        for chain in chains:
+            if chain.cells[0].kind != "flop":
+                raise SystemExit(f"chain {chain.index} starts with a latch")
+
+        longest = max(len(chain.cells) for chain in chains) + 8
+        self.cycles = {}
+        for kind, steps in PATTERN_STEPS.items():
+            self.cycles[kind] = 0
+            for chain in chains:
+                load, unload = self.trace(chain, longest, steps)
+                if len(load) != chain.flops:
+                    raise SystemExit(f"chain {chain.index}: {chain.flops - len(load)} flops never load")
+                self.cycles[kind] = max(self.cycles[kind], longest - min(load.values()),
+                                        max(cycle for cycle, position in enumerate(unload) if position is not None) + 1)
+
+        self.flops  = [[index for index, cell in enumerate(chain.cells) if cell.kind == "flop"] for chain in chains]
+        self.load   = {}
+        self.unload = {}
+        for kind, steps in PATTERN_STEPS.items():
+            self.load[kind], self.unload[kind] = [], []
+            for chain in chains:
+                load, unload = self.trace(chain, self.cycles[kind], steps)
+                shown = {position for position in unload if position is not None}
+                if len(load) != chain.flops or len(shown) != chain.flops:
+                    raise SystemExit(f"chain {chain.index}: the {kind} plan misses flops")
+                self.load[kind].append(load)
+                self.unload[kind].append(unload)
+
+    def trace(self, chain, cycles, steps):
+        model = ChainModel(chain, 1)
+        model.run([ScanCycle(True, 1, ("in", cycle)) for cycle in range(cycles)] + steps, self.events)
+        load = {index: label[1] for index, label in model.loaded.items() if label and label[0] == "in"}
+        strobed = model.run([ScanCycle(True, 1, ("out", cycle)) for cycle in range(cycles)], self.events)
+        unload = [label[1] if label and label[0] == "cap" else None for label in strobed]
+        return load, unload
+
+    def flush_expected(self, chain_index, bits_driven, cycles):
+        """Scan-out value in each cycle of a flush that follows the TAP entry."""
+        model = ChainModel(self.chains[chain_index], 0)
+        strobed = model.run([ScanCycle(True, 1, ("in", cycle)) for cycle in range(cycles)], self.events)
+        return [bits_driven[label[1]] if label and label[0] == "in" else None for label in strobed]
+
+# ============================================================================
+# Program
+# ============================================================================
+
+
+class Program:
+    """Cycles of the program, and the drive state carried between them."""
+
+    def __init__(self):
+        self.lines   = []
+        self.drives  = {name: "0" for name in INPUTS}
+        self.cycles  = {}
+        self.time_ns = {}
+        self.part    = None
+
+    def segment(self, name, mode):
+        self.part = name
+        self.cycles.setdefault(name, 0)
+        self.time_ns.setdefault(name, 0.0)
+        self.lines.append(("segment", name, mode))
+
+    def pattern(self, number):
+        self.lines.append(("pattern", number))
+
+    def comment(self, text):
+        self.lines.append(("comment", text))
+
+    def cycle(self, timing, expects=None, count=1, **changes):
+        for key, value in changes.items():
+            self.set(key, value)
+        drives = "".join(self.drives[name] for name in INPUTS)
+        expects = expects or {}
+        unknown = set(expects) - set(OUTPUTS)
+        if unknown:
+            raise ValueError(f"not an output: {sorted(unknown)}")
+        expect_text = "".join(expects.get(name, "X") for name in OUTPUTS)
+        if count > 1:
+            if set(expect_text) != {"X"}:
+                raise ValueError("a repeated cycle can't strobe")
+            self.lines.append(("R", count, timing, drives, expect_text))
+        else:
+            self.lines.append(("V", timing, drives, expect_text))
+        self.cycles[self.part] += count
+        self.time_ns[self.part] += count * {"tap": TAP_PERIOD_NS, "scan": SCAN_PERIOD_NS, "core": CORE_PERIOD_NS}[timing]
+
+    def set(self, name, value):
+        if name not in self.drives:
+            raise ValueError(f"not an input: {name}")
+        self.drives[name] = str(int(value))
+
+    def drive(self, **values):
+        for name, value in values.items():
+            self.set(name, value)
+
+    def drive_pin(self, name, value):
+        self.set(name, value)
+
+    # ------------------------------------------------------------------------
+    # Writing
+    # ------------------------------------------------------------------------
+
+    def write(self, path, title):
+        with open(path, "w") as handle:
+            write_pvec(handle, TIMINGS, self.lines, title)
+
+
+def write_pvec(handle, timings, lines, title):
+    handle.write(f"# {title}\n")
+    handle.write("# Generated by tests/production/generate.py; do not edit.\n")
+    handle.write("pvec 1\n")
+    handle.write("signals\n")
+    handle.write("input  " + " ".join(INPUTS) + "\n")
+    handle.write("output " + " ".join(OUTPUTS) + "\n")
+    handle.write("end\n")
+    for name, timing in timings.items():
+        handle.write(f"timing {name} {timing['period']}\n")
+        for signal, (rise, fall) in timing["pulse"].items():
+            handle.write(f"  pulse {signal} {rise} {fall}\n")
+        by_time = {}
+        for signal, at in timing.get("nrz", {}).items():
+            by_time.setdefault(at, []).append(signal)
+        for at, signals in by_time.items():
+            handle.write(f"  nrz {' '.join(signals)} {at}\n")
+        handle.write(f"  strobe {timing['strobe']}\n")
+        handle.write("end\n")
+    for line in lines:
+        kind = line[0]
+        if kind == "segment":
+            handle.write(f"segment {line[1]} {line[2]}\n")
+        elif kind == "pattern":
+            handle.write(f"pattern {line[1]}\n")
+        elif kind == "comment":
+            handle.write(f"# {line[1]}\n")
+        elif kind == "V":
+            handle.write(f"V {line[1]} {line[2]} {line[3]}\n")
+        elif kind == "R":
+            handle.write(f"R {line[1]} {line[2]} {line[3]} {line[4]}\n")
+
+def read_pvec(path):
+    """Signals, timing sets and lines of a .pvec file."""
+    lines    = []
+    timings  = {}
+    inputs   = outputs = None
+    timing   = None
+    section  = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            words = raw.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if section == "signals":
+                if words[0] == "input":
+                    inputs = words[1:]
+                elif words[0] == "output":
+                    outputs = words[1:]
+                elif words == ["end"]:
+                    section = None
+                else:
+                    raise SystemExit(f"{where}: unparsed signal line")
+                continue
+            if section == "timing":
+                if words[0] == "pulse" and len(words) >= 4:
+                    for signal in words[1:-2]:
+                        timing["pulse"][signal] = (words[-2], words[-1])
+                elif words[0] == "nrz" and len(words) >= 3:
+                    for signal in words[1:-1]:
+                        timing["nrz"][signal] = words[-1]
+                elif words[0] == "strobe" and len(words) == 2:
+                    timing["strobe"] = words[1]
+                elif words == ["end"]:
+                    section = None
+                else:
+                    raise SystemExit(f"{where}: unparsed timing line")
+                continue
+            if words == ["pvec", "1"]:
+                continue
+            if words == ["signals"]:
+                section = "signals"
+            elif words[0] == "timing" and len(words) == 3:
+                timing = {"period": words[2], "pulse": {}, "nrz": {}, "strobe": None}
+                timings[words[1]] = timing
+                section = "timing"
+            elif words[0] == "segment" and len(words) in (2, 3):
+                lines.append(("segment", words[1], words[2] if len(words) == 3 else "model"))
+            elif words[0] == "pattern" and len(words) == 2:
+                lines.append(("pattern", int(words[1])))
+            elif words[0] == "V" and len(words) == 4:
+                lines.append(("V", words[1], words[2], words[3]))
+            elif words[0] == "R" and len(words) == 5:
+                lines.append(("R", int(words[1]), words[2], words[3], words[4]))
+            else:
+                raise SystemExit(f"{where}: unparsed line")
+    if inputs is None or outputs is None:
+        raise SystemExit(f"{path}: no signals section")
+    for line in lines:
+        if line[0] in ("V", "R"):
+            drives, expects = line[-2], line[-1]
+            if len(drives) != len(inputs) or len(expects) != len(outputs):
+                raise SystemExit(f"{path}: a vector's width differs from the signal lists")
+            if line[-3] not in timings:
+                raise SystemExit(f"{path}: unknown timing set {line[-3]}")
+    return inputs, outputs, timings, lines
+
+
+def write_views(completed, chains, stil_path, pvec_path, macro_fed=None, summary=None):
+    import stil_view
+
+    inputs, outputs, timings, lines = read_pvec(completed)
+    if inputs != INPUTS or outputs != OUTPUTS:
+        raise SystemExit(f"{completed}: signals differ from the chip's pins")
+    marks = sum(line[-1].count("S") for line in lines if line[0] in ("V", "R"))
+    if marks:
+        raise SystemExit(f"{completed}: {marks} strobe marks left, not a completed program")
+
+    # Every capture unload bit of a flop whose data can come from a macro is
+    # masked, also where the good machine found it defined, because the
+    # simulations of the kit's macro models can't follow the stand-ins.
+    strobed = sum(len(line[-1]) - line[-1].count("X") for line in lines if line[0] == "V")
+    masked  = 0
+    if macro_fed:
+        fed = read_macro_fed(macro_fed)
+        plan = ShiftPlan(chains)
+        for index, chain, instance in list(capture_unloads(lines, plan)):
+            if instance not in fed:
+                continue
+            kind, timing, drives, expects = lines[index]
+            column = outputs.index(chain.scan_out)
+            if expects[column] != "X":
+                lines[index] = (kind, timing, drives, expects[:column] + "X" + expects[column + 1:])
+                masked += 1
+    if summary:
+        with open(summary, "w") as handle:
+            handle.write(f"{'compared bits in the completed program':<44} {strobed:>8}\n")
+            handle.write(f"{'masked as macro-fed capture flops':<44} {masked:>8}\n")
+            handle.write(f"{'compared bits in the simulation vectors':<44} {strobed - masked:>8}\n")
+    with open(pvec_path, "w") as handle:
+        write_pvec(handle, timings, lines, "Chimes-TMR production test program, simulation vectors")
+    stil_view.write_stil(stil_path, os.path.basename(completed), inputs, outputs, timings, lines, chains,
+                         shift_template())
+
+
+# ============================================================================
+# TAP sequences
+# ============================================================================
+
+
+class Tap:
+    """TAP moves in the tap timing set, tms and tdi set before tck rises.
+
+    tdo changes on tck's falling edge, so the bit shifted out in a cycle is
+    the one strobed at 20 ns of the same cycle.
+    """
+
+    def __init__(self, program, timing="tap", slow_factor=1):
+        self.program = program
+        self.timing  = timing
+        self.slow    = slow_factor
+
+    def clock(self, tms, tdi=0, expect_tdo=None):
+        expects = {"tdo": expect_tdo} if expect_tdo else None
+        if self.timing == "tap":
+            self.program.cycle("tap", expects, tms=tms, tdi=tdi, tck=1)
+            return
+        # tck as data in the core timing set: low half, then high half, the
+        # strobe of tdo in the last low cycle before the rise
+        for index in range(self.slow):
+            last_low = index == self.slow - 1
+            self.program.cycle(self.timing, expects if last_low else None, tms=tms, tdi=tdi, tck=0)
+        for index in range(self.slow):
+            self.program.cycle(self.timing, tck=1)
+        self.program.set("tck", 0)
+
+    def reset_by_tms(self):
+        for _ in range(5):
+            self.clock(1)
+
+    def idle(self, count=1):
+        for _ in range(count):
+            self.clock(0)
+
+    def shift_ir(self, code, check_capture=True):
+        self.clock(1)
+        self.clock(1)
+        self.clock(0)
+        self.clock(0)
+        for bit in range(4):
+            expect = ("H" if (IR_CAPTURE >> bit) & 1 else "L") if check_capture else None
+            self.clock(1 if bit == 3 else 0, (code >> bit) & 1, expect)
+        self.clock(1)
+        self.clock(0)
+
+    def shift_dr(self, length, value=0, expected=None):
+        self.clock(1)
+        self.clock(0)
+        self.clock(0)
+        for bit in range(length):
+            expect = None
+            if expected is not None:
+                expect = "H" if (expected >> bit) & 1 else "L"
+            self.clock(1 if bit == length - 1 else 0, (value >> bit) & 1, expect)
+        self.clock(1)
+        self.clock(0)
+
+# ============================================================================
+# Entry and flush
+# ============================================================================
+
+
+def entry(program):
+    """Power-on, TAP reset, SCAN_MODE and Run-Test/Idle."""
+    program.segment("entry", "standin")
+    tap = Tap(program)
+
+    # supervisor reset
+    program.drive(rst_n=0, trst_n=0, tms=1, spi_cs_n=1, scan_en=0)
+    for _ in range(3):
+        program.cycle("tap", tck=0)
+
+    # TAP reset
+    for _ in range(5):
+        tap.clock(1)
+    program.drive(trst_n=1, rst_n=1)
+    tap.idle(2)
+
+    tap.shift_ir(IR_SCAN_MODE)
+    tap.idle(1)
+    program.cycle("tap", tck=0)
+
+
+SHIFT_DRIVES = {"clk": 1, "rst_n": 1, "spi_sck": 1, "spi_cs_n": 1, "spi_mosi": 0, "tck": 0, "tms": 0,
+                "tdi": 0, "trst_n": 1, "scan_en": 1}
+SHIFT_DRIVES.update({f"in_port[{bit}]": 0 for bit in range(8, 16)})
+
+
+def shift_template():
+    return "".join(str(SHIFT_DRIVES.get(name, 0)) for name in INPUTS)
+
+
+def scan_drives(program, scan_en):
+    for name, value in SHIFT_DRIVES.items():
+        program.drive_pin(name, value)
+    program.set("scan_en", scan_en)
+
+
+def flush(program, plan):
+    """0011 through every chain, long enough to fill and read each one."""
+    program.segment("flush", "standin")
+    scan_drives(program, 1)
+    cycles = 2 * max(plan.cycles.values())
+    bits = [(cycle >> 1) & 1 for cycle in range(cycles)]
+    expected = [plan.flush_expected(chain.index, bits, cycles) for chain in plan.chains]
+    program.comment("load chain data 0011 repeated")
+    for cycle in range(cycles):
+        for chain in plan.chains:
+            program.drive_pin(SCAN_INS[chain.index], bits[cycle])
+        expects = {}
+        for chain in plan.chains:
+            value = expected[chain.index][cycle]
+            if value is not None:
+                expects[SCAN_OUTS[chain.index]] = "H" if value else "L"
+        program.cycle("scan", expects, clk=1, spi_sck=1)
+
+# ============================================================================
+# Scan patterns
+# ============================================================================
+
+
+class ScanPattern:
+    """Bits for every flop, the free inputs at capture, and how to capture."""
+
+    def __init__(self, kind, cells, free_inputs=None, note=""):
+        self.kind        = kind
+        self.cells       = cells
+        self.free_inputs = free_inputs or {}
+        self.note        = note
+
+
+def random_fill(plan, generator):
+    cells = []
+    for chain in plan.chains:
+        cells.append({index: generator.bit() for index in plan.flops[chain.index]})
+    return cells
+
+
+def load_unload(program, plan, load_cells, load_kind, unload_kind):
+    """One overlapped shift: load this pattern, unload the previous one."""
+    scan_drives(program, 1)
+    program.comment("load chain data")
+    cycles = plan.cycles[load_kind or unload_kind]
+    if load_kind and unload_kind and plan.cycles[unload_kind] != cycles:
+        raise SystemExit(f"a {load_kind} load can't unload a {unload_kind} pattern")
+    driven = [[0] * cycles for _ in plan.chains]
+    if load_cells is not None:
+        for chain in plan.chains:
+            for index, cycle in plan.load[load_kind][chain.index].items():
+                driven[chain.index][cycle] = load_cells[chain.index][index]
+    for cycle in range(cycles):
+        expects = {}
+        for chain in plan.chains:
+            program.drive_pin(SCAN_INS[chain.index], driven[chain.index][cycle])
+            if unload_kind and plan.unload[unload_kind][chain.index][cycle] is not None:
+                expects[SCAN_OUTS[chain.index]] = "S"
+        program.cycle("scan", expects, clk=1, spi_sck=1)
+
+
+CAPTURE_STROBED = [name for name in OUTPUTS if name != "tdo"]
+
+
+def capture(program, pattern):
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    for name, value in pattern.free_inputs.items():
+        program.drive_pin(name, value)
+    program.cycle("scan", scan_en=0, clk=1, spi_sck=1)
+    scan_drives(program, 1)
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, clk=1, spi_sck=1)
+
+
+def scan_section(program, plan, name, patterns, first_number):
+    program.segment(name, "standin")
+    previous = None
+    for number, pattern in enumerate(patterns, first_number):
+        program.pattern(number)
+        if pattern.note:
+            program.comment(pattern.note)
+        load_unload(program, plan, pattern.cells, pattern.kind, previous)
+        if pattern.kind == "capture":
+            capture(program, pattern)
+        else:
+            reset_step(program, pattern)
+        previous = pattern.kind
+    program.comment("unload of the last pattern")
+    load_unload(program, plan, None, None, previous)
+
+
+def capture_patterns(plan, count, generator):
+    patterns = []
+    for _ in range(count):
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        patterns.append(ScanPattern("capture", random_fill(plan, generator), free))
+    return patterns
+
+# ============================================================================
+# Voter compare patterns
+# ============================================================================
+
+VOTER = "u_core.u_voter."
+ENTRY_BITS = 64
+OUTPUT_BIT = 41
+
+# The three heads are compared only while every core is live, nothing is
+# being cleared and fail-safe is off. The output-write flag is cleared so that
+# a wrongly chosen majority with bit 41 set is still applied.
+VOTER_STATE = {f"live[{core}]": 1 for core in range(3)}
+VOTER_STATE.update({"fail_safe": 0, "clear_registered": 0, "clear_delayed": 0, "reintegrating": 0, "out_write": 0})
+VOTER_STATE.update({f"stuck_action_held[{bit}]": 0 for bit in range(4)})
+VOTER_STATE.update({f"g_window[{core}].u_window.filled[0]": 1 for core in range(3)})
+
+
+# A register that resets to 1 sits on a reset-to-0 scan cell that holds its
+# complement (synthesis marks it _PN1 in the cell name), so a register value
+# is loaded inverted into such a cell.
+COMPLEMENT = re.compile(r"\$_DFFE?_[PN][PN]1")
+
+
+def holds_complement(instance):
+    return bool(COMPLEMENT.search(instance))
+
+
+def register_cells(plan):
+    """Chain, position and stored polarity of every flop, by register name."""
+    cells = {}
+    for chain in plan.chains:
+        for index in plan.flops[chain.index]:
+            instance = chain.cells[index].instance
+            cells[instance.split("$", 1)[0]] = (chain.index, index, int(holds_complement(instance)))
+    return cells
+
+
+def voter_heads(generator):
+    """Head triples: all equal, one core apart in every bit, one bit apart.
+
+    Each one-bit pattern leaves two compares one bit apart around a centre
+    head, at different bits, so no two heads agree and the good machine
+    finds no majority. A compare that wrongly reports equal then fails a
+    core instead.
+    """
+    def entry():
+        return (generator.next64() & ~(1 << OUTPUT_BIT)) & ((1 << ENTRY_BITS) - 1)
+
+    full = (1 << ENTRY_BITS) - 1
+    triples = []
+    for _ in range(2):
+        value = entry()
+        triples.append(("equal", (value, value, value)))
+        triples.append(("core 0 apart", (value ^ full, value, value)))
+
+    pairings = [(0, 1, 2), (1, 0, 2), (2, 0, 1)]
+    halves   = [(0, 0), (32, 0), (32, 32)]
+    for (centre, first, second), (first_base, second_base) in zip(pairings, halves):
+        for step in range(32):
+            value = entry()
+            heads = [value] * 3
+            first_bit  = first_base + step
+            second_bit = second_base + (step + 1) % 32
+            heads[first]  ^= 1 << first_bit
+            heads[second] ^= 1 << second_bit
+            triples.append((f"centre {centre}, bits {first_bit} and {second_bit}", tuple(heads)))
+    return triples
+
+
+def voter_patterns(plan, generator):
+    cells = register_cells(plan)
+    patterns = []
+    for note, heads in voter_heads(generator):
+        fill = random_fill(plan, generator)
+        values = {VOTER + name: value for name, value in VOTER_STATE.items()}
+        for core, head in enumerate(heads):
+            for bit in range(ENTRY_BITS):
+                values[f"{VOTER}g_window[{core}].u_window.slot[0][{bit}]"] = (head >> bit) & 1
+        for name, value in values.items():
+            if name not in cells:
+                raise SystemExit(f"voter pattern needs {name}, which no chain holds")
+            chain, index, inverted = cells[name]
+            fill[chain][index] = value ^ inverted
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        patterns.append(ScanPattern("capture", fill, free, note=f"voter heads: {note}"))
+    return patterns
+
+# ============================================================================
+# Reset patterns
+# ============================================================================
+
+
+def reset_patterns(plan, generator):
+    """One load of mostly ones, one of mostly zeros, then random fills."""
+    patterns = []
+    for density in (15, 1, 8, 8):
+        cells = []
+        for chain in plan.chains:
+            cells.append({index: int(generator.below(16) < density) for index in plan.flops[chain.index]})
+        patterns.append(ScanPattern("reset", cells, note=f"load chain data, ones in {density} of 16 cells"))
+    return patterns
+
+
+def reset_step(program, pattern):
+    """Clocks stopped, rst_n low, then high again, before the unload.
+
+    scan_en stays high, so the asynchronous resets are the only change.
+    """
+    program.cycle("scan", clk=0, spi_sck=0)
+    program.cycle("scan", rst_n=0)
+    program.cycle("scan", count=RESET_LOW_CYCLES - 2)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
+    program.cycle("scan", rst_n=1)
+    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED})
+
+# ============================================================================
+# Chip reset and leaving test mode
+# ============================================================================
+
+CHIP_RESET_CYCLES = 8
+
+
+def chip_reset(program):
+    """rst_n low in test mode, then a TAP reset, then a clocked release.
+
+    rst_n goes low while test mode still routes it to every asynchronous
+    reset, so no scan load survives into the functional parts.
+    """
+    program.segment("chip_reset", "standin")
+    program.drive(scan_en=0, clk=0, spi_sck=0, spi_cs_n=1, spi_mosi=0, tck=0, tms=0, tdi=0)
+    for chain in range(CHAINS):
+        program.drive_pin(SCAN_INS[chain], 0)
+    for bit in range(8, 16):
+        program.drive_pin(f"in_port[{bit}]", 0)
+    program.cycle("scan", rst_n=0, count=4)
+
+    # TAP reset
+    program.cycle("tap", trst_n=0)
+    program.cycle("tap", trst_n=1)
+
+    # clocked release
+    program.cycle("core", clk=1, rst_n=0, count=CHIP_RESET_CYCLES)
+    program.cycle("core", rst_n=1, count=8)
+    program.cycle("core", {name: "S" for name in CAPTURE_STROBED})
+
+# ============================================================================
+# BIST
+# ============================================================================
+
+TCK_HALF_CYCLES = 3
+BIST_WAIT       = 6000
+
+
+def bist(program):
+    """March C- on all twelve macros, started and read through the TAP.
+
+    tck is data in the core timing set, three core cycles low and three
+    high (19.6 MHz).
+    """
+    program.segment("bist", "model")
+    tap = Tap(program, "core", TCK_HALF_CYCLES)
+    program.drive(clk=1)
+
+    tap.idle(2)
+    tap.shift_ir(IR_BIST_STATUS)
+    tap.shift_dr(13, expected=0)
+
+    tap.shift_ir(IR_BIST_RUN)
+    program.cycle("core", count=BIST_WAIT)
+
+    tap.shift_ir(IR_BIST_STATUS)
+    tap.shift_dr(13, expected=(1 << 12) | BIST_PASS_ALL)
+
+# ============================================================================
+# SPI
+# ============================================================================
+
+SPI_LOW_CYCLES  = 3
+SPI_HIGH_CYCLES = 2
+SPI_GAP_CYCLES  = 16
+
+COMMAND_WRITE = 0x02
+COMMAND_READ  = 0x0B
+
+REGISTER_ID       = 0x1000
+REGISTER_CONTROL  = 0x1001
+REGISTER_STAGGER  = 0x1002
+REGISTER_STATUS   = 0x1008
+REGISTER_FAILURES = 0x1009
+REGISTER_RELEASED = 0x100B
+ID_VALUE          = 0x43480001
+
+
+class Spi:
+    """Mode 0 frames with spi_sck as data in the core timing set.
+
+    spi_mosi changes one cycle after the falling edge and spi_miso is
+    strobed in the last cycle before the rising edge, so no data pin
+    changes at an edge the slave samples on.
+    """
+
+    def __init__(self, program):
+        self.program = program
+
+    def frame(self, bits, strobes=None):
+        strobes = strobes or {}
+        program = self.program
+        for index, bit in enumerate(bits):
+            if index == 0:
+                program.cycle("core", spi_cs_n=0, spi_mosi=bit, spi_sck=0)
+            else:
+                program.cycle("core", spi_sck=0)
+                program.cycle("core", spi_mosi=bit)
+            first_low = 1 if index == 0 else 2
+            for cycle in range(first_low, SPI_LOW_CYCLES):
+                expect = strobes.get(index) if cycle == SPI_LOW_CYCLES - 1 else None
+                program.cycle("core", {"spi_miso": expect} if expect else None)
+            program.cycle("core", spi_sck=1, count=SPI_HIGH_CYCLES)
+        program.cycle("core", spi_sck=0)
+        program.cycle("core")
+        program.cycle("core", spi_cs_n=1, spi_mosi=0)
+        program.cycle("core", count=SPI_GAP_CYCLES)
+
+    @staticmethod
+    def bits_of(value, width):
+        return [(value >> bit) & 1 for bit in range(width - 1, -1, -1)]
+
+    def write(self, address, words):
+        bits = self.bits_of(COMMAND_WRITE, 8) + self.bits_of(address, 16)
+        for word in words:
+            bits += self.bits_of(word, 32)
+        self.frame(bits)
+
+    def read(self, address, expected):
+        """Reads one word; expected is a value or a string of 32 marks."""
+        bits = self.bits_of(COMMAND_READ, 8) + self.bits_of(address, 16) + [0] * 8 + [0] * 32
+        if isinstance(expected, str):
+            marks = expected
+        else:
+            marks = "".join("H" if bit else "L" for bit in self.bits_of(expected, 32))
+        self.frame(bits, {32 + index: mark for index, mark in enumerate(marks)})
+
+# ============================================================================
+# Functional test program
+# ============================================================================
+
+STUB_WORDS      = [64, 128, 256, 512]
+BURST_ROUNDS    = 40
+BURST_WRITES    = 8
+STAGGER_VALUE   = (48 << 8) | 24
+
+# In a zero-delay simulation of the final netlist the reads after the wait
+# pass from 13,000 cycles on and fail at 12,000.
+FUNCTIONAL_WAIT = 15000
+
+def test_program():
+    """Data SRAM walk, instruction SRAM address walk and an output burst.
+
+    Every data word is written with its own word number repeated at bits
+    0, 9, 18 and 27, read back and stored complemented, then read again
+    into a checksum. The output burst outruns the voter's one output per
+    out_clk period, so every skew buffer fills and its macro is read.
+    """
+    code = rv32e.Assembler()
+    emit = code.emit
+
+    # constants
+    emit("lui", "x1", 0x10)
+    emit("lui", "x2", 0x20)
+    emit("lui", "x4", 0x08040)
+    emit("addi", "x4", "x4", 0x201)
+    emit("addi", "x5", "x0", 512)
+
+    # write every word
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    emit("addi", "x7", "x0", 0)
+    code.label("write")
+    emit("sw", "x7", "x6", 0)
+    emit("add", "x7", "x7", "x4")
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@write")
+
+    # read back, store complemented
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    code.label("invert")
+    emit("lw", "x8", "x6", 0)
+    emit("xori", "x8", "x8", -1)
+    emit("sw", "x8", "x6", 0)
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@invert")
+
+    # read again into a rotating checksum
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x6", "x1", 0)
+    emit("addi", "x9", "x0", 0)
+    code.label("checksum")
+    emit("lw", "x8", "x6", 0)
+    emit("slli", "x10", "x9", 1)
+    emit("srli", "x11", "x9", 31)
+    emit("xor", "x9", "x10", "x11")
+    emit("add", "x9", "x9", "x8")
+    emit("addi", "x6", "x6", 4)
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@checksum")
+    emit("sw", "x9", "x2", 0)
+    emit("srli", "x10", "x9", 16)
+    emit("sw", "x10", "x2", 0)
+
+    # instruction SRAM address walk
+    emit("addi", "x12", "x0", 0)
+    for word in STUB_WORDS:
+        emit("jal", "x13", f"@stub{word}")
+    emit("sw", "x12", "x2", 0)
+
+    # output burst
+    emit("addi", "x3", "x0", 0)
+    emit("addi", "x5", "x0", BURST_ROUNDS)
+    emit("addi", "x14", "x9", 0)
+    emit("xori", "x15", "x9", -1)
+    code.label("burst")
+    for index in range(BURST_WRITES):
+        emit("sw", "x14" if index % 2 == 0 else "x15", "x2", 0)
+    emit("add", "x14", "x14", "x4")
+    emit("xor", "x15", "x15", "x14")
+    emit("addi", "x3", "x3", 1)
+    emit("bne", "x3", "x5", "@burst")
+
+    # signature
+    emit("xor", "x10", "x9", "x12")
+    emit("add", "x10", "x10", "x15")
+    emit("sw", "x10", "x2", 0)
+    emit("ecall")
+
+    main_words = code.here
+    if main_words > STUB_WORDS[0]:
+        raise SystemExit(f"main program has {main_words} words and runs into the first stub")
+
+    for step, word in enumerate(STUB_WORDS):
+        code.origin(word)
+        code.label(f"stub{word}")
+        emit("addi", "x12", "x12", 1 << step)
+        emit("jalr", "x0", "x13", 0)
+
+    return code.assemble()
+
+
+def contiguous_runs(words):
+    runs = []
+    for address in sorted(words):
+        if runs and runs[-1][0] + len(runs[-1][1]) == address:
+            runs[-1][1].append(words[address])
+        else:
+            runs.append((address, [words[address]]))
+    return runs
+
+
+def functional(program, notes, wait=None):
+    program.segment("functional", "model")
+    spi   = Spi(program)
+    words = test_program()
+    model = rv32e.run(words)
+
+    # chip reset after the BIST
+    program.drive(clk=1, tck=0, tms=0, tdi=0, spi_sck=0, spi_cs_n=1, spi_mosi=0)
+    program.cycle("core", rst_n=0, count=CHIP_RESET_CYCLES)
+    program.cycle("core", rst_n=1, count=SPI_GAP_CYCLES)
+
+    spi.read(REGISTER_ID, ID_VALUE)
+    spi.write(REGISTER_STAGGER, [STAGGER_VALUE])
+    for address, run in contiguous_runs(words):
+        spi.write(address, run)
+    spi.write(REGISTER_CONTROL, [1])
+
+    if wait is None:
+        wait = FUNCTIONAL_WAIT
+    program.cycle("core", count=wait)
+
+    released = model["entries"]
+    status   = 0x1E7
+    spi.read(REGISTER_FAILURES, 0)
+    spi.read(REGISTER_RELEASED, released)
+    spi.read(REGISTER_STATUS, status)
+
+    signature = model["outputs"][-1]
+    expects = {f"out_port[{bit}]": "H" if (signature >> bit) & 1 else "L" for bit in range(16)}
+    expects.update({"out_valid": "L", "fault_n": "H", "spi_miso": "L", "in_clk": "S", "out_clk": "S"})
+    program.cycle("core", expects)
+
+    notes.append(f"Functional program: {len(words)} instruction words, {model['steps']} instructions a core, "
+                 f"{model['entries']} entries ({len(model['outputs'])} output writes), signature "
+                 f"{signature:#06x}, wait {wait} core cycles after the start.")
+
+# ============================================================================
+# IDCODE
+# ============================================================================
+
+
+def idcode(program):
+    program.segment("idcode", "model")
+    tap = Tap(program)
+    program.drive(clk=0, spi_sck=0, spi_cs_n=1)
+    program.cycle("tap", trst_n=0, tck=0)
+    program.cycle("tap", trst_n=1)
+    tap.idle(1)
+    tap.shift_dr(32, expected=IDCODE_VALUE)
+    program.cycle("tap", tck=0)
+
+# ============================================================================
+# Report
+# ============================================================================
+
+
+PART_CLOCKS = {
+    "entry":      "tck 10 MHz",
+    "flush":      "scan 25 MHz",
+    "capture":    "scan 25 MHz",
+    "reset":      "scan 25 MHz",
+    "chip_reset": "tck 10 MHz, clk 117.5 MHz",
+    "bist":       "clk 117.5 MHz, tck 19.6 MHz",
+    "functional": "clk 117.5 MHz, spi_sck 23.5 MHz",
+    "idcode":     "tck 10 MHz",
+}
+
+
+def write_parts_report(path, program, notes):
+    with open(path, "w") as handle:
+        handle.write("Production test program, cycles and tester time by part\n\n")
+        handle.write(f"{'part':<12} {'clocks':<32} {'cycles':>10} {'time (us)':>12}\n")
+        total_cycles = 0
+        total_time   = 0.0
+        for name, cycles in program.cycles.items():
+            time_us = program.time_ns[name] / 1000.0
+            handle.write(f"{name:<12} {PART_CLOCKS.get(name, ''):<32} {cycles:>10} {time_us:>12.2f}\n")
+            total_cycles += cycles
+            total_time   += time_us
+        handle.write(f"{'total':<12} {'':<32} {total_cycles:>10} {total_time:>12.2f}\n")
+        for note in notes:
+            handle.write(f"\n{note}\n")
+
+# ============================================================================
+# Macro-fed bits
+# ============================================================================
+
+
+MACRO_FED_TITLE = "Flops whose capture data can come from a macro output:"
+
+
+def read_macro_fed(path):
+    """Flop names listed under the good-machine report's macro-fed title."""
+    names = set()
+    listed = None
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith(MACRO_FED_TITLE):
+                listed = int(line[len(MACRO_FED_TITLE):].split()[0])
+                inside = True
+            elif inside and line.startswith("  ") and line.strip():
+                names.add(line.strip())
+            elif inside:
+                inside = False
+    if listed is None:
+        raise SystemExit(f"{path}: no list of macro-fed flops")
+    if listed != len(names) or not names:
+        raise SystemExit(f"{path}: {len(names)} macro-fed flops read, the report says {listed}")
+    return names
+
+
+def capture_unloads(lines, plan):
+    """Expect strings of every capture unload cycle, with the cell each strobes.
+
+    Yields (line index, chain, cell instance) for every scan-out strobe
+    of a captured bit in the capture part.
+    """
+    cycles = []
+    inside = False
+    markers = []
+    for index, line in enumerate(lines):
+        if line[0] == "segment":
+            inside = line[1] == "capture"
+        elif inside and line[0] == "pattern":
+            markers.append(len(cycles))
+        elif inside and line[0] == "V":
+            cycles.append(index)
+        elif inside and line[0] == "R":
+            raise SystemExit("capture part holds a repeated cycle")
+    shift = plan.cycles["capture"]
+    block = shift + len(PATTERN_STEPS["capture"])
+    if not markers or markers != [number * block for number in range(len(markers))] \
+            or len(cycles) != len(markers) * block + shift:
+        raise SystemExit("capture part does not have the load, capture, unload structure")
+    for number in range(len(markers)):
+        start = (number + 1) * block
+        for cycle in range(shift):
+            for chain in plan.chains:
+                position = plan.unload["capture"][chain.index][cycle]
+                if position is not None:
+                    yield cycles[start + cycle], chain, chain.cells[position].instance
+
+
+def t1_check(options):
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    fed = read_macro_fed(options.macro_fed)
+    known = {cell.instance for chain in chains for cell in chain.cells}
+    unknown = sorted(fed - known)
+    if unknown:
+        raise SystemExit(f"{options.macro_fed}: {len(unknown)} flops are in no chain, first {unknown[0]}")
+    checked = 0
+    wrong = []
+    for index, chain, instance in capture_unloads(lines, plan):
+        if instance not in fed:
+            continue
+        checked += 1
+        mark = lines[index][3][outputs.index(chain.scan_out)]
+        if mark != "X":
+            wrong.append(f"{instance}: {mark} on {chain.scan_out}")
+    for item in wrong[:20]:
+        print(item)
+    if wrong:
+        print(f"T1 CHECK FAIL: {len(wrong)} of {checked} macro-fed unload bits are compared")
+        return 1
+    if checked == 0:
+        print("T1 CHECK FAIL: no macro-fed bit was unloaded")
+        return 1
+    print(f"T1 CHECK PASS: {checked} unload bits of {len(fed)} macro-fed flops are all masked")
+    return 0
+
+
+def t1_plant(options):
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    fed = read_macro_fed(options.macro_fed)
+    for index, chain, instance in capture_unloads(lines, plan):
+        if instance in fed:
+            kind, timing, drives, expects = lines[index]
+            column = outputs.index(chain.scan_out)
+            lines[index] = (kind, timing, drives, expects[:column] + "L" + expects[column + 1:])
+            break
+    with open(options.out, "w") as handle:
+        write_pvec(handle, timings, lines, "planted: one macro-fed unload bit expected low")
+    print(f"planted: {instance} expected low on {chain.scan_out}")
+
+# ============================================================================
+# Self-test
+# ============================================================================
+
+XORSHIFT_FIRST = [0xB795BB8B461AEF75, 0x7EB8568A44647B1E, 0xCC79F2EA95B89CDF]
+SELFTEST_CYCLES = {"capture": 7, "reset": 8}
+SELFTEST_LOAD   = {"capture": {0: 6, 1: 5, 2: 4, 4: 3, 6: 2, 7: 1, 8: 0},
+                   "reset":   {0: 7, 1: 6, 2: 5, 4: 3, 6: 2, 7: 1, 8: 0}}
+
+
+def selftest(options):
+    import subprocess
+
+    failures = rv32e.check_known()
+
+    generator = Xorshift64Star(CAPTURE_SEED)
+    drawn = [generator.next64() for _ in XORSHIFT_FIRST]
+    if drawn != XORSHIFT_FIRST:
+        failures.append("xorshift64* draws differ from the recorded ones")
+
+    # shift model of a falling-edge head
+    chains = read_chains(options.chains)
+    try:
+        plan = ShiftPlan(chains)
+    except SystemExit as error:
+        print(error)
+        print("GENERATOR SELFTEST FAIL: no shift plan")
+        return 1
+    if plan.cycles != SELFTEST_CYCLES:
+        failures.append(f"shift plan needs {plan.cycles} cycles, expected {SELFTEST_CYCLES}")
+    for kind, expected in SELFTEST_LOAD.items():
+        if plan.load[kind][1] != expected:
+            failures.append(f"chain 1 {kind} load cycles {plan.load[kind][1]}, expected {expected}")
+
+    # program, a stand-in completion, views and their agreement
+    class Settings:
+        capture_patterns = 2
+        voter_patterns   = False
+        functional_wait  = None
+    program, notes = build_program(chains, Settings)
+    os.makedirs(options.out, exist_ok=True)
+    stimulus = os.path.join(options.out, "stimulus.pvec")
+    program.write(stimulus, "self-test stimulus")
+    completed = os.path.join(options.out, "completed.pvec")
+    inputs, outputs, timings, lines = read_pvec(stimulus)
+    lines = [line[:-1] + (line[-1].replace("S", "L"),) if line[0] in ("V", "R") else line for line in lines]
+    with open(completed, "w") as handle:
+        write_pvec(handle, timings, lines, "self-test completion, every strobe mark expected low")
+    stil = os.path.join(options.out, "chimes_chip.stil")
+    vectors = os.path.join(options.out, "program.pvec")
+    write_views(completed, chains, stil, vectors)
+
+    checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stil_check.py")
+    agree = subprocess.run([sys.executable, checker, "check", stil, vectors], capture_output=True, text=True)
+    print(agree.stdout.strip())
+    if agree.returncode != 0:
+        failures.append("STIL check refused the self-test views")
+    for plant in ("plant-vector", "plant-scan", "plant-time"):
+        planted = os.path.join(options.out, f"{plant}.stil")
+        subprocess.run([sys.executable, checker, plant, stil, planted], check=True, capture_output=True)
+        refused = subprocess.run([sys.executable, checker, "check", planted, vectors], capture_output=True, text=True)
+        if refused.returncode == 0:
+            failures.append(f"STIL check passed the {plant} copy")
+
+    for failure in failures:
+        print(failure)
+    if failures:
+        print(f"GENERATOR SELFTEST FAIL: {len(failures)} problems")
+        return 1
+    print(f"GENERATOR SELFTEST PASS: {len(rv32e.KNOWN)} encodings, xorshift64* draws, shift model, "
+          f"views of {sum(program.cycles.values())} cycles agree, three planted views refused")
+    return 0
+
+# ============================================================================
+# Voter decisions in the good machine
+# ============================================================================
+
+
+def expected_decision(note):
+    if note == "equal":
+        return {"released": 1, "failed[0]": 0, "failed[1]": 0, "failed[2]": 0, "fail_safe": 0}
+    if note == "core 0 apart":
+        return {"released": 1, "failed[0]": 1, "failed[1]": 0, "failed[2]": 0, "fail_safe": 0}
+    return {"released": 0, "failed[0]": 0, "failed[1]": 0, "failed[2]": 0, "fail_safe": 1}
+
+
+def voter_check(options):
+    """The unloaded decision flops of every voter pattern match its heads."""
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    inputs, outputs, timings, lines = read_pvec(options.program)
+    triples = voter_heads(Xorshift64Star(VOTER_SEED))
+    wanted = {}
+    for chain in chains:
+        for index, cell in enumerate(chain.cells):
+            name = cell.instance.split("$", 1)[0]
+            if name.startswith(VOTER) and name[len(VOTER):] in ("released", "fail_safe", "failed[0]", "failed[1]", "failed[2]"):
+                wanted[(chain.index, index)] = name[len(VOTER):]
+    if len(wanted) != 5:
+        raise SystemExit("voter decision flops not all found in the chains")
+
+    cycles = []
+    inside = False
+    for line in lines:
+        if line[0] == "segment":
+            inside = line[1] == "capture"
+        elif inside and line[0] == "V":
+            cycles.append(line)
+
+    block = plan.cycles["capture"] + len(PATTERN_STEPS["capture"])
+    problems = []
+    for number, (note, heads) in enumerate(triples):
+        start = (number + 1) * block
+        seen = {}
+        for cycle in range(plan.cycles["capture"]):
+            for chain in chains:
+                position = plan.unload["capture"][chain.index][cycle]
+                if (chain.index, position) in wanted:
+                    seen[wanted[(chain.index, position)]] = cycles[start + cycle][3][outputs.index(chain.scan_out)]
+        expected = expected_decision(note)
+        got = {name: seen.get(name) for name in expected}
+        if any(got[name] != "LH"[value] for name, value in expected.items()):
+            problems.append(f"pattern {number + 1} ({note}): {got}, expected "
+                            + ", ".join(f"{name} {value}" for name, value in expected.items()))
+    for problem in problems[:20]:
+        print(problem)
+    if problems:
+        print(f"VOTER CHECK FAIL: {len(problems)} of {len(triples)} patterns decide otherwise")
+        return 1
+    print(f"VOTER CHECK PASS: {len(triples)} patterns release, fail a core or find no majority as loaded")
+    return 0
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+
+def build_program(chains, options):
+    plan    = ShiftPlan(chains)
+    program = Program()
+    notes   = [f"Scan shift: {plan.cycles['capture']} cycles a capture pattern's load, "
+               f"{plan.cycles['reset']} a reset pattern's; chain lengths "
+               + ", ".join(str(chain.flops) for chain in chains) + " flops."]
+
+    entry(program)
+    flush(program, plan)
+
+    generator = Xorshift64Star(CAPTURE_SEED)
+    patterns  = []
+    if options.voter_patterns:
+        patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
+    voters = len(patterns)
+    patterns += capture_patterns(plan, options.capture_patterns, generator)
+    scan_section(program, plan, "capture", patterns, 1)
+
+    generator = Xorshift64Star(RESET_SEED)
+    resets    = reset_patterns(plan, generator)
+    scan_section(program, plan, "reset", resets, len(patterns) + 1)
+    notes.append(f"Patterns: voter {1}-{voters}, random {voters + 1}-{len(patterns)}, "
+                 f"reset {len(patterns) + 1}-{len(patterns) + len(resets)}.")
+
+    chip_reset(program)
+    bist(program)
+    functional(program, notes, options.functional_wait)
+    idcode(program)
+    return program, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chimes-TMR production test program")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    stimulus = commands.add_parser("program", help="write the stimulus with strobe marks")
+    stimulus.add_argument("--chains", required=True)
+    stimulus.add_argument("--out", required=True)
+    stimulus.add_argument("--report")
+    stimulus.add_argument("--capture-patterns", type=int, default=8)
+    stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
+    stimulus.add_argument("--functional-wait", type=int)
+
+    views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
+    views.add_argument("--completed", required=True)
+    views.add_argument("--chains", required=True)
+    views.add_argument("--stil", required=True)
+    views.add_argument("--pvec", required=True)
+    views.add_argument("--macro-fed", help="good-machine report that lists the macro-fed flops")
+    views.add_argument("--summary", help="file for the count of masked bits")
+
+    for name in ("t1-check", "t1-plant"):
+        check = commands.add_parser(name, help="masking of macro-fed capture bits")
+        check.add_argument("--program", required=True)
+        check.add_argument("--chains", required=True)
+        check.add_argument("--macro-fed", required=True)
+        if name == "t1-plant":
+            check.add_argument("--out", required=True)
+
+    voter = commands.add_parser("voter-check", help="decisions of the voter patterns in a completed program")
+    voter.add_argument("--program", required=True)
+    voter.add_argument("--chains", required=True)
+
+    test = commands.add_parser("selftest", help="self-test on a made-up chain description")
+    test.add_argument("--chains", required=True)
+    test.add_argument("--out", required=True)
+
+    options = parser.parse_args()
+
+    if options.command == "t1-check":
+        return t1_check(options)
+    if options.command == "t1-plant":
+        return t1_plant(options)
+    if options.command == "selftest":
+        return selftest(options)
+    if options.command == "voter-check":
+        return voter_check(options)
+    if options.command == "program":
+        chains = read_chains(options.chains)
+        program, notes = build_program(chains, options)
+        program.write(options.out, "Chimes-TMR production test program, stimulus")
+        if options.report:
+            write_parts_report(options.report, program, notes)
+        print(f"wrote {options.out}: " + ", ".join(f"{name} {cycles}" for name, cycles in program.cycles.items()))
+    elif options.command == "views":
+        chains = read_chains(options.chains)
+        write_views(options.completed, chains, options.stil, options.pvec, options.macro_fed, options.summary)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -81,13 +81,41 @@ def connect(netlist, name, pin, net):
     return netlist[:start] + block + netlist[end:]
 
 
+# One bit of a pin written as a concatenation, most significant bit first,
+# or the whole of a one-bit pin
+def tie_pin_bit(netlist, name, pin, bit, value):
+    start, end = find_instance(netlist, name)
+    block = netlist[start:end]
+    match = re.search(r"\." + re.escape(pin) + r"\(\s*", block)
+    if match is None:
+        sys.exit(f"netlist_fault.py: {name} has no pin {pin}")
+    if block[match.end()] != "{":
+        if bit is not None and bit != 0:
+            sys.exit(f"netlist_fault.py: {name} pin {pin} is not a bus")
+        old_net = pin_net(netlist, name, pin)
+        return connect(netlist, name, pin, f"1'b{value}"), old_net
+    close = block.index("}", match.end())
+    elements = re.findall(r"\\\S+\s|[^,{}\s]+", block[match.end() + 1:close])
+    if any("'" in element and not element.startswith("1'") for element in elements):
+        sys.exit(f"netlist_fault.py: {name} pin {pin} holds a constant wider than one bit")
+    if bit is None or not 0 <= bit < len(elements):
+        sys.exit(f"netlist_fault.py: {name} pin {pin} has bits 0 to {len(elements) - 1}")
+    index = len(elements) - 1 - bit
+    old_net = elements[index].strip()
+    elements[index] = f"1'b{value}"
+    joined = ", ".join(element if element.endswith(" ") or not element.startswith("\\") else element + " " for element in elements)
+    block = block[:match.end()] + "{" + joined + block[close:]
+    return netlist[:start] + block + netlist[end:], old_net
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a netlist with one pin connection changed.")
-    parser.add_argument("fault", choices=["broken-link", "cut-link", "skip-lockup", "no-reset", "moved-tie"],
+    parser.add_argument("fault", choices=["broken-link", "cut-link", "skip-lockup", "no-reset", "moved-tie", "tied-pin"],
                         help="broken-link: a chain's flop takes the scan input of the flop before it, which is then "
                              "skipped; cut-link: its scan input is tied low; skip-lockup: the flop after a lockup "
                              "latch takes the latch's input; no-reset: a flop's reset is tied off; "
-                             "moved-tie: an IDCODE version bit is taken from the other tie of its pair")
+                             "moved-tie: an IDCODE version bit is taken from the other tie of its pair; "
+                             "tied-pin: one bit of an instance's pin is tied to a constant")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chains.txt of the netlist")
@@ -95,6 +123,9 @@ def main():
     parser.add_argument("--position", type=int, default=300)
     parser.add_argument("--flop", help="instance or register bit name, for no-reset")
     parser.add_argument("--bit", type=int, default=29, help="IDCODE version bit, 28 to 31, for moved-tie")
+    parser.add_argument("--instance", help="instance, for tied-pin")
+    parser.add_argument("--pin", help="pin or bus bit such as A_ADDR[3], for tied-pin")
+    parser.add_argument("--value", type=int, choices=[0, 1], default=0, help="constant, for tied-pin")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -147,6 +178,17 @@ def main():
         netlist = set_tie(netlist, low, "L_LO", high_net)
         print(f"moved-tie: bit {arguments.bit} {high} L_HI {high_net or '(open)'} -> {low_net or '(open)'}")
         print(f"moved-tie: bit {arguments.bit} {low} L_LO {low_net or '(open)'} -> {high_net or '(open)'}")
+
+    # Pin tied to a constant
+    elif arguments.fault == "tied-pin":
+        if arguments.instance is None or arguments.pin is None:
+            sys.exit("netlist_fault.py: --instance and --pin are needed")
+        match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", arguments.pin)
+        if match is None:
+            sys.exit(f"netlist_fault.py: pin {arguments.pin} is not NAME or NAME[BIT]")
+        pin, bit = match.group(1), match.group(2)
+        netlist, old_net = tie_pin_bit(netlist, arguments.instance, pin, None if bit is None else int(bit), arguments.value)
+        print(f"tied-pin: {arguments.instance} {arguments.pin} {old_net} -> 1'b{arguments.value}")
 
     # Flop reset
     else:

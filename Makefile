@@ -340,3 +340,4 @@ include tools/mutants.mk
 include verification.mk
 -include views.mk
 include eco_checks.mk
+include tools/production_sims.mk

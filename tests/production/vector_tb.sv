@@ -55,8 +55,8 @@ module vector_tb;
         .out_port  (pin_out[21:6])
     );
 
-    // Timing checks of the synchronizers' first stages follow this signal
-    // in the timed runs, which keep it low in the asynchronous parts
+    // In the timed runs the synchronizers' first stages check their timing
+    // only while this is high, and it is low in the asynchronous parts
     logic sync_checks = 1'b1;
 
     // ========================================================================
@@ -277,15 +277,12 @@ module vector_tb;
 
     longint  cycle;
     int      mismatches;
+    int      pin_mismatches [OUTPUTS];
     int      compared;
     string   segment;
     int      pattern_number;
     realtime cycle_start;
     realtime first_strobe_allowed;
-
-    function automatic logic char_value(input byte character);
-        return (character == "1");
-    endfunction
 
     task automatic wait_until(input realtime moment);
         if (moment > $realtime) #(moment - $realtime);
@@ -304,6 +301,7 @@ module vector_tb;
             compared++;
             if (actual !== expected) begin
                 mismatches++;
+                pin_mismatches[output_pin[index]]++;
                 if (segments.size() > 0) segments[segments.size() - 1].mismatches++;
                 if (mismatches <= PRINT_LIMIT) begin
                     $display("mismatch  cycle %0d  segment %s%s  pin %s  expected %s  got %b  at %t",
@@ -324,6 +322,7 @@ module vector_tb;
         int      pin;
 
         timing = timings[set];
+        moments.push_back(0);
         moments.push_back(timing.strobe);
         for (int index = 0; index < INPUTS; index++) begin
             pin = input_pin[index];
@@ -342,10 +341,12 @@ module vector_tb;
             wait_until(cycle_start + moment);
             for (int index = 0; index < INPUTS; index++) begin
                 pin   = input_pin[index];
-                value = char_value(drives[index]);
+                value = (drives[index] == "1");
+                // A pulse returns to zero, also after a cycle that drove
+                // the same pin as data
                 if (timing.is_pulse[pin]) begin
+                    if (moment == 0 || moment == timing.fall[pin]) pin_in[pin] = 1'b0;
                     if (value && moment == timing.rise[pin]) pin_in[pin] = 1'b1;
-                    if (moment == timing.fall[pin]) pin_in[pin] = 1'b0;
                 end else if (moment == timing.change[pin]) begin
                     pin_in[pin] = value;
                 end
@@ -424,6 +425,7 @@ module vector_tb;
         timing_count         = 0;
         cycle                = 0;
         mismatches           = 0;
+        pin_mismatches       = '{default: 0};
         compared             = 0;
         segment              = "(none)";
         pattern_number       = -1;
@@ -472,6 +474,9 @@ module vector_tb;
             span   = ((index + 1 < segments.size()) ? segments[index + 1].start : finish) - segments[index].start;
             $display("FIGURE segment %s  cycles %0d  time %t  mismatches %0d", segments[index].name, cycles, span,
                      segments[index].mismatches);
+        end
+        for (int pin = 0; pin < OUTPUTS; pin++) begin
+            if (pin_mismatches[pin] != 0) $display("FIGURE pin %s  mismatches %0d", OUTPUT_NAMES[pin], pin_mismatches[pin]);
         end
         $display("read %0d lines, %0d cycles, %t, %0d bits compared, %0d mismatches", line_number, cycle, finish, compared, mismatches);
 

@@ -157,7 +157,8 @@ production-chain-check: $(PRODUCTION_CHAINS) $(PRODUCTION_NETLIST)
 # ----------------------------------------------------------------------------
 
 # Each target passes only when its run fails in the way that it plants:
-# the mismatch count, the failing part or the violation is read from the log
+# the mismatch count, the failing part, the failing scan output or the
+# violation is read from the log
 PRODUCTION_FLIP_SEGMENT     ?=
 PRODUCTION_FLIP_CORNER      ?= slow
 PRODUCTION_LONG_CHAIN       ?= 3
@@ -199,11 +200,14 @@ production-sim-timed-flip: $(PRODUCTION_FLIPPED_PROGRAM) $(PRODUCTION_NETLIST) $
 production-sim-long-path: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST) $(PRODUCTION_SLOW_SDF) $(PRODUCTION_CHAINS)
 	@mkdir -p $(PRODUCTION_FAULT_DIR)
 	$(SDF_FAULT) $(PRODUCTION_SLOW_SDF) $(PRODUCTION_FAULT_DIR)/long_path.sdf --chains $(PRODUCTION_CHAINS) \
-	    --chain $(PRODUCTION_LONG_CHAIN) --position $(PRODUCTION_LONG_POSITION) --add $(PRODUCTION_LONG_ADD)
+	    --chain $(PRODUCTION_LONG_CHAIN) --position $(PRODUCTION_LONG_POSITION) --add $(PRODUCTION_LONG_ADD) > $(PRODUCTION_FAULT_DIR)/long_path.txt
+	@cat $(PRODUCTION_FAULT_DIR)/long_path.txt
 	$(call production_timed_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_FAULT_DIR)/long_path.sdf,SLOW,$(PRODUCTION_SIM_DIR)/long_path)
 	@grep -E '^(mismatch|FIGURE)' $(PRODUCTION_SIM_DIR)/long_path/program.log || true
-	@grep -q -E 'PROGRAM FAIL: [0-9]+ mismatches$$|^FIGURE violations [1-9]' $(PRODUCTION_SIM_DIR)/long_path/program.log \
-	    || { tail -20 $(PRODUCTION_SIM_DIR)/long_path/program.log; echo "FAIL: no mismatch or violation"; exit 1; }
+	@flop=$$(sed -n 's/^long-path: chain [0-9]* position [0-9]* //p' $(PRODUCTION_FAULT_DIR)/long_path.txt); \
+	grep -q -E '^FIGURE pin out_port\[$(PRODUCTION_LONG_CHAIN)\]  mismatches [1-9]' $(PRODUCTION_SIM_DIR)/long_path/program.log \
+	    || grep -q -F "dut.$$flop" $(PRODUCTION_SIM_DIR)/long_path/violations.txt \
+	    || { tail -20 $(PRODUCTION_SIM_DIR)/long_path/program.log; echo "FAIL: no mismatch at out_port[$(PRODUCTION_LONG_CHAIN)] and no violation at the flop"; exit 1; }
 	@echo "PASS: the lengthened path fails"
 
 production-sim-tied-address: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST)

@@ -10,6 +10,7 @@ module chain_check_tb;
     localparam realtime    SCAN_PERIOD    = 40ns;
     localparam realtime    PULSE_RISE     = 10ns;
     localparam realtime    PULSE_FALL     = 30ns;
+    localparam realtime    DRIVE_TIME     = 20ns;
     localparam logic [3:0] TAP_SCAN_MODE  = 4'h8;
     localparam logic [3:0] TAP_IR_CAPTURE = 4'b0101;
     localparam int         ADDRESS_BITS   = 10;
@@ -78,20 +79,32 @@ module chain_check_tb;
     int mismatches;
 
     // The include gives the position whose bit each cycle drives, from the
-    // edges and latch levels along each chain
+    // edges and latch levels along each chain. Scan inputs change between
+    // the rising and the falling edge, as in the program, and the load ends
+    // with one more rising edge, after which the flops are compared.
     task automatic load(input int bit_index, input bit inverted);
         int position;
         for (int cycle = 0; cycle < LOAD_CYCLES; cycle++) begin
+            #(PULSE_RISE);
+            clk = 1'b1;
+            #(DRIVE_TIME - PULSE_RISE);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 position = driven_position(chain, cycle);
                 in_port[chain] = (position < 0) ? 1'b0 : position[bit_index] ^ inverted;
             end
-            #(PULSE_RISE);
-            clk = 1'b1;
-            #(PULSE_FALL - PULSE_RISE);
+            #(PULSE_FALL - DRIVE_TIME);
             clk = 1'b0;
             #(SCAN_PERIOD - PULSE_FALL);
         end
+        #(PULSE_RISE);
+        clk = 1'b1;
+        #(DRIVE_TIME - PULSE_RISE);
+    endtask
+
+    task automatic end_load();
+        #(PULSE_FALL - DRIVE_TIME);
+        clk = 1'b0;
+        #(SCAN_PERIOD - PULSE_FALL);
     endtask
 
     function automatic void compare_cell(input int chain, input int position, input string name, input logic q,
@@ -142,6 +155,7 @@ module chain_check_tb;
             previous  = mismatches;
             load(bit_index, inverted);
             compare_cells(bit_index, inverted);
+            end_load();
             $display("load %2d  bit %0d%s  mismatches %0d", loads, bit_index, inverted ? " inverted" : "", mismatches - previous);
         end
 

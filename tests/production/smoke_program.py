@@ -14,9 +14,9 @@ TAP_IR_CAPTURE = 0b0101
 CHAINS         = 8
 
 # Cycles from a bit driven at a scan input to its strobe at the scan output,
-# with the scan cycle's drive at 0 ns and its strobe at 8 ns. Chain 6 costs
-# one cycle more than it has flops, at its falling-to-rising lockup latch.
-CHAIN_LAGS = [635, 635, 635, 635, 634, 634, 635, 634]
+# with the scan cycle's drive at 20 ns and its strobe at 8 ns: one more than
+# the chain's flops
+CHAIN_LAGS = [636, 636, 636, 636, 635, 635, 635, 635]
 
 
 class Program:
@@ -85,7 +85,8 @@ def write(path, flush_cycles):
         target.write("output " + " ".join(OUTPUTS) + "\n")
         target.write("end\n")
         target.write("timing tap 100\n  pulse tck 25 75\n  strobe 20\nend\n")
-        target.write("timing scan 40\n  pulse clk spi_sck 10 30\n  strobe 8\nend\n")
+        target.write("timing scan 40\n  pulse clk spi_sck 10 30\n  nrz " + " ".join(name for name in INPUTS if name not in ("clk", "spi_sck"))
+                     + " 20\n  strobe 8\nend\n")
         target.write("\n".join(program.lines) + "\n")
 
 

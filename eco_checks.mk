@@ -98,10 +98,18 @@ $(ECO_VIEWS_MASKS): $(ECO_MASKS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-views: $(ECO_VIEWS_MASKS) $(ECO_SPARES)
+# Release 1.3 adds the production test patterns in STIL
+ECO_VIEWS_STIL      = $(ECO_VIEWS_DIR)/stil/$(DESIGN_NAME).stil
+
+$(ECO_VIEWS_STIL): $(PRODUCTION_DIR)/$(DESIGN_NAME).stil
+	$(MAKE) production-stil-check
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-views: $(ECO_VIEWS_MASKS) $(ECO_VIEWS_STIL) $(ECO_SPARES)
 	$(MAKE) views VIEWS_SOURCE=$(ECO_DIR)/flow VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DB=$(abspath $(ECO_DB)) \
 	    VIEWS_GDS_SOURCE=$(abspath $(ECO_GDS)) VIEWS_FLOW_CHAINS=$(abspath $(ECO_RESULTS_DIR))/chains.txt \
-	    VIEWS_EXTRA=$(ECO_VIEWS_MASKS) ECO_SPARES=$(abspath $(ECO_SPARES))
+	    VIEWS_EXTRA="$(ECO_VIEWS_MASKS) $(ECO_VIEWS_STIL)" ECO_SPARES=$(abspath $(ECO_SPARES))
 	@grep -E '^# masks:' $(ECO_VIEWS_MASKS)
 
 # ----------------------------------------------------------------------------

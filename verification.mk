@@ -6,7 +6,8 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/chimes.toml
 SIGNOFF_JOBS   = 8
 
-.PHONY: test ci ci-function ci-early ci-eco1 model signoff signoff-own readme-picture record-pictures
+.PHONY: test ci ci-function ci-early ci-eco1 ci-production model signoff signoff-own production-test \
+        readme-picture record-pictures
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -21,7 +22,7 @@ model:
 
 test: ci
 
-ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1 mutant-equivalence
+ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1 mutant-equivalence ci-production
 	@echo "CI PASS"
 
 # Sources, bench, coverage and mutants; the sign-off command compares the lock itself
@@ -46,13 +47,40 @@ ci-eco1: eco-sources $(ECO_SYNTH_NETLIST)
 # ECO of release 1.2 (chimes_eco1). Each sign-off runs even when the other
 # fails, and either failure fails the target.
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs
+# Release 1.3's production test runs beside the two sign-offs, on the
+# ECO level's database, with its log in PRODUCTION_DIR.
 signoff: gds signoff-own eco-gds eco-signoff-own
+	@mkdir -p $(PRODUCTION_DIR)
 	@status=0; \
+	$(MAKE) production-test PRODUCTION_THREADS=$(PRODUCTION_SIGNOFF_THREADS) > $(PRODUCTION_DIR)/production_test.log 2>&1 & \
+	production=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	wait $$production || { echo "production test failed, see $(PRODUCTION_DIR)/production_test.log"; status=1; }; \
+	grep -E '^PRODUCTION ' $(PRODUCTION_DIR)/production_test.log; \
 	exit $$status
 
 signoff-own: check check-layout check-reset check-exceptions xcheck scan-sim bist-sim idcode-sim
+
+# ----------------------------------------------------------------------------
+# Production test of release 1.3, on the ECO level's database
+# ----------------------------------------------------------------------------
+
+# Threads of the fault simulator while the sign-offs run beside it
+PRODUCTION_SIGNOFF_THREADS = 4
+PRODUCTION_JOBS            = 3
+
+PRODUCTION_TARGETS = production-good production-stil-check production-stil-check-planted \
+                     production-t1-check production-t1-check-planted production-voter-check \
+                     production-coverage production-chain-check production-chain-check-swap \
+                     production-sim-zero production-sim-slow production-sim-fast production-sim-negatives
+
+production-test:
+	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS)
+	@echo "PRODUCTION TEST PASS"
+
+# Generator, STIL reader and fault simulator without a database
+ci-production: production-selftest fsim-selftest fsim-selftest-negative
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

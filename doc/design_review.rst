@@ -541,3 +541,77 @@ run of both levels.
      - ``make mutant-equivalence`` proves the mutant equal to the design from
        reset, and a control without the feedback fails. Mutants at both
        levels.
+
+8 Release 1.3
+=============
+
+The plan of release 1.3, production test for release 1.2's database, was
+read against the statement of work, the plan and the released repository,
+and its findings carry the IDs T1 to T5. Release 1.3 changes no layout, RTL
+or constraint, so every fix lies in the test program, its patterns or its
+checks. The release run of release 1.3 has not been made yet, so the
+last column names the check that covers each finding.
+
+.. list-table:: Findings T1 to T5
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The macros are not gated in test mode, so every shift edge clocks
+       them with random enables, addresses and data, and the kit's models
+       do not follow the silicon there (a write at an unknown address is
+       dropped, a read and a write of one word on one edge are not
+       modelled). Expected data taken from those models would fail good
+       dice on the tester, and the zero-delay and timed simulations would
+       agree with each other all the same.
+     - serious
+     - In the good-machine and fault simulations of the scan and reset
+       parts every macro is a stand-in whose outputs are unknown after
+       each of its clock edges. Every captured bit that is unknown is
+       masked, and the masked share and its macro-fed part are reported.
+     - ``make production-t1-check``: no expected bit unloaded from a
+       macro-fed flop is known, and a planted known bit fails the check.
+       Masked shares in the good-machine report.
+   * - T2
+     - A stuck functional pin of a data SRAM passes the BIST, which
+       enters through the BIST ports, and scan, whose macro read data is
+       masked. Nothing covers the macros' functional pins.
+     - serious
+     - The functional part loads a program over SPI that writes and reads
+       every word of each data SRAM with walking addresses and data and
+       sends entries through every skew-buffer word, checked at FAILURES,
+       RELEASED and the output port.
+     - The functional part of the timed simulations, and a run on a netlist
+       with a data SRAM address pin tied, which must fail.
+   * - T3
+     - ``rst_n`` is high in every scan pattern, so stuck-at faults on the
+       reset pins and the reset tree are neither detected nor untestable.
+     - serious
+     - Reset patterns load the chains, stop the clocks, hold ``rst_n`` low
+       for at least the minimum reset length, raise it and unload. One load
+       is mostly ones.
+     - The reset part of the timed simulations (recovery and removal
+       checks on), and reset-tree faults in the coverage sample.
+   * - T4
+     - A sample of 2,000 faults resolves about a point at 95%, which
+       cannot decide a 95% target, and structured patterns chosen on the
+       sample's misses bias the same sample.
+     - serious
+     - Patterns are chosen on a working sample. Once the set is frozen, a
+       fresh uniform sample of about 4,600 faults is drawn, and the target
+       is met when its one-sided 95% lower bound reaches 95%.
+     - ``make production-coverage`` on the fresh sample, which has not yet
+       run on the frozen program.
+   * - T5
+     - A single known load leaves half of all swapped cell pairs with equal
+       predicted bits, so the chain-description check could pass a swap.
+     - minor
+     - Ten loads in which the cell at position p holds bit k of p, and
+       their complements, so any two positions differ in some load.
+     - ``make production-chain-check``, which fails on a description with
+       two cells swapped.

@@ -331,7 +331,8 @@ interface, section 8.
 
 1. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles with
    ``tms`` high.
-2. Shift out IDCODE and compare it with 0x2CE3_1001 (release 1.1).
+2. Shift out IDCODE and compare it with 0x3CE3_1001 (0x2CE3_1001 in
+   release 1.1).
 3. Load BIST_RUN and enter Run-Test/Idle. The BIST starts and the cores
    are stopped.
 4. Load BIST_STATUS and shift it out until done is set.
@@ -402,6 +403,36 @@ the new IDCODE, and equivalence, DRC and LVS must pass. Run R08 moved bit
 28 this way on a trial database: only that bit's net was routed anew, the
 cell, pin and supply sections stayed equal, and both checks read 0x3
 (0x3CE3_1001).
+
+7.4 Production test
+-------------------
+
+The production test program of the specification, section 13.3, is
+handed off as one STIL file (the hand-off views, section 9). The tester
+applies it in the order of its parts, with the three waveform tables
+below. Every part begins from a state that the part before it leaves, so
+the parts must not be reordered. The patterns within the capture part do
+not depend on the macros' contents and can be split or reordered.
+
+.. table:: Waveform tables of the production test program
+
+   ======= ========== ================================= ============================= ===========
+   Table   Period     Pulses                            Other inputs change at        Strobe
+   ======= ========== ================================= ============================= ===========
+   tap     100 ns     ``tck`` 25 to 75 ns               0 ns                          20 ns
+   scan    40 ns      ``clk``, ``spi_sck`` 10 to 30 ns  20 ns                         8 ns
+   core    8.511 ns   ``clk`` 2.0 to 6.255 ns           0 ns                          1.5 ns
+   ======= ========== ================================= ============================= ===========
+
+In the core table ``tck`` and ``spi_sck`` are driven as data and change
+only at the start of a cycle, which keeps their edges 2 ns from those of
+``clk``. ``spi_sck`` then runs at 23.5 MHz (three cycles low and two high)
+and ``tck`` at 19.6 MHz. The whole program takes 6.32 ms of tester time.
+
+The tester must strobe ``tdo`` only where the file expects a value, since
+the pad is high impedance outside Shift-IR and Shift-DR. A die passes when
+every expected value of the file is met. The masked bits are written as X
+and are not compared.
 
 8 Power and IR drop
 ===================

@@ -656,6 +656,79 @@ phases that hand the macros over and back and the compare after the last
 read add a few cycles (section 15). Each macro has a pass bit. The
 simulation on the final netlist must finish in under 50,000 cycles.
 
+13.3 Production test
+--------------------
+
+Every die is screened by one test program, whose parts are applied in the
+order below. Scan shift and capture run at 25 MHz on ``clk`` with
+``spi_sck`` in phase, the TAP at 10 MHz, and the BIST and the functional
+test on the 117.5 MHz core clock. Cycle counts and tester time are those
+of the program with 100 voter and 128 random capture patterns and
+four reset patterns.
+
+.. table:: Production test program
+
+   ============ ================================================= ========== ===========
+   Part         Content                                           Cycles     Time (us)
+   ============ ================================================= ========== ===========
+   entry        TAP and chip reset, SCAN_MODE through the TAP     22         2.20
+   flush        0011 through every chain                          1,272      50.88
+   capture      capture patterns, unload overlapped with load     145,871    5,834.84
+   reset        reset patterns                                    3,216      128.64
+   chip_reset   ``rst_n`` low in test mode, then a TAP reset      23         0.50
+   bist         BIST_RUN, then BIST_STATUS until done             6,408      54.54
+   functional   program over SPI, run, FAILURES, RELEASED, port   28,714     244.37
+   idcode       IDCODE read                                       41         4.10
+   Total                                                          185,567    6,320.08
+   ============ ================================================= ========== ===========
+
+The scan inputs, ``scan_en`` and the free data inputs change 10 ns after
+the rising edge of the scan clocks, as the chain description assumes, so
+every chain loads in as many cycles as it has flip-flops. A capture pattern
+loads every chain, sets the data inputs that are free in test mode
+(``in_port[15:8]``, ``spi_cs_n`` and ``spi_mosi``), gives one cycle with
+``scan_en`` low and is unloaded while the next pattern loads. The random
+fill comes from an xorshift64* generator written out in the pattern
+generator, with fixed seeds, so no library version can change a pattern.
+Structured patterns load the heads of the three voter windows with equal,
+one-bit-apart and fully different entries, which random fill almost never
+gives to a 64-bit equality compare.
+
+A reset pattern loads the chains, stops ``clk`` and ``spi_sck``, holds
+``rst_n`` low for 6 scan periods (240 ns, more than the chip reset's
+minimum of 4 clock cycles) and unloads after ``rst_n`` rises. One load is
+mostly ones, so every flip-flop that resets to 0 is seen to change. The
+scan section ends with a chip reset in test mode, so no scan load, the
+supervisor's trim among them, outlives it.
+
+The functional part loads a program of 69 words over SPI. Each core
+writes every word of its data SRAM with its own word number in four 9-bit
+fields, reads it back and writes its complement, reads every word again
+into a checksum, calls routines placed at instruction SRAM words that walk
+its address bits, and writes a burst of outputs that fills every
+skew-buffer word. The tester then reads FAILURES (0), RELEASED and STATUS
+over SPI and compares the output port with the checksum's last value.
+
+Expected responses come from a four-state, zero-delay simulation of the
+final netlist (the good machine). In the scan and reset parts each macro
+is replaced by a stand-in whose outputs are unknown after every clock edge,
+because the macros are clocked with random controls during shift and the
+kit's models do not follow the silicon there. Every captured bit that the
+good machine leaves unknown is masked, and so is every bit unloaded from
+a flip-flop whose capture can take a macro output (576 flip-flops).
+
+The coverage target of production test is 95% of the testable stuck-at
+faults. The faults are stuck-at-0 and stuck-at-1 on every input and output
+pin of every standard cell of the final netlist, without fill, tap, decap
+and antenna cells, macros, pad cells and the supervisor. A fault is
+detected only where the faulty machine gives a defined value opposite to a
+defined, unmasked expected value. Coverage is measured by fault simulation
+of the scan, reset, BIST, functional and IDCODE parts on a uniform random
+sample of the fault list that is drawn after the patterns are frozen. The
+target is met when the sample's one-sided 95% lower bound (exact binomial)
+reaches 95%. A fault is untestable only by construction, such as a tie
+cell's output stuck at its own value or an output pin without a load.
+
 14 Derived sizes and margins
 ============================
 

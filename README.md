@@ -16,6 +16,28 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
+## Release 1.3, in progress
+
+Release 1.3 adds production test for release 1.2's silicon without
+touching its layout: a test program (TAP entry, chain flush, capture and
+reset patterns, a chip reset in test mode, BIST, a functional test over
+SPI and an IDCODE read), its expected responses from a good-machine
+simulation with macro stand-ins, a STIL view, a project fault simulator,
+and simulations of the whole program on the final netlist at zero delay
+and with SDF at the slow and fast corners (doc/specification.rst, section
+13.3, and doc/integration.rst, section 7.4). `make production-test` runs
+it all, and `make signoff` runs it beside the two sign-offs.
+
+Release 1.3 is **not declared**. Its release run, one `make signoff`
+from a clean checkout, has not been made. Run R16 records the trials
+(runs/r16_production_trials.rst): on a 109,127-cycle trial program the
+zero-delay and both timed simulations passed with no mismatch and no
+timing violation, the chain-description check passed, and each check
+failed on its planted input. Stuck-at coverage was 78.6% on a
+4,600-fault sample, against the target of 95%, which is pending. The
+frozen program (128 random patterns, 185,567 cycles, 6.32 ms) has not
+finished a whole run.
+
 ## Release 1.2
 
 Release 1.2 drives the actuators off in fail-safe: at the first fall of

@@ -54,7 +54,10 @@ reset 75, others 14) in 8 min 26 s on 8 threads, and 80.9% by a
 left 856 faults undetected after 64 random patterns, 826 after 128 and
 804 after 256, so the program stops at 128. Most undetected faults are
 excited but never reach a flip-flop. The target of 95% is not met, and
-signoff/pending lists it as ``production.coverage``.
+signoff/pending lists it as ``production.coverage``. On the fresh sample
+the frozen 128-pattern program detected 83.38% of the testable faults,
+with a one-sided 95% lower bound of 82.45% (3,769 of 4,520), measured in
+a helper build of the same program, not in a release run.
 
 3 Sign-off
 ==========

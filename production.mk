@@ -124,30 +124,41 @@ production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
 production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
 	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
 
-# Pattern-count curve on the working sample, from a program with
-# $(CURVE_PATTERNS) random patterns
+# Pattern-count curve on the working sample. The full run uses a program
+# with $(CURVE_PATTERNS) random patterns. The later parts don't depend on the
+# capture part, so their detections come from a program without one.
 CURVE_DIR            =  $(PRODUCTION_DIR)/curve
 
-$(CURVE_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
-	@mkdir -p $(CURVE_DIR)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) --capture-patterns $(CURVE_PATTERNS) \
-	    --out $@ --report $(CURVE_DIR)/parts.txt
+.PRECIOUS: $(CURVE_DIR)/%/stimulus.pvec $(CURVE_DIR)/%/completed.pvec $(CURVE_DIR)/%/program.pvec
 
-$(CURVE_DIR)/completed.pvec: $(CURVE_DIR)/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+$(CURVE_DIR)/full/stimulus.pvec: CURVE_OPTIONS = --capture-patterns $(CURVE_PATTERNS)
+$(CURVE_DIR)/later/stimulus.pvec: CURVE_OPTIONS = --capture-patterns 0 --no-voter-patterns
+
+$(CURVE_DIR)/%/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(CURVE_OPTIONS) \
+	    --out $@ --report $(@D)/parts.txt
+
+$(CURVE_DIR)/%/completed.pvec: $(CURVE_DIR)/%/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 	$(PRODUCTION_FSIM) good $(FSIM_DESIGN) --chains $(PRODUCTION_CHAINS) --program $< \
-	    --out $@ --report $(CURVE_DIR)/good.txt
+	    --out $@ --report $(@D)/good.txt
 
-$(CURVE_DIR)/full.csv: $(CURVE_DIR)/completed.pvec $(PRODUCTION_DIR)/working_sample.txt
+$(CURVE_DIR)/%/program.pvec: $(CURVE_DIR)/%/completed.pvec $(GENERATOR_SOURCES)
+	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
+	    --macro-fed $(@D)/good.txt --summary $(@D)/masks.txt --stil $(@D)/chimes_chip.stil --pvec $@
+
+$(CURVE_DIR)/full/results.csv: $(CURVE_DIR)/full/program.pvec $(PRODUCTION_DIR)/working_sample.txt
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
 	    --threads $(PRODUCTION_THREADS) --out $@
 
-$(CURVE_DIR)/later.csv: $(CURVE_DIR)/completed.pvec $(PRODUCTION_DIR)/working_sample.txt
+$(CURVE_DIR)/later/results.csv: $(CURVE_DIR)/later/program.pvec $(PRODUCTION_DIR)/working_sample.txt
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
 	    --threads $(PRODUCTION_THREADS) --segments $(LATER_SEGMENTS) --out $@
 
-production-curve: $(CURVE_DIR)/full.csv $(CURVE_DIR)/later.csv
-	$(PRODUCTION_PYTHON) $(COVERAGE) curve --sample $(PRODUCTION_DIR)/working_sample.txt --results $(CURVE_DIR)/full.csv \
-	    --later $(CURVE_DIR)/later.csv --parts $(CURVE_DIR)/parts.txt --points $(CURVE_POINTS) \
+production-curve: $(CURVE_DIR)/full/results.csv $(CURVE_DIR)/later/results.csv
+	$(PRODUCTION_PYTHON) $(COVERAGE) curve --sample $(PRODUCTION_DIR)/working_sample.txt \
+	    --results $(CURVE_DIR)/full/results.csv --later $(CURVE_DIR)/later/results.csv \
+	    --parts $(CURVE_DIR)/full/parts.txt --points $(CURVE_POINTS) \
 	    --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) --out $(CURVE_DIR)/curve.txt
 
 # The voter patterns must release, fail a core or find no majority as their

@@ -682,6 +682,8 @@ def capture(program, pattern):
 
 
 def scan_section(program, plan, name, patterns, first_number):
+    if not patterns:
+        return
     program.segment(name, "standin")
     previous = None
     for number, pattern in enumerate(patterns, first_number):
@@ -1195,6 +1197,8 @@ def capture_unloads(lines, plan):
             cycles.append(index)
         elif inside and line[0] == "R":
             raise SystemExit("capture part holds a repeated cycle")
+    if not any(line[0] == "segment" and line[1] == "capture" for line in lines):
+        return
     shift = plan.cycles["capture"]
     block = shift + len(PATTERN_STEPS["capture"])
     if not markers or markers != [number * block for number in range(len(markers))] \

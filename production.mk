@@ -30,7 +30,7 @@ FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 # Pattern counts and samples
 # ----------------------------------------------------------------------------
 
-CAPTURE_PATTERNS     ?= 8
+CAPTURE_PATTERNS     ?= 128
 WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
 FRESH_SAMPLE         ?= 4600

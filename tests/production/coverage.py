@@ -134,6 +134,11 @@ class Netlist:
                     elif direction == "input" or not cell_type.startswith("sg13g2_"):
                         self.readers[net] += 1
         self.directions = directions
+        self.macro_nets = set()
+        for match in INSTANCE.finditer(text):
+            if match.group(1).startswith("RM_IHPSG13_"):
+                for pin, expression in CONNECTION.findall(match.group(3)):
+                    self.macro_nets.update(item.strip().lstrip("\\") for item in expression.strip("{} \n").split(",") if item.strip())
         scan_en = self.pins.get(("u_pad_scan_en", "p2c"))
         self.scan_enable_nets = self.buffer_tree(scan_en) if scan_en else set()
 
@@ -211,7 +216,14 @@ def classify(fault, row, netlist):
     # masking
     if row.get("reached_masked") == "1":
         return "masked", "fault effect reached only masked strobes"
-    return "random-resistant", "excited" if row.get("excited") == "1" else "never excited"
+
+    if cell_type.startswith(("sg13g2_tielo", "sg13g2_tiehi")) and net and net in netlist.macro_nets:
+        return "random-resistant", "tie cell at a macro pin, effect never reached a flop"
+    if row.get("excited") != "1":
+        return "random-resistant", "never excited"
+    if row.get("reached_state") != "1":
+        return "random-resistant", "excited, effect never reached a flop"
+    return "random-resistant", "reached a flop, never a strobe"
 
 # ============================================================================
 # Results

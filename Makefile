@@ -339,5 +339,6 @@ include tools/gatesims.mk
 include tools/mutants.mk
 include verification.mk
 -include views.mk
-include eco_checks.mk
 include production.mk
+include tools/production_sims.mk
+include eco_checks.mk

@@ -22,6 +22,7 @@ const char* const USAGE =
     "                [--report GOOD.txt] [--macro-fed FLOPS.txt]\n"
     "  fsim faults   --netlist V --liberty L ... --program COMPLETED.pvec --faults LIST.txt --threads N\n"
     "                --out RESULTS.csv [--segments a,b,...] [--width 1|2|4]\n"
+    "  fsim frames   --netlist V --liberty L ... --program COMPLETED.pvec --segment NAME --out PREFIX\n"
     "  fsim selftest --liberty L ... --cases DIR\n";
 
 struct Arguments {
@@ -258,6 +259,25 @@ int faults_mode(const Arguments& arguments) {
     return 0;
 }
 
+// ----------------------------------------------------------------------------
+// frames
+// ----------------------------------------------------------------------------
+
+int frames_mode(const Arguments& arguments) {
+    arguments.allow({"netlist", "liberty", "program", "segment", "out"});
+    Netlist netlist;
+    Liberty liberty;
+    Design design;
+    load(arguments.one("netlist"), arguments.many("liberty"), netlist, liberty, design);
+    TesterProgram program;
+    program.read(arguments.one("program"));
+    Stopwatch clock;
+    long edges = write_capture_frames(design, program, arguments.one("segment"), arguments.one("out"));
+    if (edges == 0) fail("no capture edge in segment " + arguments.one("segment"));
+    std::fprintf(stderr, "fsim: %ld capture edges, %d nets, %.1f s\n", edges, design.net_count(), clock.seconds());
+    return 0;
+}
+
 }  // namespace
 
 int selftest_mode(const std::vector<std::string>& liberty_paths, const std::string& directory);
@@ -268,6 +288,7 @@ int main(int count, char** words) {
         if (arguments.mode == "universe") return universe_mode(arguments);
         if (arguments.mode == "good") return good_mode(arguments);
         if (arguments.mode == "faults") return faults_mode(arguments);
+        if (arguments.mode == "frames") return frames_mode(arguments);
         if (arguments.mode == "selftest") {
             arguments.allow({"liberty", "cases"});
             return selftest_mode(arguments.many("liberty"), arguments.one("cases"));

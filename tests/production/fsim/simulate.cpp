@@ -10,6 +10,7 @@
 #include <atomic>
 #include <memory>
 #include <cstdio>
+#include <fstream>
 #include <mutex>
 #include <thread>
 
@@ -427,4 +428,57 @@ std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& p
     }
     statistics.seconds = context.clock.seconds();
     return results;
+}
+
+// ----------------------------------------------------------------------------
+// Capture frames
+// ----------------------------------------------------------------------------
+
+long write_capture_frames(const Design& design, const TesterProgram& program, const std::string& segment,
+                          const std::string& prefix) {
+    int wanted = -1;
+    for (size_t s = 0; s < program.segments.size(); ++s) {
+        if (program.segments[s].name == segment) wanted = static_cast<int>(s);
+    }
+    if (wanted < 0) fail(program.path + ": no segment named " + segment);
+    int scan_enable = design.find_input("scan_en");
+    if (scan_enable < 0) fail("the netlist has no scan_en input");
+    int scan_enable_net = design.input_nets[scan_enable];
+
+    std::ofstream names(prefix + ".nets");
+    for (const auto& name : design.net_names) names << name << '\n';
+    std::ofstream rows(prefix + ".bin", std::ios::binary);
+    std::ofstream index(prefix + ".index");
+    if (!names || !rows || !index) fail("cannot write " + prefix + ".*");
+
+    PortMap ports(design, program);
+    Engine<1> engine(design);
+    std::vector<char> row(design.net_count());
+    auto write_row = [&] {
+        for (int net = 0; net < design.net_count(); ++net) row[net] = static_cast<char>(engine.value(net).level(0));
+        rows.write(row.data(), static_cast<std::streamsize>(row.size()));
+    };
+
+    // The strobe precedes the clock edge, so the next settled point is the edge
+    long edges = 0;
+    bool after_edge = false;
+    auto strobe = [&](const StrobeContext& context) {
+        if (context.segment != wanted || engine.value(scan_enable_net).level(0) != 0) return;
+        index << program.cycles[context.cycle_index].pattern << ' ' << context.tester_cycle << '\n';
+        write_row();
+        after_edge = true;
+        ++edges;
+    };
+    auto settled = [&] {
+        if (!after_edge) return;
+        write_row();
+        after_edge = false;
+    };
+    RunOptions options;
+    options.last_segment = wanted;
+    start_program(engine, design);
+    Cursor cursor;
+    run_cycles(engine, design, program, ports, options, cursor, program.cycles.size(), strobe, settled, [] { return true; });
+    if (!rows || !index) fail("cannot write " + prefix + ".*");
+    return edges;
 }

@@ -60,3 +60,9 @@ struct FaultRunStatistics {
 std::vector<FaultResult> run_faults(const Design& design, const TesterProgram& program,
                                     const std::vector<Fault>& faults, const FaultRunOptions& options,
                                     FaultRunStatistics& statistics);
+
+// Good-machine level of every net at each capture edge of a segment: one row
+// at the strobe before the edge and one after the rising clock, written to
+// PREFIX.bin (a byte a net, 0, 1 or 2 for X), PREFIX.nets and PREFIX.index
+long write_capture_frames(const Design& design, const TesterProgram& program, const std::string& segment,
+                          const std::string& prefix);

@@ -795,6 +795,96 @@ def voter_patterns(plan, generator):
     return patterns
 
 # ============================================================================
+# Constrained fills, for trials only
+# ============================================================================
+
+TRIAL_SEED = 0x43484D45_13000004
+
+# Per-core copies that the cores, the ports and the resynchroniser compare
+CORE_COPIES = [
+    (re.compile(r"^u_core\.u_cpu[12]\."), "u_core.u_cpu0."),
+    (re.compile(r"^u_core\.u_skew[12]\."), "u_core.u_skew0."),
+    (re.compile(r"^u_core\.u_voter\.g_window\[[12]\]\."), "u_core.u_voter.g_window[0]."),
+    (re.compile(r"^u_core\.u_ports\.read_index\[[12]\]"), "u_core.u_ports.read_index[0]"),
+]
+CORE_BITS = re.compile(r"^(u_core\.(?:u_ports\.arrived|u_voter\.(?:live|failed)|u_resync\.(?:resync_\w+|restart"
+                       r"|sequence_load|target|source|other)|u_host\.u_registers\.(?:host_run|memory_wait|inject)))"
+                       r"\[[12]\]$")
+
+# Opcode, funct3 choices and whether funct7 may be 0x20
+INSTRUCTION_FORMS = [
+    (0x37, None, False), (0x17, None, False), (0x6F, None, False), (0x67, [0], False),
+    (0x63, [0, 1, 4, 5, 6, 7], False), (0x03, [0, 1, 2, 4, 5], False), (0x23, [0, 1, 2], False),
+    (0x13, [0, 2, 3, 4, 6, 7], False), (0x13, [1], False), (0x13, [5], True),
+    (0x33, [0, 5], True), (0x33, [1, 2, 3, 4, 6, 7], False), (0x73, None, False),
+]
+
+
+def core_source(name):
+    for pattern, replacement in CORE_COPIES:
+        if pattern.match(name):
+            return pattern.sub(replacement, name, count=1)
+    match = CORE_BITS.match(name)
+    return f"{match.group(1)}[0]" if match else None
+
+
+def set_register(fill, cells, name, value):
+    chain, index, inverted = cells[name]
+    fill[chain][index] = value ^ inverted
+
+
+def get_register(fill, cells, name):
+    chain, index, inverted = cells[name]
+    return fill[chain][index] ^ inverted
+
+
+def copy_cores(fill, cells):
+    for name in cells:
+        source = core_source(name)
+        if source and source in cells:
+            set_register(fill, cells, name, get_register(fill, cells, source))
+
+
+def random_instruction(generator):
+    opcode, functions, alternate = INSTRUCTION_FORMS[generator.below(len(INSTRUCTION_FORMS))]
+    word = generator.next64() & 0xFFFFFFFF
+    word &= ~((1 << 24) | (1 << 19) | (1 << 11))
+    word = (word & ~0x7F) | opcode
+    if opcode == 0x73:
+        return 0x00000073
+    if functions is not None:
+        word = (word & ~(0x7 << 12)) | (functions[generator.below(len(functions))] << 12)
+    if opcode in (0x33, 0x13) and ((word >> 12) & 0x3) == 1 or opcode == 0x33:
+        word &= 0x01FFFFFF
+        if alternate and generator.bit():
+            word |= 0x20 << 25
+    return word
+
+
+def load_instructions(fill, cells, generator):
+    for core in range(3):
+        words = random_instruction(generator) | (random_instruction(generator) << 32)
+        for bit in range(64):
+            set_register(fill, cells, f"u_core.u_cpu{core}.u_imem.read_data[{bit}]", (words >> bit) & 1)
+
+
+def trial_patterns(plan, count, generator):
+    """Four kinds in turn: core copies, valid instructions, both, plain random."""
+    cells = register_cells(plan)
+    patterns = []
+    for number in range(count):
+        kind = number % 4
+        fill = random_fill(plan, generator)
+        if kind in (1, 2):
+            load_instructions(fill, cells, generator)
+        if kind in (0, 2):
+            copy_cores(fill, cells)
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        note = ["core copies", "valid instructions", "core copies, valid instructions", "random"][kind]
+        patterns.append(ScanPattern("capture", fill, free, note=f"trial fill: {note}"))
+    return patterns
+
+# ============================================================================
 # Reset patterns
 # ============================================================================
 
@@ -1295,8 +1385,9 @@ def selftest(options):
     # program, a stand-in completion, views and their agreement
     class Settings:
         capture_patterns = 2
-        voter_patterns   = False
-        functional_wait  = None
+        voter_patterns    = False
+        functional_wait   = None
+        trial_constraints = False
     program, notes = build_program(chains, Settings)
     os.makedirs(options.out, exist_ok=True)
     stimulus = os.path.join(options.out, "stimulus.pvec")
@@ -1410,7 +1501,10 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
     voters = len(patterns)
-    patterns += capture_patterns(plan, options.capture_patterns, generator)
+    if options.trial_constraints:
+        patterns += trial_patterns(plan, options.capture_patterns, Xorshift64Star(TRIAL_SEED))
+    else:
+        patterns += capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1)
 
     generator = Xorshift64Star(RESET_SEED)
@@ -1437,6 +1531,8 @@ def main():
     stimulus.add_argument("--capture-patterns", type=int, default=8)
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
     stimulus.add_argument("--functional-wait", type=int)
+    stimulus.add_argument("--trial-constraints", action="store_true",
+                          help="constrained random fills for a coverage trial, never for the released program")
 
     views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
     views.add_argument("--completed", required=True)

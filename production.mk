@@ -4,7 +4,8 @@
 
 .PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
         production-coverage production-coverage-working production-curve production-t1-check \
-        production-t1-check-planted production-voter-check production-selftest
+        production-t1-check-planted production-voter-check production-selftest \
+        production-miss-causes production-miss-causes-planted
 
 PRODUCTION_DIR       ?= build/production
 PRODUCTION_LEVEL_DIR ?= build/eco1
@@ -123,6 +124,29 @@ production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
 
 production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
 	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
+
+# ----------------------------------------------------------------------------
+# Causes of the misses
+# ----------------------------------------------------------------------------
+
+MISS_CAUSES          =  tests/production/miss_causes.py
+MISS_CAUSES_RUN      =  $(PRODUCTION_PYTHON) $(MISS_CAUSES) --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
+                        --frames $(PRODUCTION_DIR)/capture_frames --sample $(PRODUCTION_DIR)/fresh_sample.txt
+
+$(PRODUCTION_DIR)/capture_frames.bin: $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+	$(PRODUCTION_FSIM) frames $(FSIM_DESIGN) --program $< --segment capture --out $(PRODUCTION_DIR)/capture_frames
+
+production-miss-causes: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/fresh_results.csv $(MISS_CAUSES)
+	$(MISS_CAUSES_RUN) --results $(PRODUCTION_DIR)/fresh_results.csv --out $(PRODUCTION_DIR)/miss_causes.txt
+
+# A capture-detected fault turned into an undetected one must be refused
+production-miss-causes-planted: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/fresh_results.csv $(MISS_CAUSES)
+	@mkdir -p $(PRODUCTION_DIR)/planted
+	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$2 == 1 && $$3 == "capture" && $$9 ~ /register_file$$/ \
+	    && $$1 ~ /\/[AB]/ { $$2 = 0; $$3 = ""; $$4 = ""; $$5 = ""; $$6 = 1; $$7 = 0; $$8 = 0; done = 1 } { print }' \
+	    $(PRODUCTION_DIR)/fresh_results.csv > $(PRODUCTION_DIR)/planted/miss_results.csv
+	! $(MISS_CAUSES_RUN) --results $(PRODUCTION_DIR)/planted/miss_results.csv --out $(PRODUCTION_DIR)/planted/miss_causes.txt
+	@echo "MISS CAUSES PLANTED PASS: a captured fault passed off as a miss was refused"
 
 # Pattern-count curve on the working sample. The full run uses a program
 # with $(CURVE_PATTERNS) random patterns. The later parts don't depend on the

@@ -217,15 +217,18 @@ class Design:
         return nets[0] if len(nets) == 1 else None
 
     def through_buffers(self, net):
+        """First driver that is not a buffer or inverter, and the inversions on the way."""
+        inverted = 0
         for _ in range(64):
             driver = self.driver.get(net)
             if not driver or not self.cell(driver[0]).startswith(BUFFER_CELLS):
-                return net, driver
+                return net, driver, inverted
+            inverted ^= self.cell(driver[0]).startswith("sg13g2_inv")
             net = self.net(driver[0], "A")
-        return net, self.driver.get(net)
+        return net, self.driver.get(net), inverted
 
     def clock_gate(self, flop):
-        net, driver = self.through_buffers(self.net(flop, "CLK"))
+        net, driver, _ = self.through_buffers(self.net(flop, "CLK"))
         return driver[0] if driver and self.cell(driver[0]).startswith("sg13g2_slgcp") else None
 
     def fanin_flops(self, net, limit=3000):
@@ -478,8 +481,8 @@ def classify_fault(design, frames, fault):
             result["cause"] = "blocked, no single side input passes it"
         else:
             enabling = best[0][0]
-            source, _ = design.through_buffers(best[1])
-            result["blocker"] = (source, best[2], enabling)
+            source, _, inverted = design.through_buffers(best[1])
+            result["blocker"] = (source, best[2] ^ inverted, enabling)
             result["cause"] = ("blocked by a side input constant in capture" if enabling == 0 else
                                f"blocked by a side input enabling in at most {RARE} of 128" if enabling <= RARE else
                                "blocked, side inputs often enabling")

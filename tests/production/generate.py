@@ -868,20 +868,28 @@ def load_instructions(fill, cells, generator):
             set_register(fill, cells, f"u_core.u_cpu{core}.u_imem.read_data[{bit}]", (words >> bit) & 1)
 
 
-def trial_patterns(plan, count, generator):
-    """Four kinds in turn: core copies, valid instructions, both, plain random."""
+TRIAL_FILLS = {
+    "copies":       (True, False),
+    "instructions": (False, True),
+    "both":         (True, True),
+    "random":       (False, False),
+}
+
+
+def trial_patterns(plan, count, generator, fills):
+    """The named fills in turn: core copies, valid instructions, both or plain random."""
     cells = register_cells(plan)
     patterns = []
     for number in range(count):
-        kind = number % 4
+        fill_name = fills[number % len(fills)]
+        copies, instructions = TRIAL_FILLS[fill_name]
         fill = random_fill(plan, generator)
-        if kind in (1, 2):
+        if instructions:
             load_instructions(fill, cells, generator)
-        if kind in (0, 2):
+        if copies:
             copy_cores(fill, cells)
         free = {name: generator.bit() for name in FREE_INPUTS}
-        note = ["core copies", "valid instructions", "core copies, valid instructions", "random"][kind]
-        patterns.append(ScanPattern("capture", fill, free, note=f"trial fill: {note}"))
+        patterns.append(ScanPattern("capture", fill, free, note=f"trial fill: {fill_name}"))
     return patterns
 
 # ============================================================================
@@ -1387,7 +1395,7 @@ def selftest(options):
         capture_patterns = 2
         voter_patterns    = False
         functional_wait   = None
-        trial_constraints = False
+        trial_fill        = None
     program, notes = build_program(chains, Settings)
     os.makedirs(options.out, exist_ok=True)
     stimulus = os.path.join(options.out, "stimulus.pvec")
@@ -1501,8 +1509,8 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
     voters = len(patterns)
-    if options.trial_constraints:
-        patterns += trial_patterns(plan, options.capture_patterns, Xorshift64Star(TRIAL_SEED))
+    if options.trial_fill:
+        patterns += trial_patterns(plan, options.capture_patterns, Xorshift64Star(TRIAL_SEED), options.trial_fill)
     else:
         patterns += capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1)
@@ -1520,6 +1528,14 @@ def build_program(chains, options):
     return program, notes
 
 
+def trial_fill_list(text):
+    fills = text.split(",")
+    unknown = [name for name in fills if name not in TRIAL_FILLS]
+    if unknown:
+        raise argparse.ArgumentTypeError(f"unknown trial fill {unknown[0]}, expected one of {', '.join(TRIAL_FILLS)}")
+    return fills
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimes-TMR production test program")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1531,8 +1547,9 @@ def main():
     stimulus.add_argument("--capture-patterns", type=int, default=8)
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
     stimulus.add_argument("--functional-wait", type=int)
-    stimulus.add_argument("--trial-constraints", action="store_true",
-                          help="constrained random fills for a coverage trial, never for the released program")
+    stimulus.add_argument("--trial-fill", type=trial_fill_list,
+                          help="fills for a coverage trial, taken in turn from copies, instructions, both and "
+                               "random; never for the released program")
 
     views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
     views.add_argument("--completed", required=True)

@@ -795,6 +795,104 @@ def voter_patterns(plan, generator):
     return patterns
 
 # ============================================================================
+# Constrained fills, for trials only
+# ============================================================================
+
+TRIAL_SEED = 0x43484D45_13000004
+
+# Per-core copies that the cores, the ports and the resynchroniser compare
+CORE_COPIES = [
+    (re.compile(r"^u_core\.u_cpu[12]\."), "u_core.u_cpu0."),
+    (re.compile(r"^u_core\.u_skew[12]\."), "u_core.u_skew0."),
+    (re.compile(r"^u_core\.u_voter\.g_window\[[12]\]\."), "u_core.u_voter.g_window[0]."),
+    (re.compile(r"^u_core\.u_ports\.read_index\[[12]\]"), "u_core.u_ports.read_index[0]"),
+]
+CORE_BITS = re.compile(r"^(u_core\.(?:u_ports\.arrived|u_voter\.(?:live|failed)|u_resync\.(?:resync_\w+|restart"
+                       r"|sequence_load|target|source|other)|u_host\.u_registers\.(?:host_run|memory_wait|inject)))"
+                       r"\[[12]\]$")
+
+# Opcode, funct3 choices and whether funct7 may be 0x20
+INSTRUCTION_FORMS = [
+    (0x37, None, False), (0x17, None, False), (0x6F, None, False), (0x67, [0], False),
+    (0x63, [0, 1, 4, 5, 6, 7], False), (0x03, [0, 1, 2, 4, 5], False), (0x23, [0, 1, 2], False),
+    (0x13, [0, 2, 3, 4, 6, 7], False), (0x13, [1], False), (0x13, [5], True),
+    (0x33, [0, 5], True), (0x33, [1, 2, 3, 4, 6, 7], False), (0x73, None, False),
+]
+
+
+def core_source(name):
+    for pattern, replacement in CORE_COPIES:
+        if pattern.match(name):
+            return pattern.sub(replacement, name, count=1)
+    match = CORE_BITS.match(name)
+    return f"{match.group(1)}[0]" if match else None
+
+
+def set_register(fill, cells, name, value):
+    chain, index, inverted = cells[name]
+    fill[chain][index] = value ^ inverted
+
+
+def get_register(fill, cells, name):
+    chain, index, inverted = cells[name]
+    return fill[chain][index] ^ inverted
+
+
+def copy_cores(fill, cells):
+    for name in cells:
+        source = core_source(name)
+        if source and source in cells:
+            set_register(fill, cells, name, get_register(fill, cells, source))
+
+
+def random_instruction(generator):
+    opcode, functions, alternate = INSTRUCTION_FORMS[generator.below(len(INSTRUCTION_FORMS))]
+    word = generator.next64() & 0xFFFFFFFF
+    word &= ~((1 << 24) | (1 << 19) | (1 << 11))
+    word = (word & ~0x7F) | opcode
+    if opcode == 0x73:
+        return 0x00000073
+    if functions is not None:
+        word = (word & ~(0x7 << 12)) | (functions[generator.below(len(functions))] << 12)
+    if opcode in (0x33, 0x13) and ((word >> 12) & 0x3) == 1 or opcode == 0x33:
+        word &= 0x01FFFFFF
+        if alternate and generator.bit():
+            word |= 0x20 << 25
+    return word
+
+
+def load_instructions(fill, cells, generator):
+    for core in range(3):
+        words = random_instruction(generator) | (random_instruction(generator) << 32)
+        for bit in range(64):
+            set_register(fill, cells, f"u_core.u_cpu{core}.u_imem.read_data[{bit}]", (words >> bit) & 1)
+
+
+TRIAL_FILLS = {
+    "copies":       (True, False),
+    "instructions": (False, True),
+    "both":         (True, True),
+    "random":       (False, False),
+}
+
+
+def trial_patterns(plan, count, generator, fills):
+    """The named fills in turn: core copies, valid instructions, both or plain random."""
+    cells = register_cells(plan)
+    patterns = []
+    for number in range(count):
+        fill_name = fills[number % len(fills)]
+        copies, instructions = TRIAL_FILLS[fill_name]
+        fill = random_fill(plan, generator)
+        if instructions:
+            load_instructions(fill, cells, generator)
+        if copies:
+            copy_cores(fill, cells)
+        free = {name: generator.bit() for name in FREE_INPUTS}
+        patterns.append(ScanPattern("capture", fill, free, note=f"trial fill: {fill_name}"))
+    return patterns
+
+# ============================================================================
 # Reset patterns
 # ============================================================================
 
@@ -1295,8 +1393,9 @@ def selftest(options):
     # program, a stand-in completion, views and their agreement
     class Settings:
         capture_patterns = 2
-        voter_patterns   = False
-        functional_wait  = None
+        voter_patterns    = False
+        functional_wait   = None
+        trial_fill        = None
     program, notes = build_program(chains, Settings)
     os.makedirs(options.out, exist_ok=True)
     stimulus = os.path.join(options.out, "stimulus.pvec")
@@ -1410,7 +1509,10 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
     voters = len(patterns)
-    patterns += capture_patterns(plan, options.capture_patterns, generator)
+    if options.trial_fill:
+        patterns += trial_patterns(plan, options.capture_patterns, Xorshift64Star(TRIAL_SEED), options.trial_fill)
+    else:
+        patterns += capture_patterns(plan, options.capture_patterns, generator)
     scan_section(program, plan, "capture", patterns, 1)
 
     generator = Xorshift64Star(RESET_SEED)
@@ -1426,6 +1528,14 @@ def build_program(chains, options):
     return program, notes
 
 
+def trial_fill_list(text):
+    fills = text.split(",")
+    unknown = [name for name in fills if name not in TRIAL_FILLS]
+    if unknown:
+        raise argparse.ArgumentTypeError(f"unknown trial fill {unknown[0]}, expected one of {', '.join(TRIAL_FILLS)}")
+    return fills
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimes-TMR production test program")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1437,6 +1547,9 @@ def main():
     stimulus.add_argument("--capture-patterns", type=int, default=8)
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
     stimulus.add_argument("--functional-wait", type=int)
+    stimulus.add_argument("--trial-fill", type=trial_fill_list,
+                          help="fills for a coverage trial, taken in turn from copies, instructions, both and "
+                               "random; never for the released program")
 
     views = commands.add_parser("views", help="write the STIL view and the simulation vectors")
     views.add_argument("--completed", required=True)

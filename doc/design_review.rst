@@ -549,8 +549,8 @@ The plan of release 1.3, production test for release 1.2's database, was
 read against the statement of work, the plan and the released repository,
 and its findings carry the IDs T1 to T5. Release 1.3 changes no layout, RTL
 or constraint, so every fix lies in the test program, its patterns or its
-checks. The release run of release 1.3 has not been made yet, so the
-last column names the check that covers each finding.
+checks. The last column names the check that covers each finding, and
+each of them ran in run R17, the release run of release 1.3.
 
 .. list-table:: Findings T1 to T5
    :header-rows: 1
@@ -576,7 +576,8 @@ last column names the check that covers each finding.
        masked, and the masked share and its macro-fed part are reported.
      - ``make production-t1-check``: no expected bit unloaded from a
        macro-fed flop is known, and a planted known bit fails the check.
-       Masked shares in the good-machine report.
+       In R17, 105,760 of 1,182,611 strobed bits were unknown, all
+       macro-fed, and 25,568 known macro-fed bits were masked as well.
    * - T2
      - A stuck functional pin of a data SRAM passes the BIST, which
        enters through the BIST ports, and scan, whose macro read data is
@@ -586,8 +587,10 @@ last column names the check that covers each finding.
        every word of each data SRAM with walking addresses and data and
        sends entries through every skew-buffer word, checked at FAILURES,
        RELEASED and the output port.
-     - The functional part of the timed simulations, and a run on a netlist
-       with a data SRAM address pin tied, which must fail.
+     - The functional part of the timed simulations (R17: no mismatch at
+       zero delay, slow and fast), and a run on a netlist with
+       ``A_ADDR[3]`` of core 1's data SRAM tied low, which failed with 9
+       mismatches, all in the functional part.
    * - T3
      - ``rst_n`` is high in every scan pattern, so stuck-at faults on the
        reset pins and the reset tree are neither detected nor untestable.
@@ -596,7 +599,8 @@ last column names the check that covers each finding.
        for at least the minimum reset length, raise it and unload. One load
        is mostly ones.
      - The reset part of the timed simulations (recovery and removal
-       checks on), and reset-tree faults in the coverage sample.
+       checks on, no violation in R17), and the reset part's 78 first
+       detections in the coverage sample.
    * - T4
      - A sample of 2,000 faults resolves about a point at 95%, which
        cannot decide a 95% target, and structured patterns chosen on the
@@ -605,13 +609,15 @@ last column names the check that covers each finding.
      - Patterns are chosen on a working sample. Once the set is frozen, a
        fresh uniform sample of about 4,600 faults is drawn, and the target
        is met when its one-sided 95% lower bound reaches 95%.
-     - ``make production-coverage`` on the fresh sample, which has not yet
-       run on the frozen program.
+     - ``make production-coverage`` on the fresh sample (R17: 83.38% of
+       the testable faults, lower bound 82.45%). The 95% target is not met
+       and is listed in signoff/pending.
    * - T5
      - A single known load leaves half of all swapped cell pairs with equal
        predicted bits, so the chain-description check could pass a swap.
      - minor
      - Ten loads in which the cell at position p holds bit k of p, and
        their complements, so any two positions differ in some load.
-     - ``make production-chain-check``, which fails on a description with
+     - ``make production-chain-check`` (R17: 101,520 flop values, no
+       mismatch), which failed with 4 mismatches on a description with
        two cells swapped.

@@ -676,7 +676,7 @@ four reset patterns.
    capture      capture patterns, unload overlapped with load     145,871    5,834.84
    reset        reset patterns                                    3,216      128.64
    chip_reset   ``rst_n`` low in test mode, then a TAP reset      23         0.50
-   bist         BIST_RUN, then BIST_STATUS until done             6,408      54.54
+   bist         BIST_RUN, 6,000 core cycles, BIST_STATUS          6,408      54.54
    functional   program over SPI, run, FAILURES, RELEASED, port   28,714     244.37
    idcode       IDCODE read                                       41         4.10
    Total                                                          185,567    6,320.08

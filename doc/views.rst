@@ -335,3 +335,75 @@ of them differs.
 ``make eco-masks`` writes the same comparison to
 ``build/eco1/flow/reports/masks.txt``. A comparison that fails keeps its report
 as ``masks.txt.failed``, so that the next build compares again.
+
+9 Release 1.3 views
+===================
+
+Release 1.3 is the silicon of release 1.2 with its production test. ``make
+eco-views`` writes release 1.2's views as section 8 describes and adds the
+production test program as one STIL file, ``stil/chimes_chip.stil``, which
+the checksums cover. The program is that of the specification, section
+13.3, and the tester's use of it is given in the integration notes,
+section 7.4.
+
+9.1 STIL file
+-------------
+
+The file is written in STIL 1.0 (IEEE 1450) by the project's pattern
+generator, ``tests/production/generate.py``, from the same completed program
+from which it writes the simulation vectors. The completed program is the
+generator's stimulus with the expected values of the fault simulator's
+good machine filled in, on the ECO level's final netlist
+(``build/eco1/final/chimes_chip.v``) and its chain list. The file says
+in its header that it is generated and must not be edited.
+
+.. table:: Blocks of the STIL file
+
+   ================== =========================================================
+   Block              Contents
+   ================== =========================================================
+   Signals            the chip's 26 signal inputs and 22 outputs; supply
+                      pads are not listed
+   SignalGroups       ``all_inputs`` and ``all_outputs``, in the order of
+                      Signals
+   Timing             the waveform tables ``tap`` (100 ns), ``scan`` (40 ns)
+                      and ``core`` (8.511 ns) of the integration notes,
+                      section 7.4
+   ScanStructures     the eight chains with their length, scan input
+                      (``in_port[0]`` to ``in_port[7]``), scan output
+                      (``out_port[0]`` to ``out_port[7]``), master clock and
+                      every cell by its instance name, scan input first; an
+                      annotation names the nine cells that hold the
+                      complement of a register that resets to 1
+   Procedures         ``load_unload``, the shift cycle in table ``scan`` with
+                      ``scan_en`` high
+   MacroDefs          ``test_setup``, power-on and test-mode entry through
+                      the TAP
+   PatternBurst       ``production``: the patterns ``entry``, ``flush``,
+                      ``capture``, ``reset``, ``chip_reset``, ``bist``,
+                      ``functional`` and ``idcode``, in this order
+   ================== =========================================================
+
+Each pattern is annotated with its part and with whether the macros are
+stand-ins in it (scan and reset parts) or follow their models (the
+others). A bit whose expected value is unknown is written as ``X`` and is
+not compared on the tester. In the capture and reset parts that includes
+every unload bit of a flop that a macro feeds (finding T1 of the review
+table); the generator writes the number of compared and masked bits to
+``build/production/masks.txt``.
+
+9.2 Check
+---------
+
+``make production-stil-check`` reads the STIL file back with its own
+reader (``tests/production/stil_check.py``), expands every macro,
+procedure call and shift into cycles, applies each waveform table's
+times, and compares the result cycle by cycle and pin by pin with the
+simulation vectors ``build/production/program.pvec``: the period, each
+input's drive events and their times, and each output's expected value
+and strobe time. A
+statement that the reader does not know stops the check.
+``make production-stil-check-planted`` writes three copies of the file,
+with one vector changed, one bit of scan data changed and one waveform
+time moved, and each must be refused. ``make eco-views`` copies the file
+only after the check has passed.

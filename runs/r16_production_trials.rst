@@ -9,8 +9,8 @@ R16: production test trials on release 1.2's database
 Run R16 collects the production test runs made while the release 1.3
 program was built, on the ECO level's final database of the working build
 (the same layout as run R15). It is not a release run. The program of the
-release, with 128 random capture patterns, had not finished its first
-whole run when this record was written.
+release, with 128 random capture patterns, went through its whole
+production test in run R17, the release run (runs/r17_release.rst).
 
 1 Program runs
 ==============

@@ -73,7 +73,23 @@ are listed below.
    R14   268a459   safe output ECO by spare cells, five routing passes, frozen  r14_eco_safe_output
                    check, timing, masks; a whole sign-off of the last pass
    R15   3072de5   releases 1.1 and 1.2, ``make signoff`` of both levels from   r15_release
+   r16_production_trials
+   r17_release
                    a clean checkout
+   ===== ========= ============================================================ ==============================
+
+Release 1.3 adds production test to release 1.2's database and changes no
+layout. Its runs are listed below.
+
+.. table:: Runs for release 1.3
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R16   several   production test trials on working builds: trial programs,   r16_production_trials
+                   timed simulations, coverage samples
+   R17   96db80e   release 1.3, ``make signoff`` of both levels from a clean    r17_release
+                   checkout with the production test beside the sign-offs
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -100,3 +116,5 @@ are listed below.
    r12_release
    r14_eco_safe_output
    r15_release
+   r16_production_trials
+   r17_release

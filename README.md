@@ -16,27 +16,59 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 adds production test for release 1.2's silicon without
-touching its layout: a test program (TAP entry, chain flush, capture and
-reset patterns, a chip reset in test mode, BIST, a functional test over
-SPI and an IDCODE read), its expected responses from a good-machine
-simulation with macro stand-ins, a STIL view, a project fault simulator,
-and simulations of the whole program on the final netlist at zero delay
-and with SDF at the slow and fast corners (doc/specification.rst, section
-13.3, and doc/integration.rst, section 7.4). `make production-test` runs
-it all, and `make signoff` runs it beside the two sign-offs.
+Release 1.3 is production test for release 1.2's silicon. The layout,
+RTL and constraints are those of release 1.2, and IDCODE reads
+0x3CE3_1001. It adds one test program (TAP entry, chain flush, 100 voter
+and 128 random capture patterns, 4 reset patterns, a chip reset in test
+mode, the BIST, a functional test over SPI and an IDCODE read; 185,567
+cycles and 6.32 ms of tester time), its expected values from a
+good-machine simulation with the macros as stand-ins, the program as a
+STIL view, the project's own fault simulator, and simulations of the
+whole program on the final netlist at zero delay and with SDF at the
+slow and fast corners (doc/specification.rst, section 13.3, and
+doc/integration.rst, section 7.4).
 
-Release 1.3 is **not declared**. Its release run, one `make signoff`
-from a clean checkout, has not been made. Run R16 records the trials
-(runs/r16_production_trials.rst): on a 109,127-cycle trial program the
-zero-delay and both timed simulations passed with no mismatch and no
-timing violation, the chain-description check passed, and each check
-failed on its planted input. Stuck-at coverage was 78.6% on a
-4,600-fault sample, against the target of 95%, which is pending. The
-frozen program (128 random patterns, 185,567 cycles, 6.32 ms) has not
-finished a whole run.
+Release 1.3 is commit 96db80e and its release run is R17,
+`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, which
+builds both levels, runs both sign-offs and runs `make production-test`
+beside them (runs/r17_release.rst). Both levels ended **SIGNOFF OPEN**
+as in R15, with the same 28 and 29 checks passed and electrical open
+only on the `tdo` pad load, and the recorded figures equal R15's. Release
+1.3 is therefore not signed off, for the same reason as release 1.2.
+
+The production test passed: the chain description held in 20
+position-coded loads (101,520 flop values), the STIL view agreed with the
+simulation vectors, and the whole program gave no mismatch and no
+counted timing violation at zero delay, at the slow corner and at the fast
+corner. Every check failed on its planted input. Stuck-at coverage on a
+fresh sample of 4,600 of the 308,060 faults is 83.38% of the testable
+faults, with a one-sided 95% lower bound of 82.45%, against the
+specification's 95%. That target is not met and is open in
+signoff/pending (`production.coverage`). Most misses stop in the one
+capture cycle at side inputs from the instruction decode, the resync
+unit, the ports and the voter that random fill seldom sets, and a trial
+with constrained fill added about one point (runs/r17_release.rst,
+section 4). No test point can be added without a new layout.
+
+The commits after 96db80e change documents and run records, and add the
+analysis of the misses (`make production-miss-causes`) and trial fills
+of the pattern generator, which leave the program unchanged.
+
+### Changes since release 1.2
+
+- The production test program, written by tests/production/generate.py
+  with fixed seeds, and its STIL view, which `make eco-views` adds to the
+  hand-off views with its checksum.
+- A three-valued, parallel-fault stuck-at simulator
+  (tests/production/fsim) with macro stand-ins, its self-tests, and the
+  coverage report with the classes of the undetected faults.
+- Checks on release 1.2's final database: the chain description, the
+  STIL agreement, the macro-fed masks (review finding T1), the voter
+  patterns, and the timed simulations of the whole program.
+- The integration notes' IDCODE check reads 0x3CE3_1001, the value of
+  releases 1.2 and 1.3.
 
 ## Release 1.2
 
@@ -132,8 +164,10 @@ R15 also found the clock check's open item below on it.
 
 The table gives the targets of the statement of work against the figures
 of release 1.1 (run R12) and release 1.2 (run R15, level `chimes_eco1`).
+Run R17, the release run of release 1.3, gave the same sign-off figures
+as R15 at both levels, and adds the production test rows at the end.
 
-| Target | Limit | Release 1.1 (R12) | Release 1.2 (R15) | Status |
+| Target | Limit | Release 1.1 (R12) | Releases 1.2 (R15) and 1.3 (R17) | Status |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.135 ns | met, 0.111 ns | closed |
 | Hold, every mode and corner | 50 ps uncertainty | met, 0.046 ns | met, 0.031 ns | closed |
@@ -158,6 +192,10 @@ of release 1.1 (run R12) and release 1.2 (run R15, level `chimes_eco1`).
 | Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
 | DRC with seal ring and fill | no marker | 0 counted, Activ 36.92% | 0 counted | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
+| Production test coverage (R17) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 83.38%, bound 82.45%, on 4,600 faults | open |
+| Production program, timed (R17) | no mismatch, no timing-check violation, slow and fast | - | 0 of 1,056,596 bits at each corner, no counted violation | closed |
+| Chain description (R17) | every named cell holds its predicted bit | - | 101,520 values in 20 loads, 0 mismatches | closed |
+| STIL view (R17) | agrees with the simulated vectors | - | 185,567 cycles agree | closed |
 
 Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
 Level `chimes` of R15, the rebuild of release 1.1's release commit, gives
@@ -184,6 +222,10 @@ Open, each in signoff/pending or the review table with its figure:
   nets on 656 tracks (62%). Detailed placement, where the floorplan
   target is held, meets it with 391 nets (59.6%). Release 1.1's database
   is frozen, so it stays.
+- Production test coverage: 83.38% of the testable stuck-at faults on
+  the fresh sample, lower bound 82.45%, against 95%. Most misses are
+  excited but never reach a flip-flop in the one capture cycle of a
+  pattern (runs/r17_release.rst, section 4).
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
   (doc/interface.rst, doc/integration.rst).
@@ -203,7 +245,14 @@ Noticed, and not checked further:
 - The raw DRC output of R12 has no marker in any macro gap; its 1,106
   Pad.fR markers are the kit's recommended exit length at the bond pads,
   where the kit's pad cells meet them (runs/r12_release.rst).
-- The scan simulations have no delays, and no capture cycle is simulated.
+- In the timed simulations of the production program the macros' models
+  have no arc from the BIST clock to the read data, so the BIST's reads
+  are untimed, and the pad model gives the `tdo` enable no delay. One
+  setup check of the `tdo` register at 0.93 ns, while the nets settle
+  from the unknown start, is listed and not counted.
+- Production test masks every unload bit of the 576 flip-flops that a
+  macro can feed, also where the flop held a known value, which costs
+  coverage. The chain-description check runs at zero delay only.
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -236,7 +285,15 @@ placed design, and a four-state reset simulation of the RTL. For release
 bench checks of level `chimes_eco1` and its early checks on the patched
 RTL's synthesis, and proves the surviving SPI mutant equal to the design.
 The other checks of `chimes_eco1`, coverage and mutants among them, run
-only in `make signoff`, since CI builds no ECO database.
+only in `make signoff`, since CI builds no ECO database. For release 1.3
+CI runs the pattern generator's and the fault simulator's self-tests
+(`make ci-production`). The program, its STIL view and its check, the
+fault simulation, the chain-description check and the simulations of the
+program need the ECO level's final database, so they run only in
+`make production-test`, which `make signoff` runs beside the sign-offs.
+`make production-curve` (coverage of the working sample against the
+number of random patterns) and `make production-miss-causes` run only
+on demand.
 
 `make gds` builds release 1.1's filled, sealed GDS, and `make eco-gds`
 release 1.2's, from the ECO on release 1.1's database (`make eco-layout`).
@@ -249,7 +306,7 @@ with the patched RTL, timing before and after, and the mask comparison)
 and then the whole sign-off of level `chimes` and of level
 `chimes_eco1`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
 `make views` writes release 1.1's hand-off views and `make eco-views`
-release 1.2's. `make model` runs the
+those of releases 1.2 and 1.3. `make model` runs the
 protocol models (outside CI). Point `build/` at a folder of your own first
 if it should live elsewhere (for example `ln -s /var/cache/chimes/build
 build`).
@@ -276,6 +333,7 @@ tools/README.rst names the versions and which tool runs each step.
 | One SDC per mode, as signed off | sdc/chimes_chip_MODE.sdc |
 | Scan chain description and test-mode setup | scan/chimes_chip_chains.txt |
 | Spare cells with their places and input ties | spares/chimes_chip_spares.txt |
+| Production test program in STIL (`make eco-views` only) | stil/chimes_chip.stil |
 | Checksums of the views | chimes_chip.sha256 |
 
 ## Contents
@@ -284,7 +342,7 @@ tools/README.rst names the versions and which tool runs each step.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `chimes_chip` |
 | tb/ | top-level testbench, reference model and unit benches |
-| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy and the SPI mutant |
+| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy, the SPI mutant, and production test (tests/production/: pattern generator, STIL check, fault simulator, vector player, chain-description check) |
 | eco/ | release 1.2's RTL and bench patches and its design description |
 | model/ | Murphi models of the voter and resync protocol |
 | constraints/ | one SDC per mode (func, jtag, bist, shift, capture) |

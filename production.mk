@@ -34,8 +34,10 @@ FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 CAPTURE_PATTERNS     ?= 128
 WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
+TRACED_SAMPLE        ?= 4600
+TRACED_SEED          ?= 0x46524553
 FRESH_SAMPLE         ?= 4600
-FRESH_SEED           ?= 0x46524553
+FRESH_SEED           ?= 0x46523134
 CURVE_PATTERNS       ?= 256
 CURVE_POINTS         ?= 16,32,64,128,256
 LATER_SEGMENTS       =  reset,chip_reset,bist,functional,idcode
@@ -108,6 +110,13 @@ $(PRODUCTION_DIR)/faults.txt: $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 
 $(PRODUCTION_DIR)/working_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
 	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(WORKING_SAMPLE) --seed $(WORKING_SEED) --out $@
+
+# Release 1.3's fresh sample was traced fault by fault after run R17, so it
+# serves as a second working sample. Release 1.4's fresh seed was fixed
+# before its deterministic patterns existed, and only the coverage run reads
+# the sample.
+$(PRODUCTION_DIR)/traced_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
+	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(TRACED_SAMPLE) --seed $(TRACED_SEED) --out $@
 
 $(PRODUCTION_DIR)/fresh_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
 	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(FRESH_SAMPLE) --seed $(FRESH_SEED) --out $@

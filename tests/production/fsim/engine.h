@@ -16,6 +16,27 @@
 constexpr int OSCILLATION_PASSES = 200;
 constexpr int MAXIMUM_PASSES     = 400;
 constexpr int MAXIMUM_INPUTS     = 8;
+constexpr double TIME_EPSILON    = 1e-6;
+
+// Rules of the macro stand-in. A planted stand-in leaves one out, so that
+// the directed macro check can be seen to refuse it.
+enum StandinRule : unsigned {
+    RULE_SHIFT       = 1,    // every word and output X at an edge with scan_en high
+    RULE_ADDRESS     = 2,    // every word X after a possible write to an unknown address
+    RULE_DATA        = 4,    // unknown data or mask bits are written as X
+    RULE_COLLISION   = 8,    // a word that the other port writes on the same edge reads X
+    RULE_BIST_ENABLE = 16    // every word and read X within one cycle of a BIST_EN change
+};
+
+// Macro activity of the good machine, for the scan of BIST_EN changes
+struct MacroEvent {
+    int  macro;
+    int  port;
+    bool edge;       // false for a change of BIST_EN
+    bool enabled;    // memory enable not defined off
+    int  select;     // BIST_EN after the event, 2 for X
+    int  scan;       // scan_en, 2 for X
+};
 
 template <int L>
 class Engine {
@@ -52,6 +73,8 @@ public:
         for (auto [net, macro] : pairs) ++macro_fanout_start_[net + 1];
         for (int i = 0; i < design.net_count(); ++i) macro_fanout_start_[i + 1] += macro_fanout_start_[i];
         for (auto [net, macro] : pairs) macro_fanout_.push_back(macro);
+        int scan = design.find_input("scan_en");
+        if (scan >= 0) scan_enable_net_ = design.input_nets[scan];
     }
 
     // ------------------------------------------------------------------------
@@ -115,7 +138,9 @@ public:
             for (size_t p = 0; p < macro.ports.size(); ++p) {
                 state.output.emplace_back(macro.data_bits, V::unknown());
                 state.clock_last.push_back(V::unknown());
+                state.select_last.push_back(V::unknown());
             }
+            state.listed.assign(size_t(1) << macro.address_bits, 0);
             macro_state_.push_back(std::move(state));
         }
         macro_dirty_.assign(design_.macros.size(), 1);
@@ -125,21 +150,54 @@ public:
         oscillations_ = 0;
         races_ = 0;
         standin_ = false;
+        time_point_ = 0;
     }
 
-    // Stand-in macros drive X, or 0 for the macro-fed count
-    void set_macro_mode(bool standin, bool zero) {
+    // Entering the stand-in clears every word and output, so that a pattern
+    // never depends on what the kit-like model left in the macros
+    void set_macro_mode(bool standin) {
+        if (standin && !standin_ && !design_.macros.empty()) {
+            if (scan_enable_net_ < 0) fail("the netlist has no scan_en input, which the macro stand-in reads");
+            for (size_t m = 0; m < design_.macros.size(); ++m) {
+                forget_macro(static_cast<int>(m), W::all(), true);
+                const auto& ports = design_.macros[m].ports;
+                for (size_t p = 0; p < ports.size(); ++p) macro_state_[m].select_last[p] = net_[ports[p].bist_select];
+            }
+        }
         standin_ = standin;
-        standin_zero_ = zero;
         for (size_t m = 0; m < design_.macros.size(); ++m) {
             for (size_t p = 0; p < design_.macros[m].ports.size(); ++p) {
                 const auto& nets = design_.macros[m].ports[p].output;
                 for (size_t b = 0; b < nets.size(); ++b) {
-                    if (nets[b] < FIXED_NETS) continue;
-                    V value = standin ? (zero ? V::constant(0) : V::unknown()) : macro_state_[m].output[p][b];
-                    write_net(nets[b], value);
+                    if (nets[b] >= FIXED_NETS) write_net(nets[b], shown(macro_state_[m].output[p][b]));
                 }
             }
+        }
+    }
+
+    // Machines whose stand-in outputs read X or 0 whatever the words hold,
+    // for the good run's count of macro-fed strobes
+    void override_standin(const W& unknown, const W& zero) {
+        override_unknown_ = unknown;
+        override_zero_ = zero;
+    }
+
+    void skip_standin_rules(unsigned rules) { skipped_rules_ = rules; }
+
+    // Program time of the next time point and the period of its cycle
+    void set_time(double now, double period) {
+        now_ = now;
+        period_ = period;
+    }
+    double now() const { return now_; }
+
+    void watch_macros(std::vector<MacroEvent>* events) {
+        events_ = events;
+        watched_clock_.clear();
+        watched_select_.clear();
+        for (const auto& macro : design_.macros) {
+            watched_clock_.emplace_back(macro.ports.size(), V::unknown());
+            watched_select_.emplace_back(macro.ports.size(), 2);
         }
     }
 
@@ -168,13 +226,18 @@ public:
             copy_values(from.macro_state_[m].memory, macro_state_[m].memory, source, target);
             macro_state_[m].all_unknown.set_bit(target, from.macro_state_[m].all_unknown.bit(source));
             copy_values(from.macro_state_[m].clock_last, macro_state_[m].clock_last, source, target);
+            copy_values(from.macro_state_[m].select_last, macro_state_[m].select_last, source, target);
             for (size_t p = 0; p < macro_state_[m].output.size(); ++p) {
                 copy_values(from.macro_state_[m].output[p], macro_state_[m].output[p], source, target);
             }
+            MacroState& state = macro_state_[m];
+            const auto& other = from.macro_state_[m];
+            state.poison.set_bit(target, other.poison.bit(source));
+            state.poison_until = std::max(state.poison_until, other.poison_until);
+            for (int address : other.known_words) list_word(state, address);
         }
         reached_state_.set_bit(target, from.reached_state_.bit(source));
         standin_ = from.standin_;
-        standin_zero_ = from.standin_zero_;
     }
 
     // ------------------------------------------------------------------------
@@ -182,6 +245,7 @@ public:
     // ------------------------------------------------------------------------
 
     void propagate() {
+        ++time_point_;
         for (int pass = 0;; ++pass) {
             if (pass >= MAXIMUM_PASSES) fail("no stable state after " + std::to_string(pass) + " passes");
             settle();
@@ -206,6 +270,27 @@ private:
         W                           all_unknown = W::all();
         std::vector<std::vector<V>> output;
         std::vector<V>              clock_last;
+
+        // Stand-in only: words that may be known in some machine, machines
+        // within one cycle of a BIST_EN change, and edges of this time point
+        std::vector<int>            known_words;
+        std::vector<uint8_t>        listed;
+        std::vector<V>              select_last;
+        W                           poison = W::none();
+        double                      poison_until = -1.0;
+        long                        edge_point = -1;
+        W                           edge_machines = W::none();
+    };
+
+    struct PortAccess {
+        W act = W::none();
+        W write_maybe = W::none();
+        W write_sure = W::none();
+        W output_maybe = W::none();
+        W read_old = W::none();
+        W through = W::none();
+        W address_known = W::none();
+        W read_hit = W::none();
     };
 
     struct PendingWrite {
@@ -247,7 +332,18 @@ private:
     std::vector<V> address_, data_, mask_;
     std::vector<std::vector<V>> output_;
     bool standin_ = false;
-    bool standin_zero_ = false;
+    int scan_enable_net_ = -1;
+    W override_unknown_ = W::none();
+    W override_zero_ = W::none();
+    unsigned skipped_rules_ = 0;
+    double now_ = 0.0;
+    double period_ = 0.0;
+    long time_point_ = 0;
+    std::vector<V> port_address_[2], port_data_[2], port_mask_[2];
+
+    std::vector<MacroEvent>* events_ = nullptr;
+    std::vector<std::vector<V>> watched_clock_;
+    std::vector<std::vector<int>> watched_select_;
 
     W reached_state_ = W::none();
     long oscillations_ = 0;
@@ -551,9 +647,13 @@ private:
         dirty_sequentials_.clear();
 
         size_t state_writes = pending_.size();
+        if (events_) {
+            for (int m : dirty_macros_) watch_macro(m);
+        }
         for (int m : dirty_macros_) {
             macro_dirty_[m] = 0;
-            update_macro(m);
+            if (standin_) update_standin(m);
+            else update_macro(m);
         }
         dirty_macros_.clear();
 
@@ -716,6 +816,276 @@ private:
                 int net = macro.ports[p].output[b];
                 if (!standin_ && net >= FIXED_NETS) pending_.push_back({net, output[p][b]});
             }
+        }
+    }
+
+    // ------------------------------------------------------------------------
+    // Stand-in that keeps written words
+    // ------------------------------------------------------------------------
+
+    V shown(const V& value) const {
+        if (!standin_) return value;
+        V result = value;
+        if (override_unknown_.any()) result = v_select(override_unknown_, V::unknown(), result);
+        if (override_zero_.any()) result = v_select(override_zero_, V::constant(0), result);
+        return result;
+    }
+
+    void list_word(MacroState& state, int address) {
+        if (state.listed[address]) return;
+        state.listed[address] = 1;
+        state.known_words.push_back(address);
+    }
+
+    // Sets every word of the machines to X, and their outputs too when asked.
+    // Only listed words can be known, except after the kit-like model ran.
+    void forget_macro(int m, const W& machines, bool everything) {
+        const Macro& macro = design_.macros[m];
+        MacroState& state = macro_state_[m];
+        const int bits = macro.data_bits;
+        W sweep = everything ? machines : and_not(machines, state.all_unknown);
+        if (sweep.any()) {
+            if (everything) {
+                for (auto& cell : state.memory) cell = v_select(sweep, V::unknown(), cell);
+            } else {
+                for (int address : state.known_words) {
+                    V* word = &state.memory[static_cast<size_t>(address) * bits];
+                    for (int b = 0; b < bits; ++b) word[b] = v_select(sweep, V::unknown(), word[b]);
+                }
+            }
+            state.all_unknown = state.all_unknown | sweep;
+        }
+        if (state.all_unknown == W::all()) {
+            for (int address : state.known_words) state.listed[address] = 0;
+            state.known_words.clear();
+        }
+        if (everything) {
+            for (auto& output : state.output) {
+                for (auto& bit : output) bit = v_select(machines, V::unknown(), bit);
+            }
+            state.poison = and_not(state.poison, machines);
+        }
+    }
+
+    // A bit is written where the mask is a defined 1 on a sure write with
+    // defined data, kept where the mask is a defined 0, and X elsewhere
+    V written(const V& old, const V& data, const V& mask, const W& sure) const {
+        W keep = mask.zero;
+        if (skipped_rules_ & RULE_DATA) keep = keep | (sure & (mask.unknown_mask() | (mask.one & data.unknown_mask())));
+        return {(sure & mask.one & data.zero) | (keep & old.zero), (sure & mask.one & data.one) | (keep & old.one)};
+    }
+
+    void update_standin(int m) {
+        const Macro& macro = design_.macros[m];
+        MacroState& state = macro_state_[m];
+        const int bits = macro.data_bits;
+        const int ports = static_cast<int>(macro.ports.size());
+        const int address_bits = macro.address_bits;
+
+        // Edges and BIST_EN changes; BIST_EN at X counts as a change
+        W rise[2], active[2];
+        V select[2];
+        W edge = W::none();
+        W changed = W::none();
+        for (int p = 0; p < ports; ++p) {
+            const MacroPort& port = macro.ports[p];
+            select[p] = net_[port.bist_select];
+            const V& last = state.select_last[p];
+            changed = changed | ~((last.zero & select[p].zero) | (last.one & select[p].one));
+            state.select_last[p] = select[p];
+            V clock = v_mux(net_[port.clock], net_[port.bist_clock], select[p]);
+            W uncertain;
+            rise[p] = edge_of(state.clock_last[p], clock, uncertain);
+            state.clock_last[p] = clock;
+            active[p] = rise[p] | uncertain;
+            edge = edge | active[p];
+        }
+        if (skipped_rules_ & RULE_BIST_ENABLE) changed = W::none();
+        if (!edge.any() && !changed.any()) return;
+
+        // Machines that lose every word and output
+        W flush = changed;
+        if (edge.any()) {
+            if (!(skipped_rules_ & RULE_SHIFT)) flush = flush | and_not(edge, net_[scan_enable_net_].zero);
+            if (state.poison.any()) {
+                if (now_ <= state.poison_until + TIME_EPSILON) flush = flush | (edge & state.poison);
+                else state.poison = W::none();
+            }
+            // A second edge at one time point comes a pass late, where the
+            // collision rules can't see the first one
+            if (state.edge_point == time_point_) flush = flush | (edge & state.edge_machines);
+            else state.edge_machines = W::none();
+            state.edge_point = time_point_;
+            state.edge_machines = state.edge_machines | edge;
+        }
+        if (changed.any()) {
+            if (now_ > state.poison_until + TIME_EPSILON) state.poison = W::none();
+            state.poison = state.poison | changed;
+            state.poison_until = now_ + period_;
+        }
+
+        // Controls of each port
+        W live = and_not(edge, flush);
+        PortAccess access[2];
+        for (int p = 0; p < ports && live.any(); ++p) {
+            PortAccess& a = access[p];
+            a.act = active[p] & live;
+            if (!a.act.any()) continue;
+            const MacroPort& port = macro.ports[p];
+            const V& s = select[p];
+            W rising = rise[p] & live;
+            V enable = v_mux(net_[port.enable], net_[port.bist_enable], s);
+            V write = v_mux(net_[port.write], net_[port.bist_write], s);
+            V read = v_mux(net_[port.read], net_[port.bist_read], s);
+            std::vector<V>& address = port_address_[p];
+            address.resize(address_bits);
+            a.address_known = W::all();
+            for (int i = 0; i < address_bits; ++i) {
+                address[i] = v_mux(net_[port.address[i]], net_[port.bist_address[i]], s);
+                a.address_known = a.address_known & address[i].known();
+            }
+            a.write_maybe = and_not(and_not(a.act, enable.zero), write.zero);
+            a.write_sure = rising & enable.one & write.one;
+            a.output_maybe = and_not(and_not(a.act, enable.zero), read.zero);
+            W read_sure = rising & enable.one & read.one & a.address_known;
+            a.read_old = read_sure & write.zero;
+            a.through = read_sure & a.write_sure;
+            if (a.write_maybe.any()) {
+                port_data_[p].resize(bits);
+                port_mask_[p].resize(bits);
+                for (int b = 0; b < bits; ++b) {
+                    port_data_[p][b] = v_mux(net_[port.data[b]], net_[port.bist_data[b]], s);
+                    port_mask_[p][b] = v_mux(net_[port.mask[b]], net_[port.bist_mask[b]], s);
+                }
+            }
+        }
+
+        // Same word on both ports, for every value the unknown bits may take
+        W write_hit = W::none();
+        if (ports == 2 && live.any() && !(skipped_rules_ & RULE_COLLISION)) {
+            W same = live;
+            for (int i = 0; i < address_bits; ++i) {
+                const V& a = port_address_[0][i];
+                const V& b = port_address_[1][i];
+                same = and_not(same, (a.one & b.zero) | (a.zero & b.one));
+            }
+            access[0].read_hit = access[0].output_maybe & access[1].write_maybe & same;
+            access[1].read_hit = access[1].output_maybe & access[0].write_maybe & same;
+            write_hit = access[0].write_maybe & access[1].write_maybe & same;
+        }
+
+        // Reads see the words before this edge's writes
+        output_ = state.output;
+        std::vector<std::vector<V>>& output = output_;
+        for (int p = 0; p < ports; ++p) {
+            const PortAccess& a = access[p];
+            if (!a.act.any()) continue;
+            const std::vector<V>& address = port_address_[p];
+            W reading = a.read_old | a.through;
+            W remaining = reading;
+            while (remaining.any()) {
+                W same;
+                int location = first_address(remaining, address, address_bits, same);
+                remaining = and_not(remaining, same);
+                const V* word = &state.memory[static_cast<size_t>(location) * bits];
+                W old = same & a.read_old;
+                W through = same & a.through;
+                for (int b = 0; b < bits; ++b) {
+                    if (old.any()) output[p][b] = v_select(old, word[b], output[p][b]);
+                    if (through.any()) {
+                        V value = written(word[b], port_data_[p][b], port_mask_[p][b], a.write_sure);
+                        output[p][b] = v_select(through, value, output[p][b]);
+                    }
+                }
+            }
+            W unknown = and_not(a.output_maybe, reading) | a.read_hit;
+            if (unknown.any()) {
+                for (int b = 0; b < bits; ++b) output[p][b] = v_select(unknown, V::unknown(), output[p][b]);
+            }
+        }
+
+        // Writes to defined addresses, then the words that both ports wrote
+        W spoiled = W::none();
+        for (int p = 0; p < ports; ++p) {
+            const PortAccess& a = access[p];
+            if (!a.write_maybe.any()) continue;
+            if (!(skipped_rules_ & RULE_ADDRESS)) spoiled = spoiled | and_not(a.write_maybe, a.address_known);
+            W remaining = a.write_maybe & a.address_known;
+            state.all_unknown = and_not(state.all_unknown, remaining);
+            while (remaining.any()) {
+                W same;
+                int location = first_address(remaining, port_address_[p], address_bits, same);
+                remaining = and_not(remaining, same);
+                list_word(state, location);
+                V* word = &state.memory[static_cast<size_t>(location) * bits];
+                for (int b = 0; b < bits; ++b) {
+                    word[b] = v_select(same, written(word[b], port_data_[p][b], port_mask_[p][b], a.write_sure), word[b]);
+                }
+            }
+        }
+        if (write_hit.any()) {
+            for (int p = 0; p < ports; ++p) {
+                W remaining = write_hit & access[p].address_known;
+                while (remaining.any()) {
+                    W same;
+                    int location = first_address(remaining, port_address_[p], address_bits, same);
+                    remaining = and_not(remaining, same);
+                    V* word = &state.memory[static_cast<size_t>(location) * bits];
+                    for (int b = 0; b < bits; ++b) word[b] = v_select(same, V::unknown(), word[b]);
+                }
+            }
+        }
+        if (spoiled.any()) forget_macro(m, spoiled, false);
+        if (flush.any()) {
+            forget_macro(m, flush, false);
+            for (int p = 0; p < ports; ++p) {
+                for (int b = 0; b < bits; ++b) output[p][b] = v_select(flush, V::unknown(), output[p][b]);
+            }
+        }
+
+        for (int p = 0; p < ports; ++p) {
+            for (int b = 0; b < bits; ++b) {
+                if (output[p][b] == state.output[p][b]) continue;
+                state.output[p][b] = output[p][b];
+                int net = macro.ports[p].output[b];
+                if (net >= FIXED_NETS) pending_.push_back({net, shown(output[p][b])});
+            }
+        }
+    }
+
+    // Word address of the lowest machine in the set, and the machines of the
+    // set that share it
+    static int first_address(const W& machines, const std::vector<V>& address, int address_bits, W& same) {
+        int machine = lowest_machine(machines);
+        int location = 0;
+        same = machines;
+        for (int i = 0; i < address_bits; ++i) {
+            bool high = address[i].one.bit(machine);
+            location |= static_cast<int>(high) << i;
+            same = same & (high ? address[i].one : address[i].zero);
+        }
+        return location;
+    }
+
+    // Good-machine edges and BIST_EN changes, read before any state moves
+    void watch_macro(int m) {
+        const Macro& macro = design_.macros[m];
+        int scan = scan_enable_net_ >= 0 ? net_[scan_enable_net_].level(0) : 2;
+        for (size_t p = 0; p < macro.ports.size(); ++p) {
+            const MacroPort& port = macro.ports[p];
+            const V& select = net_[port.bist_select];
+            int level = select.level(0);
+            if (level != watched_select_[m][p]) {
+                watched_select_[m][p] = level;
+                events_->push_back({m, static_cast<int>(p), false, false, level, scan});
+            }
+            V clock = v_mux(net_[port.clock], net_[port.bist_clock], select);
+            W uncertain;
+            W rise = edge_of(watched_clock_[m][p], clock, uncertain);
+            watched_clock_[m][p] = clock;
+            if (!((rise | uncertain).w[0] & 1)) continue;
+            bool enabled = v_mux(net_[port.enable], net_[port.bist_enable], select).level(0) != 0;
+            events_->push_back({m, static_cast<int>(p), true, enabled, level, scan});
         }
     }
 

@@ -49,8 +49,7 @@ struct PortMap {
 };
 
 struct RunOptions {
-    bool standin_zero = false;
-    int  last_segment = -1;    // stop after this segment, -1 for all
+    int last_segment = -1;    // stop after this segment, -1 for all
 };
 
 // Position in the program between tester cycles
@@ -85,7 +84,7 @@ bool run_cycles(Engine<L>& engine, const Design& design, const TesterProgram& pr
         }
         if (cycle.segment != cursor.segment) {
             cursor.segment = cycle.segment;
-            engine.set_macro_mode(program.segments[cursor.segment].standin, options.standin_zero);
+            engine.set_macro_mode(program.segments[cursor.segment].standin);
         }
         const TimingSet& timing = program.timings[cycle.timing];
         const char* drives = program.drives(cycle);
@@ -95,6 +94,7 @@ bool run_cycles(Engine<L>& engine, const Design& design, const TesterProgram& pr
             for (const TimePoint& point : timing.points) {
                 if (power_on_at >= 0 && power_on_at < point.time - 1e-9) {
                     engine.set_net_level(design.power_on_net, 1);
+                    engine.set_time(cursor.cycle_start + power_on_at, timing.period);
                     engine.propagate();
                     settled();
                     cursor.powered = true;
@@ -111,6 +111,7 @@ bool run_cycles(Engine<L>& engine, const Design& design, const TesterProgram& pr
                                                                        : drives[action.input] - '0';
                     engine.set_net_level(ports.input_nets[action.input], level);
                 }
+                engine.set_time(cursor.cycle_start + point.time, timing.period);
                 engine.propagate();
                 settled();
                 if (point.strobe) {
@@ -119,6 +120,7 @@ bool run_cycles(Engine<L>& engine, const Design& design, const TesterProgram& pr
             }
             if (power_on_at >= 0 && power_on_at < timing.period) {
                 engine.set_net_level(design.power_on_net, 1);
+                engine.set_time(cursor.cycle_start + power_on_at, timing.period);
                 engine.propagate();
                 settled();
                 cursor.powered = true;

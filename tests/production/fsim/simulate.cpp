@@ -8,6 +8,8 @@
 
 #include <algorithm>
 #include <atomic>
+#include <cmath>
+#include <map>
 #include <memory>
 #include <cstdio>
 #include <fstream>
@@ -18,7 +20,7 @@
 // Good machine
 // ----------------------------------------------------------------------------
 
-GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_fed) {
+GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_fed, unsigned skipped_rules) {
     Stopwatch clock;
     GoodRun result;
     result.segments.resize(program.segments.size());
@@ -26,21 +28,34 @@ GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_
     const std::string original = program.expect_text;
     size_t outputs = program.outputs.size();
 
+    // Machine 0 is the good machine. For the count, machine 1 sees every
+    // stand-in output X, as release 1.3's stand-in gave, and machine 2 sees 0.
     Engine<1> engine(design);
     engine.check_races(true);
+    engine.skip_standin_rules(skipped_rules);
+    if (count_macro_fed) {
+        Word<1> unknown = Word<1>::none();
+        Word<1> zero = Word<1>::none();
+        unknown.set_bit(1, true);
+        zero.set_bit(2, true);
+        engine.override_standin(unknown, zero);
+    }
     RunOptions options;
     auto strobe = [&](const StrobeContext& context) {
         const Cycle& cycle = program.cycles[context.cycle_index];
         char* expects = program.expects(cycle);
         SegmentCount& count = result.segments[context.segment];
         for (size_t k = 0; k < outputs; ++k) {
-            int level = engine.value(ports.output_nets[k]).level(0);
+            const Value<1>& value = engine.value(ports.output_nets[k]);
+            int level = value.level(0);
             char expected = original[cycle.expects + k];
             if (expected == 'S') {
                 ++count.strobed;
                 expects[k] = level == 0 ? 'L' : level == 1 ? 'H' : 'X';
                 if (level == 2) ++count.masked;
                 else ++count.compared;
+                if (count_macro_fed && level == 2 && value.level(2) != 2) ++count.macro_fed;
+                if (count_macro_fed && level != 2 && value.level(1) == 2) ++count.read_back;
             } else if (expected == 'L' || expected == 'H') {
                 ++count.compared;
                 if (level != (expected == 'H')) {
@@ -59,23 +74,65 @@ GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_
         fail("the good machine did not settle: " + std::to_string(result.oscillations) + " state bits oscillated");
     }
     result.tester_cycles = program.tester_cycles();
-
-    if (count_macro_fed) {
-        Engine<1> zero_engine(design);
-        RunOptions zero_options;
-        zero_options.standin_zero = true;
-        auto zero_strobe = [&](const StrobeContext& context) {
-            const Cycle& cycle = program.cycles[context.cycle_index];
-            const char* expects = program.expects(cycle);
-            for (size_t k = 0; k < outputs; ++k) {
-                if (original[cycle.expects + k] != 'S' || expects[k] != 'X') continue;
-                if (zero_engine.value(ports.output_nets[k]).level(0) != 2) ++result.segments[context.segment].macro_fed;
-            }
-        };
-        run_program(zero_engine, design, program, ports, zero_options, zero_strobe, [] { return true; });
-    }
     result.seconds = clock.seconds();
     return result;
+}
+
+// ----------------------------------------------------------------------------
+// Macro edges next to BIST_EN changes
+// ----------------------------------------------------------------------------
+
+std::vector<BistEnableEdge> find_bist_enable_edges(const Design& design, const TesterProgram& program) {
+    struct Stamped {
+        MacroEvent event;
+        int        segment;
+        long       tester_cycle;
+        double     time;
+        double     period;
+    };
+    PortMap ports(design, program);
+    Engine<1> engine(design);
+    std::vector<MacroEvent> events;
+    engine.watch_macros(&events);
+    std::vector<Stamped> stamped;
+    Cursor cursor;
+    auto settled = [&] {
+        for (const auto& event : events) {
+            double period = program.timings[program.cycles[cursor.cycle].timing].period;
+            stamped.push_back({event, cursor.segment, cursor.tester_cycle, engine.now(), period});
+        }
+        events.clear();
+    };
+    start_program(engine, design);
+    RunOptions options;
+    run_cycles(engine, design, program, ports, options, cursor, program.cycles.size(), [](const StrobeContext&) {},
+               settled, [] { return true; });
+
+    // An edge at t is next to a change at c where t - P <= c < t + P: a change
+    // at an edge's own time point comes from that edge, so follows it
+    std::vector<BistEnableEdge> found;
+    std::map<std::pair<int, int>, std::vector<double>> changes;
+    for (const auto& item : stamped) {
+        if (!item.event.edge) changes[{item.event.macro, item.event.port}].push_back(item.time);
+    }
+    for (const auto& item : stamped) {
+        const MacroEvent& event = item.event;
+        if (!event.edge || !event.enabled) continue;
+        double nearest = 0.0;
+        bool next_to = event.select == 2;
+        if (next_to) nearest = item.time;
+        const auto& times = changes[{event.macro, event.port}];
+        auto first = std::lower_bound(times.begin(), times.end(), item.time - item.period - TIME_EPSILON);
+        for (auto at = first; at != times.end() && *at < item.time + item.period - TIME_EPSILON; ++at) {
+            if (!next_to || std::abs(*at - item.time) < std::abs(nearest - item.time)) nearest = *at;
+            next_to = true;
+        }
+        if (next_to) {
+            found.push_back({item.segment, item.tester_cycle, item.time, nearest, event.macro, event.port,
+                             event.scan != 0});
+        }
+    }
+    return found;
 }
 
 // ----------------------------------------------------------------------------

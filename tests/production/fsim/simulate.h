@@ -16,6 +16,7 @@ struct SegmentCount {
     long compared = 0;      // L and H in the completed program
     long masked = 0;        // S marks the good machine left X
     long macro_fed = 0;     // of those, defined once the stand-ins give 0
+    long read_back = 0;     // S marks X with every stand-in output X, and defined now
 };
 
 struct GoodRun {
@@ -28,8 +29,23 @@ struct GoodRun {
     long                      tester_cycles = 0;
 };
 
-// Fills the S marks of the program in place
-GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_fed);
+// Fills the S marks of the program in place. Rules named in skipped_rules
+// are left out of the stand-in, which only the directed macro check asks for.
+GoodRun run_good(const Design& design, TesterProgram& program, bool count_macro_fed, unsigned skipped_rules = 0);
+
+struct BistEnableEdge {
+    int    segment;
+    long   tester_cycle;
+    double time;
+    double change;      // time of the nearest BIST_EN change, or of the edge where BIST_EN is X
+    int    macro;
+    int    port;
+    bool   shift;       // scan_en high at the edge
+};
+
+// Macro clock edges with the memory enable not defined off that lie within
+// one cycle of a change of that port's BIST_EN, in the good machine
+std::vector<BistEnableEdge> find_bist_enable_edges(const Design& design, const TesterProgram& program);
 
 struct FaultResult {
     bool detected = false;

@@ -2,7 +2,7 @@
 // memory.v      Single-port macro on both of its ports
 // ============================================================================
 
-module memory (clk, men, wen, ren, a0, d0, bist_en, bmen, bwen, bren, ba0, bd0, q0);
+module memory (clk, men, wen, ren, a0, d0, bist_en, bmen, bwen, bren, ba0, bd0, scan_en, q0);
     input  clk;
     input  men;
     input  wen;
@@ -15,6 +15,7 @@ module memory (clk, men, wen, ren, a0, d0, bist_en, bmen, bwen, bren, ba0, bd0, 
     input  bren;
     input  ba0;
     input  bd0;
+    input  scan_en;
     output q0;
 
     wire        address0;

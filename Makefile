@@ -341,4 +341,5 @@ include verification.mk
 -include views.mk
 include production.mk
 include tools/production_sims.mk
+include production_macro.mk
 include eco_checks.mk

@@ -342,4 +342,5 @@ include verification.mk
 include production.mk
 include tools/production_sims.mk
 include production_macro.mk
+include tools/production_macro_sims.mk
 include eco_checks.mk

@@ -711,11 +711,39 @@ over SPI and compares the output port with the checksum's last value.
 
 Expected responses come from a four-state, zero-delay simulation of the
 final netlist (the good machine). In the scan and reset parts each macro
-is replaced by a stand-in whose outputs are unknown after every clock edge,
-because the macros are clocked with random controls during shift and the
-kit's models do not follow the silicon there. Every captured bit that the
+is replaced by a stand-in that keeps every word written since the last
+scan load. Wherever the address is unknown or the macros' datasheet leaves
+the result undefined, the stand-in makes the words or the read unknown,
+because the silicon may then overwrite any word. Every captured bit that the
 good machine leaves unknown is masked, and so is every bit unloaded from
 a flip-flop whose capture can take a macro output (576 flip-flops).
+
+The stand-in and the test generator follow the rules below, at each rising
+edge of a port's clock as selected by its ``BIST_EN``.
+
+.. table:: Macro stand-in in the scan and reset parts
+
+   ======================================================== ============================================
+   Event                                                    Result
+   ======================================================== ============================================
+   Read with ``MEN``, ``REN`` and the address defined       the stored word, or the written value when
+                                                            ``WEN`` is 1
+   Write to a defined address                               bit written where ``BM`` is 1 and ``DIN`` is
+                                                            defined, kept where ``BM`` is 0, unknown
+                                                            elsewhere
+   Possible write with an unknown address bit               every word unknown
+   Same-word read during a possible write on the other port read unknown
+   Possible write of one word by both ports                 that word unknown
+   Any other edge at which a read may happen                read unknown
+   Edge with ``scan_en`` high                               every word and read unknown
+   ``BIST_EN`` change, and every edge in the next period    every word and read unknown
+   ======================================================== ============================================
+
+A write or read may happen wherever ``MEN`` and ``WEN`` (or ``REN``) are
+not defined 0. The kit's models return a defined value in several of these
+cases, since they ignore a write to an unknown address and return the old
+word to a read during a write on the other port. The stand-in is therefore
+compared with the models only where it is defined.
 
 The coverage target of production test is 95% of the testable stuck-at
 faults. The faults are stuck-at-0 and stuck-at-1 on every input and output

@@ -2,7 +2,8 @@
 # production_macro.mk      Macro stand-in checks of the production test
 # ============================================================================
 
-.PHONY: production-macro-directed production-macro-directed-planted production-bist-edges
+.PHONY: production-macro-directed production-macro-directed-planted production-bist-edges \
+        production-bist-edges-planted
 
 MACRO_DIRECTED          =  tests/production/macro/directed.py
 MACRO_DIRECTED_NETLIST  =  tests/production/macro/directed.v
@@ -50,6 +51,30 @@ production-macro-directed-planted: $(MACRO_PLANTED_RULES:%=$(MACRO_DIRECTED_DIR)
 # ----------------------------------------------------------------------------
 
 BIST_EDGES_PROGRAM     ?=  $(PRODUCTION_DIR)/program.pvec
+BIST_EDGES_PLANTER      =  tests/production/macro/bist_plant.py
+BIST_EDGES_PLANTED_DIR  =  $(PRODUCTION_DIR)/planted
 
 production-bist-edges: $(BIST_EDGES_PROGRAM) $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 	$(PRODUCTION_FSIM) bist-edges $(FSIM_DESIGN) --program $< --out $(PRODUCTION_DIR)/bist_edges.txt
+
+$(BIST_EDGES_PLANTED_DIR)/bist_held.pvec: $(BIST_EDGES_PROGRAM) $(BIST_EDGES_PLANTER) $(PRODUCTION_CHAINS)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(BIST_EDGES_PLANTER) --program $< --chains $(PRODUCTION_CHAINS) --out $@ --hold 0
+
+$(BIST_EDGES_PLANTED_DIR)/bist_turned.pvec: $(BIST_EDGES_PROGRAM) $(BIST_EDGES_PLANTER) $(PRODUCTION_CHAINS)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(BIST_EDGES_PLANTER) --program $< --chains $(PRODUCTION_CHAINS) --out $@
+
+# The scan must pass a copy that holds bist_active at 0 over the last two
+# shift edges of every capture load, and refuse one that turns it over at
+# the last shift edge
+production-bist-edges-planted: $(BIST_EDGES_PLANTED_DIR)/bist_held.pvec $(BIST_EDGES_PLANTED_DIR)/bist_turned.pvec \
+                               $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+	$(PRODUCTION_FSIM) bist-edges $(FSIM_DESIGN) --program $< --out $(BIST_EDGES_PLANTED_DIR)/bist_held.txt
+	@if $(PRODUCTION_FSIM) bist-edges $(FSIM_DESIGN) --program $(BIST_EDGES_PLANTED_DIR)/bist_turned.pvec \
+	    --out $(BIST_EDGES_PLANTED_DIR)/bist_turned.txt > $(BIST_EDGES_PLANTED_DIR)/bist_turned.log; then \
+	    cat $(BIST_EDGES_PLANTED_DIR)/bist_turned.log; echo "FAIL  the BIST_EN scan passed the turned copy"; exit 1; \
+	fi
+	@grep '^BIST EDGES FAIL' $(BIST_EDGES_PLANTED_DIR)/bist_turned.log \
+	    || { cat $(BIST_EDGES_PLANTED_DIR)/bist_turned.log; echo "FAIL  the BIST_EN scan did not run through"; exit 1; }
+	@echo "PASS  the BIST_EN scan passes the held copy and refuses the turned one"

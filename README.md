@@ -293,7 +293,13 @@ program need the ECO level's final database, so they run only in
 `make production-test`, which `make signoff` runs beside the sign-offs.
 `make production-curve` (coverage of the working sample against the
 number of random patterns) and `make production-miss-causes` run only
-on demand.
+on demand. So do the macro checks of release 1.4: `make
+production-macro-directed` compares the macro stand-in with the kit's
+models on directed sequences in a small netlist, and `make
+production-bist-edges` scans the program for a `BIST_EN` change next to
+an enabled macro edge. Each has a planted twin (`-planted`) that must be
+refused. Release 1.3's program fails the scan, because its random fill
+turns `bist_active` over at the last shift edge.
 
 `make gds` builds release 1.1's filled, sealed GDS, and `make eco-gds`
 release 1.2's, from the ECO on release 1.1's database (`make eco-layout`).

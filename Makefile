@@ -341,4 +341,6 @@ include verification.mk
 -include views.mk
 include production.mk
 include tools/production_sims.mk
+include production_macro.mk
+include tools/production_macro_sims.mk
 include eco_checks.mk

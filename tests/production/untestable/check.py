@@ -128,7 +128,8 @@ class Library:
                 pin = found.group(1)
                 continue
             if re.match(r"(ff|latch|statetable)\s*\(", words) or words.startswith(("clock_gating_integrated_cell",
-                                                                                   "three_state")):
+                                                                                   "three_state")) \
+                    or re.match(r"pad_cell\s*:\s*true", words):
                 cell["state"] = True
                 continue
             found = re.match(r"direction\s*:\s*\"?(\w+)", words)
@@ -165,6 +166,24 @@ class Library:
 # ============================================================================
 # Netlist
 # ============================================================================
+
+
+def read_outputs(path):
+    """Bits of the module's output and inout ports, which the tester observes."""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    bits = set()
+    for _, declaration in re.findall(r"\b(output|inout)\b([^;]*);", text):
+        width = re.match(r"\s*(?:wire\s+)?\[\s*(\d+)\s*:\s*(\d+)\s*\](.*)", declaration, re.S)
+        names = re.sub(r"^\s*wire\b", "", width.group(3) if width else declaration).split(",")
+        for name in (item.strip().lstrip("\\").strip() for item in names):
+            if not name:
+                continue
+            if width:
+                first, last = sorted((int(width.group(1)), int(width.group(2))))
+                bits.update(f"{name}[{bit}]" for bit in range(first, last + 1))
+            else:
+                bits.add(name)
+    return bits
 
 
 def read_netlist(path):
@@ -223,6 +242,7 @@ class Circuit:
     def __init__(self, netlist, library):
         self.library = library
         self.instances = read_netlist(netlist)
+        self.outputs = read_outputs(netlist)
         self.source = {}
         self.loads = defaultdict(list)
         for name, (cell, pins) in self.instances.items():
@@ -399,7 +419,9 @@ def walk_cone(circuit, fault, known):
         if current in changed:
             return
         changed.add(current)
-        if not circuit.loads.get(current):
+        if current in circuit.outputs:
+            sinks.add(("port", current))
+        elif not circuit.loads.get(current):
             ends.add(f"end unread {current}")
         for load, load_pin in circuit.loads.get(current, []):
             role = circuit.role(load)
@@ -478,7 +500,7 @@ def check_cone(circuit, fault, body, known):
         if not line.startswith("constant "):
             continue
         words = line.split()
-        if len(words) < 6 or words[3] != "ties":
+        if len(words) < 5 or words[3] != "ties":
             raise Refused(f"constant line not understood: {line}")
         net, level, ties = words[1], int(words[2]), set(words[4:])
         if known.get(net) != level:
@@ -518,8 +540,8 @@ def frame_of(circuit, fault):
         for load, _ in circuit.loads.get(current, []):
             if circuit.role(load) == "gate":
                 todo.extend(out for _, out in circuit.gate_outputs(load))
-    observed = {current for current in changed
-                if any(circuit.role(load) == "opaque" for load, _ in circuit.loads.get(current, []))}
+    observed = {current for current in changed if current in circuit.outputs
+                or any(circuit.role(load) == "opaque" for load, _ in circuit.loads.get(current, []))}
     faulty_gates = {circuit.source[current][0] for current in changed if circuit.driver_gate(current)}
     if at_output:
         faulty_gates.discard(name)

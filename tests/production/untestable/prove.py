@@ -55,6 +55,7 @@ class CellType:
         self.functions  = {}
         self.sequential = False
         self.tristate   = False
+        self.pad        = False
 
     def finish(self):
         self.inputs  = sorted(pin for pin, way in self.directions.items() if way == "input")
@@ -62,7 +63,7 @@ class CellType:
         self.kind = "box"
         if self.name.startswith("sg13g2_antenna"):
             self.kind = "diode"
-        elif self.outputs and not self.sequential and not self.tristate \
+        elif self.outputs and not self.sequential and not self.tristate and not self.pad \
                 and all(pin in self.functions for pin in self.outputs):
             constant = {self.functions[pin].strip() for pin in self.outputs}
             if len(self.outputs) == 1 and constant <= {"0", "1"}:
@@ -109,6 +110,8 @@ def read_liberty(paths):
                     continue
                 if re.match(r"\s*three_state\s*:", line):
                     cell.tristate = True
+                if re.match(r"\s*pad_cell\s*:\s*true", line):
+                    cell.pad = True
     for cell in types.values():
         cell.finish()
     return types
@@ -150,15 +153,33 @@ def split_connections(text):
     return pins
 
 
+def port_nets(statement):
+    """Bit nets of an output or inout declaration."""
+    match = re.match(r"(output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
+    if not match:
+        raise SystemExit(f"port declaration not understood: {statement[:80]}")
+    names = [name.strip().lstrip("\\").strip() for name in match.group(4).split(",") if name.strip()]
+    if match.group(2) is None:
+        return names
+    low, high = sorted((int(match.group(2)), int(match.group(3))))
+    return [f"{name}[{bit}]" for name in names for bit in range(low, high + 1)]
+
+
 class Design:
     def __init__(self, path, liberty):
         self.types = read_liberty(liberty)
         self.instances = {}
-        text = open(path).read()
+        self.ports = set()
+        text = re.sub(r"//[^\n]*", "", open(path).read())
+        if re.search(r"\b(input|output|inout)\b", text[:text.index(";")]):
+            raise SystemExit(f"{path}: port declarations in the module header are not handled")
         body = text[text.index(";") + 1:]
         for statement in body.split(";"):
             statement = statement.strip()
-            if not statement or statement.startswith(("wire", "input", "output", "inout", "endmodule", "assign")):
+            if statement.startswith(("output", "inout")):
+                self.ports.update(port_nets(statement))
+                continue
+            if not statement or statement.startswith(("wire", "input", "endmodule", "assign")):
                 if statement.startswith("assign"):
                     raise SystemExit(f"{path}: assign statements are not handled")
                 continue
@@ -288,6 +309,8 @@ class Simulator:
         queue = []
 
         def schedule(net):
+            if net in design.ports:
+                return True
             for reader, reader_pin in design.readers.get(net, []):
                 if reader.kind == "logic":
                     heapq.heappush(queue, (reader.order, reader.name))
@@ -451,6 +474,8 @@ def buffer_trace(design, net, stuck):
 
 
 def sink_kind(instance):
+    if instance is None:
+        return "pad"
     if instance.type.startswith("RM_IHPSG13_") or instance.type == "supply_supervisor":
         return "macro"
     if instance.type.startswith("sg13g2_IOPad"):
@@ -476,7 +501,9 @@ def blocked_cone(design, fault, fixed):
             return
         members.add(current)
         readers = design.readers.get(current, [])
-        if not readers:
+        if current in design.ports:
+            sinks.append((None, None, current))
+        elif not readers:
             ends.append(("unread", current, None))
         for reader, reader_pin in readers:
             if reader.kind == "diode":
@@ -538,7 +565,7 @@ def structural_region(design, fault):
         for reader, _ in design.readers.get(current, []):
             if reader.kind == "logic":
                 frontier.extend(out_net for _, out_net in design.output_nets(reader))
-    sinks = set()
+    sinks = {current for current in cone if current in design.ports}
     for current in cone:
         for reader, _ in design.readers.get(current, []):
             if reader.kind == "box":
@@ -847,10 +874,34 @@ def prove(options):
             status = 1
         else:
             print(f"prove: none of the {checked} detected faults is called untestable")
+    if options.expected:
+        wanted = read_expected(options.faults)
+        wrong = [text for text in faults if " ".join(verdicts[text]) != wanted[text]
+                 and not (wanted[text] == "testable" and verdicts[text][0] == "testable")]
+        for text in wrong:
+            print(f"PROVE FAIL: {text} is {' '.join(verdicts[text])}, the case says {wanted[text]}")
+        if wrong:
+            status = 1
+        else:
+            print(f"prove: all {len(faults)} verdicts of the case as expected")
     undecided = [text for text, (verdict, _) in verdicts.items() if verdict == "undecided"]
     if undecided:
         print(f"prove: {len(undecided)} faults undecided, first {undecided[0]}; they stay testable")
     return status
+
+
+def read_expected(path):
+    """Verdicts written after each fault of a self-test case."""
+    wanted = {}
+    with open(path) as handle:
+        for line in handle:
+            if "#" not in line or not line.split("#", 1)[0].strip():
+                continue
+            text, note = (part.strip() for part in line.split("#", 1))
+            if note != "testable" and note not in ("untestable constant", "untestable cone", "untestable solver"):
+                raise SystemExit(f"{path}: verdict not understood for {text}")
+            wanted[text] = note
+    return wanted
 
 
 def read_detected(paths):
@@ -880,6 +931,7 @@ def main():
     parser.add_argument("--proofs", required=True)
     parser.add_argument("--verdicts", required=True)
     parser.add_argument("--detected", action="append", help="fault simulator results; a detected fault must not be proved")
+    parser.add_argument("--expected", action="store_true", help="compare with the verdicts noted in the fault list")
     return prove(parser.parse_args())
 
 

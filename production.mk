@@ -57,6 +57,14 @@ $(PRODUCTION_FSIM):
 endif
 
 # ----------------------------------------------------------------------------
+# Untestable faults
+# ----------------------------------------------------------------------------
+
+# A fault leaves the testable count only with a certificate that the
+# separate checker confirmed
+include tests/production/untestable.mk
+
+# ----------------------------------------------------------------------------
 # Program
 # ----------------------------------------------------------------------------
 

@@ -73,14 +73,16 @@ PRODUCTION_JOBS            = 3
 PRODUCTION_TARGETS = production-good production-stil-check production-stil-check-planted \
                      production-t1-check production-t1-check-planted production-voter-check \
                      production-coverage production-chain-check production-chain-check-swap \
-                     production-sim-zero production-sim-slow production-sim-fast production-sim-negatives
+                     production-sim-zero production-sim-slow production-sim-fast production-sim-negatives \
+                     production-untestable-detected production-untestable-planted
 
 production-test:
-	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS)
+	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS) UNTESTABLE_SAMPLE=fresh
 	@echo "PRODUCTION TEST PASS"
 
-# Generator, STIL reader and fault simulator without a database
-ci-production: production-selftest fsim-selftest fsim-selftest-negative
+# Generator, STIL reader, fault simulator and the untestable-fault prover
+# without a database
+ci-production: production-selftest fsim-selftest fsim-selftest-negative production-untestable-selftest
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

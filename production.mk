@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
-        production-coverage production-coverage-working production-curve production-t1-check \
+        production-coverage production-coverage-working production-coverage-traced production-curve production-t1-check \
         production-t1-check-planted production-voter-check production-selftest \
         production-miss-causes production-miss-causes-planted
 
@@ -133,14 +133,25 @@ $(PRODUCTION_DIR)/%_results.csv: $(PRODUCTION_DIR)/%_sample.txt $(PRODUCTION_DIR
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $(PRODUCTION_DIR)/program.pvec --faults $< \
 	    --threads $(PRODUCTION_THREADS) --out $@
 
-COVERAGE_REPORT = $(PRODUCTION_PYTHON) $(COVERAGE) report --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
-                  --pending $(PRODUCTION_PENDING)
+# Every miss of a sample is proved or kept testable, and the generator's
+# status of each fault, where one is given, names the class of a miss
+GENERATOR_STATUS     ?=
+COVERAGE_REPORT      =  $(PRODUCTION_PYTHON) $(COVERAGE) report --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
+                        --pending $(PRODUCTION_PENDING) $(if $(GENERATOR_STATUS),--status $(GENERATOR_STATUS))
+coverage_inputs      =  --sample $(PRODUCTION_DIR)/$(1)_sample.txt --results $(PRODUCTION_DIR)/$(1)_results.csv \
+                        --certified $(UNTESTABLE_DIR)/$(1)/checked.txt --verdicts $(UNTESTABLE_DIR)/$(1)/verdicts.txt
 
-production-coverage: $(PRODUCTION_DIR)/fresh_results.csv
-	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/fresh_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage.txt
+production-coverage: $(PRODUCTION_DIR)/fresh_results.csv $(UNTESTABLE_DIR)/fresh/checked.txt $(GENERATOR_STATUS)
+	$(COVERAGE_REPORT) $(call coverage_inputs,fresh) --out $(PRODUCTION_DIR)/coverage.txt \
+	    --classes $(PRODUCTION_DIR)/coverage_classes.txt
 
-production-coverage-working: $(PRODUCTION_DIR)/working_results.csv
-	$(COVERAGE_REPORT) --sample $(PRODUCTION_DIR)/working_sample.txt --results $< --out $(PRODUCTION_DIR)/coverage_working.txt
+production-coverage-working: $(PRODUCTION_DIR)/working_results.csv $(UNTESTABLE_DIR)/working/checked.txt $(GENERATOR_STATUS)
+	$(COVERAGE_REPORT) $(call coverage_inputs,working) --out $(PRODUCTION_DIR)/coverage_working.txt \
+	    --classes $(PRODUCTION_DIR)/coverage_working_classes.txt
+
+production-coverage-traced: $(PRODUCTION_DIR)/traced_results.csv $(UNTESTABLE_DIR)/traced/checked.txt $(GENERATOR_STATUS)
+	$(COVERAGE_REPORT) $(call coverage_inputs,traced) --out $(PRODUCTION_DIR)/coverage_traced.txt \
+	    --classes $(PRODUCTION_DIR)/coverage_traced_classes.txt
 
 # ----------------------------------------------------------------------------
 # Causes of the misses
@@ -196,11 +207,11 @@ $(CURVE_DIR)/later/results.csv: $(CURVE_DIR)/later/program.pvec $(PRODUCTION_DIR
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
 	    --threads $(PRODUCTION_THREADS) --segments $(LATER_SEGMENTS) --out $@
 
-production-curve: $(CURVE_DIR)/full/results.csv $(CURVE_DIR)/later/results.csv
+production-curve: $(CURVE_DIR)/full/results.csv $(CURVE_DIR)/later/results.csv $(UNTESTABLE_DIR)/working/checked.txt
 	$(PRODUCTION_PYTHON) $(COVERAGE) curve --sample $(PRODUCTION_DIR)/working_sample.txt \
 	    --results $(CURVE_DIR)/full/results.csv --later $(CURVE_DIR)/later/results.csv \
 	    --parts $(CURVE_DIR)/full/parts.txt --points $(CURVE_POINTS) \
-	    --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) --out $(CURVE_DIR)/curve.txt
+	    --netlist $(PRODUCTION_NETLIST) --certified $(UNTESTABLE_DIR)/working/checked.txt --out $(CURVE_DIR)/curve.txt
 
 # The voter patterns must release, fail a core or find no majority as their
 # heads say, in the good machine

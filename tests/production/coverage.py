@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import hashlib
 import math
 import os
 import re
@@ -183,47 +184,135 @@ def constant_of(netlist, net):
     return None
 
 
-def classify(fault, row, netlist):
+def construction_rule(fault, netlist):
+    """Release 1.3's untestable-by-construction rules, kept to compare with the proofs."""
     site, polarity = fault.rsplit(" ", 1)
     name, pin = site.rsplit("/", 1)
     stuck = int(polarity[-1])
-    cell_type = netlist.cells.get(name)
-    if cell_type is None:
-        return "untestable", f"{name} not in the netlist"
+    cell_type = netlist.cells[name]
     net = netlist.pins.get((name, pin))
     direction = netlist.direction(name, pin)
-
-    # untestable by construction
     if direction == "output":
         if cell_type.startswith("sg13g2_tielo") and stuck == 0:
-            return "untestable", "tie-low output stuck at its own value"
+            return "tie-low output stuck at its own value"
         if cell_type.startswith("sg13g2_tiehi") and stuck == 1:
-            return "untestable", "tie-high output stuck at its own value"
+            return "tie-high output stuck at its own value"
         if not net or netlist.readers.get(net, 0) == 0:
-            return "untestable", "output drives no load"
+            return "output drives no load"
     elif direction == "input":
         if not net:
-            return "untestable", "input left open"
+            return "input left open"
         if constant_of(netlist, net) == stuck:
-            return "untestable", "input tied to the stuck value"
+            return "input tied to the stuck value"
+    return None
 
-    # test-only paths
+
+def test_only_path(fault, netlist):
+    site = fault.rsplit(" ", 1)[0]
+    name, pin = site.rsplit("/", 1)
+    net = netlist.pins.get((name, pin))
     if name.startswith(TEST_ONLY_MODULES):
-        return "test-only", "TAP, scan port multiplexer or reset bypass"
+        return "TAP, scan port multiplexer or reset bypass"
     if pin in TEST_ONLY_PINS or (net and net in netlist.scan_enable_nets):
-        return "test-only", "scan enable or scan data path"
+        return "scan enable or scan data path"
+    return None
 
-    # masking
+
+def excitation_cause(row):
+    if row.get("excited") != "1":
+        return "never excited"
+    if row.get("reached_state") != "1":
+        return "excited, effect never reached a flop"
+    return "reached a flop, never a strobe"
+
+
+def classify(fault, row, netlist, certified, status, reach):
+    """Class and reason of one undetected fault; only a checked certificate makes it untestable."""
+    if fault in certified:
+        return "untestable", certified[fault]
+    generator = status.get(fault, (None, None))[0] if status is not None else None
+    if generator == "untestable-capture":
+        return "test-mode", "no test under the scan capture conditions (generator)"
+    if generator == "aborted":
+        return "aborted", "generator stopped at its effort limit"
     if row.get("reached_masked") == "1":
         return "masked", "fault effect reached only masked strobes"
+    path = test_only_path(fault, netlist)
+    if path:
+        return "test-only", path
+    sinks = reach.get(fault)
+    if sinks and sinks["macro"] and not sinks["flop"] and not sinks["pad"]:
+        return "macro", "effect reaches only macro inputs"
+    if generator == "detected":
+        return "other", "generator has a test, the fault simulator does not detect it"
+    if status is not None and generator is None:
+        return "other", "no generator status"
+    if generator == "not-targeted":
+        return "other", "not targeted by the generator, " + excitation_cause(row)
+    return "other", excitation_cause(row)
 
-    if cell_type.startswith(("sg13g2_tielo", "sg13g2_tiehi")) and net and net in netlist.macro_nets:
-        return "random-resistant", "tie cell at a macro pin, effect never reached a flop"
-    if row.get("excited") != "1":
-        return "random-resistant", "never excited"
-    if row.get("reached_state") != "1":
-        return "random-resistant", "excited, effect never reached a flop"
-    return "random-resistant", "reached a flop, never a strobe"
+# ============================================================================
+# Certificates, prover verdicts and generator status
+# ============================================================================
+
+
+def read_certified(path, netlist_path):
+    """Faults whose certificates the checker confirmed, for this netlist only."""
+    digest = hashlib.sha256(open(netlist_path, "rb").read()).hexdigest()
+    certified = {}
+    stated = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            if line.startswith("netlist-sha256 "):
+                stated = line.split()[1]
+                continue
+            match = re.match(r"(confirmed|refused) (\S+ sa[01]) \| (.*)$", line)
+            if not match:
+                raise SystemExit(f"{path}:{number}: line not understood")
+            if match.group(1) == "refused":
+                raise SystemExit(f"{path}:{number}: a refused certificate ({match.group(2)}) stops the report")
+            kind, reason = match.group(3).split(" | ", 1)
+            certified[match.group(2)] = f"{reason} [{kind}]"
+    if stated != digest:
+        raise SystemExit(f"{path}: checked against another netlist than {netlist_path}")
+    return certified
+
+
+def read_reach(path):
+    reach = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) != 4 or fields[1] not in ("testable", "untestable", "undecided"):
+                raise SystemExit(f"{path}:{number}: line not understood")
+            counts = dict(item.split("=") for item in fields[3].split())
+            reach[fields[0]] = {kind: int(counts[kind]) for kind in ("flop", "pad", "macro")}
+            reach[fields[0]]["verdict"] = fields[1]
+    return reach
+
+
+GENERATOR_VERDICTS = ("detected", "untestable-capture", "aborted", "not-targeted")
+
+
+def read_status(path):
+    status = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip() if not line.startswith("#") else ""
+            if not text:
+                continue
+            match = re.match(r"(\S+ sa[01]) (\S+)(?: (\d+))?$", text)
+            if not match or match.group(2) not in GENERATOR_VERDICTS:
+                raise SystemExit(f"{path}:{number}: line not understood")
+            status[match.group(1)] = (match.group(2), match.group(3))
+    if not status:
+        raise SystemExit(f"{path}: no faults")
+    return status
 
 # ============================================================================
 # Results
@@ -251,20 +340,52 @@ def pending_listed(path):
         return any(line.startswith(PENDING_KEY) for line in handle)
 
 
+def read_undetected_inputs(options, faults, rows):
+    """Checked certificates, prover verdicts and generator status of the misses."""
+    certified = read_certified(options.certified, options.netlist)
+    reach = read_reach(options.verdicts)
+    status = read_status(options.status) if options.status else None
+    undetected = [fault for fault in faults if rows[fault]["detected"] != "1"]
+    problems = []
+    for fault in faults:
+        if fault in certified and rows[fault]["detected"] == "1":
+            problems.append(f"{fault} is detected by the fault simulator and certified untestable")
+    for fault in undetected:
+        verdict = reach.get(fault, {}).get("verdict")
+        if verdict is None:
+            problems.append(f"{fault} has no verdict of the prover")
+        elif verdict == "untestable" and fault not in certified:
+            problems.append(f"{fault} is proved untestable without a confirmed certificate")
+        elif verdict != "untestable" and fault in certified:
+            problems.append(f"{fault} has a certificate but the prover calls it {verdict}")
+        if status is not None and fault not in status:
+            problems.append(f"{fault} has no generator status")
+    if problems:
+        for text in problems[:20]:
+            print(f"COVERAGE FAIL: {text}")
+        raise SystemExit(f"coverage: {len(problems)} faults without a consistent verdict")
+    return certified, reach, status
+
+
+CLASSES = ("untestable", "test-mode", "aborted", "masked", "test-only", "macro", "other")
+
+
 def report(options):
     faults   = read_faults(options.sample)
     rows     = read_results(options.results, faults)
-    netlist  = Netlist(options.netlist, options.liberty) if options.netlist else None
+    netlist  = Netlist(options.netlist, options.liberty)
+    certified, reach, status = read_undetected_inputs(options, faults, rows)
     detected = [fault for fault in faults if rows[fault]["detected"] == "1"]
     classes  = defaultdict(list)
+    rules    = defaultdict(lambda: [0, 0])
     for fault in faults:
         if rows[fault]["detected"] == "1":
             continue
-        if netlist is None:
-            classes["unclassed"].append((fault, ""))
-            continue
-        group, reason = classify(fault, rows[fault], netlist)
+        group, reason = classify(fault, rows[fault], netlist, certified, status, reach)
         classes[group].append((fault, reason))
+        rule = construction_rule(fault, netlist)
+        if rule:
+            rules[rule][0 if fault in certified else 1] += 1
 
     total      = len(faults)
     untestable = len(classes.get("untestable", []))
@@ -273,20 +394,23 @@ def report(options):
     bound      = clopper_pearson_lower(found, testable)
     listed     = pending_listed(options.pending)
     met        = bound >= TARGET
+    allowed    = undetected_allowance(testable)
     by_segment = defaultdict(int)
     for fault in detected:
         by_segment[rows[fault].get("segment", "?")] += 1
+    beyond_rules = sum(1 for fault, _ in classes.get("untestable", []) if not construction_rule(fault, netlist))
 
     lines = []
-    lines.append(f"Stuck-at coverage of the production program")
+    lines.append("Stuck-at coverage of the production program")
     lines.append("")
     lines.append(f"{'sample':<34} {options.sample}")
     lines.append(f"{'faults in the sample':<34} {total}")
     lines.append(f"{'detected':<34} {found}")
-    lines.append(f"{'untestable by construction':<34} {untestable}")
+    lines.append(f"{'untestable, certificate confirmed':<34} {untestable}")
     lines.append(f"{'coverage of all sampled faults':<34} {100.0 * found / total:.2f}%")
     lines.append(f"{'coverage of testable faults':<34} {100.0 * found / testable:.2f}%")
     lines.append(f"{'lower bound, one-sided 95%':<34} {100.0 * bound:.2f}% (Clopper-Pearson, {found} of {testable})")
+    lines.append(f"{'misses the 95% bound allows':<34} {allowed} of {testable} testable, {testable - found} undetected")
     verdict = "met" if met else ("not met, listed as pending" if listed else "NOT MET")
     lines.append(f"{'target 95% of testable faults':<34} {verdict}")
     lines.append("")
@@ -294,8 +418,14 @@ def report(options):
     for segment, count in sorted(by_segment.items(), key=lambda item: -item[1]):
         lines.append(f"  {segment:<14} {count:>6}")
     lines.append("")
+    lines.append("Release 1.3's untestable rules against the certificates")
+    lines.append(f"  {'rule':<40} {'certified':>9} {'testable':>9}")
+    for rule, (agreed, refused) in sorted(rules.items()):
+        lines.append(f"  {rule:<40} {agreed:>9} {refused:>9}")
+    lines.append(f"  {'certified beyond these rules':<40} {beyond_rules:>9}")
+    lines.append("")
     lines.append("Undetected faults by class")
-    for group in ("untestable", "test-only", "masked", "random-resistant", "unclassed"):
+    for group in CLASSES:
         members = classes.get(group, [])
         if not members:
             continue
@@ -310,6 +440,13 @@ def report(options):
     text = "\n".join(lines) + "\n"
     with open(options.out, "w") as handle:
         handle.write(text)
+    if options.classes:
+        with open(options.classes, "w") as handle:
+            handle.write(f"# Generated by tests/production/coverage.py from {options.results}; do not edit.\n")
+            for fault in faults:
+                if rows[fault]["detected"] != "1":
+                    group, reason = classify(fault, rows[fault], netlist, certified, status, reach)
+                    handle.write(f"{fault} | {group} | {reason}\n")
     print(text, end="")
 
     if not met and not listed:
@@ -317,6 +454,14 @@ def report(options):
         return 1
     print(f"COVERAGE {'PASS' if met else 'PENDING'}: lower bound {100.0 * bound:.2f}%")
     return 0
+
+
+def undetected_allowance(testable):
+    """Most undetected testable faults for which the bound still reaches the target."""
+    misses = 0
+    while misses < testable and clopper_pearson_lower(testable - misses - 1, testable) >= TARGET:
+        misses += 1
+    return misses
 
 # ============================================================================
 # Pattern-count curve
@@ -343,12 +488,11 @@ def curve(options):
     full   = read_results(options.results, faults)
     later  = read_results(options.later, faults)
     first, last = random_range(options.parts)
-    untestable = set()
-    if options.netlist:
-        netlist = Netlist(options.netlist, options.liberty)
-        for fault in faults:
-            if full[fault]["detected"] != "1" and classify(fault, full[fault], netlist)[0] == "untestable":
-                untestable.add(fault)
+    certified = read_certified(options.certified, options.netlist)
+    untestable = {fault for fault in faults if fault in certified}
+    clash = [fault for fault in untestable if full[fault]["detected"] == "1" or later[fault]["detected"] == "1"]
+    if clash:
+        raise SystemExit(f"curve: {len(clash)} certified faults are detected, first {clash[0]}")
     testable = len(faults) - len(untestable)
 
     def caught(limit):
@@ -364,7 +508,7 @@ def curve(options):
 
     points = [0] + [point for point in options.points if point <= last - first + 1]
     lines = [f"Coverage of {options.sample} by the number of random capture patterns",
-             f"({len(faults)} faults, {len(untestable)} untestable by construction, voter patterns and the later parts kept)",
+             f"({len(faults)} faults, {len(untestable)} untestable with a confirmed certificate, voter patterns and the later parts kept)",
              "",
              f"{'random patterns':>16} {'detected':>9} {'of sample':>10} {'of testable':>12} {'lower bound':>12} {'gain':>7}"]
     previous = None
@@ -398,10 +542,14 @@ def main():
     summary = commands.add_parser("report", help="coverage, its bound and the undetected classes")
     summary.add_argument("--sample", required=True)
     summary.add_argument("--results", required=True)
-    summary.add_argument("--netlist")
+    summary.add_argument("--netlist", required=True)
     summary.add_argument("--liberty", action="append", default=[])
+    summary.add_argument("--certified", required=True, help="the certificate checker's results")
+    summary.add_argument("--verdicts", required=True, help="the prover's verdicts on the undetected faults")
+    summary.add_argument("--status", help="the test generator's status of each fault")
     summary.add_argument("--pending", required=True)
     summary.add_argument("--out", required=True)
+    summary.add_argument("--classes", help="every undetected fault with its class")
 
     growth = commands.add_parser("curve", help="coverage against the number of random patterns")
     growth.add_argument("--sample", required=True)
@@ -409,8 +557,8 @@ def main():
     growth.add_argument("--later", required=True)
     growth.add_argument("--parts", required=True)
     growth.add_argument("--points", type=lambda text: [int(item) for item in text.split(",")], required=True)
-    growth.add_argument("--netlist")
-    growth.add_argument("--liberty", action="append", default=[])
+    growth.add_argument("--netlist", required=True)
+    growth.add_argument("--certified", required=True, help="the certificate checker's results")
     growth.add_argument("--out", required=True)
 
     options = parser.parse_args()

@@ -108,4 +108,19 @@ production-untestable-selftest:
 	{ echo fault,detected; sed -n 's/^\(.*[^ ]\) *# *testable$$/\1,1/p' $(UNTESTABLE_CASES)/frame.faults; } \
 	    > $(UNTESTABLE_SELFTEST)/detected.csv
 	$(call untestable_planted,$(UNTESTABLE_CASES)/frame.v,$(UNTESTABLE_SELFTEST)/certificates.txt,$(UNTESTABLE_SELFTEST)/detected.csv,$(UNTESTABLE_SELFTEST)/planted)
+	{ echo fault,detected,segment,pattern,excited,reached_state,reached_masked; \
+	  sed -n 's/^\(.*[^ ]\) *# *testable$$/\1,1,capture,1,1,1,0/p; s/^\(.*[^ ]\) *# *untestable.*$$/\1,0,,,0,0,0/p' \
+	    $(UNTESTABLE_CASES)/frame.faults; } > $(UNTESTABLE_SELFTEST)/results.csv
+	$(COVERAGE_REPORT) --netlist $(UNTESTABLE_CASES)/frame.v --sample $(UNTESTABLE_CASES)/frame.faults \
+	    --results $(UNTESTABLE_SELFTEST)/results.csv --certified $(UNTESTABLE_SELFTEST)/checked.txt \
+	    --verdicts $(UNTESTABLE_SELFTEST)/verdicts.txt --out $(UNTESTABLE_SELFTEST)/coverage.txt
+	grep -q "^untestable, certificate confirmed  *10$$" $(UNTESTABLE_SELFTEST)/coverage.txt
+	sed 's/^\(u_bc\/X sa0\),0,,,0,0,0$$/\1,1,capture,1,1,1,0/' $(UNTESTABLE_SELFTEST)/results.csv \
+	    > $(UNTESTABLE_SELFTEST)/planted/results.csv
+	{ $(COVERAGE_REPORT) --netlist $(UNTESTABLE_CASES)/frame.v --sample $(UNTESTABLE_CASES)/frame.faults \
+	    --results $(UNTESTABLE_SELFTEST)/planted/results.csv --certified $(UNTESTABLE_SELFTEST)/checked.txt \
+	    --verdicts $(UNTESTABLE_SELFTEST)/verdicts.txt --out $(UNTESTABLE_SELFTEST)/planted/coverage.txt \
+	    && echo "coverage passed"; } > $(UNTESTABLE_SELFTEST)/planted/coverage.log 2>&1 || true
+	grep "^COVERAGE FAIL: u_bc/X sa0 is detected by the fault simulator and certified untestable$$" \
+	    $(UNTESTABLE_SELFTEST)/planted/coverage.log
 	@echo "UNTESTABLE SELFTEST PASS"

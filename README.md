@@ -314,7 +314,9 @@ build`).
 The project needs the installed sign-off command `signoff`, the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and KLayout
 for pictures, the GDS merge, fill and the sign-off decks, Verilator,
-rumur for the models, the IHP SG13G2 kit under `$PDK_ROOT` and the
+rumur for the models, CaDiCaL and drat-trim (the Debian packages cadical
+and drat-trim) for the proofs of untestable faults and their check, the
+IHP SG13G2 kit under `$PDK_ROOT` and the
 ihp-sg13g2 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 tools/README.rst names the versions and which tool runs each step.
 

@@ -115,6 +115,18 @@ production-untestable-selftest:
 	    --results $(UNTESTABLE_SELFTEST)/results.csv --certified $(UNTESTABLE_SELFTEST)/checked.txt \
 	    --verdicts $(UNTESTABLE_SELFTEST)/verdicts.txt --out $(UNTESTABLE_SELFTEST)/coverage.txt
 	grep -q "^untestable, certificate confirmed  *10$$" $(UNTESTABLE_SELFTEST)/coverage.txt
+	sed 's/^\(u_low\/L_LO sa1\|u_bc\/X sa1\),1,capture,1,1,1,0$$/\1,0,,,1,0,0/' $(UNTESTABLE_SELFTEST)/results.csv \
+	    > $(UNTESTABLE_SELFTEST)/missed.csv
+	sed -n 's/^\(.*[^ ]\) *# *testable$$/\1 detected 1/p; s/^\(.*[^ ]\) *# *untestable.*$$/\1 untestable-capture/p' \
+	    $(UNTESTABLE_CASES)/frame.faults | sed -e 's/^\(u_low\/L_LO sa1\) detected 1$$/\1 untestable-capture/' \
+	    -e 's/^\(u_bc\/X sa1\) detected 1$$/\1 aborted/' > $(UNTESTABLE_SELFTEST)/status.txt
+	$(COVERAGE_REPORT) --netlist $(UNTESTABLE_CASES)/frame.v --sample $(UNTESTABLE_CASES)/frame.faults \
+	    --results $(UNTESTABLE_SELFTEST)/missed.csv --certified $(UNTESTABLE_SELFTEST)/checked.txt \
+	    --verdicts $(UNTESTABLE_SELFTEST)/verdicts.txt --status $(UNTESTABLE_SELFTEST)/status.txt \
+	    --out $(UNTESTABLE_SELFTEST)/missed_coverage.txt --classes $(UNTESTABLE_SELFTEST)/missed_classes.txt
+	grep -q "^u_low/L_LO sa1 | test-mode | " $(UNTESTABLE_SELFTEST)/missed_classes.txt
+	grep -q "^u_bc/X sa1 | aborted | " $(UNTESTABLE_SELFTEST)/missed_classes.txt
+	test $$(grep -c " | untestable | " $(UNTESTABLE_SELFTEST)/missed_classes.txt) -eq 10
 	sed 's/^\(u_bc\/X sa0\),0,,,0,0,0$$/\1,1,capture,1,1,1,0/' $(UNTESTABLE_SELFTEST)/results.csv \
 	    > $(UNTESTABLE_SELFTEST)/planted/results.csv
 	{ $(COVERAGE_REPORT) --netlist $(UNTESTABLE_CASES)/frame.v --sample $(UNTESTABLE_CASES)/frame.faults \

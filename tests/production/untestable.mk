@@ -25,7 +25,7 @@ results_column       =  awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i]
 # Undetected faults of a sample
 # ----------------------------------------------------------------------------
 
-.PRECIOUS: $(UNTESTABLE_DIR)/%/undetected.txt $(UNTESTABLE_DIR)/%/certificates.txt $(UNTESTABLE_DIR)/%/checked.txt
+.PRECIOUS: $(UNTESTABLE_DIR)/%/undetected.txt $(UNTESTABLE_DIR)/%/certificates.txt
 
 $(UNTESTABLE_DIR)/%/undetected.txt: $(PRODUCTION_DIR)/%_results.csv
 	@mkdir -p $(@D)
@@ -38,8 +38,11 @@ $(UNTESTABLE_DIR)/%/certificates.txt: $(UNTESTABLE_DIR)/%/undetected.txt $(PRODU
 	$(PROVE) --netlist $(PRODUCTION_NETLIST) --faults $< --certificates $@ --proofs $(@D)/proofs \
 	    --verdicts $(@D)/verdicts.txt
 
+# A refused certificate leaves its report under another name, so that no
+# later target reads it as checked
 $(UNTESTABLE_DIR)/%/checked.txt: $(UNTESTABLE_DIR)/%/certificates.txt
-	$(CHECK) --netlist $(PRODUCTION_NETLIST) --certificates $< --out $@
+	$(CHECK) --netlist $(PRODUCTION_NETLIST) --certificates $< --out $@.new
+	mv $@.new $@
 
 production-untestable: $(UNTESTABLE_DIR)/$(UNTESTABLE_SAMPLE)/checked.txt
 

@@ -108,6 +108,13 @@ production-untestable-selftest:
 	    --verdicts $(UNTESTABLE_SELFTEST)/verdicts.txt
 	$(CHECK) --netlist $(UNTESTABLE_CASES)/frame.v --certificates $(UNTESTABLE_SELFTEST)/certificates.txt \
 	    --out $(UNTESTABLE_SELFTEST)/checked.txt
+	sed 's/^\(u_bc\/X sa0 *\)# untestable solver$$/\1# testable/' $(UNTESTABLE_CASES)/frame.faults \
+	    > $(UNTESTABLE_SELFTEST)/wrong.faults
+	{ $(PROVE) --netlist $(UNTESTABLE_CASES)/frame.v --faults $(UNTESTABLE_SELFTEST)/wrong.faults --expected \
+	    --certificates $(UNTESTABLE_SELFTEST)/wrong_certificates.txt --proofs $(UNTESTABLE_SELFTEST)/wrong_proofs \
+	    --verdicts $(UNTESTABLE_SELFTEST)/wrong_verdicts.txt && echo "prove passed"; } \
+	    > $(UNTESTABLE_SELFTEST)/wrong.log 2>&1 || true
+	grep "^PROVE FAIL: u_bc/X sa0 is untestable solver, the case says testable$$" $(UNTESTABLE_SELFTEST)/wrong.log
 	{ echo fault,detected; sed -n 's/^\(.*[^ ]\) *# *testable$$/\1,1/p' $(UNTESTABLE_CASES)/frame.faults; } \
 	    > $(UNTESTABLE_SELFTEST)/detected.csv
 	$(call untestable_planted,$(UNTESTABLE_CASES)/frame.v,$(UNTESTABLE_SELFTEST)/certificates.txt,$(UNTESTABLE_SELFTEST)/detected.csv,$(UNTESTABLE_SELFTEST)/planted)

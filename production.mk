@@ -4,8 +4,8 @@
 
 .PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
         production-coverage production-coverage-working production-curve production-t1-check \
-        production-t1-check-planted production-voter-check production-selftest \
-        production-miss-causes production-miss-causes-planted
+        production-t1-check-planted production-t1-masks production-voter-check production-selftest \
+        production-miss-causes production-miss-causes-planted production-export-patterns
 
 PRODUCTION_DIR       ?= build/production
 PRODUCTION_LEVEL_DIR ?= build/eco1
@@ -32,6 +32,7 @@ FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 # ----------------------------------------------------------------------------
 
 CAPTURE_PATTERNS     ?= 128
+EXPORT_CAPTURES      ?= 1,2,3
 WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
 TRACED_SAMPLE        ?= 4600
@@ -57,15 +58,40 @@ $(PRODUCTION_FSIM):
 endif
 
 # ----------------------------------------------------------------------------
+# Test generator patterns
+# ----------------------------------------------------------------------------
+
+# The test generator's make include sets PRODUCTION_PATTERNS to the pattern
+# file that its rule writes. Without a pattern file the capture part holds
+# the voter and random patterns of release 1.3 alone.
+ifneq ($(wildcard tests/production/atpg.mk),)
+include tests/production/atpg.mk
+endif
+PRODUCTION_PATTERNS  ?=
+PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
+
+# Release 1.3's patterns written as a pattern file, with further capture
+# edges and free inputs drawn for the multi-capture ones, to exercise the
+# reader and the judge's captures on the real chains
+EXPORT_DIR           =  $(PRODUCTION_DIR)/export
+
+production-export-patterns: $(EXPORT_DIR)/patterns.txt
+
+$(EXPORT_DIR)/patterns.txt: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(GENERATOR) export-patterns --chains $(PRODUCTION_CHAINS) --no-voter-patterns \
+	    --capture-patterns $(CAPTURE_PATTERNS) --captures $(EXPORT_CAPTURES) --out $@
+
+# ----------------------------------------------------------------------------
 # Program
 # ----------------------------------------------------------------------------
 
 production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
 
-$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
 	@mkdir -p $(PRODUCTION_DIR)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) --capture-patterns $(CAPTURE_PATTERNS) \
-	    --out $@ --report $(PRODUCTION_DIR)/parts.txt
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
+	    --capture-patterns $(CAPTURE_PATTERNS) --out $@ --report $(PRODUCTION_DIR)/parts.txt
 
 # ----------------------------------------------------------------------------
 # Good machine and views
@@ -98,7 +124,9 @@ production-stil-check-planted: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_D
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/scan.stil $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-time $< $(PRODUCTION_DIR)/planted/time.stil
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/time.stil $(PRODUCTION_DIR)/program.pvec
-	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data and waveform time were each refused"
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-capture $< $(PRODUCTION_DIR)/planted/capture.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/capture.stil $(PRODUCTION_DIR)/program.pvec
+	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data, waveform time and capture input were each refused"
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -164,10 +192,10 @@ CURVE_DIR            =  $(PRODUCTION_DIR)/curve
 
 .PRECIOUS: $(CURVE_DIR)/%/stimulus.pvec $(CURVE_DIR)/%/completed.pvec $(CURVE_DIR)/%/program.pvec
 
-$(CURVE_DIR)/full/stimulus.pvec: CURVE_OPTIONS = --capture-patterns $(CURVE_PATTERNS)
+$(CURVE_DIR)/full/stimulus.pvec: CURVE_OPTIONS = $(PATTERN_OPTION) --capture-patterns $(CURVE_PATTERNS)
 $(CURVE_DIR)/later/stimulus.pvec: CURVE_OPTIONS = --capture-patterns 0 --no-voter-patterns
 
-$(CURVE_DIR)/%/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+$(CURVE_DIR)/%/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
 	@mkdir -p $(@D)
 	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(CURVE_OPTIONS) \
 	    --out $@ --report $(@D)/parts.txt
@@ -200,21 +228,30 @@ production-voter-check: $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(GENERATOR) voter-check --program $< --chains $(PRODUCTION_CHAINS)
 
 # ----------------------------------------------------------------------------
-# Macro-fed bits
+# Bit-by-bit masks
 # ----------------------------------------------------------------------------
 
-# The good-machine report lists the flops whose capture can come from a macro
-production-t1-check: $(PRODUCTION_DIR)/program.pvec
-	$(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $< --chains $(PRODUCTION_CHAINS) \
-	    --macro-fed $(PRODUCTION_DIR)/good.txt
+# The masks must be exactly the good run's unknown bits. The full check
+# also reads the three simulations of the program, which use the kit's
+# macro models, so that every compared macro-fed bit is seen to match.
+T1_CHECK             =  $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --chains $(PRODUCTION_CHAINS) \
+                        --completed $(PRODUCTION_DIR)/completed.pvec --macro-fed $(PRODUCTION_DIR)/good.txt
+T1_SIMULATIONS       =  zero slow fast
+
+production-t1-masks: $(PRODUCTION_DIR)/program.pvec
+	$(T1_CHECK) --program $<
+
+production-t1-check: $(PRODUCTION_DIR)/program.pvec $(addprefix production-sim-,$(T1_SIMULATIONS))
+	$(T1_CHECK) --program $< $(foreach run,$(T1_SIMULATIONS),--simulation-log $(PRODUCTION_SIM_DIR)/$(run)/program.log)
 
 production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 	@mkdir -p $(PRODUCTION_DIR)/planted
 	$(PRODUCTION_PYTHON) $(GENERATOR) t1-plant --program $< --chains $(PRODUCTION_CHAINS) \
 	    --macro-fed $(PRODUCTION_DIR)/good.txt --out $(PRODUCTION_DIR)/planted/t1.pvec
-	! $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $(PRODUCTION_DIR)/planted/t1.pvec \
-	    --chains $(PRODUCTION_CHAINS) --macro-fed $(PRODUCTION_DIR)/good.txt
-	@echo "T1 CHECK PLANTED PASS: an expected bit from a macro-fed flop was refused"
+	! $(T1_CHECK) --program $(PRODUCTION_DIR)/planted/t1.pvec > $(PRODUCTION_DIR)/planted/t1.txt
+	@grep -E '^(compared unknown bit|T1 CHECK)' $(PRODUCTION_DIR)/planted/t1.txt
+	@grep -q '^compared unknown bit' $(PRODUCTION_DIR)/planted/t1.txt
+	@echo "T1 CHECK PLANTED PASS: an unknown macro-fed unload bit that was compared was refused"
 
 # ----------------------------------------------------------------------------
 # Self-test without a database
@@ -223,4 +260,4 @@ production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 production-selftest:
 	@mkdir -p $(PRODUCTION_DIR)/selftest
 	$(PRODUCTION_PYTHON) $(GENERATOR) selftest --chains tests/production/selftest_chains.txt \
-	    --out $(PRODUCTION_DIR)/selftest
+	    --patterns tests/production/selftest_patterns.txt --out $(PRODUCTION_DIR)/selftest

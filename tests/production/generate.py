@@ -195,6 +195,7 @@ class ChainModel:
         self.scan_in = None
         self.high    = False
         self.loaded  = {}
+        self.captures = [0] * len(chain.cells)
 
     def edge(self, rising):
         cells  = self.chain.cells
@@ -204,8 +205,9 @@ class ChainModel:
                 if self.scan_en:
                     self.labels[index] = before[index - 1] if index else self.scan_in
                 else:
-                    self.loaded[index] = before[index]
+                    self.loaded.setdefault(index, before[index])
                     self.labels[index] = ("cap", index)
+                    self.captures[index] += 1
         self.high = rising
         self.follow()
 
@@ -226,7 +228,7 @@ class ChainModel:
                     if cycle.reset:
                         for index, cell in enumerate(self.chain.cells):
                             if cell.kind == "flop":
-                                self.loaded[index] = self.labels[index]
+                                self.loaded.setdefault(index, self.labels[index])
                                 self.labels[index] = ("cap", index)
                         self.follow()
                 elif cycle.clocks:
@@ -235,14 +237,27 @@ class ChainModel:
 
 
 RESET_LOW_CYCLES = 6
+MAX_CAPTURES     = 8
 
 # An input driven in a scan cycle is seen by that cycle's falling edge and
-# the next cycle's rising edge. The capture therefore takes two cycles: the
-# first drives scan_en low, so its rise ends the load and its fall captures
-# the falling-edge flops, and the second raises scan_en again, so its rise
-# captures the rising-edge flops and its fall starts their unload.
+# the next cycle's rising edge. A capture with k edges therefore takes k + 1
+# cycles. The first drives scan_en low, so its rise ends the load and its
+# fall captures the falling-edge flops. Each further cycle with scan_en low
+# captures the rising-edge flops at its rise and the falling-edge flops
+# again at its fall. The last raises scan_en, so its rise is the last
+# capture of the rising-edge flops and its fall starts their unload.
+
+
+def capture_steps(captures):
+    return [ScanCycle(True, 0)] * captures + [ScanCycle(True, 1)]
+
+
+def capture_kind(captures):
+    return "capture" if captures == 1 else f"capture{captures}"
+
+
 PATTERN_STEPS = {
-    "capture": [ScanCycle(True, 0), ScanCycle(True, 1)],
+    "capture": capture_steps(1),
     "reset":   [ScanCycle(False, 1), ScanCycle(False, 1, reset=True)]
                + [ScanCycle(False, 1)] * (RESET_LOW_CYCLES - 1) + [ScanCycle(False, 1)] * 2,
 }
@@ -255,16 +270,26 @@ class ShiftPlan:
     the kind's capture or reset cycles and an unload.
     """
 
-    def __init__(self, chains):
+    def __init__(self, chains, captures=(1,)):
         self.chains = chains
         self.events = scan_events()
         for chain in chains:
             if chain.cells[0].kind != "flop":
                 raise SystemExit(f"chain {chain.index} starts with a latch")
 
+        # kinds
+        self.steps = {"capture": PATTERN_STEPS["capture"]}
+        for count in sorted(set(captures) - {1}):
+            if not 1 < count <= MAX_CAPTURES:
+                raise SystemExit(f"{count} capture edges, at most {MAX_CAPTURES} are planned")
+            self.steps[capture_kind(count)] = capture_steps(count)
+        self.steps["reset"] = PATTERN_STEPS["reset"]
+        self.edges = {kind: sum(1 for step in steps if step.clocks and not step.scan_en)
+                      for kind, steps in self.steps.items()}
+
         longest = max(len(chain.cells) for chain in chains) + 8
         self.cycles = {}
-        for kind, steps in PATTERN_STEPS.items():
+        for kind, steps in self.steps.items():
             self.cycles[kind] = 0
             for chain in chains:
                 load, unload = self.trace(chain, longest, steps)
@@ -276,23 +301,43 @@ class ShiftPlan:
         self.flops  = [[index for index, cell in enumerate(chain.cells) if cell.kind == "flop"] for chain in chains]
         self.load   = {}
         self.unload = {}
-        for kind, steps in PATTERN_STEPS.items():
+        for kind, steps in self.steps.items():
             self.load[kind], self.unload[kind] = [], []
             for chain in chains:
-                load, unload = self.trace(chain, self.cycles[kind], steps)
+                load, unload = self.trace(chain, self.cycles[kind], steps, kind)
                 shown = {position for position in unload if position is not None}
                 if len(load) != chain.flops or len(shown) != chain.flops:
                     raise SystemExit(f"chain {chain.index}: the {kind} plan misses flops")
                 self.load[kind].append(load)
                 self.unload[kind].append(unload)
 
-    def trace(self, chain, cycles, steps):
+        # One load overlaps the unload of the pattern before, whatever its
+        # number of capture edges, so every capture kind must shift alike.
+        for kind in self.steps:
+            if kind.startswith("capture") and (self.cycles[kind], self.load[kind], self.unload[kind]) != \
+                    (self.cycles["capture"], self.load["capture"], self.unload["capture"]):
+                raise SystemExit(f"the {kind} patterns shift differently from single-capture ones")
+
+    def captures(self, kind):
+        return self.edges[kind] if kind.startswith("capture") else 0
+
+    def trace(self, chain, cycles, steps, kind=None):
         model = ChainModel(chain, 1)
         model.run([ScanCycle(True, 1, ("in", cycle)) for cycle in range(cycles)] + steps, self.events)
+        if kind and kind.startswith("capture"):
+            edges = self.edges[kind]
+            wrong = [chain.cells[index].instance for index in self.flops_of(chain)
+                     if model.captures[index] != edges]
+            if wrong:
+                raise SystemExit(f"chain {chain.index}: {wrong[0]} does not capture {edges} times in a {kind} pattern")
         load = {index: label[1] for index, label in model.loaded.items() if label and label[0] == "in"}
         strobed = model.run([ScanCycle(True, 1, ("out", cycle)) for cycle in range(cycles)], self.events)
         unload = [label[1] if label and label[0] == "cap" else None for label in strobed]
         return load, unload
+
+    @staticmethod
+    def flops_of(chain):
+        return [index for index, cell in enumerate(chain.cells) if cell.kind == "flop"]
 
     def flush_expected(self, chain_index, bits_driven, cycles):
         """Scan-out value in each cycle of a flush that follows the TAP entry."""
@@ -475,27 +520,13 @@ def write_views(completed, chains, stil_path, pvec_path, macro_fed=None, summary
     if marks:
         raise SystemExit(f"{completed}: {marks} strobe marks left, not a completed program")
 
-    # Every capture unload bit of a flop whose data can come from a macro is
-    # masked, also where the good machine found it defined, because the
-    # simulations of the kit's macro models can't follow the stand-ins.
-    strobed = sum(len(line[-1]) - line[-1].count("X") for line in lines if line[0] == "V")
-    masked  = 0
-    if macro_fed:
-        fed = read_macro_fed(macro_fed)
-        plan = ShiftPlan(chains)
-        for index, chain, instance in list(capture_unloads(lines, plan)):
-            if instance not in fed:
-                continue
-            kind, timing, drives, expects = lines[index]
-            column = outputs.index(chain.scan_out)
-            if expects[column] != "X":
-                lines[index] = (kind, timing, drives, expects[:column] + "X" + expects[column + 1:])
-                masked += 1
+    # The masks are the good run's own unknown bits, so a macro-fed flop's
+    # bit is compared wherever the stand-in kept the word it was read from
     if summary:
+        counts = mask_counts(lines, outputs, chains, read_macro_fed(macro_fed) if macro_fed else None)
         with open(summary, "w") as handle:
-            handle.write(f"{'compared bits in the completed program':<44} {strobed:>8}\n")
-            handle.write(f"{'masked as macro-fed capture flops':<44} {masked:>8}\n")
-            handle.write(f"{'compared bits in the simulation vectors':<44} {strobed - masked:>8}\n")
+            for label, value in counts:
+                handle.write(f"{label:<52} {value:>10}\n")
     with open(pvec_path, "w") as handle:
         write_pvec(handle, timings, lines, "Chimes-TMR production test program, simulation vectors")
     stil_view.write_stil(stil_path, os.path.basename(completed), inputs, outputs, timings, lines, chains,
@@ -629,13 +660,25 @@ def flush(program, plan):
 
 
 class ScanPattern:
-    """Bits for every flop, the free inputs at capture, and how to capture."""
+    """Bits for every flop, the free inputs of each capture cycle, and how to capture.
 
-    def __init__(self, kind, cells, free_inputs=None, note=""):
-        self.kind        = kind
-        self.cells       = cells
-        self.free_inputs = free_inputs or {}
-        self.note        = note
+    A capture pattern with k edges holds k + 1 sets of free inputs. The
+    last set is driven with scan_en high, after the last rise.
+    """
+
+    def __init__(self, kind, cells, inputs=None, note=""):
+        self.cells  = cells
+        self.inputs = inputs or []
+        self.note   = note
+        self.kind   = capture_kind(len(self.inputs) - 1) if self.inputs else kind
+
+
+def shift_inputs():
+    return {name: SHIFT_DRIVES[name] for name in FREE_INPUTS}
+
+
+def single_capture(free):
+    return [free, shift_inputs()]
 
 
 def random_fill(plan, generator):
@@ -670,15 +713,18 @@ CAPTURE_STROBED = [name for name in OUTPUTS if name != "tdo"]
 
 
 def capture(program, pattern):
-    for chain in range(CHAINS):
-        program.drive_pin(SCAN_INS[chain], 0)
-    for name, value in pattern.free_inputs.items():
-        program.drive_pin(name, value)
-    program.cycle("scan", scan_en=0, clk=1, spi_sck=1)
-    scan_drives(program, 1)
-    for chain in range(CHAINS):
-        program.drive_pin(SCAN_INS[chain], 0)
-    program.cycle("scan", {name: "S" for name in CAPTURE_STROBED}, clk=1, spi_sck=1)
+    strobes = {name: "S" for name in CAPTURE_STROBED}
+    last    = len(pattern.inputs) - 1
+    for number, inputs in enumerate(pattern.inputs):
+        if number == last:
+            scan_drives(program, 1)
+        else:
+            program.set("scan_en", 0)
+        for chain in range(CHAINS):
+            program.drive_pin(SCAN_INS[chain], 0)
+        for name, value in inputs.items():
+            program.drive_pin(name, value)
+        program.cycle("scan", strobes if number else None, clk=1, spi_sck=1)
 
 
 def scan_section(program, plan, name, patterns, first_number):
@@ -691,7 +737,7 @@ def scan_section(program, plan, name, patterns, first_number):
         if pattern.note:
             program.comment(pattern.note)
         load_unload(program, plan, pattern.cells, pattern.kind, previous)
-        if pattern.kind == "capture":
+        if pattern.inputs:
             capture(program, pattern)
         else:
             reset_step(program, pattern)
@@ -704,8 +750,195 @@ def capture_patterns(plan, count, generator):
     patterns = []
     for _ in range(count):
         free = {name: generator.bit() for name in FREE_INPUTS}
-        patterns.append(ScanPattern("capture", random_fill(plan, generator), free))
+        patterns.append(ScanPattern("capture", random_fill(plan, generator), single_capture(free)))
     return patterns
+
+# ============================================================================
+# Test generator patterns
+# ============================================================================
+
+PATTERN_FORMAT = "atpg-patterns 1"
+EXPORT_SEED    = 0x43484D45_14000001
+
+
+def parse_count(word, where, what, low=0, high=None):
+    if not word.isdigit():
+        raise SystemExit(f"{where}: {what} '{word}' is not a number")
+    value = int(word)
+    if value < low or (high is not None and value > high):
+        limit = f"from {low} to {high}" if high is not None else f"at least {low}"
+        raise SystemExit(f"{where}: {what} {value} out of range, expected {limit}")
+    return value
+
+
+class PatternReader:
+    """State of one pattern between its pattern and end lines."""
+
+    def __init__(self, number, captures, targets, where):
+        self.number   = number
+        self.captures = captures
+        self.targets  = targets
+        self.where    = where
+        self.cells    = {}
+        self.inputs   = {}
+
+    def load(self, words, chains, where):
+        if len(words) != 3:
+            raise SystemExit(f"{where}: a load line needs a chain and its bits")
+        index = parse_count(words[1], where, "chain", 0, len(chains) - 1)
+        if index in self.cells:
+            raise SystemExit(f"{where}: chain {index} loaded twice in pattern {self.number}")
+        chain = chains[index]
+        bits = words[2]
+        if len(bits) != len(chain.cells):
+            raise SystemExit(f"{where}: {len(bits)} positions for chain {index}, which has {len(chain.cells)}")
+        cells = {}
+        for position, (cell, character) in enumerate(zip(chain.cells, bits)):
+            if cell.kind == "flop":
+                if character not in "01":
+                    raise SystemExit(f"{where}: position {position} of chain {index} is a flop without a bit "
+                                     f"({cell.instance})")
+                cells[position] = int(character)
+            elif character != "-":
+                raise SystemExit(f"{where}: position {position} of chain {index} is a lockup latch, "
+                                 f"'{character}' given for it")
+        self.cells[index] = cells
+
+    def drive(self, words, where):
+        if len(words) < 2:
+            raise SystemExit(f"{where}: an inputs line needs a cycle")
+        cycle = parse_count(words[1], where, "capture cycle", 1)
+        if cycle > self.captures + 1:
+            raise SystemExit(f"{where}: inputs of cycle {cycle}, pattern {self.number} has {self.captures} "
+                             f"capture edges and {self.captures + 1} capture cycles")
+        if cycle in self.inputs:
+            raise SystemExit(f"{where}: inputs of cycle {cycle} given twice")
+        values = {}
+        for word in words[2:]:
+            name, equals, value = word.partition("=")
+            if not equals or value not in ("0", "1"):
+                raise SystemExit(f"{where}: '{word}' is not name=0 or name=1")
+            if name not in FREE_INPUTS:
+                raise SystemExit(f"{where}: {name} is not a free input in capture")
+            if name in values:
+                raise SystemExit(f"{where}: {name} given twice")
+            values[name] = int(value)
+        missing = [name for name in FREE_INPUTS if name not in values]
+        if missing:
+            raise SystemExit(f"{where}: cycle {cycle} leaves {len(missing)} free inputs without a value, "
+                             f"first {missing[0]}")
+        self.inputs[cycle] = {name: values[name] for name in FREE_INPUTS}
+
+    def finish(self, chains, where):
+        missing = [chain.index for chain in chains if chain.index not in self.cells]
+        if missing:
+            raise SystemExit(f"{where}: pattern {self.number} loads no bits into chain {missing[0]}")
+        missing = [cycle for cycle in range(1, self.captures + 2) if cycle not in self.inputs]
+        if missing:
+            raise SystemExit(f"{where}: pattern {self.number} has {self.captures} capture edges and no inputs line "
+                             f"for capture cycle {missing[0]}")
+        note = (f"test generator pattern {self.number}: {self.captures} capture "
+                f"edge{'s' if self.captures > 1 else ''}, {self.targets} targets")
+        return ScanPattern("capture", [self.cells[chain.index] for chain in chains],
+                           [self.inputs[cycle] for cycle in range(1, self.captures + 2)], note=note)
+
+
+def read_atpg_patterns(path, chains):
+    """Capture patterns of the test generator, every line checked."""
+    patterns = []
+    numbers  = set()
+    version  = False
+    lengths  = None
+    current  = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            where = f"{path}:{number}"
+            words = raw.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if not version:
+                if " ".join(words) != PATTERN_FORMAT:
+                    raise SystemExit(f"{where}: expected '{PATTERN_FORMAT}' before anything else")
+                version = True
+            elif words[0] == "chains" and lengths is None and current is None:
+                lengths = [parse_count(word, where, "chain length", 1) for word in words[2:]]
+                if len(words) < 2 or parse_count(words[1], where, "chain count") != len(lengths):
+                    raise SystemExit(f"{where}: the chain count differs from the lengths given")
+                wanted = [len(chain.cells) for chain in chains]
+                if lengths != wanted:
+                    raise SystemExit(f"{where}: chain lengths {' '.join(map(str, lengths))}, the chain "
+                                     f"description has {' '.join(map(str, wanted))}")
+            elif words[0] == "pattern" and current is None and lengths is not None:
+                if len(words) != 6 or words[2] != "captures" or words[4] != "targets":
+                    raise SystemExit(f"{where}: expected 'pattern N captures K targets T'")
+                label = parse_count(words[1], where, "pattern number")
+                if label in numbers:
+                    raise SystemExit(f"{where}: pattern {label} given twice")
+                numbers.add(label)
+                current = PatternReader(label, parse_count(words[3], where, "capture count", 1, MAX_CAPTURES),
+                                        parse_count(words[5], where, "target count"), where)
+            elif words[0] == "pattern" and current is not None:
+                raise SystemExit(f"{current.where}: pattern {current.number} has no end line")
+            elif words[0] == "load" and current is not None:
+                current.load(words, chains, where)
+            elif words[0] == "inputs" and current is not None:
+                current.drive(words, where)
+            elif words == ["end"] and current is not None:
+                patterns.append(current.finish(chains, where))
+                current = None
+            else:
+                raise SystemExit(f"{where}: unparsed line")
+    if current is not None:
+        raise SystemExit(f"{current.where}: pattern {current.number} has no end line")
+    if not version or lengths is None:
+        raise SystemExit(f"{path}: no '{PATTERN_FORMAT}' and chains lines")
+    if not patterns:
+        raise SystemExit(f"{path}: no patterns")
+    return patterns
+
+
+def write_atpg_patterns(path, chains, patterns, source):
+    with open(path, "w") as handle:
+        handle.write(f"# Generated by tests/production/generate.py ({source}); do not edit.\n")
+        handle.write(PATTERN_FORMAT + "\n")
+        handle.write(f"chains {len(chains)} " + " ".join(str(len(chain.cells)) for chain in chains) + "\n")
+        for number, pattern in enumerate(patterns, 1):
+            handle.write(f"pattern {number} captures {len(pattern.inputs) - 1} targets 0\n")
+            for chain in chains:
+                bits = pattern.cells[chain.index]
+                handle.write(f"load {chain.index} " + "".join(str(bits[index]) if cell.kind == "flop" else "-"
+                                                              for index, cell in enumerate(chain.cells)) + "\n")
+            for cycle, inputs in enumerate(pattern.inputs, 1):
+                handle.write(f"inputs {cycle} " + " ".join(f"{name}={inputs[name]}" for name in FREE_INPUTS) + "\n")
+            handle.write("end\n")
+
+
+def export_patterns(options):
+    """Release 1.3's voter and random patterns in the test generator's format.
+
+    Patterns take their capture counts from the list in turn. The free
+    inputs of the cycles between the first and the last are drawn from a
+    seed of their own, and the last cycle keeps the shift values, so that
+    single-capture patterns stay release 1.3's.
+    """
+    chains = read_chains(options.chains)
+    plan = ShiftPlan(chains)
+    patterns = []
+    if options.voter_patterns:
+        patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
+    patterns += capture_patterns(plan, options.capture_patterns, Xorshift64Star(CAPTURE_SEED))
+    generator = Xorshift64Star(EXPORT_SEED)
+    for number, pattern in enumerate(patterns):
+        for _ in range(options.captures[number % len(options.captures)] - 1):
+            pattern.inputs.insert(-1, {name: generator.bit() for name in FREE_INPUTS})
+    write_atpg_patterns(options.out, chains, patterns, "export of release 1.3's capture patterns")
+    counts = {}
+    for pattern in patterns:
+        edges = len(pattern.inputs) - 1
+        counts[edges] = counts.get(edges, 0) + 1
+    print(f"wrote {options.out}: " + ", ".join(f"{count} with {edges} capture edges"
+                                                for edges, count in sorted(counts.items())))
+    return 0
 
 # ============================================================================
 # Voter compare patterns
@@ -791,7 +1024,7 @@ def voter_patterns(plan, generator):
             chain, index, inverted = cells[name]
             fill[chain][index] = value ^ inverted
         free = {name: generator.bit() for name in FREE_INPUTS}
-        patterns.append(ScanPattern("capture", fill, free, note=f"voter heads: {note}"))
+        patterns.append(ScanPattern("capture", fill, single_capture(free), note=f"voter heads: {note}"))
     return patterns
 
 # ============================================================================
@@ -889,7 +1122,7 @@ def trial_patterns(plan, count, generator, fills):
         if copies:
             copy_cores(fill, cells)
         free = {name: generator.bit() for name in FREE_INPUTS}
-        patterns.append(ScanPattern("capture", fill, free, note=f"trial fill: {fill_name}"))
+        patterns.append(ScanPattern("capture", fill, single_capture(free), note=f"trial fill: {fill_name}"))
     return patterns
 
 # ============================================================================
@@ -1277,84 +1510,201 @@ def read_macro_fed(path):
     return names
 
 
-def capture_unloads(lines, plan):
-    """Expect strings of every capture unload cycle, with the cell each strobes.
+def capture_part(lines, chains):
+    """Patterns of the capture part with their capture edges and unload cycles.
 
-    Yields (line index, chain, cell instance) for every scan-out strobe
-    of a captured bit in the capture part.
+    Returns the shift plan of the capture kinds found and, for every
+    pattern, (number, capture edges, line indices of its unload). A
+    pattern's unload is the shift that loads the next one.
     """
-    cycles = []
-    inside = False
+    cycles  = []
     markers = []
+    numbers = []
+    inside  = False
     for index, line in enumerate(lines):
         if line[0] == "segment":
             inside = line[1] == "capture"
         elif inside and line[0] == "pattern":
             markers.append(len(cycles))
+            numbers.append(line[1])
         elif inside and line[0] == "V":
             cycles.append(index)
         elif inside and line[0] == "R":
             raise SystemExit("capture part holds a repeated cycle")
     if not any(line[0] == "segment" and line[1] == "capture" for line in lines):
-        return
-    shift = plan.cycles["capture"]
-    block = shift + len(PATTERN_STEPS["capture"])
-    if not markers or markers != [number * block for number in range(len(markers))] \
-            or len(cycles) != len(markers) * block + shift:
+        return ShiftPlan(chains), []
+
+    shift = ShiftPlan(chains).cycles["capture"]
+    ends  = markers[1:] + [len(cycles) - shift]
+    edges = [end - start - shift - 1 for start, end in zip(markers, ends)]
+    if not markers or markers[0] != 0 or min(edges) < 1:
         raise SystemExit("capture part does not have the load, capture, unload structure")
-    for number in range(len(markers)):
-        start = (number + 1) * block
-        for cycle in range(shift):
+    plan = ShiftPlan(chains, set(edges))
+
+    # scan_en low in every capture cycle but the last
+    column = INPUTS.index("scan_en")
+    for number, start, count in zip(numbers, markers, edges):
+        levels = "".join(lines[cycles[start + shift + step]][2][column] for step in range(count + 1))
+        if levels != "0" * count + "1":
+            raise SystemExit(f"pattern {number}: scan_en {levels} in its {count + 1} capture cycles")
+
+    return plan, [(number, count, [cycles[end + cycle] for cycle in range(shift)])
+                  for number, count, end in zip(numbers, edges, ends)]
+
+
+def capture_unloads(lines, chains):
+    """Every scan-out strobe of a captured bit in the capture part.
+
+    Yields (line index, chain, cell instance, pattern number, capture edges).
+    """
+    plan, patterns = capture_part(lines, chains)
+    for number, edges, unload in patterns:
+        for cycle, index in enumerate(unload):
             for chain in plan.chains:
-                position = plan.unload["capture"][chain.index][cycle]
+                position = plan.unload[capture_kind(edges)][chain.index][cycle]
                 if position is not None:
-                    yield cycles[start + cycle], chain, chain.cells[position].instance
+                    yield index, chain, chain.cells[position].instance, number, edges
+
+
+def mask_counts(lines, outputs, chains, fed=None):
+    """Compared and masked capture unload bits, macro-fed flops apart."""
+    counts = {key: 0 for key in ("unload compared", "unload masked", "fed compared", "fed masked",
+                                 "fed compared multi")}
+    for index, chain, instance, number, edges in capture_unloads(lines, chains):
+        known = lines[index][3][outputs.index(chain.scan_out)] != "X"
+        group = "fed" if fed is not None and instance in fed else "unload"
+        counts[f"{group} {'compared' if known else 'masked'}"] += 1
+        if group == "fed" and known and edges > 1:
+            counts["fed compared multi"] += 1
+    compared = sum(len(line[-1]) - line[-1].count("X") for line in lines if line[0] == "V")
+    rows = [("compared bits in the program", compared),
+            ("capture unload bits compared, other flops", counts["unload compared"]),
+            ("capture unload bits masked, other flops", counts["unload masked"])]
+    if fed is not None:
+        rows += [("capture unload bits compared, macro-fed flops", counts["fed compared"]),
+                 ("  of which in multi-capture patterns", counts["fed compared multi"]),
+                 ("capture unload bits masked, macro-fed flops", counts["fed masked"])]
+    return rows
+
+
+def read_simulation_log(path):
+    """Compared and mismatched bits of a simulation that passed, else None."""
+    figures = None
+    passed  = exit_zero = False
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"read \d+ lines, \d+ cycles, .*, (\d+) bits compared, (\d+) mismatches$", line.strip())
+            if match:
+                figures = (int(match.group(1)), int(match.group(2)))
+            passed    = passed or line.startswith("PROGRAM PASS")
+            exit_zero = exit_zero or line.strip() == "FIGURE exit 0"
+    return figures if passed and exit_zero else None
 
 
 def t1_check(options):
+    """Bit-by-bit masks: exactly the good run's unknown bits are masked.
+
+    A bit that the good run completed as X must be X in the program, and a
+    bit it completed as H or L must be compared. Each simulation log given
+    must have passed this very program, which is known by its count of
+    compared bits, so that every compared macro-fed bit matched there too.
+    """
     chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
     inputs, outputs, timings, lines = read_pvec(options.program)
+    good_inputs, good_outputs, good_timings, good_lines = read_pvec(options.completed)
+    if (inputs, outputs) != (INPUTS, OUTPUTS) or (good_inputs, good_outputs) != (INPUTS, OUTPUTS):
+        raise SystemExit("T1 CHECK FAIL: signals differ from the chip's pins")
     fed = read_macro_fed(options.macro_fed)
     known = {cell.instance for chain in chains for cell in chain.cells}
     unknown = sorted(fed - known)
     if unknown:
-        raise SystemExit(f"{options.macro_fed}: {len(unknown)} flops are in no chain, first {unknown[0]}")
-    checked = 0
-    wrong = []
-    for index, chain, instance in capture_unloads(lines, plan):
-        if instance not in fed:
+        raise SystemExit(f"T1 CHECK FAIL: {len(unknown)} macro-fed flops of {options.macro_fed} are in no chain, "
+                         f"first {unknown[0]}")
+
+    # same cycles and drives
+    vectors      = [line for line in lines if line[0] in ("V", "R")]
+    good_vectors = [line for line in good_lines if line[0] in ("V", "R")]
+    if len(vectors) != len(good_vectors) or any(line[:-1] != good[:-1] for line, good in zip(vectors, good_vectors)):
+        print(f"T1 CHECK FAIL: {options.program} and {options.completed} differ in their cycles or drives")
+        return 1
+
+    # masks against the good run
+    cells = {}
+    for index, chain, instance, number, edges in capture_unloads(lines, chains):
+        cells[(index, outputs.index(chain.scan_out))] = (instance, number)
+    line_of = [index for index, line in enumerate(lines) if line[0] in ("V", "R")]
+    compared_unknown = []
+    masked_known     = []
+    for cycle, (index, line, good) in enumerate(zip(line_of, vectors, good_vectors)):
+        for column, (mark, good_mark) in enumerate(zip(line[-1], good[-1])):
+            if mark == good_mark:
+                continue
+            where = cells.get((index, column))
+            text  = f"vector {cycle} {outputs[column]}" + (f", pattern {where[1]} {where[0]}" if where else "") \
+                    + f": program {mark}, good run {good_mark}"
+            (compared_unknown if good_mark == "X" else masked_known).append(text)
+    for text in compared_unknown[:10]:
+        print(f"compared unknown bit: {text}")
+    for text in masked_known[:10]:
+        print(f"masked or changed known bit: {text}")
+
+    rows = mask_counts(lines, outputs, chains, fed)
+    figures = dict(rows)
+    for label, value in rows:
+        print(f"{label:<52} {value:>10}")
+    failures = []
+    if compared_unknown:
+        failures.append(f"{len(compared_unknown)} bits that the good run leaves unknown are compared")
+    if masked_known:
+        failures.append(f"{len(masked_known)} bits that the good run knows are masked or changed")
+    if figures["capture unload bits compared, macro-fed flops"] == 0:
+        failures.append("no macro-fed unload bit is compared, so the simulations confirm none")
+
+    compared = figures["compared bits in the program"]
+    for path in options.simulation_log or []:
+        if not os.path.exists(path):
+            failures.append(f"simulation log {path} is missing")
             continue
-        checked += 1
-        mark = lines[index][3][outputs.index(chain.scan_out)]
-        if mark != "X":
-            wrong.append(f"{instance}: {mark} on {chain.scan_out}")
-    for item in wrong[:20]:
-        print(item)
-    if wrong:
-        print(f"T1 CHECK FAIL: {len(wrong)} of {checked} macro-fed unload bits are compared")
+        result = read_simulation_log(path)
+        if result is None:
+            failures.append(f"simulation log {path} does not show a pass")
+        elif result != (compared, 0):
+            failures.append(f"simulation log {path} compared {result[0]} bits with {result[1]} mismatches, "
+                            f"the program has {compared}")
+        else:
+            print(f"simulation {path}: {compared} bits compared, none mismatched")
+
+    if failures:
+        for failure in failures:
+            print(f"T1 CHECK FAIL: {failure}")
         return 1
-    if checked == 0:
-        print("T1 CHECK FAIL: no macro-fed bit was unloaded")
-        return 1
-    print(f"T1 CHECK PASS: {checked} unload bits of {len(fed)} macro-fed flops are all masked")
+    logs     = len(options.simulation_log or [])
+    masked   = figures["capture unload bits masked, other flops"] + figures["capture unload bits masked, macro-fed flops"]
+    fed_bits = figures["capture unload bits compared, macro-fed flops"]
+    print(f"T1 CHECK PASS: the masks are the good run's {masked} unknown unload bits, and {fed_bits} unload bits "
+          f"of the {len(fed)} macro-fed flops are compared" + (f" and matched in {logs} simulations" if logs else ""))
     return 0
 
 
 def t1_plant(options):
+    """Expects one unknown macro-fed unload bit, the last one of the capture part."""
     chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
     inputs, outputs, timings, lines = read_pvec(options.program)
     fed = read_macro_fed(options.macro_fed)
-    for index, chain, instance in capture_unloads(lines, plan):
-        if instance in fed:
-            kind, timing, drives, expects = lines[index]
-            column = outputs.index(chain.scan_out)
-            lines[index] = (kind, timing, drives, expects[:column] + "L" + expects[column + 1:])
-            break
+    chosen = None
+    for index, chain, instance, number, edges in capture_unloads(lines, chains):
+        column = outputs.index(chain.scan_out)
+        if instance in fed and lines[index][3][column] == "X":
+            chosen = (index, column, instance, number)
+    if chosen is None:
+        raise SystemExit("no masked macro-fed unload bit to plant on")
+    index, column, instance, number = chosen
+    kind, timing, drives, expects = lines[index]
+    lines[index] = (kind, timing, drives, expects[:column] + "L" + expects[column + 1:])
     with open(options.out, "w") as handle:
-        write_pvec(handle, timings, lines, "planted: one macro-fed unload bit expected low")
-    print(f"planted: {instance} expected low on {chain.scan_out}")
+        write_pvec(handle, timings, lines, "planted: one unknown macro-fed unload bit expected low")
+    print(f"planted: {instance} of pattern {number} expected low on {outputs[column]}")
+    return 0
 
 # ============================================================================
 # Self-test
@@ -1390,36 +1740,61 @@ def selftest(options):
         if plan.load[kind][1] != expected:
             failures.append(f"chain 1 {kind} load cycles {plan.load[kind][1]}, expected {expected}")
 
-    # program, a stand-in completion, views and their agreement
-    class Settings:
-        capture_patterns = 2
-        voter_patterns    = False
-        functional_wait   = None
-        trial_fill        = None
-    program, notes = build_program(chains, Settings)
+    # pattern file reader
     os.makedirs(options.out, exist_ok=True)
+    patterns = read_atpg_patterns(options.patterns, chains)
+    if [len(pattern.inputs) - 1 for pattern in patterns] != SELFTEST_EDGES:
+        failures.append(f"pattern file read with capture edges {[len(p.inputs) - 1 for p in patterns]}, "
+                        f"expected {SELFTEST_EDGES}")
+    refused = reader_refusals(options.patterns, chains, options.out)
+    failures += refused
+
+    # program with the pattern file, a stand-in completion, views and their agreement
+    class Settings:
+        atpg_patterns    = options.patterns
+        capture_patterns = 2
+        voter_patterns   = False
+        functional_wait  = None
+        trial_fill       = None
+    program, notes = build_program(chains, Settings)
     stimulus = os.path.join(options.out, "stimulus.pvec")
     program.write(stimulus, "self-test stimulus")
-    completed = os.path.join(options.out, "completed.pvec")
     inputs, outputs, timings, lines = read_pvec(stimulus)
+    failures += capture_inputs_problems(lines, chains, patterns)
+
+    # Every strobe mark completes to L, but the unload bits of one flop are
+    # left unknown in the first pattern, as a stand-in would leave a read
+    fed = SELFTEST_MACRO_FED
     lines = [line[:-1] + (line[-1].replace("S", "L"),) if line[0] in ("V", "R") else line for line in lines]
+    for index, chain, instance, number, edges in list(capture_unloads(lines, chains)):
+        if instance == fed[0] and number == 1:
+            column = outputs.index(chain.scan_out)
+            kind, timing, drives, expects = lines[index]
+            lines[index] = (kind, timing, drives, expects[:column] + "X" + expects[column + 1:])
+    completed = os.path.join(options.out, "completed.pvec")
     with open(completed, "w") as handle:
-        write_pvec(handle, timings, lines, "self-test completion, every strobe mark expected low")
+        write_pvec(handle, timings, lines, "self-test completion, strobe marks expected low or unknown")
+    good = os.path.join(options.out, "good.txt")
+    with open(good, "w") as handle:
+        handle.write(f"{MACRO_FED_TITLE} {len(fed)}\n" + "".join(f"  {name}\n" for name in fed))
     stil = os.path.join(options.out, "chimes_chip.stil")
     vectors = os.path.join(options.out, "program.pvec")
-    write_views(completed, chains, stil, vectors)
+    write_views(completed, chains, stil, vectors, good, os.path.join(options.out, "masks.txt"))
 
     checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stil_check.py")
     agree = subprocess.run([sys.executable, checker, "check", stil, vectors], capture_output=True, text=True)
     print(agree.stdout.strip())
     if agree.returncode != 0:
         failures.append("STIL check refused the self-test views")
-    for plant in ("plant-vector", "plant-scan", "plant-time"):
+    for plant in STIL_PLANTS:
         planted = os.path.join(options.out, f"{plant}.stil")
         subprocess.run([sys.executable, checker, plant, stil, planted], check=True, capture_output=True)
-        refused = subprocess.run([sys.executable, checker, "check", planted, vectors], capture_output=True, text=True)
-        if refused.returncode == 0:
+        refused_stil = subprocess.run([sys.executable, checker, "check", planted, vectors], capture_output=True, text=True)
+        if refused_stil.returncode == 0:
             failures.append(f"STIL check passed the {plant} copy")
+
+    # bit-by-bit masks, and two planted programs
+    failures += t1_selftest(vectors, completed, options.chains, good, options.out)
 
     for failure in failures:
         print(failure)
@@ -1427,8 +1802,110 @@ def selftest(options):
         print(f"GENERATOR SELFTEST FAIL: {len(failures)} problems")
         return 1
     print(f"GENERATOR SELFTEST PASS: {len(rv32e.KNOWN)} encodings, xorshift64* draws, shift model, "
-          f"views of {sum(program.cycles.values())} cycles agree, three planted views refused")
+          f"{len(patterns)} test generator patterns read and {len(READER_CASES)} faulty pattern files refused, "
+          f"views of {sum(program.cycles.values())} cycles agree, {len(STIL_PLANTS)} planted views refused, "
+          f"masks match the completion and two planted programs refused")
     return 0
+
+
+SELFTEST_EDGES     = [1, 2, 3]
+SELFTEST_MACRO_FED = ["u_c.q[1]", "u_a.q[3]"]
+STIL_PLANTS        = ("plant-vector", "plant-scan", "plant-time", "plant-capture")
+
+# Each faulty copy of the self-test pattern file: the edit and a piece of
+# the message that must refuse it
+READER_CASES = [
+    ("wrong chain length", "chains 2 5 9", "chains 2 5 8", "chain lengths"),
+    ("short load line", "load 0 10110", "load 0 1011", "positions for chain 0"),
+    ("bit on a lockup latch", "load 1 011-1-001", "load 1 01101-001", "lockup latch"),
+    ("load line left out", "load 1 100-0-110\n", "", "loads no bits into chain 1"),
+    ("inputs line left out", "inputs 2 spi_cs_n=0 spi_mosi=1", "# inputs 2 spi_cs_n=0 spi_mosi=1",
+     "no inputs line for capture cycle 2"),
+    ("free input left out", " in_port[15]=0\ninputs 2 spi_cs_n=1", "\ninputs 2 spi_cs_n=1", "without a value"),
+    ("inputs beyond the capture cycles", "inputs 4 ", "inputs 5 ", "capture cycles"),
+    ("end line left out", "0 in_port[15]=0\nend\n", "0 in_port[15]=0\n", "no end line"),
+    ("unknown record", "pattern 3 captures 3", "capture 3\npattern 3 captures 3", "unparsed line"),
+    ("value other than 0 or 1", "spi_mosi=1 in_port[8]=1 in_port[9]=0", "spi_mosi=x in_port[8]=1 in_port[9]=0",
+     "is not name=0 or name=1"),
+]
+
+
+def reader_refusals(path, chains, folder):
+    text = open(path).read()
+    problems = []
+    for name, old, new, message in READER_CASES:
+        if old not in text:
+            problems.append(f"reader case '{name}' does not apply to {path}")
+            continue
+        faulty = os.path.join(folder, "faulty_" + re.sub(r"\W+", "_", name) + ".txt")
+        with open(faulty, "w") as handle:
+            handle.write(text.replace(old, new, 1))
+        try:
+            read_atpg_patterns(faulty, chains)
+            problems.append(f"faulty pattern file ({name}) was read")
+        except SystemExit as error:
+            if message not in str(error):
+                problems.append(f"faulty pattern file ({name}) refused for another reason: {error}")
+    return problems
+
+
+def capture_inputs_problems(lines, chains, patterns):
+    """Free inputs of each capture cycle of the file's patterns, as driven."""
+    plan, found = capture_part(lines, chains)
+    problems = []
+    if [edges for number, edges, unload in found[:len(patterns)]] != SELFTEST_EDGES:
+        problems.append(f"capture part holds capture edges {[edges for number, edges, unload in found]}")
+        return problems
+    cycles = [index for index, line in enumerate(lines) if line[0] == "V"]
+    for (number, edges, unload), pattern in zip(found, patterns):
+        last = cycles.index(unload[0]) - 1
+        for step, inputs in enumerate(pattern.inputs):
+            drives = lines[cycles[last - edges + step]][2]
+            got = {name: int(drives[INPUTS.index(name)]) for name in FREE_INPUTS}
+            if got != inputs:
+                problems.append(f"pattern {number} capture cycle {step + 1} drives other free inputs than its file")
+    return problems
+
+
+def t1_selftest(vectors, completed, chains, good, folder):
+    import contextlib
+    import io
+
+    def check(program):
+        options = argparse.Namespace(program=program, completed=completed, chains=chains, macro_fed=good,
+                                     simulation_log=None)
+        with contextlib.redirect_stdout(io.StringIO()) as output:
+            status = t1_check(options)
+        return status, output.getvalue()
+
+    problems = []
+    status, output = check(vectors)
+    if status != 0:
+        problems.append("T1 check refused the self-test views:\n" + output)
+
+    planted = os.path.join(folder, "t1_unknown.pvec")
+    with contextlib.redirect_stdout(io.StringIO()):
+        t1_plant(argparse.Namespace(program=vectors, chains=chains, macro_fed=good, out=planted))
+    status, output = check(planted)
+    if status == 0 or "compared unknown bit" not in output:
+        problems.append("T1 check passed a program that compares an unknown bit")
+
+    # a known macro-fed bit masked
+    inputs, outputs, timings, lines = read_pvec(vectors)
+    fed = read_macro_fed(good)
+    for index, chain, instance, number, edges in capture_unloads(lines, read_chains(chains)):
+        column = outputs.index(chain.scan_out)
+        if instance in fed and lines[index][3][column] != "X":
+            kind, timing, drives, expects = lines[index]
+            lines[index] = (kind, timing, drives, expects[:column] + "X" + expects[column + 1:])
+            break
+    masked = os.path.join(folder, "t1_masked.pvec")
+    with open(masked, "w") as handle:
+        write_pvec(handle, timings, lines, "planted: one known macro-fed unload bit masked")
+    status, output = check(masked)
+    if status == 0 or "masked or changed known bit" not in output:
+        problems.append("T1 check passed a program that masks a known macro-fed bit")
+    return problems
 
 # ============================================================================
 # Voter decisions in the good machine
@@ -1446,7 +1923,6 @@ def expected_decision(note):
 def voter_check(options):
     """The unloaded decision flops of every voter pattern match its heads."""
     chains = read_chains(options.chains)
-    plan = ShiftPlan(chains)
     inputs, outputs, timings, lines = read_pvec(options.program)
     triples = voter_heads(Xorshift64Star(VOTER_SEED))
     wanted = {}
@@ -1458,28 +1934,22 @@ def voter_check(options):
     if len(wanted) != 5:
         raise SystemExit("voter decision flops not all found in the chains")
 
-    cycles = []
-    inside = False
-    for line in lines:
-        if line[0] == "segment":
-            inside = line[1] == "capture"
-        elif inside and line[0] == "V":
-            cycles.append(line)
+    plan, patterns = capture_part(lines, chains)
+    if len(patterns) < len(triples) or any(edges != 1 for number, edges, unload in patterns[:len(triples)]):
+        raise SystemExit(f"the capture part does not begin with {len(triples)} single-capture voter patterns")
 
-    block = plan.cycles["capture"] + len(PATTERN_STEPS["capture"])
     problems = []
-    for number, (note, heads) in enumerate(triples):
-        start = (number + 1) * block
+    for (note, heads), (number, edges, unload) in zip(triples, patterns):
         seen = {}
-        for cycle in range(plan.cycles["capture"]):
+        for cycle, index in enumerate(unload):
             for chain in chains:
                 position = plan.unload["capture"][chain.index][cycle]
                 if (chain.index, position) in wanted:
-                    seen[wanted[(chain.index, position)]] = cycles[start + cycle][3][outputs.index(chain.scan_out)]
+                    seen[wanted[(chain.index, position)]] = lines[index][3][outputs.index(chain.scan_out)]
         expected = expected_decision(note)
         got = {name: seen.get(name) for name in expected}
         if any(got[name] != "LH"[value] for name, value in expected.items()):
-            problems.append(f"pattern {number + 1} ({note}): {got}, expected "
+            problems.append(f"pattern {number} ({note}): {got}, expected "
                             + ", ".join(f"{name} {value}" for name, value in expected.items()))
     for problem in problems[:20]:
         print(problem)
@@ -1494,8 +1964,23 @@ def voter_check(options):
 # ============================================================================
 
 
+def pattern_ranges(groups):
+    ranges = []
+    first = 1
+    for name, count in groups:
+        if count:
+            ranges.append(f"{name} {first}-{first + count - 1}")
+        first += count
+    return ", ".join(ranges)
+
+
 def build_program(chains, options):
-    plan    = ShiftPlan(chains)
+    deterministic = []
+    if getattr(options, "atpg_patterns", None):
+        deterministic = read_atpg_patterns(options.atpg_patterns, chains)
+    random_count = options.capture_patterns
+
+    plan    = ShiftPlan(chains, {len(pattern.inputs) - 1 for pattern in deterministic} | {1})
     program = Program()
     notes   = [f"Scan shift: {plan.cycles['capture']} cycles a capture pattern's load, "
                f"{plan.cycles['reset']} a reset pattern's; chain lengths "
@@ -1509,17 +1994,30 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
     voters = len(patterns)
+    patterns += deterministic
     if options.trial_fill:
-        patterns += trial_patterns(plan, options.capture_patterns, Xorshift64Star(TRIAL_SEED), options.trial_fill)
+        patterns += trial_patterns(plan, random_count, Xorshift64Star(TRIAL_SEED), options.trial_fill)
     else:
-        patterns += capture_patterns(plan, options.capture_patterns, generator)
+        patterns += capture_patterns(plan, random_count, generator)
     scan_section(program, plan, "capture", patterns, 1)
 
     generator = Xorshift64Star(RESET_SEED)
     resets    = reset_patterns(plan, generator)
     scan_section(program, plan, "reset", resets, len(patterns) + 1)
-    notes.append(f"Patterns: voter {1}-{voters}, random {voters + 1}-{len(patterns)}, "
-                 f"reset {len(patterns) + 1}-{len(patterns) + len(resets)}.")
+    if deterministic:
+        random = len(patterns) - voters - len(deterministic)
+        edges = {}
+        for pattern in deterministic:
+            edges[len(pattern.inputs) - 1] = edges.get(len(pattern.inputs) - 1, 0) + 1
+        notes.append("Patterns: " + pattern_ranges([("voter", voters), ("test generator", len(deterministic)),
+                                                     ("random", random), ("reset", len(resets))]) + ".")
+        notes.append(f"Test generator patterns from {options.atpg_patterns}: "
+                     + ", ".join(f"{count} with {number} capture edge{'s' if number > 1 else ''}"
+                                 for number, count in sorted(edges.items()))
+                     + f", {len(deterministic)} in all.")
+    else:
+        notes.append(f"Patterns: voter {1}-{voters}, random {voters + 1}-{len(patterns)}, "
+                     f"reset {len(patterns) + 1}-{len(patterns) + len(resets)}.")
 
     chip_reset(program)
     bist(program)
@@ -1536,6 +2034,16 @@ def trial_fill_list(text):
     return fills
 
 
+def capture_list(text):
+    try:
+        counts = [int(word) for word in text.split(",")]
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not a list of capture counts")
+    if any(not 1 <= count <= MAX_CAPTURES for count in counts):
+        raise argparse.ArgumentTypeError(f"capture counts run from 1 to {MAX_CAPTURES}")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimes-TMR production test program")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1544,7 +2052,8 @@ def main():
     stimulus.add_argument("--chains", required=True)
     stimulus.add_argument("--out", required=True)
     stimulus.add_argument("--report")
-    stimulus.add_argument("--capture-patterns", type=int, default=8)
+    stimulus.add_argument("--atpg-patterns", help="pattern file of the test generator")
+    stimulus.add_argument("--capture-patterns", type=int, default=8, help="random capture patterns")
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
     stimulus.add_argument("--functional-wait", type=int)
     stimulus.add_argument("--trial-fill", type=trial_fill_list,
@@ -1560,19 +2069,33 @@ def main():
     views.add_argument("--summary", help="file for the count of masked bits")
 
     for name in ("t1-check", "t1-plant"):
-        check = commands.add_parser(name, help="masking of macro-fed capture bits")
+        check = commands.add_parser(name, help="bit-by-bit masks of the capture unloads")
         check.add_argument("--program", required=True)
         check.add_argument("--chains", required=True)
         check.add_argument("--macro-fed", required=True)
         if name == "t1-plant":
             check.add_argument("--out", required=True)
+        else:
+            check.add_argument("--completed", required=True, help="program as the good run completed it")
+            check.add_argument("--simulation-log", action="append",
+                               help="log of a simulation of the program, which must have passed")
 
     voter = commands.add_parser("voter-check", help="decisions of the voter patterns in a completed program")
     voter.add_argument("--program", required=True)
     voter.add_argument("--chains", required=True)
 
+    export = commands.add_parser("export-patterns",
+                                 help="release 1.3's capture patterns as a test generator pattern file")
+    export.add_argument("--chains", required=True)
+    export.add_argument("--out", required=True)
+    export.add_argument("--capture-patterns", type=int, default=128)
+    export.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
+    export.add_argument("--captures", type=capture_list, default=[1],
+                        help="capture edges of each pattern, taken in turn (such as 1,2,3)")
+
     test = commands.add_parser("selftest", help="self-test on a made-up chain description")
     test.add_argument("--chains", required=True)
+    test.add_argument("--patterns", required=True, help="made-up test generator patterns for those chains")
     test.add_argument("--out", required=True)
 
     options = parser.parse_args()
@@ -1585,6 +2108,8 @@ def main():
         return selftest(options)
     if options.command == "voter-check":
         return voter_check(options)
+    if options.command == "export-patterns":
+        return export_patterns(options)
     if options.command == "program":
         chains = read_chains(options.chains)
         program, notes = build_program(chains, options)

@@ -509,6 +509,27 @@ def plant_scan(source, target):
     print(f"planted: scan data character {position} of {source} changed to {flipped}")
 
 
+def plant_capture(source, target):
+    """Flips spi_mosi in a capture cycle, a later one of a multi-capture pattern if any."""
+    text = open(source).read()
+    group = re.search(r"all_inputs\s*=\s*'([^']*)'", text)
+    order = re.findall(r'"([^"]+)"', group.group(1))
+    scan_en, mosi = order.index("scan_en"), order.index("spi_mosi")
+    start = text.index('Pattern "capture"')
+    end = text.find("Pattern ", start + 1)
+    vectors = list(re.compile(r"all_inputs = ([01]+);").finditer(text, start, end if end > 0 else len(text)))
+    low = [number for number, match in enumerate(vectors) if match.group(1)[scan_en] == "0"]
+    later = [number for number in low if number - 1 in low]
+    if not low:
+        raise SystemExit(f"{source}: no capture cycle with scan_en low")
+    chosen = vectors[(later or low)[0]]
+    position = chosen.start(1) + mosi
+    flipped = "1" if text[position] == "0" else "0"
+    open(target, "w").write(text[:position] + flipped + text[position + 1:])
+    kind = "a later capture cycle of a multi-capture pattern" if later else "a single-capture pattern"
+    print(f"planted: spi_mosi changed to {flipped} in {kind} of {target}")
+
+
 def plant_time(source, target):
     """Moves clk's rising edge in the scan waveform table by 2 ns."""
     text = open(source).read()
@@ -529,7 +550,7 @@ def main():
     check = commands.add_parser("check")
     check.add_argument("stil")
     check.add_argument("pvec")
-    for name in ("plant-vector", "plant-scan", "plant-time"):
+    for name in ("plant-vector", "plant-scan", "plant-time", "plant-capture"):
         plant = commands.add_parser(name)
         plant.add_argument("source")
         plant.add_argument("target")
@@ -543,6 +564,9 @@ def main():
         return 0
     if options.command == "plant-time":
         plant_time(options.source, options.target)
+        return 0
+    if options.command == "plant-capture":
+        plant_capture(options.source, options.target)
         return 0
 
     try:

@@ -529,8 +529,9 @@ def write_views(completed, chains, stil_path, pvec_path, macro_fed=None, summary
                 handle.write(f"{label:<52} {value:>10}\n")
     with open(pvec_path, "w") as handle:
         write_pvec(handle, timings, lines, "Chimes-TMR production test program, simulation vectors")
+    captures = {number: edges for number, edges, unload in capture_part(lines, chains)[1]}
     stil_view.write_stil(stil_path, os.path.basename(completed), inputs, outputs, timings, lines, chains,
-                         shift_template())
+                         shift_template(), captures)
 
 
 # ============================================================================

@@ -62,7 +62,7 @@ def shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs):
 # ============================================================================
 
 
-def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift_template):
+def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift_template, captures=None):
     scan_ins  = [chain.scan_in for chain in chains]
     scan_outs = [chain.scan_out for chain in chains]
     calls     = shift_runs(lines, inputs, outputs, shift_template, scan_ins, scan_outs)
@@ -171,7 +171,8 @@ def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift
             out.write("MacroDefs {\n")
             out.write('    "test_setup" {\n')
             out.write(f"        Ann {{* Power-on and test-mode entry through the TAP, macros {mode} *}}\n")
-            write_body(out, lines, start + 1, end, calls, inside, inputs, outputs, scan_ins, scan_outs, "        ")
+            write_body(out, lines, start + 1, end, calls, inside, inputs, outputs, scan_ins, scan_outs, "        ",
+                       captures)
             out.write("    }\n")
             out.write("}\n\n")
 
@@ -192,7 +193,8 @@ def write_stil(path, source_name, inputs, outputs, timings, lines, chains, shift
             if name == "entry":
                 out.write('    Macro "test_setup";\n')
             else:
-                write_body(out, lines, start + 1, end, calls, inside, inputs, outputs, scan_ins, scan_outs, "    ")
+                write_body(out, lines, start + 1, end, calls, inside, inputs, outputs, scan_ins, scan_outs, "    ",
+                           captures)
             out.write("}\n\n")
 
 
@@ -203,7 +205,7 @@ def first_cycle_line(lines):
     return len(lines)
 
 
-def write_body(out, lines, start, end, calls, inside, inputs, outputs, scan_ins, scan_outs, indent):
+def write_body(out, lines, start, end, calls, inside, inputs, outputs, scan_ins, scan_outs, indent, captures=None):
     timing = None
     for index in range(start, end):
         line = lines[index]
@@ -225,7 +227,9 @@ def write_body(out, lines, start, end, calls, inside, inputs, outputs, scan_ins,
         if index in inside:
             continue
         if kind == "pattern":
-            out.write(f"{indent}Ann {{* pattern {line[1]} *}}\n")
+            edges = (captures or {}).get(line[1])
+            label = f", {edges} capture edges" if edges and edges > 1 else ""
+            out.write(f"{indent}Ann {{* pattern {line[1]}{label} *}}\n")
         elif kind == "V" or kind == "R":
             cycle_timing = line[1] if kind == "V" else line[2]
             drives       = line[2] if kind == "V" else line[3]

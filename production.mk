@@ -32,6 +32,7 @@ FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 # ----------------------------------------------------------------------------
 
 CAPTURE_PATTERNS     ?= 128
+EXPORT_PATTERNS      ?= 48
 EXPORT_CAPTURES      ?= 1,2,3
 WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
@@ -80,7 +81,7 @@ production-export-patterns: $(EXPORT_DIR)/patterns.txt
 $(EXPORT_DIR)/patterns.txt: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
 	@mkdir -p $(@D)
 	$(PRODUCTION_PYTHON) $(GENERATOR) export-patterns --chains $(PRODUCTION_CHAINS) --no-voter-patterns \
-	    --capture-patterns $(CAPTURE_PATTERNS) --captures $(EXPORT_CAPTURES) --out $@
+	    --capture-patterns $(EXPORT_PATTERNS) --captures $(EXPORT_CAPTURES) --out $@
 
 # ----------------------------------------------------------------------------
 # Program

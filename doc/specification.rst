@@ -694,6 +694,38 @@ Structured patterns load the heads of the three voter windows with equal,
 one-bit-apart and fully different entries, which random fill almost never
 gives to a 64-bit equality compare.
 
+A pattern with k capture edges keeps ``scan_en`` low for k cycles and
+raises it in the cycle after, with no shift between, and each of these
+k + 1 cycles sets the free inputs anew. In every low cycle the falling-edge
+``spi_sck`` flip-flops of the SPI slave capture at the fall, the outputs
+are strobed 8 ns into the next cycle, and the ``clk`` flip-flops capture at
+that cycle's rise. The voter and random patterns have one capture edge.
+The test generator's patterns follow the voter patterns in the capture
+part, ahead of the random ones, and are read from its pattern file, a text
+file of the records below. Blank lines and lines that begin with ``#`` are
+skipped, and the program writer refuses any other line that does not fit.
+
+.. table:: Records of the test generator's pattern file
+
+   ================================================ ==========================================================
+   Record                                           Content
+   ================================================ ==========================================================
+   ``atpg-patterns 1``                              format and version, the first record
+   ``chains n l0 ... ln-1``                         chain count and each chain's length in cells, lockup
+                                                    latches included, equal to the chain description
+   ``pattern p captures k targets t``               start of pattern p with k capture edges (1 to 8), which
+                                                    the generator made for t faults
+   ``load c bits``                                  one character a cell of chain c in the order of the chain
+                                                    description, ``0`` or ``1`` for a flip-flop and ``-`` for
+                                                    a lockup latch, for every chain
+   ``inputs j name=v ...``                          every free input for capture cycle j, for each j from 1
+                                                    to k + 1
+   ``end``                                          end of the pattern
+   ================================================ ==========================================================
+
+The file holds no expected values. They come from the good machine as for
+every other part.
+
 A reset pattern loads the chains, stops ``clk`` and ``spi_sck``, holds
 ``rst_n`` low for 6 scan periods (240 ns, more than the chip reset's
 minimum of 4 clock cycles) and unloads after ``rst_n`` rises. One load is
@@ -713,9 +745,13 @@ Expected responses come from a four-state, zero-delay simulation of the
 final netlist (the good machine). In the scan and reset parts each macro
 is replaced by a stand-in whose outputs are unknown after every clock edge,
 because the macros are clocked with random controls during shift and the
-kit's models do not follow the silicon there. Every captured bit that the
-good machine leaves unknown is masked, and so is every bit unloaded from
-a flip-flop whose capture can take a macro output (576 flip-flops).
+kit's models do not follow the silicon there. Masks are set bit by bit:
+every captured bit that the good machine leaves unknown is masked, and
+every other bit is compared. That includes a bit unloaded from one of the
+576 flip-flops whose capture can take a macro output wherever the good
+machine knows it, and each such compared bit must also match in the
+zero-delay and timed simulations of the program, which use the kit's
+macro models.
 
 The coverage target of production test is 95% of the testable stuck-at
 faults. The faults are stuck-at-0 and stuck-at-1 on every input and output

@@ -386,11 +386,16 @@ in its header that it is generated and must not be edited.
 
 Each pattern is annotated with its part and with whether the macros are
 stand-ins in it (scan and reset parts) or follow their models (the
-others). A bit whose expected value is unknown is written as ``X`` and is
-not compared on the tester. In the capture and reset parts that includes
-every unload bit of a flop that a macro feeds (finding T1 of the review
-table); the generator writes the number of compared and masked bits to
-``build/production/masks.txt``.
+others). A capture pattern with more than one capture edge names their
+count in its annotation. A bit whose expected value is unknown is written
+as ``X`` and is not compared on the tester. The masks are exactly the good
+machine's unknown bits, so a bit unloaded from a flop that a macro feeds is
+compared wherever the good machine knows it (findings T1 and U1 of the
+review table). The generator writes the compared and masked unload bits,
+with those of the macro-fed flops apart, to ``build/production/masks.txt``,
+and ``make production-t1-check`` confirms that the masks match the good
+machine and that the zero-delay and both timed simulations passed the same
+program.
 
 9.2 Check
 ---------
@@ -403,7 +408,9 @@ simulation vectors ``build/production/program.pvec``: the period, each
 input's drive events and their times, and each output's expected value
 and strobe time. A
 statement that the reader does not know stops the check.
-``make production-stil-check-planted`` writes three copies of the file,
-with one vector changed, one bit of scan data changed and one waveform
-time moved, and each must be refused. ``make eco-views`` copies the file
+``make production-stil-check-planted`` writes four copies of the file,
+with one vector changed, one bit of scan data changed, one waveform time
+moved and one free input changed in a capture cycle (a later one of a
+pattern with several capture edges where there is one), and each must be
+refused. ``make eco-views`` copies the file
 only after the check has passed.

@@ -1637,6 +1637,8 @@ def t1_check(options):
     compared_unknown = []
     masked_known     = []
     for cycle, (index, line, good) in enumerate(zip(line_of, vectors, good_vectors)):
+        if line[-1] == good[-1]:
+            continue
         for column, (mark, good_mark) in enumerate(zip(line[-1], good[-1])):
             if mark == good_mark:
                 continue

@@ -62,11 +62,20 @@ endif
 # Test generator patterns
 # ----------------------------------------------------------------------------
 
-# The test generator's make include sets PRODUCTION_PATTERNS to the pattern
-# file that its rule writes. Without a pattern file the capture part holds
-# the voter and random patterns of release 1.3 alone.
+# The test generator starts from release 1.3's program, which is built
+# without a pattern file in a folder of its own, so that the program that
+# holds the generator's patterns never feeds the generator
+BASE_DIR             =  $(PRODUCTION_DIR)/base
+ATPG_PROGRAM         ?= $(BASE_DIR)/program.pvec
+ATPG_NETLIST         ?= $(PRODUCTION_NETLIST)
+ATPG_CHAINS          ?= $(PRODUCTION_CHAINS)
+
+# Where the test generator's make include is present, its pattern file
+# feeds the program. Without a pattern file the capture part holds release
+# 1.3's voter and random patterns alone.
 ifneq ($(wildcard tests/production/atpg.mk),)
 include tests/production/atpg.mk
+PRODUCTION_PATTERNS  ?= $(ATPG_WORK)/atpg.patterns
 endif
 PRODUCTION_PATTERNS  ?=
 PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
@@ -191,21 +200,28 @@ production-miss-causes-planted: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTIO
 # capture part, so their detections come from a program without one.
 CURVE_DIR            =  $(PRODUCTION_DIR)/curve
 
-.PRECIOUS: $(CURVE_DIR)/%/stimulus.pvec $(CURVE_DIR)/%/completed.pvec $(CURVE_DIR)/%/program.pvec
+# Programs other than the release one: the curve's two and the test
+# generator's starting point, each in a folder of its own
+PROGRAM_VARIANTS     =  $(CURVE_DIR)/full $(CURVE_DIR)/later $(BASE_DIR)
 
-$(CURVE_DIR)/full/stimulus.pvec: CURVE_OPTIONS = $(PATTERN_OPTION) --capture-patterns $(CURVE_PATTERNS)
-$(CURVE_DIR)/later/stimulus.pvec: CURVE_OPTIONS = --capture-patterns 0 --no-voter-patterns
+.PRECIOUS: $(foreach folder,$(PROGRAM_VARIANTS),$(folder)/stimulus.pvec $(folder)/completed.pvec $(folder)/program.pvec)
 
-$(CURVE_DIR)/%/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
+$(CURVE_DIR)/full/stimulus.pvec: PROGRAM_OPTIONS = $(PATTERN_OPTION) --capture-patterns $(CURVE_PATTERNS)
+$(CURVE_DIR)/later/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns 0 --no-voter-patterns
+$(BASE_DIR)/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns $(CAPTURE_PATTERNS)
+
+$(PROGRAM_VARIANTS:%=%/stimulus.pvec): %/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
 	@mkdir -p $(@D)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(CURVE_OPTIONS) \
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PROGRAM_OPTIONS) \
 	    --out $@ --report $(@D)/parts.txt
 
-$(CURVE_DIR)/%/completed.pvec: $(CURVE_DIR)/%/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+$(CURVE_DIR)/full/stimulus.pvec: $(PRODUCTION_PATTERNS)
+
+$(PROGRAM_VARIANTS:%=%/completed.pvec): %/completed.pvec: %/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 	$(PRODUCTION_FSIM) good $(FSIM_DESIGN) --chains $(PRODUCTION_CHAINS) --program $< \
 	    --out $@ --report $(@D)/good.txt
 
-$(CURVE_DIR)/%/program.pvec: $(CURVE_DIR)/%/completed.pvec $(GENERATOR_SOURCES)
+$(PROGRAM_VARIANTS:%=%/program.pvec): %/program.pvec: %/completed.pvec $(GENERATOR_SOURCES)
 	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
 	    --macro-fed $(@D)/good.txt --summary $(@D)/masks.txt --stil $(@D)/chimes_chip.stil --pvec $@
 

@@ -4,8 +4,9 @@
 
 .PHONY: production-patterns production-good production-stil-check production-stil-check-planted \
         production-coverage production-coverage-working production-curve production-t1-check \
-        production-t1-check-planted production-t1-masks production-voter-check production-selftest \
-        production-miss-causes production-miss-causes-planted production-export-patterns
+        production-t1-check-planted production-voter-check production-selftest \
+        production-miss-causes production-miss-causes-planted
+.PHONY: production-t1-masks production-export-patterns
 
 PRODUCTION_DIR       ?= build/production
 PRODUCTION_LEVEL_DIR ?= build/eco1

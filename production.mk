@@ -60,7 +60,7 @@ $(PRODUCTION_FSIM):
 endif
 
 # ----------------------------------------------------------------------------
-# Test generator patterns
+# Program
 # ----------------------------------------------------------------------------
 
 # The test generator starts from release 1.3's program, which is built
@@ -81,6 +81,13 @@ endif
 PRODUCTION_PATTERNS  ?=
 PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
 
+production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
+
+$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
+	@mkdir -p $(PRODUCTION_DIR)
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
+	    --capture-patterns $(CAPTURE_PATTERNS) --out $@ --report $(PRODUCTION_DIR)/parts.txt
+
 # Release 1.3's patterns written as a pattern file, with further capture
 # edges and free inputs drawn for the multi-capture ones, to exercise the
 # reader and the judge's captures on the real chains
@@ -92,17 +99,6 @@ $(EXPORT_DIR)/patterns.txt: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
 	@mkdir -p $(@D)
 	$(PRODUCTION_PYTHON) $(GENERATOR) export-patterns --chains $(PRODUCTION_CHAINS) --no-voter-patterns \
 	    --capture-patterns $(EXPORT_PATTERNS) --captures $(EXPORT_CAPTURES) --out $@
-
-# ----------------------------------------------------------------------------
-# Program
-# ----------------------------------------------------------------------------
-
-production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
-
-$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
-	@mkdir -p $(PRODUCTION_DIR)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
-	    --capture-patterns $(CAPTURE_PATTERNS) --out $@ --report $(PRODUCTION_DIR)/parts.txt
 
 # ----------------------------------------------------------------------------
 # Good machine and views

@@ -245,7 +245,8 @@ MAX_CAPTURES     = 8
 # fall captures the falling-edge flops. Each further cycle with scan_en low
 # captures the rising-edge flops at its rise and the falling-edge flops
 # again at its fall. The last raises scan_en, so its rise is the last
-# capture of the rising-edge flops and its fall starts their unload.
+# capture of the rising-edge flops and its fall is the first shift of the
+# falling-edge ones.
 
 
 def capture_steps(captures):
@@ -277,7 +278,7 @@ class ShiftPlan:
             if chain.cells[0].kind != "flop":
                 raise SystemExit(f"chain {chain.index} starts with a latch")
 
-        # kinds
+        # capture kinds
         self.steps = {"capture": PATTERN_STEPS["capture"]}
         for count in sorted(set(captures) - {1}):
             if not 1 < count <= MAX_CAPTURES:

@@ -1686,7 +1686,7 @@ def t1_check(options):
     masked   = figures["capture unload bits masked, other flops"] + figures["capture unload bits masked, macro-fed flops"]
     fed_bits = figures["capture unload bits compared, macro-fed flops"]
     print(f"T1 CHECK PASS: the masks are the good run's {masked} unknown unload bits, and {fed_bits} unload bits "
-          f"of the {len(fed)} macro-fed flops are compared" + (f" and matched in {logs} simulations" if logs else ""))
+          f"of the {len(fed)} macro-fed flops are compared" + (f" and matched in {logs} simulation{'s' if logs > 1 else ''}" if logs else ""))
     return 0
 
 

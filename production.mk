@@ -6,6 +6,7 @@
         production-coverage production-coverage-working production-coverage-traced production-curve production-t1-check \
         production-t1-check-planted production-voter-check production-selftest \
         production-miss-causes production-miss-causes-planted
+.PHONY: production-t1-masks production-export-patterns
 
 PRODUCTION_DIR       ?= build/production
 PRODUCTION_LEVEL_DIR ?= build/eco1
@@ -32,6 +33,8 @@ FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 # ----------------------------------------------------------------------------
 
 CAPTURE_PATTERNS     ?= 128
+EXPORT_PATTERNS      ?= 48
+EXPORT_CAPTURES      ?= 1,2,3
 WORKING_SAMPLE       ?= 2000
 WORKING_SEED         ?= 0x5745524B
 TRACED_SAMPLE        ?= 4600
@@ -68,12 +71,42 @@ include tests/production/untestable.mk
 # Program
 # ----------------------------------------------------------------------------
 
+# The test generator starts from release 1.3's program, which is built
+# without a pattern file in a folder of its own, so that the program that
+# holds the generator's patterns never feeds the generator
+BASE_DIR             =  $(PRODUCTION_DIR)/base
+ATPG_PROGRAM         ?= $(BASE_DIR)/program.pvec
+ATPG_NETLIST         ?= $(PRODUCTION_NETLIST)
+ATPG_CHAINS          ?= $(PRODUCTION_CHAINS)
+
+# Where the test generator's make include is present, its pattern file
+# feeds the program. Without a pattern file the capture part holds release
+# 1.3's voter and random patterns alone.
+ifneq ($(wildcard tests/production/atpg.mk),)
+include tests/production/atpg.mk
+PRODUCTION_PATTERNS  ?= $(ATPG_WORK)/atpg.patterns
+endif
+PRODUCTION_PATTERNS  ?=
+PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
+
 production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
 
-$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
 	@mkdir -p $(PRODUCTION_DIR)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) --capture-patterns $(CAPTURE_PATTERNS) \
-	    --out $@ --report $(PRODUCTION_DIR)/parts.txt
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
+	    --capture-patterns $(CAPTURE_PATTERNS) --out $@ --report $(PRODUCTION_DIR)/parts.txt
+
+# Release 1.3's patterns written as a pattern file, with further capture
+# edges and free inputs drawn for the multi-capture ones, to exercise the
+# reader and the judge's captures on the real chains
+EXPORT_DIR           =  $(PRODUCTION_DIR)/export
+
+production-export-patterns: $(EXPORT_DIR)/patterns.txt
+
+$(EXPORT_DIR)/patterns.txt: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(GENERATOR) export-patterns --chains $(PRODUCTION_CHAINS) --no-voter-patterns \
+	    --capture-patterns $(EXPORT_PATTERNS) --captures $(EXPORT_CAPTURES) --out $@
 
 # ----------------------------------------------------------------------------
 # Good machine and views
@@ -106,7 +139,9 @@ production-stil-check-planted: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_D
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/scan.stil $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-time $< $(PRODUCTION_DIR)/planted/time.stil
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/time.stil $(PRODUCTION_DIR)/program.pvec
-	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data and waveform time were each refused"
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-capture $< $(PRODUCTION_DIR)/planted/capture.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/capture.stil $(PRODUCTION_DIR)/program.pvec
+	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data, waveform time and capture input were each refused"
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -181,21 +216,28 @@ production-miss-causes-planted: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTIO
 # capture part, so their detections come from a program without one.
 CURVE_DIR            =  $(PRODUCTION_DIR)/curve
 
-.PRECIOUS: $(CURVE_DIR)/%/stimulus.pvec $(CURVE_DIR)/%/completed.pvec $(CURVE_DIR)/%/program.pvec
+# Programs other than the release one: the curve's two and the test
+# generator's starting point, each in a folder of its own
+PROGRAM_VARIANTS     =  $(CURVE_DIR)/full $(CURVE_DIR)/later $(BASE_DIR)
 
-$(CURVE_DIR)/full/stimulus.pvec: CURVE_OPTIONS = --capture-patterns $(CURVE_PATTERNS)
-$(CURVE_DIR)/later/stimulus.pvec: CURVE_OPTIONS = --capture-patterns 0 --no-voter-patterns
+.PRECIOUS: $(foreach folder,$(PROGRAM_VARIANTS),$(folder)/stimulus.pvec $(folder)/completed.pvec $(folder)/program.pvec)
 
-$(CURVE_DIR)/%/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+$(CURVE_DIR)/full/stimulus.pvec: PROGRAM_OPTIONS = $(PATTERN_OPTION) --capture-patterns $(CURVE_PATTERNS)
+$(CURVE_DIR)/later/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns 0 --no-voter-patterns
+$(BASE_DIR)/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns $(CAPTURE_PATTERNS)
+
+$(PROGRAM_VARIANTS:%=%/stimulus.pvec): %/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
 	@mkdir -p $(@D)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(CURVE_OPTIONS) \
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PROGRAM_OPTIONS) \
 	    --out $@ --report $(@D)/parts.txt
 
-$(CURVE_DIR)/%/completed.pvec: $(CURVE_DIR)/%/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
+$(CURVE_DIR)/full/stimulus.pvec: $(PRODUCTION_PATTERNS)
+
+$(PROGRAM_VARIANTS:%=%/completed.pvec): %/completed.pvec: %/stimulus.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 	$(PRODUCTION_FSIM) good $(FSIM_DESIGN) --chains $(PRODUCTION_CHAINS) --program $< \
 	    --out $@ --report $(@D)/good.txt
 
-$(CURVE_DIR)/%/program.pvec: $(CURVE_DIR)/%/completed.pvec $(GENERATOR_SOURCES)
+$(PROGRAM_VARIANTS:%=%/program.pvec): %/program.pvec: %/completed.pvec $(GENERATOR_SOURCES)
 	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
 	    --macro-fed $(@D)/good.txt --summary $(@D)/masks.txt --stil $(@D)/chimes_chip.stil --pvec $@
 
@@ -219,21 +261,30 @@ production-voter-check: $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(GENERATOR) voter-check --program $< --chains $(PRODUCTION_CHAINS)
 
 # ----------------------------------------------------------------------------
-# Macro-fed bits
+# Bit-by-bit masks
 # ----------------------------------------------------------------------------
 
-# The good-machine report lists the flops whose capture can come from a macro
-production-t1-check: $(PRODUCTION_DIR)/program.pvec
-	$(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $< --chains $(PRODUCTION_CHAINS) \
-	    --macro-fed $(PRODUCTION_DIR)/good.txt
+# The masks must be exactly the good run's unknown bits. The full check
+# also reads the three simulations of the program, which use the kit's
+# macro models, so that every compared macro-fed bit is seen to match.
+T1_CHECK             =  $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --chains $(PRODUCTION_CHAINS) \
+                        --completed $(PRODUCTION_DIR)/completed.pvec --macro-fed $(PRODUCTION_DIR)/good.txt
+T1_SIMULATIONS       =  zero slow fast
+
+production-t1-masks: $(PRODUCTION_DIR)/program.pvec
+	$(T1_CHECK) --program $<
+
+production-t1-check: $(PRODUCTION_DIR)/program.pvec $(addprefix production-sim-,$(T1_SIMULATIONS))
+	$(T1_CHECK) --program $< $(foreach run,$(T1_SIMULATIONS),--simulation-log $(PRODUCTION_SIM_DIR)/$(run)/program.log)
 
 production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 	@mkdir -p $(PRODUCTION_DIR)/planted
 	$(PRODUCTION_PYTHON) $(GENERATOR) t1-plant --program $< --chains $(PRODUCTION_CHAINS) \
 	    --macro-fed $(PRODUCTION_DIR)/good.txt --out $(PRODUCTION_DIR)/planted/t1.pvec
-	! $(PRODUCTION_PYTHON) $(GENERATOR) t1-check --program $(PRODUCTION_DIR)/planted/t1.pvec \
-	    --chains $(PRODUCTION_CHAINS) --macro-fed $(PRODUCTION_DIR)/good.txt
-	@echo "T1 CHECK PLANTED PASS: an expected bit from a macro-fed flop was refused"
+	! $(T1_CHECK) --program $(PRODUCTION_DIR)/planted/t1.pvec > $(PRODUCTION_DIR)/planted/t1.txt
+	@grep -E '^(compared unknown bit|T1 CHECK)' $(PRODUCTION_DIR)/planted/t1.txt
+	@grep -q '^compared unknown bit' $(PRODUCTION_DIR)/planted/t1.txt
+	@echo "T1 CHECK PLANTED PASS: an unknown macro-fed unload bit that was compared was refused"
 
 # ----------------------------------------------------------------------------
 # Self-test without a database
@@ -242,4 +293,4 @@ production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 production-selftest:
 	@mkdir -p $(PRODUCTION_DIR)/selftest
 	$(PRODUCTION_PYTHON) $(GENERATOR) selftest --chains tests/production/selftest_chains.txt \
-	    --out $(PRODUCTION_DIR)/selftest
+	    --patterns tests/production/selftest_patterns.txt --out $(PRODUCTION_DIR)/selftest

@@ -420,9 +420,13 @@ not depend on the macros' contents and can be split or reordered.
    Table   Period     Pulses                            Other inputs change at        Strobe
    ======= ========== ================================= ============================= ===========
    tap     100 ns     ``tck`` 25 to 75 ns               0 ns                          20 ns
-   scan    40 ns      ``clk``, ``spi_sck`` 10 to 30 ns  20 ns                         8 ns
+   scan    40 ns      ``clk``, ``spi_sck`` 10 to 30 ns  20 ns, ``scan_en`` 15 ns      8 ns
    core    8.511 ns   ``clk`` 2.0 to 6.255 ns           0 ns                          1.5 ns
    ======= ========== ================================= ============================= ===========
+
+In the scan table ``scan_en`` changes 5 ns ahead of the other inputs,
+because its tree takes over 10 ns at the slow corner to reach the falling-edge
+``spi_sck`` flops, which capture 10 ns after the other inputs change.
 
 In the core table ``tck`` and ``spi_sck`` are driven as data and change
 only at the start of a cycle, which keeps their edges 2 ns from those of

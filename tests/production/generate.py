@@ -31,10 +31,14 @@ FREE_INPUTS = ["spi_cs_n", "spi_mosi"] + [f"in_port[{bit}]" for bit in range(8, 
 # that clk rises at 2.0 ns and the strobe lies half a nanosecond before.
 CORE_PERIOD = "8.510638"
 
+# scan_en changes 5 ns after the clocks rise, ahead of the other inputs,
+# because its tree takes over 10 ns at the slow corner to reach the SPI
+# slave's falling-edge flops, which capture at 30 ns.
 TIMINGS = {
     "tap":  {"period": "100", "pulse": {"tck": ("25", "75")}, "nrz": {}, "strobe": "20"},
     "scan": {"period": "40", "pulse": {"clk": ("10", "30"), "spi_sck": ("10", "30")},
-             "nrz": {name: "20" for name in INPUTS if name not in ("clk", "spi_sck")}, "strobe": "8"},
+             "nrz": {name: "15" if name == "scan_en" else "20" for name in INPUTS if name not in ("clk", "spi_sck")},
+             "strobe": "8"},
     "core": {"period": CORE_PERIOD, "pulse": {"clk": ("2.0", "6.255")}, "nrz": {}, "strobe": "1.5"},
 }
 
@@ -179,12 +183,11 @@ def scan_events():
     if timing["pulse"].get("clk") != timing["pulse"].get("spi_sck"):
         raise SystemExit("the shift model needs clk and spi_sck to pulse together")
     rise, fall = timing["pulse"]["clk"]
-    drive = {timing["nrz"].get(name, "0") for name in INPUTS if name not in timing["pulse"]}
-    if len(drive) != 1:
-        raise SystemExit("the shift model needs every scan input to change at one time")
-    events = [(float(timing["strobe"]), "strobe"), (float(rise), "rise"), (float(fall), "fall"),
-              (float(drive.pop()), "drive")]
-    return [kind for at, kind in sorted(events)]
+    marks = [(float(timing["strobe"]), "strobe"), (float(rise), "rise"), (float(fall), "fall")]
+    drives = sorted({float(timing["nrz"].get(name, "0")) for name in INPUTS if name not in timing["pulse"]})
+    if len({sum(at > mark for mark, kind in marks) for at in drives}) != 1:
+        raise SystemExit("the shift model needs every scan input to change between the same two events")
+    return [kind for at, kind in sorted(marks + [(drives[0], "drive")])]
 
 
 class ChainModel:

@@ -18,7 +18,8 @@ PRODUCTION_FAST_SDF   ?= $(PRODUCTION_SDF_DIR)/$(DESIGN_NAME)_fast.sdf
 
 .PHONY: production-sdf production-sim-zero production-sim-slow production-sim-fast production-chain-check \
         production-sim-negatives production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
-        production-sim-tied-address production-chain-check-swap
+        production-sim-tied-address production-chain-check-swap production-sdf-entries production-sdf-entries-planted \
+        production-program-times production-program-times-planted
 
 # ----------------------------------------------------------------------------
 # SDF
@@ -54,17 +55,32 @@ PRODUCTION_ZERO_SIM    = $(GATESIM_TOOL) sim $(GATESIM_OPTIONS) $(GATESIM_MODELS
 # feed their memories through the checks' delayed signals. A violation
 # turns the flop's output to x (-tchk_xgen), and every row of the report
 # fails the run, since the simulator's exit code does not count them.
-PRODUCTION_TIMED_SIM   = $(GATESIM_TOOL) sim --timescale 1ns/1ps -Wno-ASSIGNIN +neg_tchk -sdf_port_wires -tchk_xgen \
-                         $(GATESIM_MODELS)
+PRODUCTION_TIMED_SIM_COMMAND = $(GATESIM_TOOL) sim --timescale 1ns/1ps -Wno-ASSIGNIN +neg_tchk -sdf_port_wires -tchk_xgen
 
 # Slow paths at the slow corner, fast ones at the fast corner
 PRODUCTION_SLOW_MTM    = max
 PRODUCTION_FAST_MTM    = min
 
 # The synchronizers' first stages get a copy of their cell whose timing
-# checks follow the bench, which turns them off in the asynchronous parts
+# checks follow the bench, which turns them off in the asynchronous parts.
+# Three other copies give SDF entries a landing that the kit's models lack:
+# the tdo pad gains its enable path, the supervisor's model is compiled as
+# a cell so that its trim wires take their delays, and the SRAMs' BIST
+# clock takes the functional clock's read delays from the same wire.
+PRODUCTION_SUPERVISOR  = tb/models/supply_supervisor_model.sv
 PRODUCTION_SYNC_STAGES = python3 tests/production/sync_stages.py --rtl rtl --wrapper sync_bit \
-                         --models $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+                         --models $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                         --pad-models $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+                         --enable-path sg13g2_IOPadTriOut16mA c2p_en pad \
+                         --cell-model $(PRODUCTION_SUPERVISOR) --bist-clock-paths
+
+# Models of a timed run in its folder
+production_timed_models = $(filter-out $(PRODUCTION_SUPERVISOR),$(GATESIM_MODELS)) $(1)/$(notdir $(PRODUCTION_SUPERVISOR)) \
+                          $(1)/sync_stage_cells.v
+
+# SDF entries without a landing, against the list of those allowed
+SDF_ENTRIES            = python3 tests/production/sdf_entries.py
+PRODUCTION_SDF_LIST    = tests/production/sdf_unapplied.txt
 
 # Faulty copies
 PROGRAM_FAULT          = python3 tests/production/program_fault.py
@@ -88,15 +104,32 @@ define production_zero_run
 	status=$$?; echo "FIGURE exit $$status" >> $(3); echo "FIGURE run_time $$(( $$(date +%s) - start )) s" >> $(3)
 endef
 
+# The simulator's one-line account of the SDF, as counts that
+# sdf_entries.py reads: log
+define production_sdf_figures
+	@sdf=$$(grep '^\[sdf\] ' $(1)); \
+	if [ $$(grep -c '^\[sdf\] ' $(1)) -ne 1 ]; then echo "FIGURE sdf unknown"; else \
+	    echo "$$sdf" | sed -E -n 's#.*: cells ([0-9]+)/([0-9]+) matched.*#FIGURE sdf cells \2 applied \1#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; IOPATH ([0-9]+) \(([0-9]+) applied\).*#FIGURE sdf iopath \1 applied \2#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; INTERCONNECT/PORT ([0-9]+) \(([0-9]+) applied.*#FIGURE sdf interconnect \1 applied \2#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; TIMINGCHECK ([0-9]+) \(([0-9]+) applied\).*#FIGURE sdf timingcheck \1 applied \2#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; empty selected delval components ([0-9]+);.*#FIGURE sdf empty-value \1 applied 0#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; skipped constructs ([0-9]+);.*#FIGURE sdf skipped \1 applied 0#p'; \
+	    echo "$$sdf" | sed -E -n 's#.*; parse errors ([0-9]+);.*#FIGURE sdf parse-errors \1 applied 0#p'; \
+	fi >> $(1)
+endef
+
 # Timed: program, netlist, SDF, corner, run folder
 define production_timed_run
 	@mkdir -p $(5)
 	$(PRODUCTION_SYNC_STAGES) --netlist $(2) --sdf $(3) --output $(5) --list $(5)/sync_stages.txt > $(5)/sync_stages.log 2>&1 \
 	    || { cat $(5)/sync_stages.log; exit 1; }
+	$(SDF_ENTRIES) trace --mtm $(PRODUCTION_$(4)_MTM) --sdf $(5)/$(notdir $(3)) --netlist $(5)/$(notdir $(2)) \
+	    --models $(call production_timed_models,$(5)) --out $(5)/sdf_trace.txt
 	@{ echo "SDF $(3), $(PRODUCTION_$(4)_MTM) values"; cat $(5)/sync_stages.txt; } > $(5)/program.log
 	@rm -f $(5)/violations.txt; start=$$(date +%s); \
-	$(PRODUCTION_TIMED_SIM) -sdf $(PRODUCTION_$(4)_MTM):vector_tb.dut=$(5)/$(notdir $(3)) -tchk_report $(5)/violations.txt \
-	    $(5)/sync_stage_cells.v $(5)/$(notdir $(2)) $(PRODUCTION_BENCH) --top vector_tb +program=$(1) >> $(5)/program.log 2>&1; \
+	$(PRODUCTION_TIMED_SIM_COMMAND) -sdf $(PRODUCTION_$(4)_MTM):vector_tb.dut=$(5)/$(notdir $(3)) -tchk_report $(5)/violations.txt \
+	    $(call production_timed_models,$(5)) $(5)/$(notdir $(2)) $(PRODUCTION_BENCH) --top vector_tb +program=$(1) >> $(5)/program.log 2>&1; \
 	status=$$?; echo "FIGURE exit $$status" >> $(5)/program.log; \
 	echo "FIGURE run_time $$(( $$(date +%s) - start )) s" >> $(5)/program.log; \
 	settled=$$(sed -n 's/^FIGURE settled \([0-9]*\) ps$$/\1/p' $(5)/program.log); \
@@ -105,6 +138,7 @@ define production_timed_run
 	        $(5)/violations.txt; \
 	    echo "FIGURE violations $$(awk -F '\t' -v settled=$$settled 'NR > 1 && ($$5 >= settled || $$6 >= settled)' $(5)/violations.txt | wc -l)"; \
 	else echo "FIGURE violations unknown"; fi >> $(5)/program.log
+	$(call production_sdf_figures,$(5)/program.log)
 endef
 
 # A run passes on exit 0 with the pass line, which the bench prints only
@@ -117,6 +151,12 @@ define production_judge
 	@echo "PROGRAM PASS"
 endef
 
+# A timed run passes as above, with every unapplied SDF entry in a listed group
+define production_timed_judge
+	$(call production_judge,$(1)/program.log)
+	$(SDF_ENTRIES) check --trace $(1)/sdf_trace.txt --list $(PRODUCTION_SDF_LIST) --log $(1)/program.log
+endef
+
 production-sim-zero: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST)
 	$(call production_zero_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_SIM_DIR)/zero/program.log)
 	$(call production_judge,$(PRODUCTION_SIM_DIR)/zero/program.log)
@@ -124,12 +164,52 @@ production-sim-zero: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST)
 production-sim-slow: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST) $(PRODUCTION_SLOW_SDF)
 	$(call production_timed_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_SLOW_SDF),SLOW,$(PRODUCTION_SIM_DIR)/slow)
 	@head -11 $(PRODUCTION_SIM_DIR)/slow/violations.txt
-	$(call production_judge,$(PRODUCTION_SIM_DIR)/slow/program.log)
+	$(call production_timed_judge,$(PRODUCTION_SIM_DIR)/slow)
 
 production-sim-fast: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST) $(PRODUCTION_FAST_SDF)
 	$(call production_timed_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_FAST_SDF),FAST,$(PRODUCTION_SIM_DIR)/fast)
 	@head -11 $(PRODUCTION_SIM_DIR)/fast/violations.txt
-	$(call production_judge,$(PRODUCTION_SIM_DIR)/fast/program.log)
+	$(call production_timed_judge,$(PRODUCTION_SIM_DIR)/fast)
+
+# ----------------------------------------------------------------------------
+# SDF entries
+# ----------------------------------------------------------------------------
+
+# The TAP entry alone, at each corner. The simulator reads the whole SDF
+# before the first cycle, so this run accounts for the entries as a whole
+# run does, in seconds.
+PRODUCTION_ENTRY_PROGRAM = $(PRODUCTION_SIM_DIR)/entry.pvec
+
+$(PRODUCTION_ENTRY_PROGRAM): $(PRODUCTION_PROGRAM)
+	@mkdir -p $(@D)
+	awk '/^segment / && $$2 != "entry" { exit } { print }' $< > $@
+
+production-sdf-entries: $(PRODUCTION_ENTRY_PROGRAM) $(PRODUCTION_NETLIST) $(PRODUCTION_SLOW_SDF) $(PRODUCTION_FAST_SDF)
+	$(call production_timed_run,$(PRODUCTION_ENTRY_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_SLOW_SDF),SLOW,$(PRODUCTION_SIM_DIR)/slow_entries)
+	$(call production_timed_judge,$(PRODUCTION_SIM_DIR)/slow_entries)
+	$(call production_timed_run,$(PRODUCTION_ENTRY_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_FAST_SDF),FAST,$(PRODUCTION_SIM_DIR)/fast_entries)
+	$(call production_timed_judge,$(PRODUCTION_SIM_DIR)/fast_entries)
+
+# ----------------------------------------------------------------------------
+# Tester times against the scan modes' constraints
+# ----------------------------------------------------------------------------
+
+PRODUCTION_TIMES_DIR = $(PRODUCTION_SIM_DIR)/times
+
+# Program, report, log
+define production_times_run
+	@test -f $(PRODUCTION_DATABASE) || { echo "no database $(PRODUCTION_DATABASE)"; exit 1; }
+	@mkdir -p $(dir $(2))
+	TIMES_DATABASE=$(PRODUCTION_DATABASE) TIMES_SPEF_SLOW=$(PRODUCTION_SLOW_SPEF) TIMES_SPEF_FAST=$(PRODUCTION_FAST_SPEF) \
+	    TIMES_PROGRAM=$(1) TIMES_REPORT=$(2) $(PNR_CMD) flow/program_times.tcl > $(3) 2>&1; echo "FIGURE exit $$?" >> $(3)
+	@grep -E '^(program|PROGRAM TIMES)' $(3) || true
+endef
+
+production-program-times: $(PRODUCTION_PROGRAM) $(PRODUCTION_SLOW_SPEF) $(PRODUCTION_FAST_SPEF) flow/program_times.tcl
+	$(call production_times_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_TIMES_DIR)/program_times.rpt,$(PRODUCTION_TIMES_DIR)/program_times.log)
+	@cat $(PRODUCTION_TIMES_DIR)/program_times.rpt
+	@grep -q '^FIGURE exit 0$$' $(PRODUCTION_TIMES_DIR)/program_times.log && grep -q '^PROGRAM TIMES PASS' $(PRODUCTION_TIMES_DIR)/program_times.log \
+	    || { tail -20 $(PRODUCTION_TIMES_DIR)/program_times.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Chain description
@@ -174,7 +254,8 @@ PRODUCTION_FLIPPED_PROGRAM   = $(PRODUCTION_FAULT_DIR)/flipped.pvec
 PRODUCTION_UPPER_CORNER      = $(if $(filter fast,$(PRODUCTION_FLIP_CORNER)),FAST,SLOW)
 
 production-sim-negatives: production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
-                          production-sim-tied-address production-chain-check-swap
+                          production-sim-tied-address production-chain-check-swap production-sdf-entries-planted \
+                          production-program-times-planted
 
 $(PRODUCTION_FLIPPED_PROGRAM): $(PRODUCTION_PROGRAM) tests/production/program_fault.py
 	@mkdir -p $(@D)
@@ -235,3 +316,27 @@ production-chain-check-swap: $(PRODUCTION_CHAINS) $(PRODUCTION_NETLIST)
 	    && grep -q -E 'CHAIN CHECK FAIL: [0-9]+ mismatches' $(PRODUCTION_SIM_DIR)/chains_swapped/chain_check.log \
 	    || { tail -20 $(PRODUCTION_SIM_DIR)/chains_swapped/chain_check.log; echo "FAIL: not failed on a mismatch"; exit 1; }
 	@echo "PASS: the swapped description fails"
+
+# One more interconnect entry left unapplied in the slow run's log, and a
+# list without the bond pads, must each be refused
+production-sdf-entries-planted: production-sdf-entries
+	@mkdir -p $(PRODUCTION_FAULT_DIR)
+	awk '$$1 == "FIGURE" && $$2 == "sdf" && $$3 == "interconnect" { $$6 = $$6 - 1 } { print }' \
+	    $(PRODUCTION_SIM_DIR)/slow_entries/program.log > $(PRODUCTION_FAULT_DIR)/sdf_entries.log
+	grep -v '^interconnect *load-without-function *bondpad_70x70 ' $(PRODUCTION_SDF_LIST) > $(PRODUCTION_FAULT_DIR)/sdf_unapplied.txt
+	! $(SDF_ENTRIES) check --trace $(PRODUCTION_SIM_DIR)/slow_entries/sdf_trace.txt --list $(PRODUCTION_SDF_LIST) \
+	    --log $(PRODUCTION_FAULT_DIR)/sdf_entries.log
+	! $(SDF_ENTRIES) check --trace $(PRODUCTION_SIM_DIR)/slow_entries/sdf_trace.txt --list $(PRODUCTION_FAULT_DIR)/sdf_unapplied.txt \
+	    --log $(PRODUCTION_SIM_DIR)/slow_entries/program.log
+	@echo "PASS: an unapplied entry outside the list is refused, in the log and in the trace"
+
+# spi_mosi changed 1 ns before the spi_sck fall that captures it
+production-program-times-planted: $(PRODUCTION_PROGRAM) $(PRODUCTION_SLOW_SPEF) $(PRODUCTION_FAST_SPEF) flow/program_times.tcl
+	@mkdir -p $(PRODUCTION_FAULT_DIR)
+	awk '/^(V|R|segment) / { exit } $$1 == "timing" { set = $$2 } set == "scan" && $$1 == "strobe" { print "  nrz spi_mosi 29" } { print }' \
+	    $(PRODUCTION_PROGRAM) > $(PRODUCTION_FAULT_DIR)/late_mosi.pvec
+	$(call production_times_run,$(PRODUCTION_FAULT_DIR)/late_mosi.pvec,$(PRODUCTION_FAULT_DIR)/late_mosi.rpt,$(PRODUCTION_FAULT_DIR)/late_mosi.log)
+	@grep -q '^FIGURE exit 1$$' $(PRODUCTION_FAULT_DIR)/late_mosi.log && grep -q '^PROGRAM TIMES FAIL: spi_mosi .* setup' $(PRODUCTION_FAULT_DIR)/late_mosi.log \
+	    || { tail -20 $(PRODUCTION_FAULT_DIR)/late_mosi.log; echo "FAIL: the late spi_mosi was not refused"; exit 1; }
+	@echo "PASS: spi_mosi 1 ns before the capturing fall is refused"
+

@@ -73,7 +73,8 @@ PRODUCTION_JOBS            = 3
 PRODUCTION_TARGETS = production-good production-stil-check production-stil-check-planted \
                      production-t1-check production-t1-check-planted production-voter-check \
                      production-coverage production-chain-check production-chain-check-swap \
-                     production-sim-zero production-sim-slow production-sim-fast production-sim-negatives
+                     production-sim-zero production-sim-slow production-sim-fast production-sim-negatives \
+                     production-sdf-entries production-program-times
 
 production-test:
 	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS)

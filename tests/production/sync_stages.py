@@ -8,7 +8,9 @@ import glob
 import re
 import sys
 
-CHECK = re.compile(r"(\$(?:setuphold|setup|hold|recrem|recovery|removal|width|period)\s*\(\s*(?:posedge|negedge)\s+\w+)")
+# Setup and hold of the data pin against the clock, the one check that
+# the crossing may break
+CHECK = re.compile(r"(\$(?:setuphold|setup|hold)\s*\(\s*(?:posedge|negedge)\s+CLK)(\s*,\s*(?:posedge|negedge)\s+D\s*,)")
 
 
 def fail(message):
@@ -41,21 +43,35 @@ def first_stages(netlist, names):
     return stages
 
 
+# The first stages that the run record lists: instance and cell
+def read_listed(path):
+    listed = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                fail(f"{path}, line {number}: expected an instance and its cell")
+            listed.add(tuple(words))
+    return listed
+
+
 def variant_name(cell):
     return f"{cell}_sync_stage"
 
 
-# The kit's model with its name changed and every timing check enabled by
-# the bench's sync_checks
+# The kit's model with its name changed and its checks of D enabled by
+# the bench's sync_checks. The clock, reset and scan pins keep their checks.
 def variant_model(models, cell, enable):
     match = re.search(r"^module\s+" + cell + r"\s*\(.*?^endmodule", models, re.MULTILINE | re.DOTALL)
     if match is None:
         fail(f"no model of {cell}")
     text = match.group(0)
     text = re.sub(r"^module\s+" + cell, "module " + variant_name(cell), text, count=1)
-    text, count = CHECK.subn(r"\1 &&& sync_checks", text)
+    text, count = CHECK.subn(r"\1 &&& sync_checks\2", text)
     if count == 0:
-        fail(f"{cell} has no timing check")
+        fail(f"{cell} has no check of D against CLK")
     declaration = f"\n\twire sync_checks = {enable};\n"
     text = text.replace(";", ";" + declaration, 1)
     return text, count
@@ -152,12 +168,23 @@ def main():
     parser.add_argument("--sdf", nargs="*", default=[], help="SDF files, each copied to OUTPUT_FOLDER")
     parser.add_argument("--output", required=True, help="folder for the netlist, SDF copies and variant models")
     parser.add_argument("--list", required=True, help="file that lists the changed instances and models")
+    parser.add_argument("--expected", required=True, help="file of the first stages whose checks may be waived")
     arguments = parser.parse_args()
 
     names = wrapper_instances(arguments.rtl, arguments.wrapper)
     with open(arguments.netlist) as source:
         netlist = source.read()
     stages = first_stages(netlist, names)
+
+    # Exactly the listed first stages
+    found = {(name, cell) for cell, name, start in stages}
+    listed = read_listed(arguments.expected)
+    if found != listed:
+        for name, cell in sorted(found - listed):
+            print(f"not listed  {name}  {cell}")
+        for name, cell in sorted(listed - found):
+            print(f"not found   {name}  {cell}")
+        fail(f"the first stages differ from {arguments.expected}")
 
     # Pads that gain their enable path
     pads = []
@@ -194,8 +221,9 @@ def main():
         if arguments.enable_path:
             target.write(f"// and {arguments.pad_models}\n")
         target.write("`timescale 1ns/10ps\n`celldefine\n")
+        waived = {}
         for cell in sorted({cell for cell, name, start in stages}):
-            text, count = variant_model(models, cell, arguments.enable)
+            text, waived[cell] = variant_model(models, cell, arguments.enable)
             target.write(text + "\n\n")
         for cell, enable, pad in arguments.enable_path:
             target.write(enable_path_model(pad_models, cell, enable, pad) + "\n\n")
@@ -231,7 +259,8 @@ def main():
         with open(f"{arguments.output}/{path.rsplit('/', 1)[-1]}", "w") as target:
             target.writelines(lines)
 
-    report = [f"sync stage  {name}  {cell} -> {variant_name(cell)}" for cell, name, start in sorted(stages, key=lambda stage: stage[1])]
+    report = [f"sync stage  {name}  {cell} -> {variant_name(cell)}, {waived[cell]} checks of D waivable"
+              for cell, name, start in sorted(stages, key=lambda stage: stage[1])]
     report += [f"enable path  {name}  {cell} -> {enable_variant_name(cell)}" for cell, name, start in pads]
     report += [f"cell model  {path}" for path in arguments.cell_model]
     if arguments.bist_clock_paths and arguments.sdf:

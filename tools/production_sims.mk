@@ -19,7 +19,7 @@ PRODUCTION_FAST_SDF   ?= $(PRODUCTION_SDF_DIR)/$(DESIGN_NAME)_fast.sdf
 .PHONY: production-sdf production-sim-zero production-sim-slow production-sim-fast production-chain-check \
         production-sim-negatives production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
         production-sim-tied-address production-chain-check-swap production-sdf-entries production-sdf-entries-planted \
-        production-program-times production-program-times-planted
+        production-program-times production-program-times-planted production-sync-stages-planted
 
 # ----------------------------------------------------------------------------
 # SDF
@@ -68,7 +68,8 @@ PRODUCTION_FAST_MTM    = min
 # a cell so that its trim wires take their delays, and the SRAMs' BIST
 # clock takes the functional clock's read delays from the same wire.
 PRODUCTION_SUPERVISOR  = tb/models/supply_supervisor_model.sv
-PRODUCTION_SYNC_STAGES = python3 tests/production/sync_stages.py --rtl rtl --wrapper sync_bit \
+PRODUCTION_FIRST_STAGES = tests/production/sync_first_stages.txt
+PRODUCTION_SYNC_STAGES = python3 tests/production/sync_stages.py --rtl rtl --wrapper sync_bit --expected $(PRODUCTION_FIRST_STAGES) \
                          --models $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                          --pad-models $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                          --enable-path sg13g2_IOPadTriOut16mA c2p_en pad \
@@ -255,7 +256,7 @@ PRODUCTION_UPPER_CORNER      = $(if $(filter fast,$(PRODUCTION_FLIP_CORNER)),FAS
 
 production-sim-negatives: production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
                           production-sim-tied-address production-chain-check-swap production-sdf-entries-planted \
-                          production-program-times-planted
+                          production-program-times-planted production-sync-stages-planted
 
 $(PRODUCTION_FLIPPED_PROGRAM): $(PRODUCTION_PROGRAM) tests/production/program_fault.py
 	@mkdir -p $(@D)
@@ -339,4 +340,12 @@ production-program-times-planted: $(PRODUCTION_PROGRAM) $(PRODUCTION_SLOW_SPEF) 
 	@grep -q '^FIGURE exit 1$$' $(PRODUCTION_FAULT_DIR)/late_mosi.log && grep -q '^PROGRAM TIMES FAIL: spi_mosi .* setup' $(PRODUCTION_FAULT_DIR)/late_mosi.log \
 	    || { tail -20 $(PRODUCTION_FAULT_DIR)/late_mosi.log; echo "FAIL: the late spi_mosi was not refused"; exit 1; }
 	@echo "PASS: spi_mosi 1 ns before the capturing fall is refused"
+
+# A list of first stages without the TAP's must be refused
+production-sync-stages-planted: $(PRODUCTION_NETLIST)
+	@mkdir -p $(PRODUCTION_FAULT_DIR)/sync_stages
+	grep -v 'u_tap\.u_done_sync' $(PRODUCTION_FIRST_STAGES) > $(PRODUCTION_FAULT_DIR)/sync_first_stages.txt
+	! $(PRODUCTION_SYNC_STAGES) --expected $(PRODUCTION_FAULT_DIR)/sync_first_stages.txt --netlist $(PRODUCTION_NETLIST) \
+	    --output $(PRODUCTION_FAULT_DIR)/sync_stages --list $(PRODUCTION_FAULT_DIR)/sync_stages/sync_stages.txt
+	@echo "PASS: a first stage outside the list is refused"
 

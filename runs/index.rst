@@ -73,8 +73,6 @@ are listed below.
    R14   268a459   safe output ECO by spare cells, five routing passes, frozen  r14_eco_safe_output
                    check, timing, masks; a whole sign-off of the last pass
    R15   3072de5   releases 1.1 and 1.2, ``make signoff`` of both levels from   r15_release
-   r16_production_trials
-   r17_release
                    a clean checkout
    ===== ========= ============================================================ ==============================
 
@@ -86,10 +84,22 @@ layout. Its runs are listed below.
    ===== ========= ============================================================ ==============================
    Run   Commit    Scope                                                        Record
    ===== ========= ============================================================ ==============================
-   R16   several   production test trials on working builds: trial programs,   r16_production_trials
-                   timed simulations, coverage samples
+   R16   several   production test trials on working builds: trial              r16_production_trials
+                   programs, timed simulations, coverage samples
    R17   96db80e   release 1.3, ``make signoff`` of both levels from a clean    r17_release
                    checkout with the production test beside the sign-offs
+   ===== ========= ============================================================ ==============================
+
+Release 1.4 adds deterministic patterns to the production test of the
+same database. Its runs are listed below.
+
+.. table:: Runs for release 1.4
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R18   several   SDF entries traced and applied, tester times against the     r18_timed_runs
+                   scan modes, timed runs of the whole program and in pieces
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -118,3 +128,4 @@ layout. Its runs are listed below.
    r15_release
    r16_production_trials
    r17_release
+   r18_timed_runs

@@ -19,7 +19,8 @@ PRODUCTION_FAST_SDF   ?= $(PRODUCTION_SDF_DIR)/$(DESIGN_NAME)_fast.sdf
 .PHONY: production-sdf production-sim-zero production-sim-slow production-sim-fast production-chain-check \
         production-sim-negatives production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
         production-sim-tied-address production-chain-check-swap production-sdf-entries production-sdf-entries-planted \
-        production-program-times production-program-times-planted production-sync-stages-planted
+        production-program-times production-program-times-planted production-sync-stages-planted \
+        production-sim-slow-pieces production-sim-fast-pieces
 
 # ----------------------------------------------------------------------------
 # SDF
@@ -171,6 +172,49 @@ production-sim-fast: $(PRODUCTION_PROGRAM) $(PRODUCTION_NETLIST) $(PRODUCTION_FA
 	$(call production_timed_run,$(PRODUCTION_PROGRAM),$(PRODUCTION_NETLIST),$(PRODUCTION_FAST_SDF),FAST,$(PRODUCTION_SIM_DIR)/fast)
 	@head -11 $(PRODUCTION_SIM_DIR)/fast/violations.txt
 	$(call production_timed_judge,$(PRODUCTION_SIM_DIR)/fast)
+
+# ----------------------------------------------------------------------------
+# Timed runs in pieces
+# ----------------------------------------------------------------------------
+
+# The program cut at scan loads into PRODUCTION_PIECES pieces, each of which
+# begins with the TAP entry and is timed on its own, so that make -j runs
+# them side by side. The strobes of a piece's first load and of its entry
+# are masked, since the piece before it compares them, and the pieces
+# together must compare exactly the program's bits.
+PRODUCTION_PIECES        ?= 2
+PRODUCTION_PIECE_DIR      = $(PRODUCTION_SIM_DIR)/pieces
+PRODUCTION_PIECE_NUMBERS  = $(shell seq 1 $(PRODUCTION_PIECES))
+
+$(PRODUCTION_PIECE_DIR)/pieces.txt: $(PRODUCTION_PROGRAM) tests/production/split_program.py
+	@mkdir -p $(@D)
+	python3 tests/production/split_program.py --program $< --pieces $(PRODUCTION_PIECES) --out $(@D)
+
+# Corner, piece number, corner's variable name
+define production_piece_rule
+production-sim-$(1)-piece-$(2): $(PRODUCTION_PIECE_DIR)/pieces.txt $(PRODUCTION_NETLIST) $(PRODUCTION_$(3)_SDF)
+	$$(call production_timed_run,$(PRODUCTION_PIECE_DIR)/piece_$(2).pvec,$(PRODUCTION_NETLIST),$(PRODUCTION_$(3)_SDF),$(3),$(PRODUCTION_PIECE_DIR)/$(1)_$(2))
+	$$(call production_timed_judge,$(PRODUCTION_PIECE_DIR)/$(1)_$(2))
+endef
+
+$(foreach number,$(PRODUCTION_PIECE_NUMBERS),$(eval $(call production_piece_rule,slow,$(number),SLOW)))
+$(foreach number,$(PRODUCTION_PIECE_NUMBERS),$(eval $(call production_piece_rule,fast,$(number),FAST)))
+
+# Corner
+define production_pieces_total
+	@whole=$$(sed -n 's/^whole .* compared *\([0-9]*\)$$/\1/p' $(PRODUCTION_PIECE_DIR)/pieces.txt); \
+	sum=$$(cat $(foreach number,$(PRODUCTION_PIECE_NUMBERS),$(PRODUCTION_PIECE_DIR)/$(1)_$(number)/program.log) \
+	    | sed -n 's/^read .*, \([0-9]*\) bits compared, .*/\1/p' | awk '{ sum += $$1 } END { print sum + 0 }'); \
+	echo "pieces compared $$sum bits, the program holds $$whole"; \
+	test -n "$$whole" && test "$$sum" = "$$whole" || { echo "FAIL: the pieces do not compare the program's bits"; exit 1; }
+	@echo "PROGRAM PASS in $(PRODUCTION_PIECES) pieces"
+endef
+
+production-sim-slow-pieces: $(foreach number,$(PRODUCTION_PIECE_NUMBERS),production-sim-slow-piece-$(number))
+	$(call production_pieces_total,slow)
+
+production-sim-fast-pieces: $(foreach number,$(PRODUCTION_PIECE_NUMBERS),production-sim-fast-piece-$(number))
+	$(call production_pieces_total,fast)
 
 # ----------------------------------------------------------------------------
 # SDF entries

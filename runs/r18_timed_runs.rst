@@ -181,3 +181,57 @@ At the fast corner the setup check of the TAP's ``tdo`` register fails at
 0.93 ns, while the nets settle from the simulator's unknown start, as in
 R17. It is listed as a start-up violation and not counted. The runs took
 3 to 9% longer than R17's, on a machine that other jobs shared.
+
+5 Timed runs in pieces
+======================
+
+The whole program takes about 30 min a corner on one thread, and each
+deterministic pattern adds about 7 s at the slow corner (2,029 s over
+185,567 cycles, 640 cycles a pattern). The run can be cut at scan loads,
+where the load defines every chain cell, into pieces that run side by
+side. Each piece begins with the TAP entry. Its first load is simulated
+twice, once at the end of the piece before it, which compares the strobes
+that unload the pattern before, and once at its own start, where those
+strobes are masked. Every compared bit of the program is then compared
+exactly once, with the same expected value, and every cycle is simulated
+from the same chain state. Only the cells outside the chains and the
+macros' words may differ before a piece's first load, and a compared bit
+that depended on them would show as a mismatch.
+
+The table gives the measured split of the slow corner into two pieces, run
+on cores 2 and 3.
+
+.. table:: Slow corner in two pieces
+
+   ========= ========= ================ ============ ===========================
+   Piece     Cycles    Compared bits    Run time     Result
+   ========= ========= ================ ============ ===========================
+   1         93,020    651,599          1,090 s      0 mismatches, 0 violations
+   2         93,204    404,997          718 s        0 mismatches, 0 violations
+   whole     185,567   1,056,596        2,029 s      as section 4
+   ========= ========= ================ ============ ===========================
+
+The two pieces took 1,106 s of wall time with make, 45% less than the
+whole program. The pieces are balanced on cycles, and a scan cycle costs
+more than a core cycle, so the piece that holds only scan cycles ran
+longest. Each piece adds about 12 s (the compile and the SDF, 22 TAP
+cycles and one load). The parts after the last scan load (38,402 cycles)
+stay in one piece, which limits release 1.3's program to about five
+pieces of equal cycles, while every deterministic pattern adds cycles that can be
+split. The pieces are offered as ``production-sim-slow-pieces`` and
+``production-sim-fast-pieces``; ``make signoff`` still runs the whole
+program at each corner.
+
+6 Not run or open
+=================
+
+- The program with the test generator's patterns does not exist yet, so
+  its timed runs, whole or in pieces, are not run.
+- The planted runs of release 1.3 that need a whole timed run (the flipped
+  bit at the slow corner and the lengthened scan wire) were not run again
+  with the new model copies. The planted SDF list and log, the late
+  ``spi_mosi`` and the short list of first stages were each refused.
+- At the slow corner the simulator reports 12 timing-check windows whose
+  negative limits it cannot all meet (none at the fast corner), as with
+  R17's models. They were not traced.
+- The 48 bond-pad entries stay unapplied and listed.

@@ -171,6 +171,7 @@ section 1 and the first-stage copies of section 3.
    ============== ============================================== ========================== ==========
    Corner         Result                                         SDF entries                Time
    ============== ============================================== ========================== ==========
+   zero delay     0 mismatches in 1,056,596 compared bits        -                          66 s
    slow (max)     0 mismatches in 1,056,596 compared bits,       48 unapplied, all listed   2,029 s
                   0 timing violations
    fast (min)     0 mismatches in 1,056,596 compared bits,       48 unapplied, all listed   1,869 s
@@ -198,21 +199,24 @@ from the same chain state. Only the cells outside the chains and the
 macros' words may differ before a piece's first load, and a compared bit
 that depended on them would show as a mismatch.
 
-The table gives the measured split of the slow corner into two pieces, run
+The table gives the measured split of each corner into two pieces, run
 on cores 2 and 3.
 
-.. table:: Slow corner in two pieces
+.. table:: Each corner in two pieces
 
-   ========= ========= ================ ============ ===========================
-   Piece     Cycles    Compared bits    Run time     Result
-   ========= ========= ================ ============ ===========================
-   1         93,020    651,599          1,090 s      0 mismatches, 0 violations
-   2         93,204    404,997          718 s        0 mismatches, 0 violations
-   whole     185,567   1,056,596        2,029 s      as section 4
-   ========= ========= ================ ============ ===========================
+   ========= ========= ================ ==================== ==================================
+   Piece     Cycles    Compared bits    Run time slow, fast  Result at both corners
+   ========= ========= ================ ==================== ==================================
+   1         93,020    651,599          1,090 s, 1,139 s     0 mismatches, 0 counted violations
+   2         93,204    404,997          718 s, 773 s         0 mismatches, 0 counted violations
+   whole     185,567   1,056,596        2,029 s, 1,869 s     as section 4
+   ========= ========= ================ ==================== ==================================
 
-The two pieces took 1,106 s of wall time with make, 45% less than the
-whole program. The pieces are balanced on cycles, and a scan cycle costs
+At the fast corner each piece lists the start-up violation of section 4,
+since each begins from the simulator's unknown start.
+
+The two pieces took 1,106 s of wall time with make at the slow corner and
+1,153 s at the fast one, 45% and 38% less than the whole program. The pieces are balanced on cycles, and a scan cycle costs
 more than a core cycle, so the piece that holds only scan cycles ran
 longest. Each piece adds about 12 s (the compile and the SDF, 22 TAP
 cycles and one load). The parts after the last scan load (38,402 cycles)

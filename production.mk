@@ -56,6 +56,9 @@ $(PRODUCTION_FSIM):
 	@exit 1
 endif
 
+# The test generator builds on the fault simulator's netlist and cell reader
+include tests/production/atpg.mk
+
 # ----------------------------------------------------------------------------
 # Program
 # ----------------------------------------------------------------------------

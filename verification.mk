@@ -80,7 +80,7 @@ production-test:
 	@echo "PRODUCTION TEST PASS"
 
 # Generator, STIL reader and fault simulator without a database
-ci-production: production-selftest fsim-selftest fsim-selftest-negative
+ci-production: production-selftest fsim-selftest fsim-selftest-negative atpg-selftest
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

@@ -1,0 +1,75 @@
+// ============================================================================
+// flow.h      Pattern generation over the whole fault list
+// ============================================================================
+
+#pragma once
+
+#include "cubes.h"
+#include "faults.h"
+#include "model.h"
+#include "patterns.h"
+
+#include <atomic>
+#include <cstdint>
+#include <mutex>
+#include <string>
+#include <thread>
+#include <vector>
+
+enum class Verdict : uint8_t { NotTargeted, Detected, Untestable, Aborted };
+
+struct FaultState {
+    Verdict verdict = Verdict::NotTargeted;
+    int     pattern = -1;
+    bool    targeted = false;
+};
+
+struct FlowOptions {
+    int      threads = 1;
+    int      conflict_limit = 10000;
+    uint64_t seed = 0;
+    int      batch = 256;
+    bool     verbose = true;
+};
+
+struct FlowResult {
+    std::vector<Pattern>    patterns;
+    std::vector<FaultState> faults;
+    long   targeted = 0;
+    long   cubes = 0;
+    int    initial_patterns = 0;
+    int    initial_kept = 0;
+    int    generated_patterns = 0;
+    double seconds = 0;
+};
+
+FlowResult run_flow(const Model& model, const std::vector<Fault>& faults, const std::vector<Pattern>& initial,
+                    const FlowOptions& options);
+
+// Lowest-numbered detecting pattern of every listed fault, -1 where none
+std::vector<int> simulate_patterns(const Model& model, const std::vector<FaultSite>& sites,
+                                   const std::vector<Pattern>& patterns, const std::vector<char>& wanted, int threads);
+
+template <typename Work>
+void parallel_for(int count, int threads, Work&& work) {
+    std::atomic<int> next{0};
+    std::string error;
+    std::mutex lock;
+    auto worker = [&](int thread) {
+        try {
+            while (true) {
+                int item = next++;
+                if (item >= count) break;
+                work(item, thread);
+            }
+        } catch (const std::exception& failure) {
+            std::lock_guard<std::mutex> guard(lock);
+            if (error.empty()) error = failure.what();
+            next = count;
+        }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 0; t < threads; ++t) pool.emplace_back(worker, t);
+    for (auto& thread : pool) thread.join();
+    if (!error.empty()) throw std::runtime_error(error);
+}

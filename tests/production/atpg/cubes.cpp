@@ -198,10 +198,18 @@ bool CubeFinder::confirms(const FaultSite& site, const Cube& cube) {
 // ----------------------------------------------------------------------------
 
 CubeResult CubeFinder::find(const FaultSite& site) {
+    Stopwatch clock;
+    CubeResult result = search(site);
+    result.seconds = clock.seconds();
+    return result;
+}
+
+CubeResult CubeFinder::search(const FaultSite& site) {
     CubeResult result;
     collect(site);
     result.cone = static_cast<int>(cone_.size());
     result.support = static_cast<int>(support_free_.size());
+    result.local = static_cast<int>(local_.size());
     if (observed_.empty()) {
         result.outcome = Outcome::Untestable;
         return result;

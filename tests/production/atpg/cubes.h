@@ -23,6 +23,8 @@ struct CubeResult {
     long    conflicts = 0;
     int     cone = 0;
     int     support = 0;
+    int     local = 0;
+    double  seconds = 0;
 };
 
 class CubeFinder {
@@ -35,6 +37,7 @@ public:
     bool confirms(const FaultSite& site, const Cube& cube);
 
 private:
+    CubeResult search(const FaultSite& site);
     void collect(const FaultSite& site);
     uint64_t local_detect(const FaultSite& site, const std::vector<Lanes>& free_lanes);
 

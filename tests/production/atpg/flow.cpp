@@ -190,6 +190,8 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     // Targets in list order, one batch of cubes at a time
     std::vector<std::unique_ptr<CubeFinder>> finders;
     for (int t = 0; t < options_.threads; ++t) finders.push_back(std::make_unique<CubeFinder>(model_, options_.conflict_limit));
+    FILE* trace = options_.trace.empty() ? nullptr : std::fopen(options_.trace.c_str(), "w");
+    if (!options_.trace.empty() && !trace) fail("cannot write " + options_.trace);
     std::vector<int> queue;
     for (size_t f = 0; f < faults_.size(); ++f) {
         if (result_.faults[f].verdict != Verdict::Detected) queue.push_back(static_cast<int>(f));
@@ -204,6 +206,12 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
             cubes[i] = finders[thread]->find(sites_[batch[i]]);
         });
         for (size_t i = 0; i < batch.size(); ++i) {
+            if (trace) {
+                static const char* const names[] = {"cube", "untestable", "aborted"};
+                std::fprintf(trace, "%s %s cone %d local %d support %d bits %zu %.3f s\n", faults_[batch[i]].name.c_str(),
+                             names[static_cast<int>(cubes[i].outcome)], cubes[i].cone, cubes[i].local, cubes[i].support,
+                             cubes[i].cube.bits.size(), cubes[i].seconds);
+            }
             FaultState& state = result_.faults[batch[i]];
             state.targeted = true;
             ++result_.targeted;
@@ -223,6 +231,7 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
         }
     }
     flush();
+    if (trace) std::fclose(trace);
 
     // Patterns in reverse order; each keeps the faults no later pattern detects
     size_t count = result_.patterns.size();

@@ -30,6 +30,7 @@ struct FlowOptions {
     uint64_t seed = 0;
     int      batch = 256;
     bool     verbose = true;
+    std::string trace;    // a line per SAT search, when given
 };
 
 struct FlowResult {

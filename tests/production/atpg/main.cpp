@@ -26,7 +26,7 @@ const char* const USAGE =
     "usage:\n"
     "  atpg frames-check DESIGN --frames PREFIX --patterns P [--count N] [--plant skip-fall]\n"
     "  atpg run          DESIGN [--frames PREFIX] --faults LIST [--initial P] --seed S --conflicts N --threads T\n"
-    "                    --patterns OUT --status OUT --summary OUT\n"
+    "                    --patterns OUT --status OUT --summary OUT [--trace OUT]\n"
     "  atpg confirm      DESIGN [--frames PREFIX] --patterns P --faults LIST --threads T --out STATUS\n"
     "  atpg checkset     DESIGN [--frames PREFIX] --patterns P --status S --judged RESULTS.csv --count N --seed S\n"
     "                    --out LIST --planted LIST\n"
@@ -215,7 +215,7 @@ void write_status(const std::string& path, const std::vector<Fault>& faults, con
 }
 
 int run_mode(const Arguments& arguments) {
-    arguments.allow({"faults", "initial", "seed", "conflicts", "threads", "patterns", "status", "summary"});
+    arguments.allow({"faults", "initial", "seed", "conflicts", "threads", "patterns", "status", "summary", "trace"});
     Setup setup;
     setup.load(arguments);
     const Model& model = *setup.model;
@@ -226,6 +226,7 @@ int run_mode(const Arguments& arguments) {
     options.threads = static_cast<int>(arguments.integer("threads"));
     options.conflict_limit = static_cast<int>(arguments.integer("conflicts"));
     options.seed = parse_seed(arguments.one("seed"));
+    options.trace = arguments.optional("trace");
     if (options.threads < 1 || options.threads > 64) fail("--threads must be 1 to 64");
     if (options.conflict_limit < 1) fail("--conflicts must be positive");
 

@@ -378,11 +378,17 @@ int Model::net_at(int net, int step) {
     return memo = result;
 }
 
+// Pins the function doesn't read stay unknown, so that a clock or clear
+// doesn't pull in the data cone
 int Model::function_at(int element, int function, int step) {
     const Sequential& sequential = design.sequentials[element];
+    std::vector<char> read(sequential.input_count, 0);
+    for (int16_t code : design.programs[function].codes) {
+        if (code >= 0) read[code] = 1;
+    }
     std::vector<int> inputs;
     for (int i = 0; i < sequential.input_count; ++i) {
-        inputs.push_back(net_at(design.sequential_inputs[sequential.first_input + i], step));
+        inputs.push_back(read[i] ? net_at(design.sequential_inputs[sequential.first_input + i], step) : unknown());
     }
     Node node{NodeKind::Function};
     node.function = function;
@@ -411,13 +417,18 @@ int Model::state_at(int element, int step) {
         int clock_now = function_at(element, sequential.clock_function, step);
         int state_before = state_at(element, step - 1);
         uint8_t before_level = nodes[clock_before].level;
-        bool no_edge = clock_before == clock_now || (before_level != 2 && before_level == nodes[clock_now].level);
+        uint8_t now_level = nodes[clock_now].level;
+        bool no_edge = clock_before == clock_now || now_level == 0 || (before_level != 2 && before_level == now_level);
         if (no_edge && clear_function < 0) return memo = state_before;
-        std::vector<int> inputs = {clock_before, clock_now, function_at(element, sequential.data_function, step - 1),
-                                   state_before};
-        Node node{NodeKind::Flop};
+
+        // Without an edge only the clear can move the state, which a closed latch node expresses
+        Node node{no_edge ? NodeKind::Latch : NodeKind::Flop};
         node.origin = element;
         node.step = step;
+        std::vector<int> inputs = no_edge ? std::vector<int>{constant(0), unknown(), state_before}
+                                          : std::vector<int>{clock_before, clock_now,
+                                                             function_at(element, sequential.data_function, step - 1),
+                                                             state_before};
         if (clear_function >= 0) {
             inputs.push_back(function_at(element, clear_function, step));
             node.forced = forced;

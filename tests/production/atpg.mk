@@ -19,9 +19,9 @@ ATPG_PAD_LIBERTY   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ
 ATPG_NETLIST      ?= build/eco1/final/chimes_chip.v
 ATPG_CHAINS       ?= build/eco1/flow/results/chains.txt
 ATPG_PROGRAM      ?= $(PRODUCTION_DIR)/program.pvec
-ATPG_JUDGED       ?= $(PRODUCTION_DIR)/traced_results.csv
-ATPG_THREADS      ?= 4
-ATPG_CONFLICTS    ?= 10000
+ATPG_JUDGED       ?= $(PRODUCTION_DIR)/working_results.csv
+ATPG_THREADS      ?= 6
+ATPG_CONFLICTS    ?= 1000
 ATPG_SEED         ?= 0x43484D4514000001
 ATPG_CHECK_SEED   ?= 0x43484D4514000002
 ATPG_CHECK_COUNT  ?= 40
@@ -31,7 +31,8 @@ ATPG_DESIGN        = --netlist $(ATPG_NETLIST) --liberty $(ATPG_CELL_LIBERTY) --
                      --chains $(ATPG_CHAINS) --conditions $(ATPG_WORK)/conditions.txt
 ATPG_FRAMES        = $(ATPG_WORK)/capture_frames
 
-.PHONY: atpg atpg-selftest atpg-frames-check atpg-frames-check-planted atpg-patterns atpg-checkset
+.PHONY: atpg atpg-selftest atpg-frames-check atpg-frames-check-planted atpg-patterns atpg-checkset \
+        atpg-checkset-judged atpg-checkset-judged-planted
 
 atpg: $(ATPG)
 
@@ -95,10 +96,32 @@ atpg-patterns: $(ATPG_WORK)/atpg.patterns
 $(ATPG_WORK)/atpg.patterns: $(ATPG_FRAME_INPUTS) $(ATPG_WORK)/faults.txt
 	$(ATPG) run $(ATPG_DESIGN) --frames $(ATPG_FRAMES) --faults $(ATPG_WORK)/faults.txt \
 	    --initial $(ATPG_WORK)/program.patterns --seed $(ATPG_SEED) --conflicts $(ATPG_CONFLICTS) \
-	    --threads $(ATPG_THREADS) --patterns $@ --status $(ATPG_WORK)/status.txt --summary $(ATPG_WORK)/summary.txt
+	    --threads $(ATPG_THREADS) --patterns $@ --status $(ATPG_WORK)/status.txt --summary $(ATPG_WORK)/summary.txt \
+	    --trace $(ATPG_WORK)/trace.txt
 
 # Claimed faults that the last judged program missed, for the judge to confirm
-atpg-checkset: $(ATPG_WORK)/atpg.patterns $(ATPG_JUDGED)
+atpg-checkset: $(ATPG_WORK)/checkset.txt
+
+$(ATPG_WORK)/checkset.txt $(ATPG_WORK)/checkset_planted.txt &: $(ATPG_WORK)/atpg.patterns $(ATPG_JUDGED)
 	$(ATPG) checkset $(ATPG_DESIGN) --frames $(ATPG_FRAMES) --patterns $< --status $(ATPG_WORK)/status.txt \
 	    --judged $(ATPG_JUDGED) --count $(ATPG_CHECK_COUNT) --seed $(ATPG_CHECK_SEED) \
 	    --out $(ATPG_WORK)/checkset.txt --planted $(ATPG_WORK)/checkset_planted.txt
+
+# The judge runs the whole program that holds the generator's patterns. Every
+# fault of the check set must be detected there, and the same check must
+# refuse the planted fault, whose cube misses it.
+ATPG_JUDGE_PROGRAM ?= $(PRODUCTION_DIR)/program.pvec
+ATPG_JUDGE_CHECK    = awk -F, 'NR > 1 && $$2 != 1 { print "FAIL  the judge leaves " $$1 " undetected"; bad = 1 } \
+                      END { exit bad }'
+
+$(ATPG_WORK)/checkset_%.csv: $(ATPG_WORK)/%.txt $(ATPG_JUDGE_PROGRAM) $(PRODUCTION_DIR)/fsim
+	$(PRODUCTION_DIR)/fsim faults --netlist $(ATPG_NETLIST) --liberty $(ATPG_CELL_LIBERTY) \
+	    --liberty $(ATPG_PAD_LIBERTY) --program $(ATPG_JUDGE_PROGRAM) --faults $< --threads $(ATPG_THREADS) --out $@
+
+atpg-checkset-judged: $(ATPG_WORK)/checkset_checkset.csv
+	@$(ATPG_JUDGE_CHECK) $<
+	@echo "PASS  the judge detects all $$(($$(wc -l < $<) - 1)) faults of the check set"
+
+atpg-checkset-judged-planted: $(ATPG_WORK)/checkset_checkset_planted.csv
+	@if $(ATPG_JUDGE_CHECK) $<; then echo "FAIL  the check passed the planted fault"; exit 1; fi
+	@echo "PASS  the check refuses the planted fault"

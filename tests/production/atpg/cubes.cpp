@@ -72,11 +72,13 @@ R evaluate_with(const Model& model, const Logic& logic, int node_index, const R*
     }
 }
 
+constexpr int NEAR_TARGETS = 8;
+
 }  // namespace
 
 CubeFinder::CubeFinder(const Model& model, int conflict_limit) : model_(model), conflict_limit_(conflict_limit) {
     mark_.assign(model.node_count(), 0);
-    seen_.assign(model.node_count(), 0);
+    target_.assign(model.node_count(), 0);
     good_.resize(model.node_count());
     faulty_.resize(model.node_count());
 }
@@ -85,7 +87,10 @@ CubeFinder::CubeFinder(const Model& model, int conflict_limit) : model_(model), 
 // Cone and support
 // ----------------------------------------------------------------------------
 
-void CubeFinder::collect(const FaultSite& site) {
+// With `targets` above zero only that many observation points, the first the
+// fault reaches breadth first, are kept, which keeps the formula small where
+// the cone is wide
+void CubeFinder::collect(const FaultSite& site, int targets) {
     // mark_: stamp * 4 + 1 reached forward, + 2 in the cone, + 3 support only
     stamp_ += 1;
     int base = stamp_ * 4;
@@ -101,20 +106,31 @@ void CubeFinder::collect(const FaultSite& site) {
         int node = forward[i];
         for (int k = model_.fanout_start[node]; k < model_.fanout_start[node + 1]; ++k) reach(model_.fanout[k]);
     }
+    std::vector<int> chosen;
+    reachable_ = 0;
+    for (int node : forward) {
+        if (model_.observation_of[node] < 0) continue;
+        ++reachable_;
+        if (targets == 0 || static_cast<int>(chosen.size()) < targets) chosen.push_back(node);
+    }
+    for (int node : chosen) {
+        mark_[node] = base + 2;
+        target_[node] = stamp_;
+    }
     std::sort(forward.begin(), forward.end());
 
     cone_.clear();
     observed_.clear();
     for (auto it = forward.rbegin(); it != forward.rend(); ++it) {
         int node = *it;
-        bool keep = model_.observation_of[node] >= 0;
+        bool keep = mark_[node] == base + 2;
         for (int k = model_.fanout_start[node]; k < model_.fanout_start[node + 1] && !keep; ++k) {
             keep = mark_[model_.fanout[k]] == base + 2;
         }
         if (!keep) continue;
         mark_[node] = base + 2;
         cone_.push_back(node);
-        if (model_.observation_of[node] >= 0) observed_.push_back(node);
+        if (target_[node] == stamp_) observed_.push_back(node);
     }
     std::reverse(cone_.begin(), cone_.end());
 
@@ -177,7 +193,7 @@ uint64_t CubeFinder::local_detect(const FaultSite& site, const std::vector<Lanes
             }
             faulty_[node] = evaluate_node(model_, node, in);
         }
-        if (model_.observation_of[node] >= 0) detected |= lanes_differ(good_[node], faulty_[node]);
+        if (target_[node] == stamp_) detected |= lanes_differ(good_[node], faulty_[node]);
     }
     return detected;
 }
@@ -197,16 +213,19 @@ bool CubeFinder::confirms(const FaultSite& site, const Cube& cube) {
 // One fault
 // ----------------------------------------------------------------------------
 
+// A few near observation points first; the whole cone where they give no
+// cube, so that an untestable verdict always covers every observation point
 CubeResult CubeFinder::find(const FaultSite& site) {
     Stopwatch clock;
-    CubeResult result = search(site);
+    CubeResult result = search(site, NEAR_TARGETS);
+    if (result.outcome != Outcome::Cube && reachable_ > NEAR_TARGETS) result = search(site, 0);
     result.seconds = clock.seconds();
     return result;
 }
 
-CubeResult CubeFinder::search(const FaultSite& site) {
+CubeResult CubeFinder::search(const FaultSite& site, int targets) {
     CubeResult result;
-    collect(site);
+    collect(site, targets);
     result.cone = static_cast<int>(cone_.size());
     result.support = static_cast<int>(support_free_.size());
     result.local = static_cast<int>(local_.size());
@@ -262,7 +281,7 @@ CubeResult CubeFinder::search(const FaultSite& site) {
             value = evaluate_with(model_, logic, node, in);
         }
         faulty[node] = value;
-        if (model_.observation_of[node] >= 0) {
+        if (target_[node] == stamp_) {
             const R& reference = good.at(node);
             int difference = algebra.either(algebra.both(reference.zero, value.one), algebra.both(reference.one, value.zero));
             if (difference != -algebra.truth) detections.push_back(difference);

@@ -37,8 +37,8 @@ public:
     bool confirms(const FaultSite& site, const Cube& cube);
 
 private:
-    CubeResult search(const FaultSite& site);
-    void collect(const FaultSite& site);
+    CubeResult search(const FaultSite& site, int targets);
+    void collect(const FaultSite& site, int targets = 0);
     uint64_t local_detect(const FaultSite& site, const std::vector<Lanes>& free_lanes);
 
     const Model&     model_;
@@ -48,7 +48,8 @@ private:
     std::vector<int> cone_;
     std::vector<int> support_free_;
     std::vector<int> observed_;
+    int              reachable_ = 0;    // observation points in the whole cone
     std::vector<Lanes> good_, faulty_;
-    std::vector<int> seen_;
+    std::vector<int> target_;     // observation points the formula asks for, by stamp
     int              stamp_ = 0;
 };

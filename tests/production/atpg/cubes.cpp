@@ -264,6 +264,7 @@ CubeResult CubeFinder::search(const FaultSite& site, int targets) {
 
     R stuck = logic.constant(site.stuck);
     std::vector<int> detections;
+    std::unordered_map<int, int> detection_of;
     for (int node : cone_) {
         const Node& record = model_.nodes[node];
         R value;
@@ -285,6 +286,7 @@ CubeResult CubeFinder::search(const FaultSite& site, int targets) {
             const R& reference = good.at(node);
             int difference = algebra.either(algebra.both(reference.zero, value.one), algebra.both(reference.one, value.zero));
             if (difference != -algebra.truth) detections.push_back(difference);
+            detection_of[node] = difference;
         }
     }
     if (detections.empty()) {
@@ -292,6 +294,38 @@ CubeResult CubeFinder::search(const FaultSite& site, int targets) {
         return result;
     }
     for (int literal : detections) solver->add(literal);
+    solver->add(0);
+
+    // Path clauses: a node on the path differs, and the path goes on to a
+    // fanout in the cone or ends at a detecting point. Every test has such a
+    // path, so they exclude no test, and they let the solver refute quickly.
+    std::unordered_map<int, int> active;
+    for (int node : cone_) active[node] = algebra.fresh();
+    auto exclusive = [&](int x, int y) { return algebra.either(algebra.both(x, -y), algebra.both(-x, y)); };
+    for (int node : cone_) {
+        int on_path = active.at(node);
+        const R& reference = good.at(node);
+        const R& value = faulty.at(node);
+        int differs = algebra.either(exclusive(reference.zero, value.zero), exclusive(reference.one, value.one));
+        solver->add(-on_path), solver->add(differs), solver->add(0);
+        solver->add(-on_path);
+        auto found = detection_of.find(node);
+        if (found != detection_of.end()) solver->add(found->second);
+        for (int k = model_.fanout_start[node]; k < model_.fanout_start[node + 1]; ++k) {
+            int next = model_.fanout[k];
+            if (mark_[next] == base + 2) solver->add(active.at(next));
+        }
+        solver->add(0);
+    }
+    bool any_site = false;
+    for (int node : cone_) {
+        bool site_node = std::find(site.forced.begin(), site.forced.end(), node) != site.forced.end();
+        for (const auto& entry : site.inputs) site_node |= entry.first == node;
+        if (!site_node) continue;
+        solver->add(active.at(node));
+        any_site = true;
+    }
+    if (!any_site) fail("a fault's cone holds none of its site nodes");
     solver->add(0);
 
     solver->limit("conflicts", conflict_limit_);

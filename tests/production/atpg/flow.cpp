@@ -150,8 +150,13 @@ void Generator::flush() {
         pattern.number = static_cast<int>(result_.patterns.size());
         pattern.targets = static_cast<int>(open_faults_[p].size());
         pattern.level.resize(model_.free.size());
+        // One draw a variable in model order. The second cycle's inputs keep
+        // their shift level unless a cube sets them, as in release 1.3, because
+        // that cycle's fall already shifts.
         for (size_t v = 0; v < model_.free.size(); ++v) {
             int draw = random_.bit();
+            const FreeVariable& variable = model_.free[v];
+            if (variable.cycle == 2) draw = model_.conditions.free[variable.input].second;
             pattern.level[v] = open_[p][v] == 2 ? static_cast<int8_t>(draw) : open_[p][v];
         }
         result_.patterns.push_back(std::move(pattern));

@@ -103,10 +103,11 @@ struct Setup {
         }
         std::fprintf(stderr,
                      "atpg: %s: %zu gates, %zu state elements, %zu chain flops, %ld outside the chains (%ld held "
-                     "known); %d nodes, %zu free variables, %zu observation points, %ld loops cut; %.1f s\n",
+                     "known); %d nodes, %zu free variables, %zu observation points (%ld more never known), %ld loops cut; "
+                     "%.1f s\n",
                      arguments.one("netlist").c_str(), design.gates.size(), design.sequentials.size(),
                      chains.flops.size(), outside, known, model->node_count(), model->free.size(),
-                     model->observations.size(), model->cuts, clock.seconds());
+                     model->observations.size(), model->never_known, model->cuts, clock.seconds());
         for (const auto& name : model->cut_names) std::fprintf(stderr, "atpg: loop cut at %s\n", name.c_str());
     }
 };

@@ -6,6 +6,7 @@
 
 #include "common.h"
 #include "rails.h"
+#include "simulate.h"
 
 #include <algorithm>
 #include <fstream>
@@ -483,6 +484,54 @@ void Model::finish() {
     start[count] = static_cast<int>(packed.size());
     fanout.swap(packed);
     fanout_start.swap(start);
+
+    // An observation point whose good level can never be known can't detect
+    // anything. Each node's possible levels come from every combination of
+    // its inputs' possible levels, which over-approximates, so dropping these
+    // points is safe.
+    std::vector<uint8_t> possible(count, 0);
+    for (int n = 0; n < count; ++n) {
+        const Node& node = nodes[n];
+        if (node.kind == NodeKind::Free) possible[n] = 3;
+        else if (node.level != 2) possible[n] = static_cast<uint8_t>(1 << node.level);
+        else if (node.kind == NodeKind::Unknown || node.count == 0) possible[n] = 4;
+        if (possible[n]) continue;
+        const int* in = inputs_of(n);
+        std::vector<std::vector<int>> choices(node.count);
+        long combinations = 1;
+        for (int i = 0; i < node.count; ++i) {
+            for (int level = 0; level < 3; ++level) {
+                if (possible[in[i]] & (1 << level)) choices[i].push_back(level);
+            }
+            combinations *= static_cast<long>(choices[i].size());
+        }
+        Lanes values[16];
+        for (long first = 0; first < combinations; first += 64) {
+            uint64_t used = 0;
+            for (int i = 0; i < node.count; ++i) values[i] = Lanes{0, 0};
+            for (long c = first; c < std::min(combinations, first + 64); ++c) {
+                uint64_t bit = uint64_t(1) << (c - first);
+                used |= bit;
+                long rest = c;
+                for (int i = 0; i < node.count; ++i) {
+                    int level = choices[i][rest % static_cast<long>(choices[i].size())];
+                    rest /= static_cast<long>(choices[i].size());
+                    if (level == 0) values[i].zero |= bit;
+                    else if (level == 1) values[i].one |= bit;
+                }
+            }
+            Lanes result = evaluate_node(*this, n, values);
+            if (result.zero & used) possible[n] |= 1;
+            if (result.one & used) possible[n] |= 2;
+            if (~(result.zero | result.one) & used) possible[n] |= 4;
+        }
+    }
+    std::vector<Observation> kept;
+    for (const Observation& observation : observations) {
+        if (possible[observation.node] & 3) kept.push_back(observation);
+        else ++never_known;
+    }
+    observations.swap(kept);
 
     observation_of.assign(count, -1);
     for (size_t o = 0; o < observations.size(); ++o) {

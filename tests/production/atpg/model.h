@@ -135,6 +135,7 @@ public:
     std::vector<Observation> observations;
     std::vector<int>         observation_of;    // by node, index into observations or -1
     long                     cuts = 0;
+    long                     never_known = 0;   // observation points dropped
     std::vector<std::string> cut_names;
 
     std::vector<int> fanout_start, fanout;

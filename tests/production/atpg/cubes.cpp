@@ -236,6 +236,7 @@ CubeResult CubeFinder::search(const FaultSite& site, int targets) {
     int base = stamp_ * 4;
 
     auto solver = std::make_unique<CaDiCaL::Solver>();
+    solver->set("quiet", 1);
     SatAlgebra algebra{*solver, 1, 1, {}};
     solver->add(1), solver->add(0);
     Logic<SatAlgebra> logic{algebra};

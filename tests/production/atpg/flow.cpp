@@ -64,6 +64,9 @@ std::vector<int> simulate_patterns(const Model& model, const std::vector<FaultSi
 
 namespace {
 
+// Patterns that take cubes before they are filled and simulated
+constexpr int OPEN_PATTERNS = 4 * LANES;
+
 class Generator {
 public:
     Generator(const Model& model, const std::vector<Fault>& faults, const FlowOptions& options)
@@ -134,7 +137,7 @@ void Generator::place(int fault, const Cube& cube) {
         open_faults_[p].push_back(fault);
         return;
     }
-    if (static_cast<int>(open_.size()) == LANES) flush();
+    if (static_cast<int>(open_.size()) == OPEN_PATTERNS) flush();
     open_.emplace_back(model_.free.size(), 2);
     open_faults_.emplace_back();
     for (const auto& [variable, level] : cube.bits) open_.back()[variable] = level;
@@ -201,6 +204,11 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     for (size_t f = 0; f < faults_.size(); ++f) {
         if (result_.faults[f].verdict != Verdict::Detected) queue.push_back(static_cast<int>(f));
     }
+
+    // Neighbours in the list share their cones and their cubes clash, so the
+    // targets are taken in a shuffled order, seeded from the fill seed
+    Xorshift64Star order(options_.seed + 1);
+    for (size_t i = queue.size(); i > 1; --i) std::swap(queue[i - 1], queue[(order.next() >> 32) % i]);
     for (size_t start = 0; start < queue.size(); start += options_.batch) {
         std::vector<int> batch;
         for (size_t i = start; i < std::min(queue.size(), start + options_.batch); ++i) {

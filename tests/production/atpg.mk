@@ -107,21 +107,34 @@ $(ATPG_WORK)/checkset.txt $(ATPG_WORK)/checkset_planted.txt &: $(ATPG_WORK)/atpg
 	    --judged $(ATPG_JUDGED) --count $(ATPG_CHECK_COUNT) --seed $(ATPG_CHECK_SEED) \
 	    --out $(ATPG_WORK)/checkset.txt --planted $(ATPG_WORK)/checkset_planted.txt
 
-# The judge runs the whole program that holds the generator's patterns. Every
-# fault of the check set must be detected there, and the same check must
-# refuse the planted fault, whose cube misses it.
-ATPG_JUDGE_PROGRAM ?= $(PRODUCTION_DIR)/program.pvec
-ATPG_JUDGE_CHECK    = awk -F, 'NR > 1 && $$2 != 1 { print "FAIL  the judge leaves " $$1 " undetected"; bad = 1 } \
-                      END { exit bad }'
+# The fault simulator judges the claims on a check program of entry, flush
+# and the patterns that detect the check set, counting only the capture
+# part's strobes. Every fault of the check set must be detected, and the same
+# check must refuse the planted fault, whose cube misses it. With the release
+# program in ATPG_JUDGE_PROGRAM and no segment, the whole program judges.
+$(ATPG_WORK)/check_program.pvec: $(ATPG_WORK)/checkset.txt $(ATPG_DIR)/program_patterns.py
+	python3 $(ATPG_DIR)/program_patterns.py check-program --patterns $(ATPG_WORK)/atpg.patterns \
+	    --status $(ATPG_WORK)/status.txt --faults $< --faults $(ATPG_WORK)/checkset_planted.txt \
+	    --chains $(ATPG_CHAINS) --out $@
 
-$(ATPG_WORK)/checkset_%.csv: $(ATPG_WORK)/%.txt $(ATPG_JUDGE_PROGRAM) $(PRODUCTION_DIR)/fsim
+$(ATPG_WORK)/check_completed.pvec: $(ATPG_WORK)/check_program.pvec $(PRODUCTION_DIR)/fsim
+	$(PRODUCTION_DIR)/fsim good --netlist $(ATPG_NETLIST) --liberty $(ATPG_CELL_LIBERTY) \
+	    --liberty $(ATPG_PAD_LIBERTY) --chains $(ATPG_CHAINS) --program $< --out $@
+
+ATPG_JUDGE_PROGRAM  ?= $(ATPG_WORK)/check_completed.pvec
+ATPG_JUDGE_SEGMENTS ?= capture
+ATPG_JUDGE_CHECK     = awk -F, 'NR > 1 && $$2 != 1 { print "FAIL  the judge leaves " $$1 " undetected"; bad = 1 } \
+                       END { exit bad }'
+
+$(ATPG_WORK)/judged_%.csv: $(ATPG_WORK)/%.txt $(ATPG_JUDGE_PROGRAM) $(PRODUCTION_DIR)/fsim
 	$(PRODUCTION_DIR)/fsim faults --netlist $(ATPG_NETLIST) --liberty $(ATPG_CELL_LIBERTY) \
-	    --liberty $(ATPG_PAD_LIBERTY) --program $(ATPG_JUDGE_PROGRAM) --faults $< --threads $(ATPG_THREADS) --out $@
+	    --liberty $(ATPG_PAD_LIBERTY) --program $(ATPG_JUDGE_PROGRAM) --faults $< --threads $(ATPG_THREADS) \
+	    $(if $(ATPG_JUDGE_SEGMENTS),--segments $(ATPG_JUDGE_SEGMENTS)) --out $@
 
-atpg-checkset-judged: $(ATPG_WORK)/checkset_checkset.csv
+atpg-checkset-judged: $(ATPG_WORK)/judged_checkset.csv
 	@$(ATPG_JUDGE_CHECK) $<
 	@echo "PASS  the judge detects all $$(($$(wc -l < $<) - 1)) faults of the check set"
 
-atpg-checkset-judged-planted: $(ATPG_WORK)/checkset_checkset_planted.csv
+atpg-checkset-judged-planted: $(ATPG_WORK)/judged_checkset_planted.csv
 	@if $(ATPG_JUDGE_CHECK) $<; then echo "FAIL  the check passed the planted fault"; exit 1; fi
 	@echo "PASS  the check refuses the planted fault"

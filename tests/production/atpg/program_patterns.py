@@ -111,6 +111,70 @@ def write_patterns(path, chains, patterns):
             handle.write("end\n")
 
 
+# ============================================================================
+# Check program for the judge
+# ============================================================================
+
+
+def read_generator_patterns(path):
+    """Loads and capture-cycle inputs of a pattern file, by pattern number."""
+    patterns = {}
+    current = None
+    with open(path) as handle:
+        lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    if not lines or lines[0] != ["atpg-patterns", "1"]:
+        raise SystemExit(f"{path}: not an atpg-patterns 1 file")
+    for words in lines[1:]:
+        if words[0] == "chains":
+            continue
+        if words[0] == "pattern":
+            if words[3] != "1":
+                raise SystemExit(f"{path}: pattern {words[1]} has {words[3]} captures, the check program takes one")
+            current = {"loads": {}, "inputs": {}}
+            patterns[int(words[1])] = current
+        elif words[0] == "load":
+            current["loads"][int(words[1])] = words[2]
+        elif words[0] == "inputs":
+            current["inputs"][int(words[1])] = dict(pair.split("=") for pair in words[2:])
+        elif words[0] != "end":
+            raise SystemExit(f"{path}: unparsed line {' '.join(words)}")
+    return patterns
+
+
+def check_program(pattern_path, status_path, fault_lists, chains, out):
+    """Entry, flush and the patterns that detect the listed faults, in the program's own steps."""
+    wanted = set()
+    for path in fault_lists:
+        with open(path) as handle:
+            wanted |= {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    numbers = set()
+    with open(status_path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("#") or len(words) < 3:
+                continue
+            if " ".join(words[:2]) in wanted and words[2] == "detected":
+                numbers.add(int(words[3]))
+    patterns = read_generator_patterns(pattern_path)
+    plan = generate.ShiftPlan(chains)
+    shift_levels = {name: str(generate.SHIFT_DRIVES[name]) for name in generate.FREE_INPUTS}
+
+    scan_patterns = []
+    for number in sorted(numbers):
+        pattern = patterns[number]
+        if pattern["inputs"][2] != shift_levels:
+            raise SystemExit(f"pattern {number} sets second-cycle inputs, which the program's capture step can't apply")
+        cells = [{index: int(pattern["loads"][chain.index][index]) for index in plan.flops[chain.index]}
+                 for chain in chains]
+        free = {name: int(level) for name, level in pattern["inputs"][1].items()}
+        scan_patterns.append(generate.ScanPattern("capture", cells, free, note=f"generator pattern {number}"))
+    program = generate.Program()
+    generate.entry(program)
+    generate.flush(program, plan)
+    generate.scan_section(program, plan, "capture", scan_patterns, 1)
+    program.write(out, f"Check program: {len(scan_patterns)} generator patterns")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Capture conditions and patterns for the test generator")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -121,10 +185,19 @@ def main():
     patterns.add_argument("--chains", required=True)
     patterns.add_argument("--segment", default="capture")
     patterns.add_argument("--out", required=True)
+    check = commands.add_parser("check-program")
+    check.add_argument("--patterns", required=True)
+    check.add_argument("--status", required=True)
+    check.add_argument("--faults", required=True, action="append")
+    check.add_argument("--chains", required=True)
+    check.add_argument("--out", required=True)
     options = parser.parse_args()
 
     if options.command == "conditions":
         write_conditions(options.out)
+    elif options.command == "check-program":
+        chains = generate.read_chains(options.chains)
+        check_program(options.patterns, options.status, options.faults, chains, options.out)
     else:
         chains = generate.read_chains(options.chains)
         write_patterns(options.out, chains, capture_patterns(options.program, chains, options.segment))

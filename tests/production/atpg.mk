@@ -31,8 +31,8 @@ ATPG_DESIGN        = --netlist $(ATPG_NETLIST) --liberty $(ATPG_CELL_LIBERTY) --
                      --chains $(ATPG_CHAINS) --conditions $(ATPG_WORK)/conditions.txt
 ATPG_FRAMES        = $(ATPG_WORK)/capture_frames
 
-.PHONY: atpg atpg-selftest atpg-frames-check atpg-frames-check-planted atpg-patterns atpg-checkset \
-        atpg-checkset-judged atpg-checkset-judged-planted
+.PHONY: atpg atpg-selftest atpg-frames-check atpg-frames-check-planted atpg-patterns atpg-hold-check \
+        atpg-hold-check-planted atpg-checkset atpg-checkset-judged atpg-checkset-judged-planted
 
 atpg: $(ATPG)
 
@@ -51,9 +51,9 @@ atpg-selftest: $(ATPG)
 # Inputs from release 1.3's program
 # ----------------------------------------------------------------------------
 
-$(ATPG_WORK)/conditions.txt: $(ATPG_DIR)/program_patterns.py tests/production/generate.py
+$(ATPG_WORK)/conditions.txt: $(ATPG_DIR)/program_patterns.py tests/production/generate.py $(ATPG_CHAINS)
 	@mkdir -p $(@D)
-	python3 $(ATPG_DIR)/program_patterns.py conditions --out $@
+	python3 $(ATPG_DIR)/program_patterns.py conditions --chains $(ATPG_CHAINS) --out $@
 
 $(ATPG_WORK)/program.patterns: $(ATPG_PROGRAM) $(ATPG_CHAINS) $(ATPG_DIR)/program_patterns.py
 	@mkdir -p $(@D)
@@ -98,6 +98,19 @@ $(ATPG_WORK)/atpg.patterns: $(ATPG_FRAME_INPUTS) $(ATPG_WORK)/faults.txt
 	    --initial $(ATPG_WORK)/program.patterns --seed $(ATPG_SEED) --conflicts $(ATPG_CONFLICTS) \
 	    --threads $(ATPG_THREADS) --patterns $@ --status $(ATPG_WORK)/status.txt --summary $(ATPG_WORK)/summary.txt \
 	    --trace $(ATPG_WORK)/trace.txt
+
+# bist_active must not change over the last two shift edges or the capture
+# edges, so every pattern loads it, the two flops after it and the BIST wait
+# count with 0
+atpg-hold-check: $(ATPG_WORK)/atpg.patterns $(ATPG) $(ATPG_WORK)/conditions.txt
+	$(ATPG) hold-check $(ATPG_DESIGN) --patterns $<
+
+atpg-hold-check-planted: $(ATPG_WORK)/atpg.patterns $(ATPG) $(ATPG_WORK)/conditions.txt
+	@if $(ATPG) hold-check $(ATPG_DESIGN) --patterns $< --plant turn-over > $(ATPG_WORK)/hold_planted.txt; then \
+	    cat $(ATPG_WORK)/hold_planted.txt; echo "FAIL  the hold check passed a pattern that turns bist_active over"; exit 1; \
+	fi
+	@grep FAIL $(ATPG_WORK)/hold_planted.txt
+	@echo "PASS  the hold check refuses a pattern that turns bist_active over"
 
 # Claimed faults that the last judged program missed, for the judge to confirm
 atpg-checkset: $(ATPG_WORK)/checkset.txt

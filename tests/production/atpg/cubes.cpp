@@ -215,15 +215,15 @@ bool CubeFinder::confirms(const FaultSite& site, const Cube& cube) {
 
 // A few near observation points first; the whole cone where they give no
 // cube, so that an untestable verdict always covers every observation point
-CubeResult CubeFinder::find(const FaultSite& site) {
+CubeResult CubeFinder::find(const FaultSite& site, const std::vector<int8_t>* fixed) {
     Stopwatch clock;
-    CubeResult result = search(site, NEAR_TARGETS);
-    if (result.outcome != Outcome::Cube && reachable_ > NEAR_TARGETS) result = search(site, 0);
+    CubeResult result = search(site, NEAR_TARGETS, fixed);
+    if (result.outcome != Outcome::Cube && reachable_ > NEAR_TARGETS) result = search(site, 0, fixed);
     result.seconds = clock.seconds();
     return result;
 }
 
-CubeResult CubeFinder::search(const FaultSite& site, int targets) {
+CubeResult CubeFinder::search(const FaultSite& site, int targets, const std::vector<int8_t>* fixed) {
     CubeResult result;
     collect(site, targets);
     result.cone = static_cast<int>(cone_.size());
@@ -328,6 +328,13 @@ CubeResult CubeFinder::search(const FaultSite& site, int targets) {
     }
     if (!any_site) fail("a fault's cone holds none of its site nodes");
     solver->add(0);
+
+    if (fixed) {
+        for (int v : support_free_) {
+            int8_t level = (*fixed)[v];
+            if (level != 2) solver->add(level ? variable.at(v) : -variable.at(v)), solver->add(0);
+        }
+    }
 
     solver->limit("conflicts", conflict_limit_);
     int answer = solver->solve();

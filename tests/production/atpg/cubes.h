@@ -31,13 +31,15 @@ class CubeFinder {
 public:
     CubeFinder(const Model& model, int conflict_limit);
 
-    CubeResult find(const FaultSite& site);
+    // Levels in `fixed` (by free variable, 2 where open) bind the search,
+    // and an untestable outcome then holds only under them
+    CubeResult find(const FaultSite& site, const std::vector<int8_t>* fixed = nullptr);
 
     // True where the cube, with every other variable unknown, detects
     bool confirms(const FaultSite& site, const Cube& cube);
 
 private:
-    CubeResult search(const FaultSite& site, int targets);
+    CubeResult search(const FaultSite& site, int targets, const std::vector<int8_t>* fixed);
     void collect(const FaultSite& site, int targets = 0);
     uint64_t local_detect(const FaultSite& site, const std::vector<Lanes>& free_lanes);
 

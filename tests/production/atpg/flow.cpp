@@ -64,8 +64,15 @@ std::vector<int> simulate_patterns(const Model& model, const std::vector<FaultSi
 
 namespace {
 
-// Patterns that take cubes before they are filled and simulated
-constexpr int OPEN_PATTERNS = 4 * LANES;
+// Cubes waiting before a block of patterns is built from them, and the
+// targets whose searches under an open pattern's bits run together
+constexpr int PENDING_LIMIT = 1024;
+constexpr int TRIAL_CHUNK   = 48;
+
+struct PendingCube {
+    int  fault;
+    Cube cube;
+};
 
 class Generator {
 public:
@@ -77,8 +84,11 @@ public:
 private:
     void note(const char* format, ...) __attribute__((format(printf, 2, 3)));
     void drop(size_t first_pattern);
-    void place(int fault, const Cube& cube);
+    bool fits(size_t pattern, const Cube& cube) const;
+    void merge(size_t pattern, int fault, const Cube& cube);
+    void build_block();
     void flush();
+    std::vector<Pattern> compact(std::vector<Pattern> patterns);
 
     const Model&                model_;
     const std::vector<Fault>&   faults_;
@@ -87,6 +97,8 @@ private:
     Stopwatch                   clock_;
     std::vector<FaultSite>      sites_;
     FlowResult                  result_;
+    std::vector<PendingCube>    pending_;
+    std::vector<std::unique_ptr<CubeFinder>> finders_;
     std::vector<std::vector<int8_t>> open_;        // specified bits of the open patterns, 2 where free
     std::vector<std::vector<int>>    open_faults_;  // faults whose cubes each open pattern holds
     std::vector<std::unique_ptr<FaultPropagator>> propagators_;
@@ -123,25 +135,78 @@ void Generator::drop(size_t first_pattern) {
     }
 }
 
-void Generator::place(int fault, const Cube& cube) {
-    for (size_t p = 0; p < open_.size(); ++p) {
-        bool fits = true;
-        for (const auto& [variable, level] : cube.bits) {
-            if (open_[p][variable] != 2 && open_[p][variable] != level) {
-                fits = false;
-                break;
-            }
-        }
-        if (!fits) continue;
-        for (const auto& [variable, level] : cube.bits) open_[p][variable] = level;
-        open_faults_[p].push_back(fault);
-        return;
+bool Generator::fits(size_t pattern, const Cube& cube) const {
+    for (const auto& [variable, level] : cube.bits) {
+        if (open_[pattern][variable] != 2 && open_[pattern][variable] != level) return false;
     }
-    if (static_cast<int>(open_.size()) == OPEN_PATTERNS) flush();
-    open_.emplace_back(model_.free.size(), 2);
-    open_faults_.emplace_back();
-    for (const auto& [variable, level] : cube.bits) open_.back()[variable] = level;
-    open_faults_.back().push_back(fault);
+    return true;
+}
+
+void Generator::merge(size_t pattern, int fault, const Cube& cube) {
+    for (const auto& [variable, level] : cube.bits) open_[pattern][variable] = level;
+    open_faults_[pattern].push_back(fault);
+}
+
+// One block of up to 64 patterns from the waiting cubes. Cubes with the most
+// bits open the patterns; a cube that fits none is searched again with the
+// bits of the pattern it clashes least with as fixed levels, so that the
+// pattern takes a second test of the same fault.
+void Generator::build_block() {
+    std::stable_sort(pending_.begin(), pending_.end(), [](const PendingCube& a, const PendingCube& b) {
+        return a.cube.bits.size() > b.cube.bits.size();
+    });
+    std::vector<PendingCube> left;
+    for (size_t start = 0; start < pending_.size(); start += TRIAL_CHUNK) {
+        size_t end = std::min(pending_.size(), start + TRIAL_CHUNK);
+        std::vector<int> target(end - start, -1);
+        std::vector<CubeResult> trials(end - start);
+        parallel_for(static_cast<int>(end - start), options_.threads, [&](int i, int thread) {
+            const PendingCube& entry = pending_[start + i];
+            int best = -1;
+            size_t fewest = ~size_t(0);
+            for (size_t p = 0; p < open_.size(); ++p) {
+                size_t clashes = 0;
+                for (const auto& [variable, level] : entry.cube.bits) {
+                    clashes += open_[p][variable] != 2 && open_[p][variable] != level;
+                }
+                if (clashes < fewest) fewest = clashes, best = static_cast<int>(p);
+            }
+            if (best < 0 || fewest == 0) return;
+            target[i] = best;
+            trials[i] = finders_[thread]->find(sites_[entry.fault], &open_[best]);
+        });
+        for (size_t i = 0; i < end - start; ++i) {
+            const PendingCube& entry = pending_[start + i];
+            if (target[i] >= 0 && trials[i].outcome == Outcome::Cube && fits(target[i], trials[i].cube)) {
+                merge(target[i], entry.fault, trials[i].cube);
+                ++result_.compacted;
+                continue;
+            }
+            bool placed = false;
+            for (size_t p = 0; p < open_.size() && !placed; ++p) {
+                if (!fits(p, entry.cube)) continue;
+                merge(p, entry.fault, entry.cube);
+                placed = true;
+            }
+            if (placed) continue;
+            if (static_cast<int>(open_.size()) < LANES) {
+                open_.push_back(model_.pinned);
+                open_faults_.emplace_back();
+                merge(open_.size() - 1, entry.fault, entry.cube);
+                continue;
+            }
+            left.push_back(entry);
+        }
+    }
+    pending_ = std::move(left);
+    flush();
+
+    // Waiting cubes whose faults the fill detected are done
+    std::vector<PendingCube> still;
+    for (auto& entry : pending_) {
+        if (result_.faults[entry.fault].verdict != Verdict::Detected) still.push_back(std::move(entry));
+    }
+    pending_ = std::move(still);
 }
 
 // Fills the open patterns, simulates them and checks every cube they hold
@@ -190,14 +255,21 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
         result_.patterns[p].targets = 0;
     }
     result_.initial_patterns = static_cast<int>(initial.size());
+    for (auto& pattern : result_.patterns) {
+        for (size_t v = 0; v < model_.free.size(); ++v) {
+            if (model_.pinned[v] == 2 || pattern.level[v] == model_.pinned[v]) continue;
+            pattern.level[v] = model_.pinned[v];
+            ++result_.initial_bits_held;
+        }
+    }
+    note("%ld load bits of the initial patterns set to the held levels", result_.initial_bits_held);
     drop(0);
     long detected = 0;
     for (const auto& state : result_.faults) detected += state.verdict == Verdict::Detected;
     note("%zu initial patterns detect %ld of %zu faults", initial.size(), detected, faults_.size());
 
     // Targets in list order, one batch of cubes at a time
-    std::vector<std::unique_ptr<CubeFinder>> finders;
-    for (int t = 0; t < options_.threads; ++t) finders.push_back(std::make_unique<CubeFinder>(model_, options_.conflict_limit));
+    for (int t = 0; t < options_.threads; ++t) finders_.push_back(std::make_unique<CubeFinder>(model_, options_.conflict_limit));
     FILE* trace = options_.trace.empty() ? nullptr : std::fopen(options_.trace.c_str(), "w");
     if (!options_.trace.empty() && !trace) fail("cannot write " + options_.trace);
     std::vector<int> queue;
@@ -216,7 +288,7 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
         }
         std::vector<CubeResult> cubes(batch.size());
         parallel_for(static_cast<int>(batch.size()), options_.threads, [&](int i, int thread) {
-            cubes[i] = finders[thread]->find(sites_[batch[i]]);
+            cubes[i] = finders_[thread]->find(sites_[batch[i]], &model_.pinned);
         });
         for (size_t i = 0; i < batch.size(); ++i) {
             if (trace) {
@@ -234,16 +306,17 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
                 case Outcome::Aborted: state.verdict = Verdict::Aborted; break;
                 case Outcome::Cube:
                     ++result_.cubes;
-                    place(batch[i], cubes[i].cube);
+                    pending_.push_back({batch[i], std::move(cubes[i].cube)});
                     break;
             }
         }
+        if (static_cast<int>(pending_.size()) >= PENDING_LIMIT) build_block();
         if ((start / options_.batch) % 20 == 0) {
             note("%zu of %zu targets tried, %ld cubes, %zu patterns", std::min(queue.size(), start + options_.batch),
-                 queue.size(), result_.cubes, result_.patterns.size() + open_.size());
+                 queue.size(), result_.cubes, result_.patterns.size());
         }
     }
-    flush();
+    while (!pending_.empty()) build_block();
     if (trace) std::fclose(trace);
 
     // Patterns in reverse order; each keeps the faults no later pattern detects
@@ -271,12 +344,16 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     }
     std::vector<Pattern> kept;
     for (size_t p = 0; p < count; ++p) {
-        if (!keep[p]) continue;
-        if (static_cast<int>(p) < result_.initial_patterns) ++result_.initial_kept;
-        kept.push_back(result_.patterns[p]);
-        kept.back().number = static_cast<int>(kept.size()) - 1;
+        if (keep[p]) kept.push_back(result_.patterns[p]);
     }
     note("reverse-order simulation keeps %zu of %zu patterns", kept.size(), count);
+    size_t reversed = kept.size();
+    kept = compact(std::move(kept));
+    note("patterns sorted by detections and simulated again keep %zu of %zu", kept.size(), reversed);
+    for (size_t p = 0; p < kept.size(); ++p) {
+        kept[p].number = static_cast<int>(p);
+        result_.initial_kept += kept[p].targets == 0;
+    }
 
     // Final forward simulation gives the detecting pattern of every fault
     std::vector<char> wanted(faults_.size(), 1);
@@ -290,12 +367,57 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
             if (state.verdict != Verdict::Detected) fail(faults_[f].name + " is detected only after compaction");
             state.pattern = first[f];
         } else if (state.verdict == Verdict::Detected) {
-            fail(faults_[f].name + " lost its detection in the reverse-order compaction");
+            fail(faults_[f].name + " lost its detection in the compaction");
         }
     }
+    for (int limit : {50, 100, 200, 400, 600, 800}) {
+        if (limit >= static_cast<int>(kept.size())) break;
+        long detected_by = 0;
+        for (int pattern : first) detected_by += pattern >= 0 && pattern < limit;
+        result_.curve.emplace_back(limit, detected_by);
+    }
+    long detected_all = 0;
+    for (int pattern : first) detected_all += pattern >= 0;
+    result_.curve.emplace_back(static_cast<int>(kept.size()), detected_all);
     result_.patterns = std::move(kept);
     result_.seconds = clock_.seconds();
     return result_;
+}
+
+// Patterns that detect the most come first, and each is kept only where it
+// detects a fault that no earlier one does
+std::vector<Pattern> Generator::compact(std::vector<Pattern> patterns) {
+    std::vector<int> wanted;
+    for (size_t f = 0; f < faults_.size(); ++f) {
+        if (result_.faults[f].verdict == Verdict::Detected) wanted.push_back(static_cast<int>(f));
+    }
+    std::vector<long> detections(patterns.size(), 0);
+    std::vector<uint64_t> lanes;
+    for (size_t start = 0; start < patterns.size(); start += LANES) {
+        Block block = make_block(model_, patterns, start);
+        simulate_block(model_, sites_, block, wanted, lanes, options_.threads, propagators_);
+        for (uint64_t detected : lanes) {
+            for (; detected; detected &= detected - 1) ++detections[start + __builtin_ctzll(detected)];
+        }
+    }
+    std::vector<int> order(patterns.size());
+    for (size_t p = 0; p < order.size(); ++p) order[p] = static_cast<int>(p);
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return detections[a] > detections[b]; });
+    std::vector<Pattern> sorted;
+    for (int p : order) sorted.push_back(std::move(patterns[p]));
+
+    std::vector<char> all(faults_.size(), 0);
+    for (int f : wanted) all[f] = 1;
+    std::vector<int> first = simulate_patterns(model_, sites_, sorted, all, options_.threads);
+    std::vector<char> keep(sorted.size(), 0);
+    for (int pattern : first) {
+        if (pattern >= 0) keep[pattern] = 1;
+    }
+    std::vector<Pattern> kept;
+    for (size_t p = 0; p < sorted.size(); ++p) {
+        if (keep[p]) kept.push_back(std::move(sorted[p]));
+    }
+    return kept;
 }
 
 }  // namespace

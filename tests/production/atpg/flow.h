@@ -38,10 +38,13 @@ struct FlowResult {
     std::vector<FaultState> faults;
     long   targeted = 0;
     long   cubes = 0;
+    long   compacted = 0;           // cubes found again under an open pattern's bits
+    long   initial_bits_held = 0;   // load bits of the initial patterns changed to the held levels
     int    initial_patterns = 0;
     int    initial_kept = 0;
     int    generated_patterns = 0;
     double seconds = 0;
+    std::vector<std::pair<int, long>> curve;   // detected faults by the first N patterns kept
 };
 
 FlowResult run_flow(const Model& model, const std::vector<Fault>& faults, const std::vector<Pattern>& initial,

@@ -27,6 +27,7 @@ const char* const USAGE =
     "  atpg frames-check DESIGN --frames PREFIX --patterns P [--count N] [--plant skip-fall]\n"
     "  atpg run          DESIGN [--frames PREFIX] --faults LIST [--initial P] --seed S --conflicts N --threads T\n"
     "                    --patterns OUT --status OUT --summary OUT [--trace OUT]\n"
+    "  atpg hold-check   DESIGN --patterns P [--plant turn-over]\n"
     "  atpg confirm      DESIGN [--frames PREFIX] --patterns P --faults LIST --threads T --out STATUS\n"
     "  atpg checkset     DESIGN [--frames PREFIX] --patterns P --status S --judged RESULTS.csv --count N --seed S\n"
     "                    --out LIST --planted LIST\n"
@@ -277,7 +278,9 @@ int run_mode(const Arguments& arguments) {
     row("conflict limit per fault", std::to_string(options.conflict_limit));
     row("generator coverage of the whole list", percent(detected, total));
     row("generator coverage of the capture-testable faults", percent(detected, total - untestable));
+    row("cubes found again under an open pattern's bits", std::to_string(result.compacted));
     row("initial patterns offered", std::to_string(result.initial_patterns));
+    row("their load bits set to the held levels", std::to_string(result.initial_bits_held));
     row("initial patterns kept", std::to_string(result.initial_kept));
     row("deterministic patterns before compaction", std::to_string(result.generated_patterns));
     row("patterns kept", std::to_string(result.patterns.size()));
@@ -287,10 +290,59 @@ int run_mode(const Arguments& arguments) {
     std::snprintf(line, sizeof line, "%.0f s", result.seconds);
     row("run time", line);
     row("threads", std::to_string(options.threads));
+    summary << "\nDetected faults (generator) by the first patterns kept:\n\n";
+    std::snprintf(line, sizeof line, "%10s %12s %10s %14s\n", "patterns", "detected", "whole list", "tester time");
+    summary << line;
+    for (const auto& [limit, count] : result.curve) {
+        std::snprintf(line, sizeof line, "%10d %12ld %9.2f%% %11.2f ms\n", limit, count, 100.0 * count / total,
+                      (static_cast<long>(limit) * (shift_cycles + 2) + shift_cycles) * 40e-6);
+        summary << line;
+    }
     if (!summary) fail("cannot write " + arguments.one("summary"));
     std::fprintf(stderr, "atpg: %ld of %ld faults detected (generator), %ld untestable in capture, %ld aborted, "
                  "%zu patterns, %.0f s on %d threads\n", detected, total, untestable, aborted, result.patterns.size(),
                  result.seconds, options.threads);
+    return 0;
+}
+
+// ----------------------------------------------------------------------------
+// hold-check
+// ----------------------------------------------------------------------------
+
+// Every pattern must load the held levels of the conditions' load lines
+int hold_check_mode(const Arguments& arguments) {
+    arguments.allow({"patterns", "plant"});
+    Setup setup;
+    setup.load(arguments);
+    const Model& model = *setup.model;
+    auto patterns = read_patterns(arguments.one("patterns"), model);
+    long held = 0;
+    for (int8_t level : model.pinned) held += level != 2;
+    if (held == 0) fail("the conditions hold no chain cell");
+    std::string plant = arguments.optional("plant");
+    if (plant == "turn-over") {
+        // The first load line's cell (bist_active) turned over in the first pattern
+        const std::string& first = model.conditions.loads.front().first;
+        for (size_t v = 0; v < model.free.size(); ++v) {
+            if (model.pinned[v] == 2) continue;
+            const auto& [chain, position] = model.chains.flops[model.free[v].flop];
+            if (model.chains.cells[chain][position].instance != first) continue;
+            patterns.at(0).level[v] = static_cast<int8_t>(1 - model.pinned[v]);
+        }
+    } else if (!plant.empty()) {
+        fail("--plant takes turn-over");
+    }
+    long broken = 0;
+    for (const Pattern& pattern : patterns) {
+        std::string text = model.pinned_broken(pattern.level);
+        if (text.empty()) continue;
+        if (++broken <= 10) std::printf("  pattern %d: %s\n", pattern.number, text.c_str());
+    }
+    if (broken) {
+        std::printf("FAIL  %ld of %zu patterns break the held load of %ld chain cells\n", broken, patterns.size(), held);
+        return 1;
+    }
+    std::printf("PASS  all %zu patterns load the held levels into %ld chain cells\n", patterns.size(), held);
     return 0;
 }
 
@@ -444,6 +496,7 @@ int main(int count, char** words) {
         if (arguments.mode == "frames-check") return frames_check_mode(arguments);
         if (arguments.mode == "run") return run_mode(arguments);
         if (arguments.mode == "confirm") return confirm_mode(arguments);
+        if (arguments.mode == "hold-check") return hold_check_mode(arguments);
         if (arguments.mode == "checkset") return checkset_mode(arguments);
         if (arguments.mode == "selftest") {
             arguments.allow({"cases"});

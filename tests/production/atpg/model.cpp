@@ -84,6 +84,7 @@ void Conditions::read(const std::string& path) {
         else if (words[0] == "free" && words.size() == 3) free.emplace_back(words[1], level(2));
         else if (words[0] == "scan_input" && words.size() == 2) scan_inputs.push_back(words[1]);
         else if (words[0] == "unstrobed" && words.size() == 2) unstrobed.push_back(words[1]);
+        else if (words[0] == "load" && words.size() == 3) loads.emplace_back(words[1], level(2));
         else fail(where + ": unparsed line");
     }
     if (clocks.empty() || scan_enable.empty()) fail(path + ": needs a clock and the scan enable");
@@ -194,6 +195,16 @@ Model::Model(const Design& design_in, const Chains& chains_in, const Conditions&
             input_variable[cycle - 1][i] = static_cast<int>(free.size());
             free.push_back({-1, static_cast<int>(i), cycle});
         }
+    }
+    pinned.assign(free.size(), 2);
+    for (const auto& [instance, level] : conditions.loads) {
+        int found = -1;
+        for (size_t f = 0; f < chains.flops.size() && found < 0; ++f) {
+            const auto& [chain, position] = chains.flops[f];
+            if (chains.cells[chain][position].instance == instance) found = static_cast<int>(f);
+        }
+        if (found < 0) fail("the conditions load " + instance + ", which is no chain flop");
+        pinned[load_variable[found]] = static_cast<int8_t>(level);
     }
     free_node.assign(free.size(), -1);
     for (size_t v = 0; v < free.size(); ++v) {
@@ -556,4 +567,15 @@ FaultSite Model::site(const Fault& fault) const {
         }
     }
     return result;
+}
+
+std::string Model::pinned_broken(const std::vector<int8_t>& level) const {
+    for (size_t v = 0; v < free.size(); ++v) {
+        if (pinned[v] == 2 || level[v] == pinned[v]) continue;
+        const auto& [chain, position] = chains.flops[free[v].flop];
+        return chains.cells[chain][position].instance + " (chain " + std::to_string(chain) + " cell " +
+               std::to_string(position) + ") is loaded with " + std::to_string(level[v]) + ", not " +
+               std::to_string(pinned[v]);
+    }
+    return {};
 }

@@ -46,6 +46,7 @@ struct Conditions {
     std::vector<std::pair<std::string, int>> free;    // with the shift level
     std::vector<std::string>                 scan_inputs;
     std::vector<std::string>                 unstrobed;
+    std::vector<std::pair<std::string, int>> loads;   // chain cells every pattern loads with this level
 
     void read(const std::string& path);
 };
@@ -131,6 +132,7 @@ public:
     std::vector<FreeVariable> free;
     std::vector<int>         free_node;         // node of each free variable
     std::vector<int>         load_variable;     // by flop index
+    std::vector<int8_t>      pinned;            // by free variable, the level every pattern loads, 2 where free
     std::vector<std::vector<int>> input_variable;   // [cycle - 1][free input]
     std::vector<Observation> observations;
     std::vector<int>         observation_of;    // by node, index into observations or -1
@@ -146,6 +148,9 @@ public:
     int state_node(int element, int step) const { return state_memo_[step][element]; }
 
     FaultSite site(const Fault& fault) const;
+
+    // Description of the first pinned bit that the levels break, empty where none
+    std::string pinned_broken(const std::vector<int8_t>& level) const;
 
 private:
     int  add(Node node, const std::vector<int>& inputs);

@@ -19,6 +19,8 @@ void write_patterns(const std::string& path, const Model& model, const std::vect
     for (const auto& chain : chains.cells) stream << ' ' << chain.size();
     stream << '\n';
     for (const Pattern& pattern : patterns) {
+        std::string broken = model.pinned_broken(pattern.level);
+        if (!broken.empty()) fail("pattern " + std::to_string(pattern.number) + " is not written: " + broken);
         stream << "pattern " << pattern.number << " captures 1 targets " << pattern.targets << '\n';
         for (size_t c = 0; c < chains.cells.size(); ++c) {
             std::string bits;

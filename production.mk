@@ -89,12 +89,17 @@ endif
 PRODUCTION_PATTERNS  ?=
 PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
 
+# The test generator is offered release 1.3's random patterns and keeps
+# those that detect a fault no other pattern does, so the program adds no
+# random pattern of its own after the generator's
+PROGRAM_RANDOM       ?= $(if $(PRODUCTION_PATTERNS),0,$(CAPTURE_PATTERNS))
+
 production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
 
 $(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
 	@mkdir -p $(PRODUCTION_DIR)
 	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
-	    --capture-patterns $(CAPTURE_PATTERNS) --out $@ --report $(PRODUCTION_DIR)/parts.txt
+	    --capture-patterns $(PROGRAM_RANDOM) --out $@ --report $(PRODUCTION_DIR)/parts.txt
 
 # Release 1.3's patterns written as a pattern file, with further capture
 # edges and free inputs drawn for the multi-capture ones, to exercise the

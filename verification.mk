@@ -81,9 +81,9 @@ production-test:
 	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS) UNTESTABLE_SAMPLE=fresh
 	@echo "PRODUCTION TEST PASS"
 
-# Generator, STIL reader, fault simulator and the untestable-fault prover
-# without a database
-ci-production: production-selftest fsim-selftest fsim-selftest-negative production-untestable-selftest
+# Generator, STIL reader, fault simulator, test generator and the
+# untestable-fault prover without a database
+ci-production: production-selftest fsim-selftest fsim-selftest-negative production-untestable-selftest atpg-selftest
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

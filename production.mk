@@ -79,6 +79,14 @@ ATPG_PROGRAM         ?= $(BASE_DIR)/program.pvec
 ATPG_NETLIST         ?= $(PRODUCTION_NETLIST)
 ATPG_CHAINS          ?= $(PRODUCTION_CHAINS)
 
+# The check set takes the faults that release 1.3's program missed on the
+# working sample, so that the judge confirms detections new to release 1.4
+ATPG_JUDGED          ?= $(BASE_DIR)/working_results.csv
+
+# Only the whole release program's fault simulation counts a detection
+ATPG_JUDGE_PROGRAM   ?= $(PRODUCTION_DIR)/program.pvec
+ATPG_JUDGE_SEGMENTS  ?=
+
 # Where the test generator's make include is present, its pattern file
 # feeds the program. Without a pattern file the capture part holds release
 # 1.3's voter and random patterns alone.
@@ -245,6 +253,10 @@ $(PROGRAM_VARIANTS:%=%/completed.pvec): %/completed.pvec: %/stimulus.pvec $(PROD
 $(PROGRAM_VARIANTS:%=%/program.pvec): %/program.pvec: %/completed.pvec $(GENERATOR_SOURCES)
 	$(PRODUCTION_PYTHON) $(GENERATOR) views --completed $< --chains $(PRODUCTION_CHAINS) \
 	    --macro-fed $(@D)/good.txt --summary $(@D)/masks.txt --stil $(@D)/chimes_chip.stil --pvec $@
+
+$(BASE_DIR)/working_results.csv: $(BASE_DIR)/program.pvec $(PRODUCTION_DIR)/working_sample.txt $(PRODUCTION_FSIM)
+	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \
+	    --threads $(PRODUCTION_THREADS) --out $@
 
 $(CURVE_DIR)/full/results.csv: $(CURVE_DIR)/full/program.pvec $(PRODUCTION_DIR)/working_sample.txt
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $< --faults $(PRODUCTION_DIR)/working_sample.txt \

@@ -75,7 +75,11 @@ PRODUCTION_TARGETS = production-good production-stil-check production-stil-check
                      production-coverage production-chain-check production-chain-check-swap \
                      production-sim-zero production-sim-slow production-sim-fast production-sim-negatives \
                      production-untestable-detected production-untestable-planted \
-                     production-sdf-entries production-program-times
+                     production-sdf-entries production-program-times \
+                     production-macro-directed production-macro-directed-planted \
+                     production-bist-edges production-bist-edges-planted \
+                     atpg-frames-check atpg-frames-check-planted atpg-hold-check atpg-hold-check-planted \
+                     atpg-checkset-judged atpg-checkset-judged-planted
 
 production-test:
 	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS) UNTESTABLE_SAMPLE=fresh

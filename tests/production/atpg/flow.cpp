@@ -120,7 +120,8 @@ void Generator::drop(size_t first_pattern) {
     for (size_t start = first_pattern; start < result_.patterns.size(); start += LANES) {
         std::vector<int> wanted;
         for (size_t f = 0; f < faults_.size(); ++f) {
-            if (result_.faults[f].verdict != Verdict::Detected && result_.faults[f].verdict != Verdict::Untestable) {
+            const FaultState& state = result_.faults[f];
+            if (state.verdict != Verdict::Detected && state.verdict != Verdict::Untestable && !state.shift) {
                 wanted.push_back(static_cast<int>(f));
             }
         }
@@ -248,6 +249,21 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     sites_.reserve(faults_.size());
     for (const Fault& fault : faults_) sites_.push_back(model_.site(fault));
 
+    // A stuck clock pin stops the chain flop's shift as well, so the load the
+    // frame assumes never happens, and the fault simulator leaves such a flop
+    // unknown rather than detected. These faults are left to the flush.
+    std::vector<char> chain_flop_instance(model_.design.instances.size(), 0);
+    for (size_t s = 0; s < model_.design.sequentials.size(); ++s) {
+        if (model_.chains.element_flop[s] >= 0) chain_flop_instance[model_.design.sequentials[s].instance] = 1;
+    }
+    for (size_t f = 0; f < faults_.size(); ++f) {
+        const Fault& fault = faults_[f];
+        if (!chain_flop_instance[fault.instance] || model_.design.instances[fault.instance].pins[fault.pin].pin != "CLK") continue;
+        result_.faults[f].shift = true;
+        ++result_.shift_faults;
+    }
+    note("%ld faults on the clock pins of chain flops are not targeted", result_.shift_faults);
+
     // Initial block
     result_.patterns = initial;
     for (size_t p = 0; p < result_.patterns.size(); ++p) {
@@ -274,7 +290,7 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     if (!options_.trace.empty() && !trace) fail("cannot write " + options_.trace);
     std::vector<int> queue;
     for (size_t f = 0; f < faults_.size(); ++f) {
-        if (result_.faults[f].verdict != Verdict::Detected) queue.push_back(static_cast<int>(f));
+        if (result_.faults[f].verdict != Verdict::Detected && !result_.faults[f].shift) queue.push_back(static_cast<int>(f));
     }
 
     // Neighbours in the list share their cones and their cubes clash, so the
@@ -357,6 +373,7 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
 
     // Final forward simulation gives the detecting pattern of every fault
     std::vector<char> wanted(faults_.size(), 1);
+    for (size_t f = 0; f < faults_.size(); ++f) wanted[f] = !result_.faults[f].shift;
     std::vector<int> first = simulate_patterns(model_, sites_, kept, wanted, options_.threads);
     for (size_t f = 0; f < faults_.size(); ++f) {
         FaultState& state = result_.faults[f];

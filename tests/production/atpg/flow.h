@@ -22,6 +22,7 @@ struct FaultState {
     Verdict verdict = Verdict::NotTargeted;
     int     pattern = -1;
     bool    targeted = false;
+    bool    shift = false;    // on the clock pin of a chain flop
 };
 
 struct FlowOptions {
@@ -38,6 +39,7 @@ struct FlowResult {
     std::vector<FaultState> faults;
     long   targeted = 0;
     long   cubes = 0;
+    long   shift_faults = 0;
     long   compacted = 0;           // cubes found again under an open pattern's bits
     long   initial_bits_held = 0;   // load bits of the initial patterns changed to the held levels
     int    initial_patterns = 0;

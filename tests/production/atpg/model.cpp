@@ -153,7 +153,7 @@ Model::Model(const Design& design_in, const Chains& chains_in, const Conditions&
     driver_gate_.assign(nets, -1);
     driver_element_.assign(nets, -1);
     driver_inverted_.assign(nets, 0);
-    macro_output_.assign(nets, 0);
+    macro_bit_.assign(nets, {-1, -1, -1});
     input_port_.assign(nets, -1);
     for (size_t g = 0; g < design.gates.size(); ++g) driver_gate_[design.gates[g].output] = static_cast<int>(g);
     for (size_t s = 0; s < design.sequentials.size(); ++s) {
@@ -167,10 +167,12 @@ Model::Model(const Design& design_in, const Chains& chains_in, const Conditions&
             driver_inverted_[net] = 1;
         }
     }
-    for (const auto& macro : design.macros) {
-        for (const auto& port : macro.ports) {
-            for (int net : port.output) {
-                if (net >= FIXED_NETS) macro_output_[net] = 1;
+    for (size_t m = 0; m < design.macros.size(); ++m) {
+        const auto& ports = design.macros[m].ports;
+        for (size_t p = 0; p < ports.size(); ++p) {
+            for (size_t b = 0; b < ports[p].output.size(); ++b) {
+                int net = ports[p].output[b];
+                if (net >= FIXED_NETS) macro_bit_[net] = {static_cast<int>(m), static_cast<int>(p), static_cast<int>(b)};
             }
         }
     }
@@ -194,6 +196,16 @@ Model::Model(const Design& design_in, const Chains& chains_in, const Conditions&
         for (size_t i = 0; i < conditions.free.size(); ++i) {
             input_variable[cycle - 1][i] = static_cast<int>(free.size());
             free.push_back({-1, static_cast<int>(i), cycle});
+        }
+    }
+    next_flop_.assign(chains.flops.size(), -1);
+    for (const auto& cells : chains.cells) {
+        int later = -1;
+        for (size_t position = cells.size(); position-- > 0;) {
+            if (cells[position].lockup) continue;
+            int flop = chains.element_flop[cells[position].element];
+            next_flop_[flop] = later;
+            later = flop;
         }
     }
     pinned.assign(free.size(), 2);
@@ -246,6 +258,7 @@ Model::Model(const Design& design_in, const Chains& chains_in, const Conditions&
         for (int step = DRIVE; step <= RISE; ++step) input_source_[step][index] = free_node[input_variable[0][i]];
         input_source_[RELOAD][index] = free_node[input_variable[1][i]];
     }
+    scan_enable_net_ = design.input_nets[design.find_input(conditions.scan_enable)];
     for (const auto& name : conditions.scan_inputs) {
         int index = find(name);
         input_source_[SHIFT][index] = unknown();
@@ -339,6 +352,165 @@ int Model::unknown() {
     return constants_[2];
 }
 
+// ----------------------------------------------------------------------------
+// Macro outputs
+// ----------------------------------------------------------------------------
+
+// A latch node with a constant data or state input serves as a three-valued
+// AND, OR or NOT, so that the stand-in's conditions need no node kind that
+// the cube search and the simulation don't already evaluate
+int Model::both(int a, int b) {
+    if (a == constants_[0] || b == constants_[0]) return constant(0);
+    if (a == constants_[1] || a == b) return b;
+    if (b == constants_[1]) return a;
+    return add(Node{NodeKind::Latch}, {a, b, constant(0)});
+}
+
+int Model::either(int a, int b) {
+    if (a == constants_[1] || b == constants_[1]) return constant(1);
+    if (a == constants_[0] || a == b) return b;
+    if (b == constants_[0]) return a;
+    return add(Node{NodeKind::Latch}, {a, constant(1), b});
+}
+
+int Model::inverse(int a) {
+    if (a == constants_[0]) return constant(1);
+    if (a == constants_[1]) return constant(0);
+    return add(Node{NodeKind::Latch}, {a, constant(0), constant(1)});
+}
+
+// 1 only where both are known and equal
+int Model::same(int a, int b) { return either(both(a, b), both(inverse(a), inverse(b))); }
+
+int Model::choose(int select, int low, int high) {
+    if (low == high) return low;
+    return either(both(inverse(select), low), both(select, high));
+}
+
+int Model::macro_pin(int macro, int port, int net, int bist_net, int step) {
+    int select = net_at(design.macros[macro].ports[port].bist_select, step);
+    return choose(select, net_at(net, step), net_at(bist_net, step));
+}
+
+// A BIST_EN change within one cycle before a macro edge makes the stand-in
+// forget the macro, and the capture edge comes one cycle after the last
+// shift edge, so BIST_EN must also hold across that shift edge
+int Model::select_steady(int net, int step) {
+    int result = same(before_last_shift(net_at(net, SHIFT)), net_at(net, SHIFT));
+    for (int s = SHIFT; s < step; ++s) result = both(result, same(net_at(net, s), net_at(net, s + 1)));
+    return result;
+}
+
+// A node of the shift step rebuilt on the levels before the last shift edge,
+// where every chain flop held what its next flop in the chain was loaded with
+int Model::before_last_shift(int node) {
+    auto found = shifted_.find(node);
+    if (found != shifted_.end()) return found->second;
+    const Node& original = nodes[node];
+    int result = node;
+    if (original.kind == NodeKind::Free) {
+        int flop = free[original.origin].flop;
+        if (flop >= 0) result = next_flop_[flop] >= 0 ? free_node[load_variable[next_flop_[flop]]] : unknown();
+    } else if (original.count > 0) {
+        std::vector<int> inputs(inputs_of(node), inputs_of(node) + original.count);
+        for (int& input : inputs) input = before_last_shift(input);
+        Node copy = original;
+        copy.level = 2;
+        result = add(copy, inputs);
+    }
+    shifted_[node] = result;
+    return result;
+}
+
+// The stand-in's words are all unknown after the load, because every edge
+// with scan_en high clears them. A read in the capture is then defined only
+// where it reads through a sure write on its own port: a rising clock, MEN,
+// WEN and REN at 1, every address bit known, no write that the other port
+// may make to the same word, and BIST_EN known and unchanged since the load.
+int Model::read_through(int macro, int port, int step) {
+    auto found = macro_memo_.find({macro, port, step});
+    if (found != macro_memo_.end()) return found->second;
+    const auto& ports = design.macros[macro].ports;
+    int before = step - 1;
+    auto pin = [&](int p, int net, int bist_net, int at) { return macro_pin(macro, p, net, bist_net, at); };
+
+    int result = inverse(net_at(scan_enable_net_, step));
+    for (size_t q = 0; q < ports.size(); ++q) result = both(result, select_steady(ports[q].bist_select, step));
+
+    const MacroPort& own = ports[port];
+    int rise = both(inverse(pin(port, own.clock, own.bist_clock, before)), pin(port, own.clock, own.bist_clock, step));
+    result = both(result, rise);
+    result = both(result, pin(port, own.enable, own.bist_enable, before));
+    result = both(result, pin(port, own.write, own.bist_write, before));
+    result = both(result, pin(port, own.read, own.bist_read, before));
+    for (size_t i = 0; i < own.address.size(); ++i) {
+        int bit = pin(port, own.address[i], own.bist_address[i], before);
+        result = both(result, either(bit, inverse(bit)));
+    }
+
+    // A clock that turns from 1 to X may still rise, so only a sure 0 or a
+    // steady 1 rules the other port's write out
+    if (ports.size() == 2) {
+        int other = 1 - port;
+        const MacroPort& far = ports[other];
+        int clock_before = pin(other, far.clock, far.bist_clock, before);
+        int clock_now = pin(other, far.clock, far.bist_clock, step);
+        int active = both(clock_now, inverse(both(clock_before, clock_now)));
+        int write = both(active, both(pin(other, far.enable, far.bist_enable, before),
+                                      pin(other, far.write, far.bist_write, before)));
+        int differ = constant(0);
+        for (size_t i = 0; i < own.address.size(); ++i) {
+            int mine = pin(port, own.address[i], own.bist_address[i], before);
+            int theirs = pin(other, far.address[i], far.bist_address[i], before);
+            differ = either(differ, either(both(mine, inverse(theirs)), both(inverse(mine), theirs)));
+        }
+        result = both(result, either(inverse(write), differ));
+    }
+    macro_memo_[{macro, port, step}] = result;
+    return result;
+}
+
+// The output keeps its level where no port's edge can clear the macro and
+// its own port can't read
+int Model::output_kept(int macro, int port, int step) {
+    auto found = macro_memo_.find({macro, port, step + STEPS});
+    if (found != macro_memo_.end()) return found->second;
+    const auto& ports = design.macros[macro].ports;
+    int before = step - 1;
+    int scan = net_at(scan_enable_net_, step);
+
+    int result = constant(1);
+    for (size_t q = 0; q < ports.size(); ++q) {
+        const MacroPort& each = ports[q];
+        result = both(result, select_steady(each.bist_select, step));
+        int clock_before = macro_pin(macro, static_cast<int>(q), each.clock, each.bist_clock, before);
+        int clock_now = macro_pin(macro, static_cast<int>(q), each.clock, each.bist_clock, step);
+        int active = both(clock_now, inverse(both(clock_before, clock_now)));
+        result = both(result, either(inverse(active), inverse(scan)));
+        if (static_cast<int>(q) != port) continue;
+        int reading = both(active, both(macro_pin(macro, port, each.enable, each.bist_enable, before),
+                                        macro_pin(macro, port, each.read, each.bist_read, before)));
+        result = both(result, inverse(reading));
+    }
+    macro_memo_[{macro, port, step + STEPS}] = result;
+    return result;
+}
+
+// Written bits read through where the mask is 1, and nothing else is known.
+// Only the fall and the rise can hold a macro edge, and the reload is left
+// unknown because scan_en rises there.
+int Model::macro_output(int net, int step) {
+    if (step != FALL && step != RISE) return unknown();
+    const auto [macro, port, bit] = macro_bit_[net];
+    const MacroPort& own = design.macros[macro].ports[port];
+    int before = step - 1;
+    int previous = step == FALL ? unknown() : net_at(net, FALL);
+    int kept = add(Node{NodeKind::Latch}, {output_kept(macro, port, step), previous, unknown()});
+    int written = both(read_through(macro, port, step), macro_pin(macro, port, own.mask[bit], own.bist_mask[bit], before));
+    if (written == constants_[0]) return kept;
+    return add(Node{NodeKind::Latch}, {written, macro_pin(macro, port, own.data[bit], own.bist_data[bit], before), kept});
+}
+
 int Model::net_at(int net, int step) {
     int& memo = net_memo_[step][net];
     if (memo >= 0) return memo;
@@ -347,7 +519,6 @@ int Model::net_at(int net, int step) {
     if (net == NET_FLOATING) return memo = unknown();
     if (net == design.power_on_net) return memo = constant(1);
     if (input_port_[net] >= 0) return memo = input_source_[step][input_port_[net]];
-    if (macro_output_[net]) return memo = unknown();
 
     // A loop takes the net's value from the step before
     if (busy_[step][net]) {
@@ -357,7 +528,9 @@ int Model::net_at(int net, int step) {
     }
     busy_[step][net] = 1;
     int result;
-    if (driver_gate_[net] >= 0) {
+    if (macro_bit_[net][0] >= 0) {
+        result = macro_output(net, step);
+    } else if (driver_gate_[net] >= 0) {
         int g = driver_gate_[net];
         const Gate& gate = design.gates[g];
         std::vector<int> inputs;

@@ -7,7 +7,9 @@
 #include "design.h"
 #include "faults.h"
 
+#include <array>
 #include <cstdint>
+#include <map>
 #include <string>
 #include <unordered_map>
 #include <vector>
@@ -161,6 +163,18 @@ private:
     int  unknown();
     void finish();
 
+    int  both(int a, int b);
+    int  either(int a, int b);
+    int  inverse(int a);
+    int  same(int a, int b);
+    int  choose(int select, int low, int high);
+    int  macro_pin(int macro, int port, int net, int bist_net, int step);
+    int  macro_output(int net, int step);
+    int  read_through(int macro, int port, int step);
+    int  select_steady(int net, int step);
+    int  before_last_shift(int node);
+    int  output_kept(int macro, int port, int step);
+
     struct Key {
         std::vector<int> words;
         bool operator==(const Key& other) const { return words == other.words; }
@@ -178,7 +192,11 @@ private:
     std::vector<int>            driver_gate_;
     std::vector<int>            driver_element_;
     std::vector<int8_t>         driver_inverted_;
-    std::vector<char>           macro_output_;
+    std::vector<std::array<int, 3>> macro_bit_;       // by net, macro, port and bit of a macro output
+    std::map<std::array<int, 3>, int> macro_memo_;      // macro, port and step to a condition node
+    std::map<int, int>          shifted_;             // node at the shift to the node before the last shift edge
+    std::vector<int>            next_flop_;           // by flop, the next flop along its chain, -1 for the last
+    int                         scan_enable_net_ = -1;
     std::vector<int>            input_port_;          // by net, design input index or -1
     std::vector<std::vector<int>> input_source_;      // [step][design input], a node
     std::vector<std::vector<int>> net_memo_;          // [step][net]

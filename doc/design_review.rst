@@ -621,3 +621,108 @@ each of them ran in run R17, the release run of release 1.3.
      - ``make production-chain-check`` (R17: 101,520 flop values, no
        mismatch), which failed with 4 mismatches on a description with
        two cells swapped.
+
+9 Release 1.4
+=============
+
+The plan of release 1.4, deterministic stuck-at patterns for release 1.2's
+silicon, was read against the statement of work, the plan and the
+released repository (release 1.3, run R17), and its findings carry the IDs
+U1 to U5. Release 1.4 changes no layout, RTL or constraint, so every fix
+lies in the test generator, the fault simulator's stand-in, the program
+or its checks. The last column names the check that covers each finding.
+The release run of release 1.4 has not been made, so the results given
+come from run R19, which ran these checks on the working build, and what
+R19 did not run is said in the row.
+
+.. list-table:: Findings U1 to U5
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The sequential patterns' read data lands in the SRAM wrappers'
+       capture registers, the 576 macro-fed flops that release 1.3 masks
+       whole, and the stand-in of the scan parts makes every macro output
+       unknown, so no sequential pattern can detect anything. R17's sample
+       has 94 masked and 96 SRAM-input misses, against about 198 that a
+       95% lower bound allows.
+     - serious
+     - Masks are set bit by bit where the good machine leaves a value
+       unknown, so a macro-fed flop is an observation point wherever its
+       value is known. The judge's stand-in keeps written words. The T1
+       check becomes "every unknown bit masked, every compared macro-fed
+       bit matches the simulations with the kit's models".
+     - ``make production-t1-check`` (masks equal to the good run's
+       unknown bits, zero-delay and both timed simulations passed on the
+       same program) and its planted copy, which compares an unknown
+       bit. The fault simulator's self-test detects a data-pin fault
+       behind a stand-in macro. Open: the generator has no patterns
+       with several capture edges yet, so the planted data-SRAM
+       data-input fault on the chip has not been run.
+   * - U2
+     - The stand-in cleared words only after an undefined control, and
+       reads during the other port's write and edges near a ``BIST_EN``
+       change are undefined in the macros' datasheet.
+     - serious
+     - The stand-in rules of the specification, section 13.3, in the
+       fault simulator and the generator alike. Every pattern loads 0
+       into ``bist_active``, the two flops after it and the BIST wait
+       count, so ``BIST_EN`` cannot change over the last two shift edges
+       and the capture edges.
+     - ``make production-macro-directed`` (eight directed cases against
+       the kit's models) and its planted copies, five stand-ins each
+       without one rule, each refused. ``make production-bist-edges`` on
+       the program, with a held copy passed and a turned copy refused,
+       and ``make atpg-hold-check`` with its planted pattern.
+   * - U3
+     - One write and one read detect only data-pin faults. A stuck
+       address bit reads back its own aliased word, and a stuck enable
+       or byte mask leaves an unwritten word.
+     - serious
+     - Two writes and a read for address pins, and a whole word before
+       the enabled or masked write for enables and byte masks.
+     - The fault simulator's self-test cases ``standin_pairs`` and
+       ``standin_single``: the paired writes detect address-bit and
+       byte-enable faults that one write and one read leave undetected.
+       Open: the generator does not write these sequences yet, and the
+       planted address-bit and byte-enable faults on the chip have not
+       been run.
+   * - U4
+     - The program captures in two steps (the falling-edge ``spi_sck``
+       flops at the first cycle's fall, then the strobe, then the
+       ``clk`` flops at the rise), so a one-frame generator would work
+       from values that the silicon has already replaced.
+     - serious
+     - The generator's frame follows the program's event order, and its
+       good values equal the fault simulator's capture frames.
+     - ``make atpg-frames-check``: every net of 64 patterns equal after
+       the fall and after the rise, with a frame without the fall
+       refused. ``make atpg-checkset-judged``: the check set, half of it
+       in the falling-edge cones, detected by the whole program's fault
+       simulation, and a planted cube refused.
+   * - U5
+     - Faults could leave the testable count on the generator's proof
+       alone, while the judge checks only detections.
+     - serious
+     - A fault leaves the testable count only with a certificate that a
+       separate checker confirms (drat-trim for solver proofs). The
+       prover runs on every detected fault of the working sample.
+     - ``make production-untestable``, ``production-untestable-detected``
+       (no untestable verdict among the detected faults) and
+       ``production-untestable-planted`` (reconnected cones, forged
+       certificates and a certified fault passed off as detected, each
+       refused). R17's 70 faults are settled by 36 cone and 34 constant
+       certificates.
+
+The minor note on tester times is covered by ``make
+production-program-times``: ``scan_en`` now changes at 15 ns and meets
+setup and hold at both corners, and ``spi_mosi`` has 3.517 ns of setup
+at the slow corner against the capturing ``spi_sck`` fall, 12 ns less
+than the scan modes' input delay assumes. No program time satisfies both
+the constraint and the capture frame, so the difference is stated and
+covered by the timed runs (run R18).

@@ -663,8 +663,8 @@ Every die is screened by one test program, whose parts are applied in the
 order below. Scan shift and capture run at 25 MHz on ``clk`` with
 ``spi_sck`` in phase, the TAP at 10 MHz, and the BIST and the functional
 test on the 117.5 MHz core clock. Cycle counts and tester time are those
-of the program with 100 voter and 128 random capture patterns and
-four reset patterns.
+of the program with 100 voter patterns, the test generator's 863 capture
+patterns and four reset patterns (run R19).
 
 .. table:: Production test program
 
@@ -673,18 +673,19 @@ four reset patterns.
    ============ ================================================= ========== ===========
    entry        TAP and chip reset, SCAN_MODE through the TAP     22         2.20
    flush        0011 through every chain                          1,272      50.88
-   capture      capture patterns, unload overlapped with load     145,871    5,834.84
+   capture      capture patterns, unload overlapped with load     614,066    24,562.64
    reset        reset patterns                                    3,216      128.64
    chip_reset   ``rst_n`` low in test mode, then a TAP reset      23         0.50
    bist         BIST_RUN, 6,000 core cycles, BIST_STATUS          6,408      54.54
    functional   program over SPI, run, FAILURES, RELEASED, port   28,714     244.37
    idcode       IDCODE read                                       41         4.10
-   Total                                                          185,567    6,320.08
+   Total                                                          653,762    25,047.88
    ============ ================================================= ========== ===========
 
-The scan inputs, ``scan_en`` and the free data inputs change 10 ns after
-the rising edge of the scan clocks, as the chain description assumes, so
-every chain loads in as many cycles as it has flip-flops. A capture pattern
+The scan inputs and the free data inputs change 10 ns after the rising
+edge of the scan clocks and ``scan_en`` 5 ns after it, as the chain
+description assumes, so every chain loads in as many cycles as it has
+flip-flops. A capture pattern
 loads every chain, sets the data inputs that are free in test mode
 (``in_port[15:8]``, ``spi_cs_n`` and ``spi_mosi``), gives one cycle with
 ``scan_en`` low and is unloaded while the next pattern loads. The random
@@ -701,8 +702,10 @@ k + 1 cycles sets the free inputs anew. In every low cycle the falling-edge
 are strobed 8 ns into the next cycle, and the ``clk`` flip-flops capture at
 that cycle's rise. The voter and random patterns have one capture edge.
 The test generator's patterns follow the voter patterns in the capture
-part, ahead of the random ones, and are read from its pattern file, a text
-file of the records below. Blank lines and lines that begin with ``#`` are
+part and are read from its pattern file, a text file of the records
+below. The generator is offered release 1.3's 128 random patterns and
+keeps those that detect a fault that no other pattern detects, so the
+program adds no random pattern of its own. Blank lines and lines that begin with ``#`` are
 skipped, and the program writer refuses any other line that does not fit.
 
 .. table:: Records of the test generator's pattern file
@@ -725,6 +728,26 @@ skipped, and the program writer refuses any other line that does not fit.
 
 The file holds no expected values. They come from the good machine as for
 every other part.
+
+The test generator works on the final netlist in the capture conditions of
+the program: ``scan_en`` low, the TAP in its scan instruction, the held
+test pins at their program values, the free inputs and every chain cell
+free, clock gates as their latch and gate, and the macros as the stand-in
+below. Its frame follows the event order above, and its good values must
+equal the fault simulator's at every net. For each targeted fault a
+three-valued SAT search over the fault's cone gives a test cube valid for
+every value of the unknowns, a proof that no cube exists in this frame
+(untestable in capture), or an abort after 10,000 conflicts. Cubes are
+merged into open patterns, the unspecified bits are filled from the same
+xorshift64* generator with the seed 0x43484D45_14000001, each block of
+patterns is fault simulated in the frame to drop faults, and a
+reverse-order pass drops patterns that detect nothing new. Every pattern
+loads 0 into ``bist_active``, the two flip-flops after it and the BIST
+wait count, so that ``BIST_EN`` cannot change over the last two shift
+edges and the capture edge. Faults on the clock pin of a chain flip-flop
+are not targeted, because the fault simulator leaves such a flip-flop
+unknown rather than holding its load. The generator's own verdicts never
+count toward coverage.
 
 A reset pattern loads the chains, stops ``clk`` and ``spi_sck``, holds
 ``rst_n`` low for 6 scan periods (240 ns, more than the chip reset's
@@ -786,12 +809,24 @@ faults. The faults are stuck-at-0 and stuck-at-1 on every input and output
 pin of every standard cell of the final netlist, without fill, tap, decap
 and antenna cells, macros, pad cells and the supervisor. A fault is
 detected only where the faulty machine gives a defined value opposite to a
-defined, unmasked expected value. Coverage is measured by fault simulation
-of the scan, reset, BIST, functional and IDCODE parts on a uniform random
-sample of the fault list that is drawn after the patterns are frozen. The
-target is met when the sample's one-sided 95% lower bound (exact binomial)
-reaches 95%. A fault is untestable only by construction, such as a tie
-cell's output stuck at its own value or an output pin without a load.
+defined, unmasked expected value, in the fault simulation of the whole
+program. Coverage is measured on a uniform random sample of 4,600 faults
+of the list, drawn with the seed 0x46523134 after the patterns are frozen,
+and is the sample's detected faults over its testable faults. The target
+is met when the one-sided 95% lower bound (exact binomial) reaches 95%.
+
+A fault leaves the testable count only by proof that no value of the
+input pads, the flip-flops' outputs and the macros' outputs carries its
+effect to a flip-flop input, an output pad or a macro input, with no
+test-mode condition assumed. The prover gives each such fault a
+certificate, and a separate checker confirms it: a cone that ends only at
+antenna diodes or open pins, a constant that blocks it, or a solver proof
+checked by drat-trim. A fault that the generator finds untestable only in
+the capture frame stays testable. Every undetected testable fault is
+classed as untestable only in test mode (the generator's verdict), aborted
+by the generator, masked (reached only unknown strobes), on a test-only
+path (scan enable, scan data or TAP), behind a macro beyond the program's
+sequential patterns, or other.
 
 14 Derived sizes and margins
 ============================

@@ -97,6 +97,11 @@ endif
 PRODUCTION_PATTERNS  ?=
 PATTERN_OPTION       =  $(if $(PRODUCTION_PATTERNS),--atpg-patterns $(PRODUCTION_PATTERNS))
 
+# The voter patterns hold bist_active as the generator's patterns do, so
+# that BIST_EN cannot change next to a capture edge (make
+# production-bist-edges). Release 1.3's program, the generator's starting
+# point, keeps its own loads.
+#
 # The test generator is offered release 1.3's random patterns and keeps
 # those that detect a fault no other pattern does, so the program adds no
 # random pattern of its own after the generator's
@@ -107,7 +112,7 @@ production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
 $(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
 	@mkdir -p $(PRODUCTION_DIR)
 	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
-	    --capture-patterns $(PROGRAM_RANDOM) --out $@ --report $(PRODUCTION_DIR)/parts.txt
+	    --capture-patterns $(PROGRAM_RANDOM) --hold-bist --out $@ --report $(PRODUCTION_DIR)/parts.txt
 
 # Release 1.3's patterns written as a pattern file, with further capture
 # edges and free inputs drawn for the multi-capture ones, to exercise the

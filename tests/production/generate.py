@@ -1014,7 +1014,37 @@ def voter_heads(generator):
     return triples
 
 
-def voter_patterns(plan, generator):
+BIST_ACTIVE = "u_core.u_bist.bist_active$"
+BIST_COUNT  = "u_core.u_bist.wait_count["
+
+
+def bist_hold_cells(chains):
+    """Chain and position of the cells a load sets to 0 to hold bist_active."""
+    def named(prefix):
+        return [(chain, index) for chain in chains for index, cell in enumerate(chain.cells)
+                if cell.instance.startswith(prefix)]
+
+    found = named(BIST_ACTIVE)
+    if len(found) != 1:
+        raise SystemExit(f"{len(found)} chain cells named {BIST_ACTIVE}, 1 expected")
+    (chain, index), = found
+    wait = named(BIST_COUNT)
+    if len(wait) != 3:
+        raise SystemExit(f"{len(wait)} chain cells named {BIST_COUNT}, 3 expected")
+
+    # The two flops after bist_active hold what it held before the last two
+    # shift edges, so loading them alike keeps it constant over those edges
+    after = [position for position in range(index + 1, len(chain.cells))
+             if chain.cells[position].kind == "flop"][:2]
+    if len(after) != 2:
+        raise SystemExit(f"chain {chain.index} has fewer than two flops after {BIST_ACTIVE}")
+
+    # bist_active turns over only at a wait count of 3 or 4
+    return [(chain.index, position) for position in [index] + after] + \
+           [(other.index, position) for other, position in wait]
+
+
+def voter_patterns(plan, generator, hold_bist=False):
     cells = register_cells(plan)
     patterns = []
     for note, heads in voter_heads(generator):
@@ -1028,6 +1058,9 @@ def voter_patterns(plan, generator):
                 raise SystemExit(f"voter pattern needs {name}, which no chain holds")
             chain, index, inverted = cells[name]
             fill[chain][index] = value ^ inverted
+        if hold_bist:
+            for chain, index in bist_hold_cells(plan.chains):
+                fill[chain][index] = 0
         free = {name: generator.bit() for name in FREE_INPUTS}
         patterns.append(ScanPattern("capture", fill, single_capture(free), note=f"voter heads: {note}"))
     return patterns
@@ -1999,7 +2032,7 @@ def build_program(chains, options):
     generator = Xorshift64Star(CAPTURE_SEED)
     patterns  = []
     if options.voter_patterns:
-        patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED))
+        patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED), options.hold_bist)
     voters = len(patterns)
     patterns += deterministic
     if options.trial_fill:
@@ -2062,6 +2095,8 @@ def main():
     stimulus.add_argument("--atpg-patterns", help="pattern file of the test generator")
     stimulus.add_argument("--capture-patterns", type=int, default=8, help="random capture patterns")
     stimulus.add_argument("--no-voter-patterns", dest="voter_patterns", action="store_false")
+    stimulus.add_argument("--hold-bist", action="store_true",
+                          help="voter patterns load the test generator's held cells with 0")
     stimulus.add_argument("--functional-wait", type=int)
     stimulus.add_argument("--trial-fill", type=trial_fill_list,
                           help="fills for a coverage trial, taken in turn from copies, instructions, both and "

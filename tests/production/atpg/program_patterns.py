@@ -16,35 +16,9 @@ import generate
 # Conditions
 # ============================================================================
 
-BIST_ACTIVE = "u_core.u_bist.bist_active$"
-BIST_WAIT   = "u_core.u_bist.wait_count["
-
-
 def held_loads(chains):
     """Chain cells that every capture load sets to 0 to hold bist_active."""
-    def named(prefix):
-        return [(chain, index) for chain in chains for index, cell in enumerate(chain.cells)
-                if cell.instance.startswith(prefix)]
-
-    found = named(BIST_ACTIVE)
-    if len(found) != 1:
-        raise SystemExit(f"{len(found)} chain cells named {BIST_ACTIVE}, 1 expected")
-    (chain, index), = found
-    wait = named(BIST_WAIT)
-    if len(wait) != 3:
-        raise SystemExit(f"{len(wait)} chain cells named {BIST_WAIT}, 3 expected")
-
-    # The two flops after bist_active hold what it held before the last two
-    # shift edges, so loading them alike keeps it constant over those edges
-    after = [position for position in range(index + 1, len(chain.cells))
-             if chain.cells[position].kind == "flop"][:2]
-    if len(after) != 2:
-        raise SystemExit(f"chain {chain.index} has fewer than two flops after {BIST_ACTIVE}")
-
-    # bist_active turns over only at a wait count of 3 or 4
-    cells = [chain.cells[position] for position in [index] + after]
-    cells += [other.cells[position] for other, position in wait]
-    return [cell.instance for cell in cells]
+    return [chains[chain].cells[position].instance for chain, position in generate.bist_hold_cells(chains)]
 
 
 def write_conditions(path, chains):

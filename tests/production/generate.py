@@ -2034,6 +2034,16 @@ def build_program(chains, options):
     if options.voter_patterns:
         patterns += voter_patterns(plan, Xorshift64Star(VOTER_SEED), options.hold_bist)
     voters = len(patterns)
+
+    # The generator is offered release 1.3's voter patterns too and keeps
+    # those that pay, which the program applies once, as voter patterns
+    def signature(pattern):
+        return (tuple(tuple(sorted(chain.items())) for chain in pattern.cells),
+                tuple(tuple(sorted(cycle.items())) for cycle in pattern.inputs))
+
+    applied = {signature(pattern) for pattern in patterns}
+    repeats = [pattern for pattern in deterministic if signature(pattern) in applied]
+    deterministic = [pattern for pattern in deterministic if signature(pattern) not in applied]
     patterns += deterministic
     if options.trial_fill:
         patterns += trial_patterns(plan, random_count, Xorshift64Star(TRIAL_SEED), options.trial_fill)
@@ -2054,7 +2064,8 @@ def build_program(chains, options):
         notes.append(f"Test generator patterns from {options.atpg_patterns}: "
                      + ", ".join(f"{count} with {number} capture edge{'s' if number > 1 else ''}"
                                  for number, count in sorted(edges.items()))
-                     + f", {len(deterministic)} in all.")
+                     + f", {len(deterministic)} in all, and {len(repeats)} equal to a voter pattern, "
+                       f"which are not applied again.")
     else:
         notes.append(f"Patterns: voter {1}-{voters}, random {voters + 1}-{len(patterns)}, "
                      f"reset {len(patterns) + 1}-{len(patterns) + len(resets)}.")

@@ -663,8 +663,10 @@ Every die is screened by one test program, whose parts are applied in the
 order below. Scan shift and capture run at 25 MHz on ``clk`` with
 ``spi_sck`` in phase, the TAP at 10 MHz, and the BIST and the functional
 test on the 117.5 MHz core clock. Cycle counts and tester time are those
-of the program with 100 voter patterns, the test generator's 863 capture
-patterns and four reset patterns (run R19).
+of the program with 100 voter patterns, 764 of the test generator's 863
+capture patterns and four reset patterns. The other 99 are voter
+patterns, which the generator is offered and keeps, so the program
+applies them once.
 
 .. table:: Production test program
 
@@ -673,13 +675,13 @@ patterns and four reset patterns (run R19).
    ============ ================================================= ========== ===========
    entry        TAP and chip reset, SCAN_MODE through the TAP     22         2.20
    flush        0011 through every chain                          1,272      50.88
-   capture      capture patterns, unload overlapped with load     614,066    24,562.64
+   capture      capture patterns, unload overlapped with load     551,003    22,040.12
    reset        reset patterns                                    3,216      128.64
    chip_reset   ``rst_n`` low in test mode, then a TAP reset      23         0.50
    bist         BIST_RUN, 6,000 core cycles, BIST_STATUS          6,408      54.54
    functional   program over SPI, run, FAILURES, RELEASED, port   28,714     244.37
    idcode       IDCODE read                                       41         4.10
-   Total                                                          653,762    25,047.88
+   Total                                                          590,699    22,525.36
    ============ ================================================= ========== ===========
 
 The scan inputs and the free data inputs change 10 ns after the rising

@@ -187,8 +187,12 @@ $(PRODUCTION_DIR)/%_results.csv: $(PRODUCTION_DIR)/%_sample.txt $(PRODUCTION_DIR
 	    --threads $(PRODUCTION_THREADS) --out $@
 
 # Every miss of a sample is proved or kept testable, and the generator's
-# status of each fault, where one is given, names the class of a miss
-GENERATOR_STATUS     ?=
+# status of each fault names the class of a miss where the program holds
+# the generator's patterns
+GENERATOR_STATUS     ?= $(if $(PRODUCTION_PATTERNS),$(ATPG_WORK)/status.txt)
+
+$(ATPG_WORK)/status.txt: $(ATPG_WORK)/atpg.patterns
+	@test -f $@
 COVERAGE_REPORT      =  $(PRODUCTION_PYTHON) $(COVERAGE) report --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
                         --pending $(PRODUCTION_PENDING) $(if $(GENERATOR_STATUS),--status $(GENERATOR_STATUS))
 coverage_inputs      =  --sample $(PRODUCTION_DIR)/$(1)_sample.txt --results $(PRODUCTION_DIR)/$(1)_results.csv \

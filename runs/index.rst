@@ -100,6 +100,8 @@ same database. Its runs are listed below.
    ===== ========= ============================================================ ==============================
    R18   several   SDF entries traced and applied, tester times against the     r18_timed_runs
                    scan modes, timed runs of the whole program and in pieces
+   R19   7c40be0   release 1.4 program from the test generator on the working   r19_integration
+                   build, its checks and the traced sample's coverage
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -129,3 +131,4 @@ same database. Its runs are listed below.
    r16_production_trials
    r17_release
    r18_timed_runs
+   r19_integration

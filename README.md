@@ -16,6 +16,32 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
+## Release 1.4, in progress
+
+Release 1.4 adds deterministic stuck-at patterns from the project's own
+test generator (tests/production/atpg) to the production test of release
+1.2's silicon. The layout, RTL, constraints and IDCODE (0x3CE3_1001) stay
+release 1.2's. It is not declared yet: its release run, `make signoff`
+from a clean checkout, has not been made, and the fresh sample of 4,600
+faults (seed 0x46523134) has not been used.
+
+Main holds the generator, the fault simulator's stand-in that keeps
+written SRAM words, bit-by-bit masks, the untestable-fault prover with its
+independent certificate checker, and the new checks, each with its
+planted copy (doc/specification.rst, section 13.3, and the review table,
+doc/design_review.rst, section 9). `make signoff` runs them all in its
+production part. Run R19 built the program on the working build: the
+generator kept 863 patterns and detects 243,833 of the 308,060 faults by
+its own count, and the program has 590,699 cycles and 22.53 ms of tester
+time once the 99 generator patterns that repeat voter patterns are
+dropped. TRACED_README (runs/r19_integration.rst).
+
+Still open for release 1.4: patterns with several capture edges for
+faults that reach only SRAM inputs (findings U1 and U3), so the planted
+SRAM faults on the chip have not been run; the whole-program timed runs
+and the remaining checks of the new program, which the release run makes;
+and the coverage target itself.
+
 ## Release 1.3
 
 Release 1.3 is production test for release 1.2's silicon. The layout,
@@ -245,14 +271,24 @@ Noticed, and not checked further:
 - The raw DRC output of R12 has no marker in any macro gap; its 1,106
   Pad.fR markers are the kit's recommended exit length at the bond pads,
   where the kit's pad cells meet them (runs/r12_release.rst).
-- In the timed simulations of the production program the macros' models
-  have no arc from the BIST clock to the read data, so the BIST's reads
-  are untimed, and the pad model gives the `tdo` enable no delay. One
-  setup check of the `tdo` register at 0.93 ns, while the nets settle
-  from the unknown start, is listed and not counted.
-- Production test masks every unload bit of the 576 flip-flops that a
-  macro can feed, also where the flop held a known value, which costs
-  coverage. The chain-description check runs at zero delay only.
+- In release 1.3's timed simulations the macros' models had no arc from
+  the BIST clock to the read data and the pad model gave the `tdo` enable
+  no delay. Since run R18 the BIST reads take the functional clock's
+  delays and the enable path is applied; 48 bond-pad load entries of the
+  SDF stay unapplied and listed. One setup check of the `tdo` register at
+  0.93 ns, while the nets settle from the unknown start, is listed and not
+  counted.
+- Release 1.3's program masks every unload bit of the 576 flip-flops
+  that a macro can feed, also where the flop held a known value. Release
+  1.4's masks are bit by bit. The chain-description check runs at zero
+  delay only.
+- The test generator's pattern count (863) stayed above the 400 aimed
+  at, because a few state bits (`read_half` of the instruction SRAM
+  wrappers) clash between most cubes. Its untestable-in-capture verdicts
+  carry no certificate and never leave the testable count. The fault
+  simulator leaves a chain flop with a stuck clock pin unknown, so such
+  faults of flops without a reset go undetected (26 of 73 in the working
+  sample).
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -320,8 +356,9 @@ build`).
 The project needs the installed sign-off command `signoff`, the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and KLayout
 for pictures, the GDS merge, fill and the sign-off decks, Verilator,
-rumur for the models, CaDiCaL and drat-trim (the Debian packages cadical
-and drat-trim) for the proofs of untestable faults and their check, the
+rumur for the models, CaDiCaL (the Debian packages cadical and
+libcadical-dev) for the test generator and the proofs of untestable
+faults, drat-trim for the proofs' check, the
 IHP SG13G2 kit under `$PDK_ROOT` and the
 ihp-sg13g2 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 tools/README.rst names the versions and which tool runs each step.

@@ -30,11 +30,14 @@ written SRAM words, bit-by-bit masks, the untestable-fault prover with its
 independent certificate checker, and the new checks, each with its
 planted copy (doc/specification.rst, section 13.3, and the review table,
 doc/design_review.rst, section 9). `make signoff` runs them all in its
-production part. Run R19 built the program on the working build: the
+production part. Run R19 built the program on the working build. The
 generator kept 863 patterns and detects 243,833 of the 308,060 faults by
-its own count, and the program has 590,699 cycles and 22.53 ms of tester
-time once the 99 generator patterns that repeat voter patterns are
-dropped. TRACED_README (runs/r19_integration.rst).
+its own count. On the traced working sample (seed 0x46524553) R19's
+program detected 96.69% of the testable faults, with a one-sided 95%
+lower bound of 96.21%, against R17's 83.38% and 82.45%
+(runs/r19_integration.rst). Since then the 99 generator patterns that
+repeat voter patterns are dropped, so the program has 590,699 cycles and
+22.53 ms of tester time.
 
 Still open for release 1.4: patterns with several capture edges for
 faults that reach only SRAM inputs (findings U1 and U3), so the planted
@@ -251,7 +254,9 @@ Open, each in signoff/pending or the review table with its figure:
 - Production test coverage: 83.38% of the testable stuck-at faults on
   the fresh sample, lower bound 82.45%, against 95%. Most misses are
   excited but never reach a flip-flop in the one capture cycle of a
-  pattern (runs/r17_release.rst, section 4).
+  pattern (runs/r17_release.rst, section 4). Release 1.4's program met
+  the target on the traced working sample in run R19 (96.69%, bound
+  96.21%); its fresh-sample figure awaits the release run.
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
   (doc/interface.rst, doc/integration.rst).

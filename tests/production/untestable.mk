@@ -100,6 +100,8 @@ production-untestable-planted: $(UNTESTABLE_DIR)/$(UNTESTABLE_SAMPLE)/checked.tx
 
 UNTESTABLE_SELFTEST  =  $(PRODUCTION_DIR)/untestable_selftest
 
+# The small case brings its own generator status where it needs one
+production-untestable-selftest: GENERATOR_STATUS =
 production-untestable-selftest:
 	rm -rf $(UNTESTABLE_SELFTEST)
 	@mkdir -p $(UNTESTABLE_SELFTEST)

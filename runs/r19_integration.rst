@@ -123,11 +123,11 @@ otherwise, and each planted copy was refused.
    ``production-untestable-detected``           on the traced run's program, none of the working
                                                 sample's 1,853 detected faults called untestable
                                                 (196 s)
-   ``production-sim-slow-pieces``,              on an earlier program of this run (commit 42d4ebf,
-   ``production-sim-fast-pieces``               872 generator patterns, 659,495 cycles), in two
-                                                pieces a corner: 0 mismatches of 4,527,196 bits and
-                                                no counted violation at each corner, 48 listed
-                                                SDF entries unapplied
+   ``production-sim-slow-pieces``, ``-fast``    two pieces a corner, cut at a scan load: 0
+                                                mismatches of 4,485,899 bits and no counted
+                                                violation at each corner, 48 listed SDF entries
+                                                unapplied; the same on an earlier program of
+                                                this run (commit 42d4ebf, 659,495 cycles)
    ============================================ ====================================================
 
 4 Coverage on the traced sample
@@ -195,8 +195,9 @@ rules counted are certified too.
   program applies first anyway, so the program of section 2 applies them
   twice. Since commit 879ff1a a generator pattern equal to a voter
   pattern is not applied again, and the capture part has 551,003 cycles
-  (590,699 in all, 22.53 ms). On that program the good machine, the zero-delay
-  run, the STIL check, the masks and the voter check passed again.
+  (590,699 in all, 22.53 ms). On that program the zero-delay run, the STIL
+  check, the masks, the voter check and the ``BIST_EN`` scan passed
+  again (4,027,664 compared bits, 401,952 masked).
 - The first check set was judged 38 of 40: both misses were stuck clock
   pins of chain flops without a reset, which the fault simulator leaves
   unknown. Such faults are no longer targeted.

@@ -66,9 +66,12 @@ signoff-own: check check-layout check-reset check-exceptions xcheck scan-sim bis
 # Production test of release 1.3, on the ECO level's database
 # ----------------------------------------------------------------------------
 
-# Threads of the fault simulator while the sign-offs run beside it
+# Threads of the fault simulator while the sign-offs run beside it. Eight
+# jobs let the four whole-program timed runs (slow, fast, the flipped bit
+# and the lengthened path, about two hours each on one thread) run side by
+# side with the two fault simulations of the release 1.4 program.
 PRODUCTION_SIGNOFF_THREADS = 4
-PRODUCTION_JOBS            = 3
+PRODUCTION_JOBS            = 8
 
 PRODUCTION_TARGETS = production-good production-stil-check production-stil-check-planted \
                      production-t1-check production-t1-check-planted production-voter-check \

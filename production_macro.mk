@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: production-macro-directed production-macro-directed-planted production-bist-edges \
-        production-bist-edges-planted
+        production-bist-edges-planted production-macro-faults production-macro-faults-planted
 
 MACRO_DIRECTED          =  tests/production/macro/directed.py
 MACRO_DIRECTED_NETLIST  =  tests/production/macro/directed.v
@@ -78,3 +78,58 @@ production-bist-edges-planted: $(BIST_EDGES_PLANTED_DIR)/bist_held.pvec $(BIST_E
 	@grep '^BIST EDGES FAIL' $(BIST_EDGES_PLANTED_DIR)/bist_turned.log \
 	    || { cat $(BIST_EDGES_PLANTED_DIR)/bist_turned.log; echo "FAIL  the BIST_EN scan did not run through"; exit 1; }
 	@echo "PASS  the BIST_EN scan passes the held copy and refuses the turned one"
+
+# ----------------------------------------------------------------------------
+# Stuck-at faults on the drivers of data-SRAM inputs (findings U1 and U3)
+# ----------------------------------------------------------------------------
+
+# Both stuck-at faults on the cell that drives a data input, an address bit
+# and a byte-mask bit of core 0's data SRAM, found in the final netlist by
+# pin, are fault simulated over the whole program, the judge of
+# detections, which also names the part that detects each. The control
+# fault is certified untestable (its load is only open spare-cell pins) and
+# is simulated in the same run: the check must refuse it.
+MACRO_FAULTS_DIR      =  $(PRODUCTION_DIR)/macro_faults
+MACRO_FAULTS_SRAM     =  u_core.u_cpu0.u_dmem.u_macro
+MACRO_FAULTS_PINS     =  $(MACRO_FAULTS_SRAM)/A_DIN[0] $(MACRO_FAULTS_SRAM)/A_ADDR[3] $(MACRO_FAULTS_SRAM)/A_BM[31]
+MACRO_FAULTS_CONTROL  =  spare_14_mux2_0/A0 sa1
+MACRO_PIN_DRIVERS     =  tests/production/macro/pin_drivers.py
+MACRO_FAULTS_CHECK    =  awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
+                          { seen++; if ($$column["detected"] == 1) print "detected    " $$1 "  in " $$column["segment"] " at cycle " $$column["cycle"]; \
+                            else { print "FAIL  undetected  " $$1; bad = 1 } } \
+                          END { if (!seen) { print "FAIL  no fault in " FILENAME; bad = 1 } exit bad }'
+
+$(MACRO_FAULTS_DIR)/faults.txt: $(PRODUCTION_NETLIST) $(MACRO_PIN_DRIVERS)
+	@mkdir -p $(@D)
+	$(PRODUCTION_PYTHON) $(MACRO_PIN_DRIVERS) --netlist $< $(foreach pin,$(MACRO_FAULTS_PINS),--pin '$(pin)') \
+	    --out $@ --report $(@D)/drivers.txt
+	echo '$(MACRO_FAULTS_CONTROL)' >> $@
+
+$(MACRO_FAULTS_DIR)/results.csv: $(MACRO_FAULTS_DIR)/faults.txt $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM)
+	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $(PRODUCTION_DIR)/program.pvec --faults $< \
+	    --threads 1 --out $@.new
+	mv $@.new $@
+
+# A miss passes only while signoff/pending lists it as production.macro-faults,
+# and a listed row fails once every fault is detected
+production-macro-faults: $(MACRO_FAULTS_DIR)/results.csv
+	@grep -v -F '$(MACRO_FAULTS_CONTROL)' $< > $(MACRO_FAULTS_DIR)/planted.csv
+	@test $$(($$(wc -l < $(MACRO_FAULTS_DIR)/planted.csv) - 1)) -eq $$((2 * $(words $(MACRO_FAULTS_PINS)))) \
+	    || { echo "MACRO FAULTS FAIL: $(MACRO_FAULTS_DIR)/planted.csv does not hold two faults a pin"; exit 1; }
+	@test -f $(PRODUCTION_PENDING) || { echo "MACRO FAULTS FAIL: no pending list $(PRODUCTION_PENDING)"; exit 1; }
+	@listed=$$(grep -c '^production\.macro-faults ' $(PRODUCTION_PENDING)); \
+	if $(MACRO_FAULTS_CHECK) $(MACRO_FAULTS_DIR)/planted.csv; then \
+	    if [ "$$listed" -ne 0 ]; then echo "MACRO FAULTS FAIL: every fault is detected, but production.macro-faults is still pending"; exit 1; fi; \
+	    echo "MACRO FAULTS PASS: the judge detects both stuck-at faults on each driver of $(MACRO_FAULTS_PINS)"; \
+	elif [ "$$listed" -ne 0 ]; then \
+	    echo "MACRO FAULTS PENDING: undetected faults are listed in $(PRODUCTION_PENDING) as production.macro-faults"; \
+	else \
+	    echo "MACRO FAULTS FAIL: undetected faults, and production.macro-faults is not pending"; exit 1; \
+	fi
+
+production-macro-faults-planted: $(MACRO_FAULTS_DIR)/results.csv
+	@{ head -1 $<; grep -F '$(MACRO_FAULTS_CONTROL)' $<; } > $(MACRO_FAULTS_DIR)/control.csv \
+	    || { echo "FAIL  the control fault is not in $<"; exit 1; }
+	@if $(MACRO_FAULTS_CHECK) $(MACRO_FAULTS_DIR)/control.csv; then \
+	    echo "FAIL  the check passed the untestable control fault"; exit 1; fi
+	@echo "MACRO FAULTS PLANTED PASS: the check refuses the untestable control fault"

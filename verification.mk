@@ -81,6 +81,7 @@ PRODUCTION_TARGETS = production-good production-stil-check production-stil-check
                      production-sdf-entries production-program-times \
                      production-macro-directed production-macro-directed-planted \
                      production-bist-edges production-bist-edges-planted \
+                     production-macro-faults production-macro-faults-planted \
                      atpg-frames-check atpg-frames-check-planted atpg-hold-check atpg-hold-check-planted \
                      atpg-checkset-judged atpg-checkset-judged-planted
 

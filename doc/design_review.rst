@@ -631,9 +631,12 @@ released repository (release 1.3, run R17), and its findings carry the IDs
 U1 to U5. Release 1.4 changes no layout, RTL or constraint, so every fix
 lies in the test generator, the fault simulator's stand-in, the program
 or its checks. The last column names the check that covers each finding.
-The release run of release 1.4 has not been made, so the results given
-come from run R19, which ran these checks on the working build, and what
-R19 did not run is said in the row.
+Every check named in the last column ran in run R20, the release run of
+release 1.4, and passed, with each planted copy refused
+(runs/r20_release.rst), except the fault simulator's self-tests, which CI
+runs (``make ci-production``), and ``make production-macro-faults``,
+which ran on R20's build as run R21; what no run has made is said in the
+row.
 
 .. list-table:: Findings U1 to U5
    :header-rows: 1
@@ -661,9 +664,12 @@ R19 did not run is said in the row.
        unknown bits, zero-delay and both timed simulations passed on the
        same program) and its planted copy, which compares an unknown
        bit. The fault simulator's self-test detects a data-pin fault
-       behind a stand-in macro. Open: the generator has no patterns
-       with several capture edges yet, so the planted data-SRAM
-       data-input fault on the chip has not been run.
+       behind a stand-in macro. ``make production-macro-faults`` (run
+       R21): both faults on the driver of a data SRAM's ``A_DIN[0]`` are
+       detected by the judge, in the functional part, and a certified
+       untestable control fault is refused. Open: the generator has no
+       patterns with several capture edges yet, so capture detects
+       none of them.
    * - U2
      - The stand-in cleared words only after an undefined control, and
        reads during the other port's write and edges near a ``BIST_EN``
@@ -689,9 +695,12 @@ R19 did not run is said in the row.
      - The fault simulator's self-test cases ``standin_pairs`` and
        ``standin_single``: the paired writes detect address-bit and
        byte-enable faults that one write and one read leave undetected.
-       Open: the generator does not write these sequences yet, and the
-       planted address-bit and byte-enable faults on the chip have not
-       been run.
+       ``make production-macro-faults`` (run R21): on the chip both
+       faults on the driver of ``A_ADDR[3]`` and the ``A_BM[31]`` driver
+       stuck at 0 are detected, in the functional part. Open: the
+       generator does not write these sequences yet, and the
+       ``A_BM[31]`` driver stuck at 1 is undetected
+       (``production.macro-faults`` in signoff/pending).
    * - U4
      - The program captures in two steps (the falling-edge ``spi_sck``
        flops at the first cycle's fall, then the strobe, then the
@@ -717,7 +726,9 @@ R19 did not run is said in the row.
        ``production-untestable-planted`` (reconnected cones, forged
        certificates and a certified fault passed off as detected, each
        refused). R17's 70 faults are settled by 36 cone and 34 constant
-       certificates.
+       certificates (run R19). In R20 the prover called none of the
+       working sample's 1,853 detected faults untestable, and the checker
+       confirmed all 150 certificates of the fresh sample.
 
 The minor note on tester times is covered by ``make
 production-program-times``: ``scan_en`` now changes at 15 ns and meets

@@ -414,3 +414,45 @@ moved and one free input changed in a capture cycle (a later one of a
 pattern with several capture edges where there is one), and each must be
 refused. ``make eco-views`` copies the file
 only after the check has passed.
+
+10 Release 1.4 views
+====================
+
+Release 1.4 is the silicon of release 1.2 with the production test
+program of release 1.4, whose capture part holds the test generator's
+patterns (the specification, section 13.3). ``make eco-views`` writes the
+views of section 9 and replaces the STIL file ``stil/chimes_chip.stil``
+with the new program's, which the checksums cover. The file has the
+blocks of section 9.1, and it differs in these points:
+
+.. table:: STIL file of release 1.4 against release 1.3
+
+   ===================== ====================== ==========================
+   Item                  Release 1.3            Release 1.4
+   ===================== ====================== ==========================
+   Capture patterns      100 voter, 128 random  100 voter, 764 from the
+                                                test generator (its 99
+                                                others equal voter
+                                                patterns and are applied
+                                                once)
+   Capture edges         one a pattern          one a pattern
+   Cycles, tester time   185,567, 6.32 ms       590,699, 22.53 ms
+   Masked unload bits    every bit of the 576   bit by bit: only the bits
+                         macro-fed flops        that the good machine
+                                                leaves unknown (401,952);
+                                                95,712 known macro-fed
+                                                bits are compared
+   ===================== ====================== ==========================
+
+Each pattern is annotated with its number: 1 to 100 are the voter
+patterns, 101 to 864 the generator's and 865 to 868 the reset patterns.
+Every capture load keeps ``bist_active``, the two chain cells after it and
+the BIST wait count at 0 (the specification, section 13.3).
+The file is written by ``tests/production/generate.py`` from the completed
+program, whose generator patterns come from the test generator's pattern
+file, ``build/production/atpg_run/atpg.patterns``; it says in its header
+that it is generated and must not be edited. ``make production-stil-check``
+and its four planted copies check it as section 9.2 describes, and ``make
+eco-views`` copies it only after the check has passed. Where the two
+releases' tester programs must be told apart, release 1.3's file is
+rebuilt from its release commit (96db80e).

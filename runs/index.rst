@@ -102,6 +102,10 @@ same database. Its runs are listed below.
                    scan modes, timed runs of the whole program and in pieces
    R19   7c40be0   release 1.4 program from the test generator on the working   r19_integration
                    build, its checks and the traced sample's coverage
+   R20   b560f37   release 1.4, ``make signoff`` of both levels from a clean    r20_release
+                   checkout with the production test beside the sign-offs
+   R21   517597b   planted SRAM-input faults on release 1.4's program, in R20's  r21_macro_faults
+                   build
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -132,3 +136,5 @@ same database. Its runs are listed below.
    r17_release
    r18_timed_runs
    r19_integration
+   r20_release
+   r21_macro_faults

@@ -16,34 +16,79 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 adds deterministic stuck-at patterns from the project's own
-test generator (tests/production/atpg) to the production test of release
-1.2's silicon. The layout, RTL, constraints and IDCODE (0x3CE3_1001) stay
-release 1.2's. It is not declared yet: its release run, `make signoff`
-from a clean checkout, has not been made, and the fresh sample of 4,600
-faults (seed 0x46523134) has not been used.
+Release 1.4 is production test for release 1.2's silicon with
+deterministic stuck-at patterns from the project's own test generator
+(tests/production/atpg). The layout, RTL and constraints are those of
+release 1.2, IDCODE reads 0x3CE3_1001, and no test point is added. The
+program keeps release 1.3's order: TAP entry, chain flush, 100 voter and
+764 generator capture patterns, 4 reset patterns, a chip reset in test
+mode, the BIST, a functional test over SPI and an IDCODE read; 590,699
+cycles and 22.53 ms of tester time (doc/specification.rst, section 13.3,
+and the review table, doc/design_review.rst, section 9).
 
-Main holds the generator, the fault simulator's stand-in that keeps
-written SRAM words, bit-by-bit masks, the untestable-fault prover with its
-independent certificate checker, and the new checks, each with its
-planted copy (doc/specification.rst, section 13.3, and the review table,
-doc/design_review.rst, section 9). `make signoff` runs them all in its
-production part. Run R19 built the program on the working build. The
-generator kept 863 patterns and detects 243,833 of the 308,060 faults by
-its own count. On the traced working sample (seed 0x46524553) R19's
-program detected 96.69% of the testable faults, with a one-sided 95%
-lower bound of 96.21%, against R17's 83.38% and 82.45%
-(runs/r19_integration.rst). Since then the 99 generator patterns that
-repeat voter patterns are dropped, so the program has 590,699 cycles and
-22.53 ms of tester time.
+Release 1.4 is commit b560f37 and its release run is R20,
+`make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, which
+builds both levels, runs both sign-offs and runs `make production-test`
+beside them (runs/r20_release.rst). Both levels ended **SIGNOFF OPEN** as
+in R15 and R17, with the same 28 and 29 checks passed and electrical open
+only on the `tdo` pad load, and the recorded figures equal R17's. Release
+1.4 is therefore not signed off, for the same reason as releases 1.2 and
+1.3.
+
+The production test passed (`PRODUCTION TEST PASS`): the chain
+description held in 20 position-coded loads (101,520 flop values), the
+STIL view agreed with the simulation vectors over 590,699 cycles, the
+bit-by-bit masks equal the good machine's unknown bits, and the whole
+program gave no mismatch at zero delay and no mismatch and no counted
+timing violation at the slow and at the fast corner, with 4,027,664 bits
+compared. Every check failed on its planted input. Stuck-at coverage on
+a new fresh sample of 4,600 of the 308,060 faults (seed 0x46523134,
+drawn after the patterns were frozen) is 96.52% of the testable faults,
+with a one-sided 95% lower bound of 96.03%. The specification's target
+of 95% is met. The 305 undetected faults are 150 untestable with a
+checked certificate, 92 untestable only under the scan capture
+conditions and 63 masked.
+
+The test generator kept 863 patterns and detects 243,833 of the 308,060
+faults by its own count, with 54,075 untestable in its capture frame and
+none aborted, in 488 s on 6 threads. The commits after b560f37 change
+documents, run records and the pending list, and add `make
+production-macro-faults`, which fault simulates planted faults on the
+drivers of data-SRAM inputs over the whole program; it ran on R20's build
+as run R21 (runs/r21_macro_faults.rst).
+
+### Changes since release 1.3
+
+- The test generator: a SAT search with CaDiCaL in the program's capture
+  frame and event order, cube merging, seeded fill and compaction, whose
+  patterns the program generator places after the voter patterns.
+- The fault simulator's macro stand-in keeps each word written since the
+  load, with conservative rules for unknown addresses, data and masks,
+  collisions and `BIST_EN` changes, in the fault simulator and the
+  generator alike; every pattern holds `bist_active` constant.
+- Masks are bit by bit: a macro-fed flop's unload bit is compared
+  wherever the good machine knows it (95,712 such bits).
+- Faults leave the testable count only with a certificate that an
+  independent checker confirms (drat-trim for solver proofs).
+- The timed simulations apply the SDF's trim wires, `tdo` enable path and
+  BIST read paths and list the 48 bond-pad loads; `scan_en` changes at
+  15 ns.
+- New checks, each with a planted copy: generator frames, held load,
+  check set judged by the fault simulator, macro directed sequences,
+  `BIST_EN` edges, prover on detected faults, SDF entries and program
+  times. CI runs the generator's and the prover's self-tests, and
+  .ci/run installs cadical, libcadical-dev and drat-trim.
+- `make signoff` runs the production test with eight jobs.
 
 Still open for release 1.4: patterns with several capture edges for
-faults that reach only SRAM inputs (findings U1 and U3), so the planted
-SRAM faults on the chip have not been run; the whole-program timed runs
-and the remaining checks of the new program, which the release run makes;
-and the coverage target itself.
+faults that reach only SRAM inputs (review findings U1 and U3). In run
+R21 the judge detected five of six planted faults on the drivers of a
+data input, an address bit and a byte-mask bit of a data SRAM, all in
+the functional part, and missed the byte-mask driver stuck at 1
+(signoff/pending, `production.macro-faults`). The pattern count stays
+above the 400 that was aimed at.
 
 ## Release 1.3
 
@@ -74,8 +119,9 @@ counted timing violation at zero delay, at the slow corner and at the fast
 corner. Every check failed on its planted input. Stuck-at coverage on a
 fresh sample of 4,600 of the 308,060 faults is 83.38% of the testable
 faults, with a one-sided 95% lower bound of 82.45%, against the
-specification's 95%. That target is not met and is open in
-signoff/pending (`production.coverage`). Most misses stop in the one
+specification's 95%. Release 1.3's program does not meet that target;
+it stood open in signoff/pending (`production.coverage`) until release
+1.4's program met it in run R20. Most misses stop in the one
 capture cycle at side inputs from the instruction decode, the resync
 unit, the ports and the voter that random fill seldom sets, and a trial
 with constrained fill added about one point (runs/r17_release.rst,
@@ -193,10 +239,11 @@ R15 also found the clock check's open item below on it.
 
 The table gives the targets of the statement of work against the figures
 of release 1.1 (run R12) and release 1.2 (run R15, level `chimes_eco1`).
-Run R17, the release run of release 1.3, gave the same sign-off figures
-as R15 at both levels, and adds the production test rows at the end.
+Runs R17 and R20, the release runs of releases 1.3 and 1.4, gave the
+same sign-off figures as R15 at both levels, and add the production test
+rows at the end.
 
-| Target | Limit | Release 1.1 (R12) | Releases 1.2 (R15) and 1.3 (R17) | Status |
+| Target | Limit | Release 1.1 (R12) | Releases 1.2 (R15), 1.3 (R17) and 1.4 (R20) | Status |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.135 ns | met, 0.111 ns | closed |
 | Hold, every mode and corner | 50 ps uncertainty | met, 0.046 ns | met, 0.031 ns | closed |
@@ -221,10 +268,11 @@ as R15 at both levels, and adds the production test rows at the end.
 | Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
 | DRC with seal ring and fill | no marker | 0 counted, Activ 36.92% | 0 counted | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
-| Production test coverage (R17) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 83.38%, bound 82.45%, on 4,600 faults | open |
-| Production program, timed (R17) | no mismatch, no timing-check violation, slow and fast | - | 0 of 1,056,596 bits at each corner, no counted violation | closed |
-| Chain description (R17) | every named cell holds its predicted bit | - | 101,520 values in 20 loads, 0 mismatches | closed |
-| STIL view (R17) | agrees with the simulated vectors | - | 185,567 cycles agree | closed |
+| Production test coverage, release 1.3 (R17) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 83.38%, bound 82.45%, on 4,600 faults | not met in 1.3 |
+| Production test coverage, release 1.4 (R20) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 96.52%, bound 96.03%, on a new sample of 4,600 faults | closed |
+| Production program, timed (R17; R20) | no mismatch, no timing-check violation, slow and fast | - | 0 of 1,056,596 bits at each corner; 0 of 4,027,664 in R20, no counted violation | closed |
+| Chain description (R17; R20) | every named cell holds its predicted bit | - | 101,520 values in 20 loads, 0 mismatches, in both | closed |
+| STIL view (R17; R20) | agrees with the simulated vectors | - | 185,567 cycles; 590,699 cycles in R20 | closed |
 
 Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
 Level `chimes` of R15, the rebuild of release 1.1's release commit, gives
@@ -251,12 +299,14 @@ Open, each in signoff/pending or the review table with its figure:
   nets on 656 tracks (62%). Detailed placement, where the floorplan
   target is held, meets it with 391 nets (59.6%). Release 1.1's database
   is frozen, so it stays.
-- Production test coverage: 83.38% of the testable stuck-at faults on
-  the fresh sample, lower bound 82.45%, against 95%. Most misses are
-  excited but never reach a flip-flop in the one capture cycle of a
-  pattern (runs/r17_release.rst, section 4). Release 1.4's program met
-  the target on the traced working sample in run R19 (96.69%, bound
-  96.21%); its fresh-sample figure awaits the release run.
+- Patterns with several capture edges for faults that reach only SRAM
+  inputs (review findings U1 and U3): the generator writes none yet. Of
+  the planted faults on the drivers of core 0's data SRAM, the functional
+  part detects both on a data input and an address bit and the byte-mask
+  driver stuck at 0, and nothing detects the byte-mask driver stuck at 1
+  (run R21, `production.macro-faults`). The fault simulator's self-test
+  shows the paired writes on a small netlist. Release 1.4 meets its
+  coverage target without them (run R20).
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
   (doc/interface.rst, doc/integration.rst).
@@ -294,6 +344,15 @@ Noticed, and not checked further:
   simulator leaves a chain flop with a stuck clock pin unknown, so such
   faults of flops without a reset go undetected (26 of 73 in the working
   sample).
+- 416 faults of the list are untestable in the generator's capture frame
+  only because every pattern holds `bist_active`, the two chain cells
+  after it and the BIST wait count; they stay in the testable count, and
+  release 1.4's misses of the class "test-mode" (92 in R20's sample)
+  include such faults.
+- In the scan modes `spi_mosi` has 3.517 ns of setup at the slow corner
+  against the `spi_sck` fall that captures it, 12 ns less than the scan
+  modes' input delay assumes. No program time satisfies both, so the
+  difference is stated and the timed runs cover it (runs R18 and R20).
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -326,17 +385,18 @@ placed design, and a four-state reset simulation of the RTL. For release
 bench checks of level `chimes_eco1` and its early checks on the patched
 RTL's synthesis, and proves the surviving SPI mutant equal to the design.
 The other checks of `chimes_eco1`, coverage and mutants among them, run
-only in `make signoff`, since CI builds no ECO database. For release 1.3
-CI runs the pattern generator's and the fault simulator's self-tests
-(`make ci-production`). The program, its STIL view and its check, the
+only in `make signoff`, since CI builds no ECO database. For releases
+1.3 and 1.4 CI runs the self-tests of the pattern generator, the fault
+simulator, the test generator and the untestable-fault prover on small
+netlists (`make ci-production`). The program, its STIL view and its check, the
 fault simulation, the chain-description check and the simulations of the
 program need the ECO level's final database, so they run only in
 `make production-test`, which `make signoff` runs beside the sign-offs.
 `make production-curve` (coverage of the working sample against the
 number of random patterns) and `make production-miss-causes` run only
-on demand. So do the macro checks of release 1.4: `make
-production-macro-directed` compares the macro stand-in with the kit's
-models on directed sequences in a small netlist, and `make
+on demand. The production test of release 1.4 adds the macro checks:
+`make production-macro-directed` compares the macro stand-in with the
+kit's models on directed sequences in a small netlist, and `make
 production-bist-edges` scans the program for a `BIST_EN` change next to
 an enabled macro edge. Each has a planted twin (`-planted`) that must be
 refused. Release 1.3's program fails the scan, because its random fill
@@ -353,7 +413,8 @@ with the patched RTL, timing before and after, and the mask comparison)
 and then the whole sign-off of level `chimes` and of level
 `chimes_eco1`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
 `make views` writes release 1.1's hand-off views and `make eco-views`
-those of releases 1.2 and 1.3. `make model` runs the
+those of releases 1.2 to 1.4, with the STIL file of release 1.4's
+program. `make model` runs the
 protocol models (outside CI). Point `build/` at a folder of your own first
 if it should live elsewhere (for example `ln -s /var/cache/chimes/build
 build`).
@@ -392,7 +453,7 @@ tools/README.rst names the versions and which tool runs each step.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `chimes_chip` |
 | tb/ | top-level testbench, reference model and unit benches |
-| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy, the SPI mutant, and production test (tests/production/: pattern generator, STIL check, fault simulator, vector player, chain-description check) |
+| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy, the SPI mutant, and production test (tests/production/: pattern generator, STIL check, fault simulator, test generator, untestable-fault prover and checker, vector player, chain-description check) |
 | eco/ | release 1.2's RTL and bench patches and its design description |
 | model/ | Murphi models of the voter and resync protocol |
 | constraints/ | one SDC per mode (func, jtag, bist, shift, capture) |

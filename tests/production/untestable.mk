@@ -100,8 +100,10 @@ production-untestable-planted: $(UNTESTABLE_DIR)/$(UNTESTABLE_SAMPLE)/checked.tx
 
 UNTESTABLE_SELFTEST  =  $(PRODUCTION_DIR)/untestable_selftest
 
-# The small case brings its own generator status where it needs one
+# The small case brings its own generator status where it needs one, and
+# its own pending list, since its few faults keep the lower bound under 95%
 production-untestable-selftest: GENERATOR_STATUS =
+production-untestable-selftest: PRODUCTION_PENDING = $(UNTESTABLE_CASES)/pending
 production-untestable-selftest:
 	rm -rf $(UNTESTABLE_SELFTEST)
 	@mkdir -p $(UNTESTABLE_SELFTEST)

@@ -57,7 +57,9 @@ none aborted, in 488 s on 6 threads. The commits after b560f37 change
 documents, run records and the pending list, and add `make
 production-macro-faults`, which fault simulates planted faults on the
 drivers of data-SRAM inputs over the whole program; it ran on R20's build
-as run R21 (runs/r21_macro_faults.rst).
+as run R21 (runs/r21_macro_faults.rst). The untestable-fault prover's
+self-test, which CI runs, now reads a pending list of its own small case,
+since the project's list no longer holds the coverage row.
 
 ### Changes since release 1.3
 

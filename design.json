@@ -72,10 +72,10 @@
     "plusargs": [
       "+test=workload",
       "+test=outputs",
-      "+test=latency",
-      "+test=isa",
+      "+test=latency,isa",
       "+test=reintegration",
       "+test=failsafe",
+      "+test=safe_output",
       "+test=drift",
       "+test=copy",
       "+test=inputs",

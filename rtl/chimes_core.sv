@@ -527,6 +527,7 @@ module chimes_core (
         .rst_n           (chip_rst_n),
         .scan_en         (scan_en),
         .clear           (host_clear),
+        .fail_safe       (fail_safe),
         .in_port         (in_port),
         .in_clk          (in_clk),
         .out_port        (port_value),

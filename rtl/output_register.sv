@@ -5,6 +5,7 @@
 module output_register (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        fail_safe,
     input  logic        write,
     input  logic [15:0] write_data,
     output logic        write_ready,
@@ -14,10 +15,16 @@ module output_register (
 );
 
     logic load;
+    logic safe_load;
+    logic safe_written;
 
     // out_clk is high in the cycle that ends with its falling edge
     assign write_ready = out_clk;
     assign load        = write & out_clk;
+
+    // In fail-safe the port is written 0 at every falling edge of out_clk.
+    // The first such write replaces any write due at that edge.
+    assign safe_load = fail_safe & out_clk;
 
     // Forwarded clock
     always_ff @(posedge clk or negedge rst_n) begin
@@ -33,13 +40,24 @@ module output_register (
         if (!rst_n) begin
             out_valid <= 1'b0;
         end else if (out_clk) begin
-            out_valid <= write;
+            out_valid <= fail_safe ? ~safe_written : write;
+        end
+    end
+
+    // Safe value written
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            safe_written <= 1'b0;
+        end else if (safe_load) begin
+            safe_written <= 1'b1;
         end
     end
 
     // Port value
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            out_port <= '0;
+        end else if (safe_load) begin
             out_port <= '0;
         end else if (load) begin
             out_port <= write_data;
@@ -54,6 +72,20 @@ module output_register (
 
     outputs_change_on_out_clk_fall : assert property (
         @(posedge clk) disable iff (!rst_n) ($changed(out_port) || $changed(out_valid)) |-> $fell(out_clk)
+    );
+
+    // The voter releases no write in fail-safe, and fail-safe ends only at a
+    // chip reset, so the port stays 0 with out_valid low once it is safe.
+    fail_safe_held : assert property (
+        @(posedge clk) disable iff (!rst_n) safe_written |-> fail_safe
+    );
+
+    port_safe_after_write : assert property (
+        @(posedge clk) disable iff (!rst_n) safe_written |-> (out_port == '0)
+    );
+
+    no_write_after_safe : assert property (
+        @(posedge clk) disable iff (!rst_n) safe_written |-> !write
     );
 
 endmodule

@@ -7,6 +7,7 @@ module ports (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        clear,
+    input  logic        fail_safe,
     input  logic [15:0] in_port,
     output logic        in_clk,
     output logic [15:0] out_port,
@@ -245,6 +246,7 @@ module ports (
     output_register u_output_register (
         .clk         (clk),
         .rst_n       (rst_n),
+        .fail_safe   (fail_safe),
         .write       (out_write),
         .write_data  (out_write_data),
         .write_ready (out_write_ready),

@@ -428,4 +428,17 @@ package chimes_model;
         return entry.data[15:0] & output_mask(entry);
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Output port in fail-safe
+    // ------------------------------------------------------------------------
+
+    // The port is written 0 once, at the first edge after the entry where
+    // out_clk falls. That is the next edge where out_clk is high after the
+    // entry edge, and the one after it where out_clk is low.
+    localparam logic [15:0] SAFE_OUTPUT = 16'h0000;
+
+    function automatic longint safe_write_cycle(longint entry_cycle, logic out_clk_after_entry);
+        return entry_cycle + (out_clk_after_entry ? 1 : 2);
+    endfunction
+
 endpackage

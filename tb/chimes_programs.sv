@@ -231,6 +231,40 @@ package chimes_programs;
         return image;
     endfunction
 
+    // Eight output writes a pass, of x8 and x10, for the given passes, then
+    // pairs of writes of x10 and x9, each write or pair followed by the given
+    // nops. Faults injected into x9 of two cores in the first part give three
+    // different entries at the first write of x9, which directly follows a
+    // write of x10. Without nops the writes come faster than out_clk and
+    // queue in the voter. No write is 0, the port's value in fail-safe.
+    function automatic program_t safe_stream_program(int passes, int spacing);
+        program_t image;
+        int loop;
+
+        emit_bases(image);
+        image.push_back(addi(8, 0, 1));
+        image.push_back(addi(9, 0, 'h200));
+        image.push_back(addi(10, 0, 'h5A5));
+        image.push_back(addi(1, 0, passes));
+        loop = image.size();
+        image.push_back(addi(8, 8, 1));
+        for (int index = 0; index < 8; index++) begin
+            image.push_back(sw((index % 2 == 0) ? 8 : 10, 0, 7));
+            for (int count = 0; count < spacing; count++) image.push_back(nop());
+        end
+        emit_branch_back(image, 1, loop);
+
+        image.push_back(addi(1, 0, 8));
+        loop = image.size();
+        image.push_back(sw(10, 0, 7));
+        image.push_back(sw(9, 0, 7));
+        image.push_back(addi(9, 9, 1));
+        for (int count = 0; count < spacing; count++) image.push_back(nop());
+        emit_branch_back(image, 1, loop);
+        emit_end(image);
+        return image;
+    endfunction
+
     // Passes over all 512 data words with word, halfword and byte stores,
     // then a sum of every word written to the output port. Mode 0 stores
     // in every second cycle and mode 1 in nearly every cycle. Each pass and

@@ -34,6 +34,7 @@ module ports_tb;
         .rst_n           (rst_n),
         .scan_en         (1'b0),
         .clear           (clear),
+        .fail_safe       (1'b0),
         .in_port         (in_port),
         .in_clk          (in_clk),
         .out_port        (out_port),

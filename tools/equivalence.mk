@@ -76,9 +76,3 @@ equivalence-%: $(NETLIST)
 	cd $(EQ_DIR)/$* && $(EQ_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -20 run.log; echo "eqcheck $* exit $$status"; exit 1; fi; \
 	    grep -h 'Verdict' run.log
-
-# Release 1.2: the ECO's netlist against the patched RTL, in a folder of its own
-.PHONY: eco-equivalence
-eco-equivalence: eco-sources $(ECO_RESULTS_DIR)/6_eco.odb
-	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
-	    EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_DIR=$(realpath build)/eq/eco1

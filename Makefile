@@ -65,8 +65,8 @@ stage_name = $(shell echo $(1) | tr a-z A-Z)
 
 $(KEY_DIR)/%.key: FORCE
 	@mkdir -p $(KEY_DIR)
-	@{ sha256sum $($(call stage_name,$*)_INPUTS); echo '$($(call stage_name,$*)_SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $($(call stage_name,$*)_INPUTS); echo '$($(call stage_name,$*)_SETTINGS)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$* inputs changed"; fi
 
 FORCE:
 
@@ -332,15 +332,14 @@ check-exceptions: $(RESULTS_DIR)/6_finish.odb
 # Equivalence, reset check, CI and sign-off, after the stage variables
 # ----------------------------------------------------------------------------
 
-include eco.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/gatesims.mk
 include tools/mutants.mk
+include tools/release_equivalence.mk
 include verification.mk
--include views.mk
 include production.mk
 include tools/production_sims.mk
 include production_macro.mk
 include tools/production_macro_sims.mk
-include eco_checks.mk
+-include views.mk

@@ -6,7 +6,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/chimes.toml
 SIGNOFF_JOBS   = 8
 
-.PHONY: test ci ci-function ci-early ci-eco1 ci-production model signoff signoff-own production-test \
+.PHONY: test ci ci-function ci-early ci-production model signoff signoff-own production-test \
         readme-picture record-pictures
 
 # ----------------------------------------------------------------------------
@@ -22,7 +22,7 @@ model:
 
 test: ci
 
-ci: ci-function ci-flow equivalence ci-early xcheck-rtl ci-eco1 mutant-equivalence ci-production
+ci: ci-function ci-flow equivalence ci-early xcheck-rtl mutant-equivalence ci-production
 	@echo "CI PASS"
 
 # Sources, bench, coverage and mutants; the sign-off command compares the lock itself
@@ -33,43 +33,37 @@ ci-function:
 ci-early: $(RESULTS_DIR)/4_1_global_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci-early
 
-# Release 1.2: the patched sources and bench, and the early checks on the
-# patched RTL's synthesis, since CI builds no ECO database
-ci-eco1: eco-sources $(ECO_SYNTH_NETLIST)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci-eco1
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --early $(ECO_SYNTH_NETLIST) --out build/signoff/ci-eco1-early
-
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-# Both levels are built and checked first: release 1.1 (chimes), then the
-# ECO of release 1.2 (chimes_eco1). Each sign-off runs even when the other
-# fails, and either failure fails the target.
-# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the runs
-# Release 1.3's production test runs beside the two sign-offs, on the
-# ECO level's database, with its log in PRODUCTION_DIR.
-signoff: gds signoff-own eco-gds eco-signoff-own
+# The production test needs the routed netlist and extraction only, so it
+# starts once the chip is routed and runs beside the GDS, the project's
+# checks and the sign-off, with its log in PRODUCTION_DIR. Any failure
+# fails the target.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run
+signoff: $(RESULTS_DIR)/6_finish.odb
 	@mkdir -p $(PRODUCTION_DIR)
 	@status=0; \
 	$(MAKE) production-test PRODUCTION_THREADS=$(PRODUCTION_SIGNOFF_THREADS) > $(PRODUCTION_DIR)/production_test.log 2>&1 & \
 	production=$$!; \
+	$(MAKE) gds signoff-own || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	wait $$production || { echo "production test failed, see $(PRODUCTION_DIR)/production_test.log"; status=1; }; \
 	grep -E '^PRODUCTION ' $(PRODUCTION_DIR)/production_test.log; \
 	exit $$status
 
-signoff-own: check check-layout check-reset check-exceptions xcheck scan-sim bist-sim idcode-sim
+# The floorplan check runs at both placement stages
+signoff-own: check check-floorplan check-layout check-reset check-exceptions xcheck scan-sim bist-sim idcode-sim
 
 # ----------------------------------------------------------------------------
-# Production test of release 1.3, on the ECO level's database
+# Production test
 # ----------------------------------------------------------------------------
 
-# Threads of the fault simulator while the sign-offs run beside it. Eight
+# Threads of the fault simulator while the sign-off runs beside it. Eight
 # jobs let the four whole-program timed runs (slow, fast, the flipped bit
-# and the lengthened path, about two hours each on one thread) run side by
-# side with the two fault simulations of the release 1.4 program.
+# and the lengthened path, about 100 minutes each on one thread) run side
+# by side with the program's two fault simulations.
 PRODUCTION_SIGNOFF_THREADS = 4
 PRODUCTION_JOBS            = 8
 

@@ -32,8 +32,9 @@ VIEWS_SDC              = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc/$(DESIGN_
 VIEWS_CHAINS           = $(VIEWS_DIR)/scan/$(DESIGN_NAME)_chains.txt
 VIEWS_SPARES           = $(VIEWS_DIR)/spares/$(DESIGN_NAME)_spares.txt
 
-# Files that a later release hands off beside the views, already written
-VIEWS_EXTRA           ?=
+# The production test's patterns in STIL, copied once their check passes
+VIEWS_STIL             = $(VIEWS_DIR)/stil/$(DESIGN_NAME).stil
+VIEWS_EXTRA           ?= $(VIEWS_STIL)
 
 VIEWS_ALL              = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_NETLIST_PHYSICAL) \
                          $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC) $(VIEWS_CHAINS) $(VIEWS_SPARES) $(VIEWS_EXTRA)
@@ -45,6 +46,15 @@ VIEWS_SESSION          = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=
 views: $(VIEWS_DIR)/$(DESIGN_NAME).sha256
 	@cat $(VIEWS_DIR)/model_check.txt
 	@echo "VIEWS PASS"
+
+# ----------------------------------------------------------------------------
+# Test patterns
+# ----------------------------------------------------------------------------
+
+$(VIEWS_STIL): $(PRODUCTION_DIR)/$(DESIGN_NAME).stil
+	$(MAKE) production-stil-check
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -138,3 +138,11 @@ idcode-sim: $(GATESIM_NETLIST)
 	@grep -E '^IDCODE [a-z]' $(IDCODE_SIM_LOG)
 	@grep -q '^IDCODE PASS' $(IDCODE_SIM_LOG) || { tail -30 $(IDCODE_SIM_LOG); exit 1; }
 	@echo "IDCODE PASS"
+
+# The moved-tie copy must be refused against the stated version
+.PHONY: idcode-sim-planted
+idcode-sim-planted: $(GATESIM_NETLIST)
+	@if $(MAKE) --no-print-directory idcode-sim IDCODE_SIM_FAULT=moved-tie > $(GATESIM_DIR)/idcode_sim_planted.make.log 2>&1; then \
+	    cat $(GATESIM_DIR)/idcode_sim_planted.make.log; echo "FAIL  the moved-tie copy passed the IDCODE simulation"; exit 1; fi
+	@grep -E '^IDCODE [a-z]' $(GATESIM_DIR)/idcode_sim_planted.make.log || { echo "FAIL  the moved-tie copy failed without reading IDCODE"; exit 1; }
+	@echo "IDCODE PLANTED PASS: version bit $(IDCODE_SIM_FAULT_BIT) taken from its other tie was refused"

@@ -52,7 +52,8 @@ foreach clock [get_clocks *] {
     set port_times {}
     foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro]} {
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {$master eq "NULL" || [$master isBlock]} {
             continue
         }
         set time [get_property $pin arrival_max_rise]

@@ -46,9 +46,9 @@ FLOORPLAN_INPUTS    = $(KEY_DIR)/synth.key flow/floorplan.tcl flow/pad_ring.tcl 
                       flow/settings/floorplan.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS) $(VIEWS)
 SCAN_INPUTS         = $(KEY_DIR)/floorplan.key flow/scan_replace.tcl flow/settings/scan.mk $(LIBRARY_SCRIPTS)
 PDN_INPUTS          = $(KEY_DIR)/scan.key flow/pdn.tcl flow/settings/pdn.mk $(LIBRARY_SCRIPTS)
-GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/spare_cells.tcl flow/forwarded_clocks.tcl flow/settings/place.mk \
+GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/spare_cells.tcl flow/forwarded_clocks.tcl flow/sram_drivers.tcl flow/settings/place.mk \
                       $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
-DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl \
+DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl flow/sram_drivers.tcl \
                       flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 
 # The values of every variable that a stage's settings files export

@@ -8,10 +8,12 @@ read_sdc constraints/func.sdc
 source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
 source flow/reset_tree.tcl
+source flow/sram_drivers.tcl
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+release_sram_drivers 1
 
 detailed_placement
 improve_placement

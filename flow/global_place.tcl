@@ -7,6 +7,9 @@ read_db $::env(RESULTS_DIR)/3_pdn.odb
 read_sdc constraints/func.sdc
 source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
+source flow/sram_drivers.tcl
+
+release_sram_drivers 0
 
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -16,6 +19,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend options -routability_driven
 }
 global_placement {*}$options
+release_sram_drivers 1
 
 source flow/version_ties.tcl
 source flow/spare_cells.tcl

@@ -171,6 +171,41 @@ proc function_of {master} {
     return $function
 }
 
+# A tie drives at most 8 inputs, so a group whose inputs at one level
+# outnumber that gets a second tie cell of that level
+proc new_tie {prefix level index} {
+    global block db members tie_net
+    set master [$db findMaster [lindex $::env(SPARE_TIE_CELLS) [expr {$level eq "low" ? 0 : 1}]]]
+    set tie    [odb::dbInst_create $block $master "${prefix}_tie${level}_$index"]
+    set name   [expr {$index ? "${prefix}_${level}_$index" : "${prefix}_$level"}]
+    set net    [odb::dbNet_create $block $name]
+    [$tie findITerm [expr {$level eq "low" ? "L_LO" : "L_HI"}]] connect $net
+    dict set tie_net "$level $index" $net
+    lappend members $tie
+    return $net
+}
+
+proc tie_for {prefix level} {
+    global tie_net
+    set index 0
+    while {[dict exists $tie_net "$level $index"]} {
+        set net [dict get $tie_net "$level $index"]
+        if {[llength [$net getITerms]] - 1 < 8} {
+            return $net
+        }
+        incr index
+    }
+    return [new_tie $prefix $level $index]
+}
+
+# Groups within half a pitch of the output register's column
+set east_column_x 1e12
+foreach region [$block getRegions] {
+    if {[$region getName] eq "output_register"} {
+        set east_column_x [expr {[um [[lindex [$region getBoundaries] 0] xMin]] - $::env(SPARE_PITCH) / 2.0}]
+    }
+}
+
 set low_master   [$db findMaster [lindex $::env(SPARE_TIE_CELLS) 0]]
 set high_master  [$db findMaster [lindex $::env(SPARE_TIE_CELLS) 1]]
 set spare_area   0.0
@@ -191,15 +226,17 @@ foreach site $sites {
         }
     }
 
+    # The east column's groups take their own mix
+    set cells $::env(SPARE_CELLS)
+    if {$x >= $east_column_x} {
+        set cells $::env(SPARE_EAST_CELLS)
+    }
+
     # Tie cells and their nets
     set tie_net [dict create]
     set members {}
-    foreach level {low high} master [list $low_master $high_master] pin {L_LO L_HI} {
-        set tie [odb::dbInst_create $block $master "${prefix}_tie${level}_0"]
-        set net [odb::dbNet_create $block "${prefix}_$level"]
-        [$tie findITerm $pin] connect $net
-        dict set tie_net $level $net
-        lappend members $tie
+    foreach level {low high} {
+        new_tie $prefix $level 0
     }
 
     # Gates and the scan flop. The flop has no dont-touch, which the clock
@@ -208,7 +245,7 @@ foreach site $sites {
     # flop once the chains are stitched. Until then its scan input reads
     # its own output, as scan_replace leaves every flop.
     set counts [dict create]
-    foreach master_name $::env(SPARE_CELLS) {
+    foreach master_name $cells {
         set function [function_of $master_name]
         dict incr counts $function
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "${prefix}_${function}_[expr {[dict get $counts $function] - 1}]"]
@@ -219,23 +256,22 @@ foreach site $sites {
             [$inst findITerm SCD]     connect $q_net
             [$inst findITerm CLK]     connect $clock_net
             [$inst findITerm SCE]     connect $scan_enable_net
-            [$inst findITerm D]       connect [dict get $tie_net low]
-            [$inst findITerm RESET_B] connect [dict get $tie_net high]
+            [$inst findITerm D]       connect [tie_for $prefix low]
+            [$inst findITerm RESET_B] connect [tie_for $prefix high]
             continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
-                $iterm connect [dict get $tie_net [tie_level $master_name [[$iterm getMTerm] getName]]]
+                $iterm connect [tie_for $prefix [tie_level $master_name [[$iterm getMTerm] getName]]]
             }
         }
     }
 
     # Gates, ties and tie nets keep through every repair. The dont-touch
     # goes on last, because a dont-touch pin takes no new connection.
-    foreach level {low high} {
-        set net [dict get $tie_net $level]
+    foreach net [dict values $tie_net] {
         if {[llength [$net getITerms]] - 1 > 8} {
-            error "$prefix: the $level tie drives more than 8 inputs"
+            error "$prefix: a tie drives more than 8 inputs"
         }
         $net setDoNotTouch 1
     }

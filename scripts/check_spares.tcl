@@ -104,13 +104,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-set expected   [lsort [concat $::env(SPARE_CELLS) $::env(SPARE_TIE_CELLS)]]
+# A group holds one of the two mixes, with at least one tie cell of each
+# level and no other cell
+set mixes      [list [lsort $::env(SPARE_CELLS)] [lsort $::env(SPARE_EAST_CELLS)]]
 set incomplete {}
 set area       0.0
+set east       0
 dict for {index members} $groups {
     set masters [lsort [lmap inst $members {[$inst getMaster] getName}]]
-    if {$masters ne $expected} {
+    set gates   {}
+    set ties    {}
+    foreach master $masters {
+        if {$master in $::env(SPARE_TIE_CELLS)} {
+            lappend ties $master
+        } else {
+            lappend gates $master
+        }
+    }
+    set ties [lsort -unique $ties]
+    if {$gates ni $mixes || $ties ne [lsort $::env(SPARE_TIE_CELLS)]} {
         lappend incomplete "group $index holds $masters"
+    }
+    if {$gates eq [lindex $mixes 1]} {
+        incr east
     }
     foreach inst $members {
         set master [$inst getMaster]
@@ -118,8 +134,8 @@ dict for {index members} $groups {
     }
 }
 set group_count [dict size $groups]
-result groups [expr {$group_count > 0 && ![llength $incomplete]}] \
-    [format "%d groups of %d cells, %.0f um2, %d incomplete" $group_count [llength $expected] $area [llength $incomplete]]
+result groups [expr {$group_count > 0 && $east > 0 && ![llength $incomplete]}] \
+    [format "%d groups, %d of them of the east column's mix, %.0f um2, %d incomplete" $group_count $east $area [llength $incomplete]]
 foreach line [lrange $incomplete 0 9] {
     puts "      $line"
 }

@@ -42,6 +42,14 @@ export RESET_TREE_STRIP_MACRO = u_core.u_cpu0.u_imem.u_macro
 # flop is clocked from the chip clock and joins a scan chain.
 export SPARE_CELLS            = sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbp_1
 export SPARE_TIE_CELLS        = sg13g2_tielo sg13g2_tiehi
+
+# Groups within half a pitch of the output register's column hold more
+# muxes, NAND2 and inverters. Release 1.2's ECO used all of these there and
+# built port gates from NOR2 and inverter pairs for want of muxes. Three
+# groups of this mix give one mux for each port bit in reach of its
+# register. A second low tie keeps each tie within 8 inputs.
+export SPARE_EAST_CELLS       = sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 \
+                                sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_sdfrbp_1
 export SPARE_PREFIX           = spare_
 export SPARE_CLOCK_PORT       = clk
 

@@ -125,6 +125,64 @@ puts "SRAM clock buffers: $buffer_count, moved past weak drivers: $moved_count l
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Late port clocks
+# ----------------------------------------------------------------------------
+
+# The input port's sample and slot registers hang on clock gates whose
+# subtrees are two to four levels deep, against five or six for the
+# register files, whose 1,440 flops hold the mean insertion late. At the
+# slow corner they came 0.3 to 0.39 ns before the mean, and the spi_cs_n
+# synchronizer's first stage, on a short branch of its own, 0.29 ns.
+# Buffers between each listed gate and its subtree, and ahead of each
+# listed register's clock pin, bring those port registers towards it.
+proc matching_instances {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        set count 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend found $inst
+                incr count
+            }
+        }
+        if {!$count} {
+            error "no instance matches $pattern"
+        }
+    }
+    return $found
+}
+
+set port_buffer_count 0
+proc delay_clock {load_iterms stages} {
+    global port_buffer_count
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set loads {}
+        foreach iterm $load_iterms {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins [get_pins $loads] \
+            -buffer_name port_clock_buffer_$port_buffer_count -net_name port_clock_net_$port_buffer_count
+        [[lindex $load_iterms 0] getNet] setSigType CLOCK
+        incr port_buffer_count
+    }
+}
+
+foreach gate [matching_instances $::env(PORT_CLOCK_GATES)] {
+    set load_iterms {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend load_iterms $iterm
+        }
+    }
+    delay_clock $load_iterms $::env(PORT_CLOCK_STAGES)
+}
+foreach register [matching_instances $::env(PORT_CLOCK_REGISTERS)] {
+    delay_clock [list [$register findITerm CLK]] $::env(PORT_CLOCK_REGISTER_STAGES)
+}
+puts "Port clock buffers: $port_buffer_count"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 

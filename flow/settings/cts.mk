@@ -17,4 +17,17 @@ export SRAM_CLOCK_BUFFER     = sg13g2_buf_8
 # uncertainty in the flow alone, in place of a wider margin everywhere.
 export HOLD_SLACK_MARGIN     = 0.03
 export SRAM_HOLD_MARGIN      = 0.1
-export SETUP_REPAIR_MARGIN   = 0.0
+
+# Setup is repaired after the tree with a margin, because the read paths
+# of cores 1 and 2 cross the memory rows and their routes come out longer
+# than the placement estimate (one net at 2.4 times its direct length);
+# without it the routed chip missed setup by up to 0.2 ns at the slow corner.
+export SETUP_REPAIR_MARGIN   = 0.2
+
+# Clock gates and registers of port registers on short branches, and the
+# buffers added below each gate and ahead of each register's clock pin
+export PORT_CLOCK_GATES      = u_core.u_ports.u_sample_gate.u_cell u_core.u_ports.g_slot*.u_slot_gate.u_cell
+export PORT_CLOCK_STAGES     = 2
+export PORT_CLOCK_REGISTERS  = u_core.u_host.u_registers.u_cs_n_sync.meta*
+export PORT_CLOCK_REGISTER_STAGES = 1
+export PORT_CLOCK_BUFFER     = sg13g2_buf_4

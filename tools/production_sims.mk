@@ -8,28 +8,28 @@ PRODUCTION_SDF_DIR     = $(PRODUCTION_DIR)/sdf
 PRODUCTION_FAULT_DIR   = $(PRODUCTION_SIM_DIR)/faults
 
 PRODUCTION_PROGRAM    ?= $(PRODUCTION_DIR)/program.pvec
-PRODUCTION_NETLIST    ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME).v
-PRODUCTION_CHAINS     ?= $(ECO_RESULTS_DIR)/chains.txt
-PRODUCTION_DATABASE   ?= $(ECO_RESULTS_DIR)/6_eco.odb
-PRODUCTION_SLOW_SPEF  ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME)_slow.spef
-PRODUCTION_FAST_SPEF  ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME)_fast.spef
+PRODUCTION_NETLIST    ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+PRODUCTION_CHAINS     ?= $(RESULTS_DIR)/chains.txt
+PRODUCTION_DATABASE   ?= $(RESULTS_DIR)/6_finish.odb
+PRODUCTION_SLOW_SPEF  ?= $(FINAL_DIR)/$(DESIGN_NAME)_slow.spef
+PRODUCTION_FAST_SPEF  ?= $(FINAL_DIR)/$(DESIGN_NAME)_fast.spef
 PRODUCTION_SLOW_SDF   ?= $(PRODUCTION_SDF_DIR)/$(DESIGN_NAME)_slow.sdf
 PRODUCTION_FAST_SDF   ?= $(PRODUCTION_SDF_DIR)/$(DESIGN_NAME)_fast.sdf
 
 .PHONY: production-sdf production-sim-zero production-sim-slow production-sim-fast production-chain-check \
         production-sim-negatives production-sim-zero-flip production-sim-timed-flip production-sim-long-path \
         production-sim-tied-address production-chain-check-swap production-sdf-entries production-sdf-entries-planted \
-        production-program-times production-program-times-planted production-sync-stages-planted \
+        production-program-times production-program-times-planted production-sync-stages production-sync-stages-planted \
         production-sim-slow-pieces production-sim-fast-pieces
 
 # ----------------------------------------------------------------------------
 # SDF
 # ----------------------------------------------------------------------------
 
-# One laypnr session a corner, on the routed ECO database with that
-# corner's Liberty and extraction. The database is not a prerequisite,
-# because eco.mk's rule for it would rebuild release 1.1's layout wherever
-# that is missing; the ECO run writes the extraction with it.
+# One laypnr session a corner, on the finished database with that corner's
+# Liberty and extraction. The database is not a prerequisite, because its
+# rule would run the layout again wherever a key has changed; the finish
+# stage writes the extraction with it.
 define production_sdf
 $(PRODUCTION_$(2)_SDF): $(PRODUCTION_$(2)_SPEF) flow/write_sdf.tcl flow/corners.tcl
 	@test -f $(PRODUCTION_DATABASE) || { echo "no database $(PRODUCTION_DATABASE)"; exit 1; }
@@ -69,8 +69,7 @@ PRODUCTION_FAST_MTM    = min
 # a cell so that its trim wires take their delays, and the SRAMs' BIST
 # clock takes the functional clock's read delays from the same wire.
 PRODUCTION_SUPERVISOR  = tb/models/supply_supervisor_model.sv
-PRODUCTION_FIRST_STAGES = tests/production/sync_first_stages.txt
-PRODUCTION_SYNC_STAGES = python3 tests/production/sync_stages.py --rtl rtl --wrapper sync_bit --expected $(PRODUCTION_FIRST_STAGES) \
+PRODUCTION_SYNC_STAGES = python3 tests/production/sync_stages.py $(SYNC_WRAPPER_OPTIONS) --expected $(PRODUCTION_FIRST_STAGES) \
                          --models $(GATESIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                          --pad-models $(GATESIM_KIT)/sg13g2_io/verilog/sg13g2_io.v \
                          --enable-path sg13g2_IOPadTriOut16mA c2p_en pad \
@@ -384,6 +383,13 @@ production-program-times-planted: $(PRODUCTION_PROGRAM) $(PRODUCTION_SLOW_SPEF) 
 	@grep -q '^FIGURE exit 1$$' $(PRODUCTION_FAULT_DIR)/late_mosi.log && grep -q '^PROGRAM TIMES FAIL: spi_mosi .* setup' $(PRODUCTION_FAULT_DIR)/late_mosi.log \
 	    || { tail -20 $(PRODUCTION_FAULT_DIR)/late_mosi.log; echo "FAIL: the late spi_mosi was not refused"; exit 1; }
 	@echo "PASS: spi_mosi 1 ns before the capturing fall is refused"
+
+# The committed list against the netlist, without a timed run
+production-sync-stages: $(PRODUCTION_NETLIST)
+	@mkdir -p $(PRODUCTION_SIM_DIR)/sync_stages
+	$(PRODUCTION_SYNC_STAGES) --netlist $(PRODUCTION_NETLIST) --output $(PRODUCTION_SIM_DIR)/sync_stages \
+	    --list $(PRODUCTION_SIM_DIR)/sync_stages/sync_stages.txt
+	@cat $(PRODUCTION_SIM_DIR)/sync_stages/sync_stages.txt
 
 # A list of first stages without the TAP's must be refused
 production-sync-stages-planted: $(PRODUCTION_NETLIST)

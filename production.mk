@@ -6,12 +6,12 @@
         production-coverage production-coverage-working production-coverage-traced production-curve production-t1-check \
         production-t1-check-planted production-voter-check production-selftest \
         production-miss-causes production-miss-causes-planted
-.PHONY: production-t1-masks production-export-patterns
+.PHONY: production-t1-masks production-export-patterns production-sync-first-stages production-seed-check \
+        production-seed-check-planted
 
 PRODUCTION_DIR       ?= build/production
-PRODUCTION_LEVEL_DIR ?= build/eco1
-PRODUCTION_CHAINS    ?= $(PRODUCTION_LEVEL_DIR)/flow/results/chains.txt
-PRODUCTION_NETLIST   ?= $(PRODUCTION_LEVEL_DIR)/final/chimes_chip.v
+PRODUCTION_CHAINS    ?= $(RESULTS_DIR)/chains.txt
+PRODUCTION_NETLIST   ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 PRODUCTION_KIT       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 PRODUCTION_LIBERTY   ?= $(PRODUCTION_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(PRODUCTION_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -29,6 +29,36 @@ LIBERTY_OPTIONS      =  $(foreach file,$(PRODUCTION_LIBERTY),--liberty $(file))
 FSIM_DESIGN          =  --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS)
 
 # ----------------------------------------------------------------------------
+# IDCODE version
+# ----------------------------------------------------------------------------
+
+# The last part of the program expects the level's IDCODE_VERSION, which the
+# Makefile exports from flow/settings/checks.mk. The stamp is rewritten only
+# when that value changes, so that the programs are written again then.
+IDCODE_STAMP         =  $(PRODUCTION_DIR)/idcode_version.txt
+IDCODE_OPTION        =  --idcode-version $(IDCODE_VERSION)
+
+$(IDCODE_STAMP): FORCE
+	@test -n '$(IDCODE_VERSION)' || { echo "production: IDCODE_VERSION is not set"; exit 1; }
+	@mkdir -p $(@D)
+	@echo '$(IDCODE_VERSION)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "production: IDCODE version $(IDCODE_VERSION)"; fi
+
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+
+# The timed runs waive the data checks of exactly the flops of this list.
+# It is written from the final netlist and committed, so that a layout whose
+# first stages differ from it is refused until it is written again.
+PRODUCTION_FIRST_STAGES =  tests/production/sync_first_stages.txt
+SYNC_WRAPPER_OPTIONS    =  --rtl rtl --wrapper sync_bit
+
+production-sync-first-stages: $(PRODUCTION_NETLIST)
+	$(PRODUCTION_PYTHON) tests/production/sync_stages.py $(SYNC_WRAPPER_OPTIONS) --netlist $< \
+	    --write $(PRODUCTION_FIRST_STAGES)
+
+# ----------------------------------------------------------------------------
 # Pattern counts and samples
 # ----------------------------------------------------------------------------
 
@@ -40,10 +70,34 @@ WORKING_SEED         ?= 0x5745524B
 TRACED_SAMPLE        ?= 4600
 TRACED_SEED          ?= 0x46524553
 FRESH_SAMPLE         ?= 4600
-FRESH_SEED           ?= 0x46523134
 CURVE_PATTERNS       ?= 256
 CURVE_POINTS         ?= 16,32,64,128,256
 LATER_SEGMENTS       =  reset,chip_reset,bist,functional,idcode
+
+# ----------------------------------------------------------------------------
+# Seeds
+# ----------------------------------------------------------------------------
+
+# Coverage is judged on a fresh sample only where the commit of a release
+# run has written a fresh seed into PRODUCTION_FRESH_FILE, and on the
+# working sample otherwise. PRODUCTION_SEEDS lists every seed drawn so far,
+# and a fresh seed found there is refused.
+PRODUCTION_SEEDS      =  tests/production/seeds.txt
+PRODUCTION_FRESH_FILE =  tests/production/fresh_seed.txt
+FRESH_SEED            := $(strip $(shell sed -e 's/[#].*//' $(PRODUCTION_FRESH_FILE)))
+COVERAGE_SAMPLE       =  $(if $(FRESH_SEED),fresh,working)
+SEED_CHECK            =  $(PRODUCTION_PYTHON) $(COVERAGE) seed-check --seeds $(PRODUCTION_SEEDS) \
+                         --drawn $(WORKING_SEED) --drawn $(TRACED_SEED)
+
+production-seed-check:
+	$(SEED_CHECK) --fresh $(PRODUCTION_FRESH_FILE)
+
+# The latest seed of the list, written as the fresh one, must be refused
+production-seed-check-planted:
+	@mkdir -p $(PRODUCTION_DIR)/planted
+	awk '!/^#/ && NF { seed = $$1 } END { print seed }' $(PRODUCTION_SEEDS) > $(PRODUCTION_DIR)/planted/fresh_seed.txt
+	! $(SEED_CHECK) --fresh $(PRODUCTION_DIR)/planted/fresh_seed.txt
+	@echo "SEED CHECK PLANTED PASS: a fresh seed drawn before was refused"
 
 # ----------------------------------------------------------------------------
 # Fault simulator
@@ -109,9 +163,9 @@ PROGRAM_RANDOM       ?= $(if $(PRODUCTION_PATTERNS),0,$(CAPTURE_PATTERNS))
 
 production-patterns: $(PRODUCTION_DIR)/stimulus.pvec
 
-$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS)
+$(PRODUCTION_DIR)/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(PRODUCTION_PATTERNS) $(IDCODE_STAMP)
 	@mkdir -p $(PRODUCTION_DIR)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) \
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PATTERN_OPTION) $(IDCODE_OPTION) \
 	    --capture-patterns $(PROGRAM_RANDOM) --hold-bist --out $@ --report $(PRODUCTION_DIR)/parts.txt
 
 # Release 1.3's patterns written as a pattern file, with further capture
@@ -145,8 +199,11 @@ $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec &: $(PRODUCTIO
 # STIL agreement
 # ----------------------------------------------------------------------------
 
+# The view must agree with the vectors, and its idcode part must expect the
+# level's IDCODE on tdo
 production-stil-check: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(STIL_CHECK) check $^
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) idcode $< --version $(IDCODE_VERSION)
 
 # Each planted copy must be refused
 production-stil-check-planted: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_DIR)/program.pvec
@@ -159,7 +216,9 @@ production-stil-check-planted: $(PRODUCTION_DIR)/chimes_chip.stil $(PRODUCTION_D
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/time.stil $(PRODUCTION_DIR)/program.pvec
 	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-capture $< $(PRODUCTION_DIR)/planted/capture.stil
 	! $(PRODUCTION_PYTHON) $(STIL_CHECK) check $(PRODUCTION_DIR)/planted/capture.stil $(PRODUCTION_DIR)/program.pvec
-	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data, waveform time and capture input were each refused"
+	$(PRODUCTION_PYTHON) $(STIL_CHECK) plant-idcode $< $(PRODUCTION_DIR)/planted/idcode.stil
+	! $(PRODUCTION_PYTHON) $(STIL_CHECK) idcode $(PRODUCTION_DIR)/planted/idcode.stil --version $(IDCODE_VERSION)
+	@echo "STIL CHECK PLANTED PASS: a changed vector, scan data, waveform time, capture input and IDCODE bit were each refused"
 
 # ----------------------------------------------------------------------------
 # Coverage
@@ -173,13 +232,12 @@ $(PRODUCTION_DIR)/working_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
 	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(WORKING_SAMPLE) --seed $(WORKING_SEED) --out $@
 
 # Release 1.3's fresh sample was traced fault by fault after run R17, so it
-# serves as a second working sample. Release 1.4's fresh seed was fixed
-# before its deterministic patterns existed, and only the coverage run reads
-# the sample.
+# serves as a second working sample
 $(PRODUCTION_DIR)/traced_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
 	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(TRACED_SAMPLE) --seed $(TRACED_SEED) --out $@
 
-$(PRODUCTION_DIR)/fresh_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE)
+$(PRODUCTION_DIR)/fresh_sample.txt: $(PRODUCTION_DIR)/faults.txt $(COVERAGE) $(PRODUCTION_SEEDS) $(PRODUCTION_FRESH_FILE)
+	$(SEED_CHECK) --fresh $(PRODUCTION_FRESH_FILE) --require-fresh
 	$(PRODUCTION_PYTHON) $(COVERAGE) sample --universe $< --count $(FRESH_SAMPLE) --seed $(FRESH_SEED) --out $@
 
 $(PRODUCTION_DIR)/%_results.csv: $(PRODUCTION_DIR)/%_sample.txt $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM)
@@ -198,8 +256,10 @@ COVERAGE_REPORT      =  $(PRODUCTION_PYTHON) $(COVERAGE) report --netlist $(PROD
 coverage_inputs      =  --sample $(PRODUCTION_DIR)/$(1)_sample.txt --results $(PRODUCTION_DIR)/$(1)_results.csv \
                         --certified $(UNTESTABLE_DIR)/$(1)/checked.txt --verdicts $(UNTESTABLE_DIR)/$(1)/verdicts.txt
 
-production-coverage: $(PRODUCTION_DIR)/fresh_results.csv $(UNTESTABLE_DIR)/fresh/checked.txt $(GENERATOR_STATUS)
-	$(COVERAGE_REPORT) $(call coverage_inputs,fresh) --out $(PRODUCTION_DIR)/coverage.txt \
+production-coverage: production-seed-check production-seed-check-planted $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_results.csv \
+                     $(UNTESTABLE_DIR)/$(COVERAGE_SAMPLE)/checked.txt $(GENERATOR_STATUS)
+	@echo "coverage judged on the $(COVERAGE_SAMPLE) sample"
+	$(COVERAGE_REPORT) $(call coverage_inputs,$(COVERAGE_SAMPLE)) --out $(PRODUCTION_DIR)/coverage.txt \
 	    --classes $(PRODUCTION_DIR)/coverage_classes.txt
 
 production-coverage-working: $(PRODUCTION_DIR)/working_results.csv $(UNTESTABLE_DIR)/working/checked.txt $(GENERATOR_STATUS)
@@ -216,20 +276,20 @@ production-coverage-traced: $(PRODUCTION_DIR)/traced_results.csv $(UNTESTABLE_DI
 
 MISS_CAUSES          =  tests/production/miss_causes.py
 MISS_CAUSES_RUN      =  $(PRODUCTION_PYTHON) $(MISS_CAUSES) --netlist $(PRODUCTION_NETLIST) $(LIBERTY_OPTIONS) \
-                        --frames $(PRODUCTION_DIR)/capture_frames --sample $(PRODUCTION_DIR)/fresh_sample.txt
+                        --frames $(PRODUCTION_DIR)/capture_frames --sample $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_sample.txt
 
 $(PRODUCTION_DIR)/capture_frames.bin: $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM) $(PRODUCTION_NETLIST)
 	$(PRODUCTION_FSIM) frames $(FSIM_DESIGN) --program $< --segment capture --out $(PRODUCTION_DIR)/capture_frames
 
-production-miss-causes: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/fresh_results.csv $(MISS_CAUSES)
-	$(MISS_CAUSES_RUN) --results $(PRODUCTION_DIR)/fresh_results.csv --out $(PRODUCTION_DIR)/miss_causes.txt
+production-miss-causes: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_results.csv $(MISS_CAUSES)
+	$(MISS_CAUSES_RUN) --results $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_results.csv --out $(PRODUCTION_DIR)/miss_causes.txt
 
 # A capture-detected fault turned into an undetected one must be refused
-production-miss-causes-planted: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/fresh_results.csv $(MISS_CAUSES)
+production-miss-causes-planted: $(PRODUCTION_DIR)/capture_frames.bin $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_results.csv $(MISS_CAUSES)
 	@mkdir -p $(PRODUCTION_DIR)/planted
 	awk -F, 'BEGIN { OFS = "," } NR > 1 && !done && $$2 == 1 && $$3 == "capture" && $$9 ~ /register_file$$/ \
 	    && $$1 ~ /\/[AB]/ { $$2 = 0; $$3 = ""; $$4 = ""; $$5 = ""; $$6 = 1; $$7 = 0; $$8 = 0; done = 1 } { print }' \
-	    $(PRODUCTION_DIR)/fresh_results.csv > $(PRODUCTION_DIR)/planted/miss_results.csv
+	    $(PRODUCTION_DIR)/$(COVERAGE_SAMPLE)_results.csv > $(PRODUCTION_DIR)/planted/miss_results.csv
 	! $(MISS_CAUSES_RUN) --results $(PRODUCTION_DIR)/planted/miss_results.csv --out $(PRODUCTION_DIR)/planted/miss_causes.txt
 	@echo "MISS CAUSES PLANTED PASS: a captured fault passed off as a miss was refused"
 
@@ -248,9 +308,9 @@ $(CURVE_DIR)/full/stimulus.pvec: PROGRAM_OPTIONS = $(PATTERN_OPTION) --capture-p
 $(CURVE_DIR)/later/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns 0 --no-voter-patterns
 $(BASE_DIR)/stimulus.pvec: PROGRAM_OPTIONS = --capture-patterns $(CAPTURE_PATTERNS)
 
-$(PROGRAM_VARIANTS:%=%/stimulus.pvec): %/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES)
+$(PROGRAM_VARIANTS:%=%/stimulus.pvec): %/stimulus.pvec: $(PRODUCTION_CHAINS) $(GENERATOR_SOURCES) $(IDCODE_STAMP)
 	@mkdir -p $(@D)
-	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PROGRAM_OPTIONS) \
+	$(PRODUCTION_PYTHON) $(GENERATOR) program --chains $(PRODUCTION_CHAINS) $(PROGRAM_OPTIONS) $(IDCODE_OPTION) \
 	    --out $@ --report $(@D)/parts.txt
 
 $(CURVE_DIR)/full/stimulus.pvec: $(PRODUCTION_PATTERNS)
@@ -319,4 +379,4 @@ production-t1-check-planted: $(PRODUCTION_DIR)/program.pvec
 production-selftest:
 	@mkdir -p $(PRODUCTION_DIR)/selftest
 	$(PRODUCTION_PYTHON) $(GENERATOR) selftest --chains tests/production/selftest_chains.txt \
-	    --patterns tests/production/selftest_patterns.txt --out $(PRODUCTION_DIR)/selftest
+	    --patterns tests/production/selftest_patterns.txt --out $(PRODUCTION_DIR)/selftest $(IDCODE_OPTION)

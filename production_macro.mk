@@ -87,23 +87,40 @@ production-bist-edges-planted: $(BIST_EDGES_PLANTED_DIR)/bist_held.pvec $(BIST_E
 # and a byte-mask bit of core 0's data SRAM, found in the final netlist by
 # pin, are fault simulated over the whole program, the judge of
 # detections, which also names the part that detects each. The control
-# fault is certified untestable (its load is only open spare-cell pins) and
-# is simulated in the same run: the check must refuse it.
+# fault is simulated in the same run, and the check must refuse it.
 MACRO_FAULTS_DIR      =  $(PRODUCTION_DIR)/macro_faults
 MACRO_FAULTS_SRAM     =  u_core.u_cpu0.u_dmem.u_macro
 MACRO_FAULTS_PINS     =  $(MACRO_FAULTS_SRAM)/A_DIN[0] $(MACRO_FAULTS_SRAM)/A_ADDR[3] $(MACRO_FAULTS_SRAM)/A_BM[31]
-MACRO_FAULTS_CONTROL  =  spare_14_mux2_0/A0 sa1
 MACRO_PIN_DRIVERS     =  tests/production/macro/pin_drivers.py
+MACRO_CONTROL_SCRIPT  =  tests/production/macro/control_fault.py
+MACRO_CONTROL_DIR     =  $(MACRO_FAULTS_DIR)/control
+MACRO_CONTROL_FILE    =  $(MACRO_CONTROL_DIR)/fault.txt
+MACRO_CONTROL_FAULT   =  $$(grep -v '^\#' $(MACRO_CONTROL_FILE))
 MACRO_FAULTS_CHECK    =  awk -F, 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i; next } \
                           { seen++; if ($$column["detected"] == 1) print "detected    " $$1 "  in " $$column["segment"] " at cycle " $$column["cycle"]; \
                             else { print "FAIL  undetected  " $$1; bad = 1 } } \
                           END { if (!seen) { print "FAIL  no fault in " FILENAME; bad = 1 } exit bad }'
 
-$(MACRO_FAULTS_DIR)/faults.txt: $(PRODUCTION_NETLIST) $(MACRO_PIN_DRIVERS)
+# The control fault is taken from the netlist on an open spare cell and
+# must be certified as a load of open cell pins alone, by the prover and
+# the separate checker, before the run uses it
+$(MACRO_CONTROL_FILE): $(PRODUCTION_NETLIST) $(MACRO_CONTROL_SCRIPT) $(UNTESTABLE_SOURCES)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/proofs
+	$(PRODUCTION_PYTHON) $(MACRO_CONTROL_SCRIPT) --netlist $< --out $@.new
+	$(PROVE) --netlist $< --faults $@.new --certificates $(@D)/certificates.txt --proofs $(@D)/proofs \
+	    --verdicts $(@D)/verdicts.txt
+	$(CHECK) --netlist $< --certificates $(@D)/certificates.txt --out $(@D)/checked.txt
+	@grep -q "^confirmed $$(grep -v '^#' $@.new) | cone | load is only open cell pins$$" $(@D)/checked.txt \
+	    || { echo "MACRO FAULTS FAIL: the control fault is not certified by its open load"; exit 1; }
+	mv $@.new $@
+
+$(MACRO_FAULTS_DIR)/faults.txt: $(PRODUCTION_NETLIST) $(MACRO_PIN_DRIVERS) $(MACRO_CONTROL_FILE)
 	@mkdir -p $(@D)
 	$(PRODUCTION_PYTHON) $(MACRO_PIN_DRIVERS) --netlist $< $(foreach pin,$(MACRO_FAULTS_PINS),--pin '$(pin)') \
-	    --out $@ --report $(@D)/drivers.txt
-	echo '$(MACRO_FAULTS_CONTROL)' >> $@
+	    --out $@.new --report $(@D)/drivers.txt
+	grep -v '^#' $(MACRO_CONTROL_FILE) >> $@.new
+	mv $@.new $@
 
 $(MACRO_FAULTS_DIR)/results.csv: $(MACRO_FAULTS_DIR)/faults.txt $(PRODUCTION_DIR)/program.pvec $(PRODUCTION_FSIM)
 	$(PRODUCTION_FSIM) faults $(FSIM_DESIGN) --program $(PRODUCTION_DIR)/program.pvec --faults $< \
@@ -113,7 +130,7 @@ $(MACRO_FAULTS_DIR)/results.csv: $(MACRO_FAULTS_DIR)/faults.txt $(PRODUCTION_DIR
 # A miss passes only while signoff/pending lists it as production.macro-faults,
 # and a listed row fails once every fault is detected
 production-macro-faults: $(MACRO_FAULTS_DIR)/results.csv
-	@grep -v -F '$(MACRO_FAULTS_CONTROL)' $< > $(MACRO_FAULTS_DIR)/planted.csv
+	@awk -F, -v control="$(MACRO_CONTROL_FAULT)" 'NR == 1 || $$1 != control' $< > $(MACRO_FAULTS_DIR)/planted.csv
 	@test $$(($$(wc -l < $(MACRO_FAULTS_DIR)/planted.csv) - 1)) -eq $$((2 * $(words $(MACRO_FAULTS_PINS)))) \
 	    || { echo "MACRO FAULTS FAIL: $(MACRO_FAULTS_DIR)/planted.csv does not hold two faults a pin"; exit 1; }
 	@test -f $(PRODUCTION_PENDING) || { echo "MACRO FAULTS FAIL: no pending list $(PRODUCTION_PENDING)"; exit 1; }
@@ -128,8 +145,8 @@ production-macro-faults: $(MACRO_FAULTS_DIR)/results.csv
 	fi
 
 production-macro-faults-planted: $(MACRO_FAULTS_DIR)/results.csv
-	@{ head -1 $<; grep -F '$(MACRO_FAULTS_CONTROL)' $<; } > $(MACRO_FAULTS_DIR)/control.csv \
-	    || { echo "FAIL  the control fault is not in $<"; exit 1; }
+	@awk -F, -v control="$(MACRO_CONTROL_FAULT)" 'NR == 1 || $$1 == control' $< > $(MACRO_FAULTS_DIR)/control.csv
+	@test $$(wc -l < $(MACRO_FAULTS_DIR)/control.csv) -eq 2 || { echo "FAIL  the control fault is not in $<"; exit 1; }
 	@if $(MACRO_FAULTS_CHECK) $(MACRO_FAULTS_DIR)/control.csv; then \
 	    echo "FAIL  the check passed the untestable control fault"; exit 1; fi
 	@echo "MACRO FAULTS PLANTED PASS: the check refuses the untestable control fault"

@@ -73,7 +73,7 @@ PRODUCTION_TARGETS = production-good production-stil-check production-stil-check
                      production-coverage production-chain-check production-chain-check-swap \
                      production-sim-zero production-sim-slow production-sim-fast production-sim-negatives \
                      production-untestable-detected production-untestable-planted \
-                     production-sdf-entries production-program-times \
+                     production-sdf-entries production-program-times production-sync-stages \
                      production-macro-directed production-macro-directed-planted \
                      production-bist-edges production-bist-edges-planted \
                      production-macro-faults production-macro-faults-planted \
@@ -81,12 +81,13 @@ PRODUCTION_TARGETS = production-good production-stil-check production-stil-check
                      atpg-checkset-judged atpg-checkset-judged-planted
 
 production-test:
-	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS) UNTESTABLE_SAMPLE=fresh
+	$(MAKE) -j $(PRODUCTION_JOBS) $(PRODUCTION_TARGETS)
 	@echo "PRODUCTION TEST PASS"
 
-# Generator, STIL reader, fault simulator, test generator and the
-# untestable-fault prover without a database
-ci-production: production-selftest fsim-selftest fsim-selftest-negative production-untestable-selftest atpg-selftest
+# Generator, STIL reader, fault simulator, test generator, the
+# untestable-fault prover and the seed list, without a database
+ci-production: production-selftest fsim-selftest fsim-selftest-negative production-untestable-selftest atpg-selftest \
+               production-seed-check production-seed-check-planted
 
 # The CI flow's netlist is written with its placed database
 $(RESULTS_DIR)/4_1_global_place.v: $(RESULTS_DIR)/4_1_global_place.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# write_sdf.tcl      SDF of the routed ECO database at one corner
+# write_sdf.tcl      SDF of the routed database at one corner
 # ============================================================================
 
 source flow/corners.tcl

@@ -16,8 +16,8 @@ ATPG_LIBRARIES     = -lcadical
 
 ATPG_CELL_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ATPG_PAD_LIBERTY   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-ATPG_NETLIST      ?= build/eco1/final/chimes_chip.v
-ATPG_CHAINS       ?= build/eco1/flow/results/chains.txt
+ATPG_NETLIST      ?= $(PRODUCTION_NETLIST)
+ATPG_CHAINS       ?= $(PRODUCTION_CHAINS)
 ATPG_PROGRAM      ?= $(PRODUCTION_DIR)/program.pvec
 ATPG_JUDGED       ?= $(PRODUCTION_DIR)/working_results.csv
 ATPG_THREADS      ?= 6

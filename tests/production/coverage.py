@@ -51,6 +51,78 @@ def sample(faults, count, seed):
     return [faults[index] for index in sorted(order[:count])]
 
 # ============================================================================
+# Seeds
+# ============================================================================
+
+
+def seed_value(text, where):
+    try:
+        value = int(text, 0)
+    except ValueError:
+        raise SystemExit(f"SEED CHECK FAIL: {where}: '{text}' is not a seed")
+    if not 0 < value < 1 << 64:
+        raise SystemExit(f"SEED CHECK FAIL: {where}: seed {text} is outside 1 to 2^64 - 1")
+    return value
+
+
+def read_drawn_seeds(path):
+    """Seed list: seed, faults, first run and a description of the netlist."""
+    drawn = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            where = f"{path}, line {number}"
+            if len(words) < 4 or not words[1].isdigit() or not re.fullmatch(r"R\d+", words[2]):
+                raise SystemExit(f"SEED CHECK FAIL: {where}: expected a seed, a fault count, a run and the netlist")
+            seed = seed_value(words[0], where)
+            if seed in drawn:
+                raise SystemExit(f"SEED CHECK FAIL: {where}: seed {words[0]} is listed twice")
+            drawn[seed] = (int(words[1]), words[2], " ".join(words[3:]))
+    if not drawn:
+        raise SystemExit(f"SEED CHECK FAIL: {path} lists no seed")
+    return drawn
+
+
+def read_fresh_seed(path):
+    seeds = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise SystemExit(f"SEED CHECK FAIL: {path}, line {number}: one seed a line")
+            if words:
+                seeds.append((words[0], seed_value(words[0], f"{path}, line {number}")))
+    if len(seeds) > 1:
+        raise SystemExit(f"SEED CHECK FAIL: {path} holds {len(seeds)} seeds, a run takes one")
+    return seeds[0] if seeds else None
+
+
+def seed_check(options):
+    drawn = read_drawn_seeds(options.seeds)
+    problems = []
+    for text in options.drawn:
+        if seed_value(text, "--drawn") not in drawn:
+            problems.append(f"seed {text} is in use but not in {options.seeds}")
+    fresh = read_fresh_seed(options.fresh)
+    if fresh is not None and fresh[1] in drawn:
+        count, run, netlist = drawn[fresh[1]]
+        problems.append(f"fresh seed {fresh[0]} of {options.fresh} was drawn before "
+                        f"({count} faults, run {run}, {netlist})")
+    if fresh is None and options.require_fresh:
+        problems.append(f"{options.fresh} holds no fresh seed")
+    for problem in problems:
+        print(f"SEED CHECK FAIL: {problem}")
+    if problems:
+        return 1
+    if fresh is None:
+        print(f"SEED CHECK PASS: no fresh seed, {len(drawn)} seeds drawn so far")
+    else:
+        print(f"SEED CHECK PASS: fresh seed {fresh[0]} is none of the {len(drawn)} seeds drawn so far")
+    return 0
+
+# ============================================================================
 # Exact bound
 # ============================================================================
 
@@ -551,6 +623,12 @@ def main():
     summary.add_argument("--out", required=True)
     summary.add_argument("--classes", help="every undetected fault with its class")
 
+    seeds = commands.add_parser("seed-check", help="a fresh seed must be none of those drawn so far")
+    seeds.add_argument("--seeds", required=True, help="list of the seeds drawn so far")
+    seeds.add_argument("--fresh", required=True, help="file that holds the fresh seed, if any")
+    seeds.add_argument("--drawn", action="append", default=[], help="a seed in use, which the list must hold")
+    seeds.add_argument("--require-fresh", action="store_true")
+
     growth = commands.add_parser("curve", help="coverage against the number of random patterns")
     growth.add_argument("--sample", required=True)
     growth.add_argument("--results", required=True)
@@ -562,6 +640,8 @@ def main():
     growth.add_argument("--out", required=True)
 
     options = parser.parse_args()
+    if options.command == "seed-check":
+        return seed_check(options)
     if options.command == "curve":
         return curve(options)
     if options.command == "sample":

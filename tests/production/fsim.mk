@@ -14,8 +14,8 @@ FSIM_CXXFLAGS      = -std=c++17 -O2 -Wall -Wextra -pthread
 FSIM_CELL_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 FSIM_PAD_LIBERTY   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 FSIM_LIBERTY       = --liberty $(FSIM_CELL_LIBERTY) --liberty $(FSIM_PAD_LIBERTY)
-FSIM_NETLIST      ?= build/eco1/final/chimes_chip.v
-FSIM_CHAINS       ?= build/eco1/flow/results/chains.txt
+FSIM_NETLIST      ?= $(PRODUCTION_NETLIST)
+FSIM_CHAINS       ?= $(PRODUCTION_CHAINS)
 FSIM_THREADS      ?= 8
 FSIM_WORK          = $(PRODUCTION_DIR)/fsim_checks
 

@@ -55,7 +55,7 @@ IR_IDCODE        = 0x1
 IR_SCAN_MODE     = 0x8
 IR_BIST_RUN      = 0x9
 IR_BIST_STATUS   = 0xA
-IDCODE_VALUE     = 0x3CE31001
+IDCODE_FIELDS    = 0x0CE31001
 BIST_PASS_ALL    = 0xFFF
 
 # ============================================================================
@@ -1477,14 +1477,18 @@ def functional(program, notes, wait=None):
 # ============================================================================
 
 
-def idcode(program):
+def idcode_value(version):
+    return version << 28 | IDCODE_FIELDS
+
+
+def idcode(program, version):
     program.segment("idcode", "model")
     tap = Tap(program)
     program.drive(clk=0, spi_sck=0, spi_cs_n=1)
     program.cycle("tap", trst_n=0, tck=0)
     program.cycle("tap", trst_n=1)
     tap.idle(1)
-    tap.shift_dr(32, expected=IDCODE_VALUE)
+    tap.shift_dr(32, expected=idcode_value(version))
     program.cycle("tap", tck=0)
 
 # ============================================================================
@@ -1796,6 +1800,7 @@ def selftest(options):
         voter_patterns   = False
         functional_wait  = None
         trial_fill       = None
+        idcode_version   = options.idcode_version
     program, notes = build_program(chains, Settings)
     stimulus = os.path.join(options.out, "stimulus.pvec")
     program.write(stimulus, "self-test stimulus")
@@ -1833,6 +1838,17 @@ def selftest(options):
         if refused_stil.returncode == 0:
             failures.append(f"STIL check passed the {plant} copy")
 
+    # IDCODE of the view, and a copy with its last bit turned over
+    version = ["--version", str(options.idcode_version)]
+    read_idcode = subprocess.run([sys.executable, checker, "idcode", stil] + version, capture_output=True, text=True)
+    print(read_idcode.stdout.strip())
+    if read_idcode.returncode != 0:
+        failures.append(f"the view does not expect the IDCODE {idcode_value(options.idcode_version):#010x}")
+    planted = os.path.join(options.out, "plant-idcode.stil")
+    subprocess.run([sys.executable, checker, "plant-idcode", stil, planted], check=True, capture_output=True)
+    if subprocess.run([sys.executable, checker, "idcode", planted] + version, capture_output=True).returncode == 0:
+        failures.append("IDCODE check passed a copy with a turned-over bit")
+
     # bit-by-bit masks, and two planted programs
     failures += t1_selftest(vectors, completed, options.chains, good, options.out)
 
@@ -1843,7 +1859,7 @@ def selftest(options):
         return 1
     print(f"GENERATOR SELFTEST PASS: {len(rv32e.KNOWN)} encodings, xorshift64* draws, shift model, "
           f"{len(patterns)} test generator patterns read and {len(READER_CASES)} faulty pattern files refused, "
-          f"views of {sum(program.cycles.values())} cycles agree, {len(STIL_PLANTS)} planted views refused, "
+          f"views of {sum(program.cycles.values())} cycles agree, {len(STIL_PLANTS) + 1} planted views refused, "
           f"masks match the completion and two planted programs refused")
     return 0
 
@@ -2073,7 +2089,7 @@ def build_program(chains, options):
     chip_reset(program)
     bist(program)
     functional(program, notes, options.functional_wait)
-    idcode(program)
+    idcode(program, options.idcode_version)
     return program, notes
 
 
@@ -2083,6 +2099,16 @@ def trial_fill_list(text):
     if unknown:
         raise argparse.ArgumentTypeError(f"unknown trial fill {unknown[0]}, expected one of {', '.join(TRIAL_FILLS)}")
     return fills
+
+
+def version_field(text):
+    try:
+        version = int(text, 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is not a number")
+    if not 0 <= version <= 0xF:
+        raise argparse.ArgumentTypeError(f"IDCODE version {text} does not fit its four bits")
+    return version
 
 
 def capture_list(text):
@@ -2109,6 +2135,8 @@ def main():
     stimulus.add_argument("--hold-bist", action="store_true",
                           help="voter patterns load the test generator's held cells with 0")
     stimulus.add_argument("--functional-wait", type=int)
+    stimulus.add_argument("--idcode-version", type=version_field, required=True,
+                          help="version field of the IDCODE that the last part expects")
     stimulus.add_argument("--trial-fill", type=trial_fill_list,
                           help="fills for a coverage trial, taken in turn from copies, instructions, both and "
                                "random; never for the released program")
@@ -2150,6 +2178,7 @@ def main():
     test.add_argument("--chains", required=True)
     test.add_argument("--patterns", required=True, help="made-up test generator patterns for those chains")
     test.add_argument("--out", required=True)
+    test.add_argument("--idcode-version", type=version_field, required=True)
 
     options = parser.parse_args()
 

@@ -238,6 +238,8 @@ class Expander:
         self.table  = None
         self.state  = {name: None for name in stil.order}
         self.cycles = []
+        self.pattern = None
+        self.pattern_of = []
 
     def run(self):
         if self.stil.exec_burst not in self.stil.bursts:
@@ -245,6 +247,7 @@ class Expander:
         for name in self.stil.bursts[self.stil.exec_burst]:
             if name not in self.stil.patterns:
                 raise StilError(f"burst names unknown pattern {name}")
+            self.pattern = name
             self.block(self.stil.patterns[name], None)
         return self.cycles
 
@@ -329,6 +332,7 @@ class Expander:
         if missing:
             raise StilError(f"line {line}: vector leaves {missing[0]} without a value")
         self.cycles.append((self.table, tuple(self.state[name] for name in self.stil.order), line))
+        self.pattern_of.append(self.pattern)
 
 # ============================================================================
 # Cycle events
@@ -484,6 +488,50 @@ def compare(stil_path, pvec_path, limit=20):
     return problems, len(pvec_rows)
 
 # ============================================================================
+# IDCODE
+# ============================================================================
+
+
+def idcode_compares(stil_path, pattern="idcode", port="tdo"):
+    """The compared characters of one output over one pattern, in order."""
+    with open(stil_path) as handle:
+        stil = Stil(parse(tokenize(handle.read())))
+    expander = Expander(stil)
+    cycles = expander.run()
+    if pattern not in expander.pattern_of:
+        raise StilError(f"no pattern {pattern} in the burst")
+    if port not in stil.order:
+        raise StilError(f"no signal {port}")
+    column = stil.order.index(port)
+    bits = []
+    for (table, characters, line), name in zip(cycles, expander.pattern_of):
+        if name != pattern:
+            continue
+        waves = stil.tables[table][1]
+        character = characters[column]
+        if port not in waves or character not in waves[port]:
+            raise StilError(f"line {line}: no waveform for {port} '{character}' in {table}")
+        expect, _ = output_expect(waves[port][character])
+        if expect != "X":
+            bits.append(expect)
+    return bits
+
+
+def idcode_check(stil_path, version, fields):
+    expected = version << 28 | fields
+    bits = idcode_compares(stil_path)
+    if len(bits) != 32:
+        print(f"IDCODE CHECK FAIL: the idcode pattern compares {len(bits)} tdo bits, expected 32")
+        return 1
+    value = sum(1 << index for index, bit in enumerate(bits) if bit == "H")
+    print(f"idcode pattern: tdo compares {''.join(reversed(bits))} (bit 31 first), {value:#010x}")
+    if value != expected:
+        print(f"IDCODE CHECK FAIL: the STIL view expects {value:#010x}, the level's IDCODE is {expected:#010x}")
+        return 1
+    print(f"IDCODE CHECK PASS: the STIL view expects {expected:#010x}, version field {version:#x}")
+    return 0
+
+# ============================================================================
 # Planted faults
 # ============================================================================
 
@@ -530,6 +578,26 @@ def plant_capture(source, target):
     print(f"planted: spi_mosi changed to {flipped} in {kind} of {target}")
 
 
+def plant_idcode(source, target):
+    """Turns over the last tdo compare of the idcode pattern, bit 31 of the version field."""
+    text = open(source).read()
+    group = re.search(r"all_outputs\s*=\s*'([^']*)'", text)
+    if group is None:
+        raise SystemExit(f"{source}: no all_outputs group")
+    order = re.findall(r'"([^"]+)"', group.group(1))
+    tdo = order.index("tdo")
+    start = text.index('Pattern "idcode"')
+    end = text.find("Pattern ", start + 1)
+    vectors = [match for match in re.compile(r"all_outputs = ([LHX]+);").finditer(text, start, end if end > 0 else len(text))
+               if match.group(1)[tdo] in "LH"]
+    if not vectors:
+        raise SystemExit(f"{source}: no tdo compare in the idcode pattern")
+    position = vectors[-1].start(1) + tdo
+    flipped = "H" if text[position] == "L" else "L"
+    open(target, "w").write(text[:position] + flipped + text[position + 1:])
+    print(f"planted: the last tdo compare of the idcode pattern changed to {flipped} in {target}")
+
+
 def plant_time(source, target):
     """Moves clk's rising edge in the scan waveform table by 2 ns."""
     text = open(source).read()
@@ -550,10 +618,15 @@ def main():
     check = commands.add_parser("check")
     check.add_argument("stil")
     check.add_argument("pvec")
-    for name in ("plant-vector", "plant-scan", "plant-time", "plant-capture"):
+    for name in ("plant-vector", "plant-scan", "plant-time", "plant-capture", "plant-idcode"):
         plant = commands.add_parser(name)
         plant.add_argument("source")
         plant.add_argument("target")
+    idcode = commands.add_parser("idcode", help="the IDCODE that the idcode pattern expects on tdo")
+    idcode.add_argument("stil")
+    idcode.add_argument("--version", type=lambda text: int(text, 0), required=True)
+    idcode.add_argument("--fields", type=lambda text: int(text, 0), default=0x0CE31001,
+                        help="the IDCODE below its version field")
     options = parser.parse_args()
 
     if options.command == "plant-vector":
@@ -568,6 +641,15 @@ def main():
     if options.command == "plant-capture":
         plant_capture(options.source, options.target)
         return 0
+    if options.command == "plant-idcode":
+        plant_idcode(options.source, options.target)
+        return 0
+    if options.command == "idcode":
+        try:
+            return idcode_check(options.stil, options.version, options.fields)
+        except (StilError, OSError, ValueError, KeyError) as error:
+            print(f"IDCODE CHECK FAIL: {error}")
+            return 1
 
     try:
         problems, cycles = compare(options.stil, options.pvec)

@@ -57,6 +57,27 @@ def read_listed(path):
     return listed
 
 
+LISTED_HEADER = """\
+# ============================================================================
+# sync_first_stages.txt      Synchronizer first stages of the final netlist
+# ============================================================================
+
+# Written by tests/production/sync_stages.py --write from {netlist}
+# (make production-sync-first-stages), and committed so that a layout change
+# that adds, drops or swaps a first stage fails the timed runs until the list
+# is written again.
+
+"""
+
+
+def write_listed(path, stages, netlist):
+    with open(path, "w") as handle:
+        handle.write(LISTED_HEADER.format(netlist=netlist))
+        handle.write(f"# {'instance':<60} cell\n")
+        for cell, name, start in sorted(stages, key=lambda stage: stage[1]):
+            handle.write(f"{name:<62} {cell}\n")
+
+
 def variant_name(cell):
     return f"{cell}_sync_stage"
 
@@ -158,7 +179,7 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--wrapper", default="sync_bit")
     parser.add_argument("--enable", default="vector_tb.sync_checks", help="signal that enables the checks")
-    parser.add_argument("--models", required=True, help="the kit's standard cell models")
+    parser.add_argument("--models", help="the kit's standard cell models")
     parser.add_argument("--pad-models", help="the kit's pad models, for --enable-path")
     parser.add_argument("--enable-path", nargs=3, action="append", default=[], metavar=("CELL", "ENABLE", "PAD"),
                         help="three-state pad whose copy gains the path from ENABLE to PAD")
@@ -166,15 +187,25 @@ def main():
     parser.add_argument("--bist-clock-paths", action="store_true", help="give the SRAMs' BIST clock paths the functional clock's delays")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdf", nargs="*", default=[], help="SDF files, each copied to OUTPUT_FOLDER")
-    parser.add_argument("--output", required=True, help="folder for the netlist, SDF copies and variant models")
-    parser.add_argument("--list", required=True, help="file that lists the changed instances and models")
-    parser.add_argument("--expected", required=True, help="file of the first stages whose checks may be waived")
+    parser.add_argument("--output", help="folder for the netlist, SDF copies and variant models")
+    parser.add_argument("--list", help="file that lists the changed instances and models")
+    parser.add_argument("--expected", help="file of the first stages whose checks may be waived")
+    parser.add_argument("--write", metavar="FILE", help="write the netlist's first stages as the list to expect")
     arguments = parser.parse_args()
+    if not arguments.write:
+        missing = [name for name in ("models", "output", "list", "expected") if getattr(arguments, name) is None]
+        if missing:
+            parser.error("the run needs " + ", ".join(f"--{name}" for name in missing))
 
     names = wrapper_instances(arguments.rtl, arguments.wrapper)
     with open(arguments.netlist) as source:
         netlist = source.read()
     stages = first_stages(netlist, names)
+
+    if arguments.write:
+        write_listed(arguments.write, stages, arguments.netlist)
+        print(f"wrote {arguments.write}: {len(stages)} first stages of {arguments.netlist}")
+        return
 
     # Exactly the listed first stages
     found = {(name, cell) for cell, name, start in stages}

@@ -7,7 +7,7 @@
 
 UNTESTABLE_TOOLS     =  tests/production/untestable
 UNTESTABLE_DIR       ?= $(PRODUCTION_DIR)/untestable
-UNTESTABLE_SAMPLE    ?= traced
+UNTESTABLE_SAMPLE    ?= $(COVERAGE_SAMPLE)
 UNTESTABLE_CASES     =  $(UNTESTABLE_TOOLS)/cases
 UNTESTABLE_SOURCES   =  $(UNTESTABLE_TOOLS)/prove.py $(UNTESTABLE_TOOLS)/check.py $(UNTESTABLE_TOOLS)/plant.py
 

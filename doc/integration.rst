@@ -331,8 +331,8 @@ interface, section 8.
 
 1. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles with
    ``tms`` high.
-2. Shift out IDCODE and compare it with 0x3CE3_1001 (0x2CE3_1001 in
-   release 1.1).
+2. Shift out IDCODE and compare it with 0x4CE3_1001 (0x3CE3_1001 in
+   releases 1.2 to 1.4, 0x2CE3_1001 in release 1.1).
 3. Load BIST_RUN and enter Run-Test/Idle. The BIST starts and the cores
    are stopped.
 4. Load BIST_STATUS and shift it out until done is set.
@@ -489,7 +489,11 @@ checked are given in the Chimes-TMR hand-off views, section 1 (Views).
 The core holds 104 groups of spare cells for metal-only changes. Each
 group contains the cells below. The gate inputs are tied to the group's
 own tie cells, and every output is open except the flop's Q, which drives
-the next scan input of its chain.
+the next scan input of its chain. The seven groups within half a pitch of
+the output register's column, at the east edge, hold four inverters, two
+NAND2 and three muxes in place of two, one and one, and a second low tie
+cell, because release 1.2's change took those kinds there and ran short
+of muxes.
 
 .. table:: Cells of a spare group
 
@@ -510,17 +514,17 @@ the next scan input of its chain.
 The groups stand on a 180 um grid over the L, with more where the grid
 leaves a gap, so that every cell of the chip lies within 150 um of a
 group's centre, measured in a straight line between cell centres. The
-figures of run R12 are given below.
+figures of release 2.0 (run R22) are given below.
 
-.. table:: Spare cells, run R12
+.. table:: Spare cells, release 2.0
 
    ==================================== ==================================
    Figure                               Value
    ==================================== ==================================
-   Groups, cells                        104, 936
-   Area                                 14,530 um2 (1.9% of cell area)
-   Farthest cell from a group's centre  132.4 um (limit 150 um)
-   Farthest member from its centre      26.4 um (limit 50 um)
+   Groups, cells                        104, 978
+   Area                                 14,987 um2
+   Farthest cell from a group's centre  130.8 um (limit 150 um)
+   Farthest member from its centre      31.4 um (limit 50 um)
    Spare flops in the chains            104
    ==================================== ==================================
 
@@ -540,15 +544,18 @@ then routed as section 10.1 describes, and the views are written again.
 10.1 Release 1.2
 ----------------
 
-Release 1.2 drives the output port to 0 in fail-safe with spare cells
-alone, on release 1.1's finished database, and moves IDCODE bit 28 to its
-tie-high cell. ``make eco-layout`` runs the three steps below, and
-``make eco-gds`` makes the GDS with the same merge, seal ring and fill as
-release 1.1.
+Release 1.2 drove the output port to 0 in fail-safe with spare cells
+alone, on release 1.1's finished database, and moved IDCODE bit 28 to its
+tie-high cell. Release 2.0 has this change in its RTL, and its own spare
+cells are all free. The steps below are kept as the method of a later
+metal-only change. Release 1.2's commit (3072de5) builds them with
+``make eco-layout`` and ``make eco-gds``, and a change on release 2.0
+gets a level of its own with the scripts flow/eco_held_wires.py,
+flow/eco_route.tcl and flow/eco_finish.tcl.
 
-1. flow/eco_safe_output.tcl connects the spares, whose groups and gates
-   flow/settings/eco.mk names, and removes the wires of every net whose
-   pins change. It writes the list of the spares it used
+1. A script of the change connects the spares (for release 1.2,
+   eco_safe_output.tcl with the groups and gates of its settings) and
+   removes the wires of every net whose pins change. It writes the list of the spares it used
    (eco_spares.txt) and of the changed nets.
 2. flow/eco_held_wires.py writes a copy of that DEF in which every
    unchanged net with wires on TopMetal1 (606 nets) is special wiring
@@ -587,9 +594,10 @@ chain order.
    ``out_valid``                          83                     1 mux2_1
    ====================================== ====================== =======================================
 
-The 39 cells leave the spares below in the three columns of groups nearest
-the east edge (group 3, south of port bit 0, is unused). Group 82 stands
-170 um west of group 83, and the repeaters lie on the way from the voter.
+The 39 cells left the spares below in the three columns of groups nearest
+the east edge of release 1.1's layout (group 3, south of port bit 0, was
+unused). Group 82 stood 170 um west of group 83, and the repeaters lay on
+the way from the voter.
 
 .. table:: Spares left after release 1.2 (free of total)
 
@@ -601,9 +609,9 @@ the east edge (group 3, south of port bit 0, is unused). Group 82 stands
    x 2,050-2,090         14/14   7/7     7/7     7/7     6/7     7/7
    ===================== ======= ======= ======= ======= ======= =======
 
-A further change at the east edge has one NOR2 and one mux left in the
-output register's column, so it must take gates from the columns to the
-west.
+Release 2.0's column at the east edge holds 21 muxes, 14 NAND2 and 28
+inverters, more than release 1.2's change took there (17 gates with the
+NOR2 pairs that stood in for muxes).
 
 11 Open items
 =============
@@ -617,14 +625,15 @@ open items. Each is listed below with what it means for the board.
 .. table:: Open sign-off items
 
    ============================== ================================== ==================================================
-   Item                           Figure (runs R06 and R15)          Meaning for the board
+   Item                           Figure (runs R06, R15 and R23)     Meaning for the board
    ============================== ================================== ==================================================
    ``tdo`` pad load               10.25 pF against 10 pF tables,     The ``tdo`` load must stay at 10 pF, trace,
-                                  both releases                      pull resistor and tester input included.
-   Clock spread at port registers 0.348 ns from the mean insertion   None: the two registers are the ``spi_cs_n``
-                                  against 0.300 ns, slow corner,     synchronizer and the ``in_clk`` register, and
-                                  the project's own clock check      sign-off's port budgets pass.
+                                  every release                      pull resistor and tester input included.
    ============================== ================================== ==================================================
+
+Releases 1.1 to 1.4 also kept the project's clock check open at the port
+registers (0.348 ns from the mean insertion against 0.300 ns at the slow
+corner). Release 2.0 meets it (run R22).
 
 The ``tdo`` pad (sg13g2_IOPadTriOut16mA) sees the board's 10 pF and its
 own 0.25 pF, which lie above the 10 pF top of its delay and transition

@@ -410,8 +410,9 @@ done is set.
 
 IDCODE holds the part value 0xCE3_1001 in bits 27:0 and the version in
 bits 31:28. Release 1.0 reads version 0x1, release 1.1 reads version
-0x2 (IDCODE 0x2CE3_1001), and release 1.2 reads version 0x3 (IDCODE
-0x3CE3_1001). Each version bit has its own tie-high and
+0x2 (IDCODE 0x2CE3_1001), releases 1.2 to 1.4 read version 0x3 (IDCODE
+0x3CE3_1001) and release 2.0 reads version 0x4 (IDCODE 0x4CE3_1001).
+Each version bit has its own tie-high and
 tie-low cell, and only the chosen one drives the bit. The two cells of a
 pair stand side by side in one row, within 20 um of each other and of the
 nearest TAP cell, and are kept through every repair, fill and ECO step.
@@ -813,9 +814,13 @@ and antenna cells, macros, pad cells and the supervisor. A fault is
 detected only where the faulty machine gives a defined value opposite to a
 defined, unmasked expected value, in the fault simulation of the whole
 program. Coverage is measured on a uniform random sample of 4,600 faults
-of the list, drawn with the seed 0x46523134 after the patterns are frozen,
-and is the sample's detected faults over its testable faults. The target
-is met when the one-sided 95% lower bound (exact binomial) reaches 95%.
+of the list, drawn with a fresh seed that the release commit states after
+the netlist has frozen, and is the sample's detected faults over its
+testable faults. A seed is used for one release run only, and every seed
+drawn so far is listed with its run and netlist
+(tests/production/seeds.txt). Runs without a fresh seed judge the
+working sample of 2,000 faults. The target is met when the one-sided 95%
+lower bound (exact binomial) reaches 95%.
 
 A fault leaves the testable count only by proof that no value of the
 input pads, the flip-flops' outputs and the macros' outputs carries its
@@ -983,9 +988,13 @@ reasons.
             tie-high and tie-low pair, and the version       cell for each bit, a new version needs a tie cell
             becomes 0x2                                      of the other kind, which is a base-layer change.
    1.2      ``output_register`` writes 0 in fail-safe and    The actuators must be off in fail-safe. Made as a
-            ``tap``'s version becomes 0x3; ``ports`` and     metal-only ECO on release 1.1's database: the
-            ``chimes_core`` bring ``fail_safe`` to it        patch is eco/rtl.patch and the frozen RTL stays
-                                                             as it is (Chimes-TMR design review, section 7).
+            ``tap``'s version becomes 0x3; ``ports`` and     metal-only ECO on release 1.1's database, with the
+            ``chimes_core`` bring ``fail_safe`` to it        patch kept beside the frozen RTL (Chimes-TMR
+                                                             design review, section 7).
+   2.0      Release 1.2's change enters the RTL, and         Release 2.0 draws every layer again, so the ECO's
+            ``tap``'s version becomes 0x4                    change is made in the sources. The RTL differs from
+                                                             release 1.2's patched sources in the version field
+                                                             alone (Chimes-TMR design review, section 10).
    ======== ================================================ ==================================================
 
 The outline is given below. The utilization target of 53% applies to the

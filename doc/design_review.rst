@@ -737,3 +737,97 @@ at the slow corner against the capturing ``spi_sck`` fall, 12 ns less
 than the scan modes' input delay assumes. No program time satisfies both
 the constraint and the capture frame, so the difference is stated and
 covered by the timed runs (run R18).
+
+10 Release 2.0
+==============
+
+The plan of release 2.0, an all-layer revision of the chip with release
+1.2's function in its RTL, was read against the statement of work, the
+plan and the released repository (release 1.4, run R20), and its findings
+carry the IDs V1 to V5. The last column names the check or run that
+covers each finding. Every check named there ran in run R23, the release
+run of release 2.0 (runs/r23_release.rst), except where the row names
+another run.
+
+.. list-table:: Findings V1 to V5
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the ECO patches folded into the RTL, the ECO's sources step
+       applies them a second time, CI and the sign-off target depend on
+       the ECO level, and the ECO script would start from a database that
+       already holds the change.
+     - serious
+     - Level ``chimes_eco1`` is retired: its patches, configuration,
+       pending row, checks, views, make prerequisites and CI target are
+       gone, and the production test runs on level ``chimes``. Releases
+       1.2 to 1.4 are built from their own commits. A later metal-only
+       change on release 2.0 gets a level of its own, with its limits
+       locked first.
+     - Run R23 built level ``chimes`` alone from a clean checkout of
+       10d627d, and CI (``.ci/run`` with an empty home folder) passed on
+       a clean clone of the same commit. A clean checkout of release
+       1.4's commit (b560f37) built both old levels in run R20.
+       The RTL differs from release 1.2's patched sources in the version
+       field alone, by a diff and by ``make release-equivalence`` (run
+       R22): 18,451 of 18,451 points equal with the version ties held, and
+       the version bits 28 to 30 alone different without.
+   * - V2
+     - The version stood in several places: the checks' settings said
+       0x2, the IDCODE simulation expected 0x2CE3_1001 and the program
+       0x3CE3_1001, and the control fault and synchronizer list named
+       cells of release 1.2's netlist.
+     - serious
+     - The version is stated once for the level (``IDCODE_VERSION`` =
+       0x4). The version-tie check, the IDCODE simulation, the program's
+       IDCODE expect and the STIL check take it from there. The control
+       fault and the list of synchronizer first stages are derived from
+       the final netlist.
+     - ``make check-version`` (field 0x4), ``make idcode-sim``
+       (0x4CE31001 read on the final netlist) and ``make
+       idcode-sim-planted`` (the moved-tie copy reads 0x6CE31001 and is
+       refused), ``make production-stil-check`` (the STIL view's idcode
+       pattern expects 0x4CE31001, and a copy with one bit turned is
+       refused), ``make production-sync-stages`` and its planted copy, and
+       ``make production-macro-faults-planted`` with the derived control
+       fault, in R23.
+   * - V3
+     - Every sign-off run drew the fresh sample from its seed, so a seed
+       committed before freeze would be used on netlists that were not
+       final.
+     - serious
+     - ``make signoff`` judges the working sample unless the release
+       commit writes a fresh seed (tests/production/fresh_seed.txt). A
+       committed list names every seed drawn so far with its run and
+       netlist, and a listed seed is refused as fresh.
+     - The seed 0x5668EE93 was drawn after the layout froze and committed
+       in the release commit 10d627d. R23 used it on release 2.0's final
+       netlist, and no earlier run used it. ``make production-seed-check``
+       and its planted copy (release 1.4's seed refused) run in CI.
+   * - V4
+     - The clock check's limit in the scan modes is 0.8 ns, and the
+       sign-off target ran the floorplan check at detailed placement only,
+       so the release run could show neither closure.
+     - serious
+     - The clock target is 0.300 ns in func, jtag and bist at both
+       corners, and the check's own limit in shift and capture. ``make
+       signoff`` runs the floorplan check at global placement as well.
+     - R23's clock check in every mode at both corners (port registers
+       within 0.249 ns at the slow corner and 0.078 ns at the fast
+       corner) and its floorplan check at global and detailed placement
+       (strip cut 359 and 383 nets of 656, at most 393). The causes
+       and fixes are in run R22.
+   * - V5
+     - "No worse than release 1.1" pointed at a build that the release
+       commit did not reproduce.
+     - minor
+     - The baseline is level ``chimes`` of R15 and R17, and the clock
+       tree's insertion range, mean and skew are tabled beside R15's with
+       each change over 0.1 ns explained.
+     - R22, section 5, and R23's comparison table.

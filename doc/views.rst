@@ -37,6 +37,8 @@ The views and their files under ``build/views/`` are listed below.
    SDC                    ``sdc/chimes_chip_MODE.sdc``           the signed-off constraints of each mode
    Scan chains            ``scan/chimes_chip_chains.txt``        the final netlist and the flow's chain list
    Spare cells            ``spares/chimes_chip_spares.txt``      the final database
+   Test patterns          ``stil/chimes_chip.stil``              the production test program, after its
+                                                                 STIL check (section 9)
    Checksums              ``chimes_chip.sha256``                 every view above
    ====================== ====================================== ==========================================
 
@@ -281,6 +283,11 @@ load in the chain.
 8 Release 1.2 views
 ===================
 
+Sections 8 to 10 describe the views of releases 1.2 to 1.4 as their
+release commits (3072de5, 96db80e and b560f37) build them, with ``make
+eco-views`` on the ECO level. Release 2.0 has no ECO level, and section
+11 gives its views.
+
 Release 1.2 is a metal-only change of release 1.1's routed database, in
 which spare cells leave their ties and version bit 28 moves to its tie-high
 cell. ``make eco-views`` writes its views into ``build/eco1/views/`` by the
@@ -456,3 +463,44 @@ and its four planted copies check it as section 9.2 describes, and ``make
 eco-views`` copies it only after the check has passed. Where the two
 releases' tester programs must be told apart, release 1.3's file is
 rebuilt from its release commit (96db80e).
+
+11 Release 2.0 views
+====================
+
+Release 2.0 is drawn from its own RTL, and ``make views`` writes its
+views from the final database of level ``chimes`` as section 1 lists
+them, with the STIL file of its production program, which is copied only
+after ``make production-stil-check`` has passed. There is no mask list,
+since every layer is new, and no spare is used. The STIL file has the
+blocks of section 9.1. Its ``idcode`` pattern expects 0x4CE3_1001 on
+``tdo``, and the STIL check reads those 32 compares and refuses a copy
+with one of them turned.
+
+After run R23, ``make views`` passed on that run's database, with 18 view
+files and their checksums. The chains hold 635 flops in chains 0 to 4 and
+634 in chains 5 to 7. The timing model was compared with the routed chip
+on the paths of section 4.2.
+
+.. table:: Timing model against the chip, release 2.0 (ns)
+
+   ====== ================ ========== ========== ============
+   Corner Path             Chip       Model      Difference
+   ====== ================ ========== ========== ============
+   slow   ``out_port_max`` 7.0665     7.0688     0.0023
+   slow   ``out_port_min`` 6.8796     6.8758     -0.0038
+   slow   ``spi_miso_max`` 6.4789     6.4839     0.0050
+   slow   ``spi_mosi``     15.8023    15.8023    0.0000
+   typ    ``out_port_max`` 4.3483     4.3490     0.0007
+   typ    ``out_port_min`` 4.0380     4.0374     -0.0006
+   typ    ``spi_miso_max`` 3.9550     3.9553     0.0003
+   typ    ``spi_mosi``     17.8629    17.8629    0.0000
+   fast   ``out_port_max`` 3.0004     3.0008     0.0004
+   fast   ``out_port_min`` 2.6796     2.6791     -0.0005
+   fast   ``spi_miso_max`` 2.6938     2.6941     0.0003
+   fast   ``spi_mosi``     18.9401    18.9401    0.0000
+   ====== ================ ========== ========== ============
+
+Every difference lies within the tolerance of 0.01 ns. The views were
+written after the production test of R23 had failed on one check (run
+record R23, section 3), and the STIL file is that run's program.
+

@@ -27,6 +27,7 @@ record of the run that was signed off.
    R05   b25caa5   finish           +0.05     0.00      +0.03     75 edges   0      711,000         48%
    R06   30944d3   sign-off, GDS    +0.05     0.00      +0.03     75 edges   0      712,000         48%
    R15   3072de5   sign-off, GDS    +0.07     0.00      +0.03     87 edges   0      756,000         49%
+   R23   10d627d   sign-off, GDS    +0.00     0.00      +0.04     20 edges   0      732,000         49%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -108,6 +109,20 @@ same database. Its runs are listed below.
                    build
    ===== ========= ============================================================ ==============================
 
+.. table:: Runs for release 2.0
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R22   several   layouts of the new RTL: strip cut, spare mix, port clocks    r22_layout
+                   and setup repair, from 1e8e7fe to e9184af, and the
+                   equivalence of release 1.2's and 2.0's syntheses
+   R23   10d627d   release 2.0, ``make signoff`` from a clean checkout with     r23_release
+                   the production test beside the sign-off
+   R24   10d627d   ``make -k production-test`` on R23's build after its stop,   r23_release
+                   for the coverage of the fresh sample; stopped at 13:02
+   ===== ========= ============================================================ ==============================
+
 2 Records
 =========
 
@@ -138,3 +153,5 @@ same database. Its runs are listed below.
    r19_integration
    r20_release
    r21_macro_faults
+   r22_layout
+   r23_release

@@ -16,6 +16,108 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
+## Release 2.0 (not declared)
+
+Release 2.0 is the next mask set: every layer is drawn again from RTL that
+holds release 1.2's function, the safe output in fail-safe, and IDCODE
+reads 0x4CE3_1001. Function, pins, pads, outline, die area, macros,
+clocks, modes, constraints and board budgets are those of release 1.2.
+The RTL differs from release 1.2's patched sources in the version field
+alone, by a diff and by an equivalence check of the two syntheses with
+the version ties held (`make release-equivalence`, run R22). The ECO
+level `chimes_eco1` is retired, and `make` builds level `chimes` alone.
+
+The release commit is 10d627d and its release run is R23, `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout, which builds level
+`chimes` to GDS with seal ring and fill, runs the project's checks and
+the whole sign-off, and runs the production test beside them
+(runs/r23_release.rst). The sign-off ended **SIGNOFF OPEN** with 28
+checks passed and electrical open only on the `tdo` pad load, and every
+project check passed. The production test **failed** on one check, so
+release 2.0 is not declared: the whole program's fault simulation (the
+judge) leaves one fault of the test generator's check set of 40
+undetected, a stuck-at-1 on a clock-tree leaf that clocks nine voter
+flops without reset (`production.checkset-judged` in signoff/pending).
+The judge gives a flop whose clock never toggles an unknown value, while
+the generator's frame assumes that the chain was loaded. make started
+no further production target after that failure. Run R24, `make -k
+production-test` on R23's build, ran the coverage below and the other
+targets that R23 had not started, and was stopped when it began the timed
+simulations again, so the T1 check and the prover on the working sample's
+detected faults did not run on release 2.0.
+
+The layout closes the two items of the project's checks that releases 1.1
+to 1.4 kept open (run R22). The memory-strip cut holds 359 nets of 656
+(55%) at global placement and 383 (58%) at detailed placement, against at
+most 393, because the inverters and buffers of cores 1 and 2 that drive
+only their own SRAMs no longer stay below the lowest memory row. The port
+registers of `clk` lie within 0.249 ns of the mean insertion at the slow
+corner and 0.078 ns at the fast corner, against 0.300 ns, because the
+input port's gated subtrees and the `spi_cs_n` synchronizer, which came
+up to 0.39 ns early, now have buffers at the tree.
+
+Every other production check that ran in R23 and R24 passed. The
+program has 563,945 cycles and 21.46 ms of tester time, with 100 voter
+and 722 test-generator capture patterns. The whole program gave no
+mismatch and no counted timing violation at zero delay and at the slow
+and fast corners (3,834,479 bits compared), the STIL view agreed with
+the vectors and expects 0x4CE3_1001 in its IDCODE part, and the chain
+description held. Stuck-at coverage on the fresh sample of 4,600 of the
+301,926 faults (seed 0x5668EE93, drawn after the layout froze) is 96.66%
+of the testable faults, with a one-sided 95% lower bound of 96.18%, so
+the specification's 95% is met. The 286 undetected faults are 137
+untestable with a checked certificate, 84 untestable only under the scan
+capture conditions and 65 masked.
+
+The commits after 10d627d change documents, run records, runs/signoff.csv
+and signoff/pending, list R23's seed among the seeds drawn and empty
+tests/production/fresh_seed.txt, so that a new release run needs a new
+seed. CI (`.ci/run` with an empty home folder) passed on a clean clone of
+10d627d. After R23, `make views` passed on its database (doc/views.rst,
+section 11).
+
+### Changes since release 1.4
+
+- The RTL and the bench hold release 1.2's change, with the fail-safe
+  cases in the bench proper (17 bench runs). The version is stated once
+  for the level, in flow/settings/checks.mk, and the version-tie check,
+  the IDCODE simulation, the program's IDCODE expect and the STIL check
+  take it from there. `make signoff` also runs the IDCODE simulation's
+  moved-tie copy, which must be refused.
+- Level `chimes_eco1`, its patches, configuration, pending row, checks,
+  views and CI target are gone. The held-wire routing scripts of release
+  1.2's ECO stay in flow/ as the method of a later metal-only change,
+  which gets a level of its own.
+- Placement takes the SRAM input drivers of cores 1 and 2 out of the core
+  regions (flow/sram_drivers.tcl). The spare groups at the output
+  register's column hold three muxes, two NAND2 and four inverters each.
+- The tree has buffers below the input port's clock gates and ahead of
+  the `spi_cs_n` synchronizer's first stage, and setup is repaired after
+  the tree with a margin of 0.2 ns.
+- The clock check leaves the macros' clock pins out, as it states; before,
+  18 SRAM clock pins set its least insertion.
+- `make signoff` runs the floorplan check at global placement as well, and
+  starts the production test as soon as the chip is routed.
+- The production test runs on level `chimes`. Its control fault and its
+  list of synchronizer first stages come from the final netlist. Coverage
+  is judged on a fresh sample only where the release commit writes a
+  fresh seed, and every seed drawn so far is listed with its run.
+- `make views` writes the STIL file of the production program.
+
+Still open for release 2.0: the check-set fault that the judge leaves
+unknown (`production.checkset-judged`), which keeps the production test
+failing and the release undeclared, the `tdo` pad load, the byte-mask
+driver stuck at 1 (`production.macro-faults`), which needs patterns with
+several capture edges, and the pattern count (822) above the 400 aimed
+at.
+
+![Final layout](runs/chimes_layout.png)
+
+The picture is the routed layout of release 2.0 from run R23, with the
+supply straps hidden (`make readme-picture`). runs/chimes_plan.png and
+runs/chimes_strip.png show the macros, the core regions and the notch,
+and the space between memory rows 0 and 1, of the same run.
+
 ## Release 1.4
 
 Release 1.4 is production test for release 1.2's silicon with
@@ -197,13 +299,8 @@ either builds it.
   `make eco-views` writes release 1.2's hand-off views with the list of
   changed masks and the used spares marked.
 
-![Final layout](runs/chimes_layout.png)
-
-The picture is the routed layout of release 1.2 from run R15, with the
-supply straps hidden (`make readme-picture FINAL_DIR=build/eco1/final`).
-runs/chimes_eco_east.png shows the ECO's nets at the east edge, and
-runs/chimes_plan.png and runs/chimes_strip.png (run R12) the macros, the
-core regions and the notch, and the space between memory rows 0 and 1.
+runs/chimes_eco_east.png shows release 1.2's ECO nets at the east edge
+of release 1.1's layout (run R15).
 
 ## Release 1.1
 
@@ -240,78 +337,70 @@ R15 also found the clock check's open item below on it.
 ## Targets
 
 The table gives the targets of the statement of work against the figures
-of release 1.1 (run R12) and release 1.2 (run R15, level `chimes_eco1`).
-Runs R17 and R20, the release runs of releases 1.3 and 1.4, gave the
-same sign-off figures as R15 at both levels, and add the production test
-rows at the end.
+of releases 1.1 to 1.4 (level `chimes` of runs R15, R17 and R20, with
+release 1.2's ECO level where it differs) and of release 2.0 (run R23).
 
-| Target | Limit | Release 1.1 (R12) | Releases 1.2 (R15), 1.3 (R17) and 1.4 (R20) | Status |
+| Target | Limit | Releases 1.1 to 1.4 (R15, R17, R20) | Release 2.0 (R23) | Status |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.135 ns | met, 0.111 ns | closed |
-| Hold, every mode and corner | 50 ps uncertainty | met, 0.046 ns | met, 0.031 ns | closed |
+| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.111 ns | met, 0.179 ns | closed |
+| Hold, every mode and corner | 50 ps uncertainty | met, 0.031 ns | met, 0.034 ns | closed |
 | Scan shift and capture on the clk pad | 40 ns | met | met | closed |
 | Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49, slack 99 of 99 | closed |
 | Release interval (bench) | at most 1 cycle | 1 | 1 | closed |
 | Release latency (bench) | at most 7 cycles | 5 | 5 | closed |
 | Reintegration (bench) | at most 2,000 cycles | 1,050 | 1,050 | closed |
-| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12 | pass, 12 of 12, 5,152 cycles | closed |
-| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | the same chains, each shifts once a flop | closed |
-| Scan-only wire | under 7% of signal wire | 2.06% | 2.05% | closed |
-| Hold cells | under 10% of cell area | 0.99% | 1.39% | closed |
-| Utilization of the L core | 53% | 52.5% placed | 52.5% placed | closed |
-| Memory-strip cut, detailed placement | 60% of its tracks | 59.6%, 391 of 656; 62% at global placement | unchanged | closed, global open |
-| Space between macros | the largest space rule at their edges | at least 3.78 um | unchanged | closed |
-| Static IR drop | 1.6% at the heavier of BIST and workload | 0.306%, 45.08 mW | 0.311%, 44.37 mW | closed |
+| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12, 5,152 cycles | pass, 12 of 12, 5,152 cycles | closed |
+| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | 634 to 635 flops, each shifts once a flop | closed |
+| Scan-only wire | under 7% of signal wire | 2.05% | 2.14% | closed |
+| Hold cells | under 10% of cell area | 1.39% | 1.12% | closed |
+| Utilization of the L core | 53% | 52.5% placed | 52.2% placed | closed |
+| Memory-strip cut | 60% of its tracks | 59.6% detailed; 62% at global placement (open) | 58% detailed, 55% global | closed |
+| Clock spread at the port registers (project's check) | 0.300 ns from the mean, func, jtag, bist | 0.348 ns, slow corner (open) | 0.249 ns slow, 0.078 ns fast | closed |
+| Space between macros | the largest space rule at their edges | at least 3.78 um | at least 3.78 um | closed |
+| Static IR drop | 1.6% at the heavier of BIST and workload | 0.311%, 44.37 mW | 0.302%, 43.20 mW | closed |
 | Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | closed |
-| Cells at synthesis | at most 66,000 | 32,950 | 32,950 in the layout; 33,262 in the patched RTL's synthesis | closed |
-| Coverage | 90% of lines and branches | 96.4% and 94.1% | 96.9% and 94.7% | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
-| Metal-only ECO | no cell added, removed, moved or resized; TopMetal2 and TopVia2 held | - | 0 of each, 137 nets rerouted, TopMetal1 and TopVia1 held too | closed |
+| Cells at synthesis | at most 66,000 | 32,950; 33,262 in release 1.2's patched RTL | 32,918 | closed |
+| Coverage | 90% of lines and branches | 96.7% and 94.5%; 96.9% and 94.7% in release 1.2 | 96.9% and 94.7% | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
 | Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
-| DRC with seal ring and fill | no marker | 0 counted, Activ 36.92% | 0 counted | closed |
+| DRC with seal ring and fill | no marker | 0 counted | 0 counted, Activ 36.89% | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
-| Production test coverage, release 1.3 (R17) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 83.38%, bound 82.45%, on 4,600 faults | not met in 1.3 |
-| Production test coverage, release 1.4 (R20) | 95% of testable stuck-at faults, one-sided 95% lower bound | - | 96.52%, bound 96.03%, on a new sample of 4,600 faults | closed |
-| Production program, timed (R17; R20) | no mismatch, no timing-check violation, slow and fast | - | 0 of 1,056,596 bits at each corner; 0 of 4,027,664 in R20, no counted violation | closed |
-| Chain description (R17; R20) | every named cell holds its predicted bit | - | 101,520 values in 20 loads, 0 mismatches, in both | closed |
-| STIL view (R17; R20) | agrees with the simulated vectors | - | 185,567 cycles; 590,699 cycles in R20 | closed |
+| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | R17 83.38% (not met); R20 96.52%, bound 96.03% | 96.66%, bound 96.18%, on a new fresh sample of 4,600 faults | closed |
+| Production program, timed | no mismatch, no timing-check violation, slow and fast | R20: 0 of 4,027,664 bits, no counted violation | 0 of 3,834,479 bits, no counted violation | closed |
+| Chain description | every named cell holds its predicted bit | 101,520 values in 20 loads, 0 mismatches | 101,540 values in 20 loads, 0 mismatches | closed |
+| STIL view | agrees with the simulated vectors | 590,699 cycles in R20 | 563,945 cycles, IDCODE 0x4CE3_1001 | closed |
+| Production test, every check | PRODUCTION TEST PASS | pass in R17 and R20 | fail: one check-set fault left unknown by the judge; T1 check not run | open |
 
 Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
-Level `chimes` of R15, the rebuild of release 1.1's release commit, gives
-0.111 ns of setup, 0.031 ns of hold, 756,258 um2 of cells, 44.37 mW and
-0.311%, and R12's database differs from it from the scan stitch on.
-Reintegration is the bench's figure. The RTL is frozen with its outline
-(the specification, section 16): die 2,831 x 2,756 um, an L-shaped core in
-a 2,090 x 2,015 um rectangle with a 732 x 703 um notch at the north-east,
-and 3.70 mm2 of core. The changes after freeze are the version field
-(release 1.1) and the safe output (release 1.2, as a patch).
+The baseline of release 2.0 is level `chimes` of R15 and R17, the rebuild
+of release 1.1's release commit: 0.111 ns of setup, 0.031 ns of hold,
+1.39% hold cells, 0.311% IR drop and 44.37 mW. The outline is frozen (the
+specification, section 16): die 2,831 x 2,756 um, an L-shaped core in a
+2,090 x 2,015 um rectangle with a 732 x 703 um notch at the north-east,
+and 3.70 mm2 of core. The RTL changes after freeze are the version field
+(releases 1.1 and 2.0) and the safe output (release 1.2 as a patch, and
+in the RTL from release 2.0).
 
 ## Open items and known weaknesses
 
 Open, each in signoff/pending or the review table with its figure:
 
-- The `tdo` pad load, at both levels (doc/integration.rst, section 11).
-- The project's clock check: at the slow corner the `spi_cs_n`
-  synchronizer's first stage and the `in_clk` register lie 0.348 and
-  0.345 ns below the mean insertion of `clk` (1.703 ns), against its
-  0.300 ns. It was found on the rebuild of release 1.1's release commit,
-  whose clock tree differs from R12's, and the ECO keeps that tree.
-  Sign-off's clocks check and the port budgets pass.
-- The memory-strip cut at global placement, the stage that CI checks: 409
-  nets on 656 tracks (62%). Detailed placement, where the floorplan
-  target is held, meets it with 391 nets (59.6%). Release 1.1's database
-  is frozen, so it stays.
+- The `tdo` pad load (doc/integration.rst, section 11).
 - Patterns with several capture edges for faults that reach only SRAM
   inputs (review findings U1 and U3): the generator writes none yet. Of
-  the planted faults on the drivers of core 0's data SRAM, the functional
-  part detects both on a data input and an address bit and the byte-mask
-  driver stuck at 0, and nothing detects the byte-mask driver stuck at 1
-  (run R21, `production.macro-faults`). The fault simulator's self-test
-  shows the paired writes on a small netlist. Release 1.4 meets its
-  coverage target without them (run R20).
+  the planted faults on the drivers of core 0's data SRAM, nothing
+  detects the byte-mask driver stuck at 1 (`production.macro-faults`,
+  runs R21 and R23). The fault simulator's self-test shows the paired
+  writes on a small netlist.
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
-  (doc/interface.rst, doc/integration.rst).
+  (doc/interface.rst, doc/integration.rst). A three-state pad at the
+  board's 10 pF would add a second capacitance item beside `tdo`.
+
+Releases 1.1 to 1.4 also kept the project's clock check (port registers
+0.348 ns from the mean insertion at the slow corner) and the memory-strip
+cut at global placement (409 nets, 62%) open. Release 2.0 meets both
+(run R22).
 
 Noticed, and not checked further:
 
@@ -320,11 +409,20 @@ Noticed, and not checked further:
 - FAILURES reads 1 after two live cores disagree during a reintegration.
   The interface's wording ("marked failed while only two are live") could
   be read either way.
-- The ECO's scratch session reports 12 markers on held nets, which are
-  artefacts of their special wiring and are not in the final DEF
-  (runs/r14_eco_safe_output.rst).
-- The output register's column keeps one NOR2 and one mux, so a further
-  change at the east edge must take gates from the columns to the west.
+- Setup after routing moved by about 0.2 ns between layouts with small
+  changes, each on one placement seed, because the read paths of cores 1
+  and 2 cross the memory rows and their routes vary (run R22). The
+  release layout has 0.177 ns in the flow's timing.
+- The port clock buffers are placed below a list of clock gates and
+  registers found on release 2.0's tree. A later layout may need the list
+  again, which the clock check would show. The check takes its port
+  registers from the 10,000 worst paths from the inputs and to the
+  outputs.
+- The part value 0xCE3_1001 is written in the RTL, in the pattern
+  generator and as the STIL check's default. The version alone is stated
+  once for the level.
+- The seed of release 1.3's 4,600-fault trial sample (run R16) was never
+  committed, so the list of drawn seeds does not hold it.
 - The raw DRC output of R12 has no marker in any macro gap; its 1,106
   Pad.fR markers are the kit's recommended exit length at the bond pads,
   where the kit's pad cells meet them (runs/r12_release.rst).
@@ -339,8 +437,8 @@ Noticed, and not checked further:
   that a macro can feed, also where the flop held a known value. Release
   1.4's masks are bit by bit. The chain-description check runs at zero
   delay only.
-- The test generator's pattern count (863) stayed above the 400 aimed
-  at, because a few state bits (`read_half` of the instruction SRAM
+- The test generator's pattern count (822 in release 2.0, 863 in
+  release 1.4) stayed above the 400 aimed at, because a few state bits (`read_half` of the instruction SRAM
   wrappers) clash between most cubes. Its untestable-in-capture verdicts
   carry no certificate and never leave the testable count. The fault
   simulator leaves a chain flop with a stuck clock pin unknown, so such
@@ -351,10 +449,11 @@ Noticed, and not checked further:
   after it and the BIST wait count; they stay in the testable count, and
   release 1.4's misses of the class "test-mode" (92 in R20's sample)
   include such faults.
-- In the scan modes `spi_mosi` has 3.517 ns of setup at the slow corner
-  against the `spi_sck` fall that captures it, 12 ns less than the scan
-  modes' input delay assumes. No program time satisfies both, so the
-  difference is stated and the timed runs cover it (runs R18 and R20).
+- In the scan modes `spi_mosi` has 3.471 ns of setup at the slow corner
+  against the `spi_sck` fall that captures it (3.517 ns in release 1.4),
+  12 ns less than the scan modes' input delay assumes. No program time
+  satisfies both, so the difference is stated and the timed runs cover it
+  (runs R18, R20 and R23).
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -378,48 +477,39 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks,
-synthesis and layout through global placement with the constraint,
-macro and supply checks of every mode, the equivalence proof of that
-netlist against the RTL, the sign-off command's early checks on the
-placed design, and a four-state reset simulation of the RTL. For release
-1.2 it applies eco/ to a copy of the sources, runs the lock, design and
-bench checks of level `chimes_eco1` and its early checks on the patched
-RTL's synthesis, and proves the surviving SPI mutant equal to the design.
-The other checks of `chimes_eco1`, coverage and mutants among them, run
-only in `make signoff`, since CI builds no ECO database. For releases
-1.3 and 1.4 CI runs the self-tests of the pattern generator, the fault
-simulator, the test generator and the untestable-fault prover on small
-netlists (`make ci-production`). The program, its STIL view and its check, the
-fault simulation, the chain-description check and the simulations of the
-program need the ECO level's final database, so they run only in
-`make production-test`, which `make signoff` runs beside the sign-offs.
-`make production-curve` (coverage of the working sample against the
-number of random patterns) and `make production-miss-causes` run only
-on demand. The production test of release 1.4 adds the macro checks:
-`make production-macro-directed` compares the macro stand-in with the
-kit's models on directed sequences in a small netlist, and `make
-production-bist-edges` scans the program for a `BIST_EN` change next to
-an enabled macro edge. Each has a planted twin (`-planted`) that must be
-refused. Release 1.3's program fails the scan, because its random fill
-turns `bist_active` over at the last shift edge.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, synthesis and layout through global placement with the
+constraint, macro and supply checks of every mode and the floorplan
+check, the equivalence proof of that netlist against the RTL, the
+sign-off command's early checks on the placed design, a four-state reset
+simulation of the RTL, the proof that the surviving SPI mutant equals the
+design, and the self-tests of the pattern generator, the fault simulator,
+the test generator and the untestable-fault prover on small netlists
+(`make ci-production`). The production program, its STIL view and its
+checks, the fault simulations, the chain-description check and the
+simulations of the whole program need the final database, so they run
+only in `make production-test`, which `make signoff` runs beside the
+sign-off. `make production-curve`, `make production-miss-causes` and
+`make production-macro-faults` also run on demand.
 
-`make gds` builds release 1.1's filled, sealed GDS, and `make eco-gds`
-release 1.2's, from the ECO on release 1.1's database (`make eco-layout`).
-`make signoff` builds both, runs the project's own checks on each
-(floorplan, scan chains, pads, clocks, area, timing exceptions,
-four-state reset, scan and BIST simulations of the final netlist, the
-reset tree, the version ties, the spare cells and the IDCODE read of the
-final netlist; for release 1.2 also the equivalence of the ECO netlist
-with the patched RTL, timing before and after, and the mask comparison)
-and then the whole sign-off of level `chimes` and of level
-`chimes_eco1`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
-`make views` writes release 1.1's hand-off views and `make eco-views`
-those of releases 1.2 to 1.4, with the STIL file of release 1.4's
-program. `make model` runs the
-protocol models (outside CI). Point `build/` at a folder of your own first
-if it should live elsewhere (for example `ln -s /var/cache/chimes/build
-build`).
+`make gds` builds the filled, sealed GDS of level `chimes`. `make
+signoff` builds it, starts the production test once the chip is routed,
+runs the project's own checks (floorplan at global and at detailed
+placement, scan chains, pads, clocks in every mode at both corners, area,
+timing exceptions, four-state reset, the reset tree, the version ties and
+spare cells, and scan, BIST and IDCODE simulations of the final netlist
+with the IDCODE simulation's moved-tie copy) and then the whole sign-off
+of level `chimes`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
+`make views` writes the hand-off views with the STIL file of the
+production program. `make model` runs the protocol models (outside CI).
+Point `build/` at a folder of your own first if it should live elsewhere
+(for example `ln -s /var/cache/chimes/build build`).
+
+Releases 1.0 to 1.4 are built from their own commits: release 1.0 from
+44b3d13 (run R06 built 30944d3), releases 1.1 and 1.2 from 3072de5
+(levels `chimes` and `chimes_eco1`, run R15), release 1.3 from 96db80e
+(run R17) and release 1.4 from b560f37 (run R20). Runs R15, R17 and R20
+were `make signoff` from a clean checkout of those commits.
 
 The project needs the installed sign-off command `signoff`, the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and KLayout
@@ -446,7 +536,7 @@ tools/README.rst names the versions and which tool runs each step.
 | One SDC per mode, as signed off | sdc/chimes_chip_MODE.sdc |
 | Scan chain description and test-mode setup | scan/chimes_chip_chains.txt |
 | Spare cells with their places and input ties | spares/chimes_chip_spares.txt |
-| Production test program in STIL (`make eco-views` only) | stil/chimes_chip.stil |
+| Production test program in STIL | stil/chimes_chip.stil |
 | Checksums of the views | chimes_chip.sha256 |
 
 ## Contents
@@ -455,8 +545,7 @@ tools/README.rst names the versions and which tool runs each step.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top `chimes_chip` |
 | tb/ | top-level testbench, reference model and unit benches |
-| tests/ | scan, BIST and reset simulations of the final netlist, their fault copies, the mask comparison's moved-cell copy, the SPI mutant, and production test (tests/production/: pattern generator, STIL check, fault simulator, test generator, untestable-fault prover and checker, vector player, chain-description check) |
-| eco/ | release 1.2's RTL and bench patches and its design description |
+| tests/ | scan, BIST, IDCODE and reset simulations of the final netlist, their fault copies, the SPI mutant, and production test (tests/production/: pattern generator, STIL check, fault simulator, test generator, untestable-fault prover and checker, vector player, chain-description check) |
 | model/ | Murphi models of the voter and resync protocol |
 | constraints/ | one SDC per mode (func, jtag, bist, shift, capture) |
 | flow/ | floorplan, pad ring, grid, scan, placement, clock tree, routing, ECO, GDS and fill stages, and the hand-off views (flow/views/) |

@@ -72,8 +72,8 @@ capture conditions and 65 masked.
 The commits after 10d627d change documents, run records, runs/signoff.csv
 and signoff/pending, list R23's seed among the seeds drawn and empty
 tests/production/fresh_seed.txt, so that a new release run needs a new
-seed. CI (`.ci/run` with an empty home folder) passed on a clean clone of
-10d627d. After R23, `make views` passed on its database (doc/views.rst,
+seed. CI (`.ci/run` with an empty home folder) passed on clean clones of
+10d627d and of c538127, the commit of these records. After R23, `make views` passed on its database (doc/views.rst,
 section 11).
 
 ### Changes since release 1.4

@@ -249,20 +249,19 @@ FlowResult Generator::run(const std::vector<Pattern>& initial) {
     sites_.reserve(faults_.size());
     for (const Fault& fault : faults_) sites_.push_back(model_.site(fault));
 
-    // A stuck clock pin stops the chain flop's shift as well, so the load the
+    // A stuck clock path stops the chain cell's shift as well, so the load the
     // frame assumes never happens, and the fault simulator leaves such a flop
-    // unknown rather than detected. These faults are left to the flush.
-    std::vector<char> chain_flop_instance(model_.design.instances.size(), 0);
-    for (size_t s = 0; s < model_.design.sequentials.size(); ++s) {
-        if (model_.chains.element_flop[s] >= 0) chain_flop_instance[model_.design.sequentials[s].instance] = 1;
-    }
+    // unknown rather than detected where it has no reset. These faults are
+    // left to the flush.
+    long unfollowed = 0;
+    std::vector<char> clock_path = clock_path_faults(model_.design, model_.chains, faults_, &unfollowed);
     for (size_t f = 0; f < faults_.size(); ++f) {
-        const Fault& fault = faults_[f];
-        if (!chain_flop_instance[fault.instance] || model_.design.instances[fault.instance].pins[fault.pin].pin != "CLK") continue;
+        if (!clock_path[f]) continue;
         result_.faults[f].shift = true;
         ++result_.shift_faults;
     }
-    note("%ld faults on the clock pins of chain flops are not targeted", result_.shift_faults);
+    if (unfollowed) note("%ld clock-path cells with several other inputs, walked back to their outputs only", unfollowed);
+    note("%ld faults on the clock paths of chain cells are not targeted", result_.shift_faults);
 
     // Initial block
     result_.patterns = initial;
@@ -438,6 +437,101 @@ std::vector<Pattern> Generator::compact(std::vector<Pattern> patterns) {
 }
 
 }  // namespace
+
+std::vector<char> clock_path_faults(const Design& design, const Chains& chains, const std::vector<Fault>& faults,
+                                    long* unfollowed) {
+    // Local inputs that each state element reads as its clock (a latch's enable)
+    auto clock_inputs = [&](int element) {
+        std::vector<char> result(design.sequentials[element].input_count, 0);
+        for (auto code : design.programs[design.sequentials[element].clock_function].codes) {
+            if (code >= 0) result.at(code) = 1;
+        }
+        return result;
+    };
+    std::vector<std::vector<char>> element_clock(design.sequentials.size());
+    auto is_clock_pin = [&](const PinSite& pin, bool (*wanted)(int, const void*), const void* context) {
+        for (size_t i = 0; i < pin.sequential_reads.size(); i += 2) {
+            int element = pin.sequential_reads[i];
+            if (!wanted(element, context)) continue;
+            if (element_clock[element].empty()) element_clock[element] = clock_inputs(element);
+            if (element_clock[element].at(pin.sequential_reads[i + 1])) return true;
+        }
+        return false;
+    };
+
+    // Driver of every net
+    std::vector<std::pair<int, int>> driver(design.net_count(), {-1, -1});
+    for (size_t i = 0; i < design.instances.size(); ++i) {
+        const auto& pins = design.instances[i].pins;
+        for (size_t p = 0; p < pins.size(); ++p) {
+            if (pins[p].output && pins[p].net >= 0) driver[pins[p].net] = {static_cast<int>(i), static_cast<int>(p)};
+        }
+    }
+    std::vector<char> chain_element(design.sequentials.size(), 0);
+    for (const auto& chain : chains.cells) {
+        for (const auto& cell : chain) chain_element.at(cell.element) = 1;
+    }
+    std::vector<std::vector<char>> marked(design.instances.size());
+    for (size_t i = 0; i < design.instances.size(); ++i) marked[i].assign(design.instances[i].pins.size(), 0);
+    std::vector<int> nets;   // clock nets still to walk back from
+    std::vector<char> walked(design.net_count(), 0);
+    auto mark_input = [&](int instance, int p) {
+        marked[instance][p] = 1;
+        int net = design.instances[instance].pins[p].net;
+        if (net >= 0 && !walked[net]) {
+            walked[net] = 1;
+            nets.push_back(net);
+        }
+    };
+    auto of_chain = [](int element, const void* context) {
+        return static_cast<const std::vector<char>*>(context)->at(element) != 0;
+    };
+    for (const auto& chain : chains.cells) {
+        for (const auto& cell : chain) {
+            int instance = design.sequentials[cell.element].instance;
+            const auto& pins = design.instances[instance].pins;
+            for (size_t p = 0; p < pins.size(); ++p) {
+                if (!pins[p].output && is_clock_pin(pins[p], of_chain, &chain_element)) mark_input(instance, p);
+            }
+        }
+    }
+    long stopped = 0;
+    while (!nets.empty()) {
+        int net = nets.back();
+        nets.pop_back();
+        auto [instance, output] = driver[net];
+        if (instance < 0) continue;   // a design input or an undriven net
+        marked[instance][output] = 1;
+        const auto& pins = design.instances[instance].pins;
+        std::vector<int> inputs;
+        for (size_t p = 0; p < pins.size(); ++p) {
+            if (!pins[p].output) inputs.push_back(static_cast<int>(p));
+        }
+        if (inputs.size() == 1) {
+            mark_input(instance, inputs[0]);
+            continue;
+        }
+        // A clock gate: the inputs that its own state element reads as clock
+        auto own = [](int element, const void* context) { return element == *static_cast<const int*>(context); };
+        std::vector<int> clocks;
+        for (int p : inputs) {
+            for (size_t i = 0; i < pins[p].sequential_reads.size(); i += 2) {
+                int element = pins[p].sequential_reads[i];
+                if (design.sequentials[element].instance != instance) continue;
+                if (is_clock_pin(pins[p], own, &element)) {
+                    clocks.push_back(p);
+                    break;
+                }
+            }
+        }
+        for (int p : clocks) mark_input(instance, p);
+        if (clocks.empty() && !inputs.empty()) ++stopped;
+    }
+    if (unfollowed) *unfollowed = stopped;
+    std::vector<char> result(faults.size(), 0);
+    for (size_t f = 0; f < faults.size(); ++f) result[f] = marked.at(faults[f].instance).at(faults[f].pin);
+    return result;
+}
 
 FlowResult run_flow(const Model& model, const std::vector<Fault>& faults, const std::vector<Pattern>& initial,
                     const FlowOptions& options) {

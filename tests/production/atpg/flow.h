@@ -22,7 +22,7 @@ struct FaultState {
     Verdict verdict = Verdict::NotTargeted;
     int     pattern = -1;
     bool    targeted = false;
-    bool    shift = false;    // on the clock pin of a chain flop
+    bool    shift = false;    // on the clock path of a chain cell
 };
 
 struct FlowOptions {
@@ -48,6 +48,15 @@ struct FlowResult {
     double seconds = 0;
     std::vector<std::pair<int, long>> curve;   // detected faults by the first N patterns kept
 };
+
+// Faults whose stuck value stops the shift clock of a chain cell (flop or
+// lockup latch): the cell's own clock pins and, back from them, the output and
+// input of each one-input cell (buffer, inverter, pad) and the output and
+// clock inputs of each clock gate that drives the clock net. Such a fault
+// stops the load that the capture frame assumes. `unfollowed` counts the
+// cells with several other inputs where the walk stops at the output.
+std::vector<char> clock_path_faults(const Design& design, const Chains& chains, const std::vector<Fault>& faults,
+                                    long* unfollowed = nullptr);
 
 FlowResult run_flow(const Model& model, const std::vector<Fault>& faults, const std::vector<Pattern>& initial,
                     const FlowOptions& options);

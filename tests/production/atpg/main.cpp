@@ -275,7 +275,7 @@ int run_mode(const Arguments& arguments) {
     row("untestable in capture (generator)", std::to_string(untestable));
     row("aborted at the conflict limit", std::to_string(aborted));
     row("not targeted", std::to_string(open));
-    row("of them on the clock pin of a chain flop", std::to_string(result.shift_faults));
+    row("of them on the clock path of a chain cell", std::to_string(result.shift_faults));
     row("conflict limit per fault", std::to_string(options.conflict_limit));
     row("generator coverage of the whole list", percent(detected, total));
     row("generator coverage of the capture-testable faults", percent(detected, total - untestable));

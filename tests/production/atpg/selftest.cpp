@@ -82,11 +82,23 @@ int run_case(const Case& test, const std::string& name, const std::string& expec
         }
         if (!found) fail(expected_path + ": no fault " + fault_name);
     }
+    // Faults on a chain cell's clock path are left to the flush, and only those
+    std::vector<char> clock_path = clock_path_faults(test.design, test.chains, listed);
+    for (size_t f = 0; f < listed.size(); ++f) {
+        bool shift = wanted[f] == "shift";
+        if (clock_path[f] != shift) {
+            ++differing;
+            report(listed[f].name + (shift ? " is not" : " is") + " taken for a fault on a chain cell's clock path");
+        } else if (shift && !skip_fall) {
+            std::printf("  %-24s %-20s\n", listed[f].name.c_str(), "on a clock path");
+        }
+    }
     const Cube* planted_from = nullptr;
     int planted_fault = -1;
     std::vector<CubeResult> results;
     for (size_t f = 0; f < listed.size(); ++f) results.push_back(finder.find(model.site(listed[f])));
     for (size_t f = 0; f < listed.size(); ++f) {
+        if (wanted[f] == "shift") continue;
         const CubeResult& result = results[f];
         const char* got = outcome_name(result.outcome);
         if (got != wanted[f]) {

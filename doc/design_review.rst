@@ -745,9 +745,9 @@ The plan of release 2.0, an all-layer revision of the chip with release
 1.2's function in its RTL, was read against the statement of work, the
 plan and the released repository (release 1.4, run R20), and its findings
 carry the IDs V1 to V5. The last column names the check or run that
-covers each finding. Every check named there ran in run R23, the release
-run of release 2.0 (runs/r23_release.rst), except where the row names
-another run.
+covers each finding. Every check named there ran in run R26, the release
+run of release 2.0 (runs/r26_release.rst), and in its first release run
+R23 (runs/r23_release.rst), except where the row names another run.
 
 .. list-table:: Findings V1 to V5
    :header-rows: 1
@@ -770,9 +770,10 @@ another run.
        1.2 to 1.4 are built from their own commits. A later metal-only
        change on release 2.0 gets a level of its own, with its limits
        locked first.
-     - Run R23 built level ``chimes`` alone from a clean checkout of
-       10d627d, and CI (``.ci/run`` with an empty home folder) passed on
-       a clean clone of the same commit. A clean checkout of release
+     - Runs R23 and R26 built level ``chimes`` alone from clean
+       checkouts of 10d627d and of the release commit b3f10c4, and CI
+       (``.ci/run`` with an empty home folder) passed on clean clones of
+       10d627d and of the commits that record R23 and R26. A clean checkout of release
        1.4's commit (b560f37) built both old levels in run R20.
        The RTL differs from release 1.2's patched sources in the version
        field alone, by a diff and by ``make release-equivalence`` (run
@@ -796,7 +797,7 @@ another run.
        pattern expects 0x4CE31001, and a copy with one bit turned is
        refused), ``make production-sync-stages`` and its planted copy, and
        ``make production-macro-faults-planted`` with the derived control
-       fault, in R23.
+       fault, in R23 and R26.
    * - V3
      - Every sign-off run drew the fresh sample from its seed, so a seed
        committed before freeze would be used on netlists that were not
@@ -807,9 +808,12 @@ another run.
        committed list names every seed drawn so far with its run and
        netlist, and a listed seed is refused as fresh.
      - The seed 0x5668EE93 was drawn after the layout froze and committed
-       in the release commit 10d627d. R23 used it on release 2.0's final
-       netlist, and no earlier run used it. ``make production-seed-check``
-       and its planted copy (release 1.4's seed refused) run in CI.
+       in 10d627d; R23 used it on release 2.0's final netlist. After R23's
+       failed production check, the test generator changed, and the seed
+       0xA475FB86, drawn then and committed in the release commit b3f10c4,
+       was used by R26 alone on the same netlist (96.73%, bound 96.26%).
+       The list of drawn seeds names both. ``make production-seed-check``
+       and its planted copy (the last listed seed refused) run in CI.
    * - V4
      - The clock check's limit in the scan modes is 0.8 ns, and the
        sign-off target ran the floorplan check at detailed placement only,
@@ -818,7 +822,7 @@ another run.
      - The clock target is 0.300 ns in func, jtag and bist at both
        corners, and the check's own limit in shift and capture. ``make
        signoff`` runs the floorplan check at global placement as well.
-     - R23's clock check in every mode at both corners (port registers
+     - R23's and R26's clock check in every mode at both corners (port registers
        within 0.249 ns at the slow corner and 0.078 ns at the fast
        corner) and its floorplan check at global and detailed placement
        (strip cut 359 and 383 nets of 656, at most 393). The causes
@@ -830,4 +834,4 @@ another run.
      - The baseline is level ``chimes`` of R15 and R17, and the clock
        tree's insertion range, mean and skew are tabled beside R15's with
        each change over 0.1 ns explained.
-     - R22, section 5, and R23's comparison table.
+     - R22, section 5, and the comparison tables of R23 and R26.

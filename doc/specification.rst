@@ -664,10 +664,10 @@ Every die is screened by one test program, whose parts are applied in the
 order below. Scan shift and capture run at 25 MHz on ``clk`` with
 ``spi_sck`` in phase, the TAP at 10 MHz, and the BIST and the functional
 test on the 117.5 MHz core clock. Cycle counts and tester time are those
-of the program with 100 voter patterns, 764 of the test generator's 863
-capture patterns and four reset patterns. The other 99 are voter
-patterns, which the generator is offered and keeps, so the program
-applies them once.
+of release 2.0's program (run R26) with 100 voter patterns, 712 of the
+test generator's 812 capture patterns and four reset patterns. The other
+100 are voter patterns, which the generator is offered and keeps, so the
+program applies them once.
 
 .. table:: Production test program
 
@@ -676,13 +676,13 @@ applies them once.
    ============ ================================================= ========== ===========
    entry        TAP and chip reset, SCAN_MODE through the TAP     22         2.20
    flush        0011 through every chain                          1,272      50.88
-   capture      capture patterns, unload overlapped with load     551,003    22,040.12
+   capture      capture patterns, unload overlapped with load     517,879    20,715.16
    reset        reset patterns                                    3,216      128.64
    chip_reset   ``rst_n`` low in test mode, then a TAP reset      23         0.50
    bist         BIST_RUN, 6,000 core cycles, BIST_STATUS          6,408      54.54
    functional   program over SPI, run, FAILURES, RELEASED, port   28,714     244.37
    idcode       IDCODE read                                       41         4.10
-   Total                                                          590,699    22,525.36
+   Total                                                          557,575    21,200.40
    ============ ================================================= ========== ===========
 
 The scan inputs and the free data inputs change 10 ns after the rising
@@ -747,9 +747,12 @@ patterns is fault simulated in the frame to drop faults, and a
 reverse-order pass drops patterns that detect nothing new. Every pattern
 loads 0 into ``bist_active``, the two flip-flops after it and the BIST
 wait count, so that ``BIST_EN`` cannot change over the last two shift
-edges and the capture edge. Faults on the clock pin of a chain flip-flop
-are not targeted, because the fault simulator leaves such a flip-flop
-unknown rather than holding its load. The generator's own verdicts never
+edges and the capture edge. Faults on the clock path of a chain cell are
+not targeted: the cell's own clock pin and, back from it, both pins of
+each buffer and inverter and the output and clock input of each clock
+gate that drives it, at both stuck values. Such a fault stops the load
+that the frame assumes, and the fault simulator leaves a flip-flop that
+is never clocked unknown rather than holding its load. The generator's own verdicts never
 count toward coverage.
 
 A reset pattern loads the chains, stops ``clk`` and ``spi_sck``, holds

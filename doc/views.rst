@@ -476,8 +476,10 @@ blocks of section 9.1. Its ``idcode`` pattern expects 0x4CE3_1001 on
 ``tdo``, and the STIL check reads those 32 compares and refuses a copy
 with one of them turned.
 
-After run R23, ``make views`` passed on that run's database, with 18 view
-files and their checksums. The chains hold 635 flops in chains 0 to 4 and
+After run R26, the release run, ``make views`` passed on that run's
+database, with 18 view files and their checksums. They equal R23's views
+but for the GDS, whose header date differs, and the STIL file, which
+holds R26's program of 812 capture patterns. The chains hold 635 flops in chains 0 to 4 and
 634 in chains 5 to 7. The timing model was compared with the routed chip
 on the paths of section 4.2.
 
@@ -500,7 +502,7 @@ on the paths of section 4.2.
    fast   ``spi_mosi``     18.9401    18.9401    0.0000
    ====== ================ ========== ========== ============
 
-Every difference lies within the tolerance of 0.01 ns. The views were
-written after the production test of R23 had failed on one check (run
-record R23, section 3), and the STIL file is that run's program.
+Every difference lies within the tolerance of 0.01 ns, with the same
+figures after R23 and R26. The STIL file is R26's program, whose
+production test passed (run record R26).
 

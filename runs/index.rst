@@ -28,6 +28,7 @@ record of the run that was signed off.
    R06   30944d3   sign-off, GDS    +0.05     0.00      +0.03     75 edges   0      712,000         48%
    R15   3072de5   sign-off, GDS    +0.07     0.00      +0.03     87 edges   0      756,000         49%
    R23   10d627d   sign-off, GDS    +0.00     0.00      +0.04     20 edges   0      732,000         49%
+   R26   b3f10c4   sign-off, GDS    +0.00     0.00      +0.04     20 edges   0      732,000         49%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -38,7 +39,8 @@ R04's and R05's setup figures are their worst ends that are no latch, and R05's 
 edges over their adjusted capacity; none was over the real capacity.
 R15's row is release 1.1's level, whose setup figure is the ECO report's
 worst end at the slow corner; release 1.2's ECO changes none of its
-figures (runs/r14_eco_safe_output.rst).
+figures (runs/r14_eco_safe_output.rst). R26 rebuilt R23's layout with
+the same DEF and netlist, byte for byte.
 
 The runs for release 1.1 each changed one item on a build of its own,
 from the commit given, and were then joined into run R12, the release
@@ -118,9 +120,17 @@ same database. Its runs are listed below.
                    and setup repair, from 1e8e7fe to e9184af, and the
                    equivalence of release 1.2's and 2.0's syntheses
    R23   10d627d   release 2.0, ``make signoff`` from a clean checkout with     r23_release
+   r25_checkset
+   r26_release
                    the production test beside the sign-off
    R24   10d627d   ``make -k production-test`` on R23's build after its stop,   r23_release
+   r25_checkset
+   r26_release
                    for the coverage of the fresh sample; stopped at 13:02
+   R25   55a681b   test generator leaving clock-path faults to the flush, and   r25_checkset
+                   the judged check set on R23's netlist
+   R26   b3f10c4   release 2.0, ``make signoff`` from a clean checkout with     r26_release
+                   the production test beside the sign-off; declared
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -155,3 +165,5 @@ same database. Its runs are listed below.
    r21_macro_faults
    r22_layout
    r23_release
+   r25_checkset
+   r26_release

@@ -16,7 +16,7 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
-## Release 2.0 (not declared)
+## Release 2.0
 
 Release 2.0 is the next mask set: every layer is drawn again from RTL that
 holds release 1.2's function, the safe output in fail-safe, and IDCODE
@@ -27,24 +27,25 @@ alone, by a diff and by an equivalence check of the two syntheses with
 the version ties held (`make release-equivalence`, run R22). The ECO
 level `chimes_eco1` is retired, and `make` builds level `chimes` alone.
 
-The release commit is 10d627d and its release run is R23, `make signoff
+Release 2.0 is commit b3f10c4 and its release run is R26, `make signoff
 SIGNOFF_OPTIONS=--record` from a clean checkout, which builds level
 `chimes` to GDS with seal ring and fill, runs the project's checks and
 the whole sign-off, and runs the production test beside them
-(runs/r23_release.rst). The sign-off ended **SIGNOFF OPEN** with 28
-checks passed and electrical open only on the `tdo` pad load, and every
-project check passed. The production test **failed** on one check, so
-release 2.0 is not declared: the whole program's fault simulation (the
-judge) leaves one fault of the test generator's check set of 40
-undetected, a stuck-at-1 on a clock-tree leaf that clocks nine voter
-flops without reset (`production.checkset-judged` in signoff/pending).
-The judge gives a flop whose clock never toggles an unknown value, while
-the generator's frame assumes that the chain was loaded. make started
-no further production target after that failure. Run R24, `make -k
-production-test` on R23's build, ran the coverage below and the other
-targets that R23 had not started, and was stopped when it began the timed
-simulations again, so the T1 check and the prover on the working sample's
-detected faults did not run on release 2.0.
+(runs/r26_release.rst, runs/r26_signoff.txt). The sign-off ended
+**SIGNOFF OPEN** with 28 checks passed and electrical open only on the
+`tdo` pad load, every project check passed, and the production test
+ended **PRODUCTION TEST PASS**. Release 2.0 is therefore declared with
+the `tdo` pad load as its one listed miss of the sign-off; like releases
+1.1 to 1.4 it is not signed off (only SIGNOFF PASS is).
+
+The first release run, R23 of commit 10d627d, ended with the same
+sign-off but failed one production check: the whole program's fault
+simulation (the judge) left a clock-tree fault of the test generator's
+check set undetected. Its capture frame had claimed the fault although
+the stuck clock also stops the chain load that the frame assumes. The
+generator now leaves every fault on the clock path of a chain cell to
+the flush (commit 55a681b, run R25), and R26 ran with a new fresh seed.
+R26 rebuilt R23's layout byte for byte.
 
 The layout closes the two items of the project's checks that releases 1.1
 to 1.4 kept open (run R22). The memory-strip cut holds 359 nets of 656
@@ -56,24 +57,26 @@ corner and 0.078 ns at the fast corner, against 0.300 ns, because the
 input port's gated subtrees and the `spi_cs_n` synchronizer, which came
 up to 0.39 ns early, now have buffers at the tree.
 
-Every other production check that ran in R23 and R24 passed. The
-program has 563,945 cycles and 21.46 ms of tester time, with 100 voter
-and 722 test-generator capture patterns. The whole program gave no
+The program has 557,575 cycles and 21.20 ms of tester time, with 100
+voter and 712 test-generator capture patterns. The whole program gave no
 mismatch and no counted timing violation at zero delay and at the slow
-and fast corners (3,834,479 bits compared), the STIL view agreed with
-the vectors and expects 0x4CE3_1001 in its IDCODE part, and the chain
-description held. Stuck-at coverage on the fresh sample of 4,600 of the
-301,926 faults (seed 0x5668EE93, drawn after the layout froze) is 96.66%
-of the testable faults, with a one-sided 95% lower bound of 96.18%, so
-the specification's 95% is met. The 286 undetected faults are 137
-untestable with a checked certificate, 84 untestable only under the scan
-capture conditions and 65 masked.
+and fast corners (3,787,883 bits compared), the T1 check found the masks
+equal to the good machine's 377,504 unknown unload bits, the STIL view
+agreed with the vectors and expects 0x4CE3_1001 in its IDCODE part, the
+chain description held, and the judge detected all 40 faults of the
+check set. Stuck-at coverage on the fresh sample of 4,600 of the 301,926
+faults (seed 0xA475FB86, drawn after the layout froze and committed in
+b3f10c4) is 96.73% of the testable faults, with a one-sided 95% lower
+bound of 96.26%, so the specification's 95% is met. The 284 undetected
+faults are 138 untestable with a checked certificate, 86 untestable only
+under the scan capture conditions, 59 masked (all on clock paths of chain
+flops that the judge leaves unknown) and 1 other (a lockup latch's
+enable, which the generator leaves to the flush).
 
-The commits after 10d627d change documents, run records, runs/signoff.csv
-and signoff/pending, list R23's seed among the seeds drawn and empty
+The commits after b3f10c4 change documents, run records and
+signoff/pending, list R26's seed among the seeds drawn and empty
 tests/production/fresh_seed.txt, so that a new release run needs a new
-seed. CI (`.ci/run` with an empty home folder) passed on clean clones of
-10d627d and of c538127, the commit of these records. After R23, `make views` passed on its database (doc/views.rst,
+seed. After R26, `make views` passed on its database (doc/views.rst,
 section 11).
 
 ### Changes since release 1.4
@@ -103,17 +106,19 @@ section 11).
   is judged on a fresh sample only where the release commit writes a
   fresh seed, and every seed drawn so far is listed with its run.
 - `make views` writes the STIL file of the production program.
+- The test generator leaves every fault on the clock path of a chain
+  cell (the cell's clock pin and the buffers, inverters and clock gates
+  that drive it) to the flush, not only those on the cell's own clock
+  pin: 14,842 faults instead of 10,154.
 
-Still open for release 2.0: the check-set fault that the judge leaves
-unknown (`production.checkset-judged`), which keeps the production test
-failing and the release undeclared, the `tdo` pad load, the byte-mask
-driver stuck at 1 (`production.macro-faults`), which needs patterns with
-several capture edges, and the pattern count (822) above the 400 aimed
-at.
+Still open for release 2.0: the `tdo` pad load, the byte-mask driver
+stuck at 1 (`production.macro-faults`), which needs patterns with several
+capture edges, and the pattern count (812) above the 400 aimed at.
 
 ![Final layout](runs/chimes_layout.png)
 
-The picture is the routed layout of release 2.0 from run R23, with the
+The picture is the routed layout of release 2.0 from run R26 (drawn
+again from its DEF, equal byte for byte to R23's picture), with the
 supply straps hidden (`make readme-picture`). runs/chimes_plan.png and
 runs/chimes_strip.png show the macros, the core regions and the notch,
 and the space between memory rows 0 and 1, of the same run.
@@ -338,9 +343,10 @@ R15 also found the clock check's open item below on it.
 
 The table gives the targets of the statement of work against the figures
 of releases 1.1 to 1.4 (level `chimes` of runs R15, R17 and R20, with
-release 1.2's ECO level where it differs) and of release 2.0 (run R23).
+release 1.2's ECO level where it differs) and of release 2.0 (run R26,
+whose sign-off figures equal R23's).
 
-| Target | Limit | Releases 1.1 to 1.4 (R15, R17, R20) | Release 2.0 (R23) | Status |
+| Target | Limit | Releases 1.1 to 1.4 (R15, R17, R20) | Release 2.0 (R26) | Status |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.111 ns | met, 0.179 ns | closed |
 | Hold, every mode and corner | 50 ps uncertainty | met, 0.031 ns | met, 0.034 ns | closed |
@@ -365,11 +371,11 @@ release 1.2's ECO level where it differs) and of release 2.0 (run R23).
 | Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
 | DRC with seal ring and fill | no marker | 0 counted | 0 counted, Activ 36.89% | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
-| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | R17 83.38% (not met); R20 96.52%, bound 96.03% | 96.66%, bound 96.18%, on a new fresh sample of 4,600 faults | closed |
-| Production program, timed | no mismatch, no timing-check violation, slow and fast | R20: 0 of 4,027,664 bits, no counted violation | 0 of 3,834,479 bits, no counted violation | closed |
+| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | R17 83.38% (not met); R20 96.52%, bound 96.03% | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | closed |
+| Production program, timed | no mismatch, no timing-check violation, slow and fast | R20: 0 of 4,027,664 bits, no counted violation | 0 of 3,787,883 bits, no counted violation | closed |
 | Chain description | every named cell holds its predicted bit | 101,520 values in 20 loads, 0 mismatches | 101,540 values in 20 loads, 0 mismatches | closed |
-| STIL view | agrees with the simulated vectors | 590,699 cycles in R20 | 563,945 cycles, IDCODE 0x4CE3_1001 | closed |
-| Production test, every check | PRODUCTION TEST PASS | pass in R17 and R20 | fail: one check-set fault left unknown by the judge; T1 check not run | open |
+| STIL view | agrees with the simulated vectors | 590,699 cycles in R20 | 557,575 cycles, IDCODE 0x4CE3_1001 | closed |
+| Production test, every check | PRODUCTION TEST PASS | pass in R17 and R20 | pass (R23 failed one check-set fault, run R25) | closed |
 
 Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
 The baseline of release 2.0 is level `chimes` of R15 and R17, the rebuild
@@ -390,7 +396,7 @@ Open, each in signoff/pending or the review table with its figure:
   inputs (review findings U1 and U3): the generator writes none yet. Of
   the planted faults on the drivers of core 0's data SRAM, nothing
   detects the byte-mask driver stuck at 1 (`production.macro-faults`,
-  runs R21 and R23). The fault simulator's self-test shows the paired
+  runs R21, R23 and R26). The fault simulator's self-test shows the paired
   writes on a small netlist.
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
@@ -437,13 +443,19 @@ Noticed, and not checked further:
   that a macro can feed, also where the flop held a known value. Release
   1.4's masks are bit by bit. The chain-description check runs at zero
   delay only.
-- The test generator's pattern count (822 in release 2.0, 863 in
+- The test generator's pattern count (812 in release 2.0, 863 in
   release 1.4) stayed above the 400 aimed at, because a few state bits (`read_half` of the instruction SRAM
   wrappers) clash between most cubes. Its untestable-in-capture verdicts
   carry no certificate and never leave the testable count. The fault
   simulator leaves a chain flop with a stuck clock pin unknown, so such
   faults of flops without a reset go undetected (26 of 73 in the working
-  sample).
+  sample; in R26's fresh sample all 59 masked misses are of this kind,
+  on flop clock pins and clock-tree buffers). On silicon the flush would
+  show them whatever the flop's constant is, but the judge does not split
+  on the power-up value (runs/r25_checkset.rst, section 4).
+- The generator leaves both stuck values of a lockup latch's enable to
+  the flush, although the latch stuck open still shifts (two faults of
+  the list; one is R26's miss of class other).
 - 416 faults of the list are untestable in the generator's capture frame
   only because every pattern holds `bist_active`, the two chain cells
   after it and the BIST wait count; they stay in the testable count, and
@@ -453,7 +465,7 @@ Noticed, and not checked further:
   against the `spi_sck` fall that captures it (3.517 ns in release 1.4),
   12 ns less than the scan modes' input delay assumes. No program time
   satisfies both, so the difference is stated and the timed runs cover it
-  (runs R18, R20 and R23).
+  (runs R18, R20, R23 and R26).
 - The power of the March sequence alone was not measured (only the BIST
   run's average), and fill's coupling, up to 4.6% on the signal nets, is
   estimated but not extracted (runs/r05_fill.rst).
@@ -505,11 +517,12 @@ production program. `make model` runs the protocol models (outside CI).
 Point `build/` at a folder of your own first if it should live elsewhere
 (for example `ln -s /var/cache/chimes/build build`).
 
-Releases 1.0 to 1.4 are built from their own commits: release 1.0 from
+Releases 1.0 to 2.0 are built from their own commits: release 1.0 from
 44b3d13 (run R06 built 30944d3), releases 1.1 and 1.2 from 3072de5
 (levels `chimes` and `chimes_eco1`, run R15), release 1.3 from 96db80e
-(run R17) and release 1.4 from b560f37 (run R20). Runs R15, R17 and R20
-were `make signoff` from a clean checkout of those commits.
+(run R17), release 1.4 from b560f37 (run R20) and release 2.0 from
+b3f10c4 (run R26). Runs R15, R17, R20 and R26 were `make signoff` from a
+clean checkout of those commits.
 
 The project needs the installed sign-off command `signoff`, the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and KLayout

@@ -77,7 +77,8 @@ The commits after b3f10c4 change documents, run records and
 signoff/pending, list R26's seed among the seeds drawn and empty
 tests/production/fresh_seed.txt, so that a new release run needs a new
 seed. After R26, `make views` passed on its database (doc/views.rst,
-section 11).
+section 11). CI (`.ci/run` with an empty home folder) passed on clean
+clones of b3f10c4 and of e4c2f13, the commit of R26's records.
 
 ### Changes since release 1.4
 

@@ -124,7 +124,9 @@ byte and a 16-bit word address.
    Code    Command  Rest of the frame
    ======= ======== =================================================================================
    0x02    WRITE    32-bit data words; each complete word is written, then the address increments
+                    and wraps from 0xFFFF to 0x0000
    0x0B    READ     8 dummy bits, then 32-bit data words on ``spi_miso``; the address increments
+                    and wraps from 0xFFFF to 0x0000
    other   none     the frame is ignored to its end
    ======= ======== =================================================================================
 
@@ -186,10 +188,11 @@ Writing 1 to CONTROL.RUN while it is 0 clears the cores, skew buffers,
 voter window and input replication buffer, sets the sequence numbers to 0,
 marks all three cores live unless the chip is in fail-safe, and starts
 core 0 at address 0. Core 1 starts STAGGER[7:0] cycles later and core 2
-STAGGER[15:8] cycles later. A write of 1 while the BIST runs is ignored.
-Writing 0 while RUN is 1 stops and clears every core, and writing 0 while
-RUN is 0 has no effect. The output port keeps its last value. Fail-safe
-and the counters are cleared only by a chip reset.
+STAGGER[15:8] cycles later. Writing 1 while RUN is 1 has no effect, and a
+write of 1 while the BIST runs is ignored. Writing 0 while RUN is 1 stops
+and clears every core, and writing 0 while RUN is 0 has no effect. The
+output port keeps its last value. Fail-safe and the counters are cleared
+only by a chip reset.
 
 A write takes effect at fixed ``clk`` edges, counted from E1, the first
 ``clk`` edge that captures the request after the falling ``spi_sck`` edge
@@ -207,6 +210,8 @@ that ends the last data bit. The edges are listed below.
           memory ports.
    E5     Core 0 starts, and cores 1 and 2 follow by their STAGGER delays.
    ====== ============================================================================
+
+The SRAMs take a memory write at E5, so a chip reset before E5 cancels it.
 
 A write to INJECT while RUN is 1 flips one bit of one register of one
 core, once. It is ignored for register 0 or core 3, and while RUN is 0.
@@ -227,11 +232,12 @@ supervisor's threshold and reset the TAP through ``por_n``.
 
 Each core executes RV32E without CSR instructions: registers x0 to x15 and
 all RV32I instructions other than the CSR group. FENCE is a no-operation.
-The core halts on ECALL, EBREAK, an illegal instruction (including any that
-names x16 to x31), a misaligned load or store, a misaligned branch or jump
-target, and any access outside the map below. A halted core commits
-nothing more until RUN is cleared. There are no interrupts, and no value
-that differs between cores (core number, cycle count) can be read.
+The core halts on ECALL, EBREAK, an illegal instruction (including FENCE.I
+and any that names x16 to x31), a misaligned load or store, a misaligned
+branch or jump target, and any access outside the map below. A halted
+core commits nothing more until RUN is cleared. There are no interrupts,
+and no value that differs between cores (core number, cycle count) can be
+read.
 
 .. table:: Core address map
 
@@ -246,7 +252,8 @@ that differs between cores (core number, cycle count) can be read.
 
 A load from the output port or a store to the input port halts the core.
 SB and SH to the output port are output writes too; the port takes bits
-15:0 of the store data as it lies in the word after alignment.
+15:0 of the store data as it lies in the word after alignment, with 0 in
+the byte lanes not written.
 
 5.2 Entries
 -----------
@@ -257,15 +264,15 @@ starts and increase by one for each entry.
 
 .. table:: Entry format
 
-   ============ ======= ================================================================
-   Field        Bits    Meaning
-   ============ ======= ================================================================
-   data         32      store data in its byte lanes
-   sequence     18      per-core entry number
-   byte_enables 4       lanes written
-   output_port  1       1 for an output write, 0 for a data store
-   word         9       data SRAM word (0 for an output write)
-   ============ ======= ================================================================
+   ============ ======= ======== ================================================================
+   Field        Bits    Position Meaning
+   ============ ======= ======== ================================================================
+   data         32      31:0     store data in its byte lanes, 0 in the lanes not written
+   sequence     18      63:46    per-core entry number
+   byte_enables 4       45:42    lanes written
+   output_port  1       41       1 for an output write, 0 for a data store
+   word         9       40:32    data SRAM word (0 for an output write)
+   ============ ======= ======== ================================================================
 
 Two entries agree when all 64 bits are equal.
 
@@ -278,11 +285,12 @@ Two entries agree when all 64 bits are equal.
 The voter takes entries in sequence order. Entry s is decided when every
 live core has presented s, or by the lag rule of section 6.2. An entry on
 which two or three cores agree is released, and a core that presented a
-different entry is marked failed. Released data stores only count in
-RELEASED. Released output writes go to the output port, at most one per
-``out_clk`` period, in sequence order. An output write is released only
-when the output register has taken the one before it or takes it in that
-cycle, and every later entry waits for it.
+different entry is marked failed. RELEASED counts every released entry,
+output writes included, and a released data store has no other effect.
+Released output writes go to the output port, at most one per ``out_clk``
+period, in sequence order. An output write is released only when the
+output register has taken the one before it or takes it in that cycle, and
+every later entry waits for it.
 
 With three live cores the voter releases one data store per clock cycle.
 A released output write reaches ``out_port`` at most 7 clock cycles after
@@ -320,7 +328,7 @@ lag rule waits. The cases are listed below.
    ====== ================================================== ==================================
    Live   Cores halted or waiting                            Outcome
    ====== ================================================== ==================================
-   three  one halted                                         The halted core is marked failed.
+   three  one halted, whatever the others wait on            The halted core is marked failed.
    three  two halted                                         Fail-safe.
    three  none halted, two waiting on an input read          The third core is marked failed.
    two    one halted                                         Fail-safe.
@@ -331,7 +339,9 @@ lag rule waits. The cases are listed below.
 The chip also enters fail-safe when no two live cores agree on an entry,
 when two cores are marked failed in the same cycle, when a core is marked
 failed while only two are live, or when a reintegration has not ended
-2,000 cycles after the failure. In fail-safe every core stops,
+2,000 cycles after the failure. A disagreement between two live cores
+(during a reintegration, for example) enters fail-safe and marks no core
+failed, so FAILURES does not count it. In fail-safe every core stops,
 ``fault_n`` stays low, and only a chip reset leaves it. From release 1.2
 the output port is then driven to 0 (section 7.2). Release 1.1 keeps the
 port at its last value.
@@ -363,7 +373,8 @@ increments and ``fault_n`` rises.
 7.1 Input replication
 ---------------------
 
-Each core numbers its reads of the input port from 0. A core's n-th read
+Each core numbers its reads of the input port from 0. Every aligned load
+from the input port, of any size, is one read. A core's n-th read
 returns sample n. Sample n is the value of the input sample register when
 the second live core makes its n-th read. The first core to make read n
 waits until then, and the third takes the stored value. One faulty core
@@ -393,9 +404,11 @@ its last value in fail-safe and writes no safe value.
 8 Test access port
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0b0101. After a TAP reset the instruction is IDCODE. Data registers
-shift least significant bit first.
+The TAP controller, the 4-bit instruction register, BYPASS and IDCODE
+follow IEEE 1149.1. The chip has no boundary-scan register, so EXTEST and
+SAMPLE/PRELOAD are not provided. Capture-IR loads 0b0101. After a TAP
+reset the instruction is IDCODE. Data registers shift least significant
+bit first.
 
 .. table:: TAP instructions
 
@@ -404,7 +417,7 @@ shift least significant bit first.
    ============ ======= ============== ========================================================================
    IDCODE       0x1     32 bits        Captures 0x4CE3_1001, version 0x4 in bits 31:28 (releases 1.2 to 1.4: 0x3CE3_1001)
    SCAN_MODE    0x8     1 bit bypass   Test mode while this is the current instruction
-   BIST_RUN     0x9     1 bit bypass   Entering Run-Test/Idle starts the BIST
+   BIST_RUN     0x9     1 bit bypass   Entering Run-Test/Idle starts the BIST, or starts it again while it runs
    BIST_STATUS  0xA     13 bits        Captures {done, pass[11:0]}
    BYPASS       0xF     1 bit          All other codes act as BYPASS
    ============ ======= ============== ========================================================================
@@ -425,19 +438,22 @@ Where two requests can meet on one resource, the outcome is as below.
 
 .. table:: Requests that meet
 
-   ======================================== =================================================================
-   Case                                     Outcome
-   ======================================== =================================================================
-   SPI frame during chip reset              Ignored to its end; the next frame is carried out
-   Memory write over SPI while RUN is 1     Ignored; the read form returns 0
-   Copy engine and source on one data word  The source's store is forwarded after the copy of that word
-   Output writes faster than out_clk        Held in order; nothing behind a waiting output write is released
-   Two cores' first reads of one sample     Both take the sample in the same cycle
-   INJECT write while RUN is 0              Ignored
-   Memory access over SPI during BIST       A write is ignored and a read returns 0, as while RUN is 1
-   CONTROL.RUN = 1 written during BIST      Ignored
-   CONTROL.RUN = 0 written while RUN is 0   No effect
-   BIST_RUN while RUN is 1                  Cores are stopped and cleared; the run is lost
-   Output write due at the safe write       Not carried out; the safe write of 0 takes its place, and no
-                                            later write reaches the port (release 1.1: carried out)
-   ======================================== =================================================================
+   ============================================ =================================================================
+   Case                                         Outcome
+   ============================================ =================================================================
+   SPI frame during chip reset                  Ignored to its end; the next frame is carried out
+   Memory write over SPI while RUN is 1         Ignored; the read form returns 0
+   Copy engine and source on one data word      The source's store is forwarded after the copy of that word
+   Output writes faster than out_clk            Held in order; nothing behind a waiting output write is released
+   Two cores' first reads of one sample         Both take the sample in the same cycle
+   INJECT write while RUN is 0                  Ignored
+   Memory access over SPI during BIST           A write is ignored and a read returns 0, as while RUN is 1
+   CONTROL.RUN = 1 written during BIST          Ignored
+   CONTROL.RUN = 0 written while RUN is 0       No effect
+   CONTROL.RUN = 0 while an output write waits  The run stops, and the released write is not carried out but
+                                                counts in RELEASED
+   BIST_RUN while RUN is 1                      Cores are stopped and cleared; the run is lost and CONTROL.RUN
+                                                reads 0
+   Output write due at the safe write           Not carried out; the safe write of 0 takes its place, and no
+                                                later write reaches the port (release 1.1: carried out)
+   ============================================ =================================================================

@@ -18,7 +18,7 @@ in the skew buffer of that core.
 
 The voter takes the queued entries of the three cores in sequence order
 and releases an entry on which at least two cores agree. A released
-output-port write drives the actuator port, and a released data store is
+output-port write drives the actuator port, and every released entry is
 counted. A core whose entry disagrees, or which falls too far behind the
 others, is marked failed. The resync unit then copies the data memory and
 registers of a survivor into it while the other two keep running, and
@@ -85,14 +85,14 @@ while one entry is decided per cycle. The depths are compared below.
 
 .. table:: Window depth
 
-   ============= ========================== =================== ================
-   Depth         Data stores released       Window flip-flops   Chip cells
-   ============= ========================== =================== ================
-   2             one every other cycle      384                 not synthesized
-   4 (planned)   one per cycle              768                 31,987
-   5 (chip)      one per cycle              960                 32,914
-   8             one per cycle              1,536               not synthesized
-   ============= ========================== =================== ================
+   ============= ================================ =================== ================
+   Depth         Data stores released             Window flip-flops   Chip cells
+   ============= ================================ =================== ================
+   2             at least one every other cycle   384                 not synthesized
+   4 (planned)   one per cycle                    768                 31,987
+   5 (chip)      one per cycle                    960                 32,914
+   8             one per cycle                    1,536               not synthesized
+   ============= ================================ =================== ================
 
 Depth 5 brings the chip nearest the planned 33,000 cells and keeps one
 release per cycle.
@@ -178,11 +178,14 @@ by more than the 256 entries of a buffer.
 
 The voter prefetches the head entries of each live core into its window
 and decides them in sequence order, by the rules of the Chimes-TMR
-interface, sections 6.1 and 6.2. The 64-bit two-of-three compare and the
-release decision take one cycle. A core whose entry differs from two equal
-ones is marked failed. The release and reintegration protocol is checked
-by the models in the Chimes-TMR voter and resync protocol models, which
-also give the decisions taken there.
+interface, sections 6.1 and 6.2. An entry that the voter requests from a
+skew buffer is at the voter two cycles after the request, in the register
+at the macro pins, and enters the window at the end of that cycle. The
+64-bit two-of-three compare and the release decision take one cycle. A
+core whose entry differs from two equal ones is marked failed. The release
+and reintegration protocol is checked by the models in the Chimes-TMR
+voter and resync protocol models, which also give the decisions taken
+there.
 
 A released output write is registered as ``out_write`` and held until the
 output register takes it, at an edge where ``out_clk`` falls (section 7.2).

@@ -413,9 +413,6 @@ Noticed, and not checked further:
 
 - A write that the voter released one cycle before a disagreeing entry is
   lost to the safe write (review finding E6), as the interface states.
-- FAILURES reads 1 after two live cores disagree during a reintegration.
-  The interface's wording ("marked failed while only two are live") could
-  be read either way.
 - Setup after routing moved by about 0.2 ns between layouts with small
   changes, each on one placement seed, because the read paths of cores 1
   and 2 cross the memory rows and their routes vary (run R22). The

@@ -78,10 +78,10 @@
       "+test=safe_output",
       "+test=drift",
       "+test=copy",
+      "+test=halted_source",
       "+test=inputs",
       "+test=bist",
-      "+test=resets",
-      "+test=tap_resets"
+      "+test=resets,tap_resets"
     ]
   },
   "spec": "doc/specification.rst",

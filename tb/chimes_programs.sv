@@ -542,6 +542,68 @@ package chimes_programs;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Halt behind the last entry, for a restart from halted survivors
+    // ------------------------------------------------------------------------
+
+    localparam logic [15:0] HALTED_OUTPUT = 16'h1234;
+
+    // x1 counts up by 3 and is stored to data word 16 in every pass, then x13
+    // is written to the output port and an ECALL halts the core. The code
+    // behind the halt stores 0xBAD0 + i to data words 0 to 7 and writes the
+    // port, so a core that runs past the halt leaves a mark. Each pass takes
+    // five cycles, because the taken branch discards the fetch behind it,
+    // and output_position gives the output write's place as a word of
+    // straight code.
+    function automatic program_t halted_source_program(int iterations, output int output_position);
+        program_t image;
+        int loop;
+
+        image.push_back(lui(15, 32'h20));
+        image.push_back(lui(14, 32'h10));
+        image.push_back(lui(13, upper20(HALTED_OUTPUT)));
+        image.push_back(addi(13, 13, lower12(HALTED_OUTPUT)));
+        image.push_back(addi(12, 0, iterations));
+        image.push_back(addi(1, 0, 0));
+        loop = image.size();
+        image.push_back(addi(1, 1, 3));
+        image.push_back(sw(1, 64, 14));
+        emit_branch_back(image, 12, loop);
+        output_position = image.size() + 5 * (iterations - 1);
+        image.push_back(sw(13, 0, 15));
+        image.push_back(ecall());
+
+        for (int word = 0; word < 8; word++) begin
+            image.push_back(lui(1, upper20(32'hBAD0 + word)));
+            image.push_back(addi(1, 1, lower12(32'hBAD0 + word)));
+            image.push_back(sw(1, 4 * word, 14));
+        end
+        image.push_back(sw(1, 0, 15));
+        image.push_back(jal(0, 0));
+        return image;
+    endfunction
+
+    // Adds data words 0 to count - 1 to a marker, writes the sum to the
+    // output port and halts. Each core loads from its own data SRAM, so a
+    // core whose words differ presents a different entry and is outvoted.
+    function automatic program_t data_sum_program(int count);
+        program_t image;
+        int loop;
+
+        image.push_back(lui(14, 32'h10));
+        image.push_back(lui(15, 32'h20));
+        image.push_back(addi(2, 0, 'h5A5));
+        image.push_back(addi(3, 0, count));
+        loop = image.size();
+        image.push_back(lw(1, 0, 14));
+        image.push_back(add_(2, 2, 1));
+        image.push_back(addi(14, 14, 4));
+        emit_branch_back(image, 3, loop);
+        image.push_back(sw(2, 0, 15));
+        image.push_back(ecall());
+        return image;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Counter on the output port, for traffic during resets and test
     // ------------------------------------------------------------------------
 

@@ -128,7 +128,10 @@ module chimes_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
+    realtime rise_time = 0;
+
     always @(posedge clk) cycle <= cycle + 1;
+    always @(posedge clk) rise_time = $realtime;
     always @(negedge spi_sck) sck_fall_cycle = cycle;
     longint capture_cycle = 0;
 
@@ -147,6 +150,19 @@ module chimes_tb;
         if (!failed) $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
         failed = 1'b1;
         $finish;
+    endfunction
+
+    // A failed check after which the case goes on, so that one run shows
+    // every symptom of a fault. The run fails at the end of the case.
+    int misses = 0;
+
+    function automatic void miss(string message);
+        $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+        misses++;
+    endfunction
+
+    function automatic void expect_value(logic [31:0] value, logic [31:0] expected, string what);
+        if (value !== expected) miss($sformatf("%s reads %08h, expected %08h", what, value, expected));
     endfunction
 
     // ========================================================================
@@ -466,6 +482,31 @@ module chimes_tb;
     task automatic inject(input int core, input int register_index, input int bit_index);
         host_write(REGISTER_INJECT, (core << 24) | (register_index << 16) | bit_index);
         if (verbose) $display("INJECT core %0d x%0d bit %0d at cycle %0d", core, register_index, bit_index, cycle);
+    endtask
+
+    // INJECT with its E4 at the given clk edge. The frame's last falling
+    // spi_sck edge, 56 spi_sck periods after its start, is placed a quarter
+    // period after the clk edge before E1, away from any clk edge. The
+    // period is taken from the simulated clock, whose half period the
+    // simulator rounds.
+    task automatic inject_at(input longint clock_edge, input int core, input int register_index, input int bit_index);
+        longint  last_edge;
+        longint  frame_start;
+        realtime frame_length;
+        realtime period;
+        realtime frame_end;
+
+        last_edge = clock_edge - (RUN_START_EDGES - 1);
+        frame_length = 56 * 40ns;
+        frame_start = last_edge - longint'($ceil(frame_length / (period_ns * 1ns))) - 3;
+        if (cycle >= frame_start) fail($sformatf("INJECT at edge %0d asked for too late", clock_edge));
+        wait_until_cycle(frame_start);
+        period = 2 * ($realtime - rise_time);
+        frame_end = rise_time + (real'(last_edge - cycle) + 0.25) * period;
+        #(frame_end - frame_length - $realtime);
+        spi.write_word(REGISTER_INJECT, (core << 24) | (register_index << 16) | bit_index, spi_cs_hold);
+        if (sck_fall_cycle != last_edge) fail($sformatf("INJECT frame ended after edge %0d, not %0d", sck_fall_cycle, last_edge));
+        if (verbose) $display("INJECT core %0d x%0d bit %0d with E4 at cycle %0d", core, register_index, bit_index, clock_edge);
     endtask
 
     // ========================================================================
@@ -1106,6 +1147,128 @@ module chimes_tb;
     endtask
 
     // ========================================================================
+    // Run: reintegration from halted survivors
+    // ========================================================================
+
+    // A flipped bit in x13 fails the target at the program's last entry, an
+    // output write just before an ECALL. Both survivors halt before the copy
+    // ends, so the source reaches its boundary halted, and the restarted core
+    // must be halted too. It then commits nothing, the stuck rule finds every
+    // live core halted, and the code behind the ECALL never runs.
+    //
+    // Edges are counted from E1 of the CONTROL.RUN write, four edges before
+    // core 0 starts. The injection lands after the write of x13 (word 3) and
+    // before the output write reads it in X, two edges before its entry.
+    localparam int HALTED_ITERATIONS  = 100;
+    localparam int HALTED_LAG_LIMIT   = 512;
+    localparam int HALTED_INJECT_EDGE = 467;
+    localparam int HALTED_DATA_WORDS  = 17;
+
+    task automatic run_halted_source();
+        program_t    image;
+        program_t    sum_image;
+        int          output_position;
+        logic [31:0] zeros [$];
+        logic [31:0] words [$];
+        logic [31:0] status;
+        longint      first_edge;
+        longint      start_edge;
+        longint      inject_edge;
+        longint      entry_edge;
+        int          first_write;
+        int          writes;
+        int          falls;
+        int          rises;
+        int          latency;
+        string       what;
+
+        image = halted_source_program(HALTED_ITERATIONS, output_position);
+        sum_image = data_sum_program(HALTED_DATA_WORDS);
+        for (int word = 0; word < HALTED_DATA_WORDS; word++) zeros.push_back(32'h0);
+
+        for (int core = 0; core < 3; core++) begin
+            what = $sformatf("core %0d failed", core);
+
+            // Counters cleared, data words 0 to 16 cleared in every core
+            chip_reset(4);
+            spi_phase();
+            spi.write_words(DATA_MEMORY, zeros, spi_cs_hold);
+            foreach (zeros[word]) begin
+                model.data_memory[word] = 32'h0;
+                model.data_written[word] = 1'b1;
+            end
+            load_program(image);
+
+            // Fault in x13 of the target
+            first_write = output_writes.size();
+            falls = fault_falls;
+            rises = fault_rises;
+            start_cores(0, 0, HALTED_LAG_LIMIT);
+            safe_expected = 1'b1;
+            start_edge = run_sck_cycle + RUN_START_EDGES;
+            first_edge = start_edge - 4;
+            inject_edge = first_edge + HALTED_INJECT_EDGE;
+            entry_edge = start_edge + FIRST_ENTRY_CYCLES + output_position;
+            if (inject_edge <= start_edge + FIRST_ENTRY_CYCLES + 3 || inject_edge >= entry_edge - 2)
+                fail($sformatf("%s: INJECT at cycle %0d is not between the write of x13 and the output write (entry at cycle %0d)",
+                               what, HALTED_INJECT_EDGE, entry_edge - first_edge));
+            inject_at(inject_edge, core, 13, 4);
+
+            // Failure at the output write, which the two survivors release
+            wait_fault_edge(1'b0, falls, 200, {what, ": failure"});
+            wait_program_end(500, what, 1'b1);
+            latency = int'(output_writes[first_write].cycle - entry_edge) + 1;
+            if (latency < 2 || latency > RELEASE_LATENCY_MAX)
+                fail($sformatf("%s: output write %0d cycles after its entry, the cycle timing does not hold", what, latency));
+
+            // The reintegration restarts the target halted
+            wait_fault_edge(1'b1, rises, REINTEGRATION_MAX + 100, {what, ": reintegration"});
+            if (verbose) $display("%s: failure at cycle %0d, output write at %0d, reintegration ended at %0d", what,
+                                  fault_fall_cycle - first_edge, output_writes[first_write].cycle - first_edge, fault_rise_cycle - first_edge);
+            if (fault_rise_cycle - fault_fall_cycle > REINTEGRATION_MAX)
+                miss($sformatf("%s: reintegration took %0d cycles", what, fault_rise_cycle - fault_fall_cycle));
+            host_read(REGISTER_STATUS, status);
+            expect_value(status, status_word(7, 0, 0, 7, 1), {what, ": STATUS after the reintegration"});
+
+            // No fail-safe once the stuck rule's limit has passed
+            wait_until_cycle(fault_rise_cycle + HALTED_LAG_LIMIT + 200);
+            spi_phase();
+            spi.read_words(REGISTER_STATUS, 4, words);
+            expect_value(words[0], status_word(7, 0, 0, 7, 1), {what, ": STATUS at the end"});
+            expect_value(words[1], 1, {what, ": FAILURES"});
+            expect_value(words[2], 1, {what, ": REINTEGRATIONS"});
+            expect_value(words[3], HALTED_ITERATIONS + 1, {what, ": RELEASED"});
+            if (fault_n !== 1'b1 || fault_falls != falls + 1 || fault_rises != rises + 1)
+                miss($sformatf("%s: fault_n is %b at the end after %0d falls and %0d rises, expected high after one of each",
+                               what, fault_n, fault_falls - falls, fault_rises - rises));
+            if (safe_written) miss($sformatf("%s: fail-safe write of 0 at cycle %0d", what, safe_cycle - first_edge));
+            writes = output_writes.size() - first_write;
+            if (writes != 1 || output_writes[first_write].value !== HALTED_OUTPUT)
+                miss($sformatf("%s: %0d output writes, the first %04h, expected exactly one of %04h",
+                               what, writes, output_writes[first_write].value, HALTED_OUTPUT));
+            stop_cores();
+
+            // Core 0's data words, read by the host
+            spi_phase();
+            spi.read_words(DATA_MEMORY, HALTED_DATA_WORDS, words);
+            foreach (words[word]) expect_value(words[word], model.data_memory[word], $sformatf("%s: data word %0d", what, word));
+
+            // Every core's data words, summed by the cores. A core with other
+            // words is failed, and the released sum is the others'.
+            chip_reset(4);
+            load_program(sum_image);
+            start_cores(0, 0, HALTED_LAG_LIMIT);
+            wait_program_end(1000, {what, ": data sum"}, 1'b1);
+            wait_cycles(20);
+            spi_phase();
+            spi.read_words(REGISTER_STATUS, 2, words);
+            expect_value(words[0], status_word(7, 0, 0, 7, 1), {what, ": STATUS after the data sum"});
+            expect_value(words[1], 0, {what, ": FAILURES after the data sum of words 0 to 16"});
+            stop_cores();
+        end
+    endtask
+
+    // ========================================================================
     // Run: test access port, BIST and test mode
     // ========================================================================
 
@@ -1544,6 +1707,7 @@ module chimes_tb;
             "bist":          run_bist();
             "resets":        run_resets();
             "tap_resets":    run_tap_resets();
+            "halted_source": run_halted_source();
             default:         fail({"unknown test ", name});
         endcase
     endtask
@@ -1570,6 +1734,7 @@ module chimes_tb;
             test_name = test_names[index];
             if (index > 0) chip_reset(4);
             run_test(test_name);
+            if (misses > 0) fail($sformatf("%0d checks of test %s failed", misses, test_name));
         end
 
         if (!failed) $display("BENCH PASS");

@@ -362,7 +362,8 @@ drift apart.
 The source is then held at the boundary after its entry s until the voter
 has released every entry up to s. Its PC and registers x1 to x15, its
 sequence number and its input read index are copied into the failed
-core, and both resume. The voter counts the restarted core from s + 1.
+core, and both resume. A core restarted from a halted source is halted
+too. The voter counts the restarted core from s + 1.
 A reintegration ends within 2,000 cycles of the failure while the
 survivors commit one store every two cycles. REINTEGRATIONS then
 increments and ``fault_n`` rises.

@@ -299,7 +299,10 @@ and the lower-numbered survivor is the source.
    words, each written a cycle after its read.
 6. The sequence counter of the target is loaded with s + 1 and its input
    read index with that of the source. The voter marks the target live and
-   counts it from s + 1, and both cores resume in the same cycle.
+   counts it from s + 1, and both cores resume in the same cycle. A
+   halted source passes its halt on, so the target restarts halted. The
+   source's PC already points past its halting instruction, and a target
+   started there would run on.
 
 The instruction SRAM is not copied, because no core can write it. A second
 disagreement during a reintegration leads to fail-safe. A source that has

@@ -115,6 +115,7 @@ module chimes_core (
     logic [2:0]       resync_block;
     logic [2:0]       resync_stall;
     logic [2:0]       resync_hold;
+    logic [2:0]       resync_halt;
     logic [2:0]       resync_mem_req;
     logic [2:0]       resync_mem_write;
     logic [2:0]       resync_mem_imem;
@@ -245,6 +246,7 @@ module chimes_core (
         .run           (cpu_run[0]),
         .stall         (cpu_stall[0]),
         .hold          (cpu_hold[0]),
+        .halt          (resync_halt[0]),
         .held          (cpu_held[0]),
         .halted        (cpu_halted[0]),
         .commit_valid  (commit_valid[0]),
@@ -286,6 +288,7 @@ module chimes_core (
         .run           (cpu_run[1]),
         .stall         (cpu_stall[1]),
         .hold          (cpu_hold[1]),
+        .halt          (resync_halt[1]),
         .held          (cpu_held[1]),
         .halted        (cpu_halted[1]),
         .commit_valid  (commit_valid[1]),
@@ -327,6 +330,7 @@ module chimes_core (
         .run           (cpu_run[2]),
         .stall         (cpu_stall[2]),
         .hold          (cpu_hold[2]),
+        .halt          (resync_halt[2]),
         .held          (cpu_held[2]),
         .halted        (cpu_halted[2]),
         .commit_valid  (commit_valid[2]),
@@ -503,6 +507,7 @@ module chimes_core (
         .resync_block     (resync_block),
         .resync_stall     (resync_stall),
         .resync_hold      (resync_hold),
+        .resync_halt      (resync_halt),
         .mem_req          (resync_mem_req),
         .mem_write        (resync_mem_write),
         .mem_imem         (resync_mem_imem),

@@ -10,6 +10,7 @@ module cpu (
     input  logic        run,
     input  logic        stall,
     input  logic        hold,
+    input  logic        halt,
     output logic        held,
     output logic        halted,
 
@@ -530,7 +531,7 @@ module cpu (
             halted <= 1'b0;
         end else if (clear) begin
             halted <= 1'b0;
-        end else if (execute_fault) begin
+        end else if (execute_fault || halt) begin
             halted <= 1'b1;
         end
     end

@@ -28,6 +28,7 @@ module resync (
     output logic [2:0]       resync_block,
     output logic [2:0]       resync_stall,
     output logic [2:0]       resync_hold,
+    output logic [2:0]       resync_halt,
 
     output logic [2:0]       mem_req,
     output logic [2:0]       mem_write,
@@ -490,6 +491,7 @@ module resync (
             resync_block  <= '0;
             resync_stall  <= '0;
             resync_hold   <= '0;
+            resync_halt   <= '0;
             sequence_load <= '0;
             index_copy    <= 1'b0;
             restart       <= '0;
@@ -498,6 +500,7 @@ module resync (
             resync_block  <= '0;
             resync_stall  <= '0;
             resync_hold   <= '0;
+            resync_halt   <= '0;
             sequence_load <= {3{host_clear}};
             index_copy    <= 1'b0;
             restart       <= '0;
@@ -508,6 +511,9 @@ module resync (
                            | (source_hold_next ? source : 3'b000);
             resync_stall  <= (copy_stall_next ? (source | other) : 3'b000)
                            | (debt_stall_next ? other : 3'b000);
+            // A halted source passes its halt on, because its PC already
+            // points past the halting instruction.
+            resync_halt   <= (phase_next == RESTART && source_halted) ? target : 3'b000;
             sequence_load <= (phase_next == RESTART) ? target : 3'b000;
             index_copy    <= (phase_next == RESTART);
             restart       <= (phase_next == RESTART) ? target : 3'b000;

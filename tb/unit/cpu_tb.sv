@@ -78,6 +78,7 @@ module cpu_tb;
         .run           (run),
         .stall         (stall),
         .hold          (hold),
+        .halt          (1'b0),
         .held          (held),
         .halted        (halted),
         .commit_valid  (commit_valid),

@@ -222,6 +222,7 @@ module voter_group_tb #(
         .resync_block     (resync_block),
         .resync_stall     (resync_stall),
         .resync_hold      (resync_hold),
+        .resync_halt      (),
         .mem_req          (mem_req),
         .mem_write        (mem_write),
         .mem_imem         (mem_imem),

@@ -46,10 +46,11 @@ FLOORPLAN_INPUTS    = $(KEY_DIR)/synth.key flow/floorplan.tcl flow/pad_ring.tcl 
                       flow/settings/floorplan.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS) $(VIEWS)
 SCAN_INPUTS         = $(KEY_DIR)/floorplan.key flow/scan_replace.tcl flow/settings/scan.mk $(LIBRARY_SCRIPTS)
 PDN_INPUTS          = $(KEY_DIR)/scan.key flow/pdn.tcl flow/settings/pdn.mk $(LIBRARY_SCRIPTS)
-GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/spare_cells.tcl flow/forwarded_clocks.tcl flow/sram_drivers.tcl flow/settings/place.mk \
+GLOBAL_PLACE_INPUTS = $(KEY_DIR)/pdn.key flow/global_place.tcl flow/version_ties.tcl flow/spare_cells.tcl flow/forwarded_clocks.tcl \
+                      flow/forwarded_pads.tcl flow/sram_drivers.tcl flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
+DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/forwarded_registers.tcl \
+                      flow/reset_tree.tcl flow/frame_reset.tcl flow/tdo_budget.tcl flow/sram_drivers.tcl flow/settings/place.mk \
                       $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
-DETAIL_PLACE_INPUTS = $(KEY_DIR)/global_place.key flow/detail_place.tcl flow/forwarded_clocks.tcl flow/reset_tree.tcl flow/sram_drivers.tcl \
-                      flow/settings/place.mk $(LIBRARY_SCRIPTS) $(CONSTRAINTS)
 
 # The values of every variable that a stage's settings files export
 settings_of = $(foreach name,$(shell sed -n 's/^export \([A-Z_]*\).*/\1/p' $(1)),$(name)=$($(name)))
@@ -172,16 +173,16 @@ SCAN_STITCH_INPUTS   = $(KEY_DIR)/detail_place.key flow/scan_stitch.tcl flow/for
 SCAN_STITCH_SETTINGS = $(call settings_of,flow/settings/scan_stitch.mk)
 
 CORNER_SCRIPTS       = flow/corners.tcl flow/layer_rc.tcl flow/scale_spef.py flow/settings/design.mk
-CTS_INPUTS           = $(KEY_DIR)/scan_stitch.key flow/cts.tcl flow/flow_timing.tcl flow/settings/cts.mk \
+CTS_INPUTS           = $(KEY_DIR)/scan_stitch.key flow/cts.tcl flow/flow_timing.tcl flow/tdo_budget.tcl flow/settings/cts.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 CTS_SETTINGS         = $(call settings_of,flow/settings/cts.mk) CTS_TOOL_OPTIONS=$(CTS_TOOL_OPTIONS)
-GLOBAL_ROUTE_INPUTS  = $(KEY_DIR)/cts.key flow/global_route.tcl flow/flow_timing.tcl flow/settings/route.mk \
+GLOBAL_ROUTE_INPUTS  = $(KEY_DIR)/cts.key flow/global_route.tcl flow/flow_timing.tcl flow/tdo_budget.tcl flow/settings/route.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 GLOBAL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
-DETAIL_ROUTE_INPUTS  = $(KEY_DIR)/global_route.key flow/detail_route.tcl flow/flow_timing.tcl flow/settings/route.mk \
+DETAIL_ROUTE_INPUTS  = $(KEY_DIR)/global_route.key flow/detail_route.tcl flow/flow_timing.tcl flow/tdo_budget.tcl flow/settings/route.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 DETAIL_ROUTE_SETTINGS = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
-ECO_INPUTS           = $(KEY_DIR)/detail_route.key flow/eco.tcl flow/eco_report.tcl flow/settings/route.mk \
+ECO_INPUTS           = $(KEY_DIR)/detail_route.key flow/eco.tcl flow/tdo_budget.tcl flow/eco_report.tcl flow/settings/route.mk \
                        $(CORNER_SCRIPTS) $(CONSTRAINTS)
 ECO_SETTINGS         = $(call settings_of,flow/settings/route.mk flow/settings/cts.mk)
 FINISH_KEY           = $(if $(filter 5_4_eco,$(FINISH_SOURCE)),eco,detail_route)
@@ -318,6 +319,22 @@ check-reset: $(RESULTS_DIR)/6_finish.odb
 	        $(VIEW_CMD) scripts/reset_tree_report.tcl > $(LOG_DIR)/check_reset_$${mode}_$$corner.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_reset_$${mode}_$$corner.log; \
 	    [ $$status -eq 0 ] || { tail -3 $(LOG_DIR)/check_reset_$${mode}_$$corner.log; failed=1; }; \
+	done; done; exit $$failed
+
+# spi_sck paths from spi_cs_n through the frame registers' clear arcs, in
+# every mode at both corners, on the final database unless FRAME_RESET_DEF
+# and FRAME_RESET_SPEF (the SPEF name without _CORNER.spef) name another
+.PHONY: check-frame-reset
+FRAME_RESET_DEF  ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+FRAME_RESET_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)
+
+check-frame-reset: $(if $(filter $(FINAL_DIR)/%,$(FRAME_RESET_DEF)),$(RESULTS_DIR)/6_finish.odb)
+	@mkdir -p $(LOG_DIR)
+	@failed=0; for mode in $(MODES); do for corner in $(CLOCK_CORNERS); do \
+	    ROUTED_DEF=$(FRAME_RESET_DEF) FRAME_SPEF=$(FRAME_RESET_SPEF) MODE=$$mode TIMING_CORNERS=$$corner \
+	        $(VIEW_CMD) scripts/check_frame_reset.tcl > $(LOG_DIR)/check_frame_reset_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)  ' $(LOG_DIR)/check_frame_reset_$${mode}_$$corner.log; \
+	    [ $$status -eq 0 ] || { grep -E '^(FAIL|Error)' $(LOG_DIR)/check_frame_reset_$${mode}_$$corner.log | tail -3; failed=1; }; \
 	done; done; exit $$failed
 
 # Endpoints under each timing exception in every mode, and no bound across

@@ -43,8 +43,14 @@ set_timing_derate -late  -net_delay  1.05
 # test_mode is a TAP register, set by SCAN_MODE: 1 only in shift and capture
 set_case_analysis $in_test [get_pins u_core.u_tap.test_mode*/Q]
 
-# scan_en selects the scan data input: 1 only in shift
-set_case_analysis [expr {$chimes_mode eq "shift"}] [get_ports scan_en]
+# scan_en selects the scan data input: 1 in shift and 0 outside test mode.
+# Capture leaves it free, so that its change between shift and capture is
+# timed against the tester budget under Scan ports.
+if {$chimes_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {!$in_test} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # The chains shift only with the chip out of reset, and a TAP reset would
 # clear test_mode, so rst_n and trst_n stay high in shift
@@ -117,13 +123,14 @@ set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -to $miso_reset
 # JTAG
 # ----------------------------------------------------------------------------
 
-# The tester launches TDI and TMS on TCK falling and samples TDO on the
-# falling edge after the one that launched it
+# The host launches TDI and TMS on TCK falling. TDO leaves on TCK falling,
+# and the host or the next device in the chain samples it on the rising
+# edge half a period later, as IEEE 1149.1 has it.
 set jtag_clock [list -clock tck]
 set_input_delay  {*}$jtag_clock -clock_fall -max 20.0 [get_ports {tdi tms}]
 set_input_delay  {*}$jtag_clock -clock_fall -min 0.0  [get_ports {tdi tms}]
-set_output_delay {*}$jtag_clock -clock_fall -max 20.0 [get_ports tdo]
-set_output_delay {*}$jtag_clock -clock_fall -min 0.0  [get_ports tdo]
+set_output_delay {*}$jtag_clock -max 20.0 [get_ports tdo]
+set_output_delay {*}$jtag_clock -min 0.0  [get_ports tdo]
 
 # ----------------------------------------------------------------------------
 # Scan ports
@@ -136,6 +143,12 @@ if {$in_test} {
     set_input_delay  {*}$tester_clock -min 0.0  [get_ports in_port*]
     set_output_delay {*}$tester_clock -max 10.0 [get_ports {out_port* out_valid in_clk out_clk}]
     set_output_delay {*}$tester_clock -min 0.0  [get_ports {out_port* out_valid in_clk out_clk}]
+}
+
+# The tester changes scan_en between shift and capture within the same budget
+if {$chimes_mode eq "capture"} {
+    set_input_delay  {*}$tester_clock -max 10.0 [get_ports scan_en]
+    set_input_delay  {*}$tester_clock -min 0.0  [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,12 @@
 source flow/libraries.tcl
 read_db $::env(RESULTS_DIR)/4_1_global_place.odb
 read_sdc constraints/func.sdc
+source flow/tdo_budget.tcl
 source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
+source flow/forwarded_registers.tcl
 source flow/reset_tree.tcl
+source flow/frame_reset.tcl
 source flow/sram_drivers.tcl
 
 estimate_parasitics -placement

@@ -6,6 +6,7 @@ source flow/corners.tcl
 read_db $::env(ECO_SOURCE).odb
 set mode $::env(ECO_MODE)
 read_sdc constraints/$mode.sdc
+source flow/tdo_budget.tcl
 set_propagated_clock [all_clocks]
 source flow/layer_rc.tcl
 

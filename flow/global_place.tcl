@@ -7,6 +7,7 @@ read_db $::env(RESULTS_DIR)/3_pdn.odb
 read_sdc constraints/func.sdc
 source flow/layer_rc.tcl
 source flow/forwarded_clocks.tcl
+source flow/forwarded_pads.tcl
 source flow/sram_drivers.tcl
 
 release_sram_drivers 0

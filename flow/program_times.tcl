@@ -111,8 +111,9 @@ foreach clock {clk spi_sck} ports {{out_port* out_valid in_clk out_clk} spi_miso
     set_output_delay -clock $clock -min $output_delay [get_ports $ports]
 }
 
-# scan_en is held by case analysis in both scan modes. Here it changes
-# with the other inputs and is timed to every flop and gate it reaches.
+# Capture mode gives scan_en the tester budget of 0 to 10 ns. Here it
+# changes at the program's time and is timed to every flop and gate it
+# reaches.
 unset_case_analysis [get_ports scan_en]
 set delay [after_rise [dict get $scan nrz scan_en]]
 set_input_delay -clock clk -max $delay [get_ports scan_en]

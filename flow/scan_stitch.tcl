@@ -312,6 +312,15 @@ proc output_net {inst} {
     $q getNet
 }
 
+# The net from a toggle register to its clock pad is kept from repair, and
+# takes a scan input all the same
+proc connect_scan {iterm net} {
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+}
+
 proc place_near {inst x y} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
@@ -401,7 +410,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
-        $scan_data connect $previous
+        connect_scan $scan_data $previous
         set previous      [output_net $inst]
         set previous_name $name
     }
@@ -447,7 +456,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set scan_mux [odb::dbInst_create $block $mux_master "$::env(SCAN_OUTPUT_MUX).scan_out_mux_$chain"]
     [$scan_mux findITerm A0] connect $gate_net
-    [$scan_mux findITerm A1] connect $chain_end($chain)
+    connect_scan [$scan_mux findITerm A1] $chain_end($chain)
     [$scan_mux findITerm S]  connect $select_net
     [$scan_mux findITerm X]  connect $port_net
     lassign [center $cell] x y

@@ -34,6 +34,23 @@ export RESET_TREE_RADIUS      = 600
 # The lowest memory row, above which the sinks form a subtree of their own
 export RESET_TREE_STRIP_MACRO = u_core.u_cpu0.u_imem.u_macro
 
+# Buffer that takes the toggle registers' loads other than their clock pads
+export FORWARDED_LOAD_BUFFER   = sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# SPI frame reset
+# ----------------------------------------------------------------------------
+
+# Delay cells at the root of the frame reset in this unit. Without them
+# the clear that spi_cs_n starts at the spi_sck fall which loads the request
+# registers reached them 0.085 ns inside the hold window at the fast corner
+# (release 2.0's layout). Two cells leave 0.77 ns there and 2.6 ns at the
+# slow corner, and take little of the 22 ns recovery budget that the 18 ns
+# input delay leaves.
+export FRAME_RESET_UNIT        = u_core.u_host.u_spi_slave
+export FRAME_RESET_DELAY_CELL  = sg13g2_dlygate4sd3_1
+export FRAME_RESET_DELAY_CELLS = 2
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------

@@ -835,3 +835,65 @@ R23 (runs/r23_release.rst), except where the row names another run.
        tree's insertion range, mean and skew are tabled beside R15's with
        each change over 0.1 ns explained.
      - R22, section 5, and the comparison tables of R23 and R26.
+
+11 Release 2.1
+==============
+
+Four faults of release 2.0 were found by reading the interface, the
+specification, the limits and the constraints against the RTL and the
+sign-off reports, and carry the IDs W1 to W4. Release 2.1 mends them in one
+layout. The last column names the check or run that covers each finding.
+
+.. list-table:: Findings W1 to W4
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A core reintegrated from survivors that had both halted took the
+       source's PC, which points past the halting instruction, and had its
+       halt cleared, so it ran the code behind the ECALL, wrote data words
+       0 to 7 and entered fail-safe through the stuck rule.
+     - serious
+     - The resync unit passes a halted source's halt to the target at the
+       restart (``resync_halt``), so the target restarts halted for every
+       halt cause, as the protocol model has it.
+     - Bench run ``+test=halted_source``, each core as the target: it
+       failed with 29 checks on release 2.0's RTL and passes on release
+       2.1's, in the simulator and in sign-off's bench check.
+   * - W2
+     - ``scan_en`` was held by case analysis in every mode, so its change
+       between shift and capture was never timed against its 0 to 10 ns
+       tester budget. Release 2.0's layout missed hold by 0.86 ns at the
+       slow corner for a change at the ``clk`` edge.
+     - serious
+     - Capture mode gives ``scan_en`` the budget, and the flow repairs its
+       hold from 0 ns.
+     - Sign-off's hold and setup in capture mode at every corner, and the
+       port budget check, in run R27 and the release run.
+   * - W3
+     - ``tdo`` was timed against the falling ``tck`` edge a whole period
+       after launch, not the rising edge on which an IEEE 1149.1 receiver
+       samples, and the README counted the port budgets as closed.
+     - serious
+     - The constraints time ``tdo`` against the rising edge. The budget is
+       missed (3.31 ns at the slow corner) and stands in signoff/pending,
+       and the integration notes give 17.5 MHz as the highest ``tck`` for
+       a rising-edge receiver.
+     - Sign-off's output_setup items of every mode, open at the slow and
+       typical corners (run R27 and the release run).
+   * - W4
+     - ``spi_cs_n`` rising at the falling ``spi_sck`` edge that clocks in
+       the last bit of a word clears the frame registers while the request
+       registers load from them, a hold race through clear arcs that no
+       timer ran. Release 2.0's layout lost it by 0.085 ns at the fast
+       corner.
+     - serious
+     - Two delay cells at the root of the frame reset.
+     - ``make check-frame-reset``, in every mode at both corners with
+       clear arcs enabled: it fails on release 2.0's database and passes
+       on release 2.1's with 0.91 ns of hold at the fast corner (run R27).

@@ -160,13 +160,27 @@ is 0 ns for each of them.
    ``spi_mosi``, ``spi_cs_n``     in 18 ns       all                   ``spi_sck`` falling, on which the master launches
    ``spi_miso``                   out 20 ns      all                   ``spi_sck`` rising, on which the master samples
    ``tdi``, ``tms``               in 20 ns       all                   ``tck`` falling, sampled on the next rising edge
-   ``tdo``                        out 20 ns      all                   ``tck`` falling, on which the tester samples
-   every scan pin                 in, out 10 ns  shift, capture        ``clk`` at 40 ns
+   ``tdo``                        out 20 ns      all                   ``tck`` rising, on which the host or the next device samples
+   every scan pin, ``scan_en``    in, out 10 ns  shift, capture        ``clk`` at 40 ns
    ============================== ============== ===================== ============================================================
 
-The tester must sample ``tdo`` on the falling edge of ``tck`` that follows
-its launch, a full period later. Sampling on the rising edge would leave
-less than the output pad delay after the 20 ns budget.
+``tdo`` leaves on the falling edge of ``tck``, and the host or the next
+device in the chain samples it on the following rising edge, half a period
+later, as IEEE 1149.1 has it. The chip misses that budget at 20 MHz. At the
+slow corner ``tdo`` is valid 6.81 ns after the falling ``tck`` edge at the
+pins, about 4.6 ns of it the pad into 10 pF, and the budget with the 3%
+setup uncertainty leaves 3.5 ns (run R27: 3.31 ns short at the slow corner
+and 0.92 ns at the typical corner, met at the fast corner). A receiver that
+samples on the rising edge works with the 20 ns budget at a ``tck`` of up
+to 17.5 MHz (a 57.0 ns period). At 20 MHz the board and the receiver get
+16.7 ns instead of 20 ns. A tester that samples ``tdo`` on the next falling
+edge, a full period after the launch, keeps the whole 20 ns.
+
+``scan_en`` changes between shift and capture. In run R27 it meets the
+budget with 0.24 ns of hold at the fast corner for a change at the ``clk``
+edge and 0.80 ns of setup at the slow corner for a change 10 ns after it,
+at the falling-edge ``spi_sck`` flip-flops. It therefore works anywhere
+from 0 to 10.8 ns after the rising ``clk`` edge.
 
 ``rst_n`` and ``trst_n`` are asynchronous inputs, and ``fault_n`` is an
 asynchronous status output. The board may sample ``fault_n`` at any time.
@@ -331,8 +345,9 @@ interface, section 8.
 
 1. Reset the TAP with ``trst_n`` low, or with five ``tck`` cycles with
    ``tms`` high.
-2. Shift out IDCODE and compare it with 0x4CE3_1001 (0x3CE3_1001 in
-   releases 1.2 to 1.4, 0x2CE3_1001 in release 1.1).
+2. Shift out IDCODE and compare it with 0x5CE3_1001 (0x4CE3_1001 in
+   release 2.0, 0x3CE3_1001 in releases 1.2 to 1.4, 0x2CE3_1001 in
+   release 1.1).
 3. Load BIST_RUN and enter Run-Test/Idle. The BIST starts and the cores
    are stopped.
 4. Load BIST_STATUS and shift it out until done is set.
@@ -368,8 +383,8 @@ edge.
 7.3 Version field
 -----------------
 
-IDCODE bits 31:28 hold the version, which is 0x3 in release 1.2 and 0x2
-in release 1.1. Release 1.2 moved bit 28 from its tie-low to its tie-high
+IDCODE bits 31:28 hold the version, which is 0x5 in release 2.1, 0x4 in
+release 2.0, 0x3 in release 1.2 and 0x2 in release 1.1. Release 1.2 moved bit 28 from its tie-low to its tie-high
 cell by the steps below, in its ECO stage (section 10.1). Each bit
 is driven by one cell of a tie pair in ``u_core.u_tap``
 (``u_versionN_high`` and ``u_versionN_low`` for bit N), and the other cell
@@ -424,9 +439,9 @@ not depend on the macros' contents and can be split or reordered.
    core    8.511 ns   ``clk`` 2.0 to 6.255 ns           0 ns                          1.5 ns
    ======= ========== ================================= ============================= ===========
 
-In the scan table ``scan_en`` changes 5 ns ahead of the other inputs,
-because its tree takes over 10 ns at the slow corner to reach the falling-edge
-``spi_sck`` flops, which capture 10 ns after the other inputs change.
+In the scan table ``scan_en`` changes 5 ns after the rising edge of the
+scan clocks, inside its budget of 0 to 10 ns (section 3.2) and 5 ns ahead
+of the other inputs.
 
 In the core table ``tck`` and ``spi_sck`` are driven as data and change
 only at the start of a cycle, which keeps their edges 2 ns from those of
@@ -625,10 +640,13 @@ open items. Each is listed below with what it means for the board.
 .. table:: Open sign-off items
 
    ============================== ================================== ==================================================
-   Item                           Figure (runs R06, R15 and R23)     Meaning for the board
+   Item                           Figure (run)                       Meaning for the board
    ============================== ================================== ==================================================
    ``tdo`` pad load               10.25 pF against 10 pF tables,     The ``tdo`` load must stay at 10 pF, trace,
-                                  every release                      pull resistor and tester input included.
+                                  every release (R06 to R27)         pull resistor and tester input included.
+   ``tdo`` budget against the     3.31 ns short at the slow corner,  A receiver that samples on the rising ``tck`` edge
+   rising ``tck`` edge            0.92 ns at the typical (R27)       works up to 17.5 MHz with the 20 ns budget
+                                                                     (section 3.2).
    ============================== ================================== ==================================================
 
 Releases 1.1 to 1.4 also kept the project's clock check open at the port
@@ -680,8 +698,8 @@ transition. In every table of the pad's data and enable arcs, the slopes
 of the segments from 4 to 7 pF and from 7 to 10 pF differ by less than
 5%. The tables are therefore close to straight where they end, and the
 extension over 0.25 pF is in error by well under 0.01 ns. The timed
-``tdo`` path includes the extension, and it met its budget in every mode
-and corner of run R04.
+``tdo`` path includes the extension. It misses its budget against the
+rising ``tck`` edge by far more than the extension adds (section 3.2).
 
 11.2 Limitations
 ----------------

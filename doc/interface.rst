@@ -416,7 +416,7 @@ bit first.
    ============ ======= ============== ========================================================================
    Instruction  Code    Data register  Action
    ============ ======= ============== ========================================================================
-   IDCODE       0x1     32 bits        Captures 0x4CE3_1001, version 0x4 in bits 31:28 (releases 1.2 to 1.4: 0x3CE3_1001)
+   IDCODE       0x1     32 bits        Captures 0x5CE3_1001, version 0x5 in bits 31:28 (release 2.0: 0x4CE3_1001)
    SCAN_MODE    0x8     1 bit bypass   Test mode while this is the current instruction
    BIST_RUN     0x9     1 bit bypass   Entering Run-Test/Idle starts the BIST, or starts it again while it runs
    BIST_STATUS  0xA     13 bits        Captures {done, pass[11:0]}

@@ -417,7 +417,8 @@ done is set.
 IDCODE holds the part value 0xCE3_1001 in bits 27:0 and the version in
 bits 31:28. Release 1.0 reads version 0x1, release 1.1 reads version
 0x2 (IDCODE 0x2CE3_1001), releases 1.2 to 1.4 read version 0x3 (IDCODE
-0x3CE3_1001) and release 2.0 reads version 0x4 (IDCODE 0x4CE3_1001).
+0x3CE3_1001), release 2.0 reads version 0x4 (IDCODE 0x4CE3_1001) and
+release 2.1 reads version 0x5 (IDCODE 0x5CE3_1001).
 Each version bit has its own tie-high and
 tie-low cell, and only the chosen one drives the bit. The two cells of a
 pair stand side by side in one row, within 20 um of each other and of the
@@ -514,7 +515,8 @@ clocks that the board runs in each. The periods are those of section 10.1.
    bist      functional   stopped                 running           test_mode 0, scan_en 0, BIST engine
                                                                     active, cores held
    shift     scan         in phase with clk       stopped           test_mode 1, scan_en 1
-   capture   scan         in phase with clk       stopped           test_mode 1, scan_en 0
+   capture   scan         in phase with clk       stopped           test_mode 1, ``scan_en`` timed from
+                                                                    0 to 10 ns after ``clk``
    ========= ============ ======================= ================= ======================================
 
 The specification's limits declare every clock in every mode, so the
@@ -957,6 +959,35 @@ and the setup uncertainty of 1.2 ns leave 18.8 ns for the clock insertion
 delay, the register and its 16 mA pad. A launch at the falling edge would
 leave 20 ns to the sampling edge, all of which the output delay takes.
 
+``spi_cs_n`` may rise at the falling ``spi_sck`` edge that clocks in the
+last bit of a word. Its frame reset then clears the frame registers while
+the request registers load the word from them on that edge, so the clear
+must reach the request registers after their hold window. The timers leave
+paths through clear arcs out, so a check of its own times them in every
+mode at both corners. Two delay cells at the root of the frame reset keep
+0.91 ns of hold at the fast corner (run R27), where release 2.0's layout
+missed by 0.085 ns.
+
+``tdo`` leaves on the falling edge of ``tck`` and is sampled on the next
+rising edge, half of the 50 ns period later. The output delay of 20 ns and
+the setup uncertainty of 1.5 ns leave 3.5 ns for the ``tck`` pad, the
+clock tree, the register and the 16 mA ``tdo`` pad, which alone takes
+about 4.6 ns into 10 pF at the slow corner. The budget is therefore missed
+(3.31 ns in run R27), and a receiver that samples on the rising edge works
+with it up to a ``tck`` of 17.5 MHz.
+
+The tester changes ``scan_en`` between shift and capture 0 to 10 ns after
+the rising ``clk`` edge. The falling-edge ``spi_sck`` flip-flops take it
+10 ns after the latest change, which leaves 0.80 ns at the slow corner in
+run R27. At the earliest change the path must outlast the ``clk`` tree, so
+the flops nearest the pad carry hold buffers.
+
+The forwarded clocks have one core period from the ``clk`` edge to their
+pins. The tree, the toggle register and the 16 mA pad into 10 pF take
+about 8.0 ns of the 8.25 ns that remain after the uncertainty, so each
+toggle register drives its pad alone, beside it, and its other loads hang
+behind a buffer.
+
 15 Measured results
 ===================
 
@@ -1004,6 +1035,10 @@ reasons.
             ``tap``'s version becomes 0x4                    change is made in the sources. The RTL differs from
                                                              release 1.2's patched sources in the version field
                                                              alone (Chimes-TMR design review, section 10).
+   2.1      ``resync`` passes a halted source's halt to the  A core reintegrated from halted survivors ran the
+            target at the restart, and ``tap``'s version     code behind the halt and the stuck rule then
+            becomes 0x5                                      entered fail-safe (Chimes-TMR design review,
+                                                             section 11).
    ======== ================================================ ==================================================
 
 The outline is given below. The utilization target of 53% applies to the

@@ -2,7 +2,7 @@
 # tdo_budget.tcl      tdo timed against the falling tck edge in the flow
 # ============================================================================
 
-# tdo misses its 20 ns budget against the rising tck edge by about 4 ns at
+# tdo misses its 20 ns budget against the rising tck edge by about 3.3 ns at
 # the slow corner, most of it the pad's delay into the board's 10 pF, which
 # no repair can recover (signoff/pending). The flow times it against the
 # falling edge instead, so that setup repair does not chase the path and

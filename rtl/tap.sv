@@ -20,7 +20,7 @@ module tap (
     localparam logic [3:0]  SCAN_MODE   = 4'h8;
     localparam logic [3:0]  BIST_RUN    = 4'h9;
     localparam logic [3:0]  BIST_STATUS = 4'hA;
-    localparam logic [3:0]  VERSION     = 4'h4;
+    localparam logic [3:0]  VERSION     = 4'h5;
     localparam logic [27:0] PART_VALUE  = 28'hCE3_1001;
 
     logic tap_rst_n;

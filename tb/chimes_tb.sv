@@ -43,7 +43,7 @@ module chimes_tb;
     localparam logic [15:0] REGISTER_RELEASED       = 16'h100B;
 
     localparam logic [31:0] CHIP_ID                 = 32'h4348_0001;
-    localparam logic [31:0] TAP_IDCODE              = 32'h4CE3_1001;
+    localparam logic [31:0] TAP_IDCODE              = 32'h5CE3_1001;
 
     localparam logic [3:0]  TAP_IDCODE_CODE         = 4'h1;
     localparam logic [3:0]  TAP_SCAN_MODE           = 4'h8;

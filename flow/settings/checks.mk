@@ -15,5 +15,5 @@ export PADS_NORTH           = 12
 
 # IDCODE version field of this release, and the most that a version tie may
 # stand from its pair and from the nearest TAP cell, in um
-export IDCODE_VERSION       = 0x4
+export IDCODE_VERSION       = 0x5
 export VERSION_TIE_REACH    = 20

@@ -14,7 +14,7 @@ module test_access_tb;
     localparam logic [3:0] BIST_STATUS = 4'hA;
     localparam logic [3:0] BYPASS      = 4'hF;
 
-    localparam logic [31:0] ID_VALUE   = 32'h4CE3_1001;
+    localparam logic [31:0] ID_VALUE   = 32'h5CE3_1001;
 
     logic        clk;
     logic        rst_n;

@@ -31,12 +31,16 @@ if {[file exists signoff/pending]} {
 
 # Registers whose data comes from an input or goes to an output. In capture
 # mode rst_n reaches every flop's reset under a bound, and those reset pins
-# carry no data.
+# carry no data. In func, jtag and bist scan_en holds every scan input
+# unselected, so the scan inputs of the chain heads, which in_port reaches,
+# carry no port data there either.
+set scan_inputs_used [expr {$::env(MODE) in {shift capture}}]
 set port_registers {}
 foreach {side ports property} [list -from [all_inputs] endpoint -to [all_outputs] startpoint] {
     foreach path_end [find_timing_paths $side $ports -group_path_count 10000 -endpoint_path_count 1] {
         set pin [get_property $path_end $property]
-        if {[get_property $pin is_port] || [regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+        if {[get_property $pin is_port] || [regexp {/(RESET_B|SET_B)$} [get_full_name $pin]] ||
+            (!$scan_inputs_used && [regexp {/(SCD|SCE)$} [get_full_name $pin]])} {
             continue
         }
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1

@@ -506,3 +506,41 @@ Every difference lies within the tolerance of 0.01 ns, with the same
 figures after R23 and R26. The STIL file is R26's program, whose
 production test passed (run record R26).
 
+
+12 Release 2.1 views
+====================
+
+Release 2.1 is drawn from its own RTL, and ``make views`` writes its
+views from the final database of level ``chimes`` as section 1 lists
+them, with the STIL file of its production program. There is no mask
+list, since every layer is new. The mode SDC files time ``tdo`` against
+the rising ``tck`` edge and give ``scan_en`` its tester budget in capture
+mode, as the constraints do. The STIL file's ``idcode`` pattern expects
+0x5CE3_1001 on ``tdo``.
+
+After run R29, the release run, ``make views`` passed on that run's
+database, with 18 view files and their checksums, in 2 min 18 s. The
+chains hold 635 flops each. The STIL file holds R29's program of 562,034
+cycles. The timing model was compared with the routed chip on the paths
+of section 4.2.
+
+.. table:: Timing model against the chip, release 2.1 (ns)
+
+   ====== ================ ========== ========== ============
+   Corner Path             Chip       Model      Difference
+   ====== ================ ========== ========== ============
+   slow   ``out_port_max`` 7.1952     7.1998     0.0046
+   slow   ``out_port_min`` 6.9150     6.9131     -0.0019
+   slow   ``spi_miso_max`` 6.0919     6.0941     0.0022
+   slow   ``spi_mosi``     15.8113    15.8113    0.0000
+   typ    ``out_port_max`` 4.4547     4.4553     0.0006
+   typ    ``out_port_min`` 4.0877     4.0874     -0.0003
+   typ    ``spi_miso_max`` 3.7356     3.7360     0.0004
+   typ    ``spi_mosi``     17.7129    17.7129    0.0000
+   fast   ``out_port_max`` 3.0732     3.0735     0.0003
+   fast   ``out_port_min`` 2.7234     2.7230     -0.0004
+   fast   ``spi_miso_max`` 2.5741     2.5743     0.0002
+   fast   ``spi_mosi``     18.7669    18.7669    0.0000
+   ====== ================ ========== ========== ============
+
+Every difference lies within the tolerance of 0.01 ns.

@@ -29,6 +29,9 @@ record of the run that was signed off.
    R15   3072de5   sign-off, GDS    +0.07     0.00      +0.03     87 edges   0      756,000         49%
    R23   10d627d   sign-off, GDS    +0.00     0.00      +0.04     20 edges   0      732,000         49%
    R26   b3f10c4   sign-off, GDS    +0.00     0.00      +0.04     20 edges   0      732,000         49%
+   R27   979f1f1   finish           +0.08     0.00      +0.03     30 edges   0      739,000         49%
+   R28   7024904   project checks   +0.08     0.00      +0.03     30 edges   0      739,000         49%
+   R29   48ef985   sign-off, GDS    +0.08     0.00      +0.03     30 edges   0      739,000         49%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -40,7 +43,12 @@ edges over their adjusted capacity; none was over the real capacity.
 R15's row is release 1.1's level, whose setup figure is the ECO report's
 worst end at the slow corner; release 1.2's ECO changes none of its
 figures (runs/r14_eco_safe_output.rst). R26 rebuilt R23's layout with
-the same DEF and netlist, byte for byte.
+the same DEF and netlist, byte for byte. R27 is release 2.1's layout, whose
+setup figure excludes ``tdo``, which the flow times against the falling
+``tck`` edge (against the rising edge, as the constraints time it, the
+finish stage reads -3.79 ns there). R28 and R29 rebuilt R27's DEF and
+netlist byte for byte; R28 was stopped once the project's clock check
+failed (run record R29).
 
 The runs for release 1.1 each changed one item on a build of its own,
 from the commit given, and were then joined into run R12, the release
@@ -120,17 +128,27 @@ same database. Its runs are listed below.
                    and setup repair, from 1e8e7fe to e9184af, and the
                    equivalence of release 1.2's and 2.0's syntheses
    R23   10d627d   release 2.0, ``make signoff`` from a clean checkout with     r23_release
-   r25_checkset
-   r26_release
                    the production test beside the sign-off
    R24   10d627d   ``make -k production-test`` on R23's build after its stop,   r23_release
-   r25_checkset
-   r26_release
                    for the coverage of the fresh sample; stopped at 13:02
    R25   55a681b   test generator leaving clock-path faults to the flush, and   r25_checkset
                    the judged check set on R23's netlist
    R26   b3f10c4   release 2.0, ``make signoff`` from a clean checkout with     r26_release
                    the production test beside the sign-off; declared
+   ===== ========= ============================================================ ==============================
+
+.. table:: Runs for release 2.1
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R27   979f1f1   release 2.1's layout after three trials, release 2.0's       r27_layout
+                   database against the new constraints, sign-off's timing
+                   checks and the frame reset check
+   R28   7024904   first release run of release 2.1, stopped in its             r29_release
+                   production test once the project's clock check failed
+   R29   48ef985   release 2.1, ``make signoff`` from a clean checkout with     r29_release
+                   the production test beside the sign-off
    ===== ========= ============================================================ ==============================
 
 2 Records
@@ -167,3 +185,5 @@ same database. Its runs are listed below.
    r23_release
    r25_checkset
    r26_release
+   r27_layout
+   r29_release

@@ -95,4 +95,9 @@ corner in func mode and within 0.628 ns in capture, where ``scan_en`` now
 makes every scan flop a port register (limit 0.800 ns).
 
 Not run on R27 itself: the whole sign-off, the production test and the
-project's layout checks, which the release run makes on the same sources.
+project's layout checks, which the release runs make on the same sources.
+On this layout the project's clock check failed in func mode at the slow
+corner, where it stops, in the first release run, R28: two chain heads sat
+0.317 and 0.300 ns before the mean through their scan inputs, and the
+check then left those inputs out in the modes that hold ``scan_en`` low
+(run record R29, section 1).

@@ -965,8 +965,7 @@ the request registers load the word from them on that edge, so the clear
 must reach the request registers after their hold window. The timers leave
 paths through clear arcs out, so a check of its own times them in every
 mode at both corners. Two delay cells at the root of the frame reset keep
-0.91 ns of hold at the fast corner (run R27), where release 2.0's layout
-missed by 0.085 ns.
+0.91 ns of hold at the fast corner (run R27).
 
 ``tdo`` leaves on the falling edge of ``tck`` and is sampled on the next
 rising edge, half of the 50 ns period later. The output delay of 20 ns and

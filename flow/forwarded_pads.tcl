@@ -4,10 +4,9 @@
 
 # A forwarded clock has one core period from the clk edge to its pin, and
 # the tree, the toggle register and the pad into the board's 10 pF take
-# nearly all of it. A repair buffer between register and pad misses it (two
-# inverters there cost 0.97 ns in release 2.1's first layout). The
-# register's other loads move behind a buffer of their own, and the net
-# from register to pad is kept from repair.
+# nearly all of it, so a repair buffer between register and pad misses it.
+# The register's other loads move behind a buffer of their own, and the
+# net from register to pad is kept from repair.
 foreach clock {in_clk out_clk} {
     set pad_input [get_pins u_pad_$clock/c2p]
     set net       [get_nets -of_objects $pad_input]

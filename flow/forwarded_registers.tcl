@@ -2,9 +2,9 @@
 # forwarded_registers.tcl      Toggle registers beside their clock pads
 # ============================================================================
 
-# Global placement leaves a toggle register where its logic pulls it, up to
-# 430 um from its pad, and the slow edge on that wire cost 0.6 ns of the
-# forwarded clock's period in release 2.1's second layout. Each register
+# Global placement leaves a toggle register where its logic pulls it,
+# hundreds of microns from its pad, and the slow edge on that wire takes
+# more of the forwarded clock's period than it has to spare. Each register
 # and the buffer of its other loads move to the core point nearest the
 # pad's input, and legalization finds them room there.
 set block [ord::get_db_block]

@@ -43,10 +43,9 @@ export FORWARDED_LOAD_BUFFER   = sg13g2_buf_2
 
 # Delay cells at the root of the frame reset in this unit. Without them
 # the clear that spi_cs_n starts at the spi_sck fall which loads the request
-# registers reached them 0.085 ns inside the hold window at the fast corner
-# (release 2.0's layout). Two cells leave 0.91 ns there and 2.8 ns at the
-# slow corner, and take little of the 22 ns recovery budget that the 18 ns
-# input delay leaves.
+# registers can reach them inside their hold window at the fast corner. Two
+# cells leave 0.91 ns there and 2.8 ns at the slow corner, and take little
+# of the 22 ns recovery budget that the 18 ns input delay leaves.
 export FRAME_RESET_UNIT        = u_core.u_host.u_spi_slave
 export FRAME_RESET_DELAY_CELL  = sg13g2_dlygate4sd3_1
 export FRAME_RESET_DELAY_CELLS = 2

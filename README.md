@@ -16,6 +16,108 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
+## Release 2.1
+
+Release 2.1 is the next mask set: every layer is drawn again from RTL that
+mends the reintegration of a core from halted survivors, and IDCODE reads
+0x5CE3_1001. Function otherwise, pins, pads, outline, die area, macros,
+clocks, modes and board budgets are those of release 2.0. The constraints
+now time `scan_en` with its tester budget in capture mode and `tdo`
+against the rising `tck` edge on which an IEEE 1149.1 receiver samples it,
+and a check of the project's own times the SPI frame reset through the
+registers' clear arcs, which no timer of the flow or of sign-off runs.
+
+Release 2.1 is commit 48ef985 and its release run is R29, `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout, which builds level
+`chimes` to GDS with seal ring and fill, runs the project's checks and the
+whole sign-off, and runs the production test beside them
+(runs/r29_release.rst, runs/r29_signoff.txt). The sign-off ended **SIGNOFF
+OPEN** with 27 checks passed, slack open on the `tdo` budget against the
+rising `tck` edge and electrical open on the `tdo` pad load, every project
+check passed, and the production test ended **PRODUCTION TEST PASS**.
+Release 2.1 is therefore declared with the two `tdo` items as its listed
+misses of the sign-off; like the releases before it, it is not signed off
+(only SIGNOFF PASS is). The first release run, R28 of commit 7024904, was
+stopped when the project's clock check failed on two chain heads that it
+should not have counted (run record R29, section 1).
+
+The program has 562,034 cycles and 21.38 ms of tester time, with 100 voter
+and 719 test-generator capture patterns. The whole program gave no
+mismatch and no counted timing violation at zero delay and at the slow and
+fast corners (3,825,267 bits compared), the T1 check found the masks equal
+to the good machine's 378,272 unknown unload bits, the STIL view agreed
+with the vectors and expects 0x5CE3_1001 in its IDCODE part, the chain
+description held, and the judge detected all 40 faults of the check set.
+Stuck-at coverage on the fresh sample of 4,600 faults (seed 0x1A493730,
+drawn after the layout froze and committed in 48ef985) is 96.98% of the
+testable faults, with a one-sided 95% lower bound of 96.52%, so the
+specification's 95% is met. The 297 undetected faults are 163 untestable
+with a checked certificate, 79 untestable only under the scan capture
+conditions and 55 masked. After R29, `make views` passed on its database
+(the Chimes-TMR hand-off views, section 12). CI (`.ci/run` with an empty
+home folder) passed on clean clones of 7024904, whose layout inputs the
+release commit keeps, and of 07d126c.
+The commits after 48ef985 change documents, run records, the pictures
+and runs/signoff.csv, and the comments of four flow files (07d126c, whose
+rebuild gave R29's DEF byte for byte).
+
+The layout of these sources is run R27 (runs/r27_layout.rst), and R28
+and R29 rebuilt its DEF and netlist byte for byte. Against release 2.0 it keeps
+the floorplan and the outline and differs in placement: the toggle
+registers of `in_clk` and `out_clk` sit beside their pads, two delay cells
+stand at the root of the SPI frame reset, and `scan_en` has hold buffers
+to the flip-flops nearest its pad. Setup is 0.117 ns at the slow corner
+(0.179 ns in release 2.0) and hold 0.034 ns.
+
+Release 2.0's database, timed with these constraints, misses the `scan_en`
+budget by 0.86 ns of hold at the slow corner, `tdo`'s by 4.04 ns, and the
+frame reset check by 0.085 ns at the fast corner (run R27, section 1). Its
+port budgets were therefore not closed, although the README of release
+2.0 counted them so.
+
+### Changes since release 2.0
+
+- The resync unit passes a halted source's halt to the target at the
+  restart, so a core reintegrated from halted survivors is halted too and
+  runs nothing behind the halt (review finding W1). The bench run
+  `+test=halted_source` checks it with each core as the target. It failed
+  with 29 checks on release 2.0's RTL. The runs `resets` and `tap_resets`
+  now share one bench run, since sign-off takes twelve.
+- Capture mode gives `scan_en` its tester budget of 0 to 10 ns against
+  `clk`, and the flow repairs its hold from 0 ns (W2).
+- `tdo` is timed against the rising `tck` edge (W3). It misses by 3.31 ns
+  at the slow corner, so a rising-edge receiver works with the 20 ns budget
+  up to a `tck` of 17.5 MHz (the Chimes-TMR integration notes, section 3.2). The flow
+  keeps timing it against the falling edge, so that repair does not chase
+  it.
+- `make check-frame-reset`, part of `make signoff`, times the paths from
+  `spi_cs_n` through the frame registers' clear arcs in every mode at both
+  corners, and two delay cells at the frame reset's root meet them with
+  0.91 ns at the fast corner (W4).
+- The toggle registers of the forwarded clocks drive their pads alone,
+  from the core point nearest the pad, with their other loads behind a
+  buffer.
+- IDCODE's version field is 0x5.
+- The project's clock check leaves the chain heads' scan inputs out of its
+  port registers in func, jtag and bist, where `scan_en` holds them
+  unselected (run R28).
+- The interface and the specification state sixteen behaviours that a
+  verifier had to guess before, among them the entry fields' bit positions,
+  the SPI address wrap, what RELEASED and FAILURES count, FENCE.I, and the
+  IEEE 1149.1 features the TAP has and lacks.
+
+Still open for release 2.1: the `tdo` budget against the rising `tck`
+edge, the `tdo` pad load, the byte-mask driver stuck at 1
+(`production.macro-faults`) and the pattern count above the 400 aimed at.
+
+![Final layout](runs/chimes_layout.png)
+
+The picture is the routed layout of release 2.1 from run R27, whose DEF
+R28 rebuilt byte for byte, with the supply straps hidden (`make
+readme-picture`). runs/chimes_plan.png and runs/chimes_strip.png show the
+macros, the core regions and the notch, and the space between memory rows
+0 and 1, of the same layout.
+
 ## Release 2.0
 
 Release 2.0 is the next mask set: every layer is drawn again from RTL that
@@ -76,7 +178,7 @@ enable, which the generator leaves to the flush).
 The commits after b3f10c4 change documents, run records and
 signoff/pending, list R26's seed among the seeds drawn and empty
 tests/production/fresh_seed.txt, so that a new release run needs a new
-seed. After R26, `make views` passed on its database (doc/views.rst,
+seed. After R26, `make views` passed on its database (the Chimes-TMR hand-off views,
 section 11). CI (`.ci/run` with an empty home folder) passed on clean
 clones of b3f10c4 and of e4c2f13, the commit of R26's records.
 
@@ -91,7 +193,10 @@ clones of b3f10c4 and of e4c2f13, the commit of R26's records.
 - Level `chimes_eco1`, its patches, configuration, pending row, checks,
   views and CI target are gone. The held-wire routing scripts of release
   1.2's ECO stay in flow/ as the method of a later metal-only change,
-  which gets a level of its own.
+  which gets a level of its own. They sit outside the build and CI, and
+  they run at commit 3072de5, where level `chimes_eco1` builds with them
+  (flow/eco_route.tcl, eco_held_wires.py, eco_finish.tcl and
+  eco_picture.py, unchanged since).
 - Placement takes the SRAM input drivers of cores 1 and 2 out of the core
   regions (flow/sram_drivers.tcl). The spare groups at the output
   register's column hold three muxes, two NAND2 and four inverters each.
@@ -116,13 +221,6 @@ Still open for release 2.0: the `tdo` pad load, the byte-mask driver
 stuck at 1 (`production.macro-faults`), which needs patterns with several
 capture edges, and the pattern count (812) above the 400 aimed at.
 
-![Final layout](runs/chimes_layout.png)
-
-The picture is the routed layout of release 2.0 from run R26 (drawn
-again from its DEF, equal byte for byte to R23's picture), with the
-supply straps hidden (`make readme-picture`). runs/chimes_plan.png and
-runs/chimes_strip.png show the macros, the core regions and the notch,
-and the space between memory rows 0 and 1, of the same run.
 
 ## Release 1.4
 
@@ -133,8 +231,8 @@ release 1.2, IDCODE reads 0x3CE3_1001, and no test point is added. The
 program keeps release 1.3's order: TAP entry, chain flush, 100 voter and
 764 generator capture patterns, 4 reset patterns, a chip reset in test
 mode, the BIST, a functional test over SPI and an IDCODE read; 590,699
-cycles and 22.53 ms of tester time (doc/specification.rst, section 13.3,
-and the review table, doc/design_review.rst, section 9).
+cycles and 22.53 ms of tester time (the Chimes-TMR specification, section 13.3,
+and the review table, the Chimes-TMR design review, section 9).
 
 Release 1.4 is commit b560f37 and its release run is R20,
 `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, which
@@ -211,8 +309,8 @@ cycles and 6.32 ms of tester time), its expected values from a
 good-machine simulation with the macros as stand-ins, the program as a
 STIL view, the project's own fault simulator, and simulations of the
 whole program on the final netlist at zero delay and with SDF at the
-slow and fast corners (doc/specification.rst, section 13.3, and
-doc/integration.rst, section 7.4).
+slow and fast corners (the Chimes-TMR specification, section 13.3, and
+the Chimes-TMR integration notes, section 7.4).
 
 Release 1.3 is commit 96db80e and its release run is R17,
 `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout, which
@@ -291,13 +389,13 @@ either builds it.
 
 - In fail-safe the output port is written 0 once, with one `out_valid`
   pulse, in place of any output write due at that edge, and holds 0 until
-  a chip reset (doc/interface.rst, sections 7.2 and 9). A spare flop holds
+  a chip reset (the Chimes-TMR interface, sections 7.2 and 9). A spare flop holds
   the fact that the safe value has been written.
 - IDCODE's version is 0x3: bit 28 moved from its tie-low to its tie-high
   cell.
 - The ECO's nets are routed below TopMetal1, in a session that holds every
   net with TopMetal1 wires, so that TopMetal1 keeps release 1.1's mask
-  (doc/integration.rst, section 10.1).
+  (the Chimes-TMR integration notes, section 10.1).
 - The bench catches the scan output mux mutant that survived in release
   1.1. The SPI address mutant that still survives is proved equal to the
   design (`make mutant-equivalence`, in CI).
@@ -343,56 +441,68 @@ R15 also found the clock check's open item below on it.
 ## Targets
 
 The table gives the targets of the statement of work against the figures
-of releases 1.1 to 1.4 (level `chimes` of runs R15, R17 and R20, with
-release 1.2's ECO level where it differs) and of release 2.0 (run R26,
-whose sign-off figures equal R23's).
+of release 2.0 (run R26) and of release 2.1 (run R29, whose layout is R27's
+byte for byte). The run records of releases 1.1 to 1.4 (R15, R17 and R20)
+hold their figures.
 
-| Target | Limit | Releases 1.1 to 1.4 (R15, R17, R20) | Release 2.0 (R26) | Status |
+| Target | Limit | Release 2.0 (R26) | Release 2.1 (R29) | Status |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.111 ns | met, 0.179 ns | closed |
-| Hold, every mode and corner | 50 ps uncertainty | met, 0.031 ns | met, 0.034 ns | closed |
+| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.179 ns | met, 0.117 ns | closed |
+| Hold, every mode and corner | 50 ps uncertainty | met, 0.034 ns | met, 0.034 ns | closed |
 | Scan shift and capture on the clk pad | 40 ns | met | met | closed |
-| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49, slack 99 of 99 | closed |
+| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49; slack 89 of 99, `tdo` 3.31 ns short of its budget against the rising `tck` edge at the slow corner and 0.92 ns at the typical corner, in every mode | open |
+| `scan_en` between shift and capture | 0 to 10 ns after `clk`, capture mode | not timed (held by case analysis); the layout misses hold by 0.86 ns | met, 0.24 ns of hold (fast) and 0.80 ns of setup (slow) | closed |
+| SPI frame reset through the clear arcs (project's check) | hold and setup in every mode at both corners, `spi_cs_n` 0 ns after the `spi_sck` fall | not timed; the layout misses hold by 0.085 ns (fast) | met, 0.911 ns of hold (fast), 2.847 ns (slow) | closed |
+| Reintegration from halted survivors (bench) | three live cores, all halted, no fail-safe | fails, 29 checks (STATUS 0x1c7, then fail-safe) | pass, each core as the target | closed |
 | Release interval (bench) | at most 1 cycle | 1 | 1 | closed |
 | Release latency (bench) | at most 7 cycles | 5 | 5 | closed |
 | Reintegration (bench) | at most 2,000 cycles | 1,050 | 1,050 | closed |
 | BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12, 5,152 cycles | pass, 12 of 12, 5,152 cycles | closed |
-| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | 634 to 635 flops, each shifts once a flop | closed |
-| Scan-only wire | under 7% of signal wire | 2.05% | 2.14% | closed |
-| Hold cells | under 10% of cell area | 1.39% | 1.12% | closed |
-| Utilization of the L core | 53% | 52.5% placed | 52.2% placed | closed |
-| Memory-strip cut | 60% of its tracks | 59.6% detailed; 62% at global placement (open) | 58% detailed, 55% global | closed |
-| Clock spread at the port registers (project's check) | 0.300 ns from the mean, func, jtag, bist | 0.348 ns, slow corner (open) | 0.249 ns slow, 0.078 ns fast | closed |
+| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | 8 chains of 635 flops, each shifts once a flop | closed |
+| Scan-only wire | under 7% of signal wire | 2.14% | 2.13% | closed |
+| Hold cells | under 10% of cell area | 1.12% | 1.45% | closed |
+| Utilization of the L core | 53% | 52.2% placed | 52.4% placed | closed |
+| Memory-strip cut | 60% of its tracks | 58% detailed, 55% global | 57% detailed, 56% global | closed |
+| Clock spread at the port registers (project's check) | 0.300 ns from the mean, func, jtag, bist | 0.249 ns slow, 0.078 ns fast | 0.163 ns slow, 0.080 ns fast | closed |
 | Space between macros | the largest space rule at their edges | at least 3.78 um | at least 3.78 um | closed |
-| Static IR drop | 1.6% at the heavier of BIST and workload | 0.311%, 44.37 mW | 0.302%, 43.20 mW | closed |
+| Static IR drop | 1.6% at the heavier of BIST and workload | 0.302%, 43.20 mW | 0.290%, 43.80 mW | closed |
 | Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | closed |
-| Cells at synthesis | at most 66,000 | 32,950; 33,262 in release 1.2's patched RTL | 32,918 | closed |
-| Coverage | 90% of lines and branches | 96.7% and 94.5%; 96.9% and 94.7% in release 1.2 | 96.9% and 94.7% | closed |
+| Cells at synthesis | at most 66,000 | 32,918 | 32,780 | closed |
+| Coverage | 90% of lines and branches | 96.9% and 94.7% | 96.9% and 94.7% | closed |
 | Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
 | Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
-| DRC with seal ring and fill | no marker | 0 counted | 0 counted, Activ 36.89% | closed |
+| DRC with seal ring and fill | no marker | 0 counted, Activ 36.89% | 0 counted, Activ 36.91% | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
-| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | R17 83.38% (not met); R20 96.52%, bound 96.03% | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | closed |
-| Production program, timed | no mismatch, no timing-check violation, slow and fast | R20: 0 of 4,027,664 bits, no counted violation | 0 of 3,787,883 bits, no counted violation | closed |
-| Chain description | every named cell holds its predicted bit | 101,520 values in 20 loads, 0 mismatches | 101,540 values in 20 loads, 0 mismatches | closed |
-| STIL view | agrees with the simulated vectors | 590,699 cycles in R20 | 557,575 cycles, IDCODE 0x4CE3_1001 | closed |
-| Production test, every check | PRODUCTION TEST PASS | pass in R17 and R20 | pass (R23 failed one check-set fault, run R25) | closed |
+| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | 96.98%, bound 96.52%, on a new fresh sample of 4,600 faults | closed |
+| Production program, timed | no mismatch, no timing-check violation, slow and fast | 0 of 3,787,883 bits, no counted violation | 0 of 3,825,267 bits, no counted violation | closed |
+| Chain description | every named cell holds its predicted bit | 101,540 values in 20 loads, 0 mismatches | 101,600 values in 20 loads, 0 mismatches | closed |
+| STIL view | agrees with the simulated vectors | 557,575 cycles, IDCODE 0x4CE3_1001 | 562,034 cycles, IDCODE 0x5CE3_1001 | closed |
+| Production test, every check | PRODUCTION TEST PASS | pass (R23 failed one check-set fault, run R25) | pass | closed |
 
-Setup is sign-off's setup_slack_ns, the worst end, where no latch borrows.
-The baseline of release 2.0 is level `chimes` of R15 and R17, the rebuild
-of release 1.1's release commit: 0.111 ns of setup, 0.031 ns of hold,
-1.39% hold cells, 0.311% IR drop and 44.37 mW. The outline is frozen (the
-specification, section 16): die 2,831 x 2,756 um, an L-shaped core in a
-2,090 x 2,015 um rectangle with a 732 x 703 um notch at the north-east,
-and 3.70 mm2 of core. The RTL changes after freeze are the version field
-(releases 1.1 and 2.0) and the safe output (release 1.2 as a patch, and
-in the RTL from release 2.0).
+Setup of the core clock is sign-off's setup item of func, jtag and bist
+at the slow corner, the worst end where no latch borrows. In release 2.0
+that was also setup_slack_ns; in release 2.1 setup_slack_ns (-3.31 ns) is
+the `tdo` output end, which the port-budget row counts. Release 2.0's
+figures were timed with its own constraints, which held `scan_en` and
+timed `tdo` against the falling edge, and its cells in the rows of
+`scan_en` and of the frame reset give its database timed with release
+2.1's constraints and check (run R27). The
+outline is frozen (the specification, section 16): die 2,831 x 2,756 um,
+an L-shaped core in a 2,090 x 2,015 um rectangle with a 732 x 703 um notch
+at the north-east, and 3.70 mm2 of core. The RTL changes after freeze are
+the version field (releases 1.1, 2.0 and 2.1), the safe output (release
+1.2 as a patch, and in the RTL from release 2.0) and the halt that a
+halted source passes on at a reintegration (release 2.1).
 
 ## Open items and known weaknesses
 
 Open, each in signoff/pending or the review table with its figure:
 
-- The `tdo` pad load (doc/integration.rst, section 11).
+- The `tdo` budget against the rising `tck` edge: 3.31 ns short at the
+  slow corner and 0.92 ns at the typical corner in every mode, so a
+  rising-edge receiver works with the 20 ns budget up to a `tck` of
+  17.5 MHz (the Chimes-TMR integration notes, sections 3.2 and 11).
+- The `tdo` pad load (the Chimes-TMR integration notes, section 11).
 - Patterns with several capture edges for faults that reach only SRAM
   inputs (review findings U1 and U3): the generator writes none yet. Of
   the planted faults on the drivers of core 0's data SRAM, nothing
@@ -401,7 +511,7 @@ Open, each in signoff/pending or the review table with its figure:
   writes on a small netlist.
 - Review finding I1: `spi_miso` is a two-state pad, low while `spi_cs_n`
   is high, so the chip cannot share a MISO line with other slaves
-  (doc/interface.rst, doc/integration.rst). A three-state pad at the
+  (the Chimes-TMR interface and integration notes). A three-state pad at the
   board's 10 pF would add a second capacitance item beside `tdo`.
 
 Releases 1.1 to 1.4 also kept the project's clock check (port registers
@@ -415,13 +525,40 @@ Noticed, and not checked further:
   lost to the safe write (review finding E6), as the interface states.
 - Setup after routing moved by about 0.2 ns between layouts with small
   changes, each on one placement seed, because the read paths of cores 1
-  and 2 cross the memory rows and their routes vary (run R22). The
-  release layout has 0.177 ns in the flow's timing.
+  and 2 cross the memory rows and their routes vary (run R22). Release
+  2.1's layout has 0.076 ns in the flow's timing and 0.117 ns at
+  sign-off. `scan_en`'s setup at the falling-edge `spi_sck` flip-flops
+  moved from 2.84 ns to 0.80 ns between R27's third trial and R27 with
+  the version field alone changed.
+- The flow times `tdo` against the falling `tck` edge so that repair does
+  not chase its miss, and the flow's stage reports that read the
+  constraints alone (finish) show the miss as their worst slack.
+- The frame reset check judges every end that `spi_cs_n` reaches through
+  the clear arcs but three kinds, which carry nothing once `spi_cs_n` is
+  high: the frame registers' own inputs, held by the same reset, scan
+  inputs, unselected wherever `spi_cs_n` drives the frame reset, and
+  `spi_miso`, which the master no longer samples.
+- The bench reads only core 0's data SRAM over SPI, so `halted_source`
+  checks the data words of cores 1 and 2 through a second program that
+  sums them and votes the sums.
+- The interface (section 6.2) and the specification (section 5.3) still
+  list "a core is marked failed while only two are live" among the causes
+  of fail-safe, where the RTL enters fail-safe and marks no core. The
+  depth-2 release rate of "at least one every other cycle" is an average,
+  since releases from the skew buffer come in pairs with three cycles
+  between the pairs.
+  When the stuck timer runs out for one core in the cycle in which another
+  cause enters fail-safe with three cores live, the voter marks that core
+  in the first cycle of fail-safe, so FAILURES counts it.
 - The port clock buffers are placed below a list of clock gates and
   registers found on release 2.0's tree. A later layout may need the list
   again, which the clock check would show. The check takes its port
   registers from the 10,000 worst paths from the inputs and to the
-  outputs.
+  outputs, without the chain heads' scan inputs in func, jtag and bist,
+  where `scan_en` holds them unselected. Release 2.1's layout puts two
+  chain heads (a register-file flop and the `in_clk` toggle register, now
+  beside the `in_port` pads) 0.317 and 0.300 ns before the mean, which the
+  check counted until release 2.1 and failed on (run R28).
 - The part value 0xCE3_1001 is written in the RTL, in the pattern
   generator and as the STIL check's default. The version alone is stated
   once for the level.
@@ -506,8 +643,8 @@ sign-off. `make production-curve`, `make production-miss-causes` and
 signoff` builds it, starts the production test once the chip is routed,
 runs the project's own checks (floorplan at global and at detailed
 placement, scan chains, pads, clocks in every mode at both corners, area,
-timing exceptions, four-state reset, the reset tree, the version ties and
-spare cells, and scan, BIST and IDCODE simulations of the final netlist
+timing exceptions, four-state reset, the reset tree, the SPI frame reset
+through the clear arcs, the version ties and spare cells, and scan, BIST and IDCODE simulations of the final netlist
 with the IDCODE simulation's moved-tie copy) and then the whole sign-off
 of level `chimes`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
 `make views` writes the hand-off views with the STIL file of the
@@ -515,12 +652,12 @@ production program. `make model` runs the protocol models (outside CI).
 Point `build/` at a folder of your own first if it should live elsewhere
 (for example `ln -s /var/cache/chimes/build build`).
 
-Releases 1.0 to 2.0 are built from their own commits: release 1.0 from
+Releases 1.0 to 2.1 are built from their own commits: release 1.0 from
 44b3d13 (run R06 built 30944d3), releases 1.1 and 1.2 from 3072de5
 (levels `chimes` and `chimes_eco1`, run R15), release 1.3 from 96db80e
-(run R17), release 1.4 from b560f37 (run R20) and release 2.0 from
-b3f10c4 (run R26). Runs R15, R17, R20 and R26 were `make signoff` from a
-clean checkout of those commits.
+(run R17), release 1.4 from b560f37 (run R20), release 2.0 from b3f10c4
+(run R26) and release 2.1 from 48ef985 (run R29). Runs R15, R17, R20, R26
+and R29 were `make signoff` from a clean checkout of those commits.
 
 The project needs the installed sign-off command `signoff`, the team's
 synthesis, layout, simulation and equivalence tools, OpenROAD and KLayout
@@ -535,7 +672,7 @@ tools/README.rst names the versions and which tool runs each step.
 ## Hand-off views
 
 `make views` writes these into build/views/ from the final database
-(doc/views.rst says how each is made and checked):
+(the Chimes-TMR hand-off views say how each is made and checked):
 
 | View | File |
 |---|---|

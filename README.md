@@ -58,8 +58,10 @@ conditions and 55 masked. After R29, `make views` passed on its database
 home folder) passed on clean clones of 7024904, whose layout inputs the
 release commit keeps, and of 07d126c.
 The commits after 48ef985 change documents, run records, the pictures
-and runs/signoff.csv, and the comments of four flow files (07d126c, whose
-rebuild gave R29's DEF byte for byte).
+and runs/signoff.csv and the comments of four flow files (07d126c, whose
+rebuild gave R29's DEF byte for byte), list R29's seed among the seeds
+drawn and empty tests/production/fresh_seed.txt, so that a new release
+run needs a new seed.
 
 The layout of these sources is run R27 (runs/r27_layout.rst), and R28
 and R29 rebuilt its DEF and netlist byte for byte. Against release 2.0 it keeps

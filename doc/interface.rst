@@ -337,14 +337,14 @@ lag rule waits. The cases are listed below.
    ====== ================================================== ==================================
 
 The chip also enters fail-safe when no two live cores agree on an entry,
-when two cores are marked failed in the same cycle, when a core is marked
-failed while only two are live, or when a reintegration has not ended
-2,000 cycles after the failure. A disagreement between two live cores
-(during a reintegration, for example) enters fail-safe and marks no core
-failed, so FAILURES does not count it. In fail-safe every core stops,
-``fault_n`` stays low, and only a chip reset leaves it. From release 1.2
-the output port is then driven to 0 (section 7.2). Release 1.1 keeps the
-port at its last value.
+when two cores are marked failed in the same cycle, or when a
+reintegration has not ended 2,000 cycles after the failure. With two live
+cores no core is marked failed: each outcome that would mark one, such as
+a disagreement between the two (during a reintegration, for example),
+enters fail-safe, and FAILURES does not count it. In fail-safe every
+core stops, ``fault_n`` stays low, and only a chip reset leaves it. From
+release 1.2 the output port is then driven to 0 (section 7.2). Release
+1.1 keeps the port at its last value.
 
 6.3 Reintegration
 -----------------

@@ -85,14 +85,15 @@ while one entry is decided per cycle. The depths are compared below.
 
 .. table:: Window depth
 
-   ============= ================================ =================== ================
-   Depth         Data stores released             Window flip-flops   Chip cells
-   ============= ================================ =================== ================
-   2             at least one every other cycle   384                 not synthesized
-   4 (planned)   one per cycle                    768                 31,987
-   5 (chip)      one per cycle                    960                 32,914
-   8             one per cycle                    1,536               not synthesized
-   ============= ================================ =================== ================
+   ============= ======================================================== =================== ================
+   Depth         Data stores released                                     Window flip-flops   Chip cells
+   ============= ======================================================== =================== ================
+   2             one every other cycle on average from the skew buffer,   384                 not synthesized
+                 one per cycle by the bypass (section 5.1)
+   4 (planned)   one per cycle                                            768                 31,987
+   5 (chip)      one per cycle                                            960                 32,914
+   8             one per cycle                                            1,536               not synthesized
+   ============= ======================================================== =================== ================
 
 Depth 5 brings the chip nearest the planned 33,000 cells and keeps one
 release per cycle.
@@ -248,8 +249,9 @@ core that a halted core holds on the input buffer is the victim and not
 the cause.
 
 The chip also enters fail-safe when two cores are marked failed in the
-same cycle, when a core is marked failed while only two are live, and when
-a reintegration is still running 2,000 cycles after its failure. In
+same cycle and when a reintegration is still running 2,000 cycles after
+its failure. With two live cores no core is marked failed: each outcome
+that would mark one enters fail-safe, and FAILURES does not count it. In
 fail-safe all cores are held and ``fault_n`` stays low until a chip reset.
 In release 1.2 the output register writes 0 at the first fall of
 ``out_clk`` after the entry, with one ``out_valid`` pulse, in place of

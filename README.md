@@ -543,13 +543,7 @@ Noticed, and not checked further:
 - The bench reads only core 0's data SRAM over SPI, so `halted_source`
   checks the data words of cores 1 and 2 through a second program that
   sums them and votes the sums.
-- The interface (section 6.2) and the specification (section 5.3) still
-  list "a core is marked failed while only two are live" among the causes
-  of fail-safe, where the RTL enters fail-safe and marks no core. The
-  depth-2 release rate of "at least one every other cycle" is an average,
-  since releases from the skew buffer come in pairs with three cycles
-  between the pairs.
-  When the stuck timer runs out for one core in the cycle in which another
+- When the stuck timer runs out for one core in the cycle in which another
   cause enters fail-safe with three cores live, the voter marks that core
   in the first cycle of fail-safe, so FAILURES counts it.
 - The port clock buffers are placed below a list of clock gates and

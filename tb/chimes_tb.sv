@@ -262,6 +262,7 @@ module chimes_tb;
     bit        age_check = 1'b0;
     longint    age_min = 0;
     longint    age_max = 0;
+    longint    age_from_cycle = -1;
     int        last_sample = -1;
 
     // In the echo program each read is written to the output port before
@@ -274,7 +275,7 @@ module chimes_tb;
         if (value <= last_sample) fail($sformatf("sample %04h is not newer than the previous one, %04h", write.value, last_sample));
         age = write.cycle - sample_capture_cycle[value];
         if (verbose) $display("sample %04h released %0d cycles after it was taken", write.value, age);
-        if (age_check && (age < age_min || age > age_max))
+        if (age_check && sample_capture_cycle[value] > age_from_cycle && (age < age_min || age > age_max))
             fail($sformatf("sample %04h reached out_port %0d cycles after it was taken, expected %0d to %0d", write.value, age, age_min, age_max));
         last_sample = value;
         return write.value;
@@ -458,6 +459,7 @@ module chimes_tb;
         model.start();
         outputs_checked = 0;
         last_sample = -1;
+        age_from_cycle = -1;
         forbid_writes = 1'b0;
         output_limit = -1;
         checking = 1'b1;
@@ -1108,9 +1110,24 @@ module chimes_tb;
         expect_health(status_word(7, 0, 0, 0, 1), 0, 0, "after a timing fault in the first reader");
 
         // A fault in core 0, the first reader; the restarted core must take
-        // the source's read index
-        fail_and_reintegrate(0, 8, 20, 1, "fault in core 0 while reading", low_cycles);
+        // the source's read index. While core 0 is failed, core 1 reads
+        // first and waits for core 2, whose echo then follows within a few
+        // cycles although core 2 started 100 cycles later. Samples taken
+        // after fault_n falls are held to that age to the end of the
+        // program, because the restarted core copies core 1 and the
+        // survivors keep their spacing.
+        age_min = 0;
+        age_max = 24;
+        fork
+            fail_and_reintegrate(0, 8, 20, 1, "fault in core 0 while reading", low_cycles);
+            begin
+                wait_fault_edge(1'b0, fault_falls, REINTEGRATION_MAX, "fault in core 0 while reading");
+                age_from_cycle = fault_fall_cycle;
+                age_check = 1'b1;
+            end
+        join
         wait_program_end(20000, "echo");
+        age_check = 1'b0;
         expect_health(status_word(7, 0, 0, 0, 1), 1, 1, "after the echo program");
         stop_cores();
         check_data_memory(0, 2);

@@ -345,6 +345,17 @@ check-exceptions: $(RESULTS_DIR)/6_finish.odb
 	    > $(LOG_DIR)/check_exceptions.log 2>&1 || { tail -20 $(LOG_DIR)/check_exceptions.log; exit 1; }
 	@tail -5 $(LOG_DIR)/check_exceptions.log
 
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR) on the chip GDS,
+# or on TM2_GDS
+.PHONY: check-tm2-space
+TM2_GDS ?= $(FINAL_GDS)
+
+check-tm2-space: $(if $(filter $(FINAL_GDS),$(TM2_GDS)),$(FINAL_GDS))
+	@mkdir -p $(LOG_DIR)
+	@klayout -zz -r scripts/check_tm2_space.py -rd gds=$(TM2_GDS) -rd top=$(DESIGN_NAME) > $(LOG_DIR)/check_tm2_space.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|INFO)  ' $(LOG_DIR)/check_tm2_space.log; \
+	[ $$status -eq 0 ] || { grep -qE '^(PASS|FAIL)  ' $(LOG_DIR)/check_tm2_space.log || tail -5 $(LOG_DIR)/check_tm2_space.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Equivalence, reset check, CI and sign-off, after the stage variables
 # ----------------------------------------------------------------------------

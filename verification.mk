@@ -54,7 +54,7 @@ signoff: $(RESULTS_DIR)/6_finish.odb
 	exit $$status
 
 # The floorplan check runs at both placement stages
-signoff-own: check check-floorplan check-layout check-reset check-frame-reset check-exceptions xcheck scan-sim \
+signoff-own: check check-floorplan check-layout check-reset check-frame-reset check-exceptions check-tm2-space xcheck scan-sim \
              bist-sim idcode-sim idcode-sim-planted
 
 # ----------------------------------------------------------------------------

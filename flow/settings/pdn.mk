@@ -2,9 +2,11 @@
 # pdn.mk      Core ring, straps and macro stripes
 # ============================================================================
 
-# Ring on TopMetal1 and TopMetal2 round the core, fed by the core supply pads
+# Ring on TopMetal1 and TopMetal2 round the core, fed by the core supply pads.
+# Spacing by layer: TopMetal2 keeps 5 um beside lines wider than 5 um over a
+# run of more than 50 um (the kit's rule TM2.bR).
 export PDN_RING_WIDTH     = 10.0
-export PDN_RING_SPACING   = 4.0
+export PDN_RING_SPACING   = 4.0 5.0
 export PDN_RING_OFFSET    = 8.0
 
 # Straps: TopMetal1 vertical, TopMetal2 horizontal. Signals cross the macro

@@ -167,20 +167,20 @@ is 0 ns for each of them.
 ``tdo`` leaves on the falling edge of ``tck``, and the host or the next
 device in the chain samples it on the following rising edge, half a period
 later, as IEEE 1149.1 has it. The chip misses that budget at 20 MHz. At the
-slow corner ``tdo`` is valid 6.81 ns after the falling ``tck`` edge at the
-pins, about 4.6 ns of it the pad into 10 pF, and the budget with the 3%
-setup uncertainty leaves 3.5 ns (run R27: 3.31 ns short at the slow corner
-and 0.92 ns at the typical corner, met at the fast corner). A receiver that
+slow corner ``tdo`` is valid 6.99 ns after the falling ``tck`` edge at the
+pins, 4.70 ns of it the pad into 10 pF, and the budget with the 3%
+setup uncertainty leaves 3.5 ns (run R30: 3.49 ns short at the slow corner
+and 1.02 ns at the typical corner, met at the fast corner). A receiver that
 samples on the rising edge works with the 20 ns budget at a ``tck`` of up
 to 17.5 MHz (a 57.0 ns period). At 20 MHz the board and the receiver get
-16.7 ns instead of 20 ns. A tester that samples ``tdo`` on the next falling
+16.5 ns instead of 20 ns. A tester that samples ``tdo`` on the next falling
 edge, a full period after the launch, keeps the whole 20 ns.
 
-``scan_en`` changes between shift and capture. In run R27 it meets the
-budget with 0.24 ns of hold at the fast corner for a change at the ``clk``
-edge and 0.80 ns of setup at the slow corner for a change 10 ns after it,
+``scan_en`` changes between shift and capture. In run R30 it meets the
+budget with 0.11 ns of hold at the fast corner for a change at the ``clk``
+edge and 0.12 ns of setup at the slow corner for a change 10 ns after it,
 at the falling-edge ``spi_sck`` flip-flops. It therefore works anywhere
-from 0 to 10.8 ns after the rising ``clk`` edge.
+from 0 to 10.1 ns after the rising ``clk`` edge.
 
 ``rst_n`` and ``trst_n`` are asynchronous inputs, and ``fault_n`` is an
 asynchronous status output. The board may sample ``fault_n`` at any time.
@@ -643,9 +643,9 @@ open items. Each is listed below with what it means for the board.
    Item                           Figure (run)                       Meaning for the board
    ============================== ================================== ==================================================
    ``tdo`` pad load               10.25 pF against 10 pF tables,     The ``tdo`` load must stay at 10 pF, trace,
-                                  every release (R06 to R27)         pull resistor and tester input included.
-   ``tdo`` budget against the     3.31 ns short at the slow corner,  A receiver that samples on the rising ``tck`` edge
-   rising ``tck`` edge            0.92 ns at the typical (R27)       works up to 17.5 MHz with the 20 ns budget
+                                  every layout (R06 to R30)          pull resistor and tester input included.
+   ``tdo`` budget against the     3.49 ns short at the slow corner,  A receiver that samples on the rising ``tck`` edge
+   rising ``tck`` edge            1.02 ns at the typical (R30)       works up to 17.5 MHz with the 20 ns budget
                                                                      (section 3.2).
    ============================== ================================== ==================================================
 

@@ -967,20 +967,20 @@ the request registers load the word from them on that edge, so the clear
 must reach the request registers after their hold window. The timers leave
 paths through clear arcs out, so a check of its own times them in every
 mode at both corners. Two delay cells at the root of the frame reset keep
-0.91 ns of hold at the fast corner (run R27).
+0.52 ns of hold at the fast corner (run R30).
 
 ``tdo`` leaves on the falling edge of ``tck`` and is sampled on the next
 rising edge, half of the 50 ns period later. The output delay of 20 ns and
 the setup uncertainty of 1.5 ns leave 3.5 ns for the ``tck`` pad, the
 clock tree, the register and the 16 mA ``tdo`` pad, which alone takes
 about 4.6 ns into 10 pF at the slow corner. The budget is therefore missed
-(3.31 ns in run R27), and a receiver that samples on the rising edge works
+(3.49 ns in run R30), and a receiver that samples on the rising edge works
 with it up to a ``tck`` of 17.5 MHz.
 
 The tester changes ``scan_en`` between shift and capture 0 to 10 ns after
 the rising ``clk`` edge. The falling-edge ``spi_sck`` flip-flops take it
-10 ns after the latest change, which leaves 0.80 ns at the slow corner in
-run R27. At the earliest change the path must outlast the ``clk`` tree, so
+10 ns after the latest change, which leaves 0.12 ns at the slow corner in
+run R30. At the earliest change the path must outlast the ``clk`` tree, so
 the flops nearest the pad carry hold buffers.
 
 The forwarded clocks have one core period from the ``clk`` edge to their

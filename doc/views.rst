@@ -544,3 +544,40 @@ of section 4.2.
    ====== ================ ========== ========== ============
 
 Every difference lies within the tolerance of 0.01 ns.
+
+
+13 Views of the layout on main
+==============================
+
+Main after release 2.1 keeps release 2.1's RTL, netlist and IDCODE, and
+its layout differs in the placement of the cells and in the core ring,
+whose TopMetal2 lines stand 5 um apart. Its views are written again from
+the final database of run R30.
+
+After run R30, ``make views`` passed on that run's database, with 18 view
+files and their checksums, in 2 min 54 s. The chains hold 635 flops each.
+The STIL file holds R30's program of 549,294 cycles, whose STIL and
+IDCODE checks passed (0x5CE3_1001); the production test's other checks
+of that program are in the run record R30. The timing model was compared
+with the routed chip on the paths of section 4.2.
+
+.. table:: Timing model against the chip, main after release 2.1 (ns)
+
+   ====== ================ ========== ========== ============
+   Corner Path             Chip       Model      Difference
+   ====== ================ ========== ========== ============
+   slow   ``out_port_max`` 7.2182     7.2225     0.0043
+   slow   ``out_port_min`` 6.9915     6.9897     -0.0018
+   slow   ``spi_miso_max`` 6.5265     6.5289     0.0024
+   slow   ``spi_mosi``     13.9177    13.9177    0.0000
+   typ    ``out_port_max`` 4.4845     4.4851     0.0006
+   typ    ``out_port_min`` 4.1453     4.1446     -0.0007
+   typ    ``spi_miso_max`` 4.0024     4.0027     0.0003
+   typ    ``spi_mosi``     16.7064    16.7064    0.0000
+   fast   ``out_port_max`` 3.1039     3.1044     0.0005
+   fast   ``out_port_min`` 2.7663     2.7659     -0.0004
+   fast   ``spi_miso_max`` 2.7404     2.7406     0.0002
+   fast   ``spi_mosi``     18.1501    18.1501    0.0000
+   ====== ================ ========== ========== ============
+
+Every difference lies within the tolerance of 0.01 ns.

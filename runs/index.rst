@@ -32,6 +32,7 @@ record of the run that was signed off.
    R27   979f1f1   finish           +0.08     0.00      +0.03     30 edges   0      739,000         49%
    R28   7024904   project checks   +0.08     0.00      +0.03     30 edges   0      739,000         49%
    R29   48ef985   sign-off, GDS    +0.08     0.00      +0.03     30 edges   0      739,000         49%
+   R30   e9b31f6   sign-off, GDS    +0.22     0.00      +0.03     75 edges   0      751,000         49%
    ===== ========= ================ ========= ========= ========= ========== ====== =============== =====
 
 Utilization counts cells and macros over the core's bounding rectangle
@@ -48,7 +49,9 @@ setup figure excludes ``tdo``, which the flow times against the falling
 ``tck`` edge (against the rising edge, as the constraints time it, the
 finish stage reads -3.79 ns there). R28 and R29 rebuilt R27's DEF and
 netlist byte for byte; R28 was stopped once the project's clock check
-failed (run record R29).
+failed (run record R29). R30 is the layout on main after release 2.1,
+whose core ring has 5 um between its TopMetal2 lines; its setup figure
+also excludes ``tdo`` (-3.97 ns at the finish stage).
 
 The runs for release 1.1 each changed one item on a build of its own,
 from the commit given, and were then joined into run R12, the release
@@ -151,6 +154,16 @@ same database. Its runs are listed below.
                    the production test beside the sign-off
    ===== ========= ============================================================ ==============================
 
+.. table:: Runs on main after release 2.1
+
+   ===== ========= ============================================================ ==============================
+   Run   Commit    Scope                                                        Record
+   ===== ========= ============================================================ ==============================
+   R30   e9b31f6   core ring spaced 5 um on TopMetal2, ``make signoff`` from    r30_ring
+                   a clean checkout; production test run again after its
+                   first step failed
+   ===== ========= ============================================================ ==============================
+
 2 Records
 =========
 
@@ -187,3 +200,4 @@ same database. Its runs are listed below.
    r26_release
    r27_layout
    r29_release
+   r30_ring

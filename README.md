@@ -16,6 +16,57 @@ the actuators. A JTAG TAP selects scan and runs a March C- BIST on the
 twelve SRAM macros. The chip has 80 pads round an L-shaped core whose
 north-east notch holds the supply supervisor.
 
+## Main after release 2.1
+
+Main differs from release 2.1 in the core ring and in two checks, and
+its layout is run R30 (`make signoff SIGNOFF_OPTIONS=--record` from a
+clean checkout of commit e9b31f6, runs/r30_ring.rst,
+runs/r30_signoff.txt). It is not a release: the RTL, the
+synthesized netlist and IDCODE (0x5CE3_1001) are release 2.1's, and no
+fresh seed was drawn.
+
+- The core ring's two TopMetal2 lines on the south and north sides now
+  stand 5 um apart (4 um before, and still 4 um on TopMetal1), so the
+  ring meets the kit's rule TM2.bR: 5 um beside a TopMetal2 line wider
+  than 5 um over a run of more than 50 um. Release 2.1's layout broke it
+  at (1415.28, 350.44) and (1415.28, 2405.18), where the 10 um lines
+  stood 4.00 um apart.
+- The kit's deck, which sign-off runs, gives no marker where both lines
+  are wide, because each wide line's own edge shields the pair in its
+  check. `make check-tm2-space` (part of `make signoff`) measures the
+  space itself on the chip GDS. It failed with those two markers on
+  release 2.1's layout and passes on R30's.
+- Global placement reads the grid's wires, so R30 is a new placement of
+  the same netlist and floorplan. Sign-off ended **SIGNOFF OPEN** with 27
+  checks passed, open only on the two `tdo` items of signoff/pending,
+  and every project check passed. Register setup is 0.483 ns at the slow
+  corner (0.117 ns in release 2.1), hold 0.046 ns, IR drop 0.296% and
+  43.72 mW. `tdo` misses its budget by 3.49 ns at the slow corner and
+  1.02 ns at the typical corner (3.31 ns and 0.92 ns in release 2.1),
+  the loss being in the `tck` tree of the new placement, and `scan_en` keeps
+  0.12 ns of setup for a change 10 ns after the `clk` edge (0.80 ns).
+- The bench's input replication run keeps its sample-age check on while
+  core 0 is failed, when core 1 reads first and must wait for core 2
+  (the Chimes-TMR interface, section 7.1). A ports unit whose `pair_12`
+  reads `candidate[1] | candidate[2] & ...` passed every bench run before
+  and fails this one now (runs/r30_ring.rst, section 5).
+- The production test of R30's layout has no verdict. Its first start
+  stopped because this machine lacked the CaDiCaL headers; started again,
+  it had passed the zero-delay run of its 549,294-cycle program, the STIL,
+  chain, voter, generator and SDF checks and the working sample's
+  coverage (96.99%, bound 96.27%), but its four whole-program timed runs
+  had not ended when main was last updated (runs/r30_ring.rst, section 6).
+  Release 2.1's production test (R29) passed.
+
+![Final layout](runs/chimes_layout.png)
+
+The picture is the routed layout on main from run R30, with the supply
+straps hidden (`make readme-picture`). runs/chimes_plan.png and
+runs/chimes_strip.png show the macros, the core regions and the notch,
+and the space between memory rows 0 and 1, of the same layout. Release
+2.1's layout (run R27) differs in the placement of its cells and in the
+core ring's TopMetal2 spacing.
+
 ## Release 2.1
 
 Release 2.1 is the next mask set: every layer is drawn again from RTL that
@@ -111,14 +162,6 @@ port budgets were therefore not closed, although the README of release
 Still open for release 2.1: the `tdo` budget against the rising `tck`
 edge, the `tdo` pad load, the byte-mask driver stuck at 1
 (`production.macro-faults`) and the pattern count above the 400 aimed at.
-
-![Final layout](runs/chimes_layout.png)
-
-The picture is the routed layout of release 2.1 from run R27, whose DEF
-R28 rebuilt byte for byte, with the supply straps hidden (`make
-readme-picture`). runs/chimes_plan.png and runs/chimes_strip.png show the
-macros, the core regions and the notch, and the space between memory rows
-0 and 1, of the same layout.
 
 ## Release 2.0
 
@@ -443,43 +486,44 @@ R15 also found the clock check's open item below on it.
 ## Targets
 
 The table gives the targets of the statement of work against the figures
-of release 2.0 (run R26) and of release 2.1 (run R29, whose layout is R27's
-byte for byte). The run records of releases 1.1 to 1.4 (R15, R17 and R20)
+of release 2.0 (run R26), of release 2.1 (run R29, whose layout is R27's
+byte for byte) and of main (run R30). The run records of releases 1.1 to 1.4 (R15, R17 and R20)
 hold their figures.
 
-| Target | Limit | Release 2.0 (R26) | Release 2.1 (R29) | Status |
-|---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.179 ns | met, 0.117 ns | closed |
-| Hold, every mode and corner | 50 ps uncertainty | met, 0.034 ns | met, 0.034 ns | closed |
-| Scan shift and capture on the clk pad | 40 ns | met | met | closed |
-| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49; slack 89 of 99, `tdo` 3.31 ns short of its budget against the rising `tck` edge at the slow corner and 0.92 ns at the typical corner, in every mode | open |
-| `scan_en` between shift and capture | 0 to 10 ns after `clk`, capture mode | not timed (held by case analysis); the layout misses hold by 0.86 ns | met, 0.24 ns of hold (fast) and 0.80 ns of setup (slow) | closed |
-| SPI frame reset through the clear arcs (project's check) | hold and setup in every mode at both corners, `spi_cs_n` 0 ns after the `spi_sck` fall | not timed; the layout misses hold by 0.085 ns (fast) | met, 0.911 ns of hold (fast), 2.847 ns (slow) | closed |
-| Reintegration from halted survivors (bench) | three live cores, all halted, no fail-safe | fails, 29 checks (STATUS 0x1c7, then fail-safe) | pass, each core as the target | closed |
-| Release interval (bench) | at most 1 cycle | 1 | 1 | closed |
-| Release latency (bench) | at most 7 cycles | 5 | 5 | closed |
-| Reintegration (bench) | at most 2,000 cycles | 1,050 | 1,050 | closed |
-| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12, 5,152 cycles | pass, 12 of 12, 5,152 cycles | closed |
-| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | 8 chains of 635 flops, each shifts once a flop | closed |
-| Scan-only wire | under 7% of signal wire | 2.14% | 2.13% | closed |
-| Hold cells | under 10% of cell area | 1.12% | 1.45% | closed |
-| Utilization of the L core | 53% | 52.2% placed | 52.4% placed | closed |
-| Memory-strip cut | 60% of its tracks | 58% detailed, 55% global | 57% detailed, 56% global | closed |
-| Clock spread at the port registers (project's check) | 0.300 ns from the mean, func, jtag, bist | 0.249 ns slow, 0.078 ns fast | 0.163 ns slow, 0.080 ns fast | closed |
-| Space between macros | the largest space rule at their edges | at least 3.78 um | at least 3.78 um | closed |
-| Static IR drop | 1.6% at the heavier of BIST and workload | 0.302%, 43.20 mW | 0.290%, 43.80 mW | closed |
-| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | closed |
-| Cells at synthesis | at most 66,000 | 32,918 | 32,780 | closed |
-| Coverage | 90% of lines and branches | 96.9% and 94.7% | 96.9% and 94.7% | closed |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
-| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | closed |
-| DRC with seal ring and fill | no marker | 0 counted, Activ 36.89% | 0 counted, Activ 36.91% | closed |
-| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
-| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | 96.98%, bound 96.52%, on a new fresh sample of 4,600 faults | closed |
-| Production program, timed | no mismatch, no timing-check violation, slow and fast | 0 of 3,787,883 bits, no counted violation | 0 of 3,825,267 bits, no counted violation | closed |
-| Chain description | every named cell holds its predicted bit | 101,540 values in 20 loads, 0 mismatches | 101,600 values in 20 loads, 0 mismatches | closed |
-| STIL view | agrees with the simulated vectors | 557,575 cycles, IDCODE 0x4CE3_1001 | 562,034 cycles, IDCODE 0x5CE3_1001 | closed |
-| Production test, every check | PRODUCTION TEST PASS | pass (R23 failed one check-set fault, run R25) | pass | closed |
+| Target | Limit | Release 2.0 (R26) | Release 2.1 (R29) | Main (R30) | Status |
+|---|---|---|---|---|---|
+| Core clock, slow corner with 5% OCV | 8.51 ns, setup in func, jtag, bist | met, 0.179 ns | met, 0.117 ns | met, 0.483 ns | closed |
+| Hold, every mode and corner | 50 ps uncertainty | met, 0.034 ns | met, 0.034 ns | met, 0.046 ns | closed |
+| Scan shift and capture on the clk pad | 40 ns | met | met | met | closed |
+| Port budgets at the pins | the limits' input and output delays | sdc 49 of 49, slack 99 of 99 | sdc 49 of 49; slack 89 of 99, `tdo` 3.31 ns short of its budget against the rising `tck` edge at the slow corner and 0.92 ns at the typical corner, in every mode | sdc 49 of 49; slack 89 of 99, `tdo` 3.49 ns short at the slow corner and 1.02 ns at the typical corner, in every mode | open |
+| `scan_en` between shift and capture | 0 to 10 ns after `clk`, capture mode | not timed (held by case analysis); the layout misses hold by 0.86 ns | met, 0.24 ns of hold (fast) and 0.80 ns of setup (slow) | met, 0.11 ns of hold (fast, flow's extraction) and 0.12 ns of setup (slow) | closed |
+| SPI frame reset through the clear arcs (project's check) | hold and setup in every mode at both corners, `spi_cs_n` 0 ns after the `spi_sck` fall | not timed; the layout misses hold by 0.085 ns (fast) | met, 0.911 ns of hold (fast), 2.847 ns (slow) | met, 0.518 ns of hold (fast), 1.906 ns (slow) | closed |
+| Reintegration from halted survivors (bench) | three live cores, all halted, no fail-safe | fails, 29 checks (STATUS 0x1c7, then fail-safe) | pass, each core as the target | pass, each core as the target | closed |
+| Release interval (bench) | at most 1 cycle | 1 | 1 | 1 | closed |
+| Release latency (bench) | at most 7 cycles | 5 | 5 | 5 | closed |
+| Reintegration (bench) | at most 2,000 cycles | 1,050 | 1,050 | 1,050 | closed |
+| BIST from the TAP, final netlist | under 50,000 cycles, 12 pass bits | pass, 12 of 12, 5,152 cycles | pass, 12 of 12, 5,152 cycles | pass, 12 of 12, 5,152 cycles | closed |
+| Scan chains | 8, lengths within 4 flops, one cycle a flop | 634 to 635 flops, each shifts once a flop | 8 chains of 635 flops, each shifts once a flop | 8 chains of 635 flops, each shifts once a flop | closed |
+| Scan-only wire | under 7% of signal wire | 2.14% | 2.13% | 1.99% | closed |
+| Hold cells | under 10% of cell area | 1.12% | 1.45% | 0.96% | closed |
+| Utilization of the L core | 53% | 52.2% placed | 52.4% placed | 51.2% placed | closed |
+| Memory-strip cut | 60% of its tracks | 58% detailed, 55% global | 57% detailed, 56% global | 56% detailed, 56% global | closed |
+| Clock spread at the port registers (project's check) | 0.300 ns from the mean, func, jtag, bist | 0.249 ns slow, 0.078 ns fast | 0.163 ns slow, 0.080 ns fast | 0.135 ns slow, 0.066 ns fast | closed |
+| Space between macros | the largest space rule at their edges | at least 3.78 um | at least 3.78 um | at least 3.78 um | closed |
+| Static IR drop | 1.6% at the heavier of BIST and workload | 0.302%, 43.20 mW | 0.290%, 43.80 mW | 0.296%, 43.72 mW | closed |
+| Die area (outline goal) | at most 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | 7,802,236 um2 | closed |
+| Cells at synthesis | at most 66,000 | 32,918 | 32,780 | 32,780 | closed |
+| Coverage | 90% of lines and branches | 96.9% and 94.7% | 96.9% and 94.7% | 96.9% and 94.7% | closed |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | closed |
+| Crossings, equivalence, RTL, LVS, routing, antennas, gate simulation | no fault | pass | pass | pass | closed |
+| DRC with seal ring and fill | no marker | 0 counted, Activ 36.89% | 0 counted, Activ 36.91% | 0 counted, Activ 36.93% | closed |
+| TopMetal2 space beside wide lines, TM2.bR (project's check) | 5 um | not checked | 2 markers, 4.00 um (R29's sources rebuilt) | 0 markers | closed |
+| Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
+| Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | 96.98%, bound 96.52%, on a new fresh sample of 4,600 faults | working sample only: 96.99%, bound 96.27% (no fresh sample) | closed |
+| Production program, timed | no mismatch, no timing-check violation, slow and fast | 0 of 3,787,883 bits, no counted violation | 0 of 3,825,267 bits, no counted violation | zero delay: 0 of 3,736,015 bits; slow and fast timed runs not ended | open on main |
+| Chain description | every named cell holds its predicted bit | 101,540 values in 20 loads, 0 mismatches | 101,600 values in 20 loads, 0 mismatches | pass | closed |
+| STIL view | agrees with the simulated vectors | 557,575 cycles, IDCODE 0x4CE3_1001 | 562,034 cycles, IDCODE 0x5CE3_1001 | 549,294 cycles, IDCODE 0x5CE3_1001 | closed |
+| Production test, every check | PRODUCTION TEST PASS | pass (R23 failed one check-set fault, run R25) | pass | no verdict (timed runs not ended) | open on main |
 
 Setup of the core clock is sign-off's setup item of func, jtag and bist
 at the slow corner, the worst end where no latch borrows. In release 2.0
@@ -500,8 +544,9 @@ halted source passes on at a reintegration (release 2.1).
 
 Open, each in signoff/pending or the review table with its figure:
 
-- The `tdo` budget against the rising `tck` edge: 3.31 ns short at the
-  slow corner and 0.92 ns at the typical corner in every mode, so a
+- The `tdo` budget against the rising `tck` edge: 3.49 ns short at the
+  slow corner and 1.02 ns at the typical corner in every mode (run R30;
+  3.31 ns and 0.92 ns in release 2.1), so a
   rising-edge receiver works with the 20 ns budget up to a `tck` of
   17.5 MHz (the Chimes-TMR integration notes, sections 3.2 and 11).
 - The `tdo` pad load (the Chimes-TMR integration notes, section 11).
@@ -523,6 +568,19 @@ cut at global placement (409 nets, 62%) open. Release 2.0 meets both
 
 Noticed, and not checked further:
 
+- The kit's deck checks TM2.bR as a separation between TopMetal2 and its
+  own part wider than 5 um, in which a wide line's own edge shields the
+  pair, so it reports no two wide lines too close; sign-off's DRC runs
+  that deck. `make check-tm2-space` stands in for that rule alone. The
+  deck's other rules that compare a layer with its own wide part were not
+  examined for the same gap.
+- The input replication run sees a first reader that does not wait only
+  where it leads the second live reader by more than 24 cycles, as core 1
+  leads core 2 by 100 there. No run makes core 2 the first live reader,
+  and none sets up a core that completes a read of another index in the
+  cycle in which a sample is taken.
+- The bench ends a failed run with BENCH FAIL and `$finish`, so Poppy
+  exits 0 on it; sign-off reads the bench's last line.
 - A write that the voter released one cycle before a disagreeing entry is
   lost to the safe write (review finding E6), as the interface states.
 - Setup after routing moved by about 0.2 ns between layouts with small
@@ -640,7 +698,7 @@ signoff` builds it, starts the production test once the chip is routed,
 runs the project's own checks (floorplan at global and at detailed
 placement, scan chains, pads, clocks in every mode at both corners, area,
 timing exceptions, four-state reset, the reset tree, the SPI frame reset
-through the clear arcs, the version ties and spare cells, and scan, BIST and IDCODE simulations of the final netlist
+through the clear arcs, the version ties and spare cells, TopMetal2's space beside wide lines on the GDS (TM2.bR), and scan, BIST and IDCODE simulations of the final netlist
 with the IDCODE simulation's moved-tie copy) and then the whole sign-off
 of level `chimes`. `SIGNOFF_OPTIONS=--record` renews runs/signoff.csv.
 `make views` writes the hand-off views with the STIL file of the
@@ -694,7 +752,7 @@ tools/README.rst names the versions and which tool runs each step.
 | constraints/ | one SDC per mode (func, jtag, bist, shift, capture) |
 | flow/ | floorplan, pad ring, grid, scan, placement, clock tree, routing, ECO, GDS and fill stages, and the hand-off views (flow/views/) |
 | views/ | abstract and timing views of the supply supervisor |
-| scripts/ | the project's own checks (floorplan, scan, pads, clocks, area, exceptions, pad tables, estimate correlation) and the views' text formats |
+| scripts/ | the project's own checks (floorplan, scan, pads, clocks, area, exceptions, TopMetal2 space, pad tables, estimate correlation) and the views' text formats |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, hand-off views, review table, protocol models |
 | runs/ | run table, run records, sign-off figures and the layout picture |

@@ -178,11 +178,12 @@ not compile, because this machine lacked the CaDiCaL headers that
 ``.ci/run`` installs (Debian's cadical and libcadical-dev). The other
 targets ran to their end and make stopped at 20:31. The packages were
 installed and ``make production-test`` was started again on R30's build
-at 20:45. The records were written at 23:30, when its four whole-program
-timed runs (slow, fast, the flipped bit at the slow corner and the
-lengthened path), started at 21:40 and 22:15, had not ended; R29's took
-about two hours each. Their results, and so the verdict PRODUCTION TEST
-PASS, are not part of this record.
+at 20:45. Of its four whole-program timed runs, started at 21:40 and
+22:15, two had ended at 23:49: the fast corner, with 0 mismatches of
+3,736,015 bits and 0 timing-check violations, and the lengthened path,
+which failed as it must (12 violations, then mismatches). The slow corner
+and the flipped bit at the slow corner had not ended, so the production
+test has no verdict in this record.
 
 What had ended by then, each planted copy refused:
 
@@ -193,6 +194,8 @@ What had ended by then, each planted copy refused:
    ============================================ ====================================================
    Program                                      797 generator patterns (816 in R29), 549,294 cycles
    ``production-sim-zero``                      0 mismatches of 3,736,015 bits
+   ``production-sim-fast``                      0 mismatches, 0 timing-check violations
+   lengthened path                              fails, as required
    ``production-stil-check``                    549,294 cycles agree; IDCODE expect 0x5CE31001
    ``production-chain-check``                   pass; a description with two cells swapped refused
    ``production-voter-check``                   100 patterns release, fail a core or find no
@@ -218,8 +221,9 @@ the working sample's.
 
 - ``tdo``'s budget and pad load stay open (signoff/pending), so the chip
   is not SIGNOFF PASS.
-- The production test of R30's layout has no verdict: its four
-  whole-program timed runs had not ended (section 6).
+- The production test of R30's layout has no verdict: its timed runs at
+  the slow corner, plain and with the flipped bit, had not ended
+  (section 6).
 - The new check covers TM2.bR alone. The deck's other rules that compare
   a layer with its own wide part were not examined for the same
   shielding.

@@ -54,8 +54,9 @@ fresh seed was drawn.
   stopped because this machine lacked the CaDiCaL headers; started again,
   it had passed the zero-delay run of its 549,294-cycle program, the STIL,
   chain, voter, generator and SDF checks and the working sample's
-  coverage (96.99%, bound 96.27%), but its four whole-program timed runs
-  had not ended when main was last updated (runs/r30_ring.rst, section 6).
+  coverage (96.99%, bound 96.27%), and the timed run at the fast corner
+  (0 mismatches, 0 violations), but its timed runs at the slow corner had
+  not ended when main was last updated (runs/r30_ring.rst, section 6).
   Release 2.1's production test (R29) passed.
 
 ![Final layout](runs/chimes_layout.png)
@@ -520,10 +521,10 @@ hold their figures.
 | TopMetal2 space beside wide lines, TM2.bR (project's check) | 5 um | not checked | 2 markers, 4.00 um (R29's sources rebuilt) | 0 markers | closed |
 | Electrical: slew, capacitance, fanout | Liberty's limits | tdo pad 10.25 pF | tdo pad 10.25 pF | tdo pad 10.25 pF | open |
 | Production test coverage | 95% of testable stuck-at faults, one-sided 95% lower bound | 96.73%, bound 96.26%, on a new fresh sample of 4,600 faults | 96.98%, bound 96.52%, on a new fresh sample of 4,600 faults | working sample only: 96.99%, bound 96.27% (no fresh sample) | closed |
-| Production program, timed | no mismatch, no timing-check violation, slow and fast | 0 of 3,787,883 bits, no counted violation | 0 of 3,825,267 bits, no counted violation | zero delay: 0 of 3,736,015 bits; slow and fast timed runs not ended | open on main |
+| Production program, timed | no mismatch, no timing-check violation, slow and fast | 0 of 3,787,883 bits, no counted violation | 0 of 3,825,267 bits, no counted violation | 0 of 3,736,015 bits at zero delay and fast, no violation; slow not ended | open on main |
 | Chain description | every named cell holds its predicted bit | 101,540 values in 20 loads, 0 mismatches | 101,600 values in 20 loads, 0 mismatches | pass | closed |
 | STIL view | agrees with the simulated vectors | 557,575 cycles, IDCODE 0x4CE3_1001 | 562,034 cycles, IDCODE 0x5CE3_1001 | 549,294 cycles, IDCODE 0x5CE3_1001 | closed |
-| Production test, every check | PRODUCTION TEST PASS | pass (R23 failed one check-set fault, run R25) | pass | no verdict (timed runs not ended) | open on main |
+| Production test, every check | PRODUCTION TEST PASS | pass (R23 failed one check-set fault, run R25) | pass | no verdict (slow timed runs not ended) | open on main |
 
 Setup of the core clock is sign-off's setup item of func, jtag and bist
 at the slow corner, the worst end where no latch borrows. In release 2.0

@@ -881,11 +881,11 @@ layout. The last column names the check or run that covers each finding.
        samples, and the README counted the port budgets as closed.
      - serious
      - The constraints time ``tdo`` against the rising edge. The budget is
-       missed (3.31 ns at the slow corner) and stands in signoff/pending,
-       and the integration notes give 17.5 MHz as the highest ``tck`` for
-       a rising-edge receiver.
+       missed (3.49 ns at the slow corner on main's layout, run R30) and
+       stands in signoff/pending, and the integration notes give 17.4 MHz
+       as the highest ``tck`` for a rising-edge receiver.
      - Sign-off's output_setup items of every mode, open at the slow and
-       typical corners (run R27 and the release run).
+       typical corners (runs R27, R29 and R30).
    * - W4
      - ``spi_cs_n`` rising at the falling ``spi_sck`` edge that clocks in
        the last bit of a word clears the frame registers while the request

@@ -168,12 +168,15 @@ is 0 ns for each of them.
 device in the chain samples it on the following rising edge, half a period
 later, as IEEE 1149.1 has it. The chip misses that budget at 20 MHz. At the
 slow corner ``tdo`` is valid 6.99 ns after the falling ``tck`` edge at the
-pins, 4.70 ns of it the pad into 10 pF, and the budget with the 3%
-setup uncertainty leaves 3.5 ns (run R30: 3.49 ns short at the slow corner
-and 1.02 ns at the typical corner, met at the fast corner). A receiver that
-samples on the rising edge works with the 20 ns budget at a ``tck`` of up
-to 17.5 MHz (a 57.0 ns period). At 20 MHz the board and the receiver get
-16.5 ns instead of 20 ns. A tester that samples ``tdo`` on the next falling
+pins, 4.70 ns of it the pad into 10 pF, and at 20 MHz the budget with
+the 3% setup uncertainty leaves 3.5 ns (run R30: 3.49 ns short at the slow
+corner and 1.02 ns at the typical corner, met at the fast corner). At a
+``tck`` period T the receiver samples T/2 after the launch, so the board
+keeps its 20 ns while T/2 - 0.03 T - 6.99 ns is at least 20 ns, that is
+for T of at least 57.43 ns. A receiver that samples on the rising edge
+therefore works with the 20 ns budget at a ``tck`` of up to 17.4 MHz (a
+57.5 ns period). At 20 MHz the board and the receiver get 16.5 ns instead
+of 20 ns. A tester that samples ``tdo`` on the next falling
 edge, a full period after the launch, keeps the whole 20 ns.
 
 ``scan_en`` changes between shift and capture. In run R30 it meets the
@@ -645,7 +648,7 @@ open items. Each is listed below with what it means for the board.
    ``tdo`` pad load               10.25 pF against 10 pF tables,     The ``tdo`` load must stay at 10 pF, trace,
                                   every layout (R06 to R30)          pull resistor and tester input included.
    ``tdo`` budget against the     3.49 ns short at the slow corner,  A receiver that samples on the rising ``tck`` edge
-   rising ``tck`` edge            1.02 ns at the typical (R30)       works up to 17.5 MHz with the 20 ns budget
+   rising ``tck`` edge            1.02 ns at the typical (R30)       works up to 17.4 MHz with the 20 ns budget
                                                                      (section 3.2).
    ============================== ================================== ==================================================
 

@@ -973,9 +973,11 @@ mode at both corners. Two delay cells at the root of the frame reset keep
 rising edge, half of the 50 ns period later. The output delay of 20 ns and
 the setup uncertainty of 1.5 ns leave 3.5 ns for the ``tck`` pad, the
 clock tree, the register and the 16 mA ``tdo`` pad, which alone takes
-about 4.6 ns into 10 pF at the slow corner. The budget is therefore missed
-(3.49 ns in run R30), and a receiver that samples on the rising edge works
-with it up to a ``tck`` of 17.5 MHz.
+4.70 ns into 10 pF at the slow corner. The budget is therefore missed
+(3.49 ns in run R30, 6.99 ns from the ``tck`` pin to the ``tdo`` pin), and
+a receiver that samples on the rising edge works with it, with 3% of its
+own period as setup uncertainty, up to a ``tck`` of 17.4 MHz (a 57.5 ns
+period).
 
 The tester changes ``scan_en`` between shift and capture 0 to 10 ns after
 the rising ``clk`` edge. The falling-edge ``spi_sck`` flip-flops take it

@@ -115,9 +115,14 @@ the pad, the tree and the enable register to the ``tdo`` pin takes 6.99 ns
 registers sit where they sat, within 4 um. Timed on the flow's
 extraction, the ``tck`` tree to the enable register takes 2.034 ns in R30
 against 1.844 ns on release 2.1's layout, and the register and the pad
-0.02 ns less, so the loss lies in the ``tck`` tree of the new placement. A receiver that samples on the rising
-edge still works with the 20 ns budget up to a ``tck`` of 17.5 MHz (a
-57.0 ns period), and the board gets 16.5 ns at 20 MHz.
+0.02 ns less, so the loss lies in the ``tck`` tree of the new placement. With the setup uncertainty at 3% of the
+``tck`` period T, the board keeps its 20 ns while T/2 - 0.03 T - 6.99 ns
+is at least 20 ns, so T must be at least 57.43 ns (57.04 ns in R29). A
+receiver that samples on the rising edge works with the 20 ns budget up
+to a ``tck`` of 17.4 MHz (a 57.5 ns period), no longer 17.5 MHz: at
+17.5 MHz the board gets 19.86 ns (20.05 ns in R29). At 20 MHz it gets
+16.5 ns. This record first gave 17.5 MHz and a 57.0 ns period, figures
+that hold only with the 1.5 ns of uncertainty of a 50 ns period.
 
 4 Project's checks
 ==================

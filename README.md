@@ -140,8 +140,8 @@ port budgets were therefore not closed, although the README of release
 - Capture mode gives `scan_en` its tester budget of 0 to 10 ns against
   `clk`, and the flow repairs its hold from 0 ns (W2).
 - `tdo` is timed against the rising `tck` edge (W3). It misses by 3.31 ns
-  at the slow corner, so a rising-edge receiver works with the 20 ns budget
-  up to a `tck` of 17.5 MHz (the Chimes-TMR integration notes, section 3.2). The flow
+  at the slow corner, so on release 2.1's layout a rising-edge receiver
+  works with the 20 ns budget up to a `tck` of 17.5 MHz (run R29). The flow
   keeps timing it against the falling edge, so that repair does not chase
   it.
 - `make check-frame-reset`, part of `make signoff`, times the paths from
@@ -548,8 +548,10 @@ Open, each in signoff/pending or the review table with its figure:
 - The `tdo` budget against the rising `tck` edge: 3.49 ns short at the
   slow corner and 1.02 ns at the typical corner in every mode (run R30;
   3.31 ns and 0.92 ns in release 2.1), so a
-  rising-edge receiver works with the 20 ns budget up to a `tck` of
-  17.5 MHz (the Chimes-TMR integration notes, sections 3.2 and 11).
+  rising-edge receiver works with the 20 ns budget, with 3% of the period
+  as setup uncertainty, up to a `tck` of 17.4 MHz, a 57.5 ns period
+  (17.5 MHz on release 2.1's layout; the Chimes-TMR integration notes,
+  sections 3.2 and 11).
 - The `tdo` pad load (the Chimes-TMR integration notes, section 11).
 - Patterns with several capture edges for faults that reach only SRAM
   inputs (review findings U1 and U3): the generator writes none yet. Of
